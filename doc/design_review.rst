@@ -1,0 +1,186 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it, and each fault below was shown with
+its failing case. The plan was then fixed, and the specification states each fix once. The second group of rows
+comes from a second reading of the corrected plan, and the last group from writing the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 13 30 9 22 17
+
+   * - ID
+     - Description
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Test or run
+   * - HIST
+     - index history aged by cycle
+     - Stencil Z on group g writes at the edge where stencil B on g reads. A cover with 4 split pixels in one bank
+       runs 4 passes between them and holds B in P1. When B reaches P4 the last 4 cycles' results are all the
+       cover's passes, Z's result is gone, and B writes g back without Z's increment.
+     - serious
+     - The history keeps the last 4 ops, ages by op, and the passes of one op update one entry.
+     - slice pipeline model
+       and testbench run ``directed`` (a multi-pass op between two same-group stencils at
+       distance 4)
+   * - CREDIT
+     - credits spent too late
+     - The blender holds ``cov_ready`` low and 20 cover spans on x 0 to 7 arrive. Slice 0 stops when its credits
+       run out, but slices 1 to 3 push 20 empty results into 12-entry collectors, and all later beats are
+       misaligned.
+     - serious
+     - Each op that gives a result (cover or empty) takes and spends a credit at P0.
+     - top flow model
+       and testbench run ``stalls``
+   * - POOL-ORDER
+     - pool-dry outcome set by stalls
+     - The pool is full. Op A merges a pixel and frees pointer Y, and the next op B splits pixel q. Running the ops
+       one at a time gives Y to q, but B's P2 finds nothing free yet, so q stays uniform and the coverage depends on
+       stall timing.
+     - serious
+     - The capacity is C = 1024 - 2G per slice. P4 decides dryness from the in-order split count, and the guard G
+       per bank covers reservations and late frees, so P2 always finds a pointer while the count is below C.
+     - slice pipeline model (ownership, no leak)
+       and testbench run ``pool`` (fill to C, then frees and splits back to
+       back, against the reference model)
+   * - BANK-TIE
+     - bank choice by tie alone
+     - Two spans each split one pixel of one group in different cycles. Neither pass has other accesses, the tie
+       goes to bank 0 both times, and a cover of the group then needs 2 passes where 1 would do.
+     - moderate
+     - A new split takes the bank that holds fewer of the group's split pixels, then the bank with more free
+       entries.
+     - testbench run ``workload`` (``pixels_per_cycle``)
+       and testbench run ``directed`` (two split pixels of one group
+       in different banks, seen in the pass count)
+   * - CLAMP
+     - clamp that breaks parity
+     - A uniform pixel at 0 takes increment -16 on mask 8'h0F. The spread is 16, the delta clamps to 15, samples 4
+       to 7 read -1, and both rules give coverage where the true winding is 0.
+     - moderate
+     - The clamp keeps the parity of the true delta (15 or 14). The specification states when each fill rule is
+       exact, and the clamp and pool-dry counters are visible on the bus.
+     - testbench run ``directed`` (clamp cases) and reference model unit tests
+   * - AHB-RESET
+     - bus reset through a synchroniser
+     - ``hresetn`` is released just after an ``hclk`` edge, and the master's first write is sampled at the next
+       edge while a two-flop reset synchroniser still holds the slave clear. ``ahb_readyout`` is 1, so the write is
+       taken and lost.
+     - serious
+     - ``hresetn`` is synchronous to ``hclk`` and resets the bus registers directly. Only ``rst_n`` goes through
+       ``wcb_reset_sync``.
+     - testbench run ``resets`` (a write and a read in the first ``hclk`` cycle after ``hresetn``)
+   * - TEX-RESET
+     - texture returns lost in a core reset
+     - Texture returns arrive in each cycle while ``rst_n`` is asserted. The pass-through registers are cleared and
+       all returns offered during the reset is dropped, although the port has no ready and can't refuse them.
+     - serious
+     - ``wcb_tex_pipe`` has no reset and keeps running. The core reset lasts at least 2 ``clk`` cycles, so the
+       texture outputs are known when it ends.
+     - testbench run ``resets`` (a texture stream through a core reset, no loss, exactly 2 cycles)
+   * - SOUTH-STRIP
+     - south strip too small
+     - An 80 um south strip holds 0.187 mm2 of cells at 64%, but four collectors of 12 to 16 entries of 64 bits in
+       scan flops need 0.21 to 0.28 mm2 alone.
+     - serious
+     - Collectors of 12 entries, and a south strip sized from their scan flops (102 um).
+     - floorplan run and floorplan check of the top's utilization
+   * - SCAN-AREA
+     - utilization taken before the scan swap
+     - Each of a slice's 2,500 or more flops grows by 14.5 um2 in the scan swap, and the die came to 6.98 to
+       7.10 mm2 against the 7 mm2 cap.
+     - serious
+     - Utilization counts the netlist that placement starts with, scan flops included, and so do the size
+       estimates. The first synthesis re-derives the outline before placement is judged.
+     - first synthesis and floorplan runs, with the die area against 7 mm2 in the runs table
+   * - QUEUE-READ
+     - queue read path too long
+     - The span queue's read path ran from the 512x32 macro (6.62 ns at the slow corner) through the bypass mux,
+       the distributor and a 1.4 mm run to the far feeder in one cycle, about 1.3 ns short.
+     - serious
+     - A head register captures the macro's read data at its pins with no logic in front, and the bypass joins
+       after it.
+     - placed timing of the top at the slow corner and flat timing
+   * - SPAN-PINS
+     - span pins over the queue macros
+     - The span pins and input register stood on the queue macros, which block Metal1 to Metal4 for 220 um, and the
+       30 um band below the macros was over-full.
+     - moderate
+     - The span pins, input register and distributor stand beside the macros, which now stand in the centre
+       column, so the pins are north of the column.
+     - floorplan run and floorplan check of pin sides
+   * - BANK-FULL
+     - new split sent to a full bank
+     - Bank 0 has no free pointer while bank 1 holds 300 free ones. A group whose split pixels are all in bank 1
+       sends a new split to bank 0 by the fewer-pixels rule, and P2 finds no pointer although the pool is far from
+       dry.
+     - serious
+     - Fixed. If the chosen bank has no free pointer, the other bank is used, with an extra pass if needed, and the
+       guard is counted over both banks.
+     - slice pipeline model with more than 2G fragments per bank
+       and testbench run ``pool``
+   * - EDGE-MASK
+     - edge masks of one-pixel and cover spans
+     - A one-pixel span has first mask 8'h0F and last mask 8'h3C, and the plan allowed 8'h0F, 8'h3C or 8'h0C. A
+       cover span with a partial mask left open whether masked-off samples give coverage and whether they are
+       cleared.
+     - moderate
+     - Settled. A one-pixel span uses first AND last. Coverage is mask AND rule, and all pixels in the range are
+       cleared.
+     - testbench run ``directed`` (one-pixel spans, cover with a partial mask) and reference model unit tests
+   * - BASE-WRAP
+     - smallest sample after a wrap
+     - A uniform pixel at 15 takes +1 on mask 8'h0F. Its samples are 16 (-16) and 15. The smallest signed sample
+       is -16, so the other delta would be 31 and be clamped, although the spread is 1.
+     - moderate
+     - Settled. The base is the sample from which all samples lie 0 to 15 above, modulo 32 (base 15 here, exact).
+       The signed minimum and the clamp apply only when no such sample exists.
+     - testbench run ``directed`` (modulo-32 base cases) and reference model unit tests
+   * - DRY-ORDER
+     - one op that merges and splits
+     - The pool is at C. One op merges lane 1 and would split lane 5. Whether lane 5 gets the freed fragment
+       depended on whether the free had reached P2, so on stalls.
+     - serious
+     - Settled. Merges and frees of an op count only after it, so lane 5 is refused and the pool-dry counter
+       increments, whatever the timing.
+     - testbench run ``pool`` (one op that merges a low lane and would split a higher lane) and reference
+       model unit tests
+   * - TOP-UTIL
+     - top utilization of the full-width strips
+     - With the queue macros in a 250 um north strip over the full die width, the top's strips held 0.45 mm2 of
+       cells in 0.99 mm2 of free area, about 45% instead of 64%.
+     - moderate
+     - Fixed. The queue macros stand stacked in a centre column between ``u_slice1`` and ``u_slice2``, and both
+       strips are sized from the cell area at 64%.
+     - floorplan run and floorplan check of the top's utilization
+   * - CLEAR-RESET
+     - clear request restarted after a bus reset
+     - A clear request is up and the core side's acknowledge is high when ``hresetn`` is pulsed for one cycle. The
+       master writes CONTROL.clear_counters in the first cycle after it. A bus side that restarts idle raises its
+       request at once, sees the old acknowledge still high and reports the clear done, while the core side did
+       not see the request fall and does not clear again.
+     - moderate
+     - After a reset, a handshake side raises a new request only after it has seen the acknowledge low, and a clear
+       is done only on an acknowledge that follows its own request.
+     - testbench run ``cdc`` (``hresetn`` in each ``hclk`` cycle of a clear request)
+   * - STALE-VIEW
+     - counter view after a bus reset
+     - ``hresetn`` ends and the master reads BEATS_SENT in the first cycle. The plan did not say whether the bus
+       side's copy of the counters survives the reset, so a read of 0 could be taken for a counter cleared by
+       ``hresetn``, which the plan forbids.
+     - minor
+     - STATUS.snapshot_valid is 0 from ``hresetn`` or a core reset until the next snapshot arrives, and all
+       core-side registers read 0 while it is 0.
+     - testbench runs ``resets`` and ``registers``
+   * - WORKLOAD-LENGTH
+     - throughput figure with a short workload
+     - The figure counts the 11 cycles of fill. A workload of 200 quad-aligned full-quad spans, stencils and then
+       covers, gives 6,400 pixel updates over 210 cycles, 30.5 per cycle, below the goal of 31.5 with no fault in
+       the design.
+     - minor
+     - N quad ops give at most 32N / (N + 10) per cycle, which reaches 31.5 only from N = 630. The workload run
+       holds at least 1,000 quad ops.
+     - testbench run ``workload``
