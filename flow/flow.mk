@@ -1,0 +1,81 @@
+BUILD ?= build
+THREADS ?= 4
+VIEWER ?= openroad
+SDC_DIR ?= constraints
+IMAGES ?= runs/img
+
+LAYOUT_COMMON := flow/lib/kit.tcl flow/lib/geometry.tcl
+SLICE_ABSTRACT := $(BUILD)/wcb_slice/wcb_slice.lef $(foreach corner,slow typ fast,$(BUILD)/wcb_slice/wcb_slice_$(corner).lib)
+
+# one layout session: level, stage script
+layout_run = cd $(CURDIR) && LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) SDC_FILE=$(3) \
+  $(PNR_RUN) flow/lib/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
+
+# stages of one level: level, extra floorplan inputs, block LEFs for the check
+define layout_level
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $(2) FORCE
+	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/lib/tracks.tcl \
+	  flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl
+$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+	$$(call layout_run,$(1),floorplan)
+
+$(BUILD)/$(1)/scan_swap.stamp: $(BUILD)/$(1)/1_floorplan.odb FORCE
+	@python3 scripts/content_stamp.py $$@ $$< $(LAYOUT_COMMON) flow/lib/scan_swap.tcl
+$(BUILD)/$(1)/2_scan_swap.odb: $(BUILD)/$(1)/scan_swap.stamp
+	$$(call layout_run,$(1),scan_swap)
+
+$(BUILD)/$(1)/grid.stamp: $(BUILD)/$(1)/2_scan_swap.odb FORCE
+	@python3 scripts/content_stamp.py $$@ $$< $(LAYOUT_COMMON) flow/lib/grid.tcl flow/$(1)/grid.tcl
+$(BUILD)/$(1)/3_grid.odb: $(BUILD)/$(1)/grid.stamp
+	$$(call layout_run,$(1),grid)
+
+$(BUILD)/$(1)/global_place.stamp: $(BUILD)/$(1)/3_grid.odb FORCE
+	@python3 scripts/content_stamp.py $$@ $$< $(LAYOUT_COMMON) flow/lib/global_place.tcl
+$(BUILD)/$(1)/4_1_global.odb: $(BUILD)/$(1)/global_place.stamp
+	$$(call layout_run,$(1),global_place)
+
+$(BUILD)/$(1)/scan_stitch.stamp: $(BUILD)/$(1)/4_1_global.odb FORCE
+	@python3 scripts/content_stamp.py $$@ $$< $(LAYOUT_COMMON) flow/lib/scan_stitch.tcl
+$(BUILD)/$(1)/4_2_stitch.odb: $(BUILD)/$(1)/scan_stitch.stamp
+	$$(call layout_run,$(1),scan_stitch)
+
+$(BUILD)/$(1)/detail_place.stamp: $(BUILD)/$(1)/4_2_stitch.odb $(SDC_DIR)/$(1)/func.sdc FORCE
+	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/lib/detail_place.tcl
+$(BUILD)/$(1)/5_place.odb $(BUILD)/$(1)/5_place.def &: $(BUILD)/$(1)/detail_place.stamp
+	$$(call layout_run,$(1),detail_place,$(SDC_DIR)/$(1)/func.sdc)
+
+$(IMAGES)/$(1)_place.png: $(BUILD)/$(1)/5_place.def flow/lib/picture.tcl
+	@mkdir -p $(IMAGES)
+	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) \
+	  DEF_FILE=$$< IMAGE_FILE=$$@ $(VIEWER) -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+
+check-floorplan-$(1): $(BUILD)/$(1)/5_place.def $(BUILD)/$(1)/4_1_global.odb $(3)
+	python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/5_place.def \
+	  --start-def $(BUILD)/$(1)/4_1_global.def --setup flow/$(1)/setup.tcl $(addprefix --lef ,$(3))
+endef
+
+$(eval $(call layout_level,wcb_slice,))
+$(eval $(call layout_level,wcb_top,$(SLICE_ABSTRACT),$(BUILD)/wcb_slice/wcb_slice.lef))
+
+# slice abstract for the top
+# Each corner is written in a session of its own, from constraints without driving cells, because a view
+# written with several corners loaded takes the slow clock-to-output and a driving cell adds its delay to every arc.
+$(BUILD)/wcb_slice/abstract.sdc: $(SDC_DIR)/wcb_slice/func.sdc
+	grep -v set_driving_cell $< > $@
+
+$(BUILD)/wcb_slice/wcb_slice.lef: $(BUILD)/wcb_slice/5_place.odb flow/lib/abstract.tcl
+	$(call layout_run,wcb_slice,abstract,$(BUILD)/wcb_slice/abstract.sdc)
+
+$(BUILD)/wcb_slice/wcb_slice_%.lib: $(BUILD)/wcb_slice/5_place.odb $(BUILD)/wcb_slice/abstract.sdc flow/lib/timing_view.tcl
+	cd $(CURDIR) && LEVEL=wcb_slice BUILD_ROOT=$(BUILD) THREADS=$(THREADS) CORNER=$* \
+	  SDC_FILE=$(BUILD)/wcb_slice/abstract.sdc $(PNR_RUN) flow/lib/timing_view.tcl \
+	  > $(BUILD)/wcb_slice/timing_view_$*.log 2>&1 || { tail -20 $(BUILD)/wcb_slice/timing_view_$*.log; exit 1; }
+
+.PHONY: floorplan place picture check-floorplan check-floorplan-wcb_slice check-floorplan-wcb_top FORCE
+floorplan: $(BUILD)/wcb_slice/1_floorplan.odb $(BUILD)/wcb_top/1_floorplan.odb
+place: $(BUILD)/wcb_slice/5_place.odb $(BUILD)/wcb_top/5_place.odb
+picture: $(IMAGES)/wcb_slice_place.png $(IMAGES)/wcb_top_place.png
+check-floorplan: check-floorplan-wcb_slice check-floorplan-wcb_top
+	python3 scripts/check_floorplan.py --level wcb_slice --def tests/cases/floorplan_bad.def \
+	  --setup flow/wcb_slice/setup.tcl --expect-failure
+FORCE:

@@ -1,0 +1,54 @@
+set design $::env(LEVEL)
+set build $::env(BUILD_ROOT)/$design
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/$design/setup.tcl
+
+set_thread_count $::env(THREADS)
+set stage_start [clock milliseconds]
+
+# views at one corner
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+set memories {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach memory $memories {
+  read_lef $kit/sg13g2_sram/lef/$memory.lef
+}
+foreach block $hard_blocks {
+  read_lef $::env(BUILD_ROOT)/$block/$block.lef
+}
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+foreach memory $memories {
+  read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_corner.lib
+}
+foreach block $hard_blocks {
+  read_liberty $::env(BUILD_ROOT)/$block/${block}_$corner.lib
+}
+
+# flops and their scan twins
+set scan_twin {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set clock_gate_master sg13g2_slgcp_1
+
+proc open_stage {name} {
+  read_db $::build/$name.odb
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+  puts [format "stage %s: %.1f s" $name [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
+}

@@ -1,0 +1,12 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach memory {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+  read_lef $kit/sg13g2_sram/lef/$memory.lef
+}
+if {$::env(LEVEL) eq "wcb_top"} {
+  read_lef $::env(BUILD_ROOT)/wcb_slice/wcb_slice.lef
+}
+read_def $::env(DEF_FILE)
+
+save_image -width 640 $::env(IMAGE_FILE)

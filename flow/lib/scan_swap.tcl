@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] kit.tcl]
+open_stage 1_floorplan
+
+# every flop to its scan twin
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![dict exists $scan_twin $name]} {
+    continue
+  }
+  # the twin has more pins, so the flop is rebuilt under its own name
+  set twin [[ord::get_db] findMaster [dict get $scan_twin $name]]
+  set inst_name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $twin $inst_name]
+  dict for {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  [$inst findITerm SCE] connect $scan_enable
+  incr swapped
+}
+puts "scan swap: $swapped flops"
+
+save_stage 2_scan_swap

@@ -1,0 +1,5 @@
+# clk and hclk trees, leaves within the kit's fanout limit of 8
+# The slices' clock pins are leaves too, so their own insertion delay from the timing views is balanced here.
+set_wire_rc -clock -layer Metal4
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60

@@ -1,0 +1,34 @@
+set hard_blocks {wcb_slice}
+
+# floorplan
+set utilization 0.64
+set core_margin {4.80 3.78}
+set slice_channel 30.0
+set slice_halo 5.0
+set column_logic 60.0
+set south_cells {*collector* *cov_merge*}
+
+# pins and layers
+set pin_layers {north Metal4 south Metal4 west Metal3 east Metal3}
+set pin_sizes {north {0.40 1.20} south {0.40 1.20} west {1.20 0.40} east {1.20 0.40}}
+set pin_pitch 2.88
+set texture_pin_pitch 0.84
+set signal_layers Metal2-TopMetal2
+set clock_layers Metal3-TopMetal1
+set power_pin_layer TopMetal2
+
+# scan
+set scan_chains {
+  {scan_in[0] scan_out[0] clk 0}
+  {scan_in[1] scan_out[1] clk 1}
+  {scan_in[2] scan_out[2] clk 2}
+  {scan_in[3] scan_out[3] clk 3}
+  {scan_in[4] scan_out[4] clk {}}
+  {scan_in[5] scan_out[5] hclk {}}
+}
+set scan_block_master wcb_slice
+set scan_band 15.12
+set synchroniser_first_stage {*stage1*}
+
+# placement
+set place_density 0.72
