@@ -1,0 +1,84 @@
+module wcb_slice_history (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  push,
+  input  logic                  update,
+  input  logic [7:0]            group,
+  input  logic [7:0]            lanes,
+  input  logic [127:0]          entries,
+  output logic [3:0]            valid,
+  output logic [3:0][7:0]       groups,
+  output logic [3:0][7:0]       written,
+  output logic [3:0][127:0]     results
+);
+
+  logic [3:0] enable;
+  logic [3:0] entry_clk;
+
+  // newest op in entry 0, passes of one op update it in place
+  assign enable[0] = push || update;
+  assign enable[1] = push;
+  assign enable[2] = push;
+  assign enable[3] = push;
+
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    wcb_clock_gate u_gate (
+      .clk(clk),
+      .enable(enable[e]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[e])
+    );
+  end
+
+  always_ff @(posedge entry_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      valid[0] <= 1'b0;
+      written[0] <= 8'd0;
+    end else if (push) begin
+      valid[0] <= 1'b1;
+      written[0] <= lanes;
+    end else begin
+      written[0] <= written[0] | lanes;
+    end
+  end
+
+  always_ff @(posedge entry_clk[0]) begin
+    if (push) begin
+      groups[0] <= group;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lanes[lane]) begin
+        results[0][16*lane +: 16] <= entries[16*lane +: 16];
+      end
+    end
+  end
+
+  for (genvar e = 1; e < 4; e++) begin : g_older
+    logic         entry_valid;
+    logic [7:0]   entry_written;
+    logic [7:0]   entry_group;
+    logic [127:0] entry_result;
+
+    always_ff @(posedge entry_clk[e] or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_valid <= 1'b0;
+        entry_written <= 8'd0;
+      end else begin
+        entry_valid <= valid[e-1];
+        entry_written <= written[e-1];
+      end
+    end
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry_group <= groups[e-1];
+      entry_result <= results[e-1];
+    end
+
+    assign valid[e] = entry_valid;
+    assign written[e] = entry_written;
+    assign groups[e] = entry_group;
+    assign results[e] = entry_result;
+  end
+
+endmodule

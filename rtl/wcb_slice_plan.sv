@@ -1,0 +1,377 @@
+module wcb_slice_plan
+  import wcb_pkg::*;
+  import wcb_slice_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              p1_valid,
+  input  slice_op_t         p1_op,
+  input  logic [127:0]      index_data,
+  input  logic [3:0]        history_valid,
+  input  logic [3:0][7:0]   history_groups,
+  input  logic [3:0][7:0]   history_written,
+  input  logic [3:0][127:0] history_results,
+  input  slice_pass_t       p3_pass,
+  input  slice_pass_t       p4_pass,
+  input  logic [1:0]        next_valid,
+  input  logic [1:0][8:0]   next_pointer,
+  input  logic [9:0]        free_count0,
+  input  logic [9:0]        free_count1,
+  output logic              accept,
+  output slice_pass_t       pass_out,
+  output logic [1:0]        fragment_read,
+  output logic [1:0][8:0]   fragment_address,
+  output logic [1:0]        take
+);
+
+  logic            valid;
+  slice_op_t       op;
+  logic            first;
+  logic [7:0]      remaining;
+  logic [127:0]    saved_entries;
+  logic [7:0][1:0] saved_candidate;
+  logic [7:0]      saved_reserve;
+  logic [7:0]      saved_prefer;
+  logic [7:0][4:0] source;
+  logic [7:0][1:0] pending;
+  logic            more_free1;
+  logic            more_free1_after0;
+  logic            more_free1_after1;
+
+  logic [7:0]      in_range;
+  logic [63:0]     lane_mask;
+  logic            stencil_op;
+  logic            cover_op;
+  logic [127:0]    read_entries;
+  logic [127:0]    fresh_entries;
+  logic [3:0]      history_hit_p1;
+  logic [3:0]      history_hit_held;
+  logic [3:0][7:0] written_next;
+  logic [7:0][4:0] source_p1;
+  logic [7:0][4:0] source_held;
+  logic [7:0][1:0] pending_next;
+  logic [7:0]      split;
+  logic [7:0]      bank;
+  logic [7:0][1:0] fresh_candidate;
+  logic [7:0]      edge_lane;
+  logic [7:0]      fresh_slot;
+  logic [7:0]      plain;
+  logic [7:0]      fresh_reserve;
+  logic [7:0]      fresh_prefer;
+  logic [3:0]      split_count0;
+  logic [3:0]      split_count1;
+  logic            first_choice;
+  logic            second_choice;
+
+  logic [127:0]    entries;
+  logic [7:0][1:0] candidate;
+  logic [7:0]      reserve;
+  logic [7:0]      prefer;
+  logic [7:0]      remaining_now;
+  logic [7:0]      selected;
+  logic [7:0][1:0] want;
+  logic [7:0]      use_reserve;
+  logic [7:0]      reserve_bank;
+  logic [1:0]      taken;
+  logic [1:0][2:0] slot_lane;
+  logic [1:0]      slot_read;
+  logic [1:0]      slot_reserved;
+  logic            last;
+
+  wcb_slice_lane_mask u_lane_mask (
+    .first_lane(op.first_lane),
+    .last_lane(op.last_lane),
+    .first_mask(op.first_mask),
+    .last_mask(op.last_mask),
+    .in_range(in_range),
+    .lane_mask(lane_mask)
+  );
+
+  assign stencil_op = valid && op.kind == OP_STENCIL;
+  assign cover_op = valid && op.kind == OP_COVER;
+
+  // index view after every op that has left P4, later passes refresh the kept view
+  assign read_entries = first ? index_data : saved_entries;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      fresh_entries[16*lane +: 16] = {16{source[lane][4]}} & read_entries[16*lane +: 16];
+      for (int e = 0; e < 4; e++) begin
+        fresh_entries[16*lane +: 16] = fresh_entries[16*lane +: 16] | ({16{source[lane][e]}} & history_results[e][16*lane +: 16]);
+      end
+    end
+  end
+
+  // history entries that match the op in P2 next cycle, after this cycle's push
+  always_comb begin
+    logic push;
+    push = p4_pass.valid && p4_pass.first_pass;
+    history_hit_p1[0] = push ? p4_pass.op.group == p1_op.group : history_valid[0] && history_groups[0] == p1_op.group;
+    history_hit_held[0] = push ? p4_pass.op.group == op.group : history_valid[0] && history_groups[0] == op.group;
+    for (int e = 1; e < 4; e++) begin
+      if (push) begin
+        history_hit_p1[e] = history_valid[e-1] && history_groups[e-1] == p1_op.group;
+        history_hit_held[e] = history_valid[e-1] && history_groups[e-1] == op.group;
+      end else begin
+        history_hit_p1[e] = history_valid[e] && history_groups[e] == p1_op.group;
+        history_hit_held[e] = history_valid[e] && history_groups[e] == op.group;
+      end
+    end
+  end
+
+  // newest source of every lane, chosen a cycle ahead
+  always_comb begin
+    logic push;
+    push = p4_pass.valid && p4_pass.first_pass;
+    if (push) begin
+      written_next[0] = p4_pass.lanes;
+    end else if (p4_pass.valid) begin
+      written_next[0] = history_written[0] | p4_pass.lanes;
+    end else begin
+      written_next[0] = history_written[0];
+    end
+    for (int e = 1; e < 4; e++) begin
+      written_next[e] = push ? history_written[e-1] : history_written[e];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      source_p1[lane] = 5'b10000;
+      source_held[lane] = 5'b10000;
+      for (int e = 3; e >= 0; e--) begin
+        if (history_hit_p1[e] && written_next[e][lane]) begin
+          source_p1[lane] = 5'(1 << e);
+        end
+        if (history_hit_held[e] && written_next[e][lane]) begin
+          source_held[lane] = 5'(1 << e);
+        end
+      end
+    end
+  end
+
+  // banks that passes still in P3 and P4 may leave a pixel in, taken a cycle ahead
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      pending_next[lane] = 2'b00;
+      for (int b = 0; b < 2; b++) begin
+        if (pass_out.valid && pass_out.op.group == p1_op.group && pass_out.slot_valid[b] && pass_out.slot_lane[b] == 3'(lane)) begin
+          pending_next[lane][b] = 1'b1;
+        end
+        if (p3_pass.valid && p3_pass.op.group == p1_op.group && p3_pass.slot_valid[b] && p3_pass.slot_lane[b] == 3'(lane)) begin
+          pending_next[lane][b] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // lane needs
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [7:0] mask;
+      mask = lane_mask[8*lane +: 8];
+      split[lane] = fresh_entries[16*lane + ENTRY_SPLIT];
+      bank[lane] = fresh_entries[16*lane + ENTRY_BANK];
+      fresh_candidate[lane] = pending[lane];
+      if (split[lane]) begin
+        fresh_candidate[lane][bank[lane]] = 1'b1;
+      end
+      edge_lane[lane] = stencil_op && in_range[lane] && mask != 8'h00 && mask != 8'hFF && op.inc != 5'd0;
+      fresh_slot[lane] = edge_lane[lane] || (cover_op && in_range[lane] && fresh_candidate[lane] != 2'b00);
+      plain[lane] = 1'b0;
+      if (stencil_op) begin
+        plain[lane] = in_range[lane] && mask == 8'hFF && op.inc != 5'd0;
+      end
+      if (cover_op) begin
+        plain[lane] = in_range[lane] && fresh_candidate[lane] == 2'b00;
+      end
+      fresh_reserve[lane] = edge_lane[lane] && (!split[lane] || pending[lane] != 2'b00);
+    end
+  end
+
+  // bank for a new split, fewer split pixels of the group first
+  always_comb begin
+    split_count0 = 4'd0;
+    split_count1 = 4'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (split[lane] && !bank[lane]) begin
+        split_count0 = split_count0 + 4'd1;
+      end
+      if (split[lane] && bank[lane]) begin
+        split_count1 = split_count1 + 4'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    if (split_count0 < split_count1) begin
+      first_choice = 1'b0;
+    end else if (split_count1 < split_count0) begin
+      first_choice = 1'b1;
+    end else begin
+      first_choice = more_free1;
+    end
+  end
+
+  always_comb begin
+    logic [4:0] count0;
+    logic [4:0] count1;
+    count0 = {1'b0, split_count0} + 5'(!first_choice);
+    count1 = {1'b0, split_count1} + 5'(first_choice);
+    if (count0 < count1) begin
+      second_choice = 1'b0;
+    end else if (count1 < count0) begin
+      second_choice = 1'b1;
+    end else begin
+      second_choice = first_choice ? more_free1_after1 : more_free1_after0;
+    end
+  end
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (fresh_candidate[lane] != 2'b00) begin
+        fresh_prefer[lane] = !fresh_candidate[lane][0];
+      end else begin
+        fresh_prefer[lane] = seen ? second_choice : first_choice;
+        if (fresh_reserve[lane]) begin
+          seen = 1'b1;
+        end
+      end
+    end
+  end
+
+  // plan of the first cycle is kept for later passes
+  assign entries = fresh_entries;
+  assign candidate = first ? fresh_candidate : saved_candidate;
+  assign reserve = first ? fresh_reserve : saved_reserve;
+  assign prefer = first ? fresh_prefer : saved_prefer;
+  assign remaining_now = first ? fresh_slot : remaining;
+
+  // banks each lane needs in this pass
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      want[lane] = candidate[lane];
+      use_reserve[lane] = 1'b0;
+      reserve_bank[lane] = prefer[lane];
+      if (reserve[lane]) begin
+        if (next_valid[prefer[lane]]) begin
+          use_reserve[lane] = 1'b1;
+        end else if (next_valid[!prefer[lane]]) begin
+          use_reserve[lane] = 1'b1;
+          reserve_bank[lane] = !prefer[lane];
+        end
+      end
+      if (use_reserve[lane]) begin
+        want[lane][reserve_bank[lane]] = 1'b1;
+      end
+    end
+  end
+
+  // pass selection: the lowest lane of each bank, or the lowest lane alone when it needs both
+  always_comb begin
+    logic [2:0] lowest;
+    logic       lowest_both;
+    logic [1:0] found;
+    lowest = 3'd0;
+    for (int lane = 7; lane >= 0; lane--) begin
+      if (remaining_now[lane]) begin
+        lowest = 3'(lane);
+      end
+    end
+    lowest_both = remaining_now[lowest] && want[lowest] == 2'b11;
+    found = 2'b00;
+    slot_lane = '0;
+    for (int b = 0; b < 2; b++) begin
+      for (int lane = 7; lane >= 0; lane--) begin
+        if (remaining_now[lane] && want[lane] == 2'(1 << b)) begin
+          found[b] = 1'b1;
+          slot_lane[b] = 3'(lane);
+        end
+      end
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      selected[lane] = remaining_now[lane] && want[lane] == 2'b00;
+    end
+    if (lowest_both) begin
+      taken = 2'b11;
+      slot_lane[0] = lowest;
+      slot_lane[1] = lowest;
+      selected[lowest] = 1'b1;
+    end else begin
+      taken = found;
+      for (int b = 0; b < 2; b++) begin
+        if (found[b]) begin
+          selected[slot_lane[b]] = 1'b1;
+        end
+      end
+    end
+    for (int b = 0; b < 2; b++) begin
+      slot_read[b] = taken[b] && entries[16*slot_lane[b] + ENTRY_SPLIT] && entries[16*slot_lane[b] + ENTRY_BANK] == 1'(b);
+      slot_reserved[b] = taken[b] && use_reserve[slot_lane[b]] && reserve_bank[slot_lane[b]] == 1'(b);
+    end
+  end
+
+  assign last = (remaining_now & ~selected) == 8'd0;
+  assign accept = !valid || last;
+
+  // pass to P3
+  always_comb begin
+    pass_out.valid = valid;
+    pass_out.op = op;
+    pass_out.first_pass = first;
+    pass_out.last_pass = last;
+    pass_out.lanes = selected | (first ? plain : 8'd0);
+    pass_out.entries = entries;
+    pass_out.slot_valid = taken;
+    pass_out.slot_lane = slot_lane;
+    pass_out.slot_reserved = slot_reserved;
+    pass_out.slot_pointer = next_pointer;
+  end
+
+  assign take = valid ? slot_reserved : 2'b00;
+
+  // fragment reads on port A
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      fragment_read[b] = valid && slot_read[b];
+      fragment_address[b] = entries[16*slot_lane[b] +: 9];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= 1'b0;
+      first <= 1'b0;
+      remaining <= 8'd0;
+    end else if (accept) begin
+      valid <= p1_valid;
+      first <= 1'b1;
+      remaining <= 8'd0;
+    end else begin
+      first <= 1'b0;
+      remaining <= remaining_now & ~selected;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      op <= p1_op;
+      pending <= pending_next;
+      source <= source_p1;
+    end else begin
+      source <= source_held;
+    end
+    if (first) begin
+      saved_entries <= fresh_entries;
+      saved_candidate <= fresh_candidate;
+      saved_reserve <= fresh_reserve;
+      saved_prefer <= fresh_prefer;
+    end
+    more_free1 <= free_count1 > free_count0;
+    more_free1_after0 <= {1'b0, free_count1} + 11'd1 > {1'b0, free_count0};
+    more_free1_after1 <= {1'b0, free_count1} > {1'b0, free_count0} + 11'd1;
+  end
+
+endmodule

@@ -1,0 +1,516 @@
+module wcb_slice_update
+  import wcb_pkg::*;
+  import wcb_slice_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  slice_pass_t       pass_in,
+  input  logic [1:0][31:0]  fragment_data,
+  input  logic [3:0]        history_valid,
+  input  logic [3:0][7:0]   history_groups,
+  input  logic [3:0][7:0]   history_written,
+  input  logic [3:0][127:0] history_results,
+  input  logic              stat_clear,
+  output slice_pass_t       p3_pass,
+  output slice_pass_t       p4_pass,
+  output logic              history_push,
+  output logic              history_update,
+  output logic [7:0]        history_group,
+  output logic [7:0]        history_lanes,
+  output logic [127:0]      history_entries,
+  output logic [3:0]        index_write,
+  output logic [7:0]        index_address,
+  output logic [127:0]      index_data,
+  output logic [127:0]      index_mask,
+  output logic [1:0]        fragment_write,
+  output logic [1:0][8:0]   fragment_address,
+  output logic [1:0][31:0]  fragment_write_data,
+  output logic [1:0][31:0]  fragment_mask,
+  output logic [1:0][1:0]   release_valid,
+  output logic [1:0][8:0]   free_pointer,
+  output logic [1:0][8:0]   return_pointer,
+  output logic              res_valid,
+  output logic [63:0]       res_data,
+  output logic [15:0]       stat_clamp,
+  output logic [15:0]       stat_dry,
+  output logic [10:0]       stat_held
+);
+
+  logic              p3_valid;
+  slice_pass_t       p3_body;
+  logic              p4_valid;
+  slice_pass_t       p4_body;
+  logic [3:0]        history_hit_next;
+  logic [3:0][7:0]   written_next;
+  logic [7:0][4:0]   source_next;
+  logic [7:0][4:0]   source;
+  logic [1:0][4:0]   slot_source;
+  logic [1:0][3:0][15:0] slot_history;
+  logic [7:0]        p3_in_range;
+  logic [63:0]       p3_lane_mask;
+  logic [1:0][15:0]  slot_entry_base;
+  logic [1:0]        freed_seen;
+  logic [1:0]        returned_seen;
+  logic [1:0][8:0]   freed_pointer;
+  logic [1:0][8:0]   returned_pointer;
+  logic [1:0]        newer_match;
+  logic [1:0]        older_match;
+  logic [1:0]        newer_match_next;
+  logic [1:0]        older_match_next;
+  slice_write_t [1:0] last_write;
+  slice_write_t [1:0] older_write;
+
+  logic [7:0]        in_range;
+  logic [63:0]       lane_mask;
+  logic              stencil_op;
+  logic              cover_op;
+  logic [127:0]      entries;
+  logic [7:0]        uniform;
+  logic [7:0]        partial;
+  logic [7:0]        would_split;
+  logic [10:0]       held;
+  logic [3:0]        room;
+  logic [7:0]        admitted_fresh;
+  logic [7:0]        admitted_saved;
+  logic [7:0]        admitted;
+  logic [3:0]        admitted_count;
+  logic [3:0]        refused_count;
+
+  logic [1:0][15:0]  slot_entry_in;
+  logic [1:0]        slot_split;
+  logic [1:0][7:0]   slot_mask;
+  logic [1:0]        owned;
+  logic [1:0]        fresh;
+  logic [1:0][31:0]  slot_fragment;
+  logic [1:0][4:0]   slot_base;
+  logic [1:0][4:0]   new_base;
+  logic [1:0][31:0]  new_deltas;
+  logic [1:0]        merge;
+  logic [1:0]        clamp;
+  logic [1:0][39:0]  samples;
+  logic [1:0]        written;
+  logic [1:0]        freed;
+  logic [1:0]        returned;
+  logic [1:0]        clamped;
+  logic [1:0][8:0]   write_pointer;
+  logic [1:0][15:0]  slot_entry_out;
+  logic [1:0][7:0]   slot_coverage;
+
+  logic [127:0]      new_entries;
+  logic [63:0]       pass_coverage;
+  logic [63:0]       coverage;
+  logic [63:0]       coverage_next;
+  logic [10:0]       held_count;
+  logic [1:0]        release_count;
+  logic [1:0]        release_next;
+
+  // P3 and P4 pass registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p3_valid <= 1'b0;
+      p4_valid <= 1'b0;
+    end else begin
+      p3_valid <= pass_in.valid;
+      p4_valid <= p3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p3_body <= pass_in;
+    p4_body <= p3_body;
+    newer_match <= newer_match_next;
+    older_match <= older_match_next;
+    source <= source_next;
+    for (int b = 0; b < 2; b++) begin
+      slot_source[b] <= source_next[p3_pass.slot_lane[b]];
+    end
+    for (int b = 0; b < 2; b++) begin
+      logic [2:0] lane;
+      lane = p3_pass.slot_lane[b];
+      if (p4_pass.valid && p4_pass.lanes[lane]) begin
+        slot_history[b][0] <= new_entries[16*lane +: 16];
+      end else begin
+        slot_history[b][0] <= history_results[0][16*lane +: 16];
+      end
+      for (int e = 1; e < 4; e++) begin
+        if (p4_pass.valid && p4_pass.first_pass) begin
+          slot_history[b][e] <= history_results[e-1][16*lane +: 16];
+        end else begin
+          slot_history[b][e] <= history_results[e][16*lane +: 16];
+        end
+      end
+    end
+    in_range <= p3_in_range;
+    lane_mask <= p3_lane_mask;
+    for (int b = 0; b < 2; b++) begin
+      slot_entry_base[b] <= p3_pass.entries[16*p3_pass.slot_lane[b] +: 16];
+      slot_mask[b] <= p3_lane_mask[8*p3_pass.slot_lane[b] +: 8];
+    end
+  end
+
+  always_comb begin
+    p3_pass = p3_body;
+    p3_pass.valid = p3_valid;
+    p4_pass = p4_body;
+    p4_pass.valid = p4_valid;
+  end
+
+  // fragment forwarding by pixel, matched one stage early
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      newer_match_next[b] = p3_pass.slot_valid[b] && p4_pass.valid && p4_pass.slot_valid[b]
+                         && p4_pass.op.group == p3_pass.op.group
+                         && p4_pass.slot_lane[b] == p3_pass.slot_lane[b];
+      older_match_next[b] = p3_pass.slot_valid[b] && last_write[b].valid
+                         && last_write[b].group == p3_pass.op.group
+                         && last_write[b].lane == p3_pass.slot_lane[b];
+    end
+  end
+
+  // lane masks and history matches one stage early
+  wcb_slice_lane_mask u_lane_mask (
+    .first_lane(p3_pass.op.first_lane),
+    .last_lane(p3_pass.op.last_lane),
+    .first_mask(p3_pass.op.first_mask),
+    .last_mask(p3_pass.op.last_mask),
+    .in_range(p3_in_range),
+    .lane_mask(p3_lane_mask)
+  );
+
+  always_comb begin
+    logic push;
+    push = p4_pass.valid && p4_pass.first_pass;
+    history_hit_next[0] = push ? p4_pass.op.group == p3_pass.op.group : history_valid[0] && history_groups[0] == p3_pass.op.group;
+    for (int e = 1; e < 4; e++) begin
+      if (push) begin
+        history_hit_next[e] = history_valid[e-1] && history_groups[e-1] == p3_pass.op.group;
+      end else begin
+        history_hit_next[e] = history_valid[e] && history_groups[e] == p3_pass.op.group;
+      end
+    end
+  end
+
+  always_comb begin
+    logic push;
+    push = p4_pass.valid && p4_pass.first_pass;
+    if (push) begin
+      written_next[0] = p4_pass.lanes;
+    end else if (p4_pass.valid) begin
+      written_next[0] = history_written[0] | p4_pass.lanes;
+    end else begin
+      written_next[0] = history_written[0];
+    end
+    for (int e = 1; e < 4; e++) begin
+      written_next[e] = push ? history_written[e-1] : history_written[e];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      source_next[lane] = 5'b10000;
+      for (int e = 3; e >= 0; e--) begin
+        if (history_hit_next[e] && written_next[e][lane]) begin
+          source_next[lane] = 5'(1 << e);
+        end
+      end
+    end
+  end
+
+  assign stencil_op = p4_pass.valid && p4_pass.op.kind == OP_STENCIL;
+  assign cover_op = p4_pass.valid && p4_pass.op.kind == OP_COVER;
+
+  // final index forwarding
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      entries[16*lane +: 16] = {16{source[lane][4]}} & p4_pass.entries[16*lane +: 16];
+      for (int e = 0; e < 4; e++) begin
+        entries[16*lane +: 16] = entries[16*lane +: 16] | ({16{source[lane][e]}} & history_results[e][16*lane +: 16]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [7:0] mask;
+      mask = lane_mask[8*lane +: 8];
+      uniform[lane] = !entries[16*lane + ENTRY_SPLIT];
+      partial[lane] = in_range[lane] && mask != 8'h00 && mask != 8'hFF;
+      would_split[lane] = stencil_op && partial[lane] && p4_pass.op.inc != 5'd0 && uniform[lane];
+    end
+  end
+
+  // pool admission in lane order from the in-order count
+  assign held = held_count - 11'(release_count);
+
+  always_comb begin
+    logic [10:0] space;
+    space = 11'(FRAG_CAPACITY) - held;
+    room = (space > 11'd8) ? 4'd8 : space[3:0];
+  end
+
+  always_comb begin
+    logic [3:0] rank;
+    rank = 4'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      admitted_fresh[lane] = would_split[lane] && rank < room;
+      if (would_split[lane]) begin
+        rank = rank + 4'd1;
+      end
+    end
+  end
+
+  assign admitted = p4_pass.first_pass ? admitted_fresh : admitted_saved;
+
+  always_comb begin
+    admitted_count = 4'd0;
+    refused_count = 4'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (admitted_fresh[lane]) begin
+        admitted_count = admitted_count + 4'd1;
+      end
+      if (would_split[lane] && !admitted_fresh[lane]) begin
+        refused_count = refused_count + 4'd1;
+      end
+    end
+    if (!p4_pass.first_pass) begin
+      admitted_count = 4'd0;
+      refused_count = 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p4_pass.valid && p4_pass.first_pass) begin
+      admitted_saved <= admitted_fresh;
+    end
+  end
+
+  // one split pixel per bank and pass
+  for (genvar b = 0; b < 2; b++) begin : g_slot
+    // history of the slot pixel is picked one stage early, the newest entry from the update itself
+    always_comb begin
+      slot_entry_in[b] = {16{slot_source[b][4]}} & slot_entry_base[b];
+      for (int e = 0; e < 4; e++) begin
+        slot_entry_in[b] = slot_entry_in[b] | ({16{slot_source[b][e]}} & slot_history[b][e]);
+      end
+    end
+
+    assign slot_split[b] = slot_entry_in[b][ENTRY_SPLIT];
+    assign owned[b] = p4_pass.slot_valid[b] && slot_split[b] && slot_entry_in[b][ENTRY_BANK] == 1'(b);
+    assign fresh[b] = stencil_op && p4_pass.slot_valid[b] && !slot_split[b]
+                   && admitted[p4_pass.slot_lane[b]] && p4_pass.slot_reserved[b];
+
+    // a uniform pixel enters the update as a split one with zero deltas
+    always_comb begin
+      if (!slot_split[b]) begin
+        slot_fragment[b] = 32'd0;
+      end else if (newer_match[b] && last_write[b].valid) begin
+        slot_fragment[b] = last_write[b].data;
+      end else if (older_match[b] && older_write[b].valid) begin
+        slot_fragment[b] = older_write[b].data;
+      end else begin
+        slot_fragment[b] = fragment_data[b];
+      end
+    end
+
+    assign slot_base[b] = slot_entry_in[b][ENTRY_SPLIT] ? slot_entry_in[b][14:10] : slot_entry_in[b][4:0];
+
+    wcb_slice_sample_update u_sample_update (
+      .base(slot_base[b]),
+      .deltas(slot_fragment[b]),
+      .mask(slot_mask[b]),
+      .inc(stencil_op ? p4_pass.op.inc : 5'd0),
+      .new_base(new_base[b]),
+      .new_deltas(new_deltas[b]),
+      .merge(merge[b]),
+      .clamp(clamp[b]),
+      .samples(samples[b])
+    );
+
+    assign written[b] = stencil_op && ((owned[b] && !merge[b]) || fresh[b]);
+    assign freed[b] = owned[b] && (cover_op || (stencil_op && merge[b]));
+    assign returned[b] = p4_pass.valid && p4_pass.slot_reserved[b] && !fresh[b];
+    assign clamped[b] = stencil_op && (owned[b] || fresh[b]) && clamp[b];
+    assign write_pointer[b] = owned[b] ? slot_entry_in[b][8:0] : p4_pass.slot_pointer[b];
+    assign slot_entry_out[b] = merge[b] ? {11'd0, new_base[b]} : {1'b1, new_base[b], 1'(b), write_pointer[b]};
+
+    always_comb begin
+      for (int s = 0; s < 8; s++) begin
+        if (p4_pass.op.rule) begin
+          slot_coverage[b][s] = slot_mask[b][s] && samples[b][5*s];
+        end else begin
+          slot_coverage[b][s] = slot_mask[b][s] && samples[b][5*s +: 5] != 5'd0;
+        end
+      end
+    end
+
+    // the enable comes from the pass to meet the macro's setup on MEN, and a merge only clears the mask
+    assign fragment_write[b] = stencil_op && p4_pass.slot_valid[b];
+    assign fragment_address[b] = write_pointer[b];
+    assign fragment_write_data[b] = new_deltas[b];
+    assign fragment_mask[b] = {32{written[b]}};
+
+    assign release_valid[b] = {returned_seen[b], freed_seen[b]};
+    assign free_pointer[b] = freed_pointer[b];
+    assign return_pointer[b] = returned_pointer[b];
+  end
+
+  // new index entries and coverage of every lane
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [15:0] entry;
+      logic [7:0]  mask;
+      logic [4:0]  count;
+      logic        handled0;
+      logic        handled1;
+      logic        hit;
+      entry = entries[16*lane +: 16];
+      mask = lane_mask[8*lane +: 8];
+      count = entry[4:0];
+      handled0 = p4_pass.slot_valid[0] && p4_pass.slot_lane[0] == 3'(lane) && (owned[0] || fresh[0]);
+      handled1 = p4_pass.slot_valid[1] && p4_pass.slot_lane[1] == 3'(lane) && (owned[1] || fresh[1]);
+      if (cover_op) begin
+        new_entries[16*lane +: 16] = 16'd0;
+      end else if (handled0) begin
+        new_entries[16*lane +: 16] = slot_entry_out[0];
+      end else if (handled1) begin
+        new_entries[16*lane +: 16] = slot_entry_out[1];
+      end else if (uniform[lane]) begin
+        if (mask == 8'hFF || (partial[lane] && $countones(mask) > 4)) begin
+          new_entries[16*lane +: 16] = {11'd0, count + p4_pass.op.inc};
+        end else begin
+          new_entries[16*lane +: 16] = entry;
+        end
+      end else begin
+        if (mask == 8'hFF) begin
+          new_entries[16*lane +: 16] = {entry[15], entry[14:10] + p4_pass.op.inc, entry[9:0]};
+        end else begin
+          new_entries[16*lane +: 16] = entry;
+        end
+      end
+
+      hit = p4_pass.op.rule ? count[0] : count != 5'd0;
+      if (!cover_op || !p4_pass.lanes[lane]) begin
+        pass_coverage[8*lane +: 8] = 8'd0;
+      end else if (handled0) begin
+        pass_coverage[8*lane +: 8] = slot_coverage[0];
+      end else if (handled1) begin
+        pass_coverage[8*lane +: 8] = slot_coverage[1];
+      end else begin
+        pass_coverage[8*lane +: 8] = mask & {8{hit}};
+      end
+    end
+  end
+
+  // index write on port B, one mask bit group per pixel
+  always_comb begin
+    for (int macro = 0; macro < 4; macro++) begin
+      index_write[macro] = p4_pass.valid && p4_pass.lanes[2*macro +: 2] != 2'b00;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      index_mask[16*lane +: 16] = {16{p4_pass.lanes[lane]}};
+    end
+  end
+
+  assign index_address = p4_pass.op.group;
+  assign index_data = new_entries;
+
+  // history of the last ops
+  assign history_push = p4_pass.valid && p4_pass.first_pass;
+  assign history_update = p4_pass.valid && !p4_pass.first_pass;
+  assign history_group = p4_pass.op.group;
+  assign history_lanes = p4_pass.lanes;
+  assign history_entries = new_entries;
+
+  // last two fragment writes of each bank, aged every cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_write <= '0;
+      older_write <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        last_write[b].valid <= written[b];
+        last_write[b].group <= p4_pass.op.group;
+        last_write[b].lane <= p4_pass.slot_lane[b];
+        last_write[b].data <= new_deltas[b];
+      end
+      older_write <= last_write;
+    end
+  end
+
+  // result of a cover or empty op after its last pass
+  assign coverage_next = (p4_pass.first_pass ? 64'd0 : coverage) | pass_coverage;
+
+  always_ff @(posedge clk) begin
+    if (p4_pass.valid) begin
+      coverage <= coverage_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      res_data <= 64'd0;
+    end else begin
+      res_valid <= p4_pass.valid && p4_pass.last_pass && p4_pass.op.kind != OP_STENCIL;
+      if (p4_pass.valid && p4_pass.last_pass && p4_pass.op.kind != OP_STENCIL) begin
+        res_data <= coverage_next;
+      end
+    end
+  end
+
+  // pointers go back to the free maps a cycle later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freed_seen <= 2'b00;
+      returned_seen <= 2'b00;
+    end else begin
+      freed_seen <= freed;
+      returned_seen <= returned;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      freed_pointer[b] <= slot_entry_in[b][8:0];
+      returned_pointer[b] <= p4_pass.slot_pointer[b];
+    end
+  end
+
+  // split pixels held, frees counted one cycle late
+  assign release_next = 2'(freed[0]) + 2'(freed[1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_count <= 11'd0;
+      release_count <= 2'd0;
+      stat_held <= 11'd0;
+    end else begin
+      held_count <= held_count + 11'(admitted_count) - 11'(release_count);
+      release_count <= release_next;
+      stat_held <= held;
+    end
+  end
+
+  // sticky counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_clamp <= 16'd0;
+      stat_dry <= 16'd0;
+    end else if (stat_clear) begin
+      stat_clamp <= 16'd0;
+      stat_dry <= 16'd0;
+    end else begin
+      if ({1'b0, stat_clamp} + 17'(clamped[0]) + 17'(clamped[1]) > 17'hFFFF) begin
+        stat_clamp <= 16'hFFFF;
+      end else begin
+        stat_clamp <= stat_clamp + 16'(clamped[0]) + 16'(clamped[1]);
+      end
+      if ({1'b0, stat_dry} + 17'(refused_count) > 17'hFFFF) begin
+        stat_dry <= 16'hFFFF;
+      end else begin
+        stat_dry <= stat_dry + 16'(refused_count);
+      end
+    end
+  end
+
+endmodule
