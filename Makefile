@@ -1,0 +1,30 @@
+THREADS ?= 4
+SIGNOFF ?= signoff
+CI_OUT := build/ci
+
+.PHONY: all bench bench-slice mutants early check-model ci
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+
+# rtl and bench checks of the sign-off command, each in its own folder
+bench:
+	$(SIGNOFF) run signoff/wcb_top.toml --only lock,design,bench --out $(CI_OUT)/top_bench
+
+bench-slice:
+	$(SIGNOFF) run signoff/wcb_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_bench
+
+mutants:
+	$(SIGNOFF) run signoff/wcb_top.toml --only mutants --out $(CI_OUT)/top_mutants
+
+# constraints and taps on the placed layouts
+early: build/wcb_slice/5_place.def build/wcb_top/5_place.def
+	$(SIGNOFF) run signoff/wcb_slice.toml --early build/wcb_slice/5_place.def --out $(CI_OUT)/slice_early
+	$(SIGNOFF) run signoff/wcb_top.toml --early build/wcb_top/5_place.def --out $(CI_OUT)/top_early
+
+check-model:
+	python3 -m unittest discover -s model
+
+ci: check-model bench bench-slice place check-floorplan eqcheck-place early

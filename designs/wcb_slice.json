@@ -1,0 +1,80 @@
+{
+  "top": "wcb_slice",
+  "files": [
+    "rtl/wcb_pkg.sv",
+    "rtl/wcb_slice_pkg.sv",
+    "rtl/wcb_sram_2p_256x32.sv",
+    "rtl/wcb_sram_2p_512x32.sv",
+    "rtl/wcb_clock_gate.sv",
+    "rtl/wcb_slice_lane_mask.sv",
+    "rtl/wcb_slice_sample_update.sv",
+    "rtl/wcb_slice_history.sv",
+    "rtl/wcb_slice_free_map.sv",
+    "rtl/wcb_slice_plan.sv",
+    "rtl/wcb_slice_update.sv",
+    "rtl/wcb_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "wcb_tb",
+    "files": [
+      "rtl/wcb_sync.sv",
+      "rtl/wcb_reset_sync.sv",
+      "rtl/wcb_clear_cdc.sv",
+      "rtl/wcb_snapshot_cdc.sv",
+      "rtl/wcb_span_queue.sv",
+      "rtl/wcb_distributor.sv",
+      "rtl/wcb_feeder.sv",
+      "rtl/wcb_collector.sv",
+      "rtl/wcb_cov_merge.sv",
+      "rtl/wcb_tex_pipe.sv",
+      "rtl/wcb_ahb_regs.sv",
+      "rtl/wcb_top.sv",
+      "tb/wcb_tb_pkg.sv",
+      "tb/wcb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=directed",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/wcb_ref.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/wcb_slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

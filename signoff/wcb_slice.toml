@@ -1,0 +1,27 @@
+include = "signoff/wcb_slice.limits.toml"
+design = "designs/wcb_slice.json"
+
+[files]
+synth = "build/wcb_slice/synth.v"
+def = "build/wcb_slice/5_place.def"
+gds = "build/wcb_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wcb_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wcb_slice/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"

@@ -1,0 +1,49 @@
+include = "signoff/wcb_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/wcb_top/synth.v"
+def = "build/wcb_top/5_place.def"
+gds = "build/wcb_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wcb_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wcb_top/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "wcb_slice"
+lef = "build/wcb_slice/wcb_slice.lef"
+gds = "build/wcb_slice/final.gds"
+lib = { slow = "build/wcb_slice/wcb_slice_slow.lib", typical = "build/wcb_slice/wcb_slice_typ.lib", fast = "build/wcb_slice/wcb_slice_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted at once and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_snapshot_cdc.request", "u_snapshot_cdc.acknowledge", "u_clear_cdc.request", "core_ready"]
+reason = "request and acknowledge levels of the snapshot and clear handshakes, and the core-ready flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_snapshot_cdc.hold_data*"]
+reason = "the hold register is loaded before the request rises and stays unchanged until the acknowledge returns, and the bus side captures it only on the synchronized request"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
