@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+LIBERTY = [
+    f"{KIT}/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
+    f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib",
+    f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib",
+]
+
+
+def fail(message):
+    sys.exit(f"eqcheck.py: {message}")
+
+
+def drop_outputs(text, top, ports):
+    start = re.search(r"^module\s+" + re.escape(top) + r"\s*\(", text, re.M)
+    if not start:
+        fail(f"module {top} not found in the netlist")
+    header_end = text.index(");", start.end())
+    body_end = text.index("endmodule", header_end)
+    names = [name.strip() for name in text[start.end():header_end].split(",")]
+    missing = [port for port in ports if port not in names]
+    if missing:
+        fail(f"{top} has no port {' '.join(missing)}")
+    header = text[:start.end()] + ", ".join(name for name in names if name not in ports)
+    body = text[header_end:body_end]
+    for port in ports:
+        declaration = re.compile(r"^(\s*)output(\s+(?:wire\s+)?(?:\[[^\]]+\]\s*)?)" + re.escape(port) + r"\s*;", re.M)
+        body, count = declaration.subn(lambda match: match.group(1) + "wire" + match.group(2) + port + ";", body)
+        if count != 1:
+            fail(f"no single output declaration of {port} in {top}")
+    return header + body + text[body_end:]
+
+
+def quoted(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--stages")
+    parser.add_argument("--clock", action="append", required=True)
+    parser.add_argument("--blackbox", action="append", default=[])
+    parser.add_argument("--drop", action="append", default=[])
+    parser.add_argument("--constant", action="append", default=[])
+    parser.add_argument("--include", action="append", default=[])
+    parser.add_argument("--threads", default="4")
+    parser.add_argument("--synthesis", default="gatesyn")
+    parser.add_argument("--checker", default="eqcheck")
+    parser.add_argument("--budget", default="1800")
+    parser.add_argument("sources", nargs="+")
+    args = parser.parse_args()
+
+    # The checker refuses inputs in its own folder and paths through links, so it runs in the real
+    # work folder with every input copied one folder below.
+    sources = [os.path.abspath(source) for source in args.sources]
+    log = os.path.abspath(args.log)
+    work = os.path.realpath(args.work)
+    inputs = os.path.join(work, "in")
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(inputs)
+    if os.path.exists(log):
+        os.remove(log)
+
+    # reference
+    reference = args.synthesis.split() + ["ref", "--top", args.top, "-o", "in/ref.v", "--findings", "in/ref.findings"]
+    for library in LIBERTY:
+        reference += ["--lib", library]
+    for box in args.blackbox:
+        reference += ["--blackbox", box]
+    for port in args.drop:
+        reference += ["--remove-port", port]
+    for folder in args.include:
+        reference += ["-I", os.path.abspath(folder)]
+    result = subprocess.run(reference + sources, cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    with open(os.path.join(work, "ref.log"), "w") as output:
+        output.write(result.stdout)
+    if result.returncode:
+        fail(f"reference failed with exit {result.returncode}, see {work}/ref.log")
+
+    # An x in the reference (a read past the end of an array, an x constant, an undriven net) must let
+    # either value pass, else no netlist can match it. The findings are echoed so that each one is seen.
+    with open(os.path.join(work, "in", "ref.findings")) as findings:
+        loose = [line.strip() for line in findings if line.split()[:1] in (["x"], ["undriven"], ["full_case"], ["parallel_case"])]
+    for line in loose:
+        print(f"reference finding: {line}")
+
+    # candidate
+    with open(args.netlist) as source:
+        text = source.read()
+    if args.drop:
+        text = drop_outputs(text, args.top, args.drop)
+    with open(os.path.join(inputs, "net.v"), "w") as target:
+        target.write(text)
+    hints = []
+    if args.stages:
+        shutil.copytree(args.stages, os.path.join(inputs, "stages"))
+        hints = ["in/stages"]
+
+    # job
+    constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.constant))
+    lines = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        f"liberty_files: {quoted(LIBERTY)}",
+        "mode: replace",
+        f"golden_x: {'dont_care' if loose else 'free'}",
+        "coarse_cells: true",
+        f"clock: {quoted(args.clock)}",
+    ]
+    # With two asynchronous clocks the guard against pulses cannot hold, so it is switched off and
+    # the crossings are left to the sign-off crossing check.
+    if len(args.clock) > 1:
+        lines.append("control_rule: off")
+    if constants:
+        lines.append(f"constants: {{{constants}}}")
+    if hints:
+        lines.append(f"hints: {quoted(hints)}")
+    lines += [f"budget_wall_s: {args.budget}", f"threads: {args.threads}"]
+    with open(os.path.join(work, "job.yaml"), "w") as job:
+        job.write("\n".join(lines) + "\n")
+
+    # check
+    result = subprocess.run(args.checker.split() + ["--config", "job.yaml"], cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    with open(os.path.join(work, "eqcheck.log"), "w") as output:
+        output.write(result.stdout)
+    verdict = [line for line in result.stdout.splitlines() if "Verdict:" in line]
+    print(verdict[-1] if verdict else f"eqcheck gave no verdict (exit {result.returncode})")
+    if result.returncode:
+        fail(f"exit {result.returncode}, see {work}/eqcheck.log")
+    shutil.copyfile(os.path.join(work, "eqcheck.log"), log)
+
+
+main()

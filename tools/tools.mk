@@ -1,0 +1,71 @@
+THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+# tool commands
+SYNTH := gatesyn
+PNR := laypnr
+PNR_RUN := $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+SIM := poppy
+EQCHECK := eqcheck
+EQCHECK_RUN := python3 tools/eqcheck.py --threads $(THREADS) --synthesis $(SYNTH) --checker $(EQCHECK)
+
+LEVELS := wcb_slice wcb_top
+DESIGN_wcb_top := design.json
+DESIGN_wcb_slice := designs/wcb_slice.json
+BLACKBOXES_wcb_top := wcb_slice
+CLOCKS_wcb_top := clk hclk
+CLOCKS_wcb_slice := clk
+
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(1) $(2) 2>/dev/null)
+RTL_wcb_top = $(call design_list,$(DESIGN_wcb_top),files)
+RTL_wcb_slice = $(call design_list,$(DESIGN_wcb_slice),files)
+INC_wcb_top = $(call design_list,$(DESIGN_wcb_top),inc)
+INC_wcb_slice = $(call design_list,$(DESIGN_wcb_slice),inc)
+
+.PHONY: synth eqcheck eqcheck-place FORCE
+
+# synthesis
+synth: build/wcb_slice/synth.v build/wcb_top/synth.v
+
+$(foreach level,$(LEVELS),build/$(level)/synth.stamp): build/%/synth.stamp: FORCE
+	@python3 scripts/content_stamp.py $@ tools/synth.tcl constraints/$*/func.sdc $(DESIGN_$*) $(RTL_$*)
+
+build/%/synth.v: build/%/synth.stamp
+	@rm -f $@
+	$(SYNTH) tools/synth.tcl $* -threads $(THREADS) $(addprefix -blackbox ,$(BLACKBOXES_$*)) \
+	  $(addprefix -include ,$(INC_$*)) $(RTL_$*) > build/$*/synth.log 2>&1 \
+	  || { tail -20 build/$*/synth.log; exit 1; }
+	@cat build/$*/synth.stat
+
+# equivalence against the rtl
+eqcheck: build/wcb_slice/eqcheck.log build/wcb_top/eqcheck.log
+
+$(foreach level,$(LEVELS),build/$(level)/eqcheck.stamp): build/%/eqcheck.stamp: FORCE build/%/synth.v
+	@python3 scripts/content_stamp.py $@ tools/eqcheck.py build/$*/synth.v $(DESIGN_$*) $(RTL_$*)
+
+build/%/eqcheck.log: build/%/eqcheck.stamp
+	$(EQCHECK_RUN) --top $* --netlist build/$*/synth.v --stages build/$*/stages --work build/$*/eqcheck --log $@ \
+	  $(addprefix --clock ,$(CLOCKS_$*)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) \
+	  --constant scan_en=0 --drop scan_out $(addprefix --include ,$(INC_$*)) $(RTL_$*)
+
+# equivalence of the placed netlist
+eqcheck-place: build/wcb_slice/eqcheck_place.log build/wcb_top/eqcheck_place.log
+
+LEF_wcb_top = build/wcb_slice/wcb_slice.lef
+
+$(foreach level,$(LEVELS),build/$(level)/place_netlist.stamp): build/%/place_netlist.stamp: FORCE
+	@python3 scripts/content_stamp.py $@ tools/def_netlist.tcl build/$*/5_place.def $(LEF_$*)
+
+build/%/5_place.v: build/%/place_netlist.stamp
+	LEVEL=$* EXTRA_LEF="$(LEF_$*)" $(PNR_RUN) tools/def_netlist.tcl > build/$*/5_place_netlist.log 2>&1 \
+	  || { tail -20 build/$*/5_place_netlist.log; exit 1; }
+
+$(foreach level,$(LEVELS),build/$(level)/eqcheck_place.stamp): build/%/eqcheck_place.stamp: FORCE build/%/5_place.v build/%/synth.v
+	@python3 scripts/content_stamp.py $@ tools/eqcheck.py build/$*/5_place.v $(DESIGN_$*) $(RTL_$*)
+
+build/%/eqcheck_place.log: build/%/eqcheck_place.stamp
+	$(EQCHECK_RUN) --top $* --netlist build/$*/5_place.v --stages build/$*/stages --work build/$*/eqcheck_place --log $@ \
+	  $(addprefix --clock ,$(CLOCKS_$*)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) \
+	  --constant scan_en=0 --drop scan_out $(addprefix --include ,$(INC_$*)) $(RTL_$*)
