@@ -71,7 +71,8 @@
   "model": "model/wcb_ref.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "wcb_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
