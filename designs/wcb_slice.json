@@ -53,7 +53,17 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=directed",
-      "+test=workload"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=stalls +seed=3",
+      "+test=pool +seed=4",
+      "+test=resets +seed=5",
+      "+test=cdc +seed=6",
+      "+test=registers +seed=7",
+      "+test=latency",
+      "+test=workload",
+      "+test=vectors",
+      "+test=resets +seed=8"
     ]
   },
   "spec": "doc/specification.rst",
