@@ -3,6 +3,8 @@ THREADS ?= 4
 VIEWER ?= openroad
 SDC_DIR ?= constraints
 IMAGES ?= runs/img
+IMAGE_WIDTH_wcb_slice := 300
+IMAGE_WIDTH_wcb_top := 640
 
 LAYOUT_COMMON := flow/lib/kit.tcl flow/lib/geometry.tcl
 SLICE_ABSTRACT := $(BUILD)/wcb_slice/wcb_slice.lef $(foreach corner,slow typ fast,$(BUILD)/wcb_slice/wcb_slice_$(corner).lib)
@@ -14,44 +16,54 @@ layout_run = cd $(CURDIR) && LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) S
 # stages of one level: level, extra floorplan inputs, block LEFs for the check
 define layout_level
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $(2) FORCE
-	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/lib/tracks.tcl \
-	  flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl
+	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/lib/tracks.tcl \
+	  flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$$(call layout_run,$(1),floorplan)
 
 $(BUILD)/$(1)/scan_swap.stamp: $(BUILD)/$(1)/1_floorplan.odb FORCE
-	@python3 scripts/content_stamp.py $$@ $$< $(LAYOUT_COMMON) flow/lib/scan_swap.tcl
+	@python3 scripts/content_stamp.py $$@ $$< $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/lib/scan_swap.tcl
 $(BUILD)/$(1)/2_scan_swap.odb: $(BUILD)/$(1)/scan_swap.stamp
 	$$(call layout_run,$(1),scan_swap)
 
 $(BUILD)/$(1)/grid.stamp: $(BUILD)/$(1)/2_scan_swap.odb FORCE
-	@python3 scripts/content_stamp.py $$@ $$< $(LAYOUT_COMMON) flow/lib/grid.tcl flow/$(1)/grid.tcl
+	@python3 scripts/content_stamp.py $$@ $$< $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/lib/grid.tcl flow/$(1)/grid.tcl
 $(BUILD)/$(1)/3_grid.odb: $(BUILD)/$(1)/grid.stamp
 	$$(call layout_run,$(1),grid)
 
-$(BUILD)/$(1)/global_place.stamp: $(BUILD)/$(1)/3_grid.odb FORCE
-	@python3 scripts/content_stamp.py $$@ $$< $(LAYOUT_COMMON) flow/lib/global_place.tcl
+$(BUILD)/$(1)/global_place.stamp: $(BUILD)/$(1)/3_grid.odb $(SDC_DIR)/$(1)/func.sdc FORCE
+	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/lib/global_place.tcl
 $(BUILD)/$(1)/4_1_global.odb: $(BUILD)/$(1)/global_place.stamp
-	$$(call layout_run,$(1),global_place)
+	$$(call layout_run,$(1),global_place,$(SDC_DIR)/$(1)/func.sdc)
 
 $(BUILD)/$(1)/scan_stitch.stamp: $(BUILD)/$(1)/4_1_global.odb FORCE
-	@python3 scripts/content_stamp.py $$@ $$< $(LAYOUT_COMMON) flow/lib/scan_stitch.tcl
+	@python3 scripts/content_stamp.py $$@ $$< $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/lib/scan_stitch.tcl
 $(BUILD)/$(1)/4_2_stitch.odb: $(BUILD)/$(1)/scan_stitch.stamp
 	$$(call layout_run,$(1),scan_stitch)
 
-$(BUILD)/$(1)/detail_place.stamp: $(BUILD)/$(1)/4_2_stitch.odb $(SDC_DIR)/$(1)/func.sdc FORCE
-	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/lib/detail_place.tcl
+$(BUILD)/$(1)/repair_design.stamp: $(BUILD)/$(1)/4_2_stitch.odb $(SDC_DIR)/$(1)/func.sdc FORCE
+	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/lib/repair_design.tcl
+$(BUILD)/$(1)/4_3_resize.odb: $(BUILD)/$(1)/repair_design.stamp
+	$$(call layout_run,$(1),repair_design,$(SDC_DIR)/$(1)/func.sdc)
+
+$(BUILD)/$(1)/repair_timing.stamp: $(BUILD)/$(1)/4_3_resize.odb $(SDC_DIR)/$(1)/func.sdc FORCE
+	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/lib/repair_timing.tcl
+$(BUILD)/$(1)/4_4_repair.odb: $(BUILD)/$(1)/repair_timing.stamp
+	$$(call layout_run,$(1),repair_timing,$(SDC_DIR)/$(1)/func.sdc)
+
+$(BUILD)/$(1)/detail_place.stamp: $(BUILD)/$(1)/4_4_repair.odb $(SDC_DIR)/$(1)/func.sdc FORCE
+	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/lib/detail_place.tcl
 $(BUILD)/$(1)/5_place.odb $(BUILD)/$(1)/5_place.def &: $(BUILD)/$(1)/detail_place.stamp
 	$$(call layout_run,$(1),detail_place,$(SDC_DIR)/$(1)/func.sdc)
 
 $(IMAGES)/$(1)_place.png: $(BUILD)/$(1)/5_place.def flow/lib/picture.tcl
 	@mkdir -p $(IMAGES)
 	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) \
-	  DEF_FILE=$$< IMAGE_FILE=$$@ $(VIEWER) -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+	  DEF_FILE=$$< IMAGE_FILE=$$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) $(VIEWER) -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
-check-floorplan-$(1): $(BUILD)/$(1)/5_place.def $(BUILD)/$(1)/4_1_global.odb $(3)
+check-floorplan-$(1): $(BUILD)/$(1)/5_place.def $(BUILD)/$(1)/3_grid.odb $(3)
 	python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/5_place.def \
-	  --start-def $(BUILD)/$(1)/4_1_global.def --setup flow/$(1)/setup.tcl $(addprefix --lef ,$(3))
+	  --start-def $(BUILD)/$(1)/3_grid.def --setup flow/$(1)/setup.tcl $(addprefix --lef ,$(3))
 endef
 
 $(eval $(call layout_level,wcb_slice,))

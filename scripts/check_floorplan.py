@@ -323,23 +323,25 @@ class Checker:
             net = self.pin_of[(owner, follow)]
         return None
 
-    def successors(self, net, seen):
+    def successors(self, net, seen, inverted=False):
+        # Repair may drive a scan input through a pair of inverters, one of them shared with mission logic.
         found = []
         for owner, pin in self.layout.nets.get(net, []):
             if owner == "PIN":
-                if pin.startswith("scan_out"):
+                if pin.startswith("scan_out") and not inverted:
                     found.append(("PIN", pin))
                 continue
             master = self.layout.components[owner]["master"]
-            if master in SCAN_FLOPS and pin == "SCD":
+            if master in SCAN_FLOPS and pin == "SCD" and not inverted:
                 found.append((owner, "Q"))
-            elif self.masters[master].block and pin == "scan_in":
+            elif self.masters[master].block and pin == "scan_in" and not inverted:
                 found.append((owner, "scan_out"))
-            elif master.startswith("sg13g2_buf_") and pin == "A" and (owner, "X") in self.pin_of:
-                following = self.pin_of[(owner, "X")]
-                if following not in seen:
+            elif master.startswith(("sg13g2_buf_", "sg13g2_inv_")) and pin == "A":
+                output = "X" if master.startswith("sg13g2_buf_") else "Y"
+                following = self.pin_of.get((owner, output))
+                if following is not None and following not in seen:
                     seen.add(following)
-                    found += self.successors(following, seen)
+                    found += self.successors(following, seen, inverted != (output == "Y"))
         return found
 
     def scan(self):

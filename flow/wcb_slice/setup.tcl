@@ -2,7 +2,7 @@ set hard_blocks {}
 
 # floorplan
 set utilization 0.62
-set aspect 1.72
+set aspect 2.0
 set core_margin {4.80 3.78}
 set macro_halo 5.0
 set pin_channel 40.0
@@ -23,3 +23,8 @@ set synchroniser_first_stage {*stage1*}
 
 # placement
 set place_density 0.70
+
+# repair
+# Setup is repaired 0.3 ns past zero, because slack reads worse once the tree is built and the wires are routed.
+set setup_margin 0.3
+set longest_buffer_row 3

@@ -12,7 +12,10 @@ set column_width [snap [expr {3 * $side_halo + $queue_depth + $column_logic}] 0.
 set row_width [expr {4 * $slice_width + 2 * $slice_channel + $column_width}]
 set core_width [expr {ceil($row_width / 0.48) * 0.48}]
 set band_height [expr {ceil(($slice_height + 2 * $slice_halo) / $row) * $row}]
-set column_free [expr {$column_logic * $band_height}]
+
+# free rows of the column: its width less the cut at both slices, less the queue macros and their cut
+set macro_keepout [expr {2 * ($queue_depth + $side_halo) * ($queue_length + 2 * $slice_halo)}]
+set column_free [expr {($column_width - 2 * $side_halo) * $band_height - $macro_keepout}]
 
 # strips at the utilization over the full core width
 set south_area 0.0

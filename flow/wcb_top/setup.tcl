@@ -32,3 +32,8 @@ set synchroniser_first_stage {*stage1*}
 
 # placement
 set place_density 0.72
+
+# repair
+# Setup is repaired 0.3 ns past zero, because slack reads worse once the tree is built and the wires are routed.
+set setup_margin 0.3
+set longest_buffer_row 3

@@ -1,0 +1,15 @@
+source [file join [file dirname [info script]] kit.tcl]
+open_stage 4_2_stitch
+read_sdc $::env(SDC_FILE)
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+report_progress "before repair"
+
+# slew, load and fanout, the scan enable among them
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_progress "repair_design"
+
+save_stage 4_3_resize
