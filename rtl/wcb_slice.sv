@@ -34,9 +34,9 @@ module wcb_slice
   logic              op_fire;
   slice_op_t [1:0]   buffer;
   logic [1:0]        buffer_count;
-  logic              buffer_push;
-  logic              buffer_pop;
   logic [1:0]        buffer_count_next;
+  logic [1:0]        count_if_free;
+  logic [1:0]        count_if_held;
 
   logic              p0_valid;
   slice_op_t         p0_op;
@@ -48,6 +48,8 @@ module wcb_slice
   logic              p1_free;
   logic              p2_accept;
   logic [3:0]        credits;
+  logic [3:0]        credits_kept;
+  logic [3:0]        credits_spent;
   logic              needs_credit;
 
   logic              init_active;
@@ -111,9 +113,11 @@ module wcb_slice
   // two-entry buffer in front of P0, bypassed when empty
   assign p0_free = !p0_valid || p0_advance;
   assign p0_load = p0_free && (buffer_count != 2'd0 || op_fire);
-  assign buffer_pop = p0_free && buffer_count != 2'd0;
-  assign buffer_push = op_fire && !(p0_free && buffer_count == 2'd0);
-  assign buffer_count_next = buffer_count + 2'(buffer_push) - 2'(buffer_pop);
+
+  // buffer count and ready
+  assign count_if_free = (buffer_count == 2'd0) ? 2'd0 : buffer_count - 2'd1 + 2'(op_fire);
+  assign count_if_held = buffer_count + 2'(op_fire);
+  assign buffer_count_next = p0_free ? count_if_free : count_if_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,16 +125,17 @@ module wcb_slice
       op_ready <= 1'b0;
     end else begin
       buffer_count <= buffer_count_next;
-      op_ready <= !init_active && buffer_count_next != 2'd2;
+      op_ready <= !init_active && (p0_free ? count_if_free != 2'd2 : count_if_held != 2'd2);
     end
   end
 
+  // Both entries load without waiting for the pop, and an entry outside the count is a don't-care.
   always_ff @(posedge clk) begin
-    if (buffer_pop) begin
-      buffer[0] <= buffer[1];
+    if (p0_free || buffer_count == 2'd0) begin
+      buffer[0] <= (buffer_count == 2'd2) ? buffer[1] : op_in;
     end
-    if (buffer_push) begin
-      buffer[buffer_count_next - 2'd1] <= op_in;
+    if (op_fire) begin
+      buffer[1] <= op_in;
     end
   end
 
@@ -138,6 +143,8 @@ module wcb_slice
   assign needs_credit = p0_op.kind != OP_STENCIL;
   assign p1_free = !p1_valid || p2_accept;
   assign p0_advance = p0_valid && p1_free && (!needs_credit || credits != 4'd0);
+  assign credits_kept = credits + 4'(res_credit);
+  assign credits_spent = credits - 4'd1 + 4'(res_credit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -151,15 +158,16 @@ module wcb_slice
       if (p1_free) begin
         p1_valid <= p0_advance;
       end
-      credits <= credits - 4'(p0_advance && needs_credit) + 4'(res_credit);
+      credits <= (p0_advance && needs_credit) ? credits_spent : credits_kept;
     end
   end
 
+  // An op register loads whenever its stage frees, and the valid bit tells whether it holds an op.
   always_ff @(posedge clk) begin
-    if (p0_load) begin
+    if (p0_free) begin
       p0_op <= (buffer_count != 2'd0) ? buffer[0] : op_in;
     end
-    if (p0_advance) begin
+    if (p1_free) begin
       p1_op <= p0_op;
     end
   end

@@ -15,7 +15,9 @@ module wcb_slice_free_map (
   logic [15:0]       word_any;
   logic              any_free;
   logic [3:0]        found_word;
-  logic [31:0]       found_bits;
+  logic [15:0]       first_word;
+  logic [15:0][31:0] lowest_bit;
+  logic [15:0][4:0]  lowest_index;
   logic [4:0]        found_bit;
   logic              load;
   logic [1:0]        queue_count;
@@ -23,6 +25,12 @@ module wcb_slice_free_map (
   logic [15:0]       word_enable;
   logic [15:0]       word_clk;
   logic              take_seen;
+  logic [1:0]        count_kept;
+  logic [1:0]        count_taken;
+  logic [8:0]        pointer_taken;
+  logic [8:0]        pointer_kept;
+  logic [8:0]        second_kept;
+  logic              reset_hold;
 
   // first free pointer, word then bit
   always_comb begin
@@ -33,22 +41,35 @@ module wcb_slice_free_map (
 
   assign any_free = |word_any;
 
+  // first free word, one-hot
   always_comb begin
     found_word = 4'd0;
-    for (int w = 15; w >= 0; w--) begin
-      if (word_any[w]) begin
-        found_word = 4'(w);
+    for (int w = 0; w < 16; w++) begin
+      first_word[w] = word_any[w] && (word_any & 16'((32'd1 << w) - 32'd1)) == 16'd0;
+      if (first_word[w]) begin
+        found_word = found_word | 4'(w);
       end
     end
   end
 
-  assign found_bits = bitmap[found_word];
+  // lowest free bit of every word
+  always_comb begin
+    for (int w = 0; w < 16; w++) begin
+      lowest_index[w] = 5'd0;
+      for (int b = 0; b < 32; b++) begin
+        lowest_bit[w][b] = bitmap[w][b] && (bitmap[w] & 32'((64'd1 << b) - 64'd1)) == 32'd0;
+        if (lowest_bit[w][b]) begin
+          lowest_index[w] = lowest_index[w] | 5'(b);
+        end
+      end
+    end
+  end
 
   always_comb begin
     found_bit = 5'd0;
-    for (int b = 31; b >= 0; b--) begin
-      if (found_bits[b]) begin
-        found_bit = 5'(b);
+    for (int w = 0; w < 16; w++) begin
+      if (first_word[w]) begin
+        found_bit = found_bit | lowest_index[w];
       end
     end
   end
@@ -57,29 +78,41 @@ module wcb_slice_free_map (
   assign load = queue_count != 2'd2 && any_free;
   assign next_valid = queue_count != 2'd0;
 
+  // queue for both outcomes of the take
+  assign count_kept = queue_count + 2'(load);
+  assign count_taken = queue_count + 2'(load) - 2'd1;
+  assign pointer_taken = (queue_count == 2'd2) ? queue_second : {found_word, found_bit};
+  assign pointer_kept = (queue_count == 2'd0) ? {found_word, found_bit} : next_pointer;
+  assign second_kept = (queue_count == 2'd1) ? {found_word, found_bit} : queue_second;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
     end else begin
-      queue_count <= queue_count + 2'(load) - 2'(take);
+      queue_count <= take ? count_taken : count_kept;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      next_pointer <= (queue_count == 2'd2) ? queue_second : {found_word, found_bit};
-    end else if (queue_count == 2'd0) begin
-      next_pointer <= {found_word, found_bit};
-    end
-    if (queue_count == 2'd1 && !take) begin
-      queue_second <= {found_word, found_bit};
-    end
+    next_pointer <= take ? pointer_taken : pointer_kept;
+    queue_second <= take ? queue_second : second_kept;
   end
 
   // bitmap words behind their own clock gates
+  // The gates stay open during reset and for one cycle after it, so the words take their reset value even where
+  // reset was low from power-up and never fell.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_hold <= 1'b1;
+    end else begin
+      reset_hold <= 1'b0;
+    end
+  end
+
   always_comb begin
     for (int w = 0; w < 16; w++) begin
-      word_enable[w] = (load && found_word == 4'(w))
+      word_enable[w] = reset_hold
+                    || (load && first_word[w])
                     || (release_valid[0] && release_pointer0[8:5] == 4'(w))
                     || (release_valid[1] && release_pointer1[8:5] == 4'(w));
     end
@@ -91,8 +124,8 @@ module wcb_slice_free_map (
 
     always_comb begin
       word_next = word;
-      if (load && found_word == 4'(w)) begin
-        word_next[found_bit] = 1'b0;
+      if (load && first_word[w]) begin
+        word_next = word & ~lowest_bit[w];
       end
       if (release_valid[0] && release_pointer0[8:5] == 4'(w)) begin
         word_next[release_pointer0[4:0]] = 1'b1;

@@ -15,12 +15,22 @@ module wcb_slice_history (
 
   logic [3:0] enable;
   logic [3:0] entry_clk;
+  logic       reset_hold;
+
+  // gates open through reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_hold <= 1'b1;
+    end else begin
+      reset_hold <= 1'b0;
+    end
+  end
 
   // newest op in entry 0, passes of one op update it in place
-  assign enable[0] = push || update;
-  assign enable[1] = push;
-  assign enable[2] = push;
-  assign enable[3] = push;
+  assign enable[0] = push || update || reset_hold;
+  assign enable[1] = push || reset_hold;
+  assign enable[2] = push || reset_hold;
+  assign enable[3] = push || reset_hold;
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
     wcb_clock_gate u_gate (

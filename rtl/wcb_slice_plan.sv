@@ -38,8 +38,13 @@ module wcb_slice_plan
   logic            more_free1_after0;
   logic            more_free1_after1;
 
-  logic [7:0]      in_range;
-  logic [63:0]     lane_mask;
+  logic [7:0]      p1_in_range;
+  logic [63:0]     p1_lane_mask;
+  logic [7:0]      p1_edge;
+  logic [7:0]      p1_full;
+  logic [7:0]      edge_range;
+  logic [7:0]      full_range;
+  logic [7:0]      cover_range;
   logic            stencil_op;
   logic            cover_op;
   logic [127:0]    read_entries;
@@ -66,26 +71,42 @@ module wcb_slice_plan
   logic [127:0]    entries;
   logic [7:0][1:0] candidate;
   logic [7:0]      reserve;
-  logic [7:0]      prefer;
   logic [7:0]      remaining_now;
   logic [7:0]      selected;
-  logic [7:0][1:0] want;
-  logic [7:0]      use_reserve;
-  logic [7:0]      reserve_bank;
   logic [1:0]      taken;
   logic [1:0][2:0] slot_lane;
   logic [1:0]      slot_read;
   logic [1:0]      slot_reserved;
   logic            last;
+  logic [3:0][7:0]       prefer_try;
+  logic [3:0][7:0][1:0]  want_try;
+  logic [3:0][7:0]       use_reserve_try;
+  logic [3:0][7:0]       reserve_bank_try;
+  logic [3:0][7:0]       selected_try;
+  logic [3:0][1:0]       taken_try;
+  logic [3:0][1:0][2:0]  slot_lane_try;
+  logic [3:0][1:0]       slot_reserved_try;
+  logic [3:0]            last_try;
+  logic [1:0]            choice_taken;
 
+  // lane classes in P1
   wcb_slice_lane_mask u_lane_mask (
-    .first_lane(op.first_lane),
-    .last_lane(op.last_lane),
-    .first_mask(op.first_mask),
-    .last_mask(op.last_mask),
-    .in_range(in_range),
-    .lane_mask(lane_mask)
+    .first_lane(p1_op.first_lane),
+    .last_lane(p1_op.last_lane),
+    .first_mask(p1_op.first_mask),
+    .last_mask(p1_op.last_mask),
+    .in_range(p1_in_range),
+    .lane_mask(p1_lane_mask)
   );
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [7:0] mask;
+      mask = p1_lane_mask[8*lane +: 8];
+      p1_edge[lane] = p1_in_range[lane] && mask != 8'h00 && mask != 8'hFF;
+      p1_full[lane] = p1_in_range[lane] && mask == 8'hFF;
+    end
+  end
 
   assign stencil_op = valid && op.kind == OP_STENCIL;
   assign cover_op = valid && op.kind == OP_COVER;
@@ -168,22 +189,20 @@ module wcb_slice_plan
   // lane needs
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      logic [7:0] mask;
-      mask = lane_mask[8*lane +: 8];
       split[lane] = fresh_entries[16*lane + ENTRY_SPLIT];
       bank[lane] = fresh_entries[16*lane + ENTRY_BANK];
       fresh_candidate[lane] = pending[lane];
       if (split[lane]) begin
         fresh_candidate[lane][bank[lane]] = 1'b1;
       end
-      edge_lane[lane] = stencil_op && in_range[lane] && mask != 8'h00 && mask != 8'hFF && op.inc != 5'd0;
-      fresh_slot[lane] = edge_lane[lane] || (cover_op && in_range[lane] && fresh_candidate[lane] != 2'b00);
+      edge_lane[lane] = stencil_op && edge_range[lane];
+      fresh_slot[lane] = edge_lane[lane] || (cover_op && cover_range[lane] && fresh_candidate[lane] != 2'b00);
       plain[lane] = 1'b0;
       if (stencil_op) begin
-        plain[lane] = in_range[lane] && mask == 8'hFF && op.inc != 5'd0;
+        plain[lane] = full_range[lane];
       end
       if (cover_op) begin
-        plain[lane] = in_range[lane] && fresh_candidate[lane] == 2'b00;
+        plain[lane] = cover_range[lane] && fresh_candidate[lane] == 2'b00;
       end
       fresh_reserve[lane] = edge_lane[lane] && (!split[lane] || pending[lane] != 2'b00);
     end
@@ -203,27 +222,25 @@ module wcb_slice_plan
     end
   end
 
+  // Both choices come from the difference of the counts alone, the second without waiting for the first.
   always_comb begin
-    if (split_count0 < split_count1) begin
+    logic signed [4:0] difference;
+    difference = $signed({1'b0, split_count1}) - $signed({1'b0, split_count0});
+    if (difference >= 5'sd2) begin
       first_choice = 1'b0;
-    end else if (split_count1 < split_count0) begin
-      first_choice = 1'b1;
-    end else begin
-      first_choice = more_free1;
-    end
-  end
-
-  always_comb begin
-    logic [4:0] count0;
-    logic [4:0] count1;
-    count0 = {1'b0, split_count0} + 5'(!first_choice);
-    count1 = {1'b0, split_count1} + 5'(first_choice);
-    if (count0 < count1) begin
       second_choice = 1'b0;
-    end else if (count1 < count0) begin
-      second_choice = 1'b1;
+    end else if (difference == 5'sd1) begin
+      first_choice = 1'b0;
+      second_choice = more_free1_after0;
+    end else if (difference == 5'sd0) begin
+      first_choice = more_free1;
+      second_choice = !more_free1;
+    end else if (difference == -5'sd1) begin
+      first_choice = 1'b1;
+      second_choice = more_free1_after1;
     end else begin
-      second_choice = first_choice ? more_free1_after1 : more_free1_after0;
+      first_choice = 1'b1;
+      second_choice = 1'b1;
     end
   end
 
@@ -246,25 +263,51 @@ module wcb_slice_plan
   assign entries = fresh_entries;
   assign candidate = first ? fresh_candidate : saved_candidate;
   assign reserve = first ? fresh_reserve : saved_reserve;
-  assign prefer = first ? fresh_prefer : saved_prefer;
   assign remaining_now = first ? fresh_slot : remaining;
+
+  // The pass is planned for all four outcomes of the two bank choices, which come late from the split counts,
+  // and the choices only select the result.
+  always_comb begin
+    logic [7:0] seen_before;
+    logic       seen;
+    seen = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      seen_before[lane] = seen;
+      if (fresh_candidate[lane] == 2'b00 && fresh_reserve[lane]) begin
+        seen = 1'b1;
+      end
+    end
+    for (int choice = 0; choice < 4; choice++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (!first) begin
+          prefer_try[choice][lane] = saved_prefer[lane];
+        end else if (fresh_candidate[lane] != 2'b00) begin
+          prefer_try[choice][lane] = !fresh_candidate[lane][0];
+        end else begin
+          prefer_try[choice][lane] = seen_before[lane] ? choice[1] : choice[0];
+        end
+      end
+    end
+  end
 
   // banks each lane needs in this pass
   always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      want[lane] = candidate[lane];
-      use_reserve[lane] = 1'b0;
-      reserve_bank[lane] = prefer[lane];
-      if (reserve[lane]) begin
-        if (next_valid[prefer[lane]]) begin
-          use_reserve[lane] = 1'b1;
-        end else if (next_valid[!prefer[lane]]) begin
-          use_reserve[lane] = 1'b1;
-          reserve_bank[lane] = !prefer[lane];
+    for (int choice = 0; choice < 4; choice++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        want_try[choice][lane] = candidate[lane];
+        use_reserve_try[choice][lane] = 1'b0;
+        reserve_bank_try[choice][lane] = prefer_try[choice][lane];
+        if (reserve[lane]) begin
+          if (next_valid[prefer_try[choice][lane]]) begin
+            use_reserve_try[choice][lane] = 1'b1;
+          end else if (next_valid[!prefer_try[choice][lane]]) begin
+            use_reserve_try[choice][lane] = 1'b1;
+            reserve_bank_try[choice][lane] = !prefer_try[choice][lane];
+          end
         end
-      end
-      if (use_reserve[lane]) begin
-        want[lane][reserve_bank[lane]] = 1'b1;
+        if (use_reserve_try[choice][lane]) begin
+          want_try[choice][lane][reserve_bank_try[choice][lane]] = 1'b1;
+        end
       end
     end
   end
@@ -280,40 +323,80 @@ module wcb_slice_plan
         lowest = 3'(lane);
       end
     end
-    lowest_both = remaining_now[lowest] && want[lowest] == 2'b11;
-    found = 2'b00;
-    slot_lane = '0;
-    for (int b = 0; b < 2; b++) begin
-      for (int lane = 7; lane >= 0; lane--) begin
-        if (remaining_now[lane] && want[lane] == 2'(1 << b)) begin
-          found[b] = 1'b1;
-          slot_lane[b] = 3'(lane);
-        end
-      end
-    end
-    for (int lane = 0; lane < 8; lane++) begin
-      selected[lane] = remaining_now[lane] && want[lane] == 2'b00;
-    end
-    if (lowest_both) begin
-      taken = 2'b11;
-      slot_lane[0] = lowest;
-      slot_lane[1] = lowest;
-      selected[lowest] = 1'b1;
-    end else begin
-      taken = found;
+    for (int choice = 0; choice < 4; choice++) begin
+      lowest_both = remaining_now[lowest] && want_try[choice][lowest] == 2'b11;
+      found = 2'b00;
+      slot_lane_try[choice] = '0;
       for (int b = 0; b < 2; b++) begin
-        if (found[b]) begin
-          selected[slot_lane[b]] = 1'b1;
+        for (int lane = 7; lane >= 0; lane--) begin
+          if (remaining_now[lane] && want_try[choice][lane] == 2'(1 << b)) begin
+            found[b] = 1'b1;
+            slot_lane_try[choice][b] = 3'(lane);
+          end
         end
       end
-    end
-    for (int b = 0; b < 2; b++) begin
-      slot_read[b] = taken[b] && entries[16*slot_lane[b] + ENTRY_SPLIT] && entries[16*slot_lane[b] + ENTRY_BANK] == 1'(b);
-      slot_reserved[b] = taken[b] && use_reserve[slot_lane[b]] && reserve_bank[slot_lane[b]] == 1'(b);
+      for (int lane = 0; lane < 8; lane++) begin
+        selected_try[choice][lane] = remaining_now[lane] && want_try[choice][lane] == 2'b00;
+      end
+      if (lowest_both) begin
+        taken_try[choice] = 2'b11;
+        slot_lane_try[choice][0] = lowest;
+        slot_lane_try[choice][1] = lowest;
+        selected_try[choice][lowest] = 1'b1;
+      end else begin
+        taken_try[choice] = found;
+        for (int b = 0; b < 2; b++) begin
+          if (found[b]) begin
+            selected_try[choice][slot_lane_try[choice][b]] = 1'b1;
+          end
+        end
+      end
+      for (int b = 0; b < 2; b++) begin
+        slot_reserved_try[choice][b] = taken_try[choice][b] && use_reserve_try[choice][slot_lane_try[choice][b]]
+                                    && reserve_bank_try[choice][slot_lane_try[choice][b]] == 1'(b);
+      end
     end
   end
 
-  assign last = (remaining_now & ~selected) == 8'd0;
+  // The pass is the last when no bank is wanted by two lanes and no lane that wants both banks has a lower lane
+  // still waiting, which is what the selection below takes.
+  always_comb begin
+    logic [1:0][7:0] needs;
+    logic [7:0]      both;
+    for (int choice = 0; choice < 4; choice++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        needs[0][lane] = remaining_now[lane] && want_try[choice][lane][0];
+        needs[1][lane] = remaining_now[lane] && want_try[choice][lane][1];
+        both[lane] = remaining_now[lane] && want_try[choice][lane] == 2'b11;
+      end
+      last_try[choice] = 1'b1;
+      for (int lane = 1; lane < 8; lane++) begin
+        for (int b = 0; b < 2; b++) begin
+          if (needs[b][lane] && |(needs[b] & 8'((1 << lane) - 1))) begin
+            last_try[choice] = 1'b0;
+          end
+        end
+        if (both[lane] && |(remaining_now & 8'((1 << lane) - 1))) begin
+          last_try[choice] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // plan of the chosen banks
+  assign choice_taken = first ? {second_choice, first_choice} : 2'd0;
+  assign selected = selected_try[choice_taken];
+  assign taken = taken_try[choice_taken];
+  assign slot_lane = slot_lane_try[choice_taken];
+  assign slot_reserved = slot_reserved_try[choice_taken];
+  assign last = last_try[choice_taken];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      slot_read[b] = taken[b] && entries[16*slot_lane[b] + ENTRY_SPLIT] && entries[16*slot_lane[b] + ENTRY_BANK] == 1'(b);
+    end
+  end
+
   assign accept = !valid || last;
 
   // pass to P3
@@ -358,6 +441,9 @@ module wcb_slice_plan
   always_ff @(posedge clk) begin
     if (accept) begin
       op <= p1_op;
+      edge_range <= (p1_op.kind == OP_STENCIL && p1_op.inc != 5'd0) ? p1_edge : 8'd0;
+      full_range <= (p1_op.kind == OP_STENCIL && p1_op.inc != 5'd0) ? p1_full : 8'd0;
+      cover_range <= (p1_op.kind == OP_COVER) ? p1_in_range : 8'd0;
       pending <= pending_next;
       source <= source_p1;
     end else begin

@@ -107,8 +107,17 @@ module wcb_slice_sample_update (
     end
   end
 
+  // merge when all samples agree
+  always_comb begin
+    merge = 1'b1;
+    for (int j = 1; j < 8; j++) begin
+      if (spread[0][j] != 5'd0) begin
+        merge = 1'b0;
+      end
+    end
+  end
+
   assign clamp = |too_far;
-  assign merge = (new_deltas == 32'd0);
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin

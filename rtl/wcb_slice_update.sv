@@ -44,19 +44,21 @@ module wcb_slice_update
   logic [3:0][7:0]   written_next;
   logic [7:0][4:0]   source_next;
   logic [7:0][4:0]   source;
-  logic [1:0][4:0]   slot_source;
-  logic [1:0][3:0][15:0] slot_history;
   logic [7:0]        p3_in_range;
   logic [63:0]       p3_lane_mask;
-  logic [1:0][15:0]  slot_entry_base;
   logic [1:0]        freed_seen;
   logic [1:0]        returned_seen;
   logic [1:0][8:0]   freed_pointer;
   logic [1:0][8:0]   returned_pointer;
-  logic [1:0]        newer_match;
+  logic [1:0][1:0]   newer_hit;
   logic [1:0]        older_match;
-  logic [1:0]        newer_match_next;
+  logic [1:0][1:0]   newer_hit_next;
   logic [1:0]        older_match_next;
+  logic [1:0][4:0]   last_base;
+  logic [1:0]        last_merge;
+  logic [1:0][8:0]   last_pointer;
+  logic [1:0][15:0]  slot_view;
+  logic [1:0][15:0]  slot_view_next;
   slice_write_t [1:0] last_write;
   slice_write_t [1:0] older_write;
 
@@ -66,9 +68,10 @@ module wcb_slice_update
   logic              cover_op;
   logic [127:0]      entries;
   logic [7:0]        uniform;
+  logic [7:0]        uniform_next;
   logic [7:0]        partial;
   logic [7:0]        would_split;
-  logic [10:0]       held;
+  logic [10:0]       space;
   logic [3:0]        room;
   logic [7:0]        admitted_fresh;
   logic [7:0]        admitted_saved;
@@ -88,7 +91,7 @@ module wcb_slice_update
   logic [1:0]        merge;
   logic [1:0]        clamp;
   logic [1:0][39:0]  samples;
-  logic [1:0]        written;
+  logic [1:0]        handled;
   logic [1:0]        freed;
   logic [1:0]        returned;
   logic [1:0]        clamped;
@@ -97,12 +100,16 @@ module wcb_slice_update
   logic [1:0][7:0]   slot_coverage;
 
   logic [127:0]      new_entries;
+  logic [127:0]      plain_entries;
   logic [63:0]       pass_coverage;
   logic [63:0]       coverage;
   logic [63:0]       coverage_next;
-  logic [10:0]       held_count;
+  logic [10:0]       space_count;
+  logic [3:0]        admitted_seen;
   logic [1:0]        release_count;
   logic [1:0]        release_next;
+  logic [1:0]        clamped_seen;
+  logic [3:0]        refused_seen;
 
   // P3 and P4 pass registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -118,33 +125,65 @@ module wcb_slice_update
   always_ff @(posedge clk) begin
     p3_body <= pass_in;
     p4_body <= p3_body;
-    newer_match <= newer_match_next;
+    newer_hit <= newer_hit_next;
     older_match <= older_match_next;
     source <= source_next;
-    for (int b = 0; b < 2; b++) begin
-      slot_source[b] <= source_next[p3_pass.slot_lane[b]];
-    end
-    for (int b = 0; b < 2; b++) begin
-      logic [2:0] lane;
-      lane = p3_pass.slot_lane[b];
-      if (p4_pass.valid && p4_pass.lanes[lane]) begin
-        slot_history[b][0] <= new_entries[16*lane +: 16];
-      end else begin
-        slot_history[b][0] <= history_results[0][16*lane +: 16];
-      end
-      for (int e = 1; e < 4; e++) begin
-        if (p4_pass.valid && p4_pass.first_pass) begin
-          slot_history[b][e] <= history_results[e-1][16*lane +: 16];
-        end else begin
-          slot_history[b][e] <= history_results[e][16*lane +: 16];
-        end
-      end
-    end
+    uniform <= uniform_next;
+    slot_view <= slot_view_next;
     in_range <= p3_in_range;
     lane_mask <= p3_lane_mask;
     for (int b = 0; b < 2; b++) begin
-      slot_entry_base[b] <= p3_pass.entries[16*p3_pass.slot_lane[b] +: 16];
       slot_mask[b] <= p3_lane_mask[8*p3_pass.slot_lane[b] +: 8];
+    end
+  end
+
+  // uniform lanes for admission
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [4:0] pick;
+      logic [3:0] split;
+      pick = source_next[lane];
+      if (p4_pass.valid && p4_pass.lanes[lane]) begin
+        split[0] = new_entries[16*lane + ENTRY_SPLIT];
+      end else begin
+        split[0] = history_results[0][16*lane + ENTRY_SPLIT];
+      end
+      for (int e = 1; e < 4; e++) begin
+        if (p4_pass.valid && p4_pass.first_pass) begin
+          split[e] = history_results[e-1][16*lane + ENTRY_SPLIT];
+        end else begin
+          split[e] = history_results[e][16*lane + ENTRY_SPLIT];
+        end
+      end
+      uniform_next[lane] = !((pick[4] && p3_pass.entries[16*lane + ENTRY_SPLIT]) || |(pick[3:0] & split));
+    end
+  end
+
+  // slot pixel entries one stage early
+  // The op now in P4 gives only its plain lanes here. Its slot pixels are forwarded from the slot registers.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      logic [2:0]       lane;
+      logic [4:0]       pick;
+      logic [3:0][15:0] older;
+      lane = p3_pass.slot_lane[b];
+      pick = source_next[lane];
+      if (p4_pass.valid && p4_pass.lanes[lane]) begin
+        older[0] = plain_entries[16*lane +: 16];
+      end else begin
+        older[0] = history_results[0][16*lane +: 16];
+      end
+      for (int e = 1; e < 4; e++) begin
+        if (p4_pass.valid && p4_pass.first_pass) begin
+          older[e] = history_results[e-1][16*lane +: 16];
+        end else begin
+          older[e] = history_results[e][16*lane +: 16];
+        end
+      end
+      slot_view_next[b] = {16{pick[4]}} & p3_pass.entries[16*lane +: 16];
+      for (int e = 0; e < 4; e++) begin
+        slot_view_next[b] = slot_view_next[b] | ({16{pick[e]}} & older[e]);
+      end
     end
   end
 
@@ -155,12 +194,16 @@ module wcb_slice_update
     p4_pass.valid = p4_valid;
   end
 
-  // fragment forwarding by pixel, matched one stage early
+  // forwarding matched one stage early
+  // A pixel that the op ahead updates in a slot is taken from that slot's registers and not from its index
+  // entry, so the slot history never waits for the sample update. Either bank can hold it after a fallback.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      newer_match_next[b] = p3_pass.slot_valid[b] && p4_pass.valid && p4_pass.slot_valid[b]
-                         && p4_pass.op.group == p3_pass.op.group
-                         && p4_pass.slot_lane[b] == p3_pass.slot_lane[b];
+      for (int other = 0; other < 2; other++) begin
+        newer_hit_next[b][other] = p3_pass.slot_valid[b] && handled[other]
+                                && p4_pass.op.group == p3_pass.op.group
+                                && p4_pass.slot_lane[other] == p3_pass.slot_lane[b];
+      end
       older_match_next[b] = p3_pass.slot_valid[b] && last_write[b].valid
                          && last_write[b].group == p3_pass.op.group
                          && last_write[b].lane == p3_pass.slot_lane[b];
@@ -233,20 +276,16 @@ module wcb_slice_update
     for (int lane = 0; lane < 8; lane++) begin
       logic [7:0] mask;
       mask = lane_mask[8*lane +: 8];
-      uniform[lane] = !entries[16*lane + ENTRY_SPLIT];
       partial[lane] = in_range[lane] && mask != 8'h00 && mask != 8'hFF;
       would_split[lane] = stencil_op && partial[lane] && p4_pass.op.inc != 5'd0 && uniform[lane];
     end
   end
 
   // pool admission in lane order from the in-order count
-  assign held = held_count - 11'(release_count);
-
-  always_comb begin
-    logic [10:0] space;
-    space = 11'(FRAG_CAPACITY) - held;
-    room = (space > 11'd8) ? 4'd8 : space[3:0];
-  end
+  // The free space register takes the admissions and frees of an op a cycle late, so the room of the next op is
+  // found from registers alone.
+  assign space = space_count - 11'(admitted_seen) + 11'(release_count);
+  assign room = (space > 11'd8) ? 4'd8 : space[3:0];
 
   always_comb begin
     logic [3:0] rank;
@@ -262,16 +301,10 @@ module wcb_slice_update
   assign admitted = p4_pass.first_pass ? admitted_fresh : admitted_saved;
 
   always_comb begin
-    admitted_count = 4'd0;
-    refused_count = 4'd0;
-    for (int lane = 0; lane < 8; lane++) begin
-      if (admitted_fresh[lane]) begin
-        admitted_count = admitted_count + 4'd1;
-      end
-      if (would_split[lane] && !admitted_fresh[lane]) begin
-        refused_count = refused_count + 4'd1;
-      end
-    end
+    logic [3:0] wanted;
+    wanted = 4'($countones(would_split));
+    admitted_count = (wanted < room) ? wanted : room;
+    refused_count = wanted - admitted_count;
     if (!p4_pass.first_pass) begin
       admitted_count = 4'd0;
       refused_count = 4'd0;
@@ -286,11 +319,13 @@ module wcb_slice_update
 
   // one split pixel per bank and pass
   for (genvar b = 0; b < 2; b++) begin : g_slot
-    // history of the slot pixel is picked one stage early, the newest entry from the update itself
+    // slot pixel entry
     always_comb begin
-      slot_entry_in[b] = {16{slot_source[b][4]}} & slot_entry_base[b];
-      for (int e = 0; e < 4; e++) begin
-        slot_entry_in[b] = slot_entry_in[b] | ({16{slot_source[b][e]}} & slot_history[b][e]);
+      slot_entry_in[b] = slot_view[b];
+      for (int other = 0; other < 2; other++) begin
+        if (newer_hit[b][other]) begin
+          slot_entry_in[b] = last_merge[other] ? {11'd0, last_base[other]} : {1'b1, last_base[other], 1'(other), last_pointer[other]};
+        end
       end
     end
 
@@ -301,10 +336,12 @@ module wcb_slice_update
 
     // a uniform pixel enters the update as a split one with zero deltas
     always_comb begin
-      if (!slot_split[b]) begin
+      if (newer_hit[b][0]) begin
+        slot_fragment[b] = last_write[0].data;
+      end else if (newer_hit[b][1]) begin
+        slot_fragment[b] = last_write[1].data;
+      end else if (!slot_view[b][ENTRY_SPLIT]) begin
         slot_fragment[b] = 32'd0;
-      end else if (newer_match[b] && last_write[b].valid) begin
-        slot_fragment[b] = last_write[b].data;
       end else if (older_match[b] && older_write[b].valid) begin
         slot_fragment[b] = older_write[b].data;
       end else begin
@@ -312,7 +349,14 @@ module wcb_slice_update
       end
     end
 
-    assign slot_base[b] = slot_entry_in[b][ENTRY_SPLIT] ? slot_entry_in[b][14:10] : slot_entry_in[b][4:0];
+    always_comb begin
+      slot_base[b] = slot_view[b][ENTRY_SPLIT] ? slot_view[b][14:10] : slot_view[b][4:0];
+      for (int other = 0; other < 2; other++) begin
+        if (newer_hit[b][other]) begin
+          slot_base[b] = last_base[other];
+        end
+      end
+    end
 
     wcb_slice_sample_update u_sample_update (
       .base(slot_base[b]),
@@ -326,7 +370,7 @@ module wcb_slice_update
       .samples(samples[b])
     );
 
-    assign written[b] = stencil_op && ((owned[b] && !merge[b]) || fresh[b]);
+    assign handled[b] = stencil_op && (owned[b] || fresh[b]);
     assign freed[b] = owned[b] && (cover_op || (stencil_op && merge[b]));
     assign returned[b] = p4_pass.valid && p4_pass.slot_reserved[b] && !fresh[b];
     assign clamped[b] = stencil_op && (owned[b] || fresh[b]) && clamp[b];
@@ -343,11 +387,12 @@ module wcb_slice_update
       end
     end
 
-    // the enable comes from the pass to meet the macro's setup on MEN, and a merge only clears the mask
-    assign fragment_write[b] = stencil_op && p4_pass.slot_valid[b];
+    // A merged pixel still writes its zero deltas to the pointer that it frees, so the write does not wait for
+    // the merge test. Nothing reads that word before the pointer is reserved again.
+    assign fragment_write[b] = handled[b];
     assign fragment_address[b] = write_pointer[b];
     assign fragment_write_data[b] = new_deltas[b];
-    assign fragment_mask[b] = {32{written[b]}};
+    assign fragment_mask[b] = 32'hFFFF_FFFF;
 
     assign release_valid[b] = {returned_seen[b], freed_seen[b]};
     assign free_pointer[b] = freed_pointer[b];
@@ -369,23 +414,29 @@ module wcb_slice_update
       handled0 = p4_pass.slot_valid[0] && p4_pass.slot_lane[0] == 3'(lane) && (owned[0] || fresh[0]);
       handled1 = p4_pass.slot_valid[1] && p4_pass.slot_lane[1] == 3'(lane) && (owned[1] || fresh[1]);
       if (cover_op) begin
+        plain_entries[16*lane +: 16] = 16'd0;
+      end else if (uniform[lane]) begin
+        if (mask == 8'hFF || (partial[lane] && $countones(mask) > 4)) begin
+          plain_entries[16*lane +: 16] = {11'd0, count + p4_pass.op.inc};
+        end else begin
+          plain_entries[16*lane +: 16] = entry;
+        end
+      end else begin
+        if (mask == 8'hFF) begin
+          plain_entries[16*lane +: 16] = {entry[15], entry[14:10] + p4_pass.op.inc, entry[9:0]};
+        end else begin
+          plain_entries[16*lane +: 16] = entry;
+        end
+      end
+
+      if (cover_op) begin
         new_entries[16*lane +: 16] = 16'd0;
       end else if (handled0) begin
         new_entries[16*lane +: 16] = slot_entry_out[0];
       end else if (handled1) begin
         new_entries[16*lane +: 16] = slot_entry_out[1];
-      end else if (uniform[lane]) begin
-        if (mask == 8'hFF || (partial[lane] && $countones(mask) > 4)) begin
-          new_entries[16*lane +: 16] = {11'd0, count + p4_pass.op.inc};
-        end else begin
-          new_entries[16*lane +: 16] = entry;
-        end
       end else begin
-        if (mask == 8'hFF) begin
-          new_entries[16*lane +: 16] = {entry[15], entry[14:10] + p4_pass.op.inc, entry[9:0]};
-        end else begin
-          new_entries[16*lane +: 16] = entry;
-        end
+        new_entries[16*lane +: 16] = plain_entries[16*lane +: 16];
       end
 
       hit = p4_pass.op.rule ? count[0] : count != 5'd0;
@@ -428,13 +479,19 @@ module wcb_slice_update
       older_write <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        last_write[b].valid <= written[b];
+        last_write[b].valid <= handled[b];
         last_write[b].group <= p4_pass.op.group;
         last_write[b].lane <= p4_pass.slot_lane[b];
         last_write[b].data <= new_deltas[b];
       end
       older_write <= last_write;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    last_base <= new_base;
+    last_merge <= merge;
+    last_pointer <= write_pointer;
   end
 
   // result of a cover or empty op after its last pass
@@ -481,17 +538,29 @@ module wcb_slice_update
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_count <= 11'd0;
+      space_count <= 11'(FRAG_CAPACITY);
+      admitted_seen <= 4'd0;
       release_count <= 2'd0;
       stat_held <= 11'd0;
     end else begin
-      held_count <= held_count + 11'(admitted_count) - 11'(release_count);
+      space_count <= space;
+      admitted_seen <= admitted_count;
       release_count <= release_next;
-      stat_held <= held;
+      stat_held <= 11'(FRAG_CAPACITY) - space;
     end
   end
 
   // sticky counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clamped_seen <= 2'b00;
+      refused_seen <= 4'd0;
+    end else begin
+      clamped_seen <= clamped;
+      refused_seen <= refused_count;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_clamp <= 16'd0;
@@ -500,15 +569,15 @@ module wcb_slice_update
       stat_clamp <= 16'd0;
       stat_dry <= 16'd0;
     end else begin
-      if ({1'b0, stat_clamp} + 17'(clamped[0]) + 17'(clamped[1]) > 17'hFFFF) begin
+      if ({1'b0, stat_clamp} + 17'(clamped_seen[0]) + 17'(clamped_seen[1]) > 17'hFFFF) begin
         stat_clamp <= 16'hFFFF;
       end else begin
-        stat_clamp <= stat_clamp + 16'(clamped[0]) + 16'(clamped[1]);
+        stat_clamp <= stat_clamp + 16'(clamped_seen[0]) + 16'(clamped_seen[1]);
       end
-      if ({1'b0, stat_dry} + 17'(refused_count) > 17'hFFFF) begin
+      if ({1'b0, stat_dry} + 17'(refused_seen) > 17'hFFFF) begin
         stat_dry <= 16'hFFFF;
       end else begin
-        stat_dry <= stat_dry + 16'(refused_count);
+        stat_dry <= stat_dry + 16'(refused_seen);
       end
     end
   end
