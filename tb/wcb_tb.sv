@@ -16,8 +16,8 @@ module wcb_tb;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
 
   logic          span_valid = 1'b0;
   logic          span_ready;
@@ -115,6 +115,7 @@ module wcb_tb;
   logic [255:0] cov_held_data = '0;
   bit          failed = 1'b0;
   bit          trace = 1'b0;
+  bit          powered = 1'b0;
 
   // texture history
   logic [144:0] tex_history [4];
@@ -290,14 +291,14 @@ module wcb_tb;
     if (!rst_n && span_ready) begin
       fail("span_ready high during rst_n");
     end
-    if (span_ready && released_edges < READY_EARLIEST) begin
+    if (powered && span_ready && released_edges < READY_EARLIEST) begin
       fail($sformatf("span_ready high %0d cycles after rst_n, before the index maps can be cleared", released_edges));
     end
-    if (span_ready && !ready_seen) begin
+    if (powered && span_ready && !ready_seen) begin
       ready_seen = 1'b1;
       ready_time = $realtime;
     end
-    if (span_ready) begin
+    if (powered && span_ready) begin
       core_quiet_zone = 1'b0;
     end
     history_time[clk_edges % 256] = $realtime;
@@ -305,7 +306,7 @@ module wcb_tb;
     history_beats[clk_edges % 256] = beats_taken;
     if (span_valid && span_ready) begin
       if (trace) begin
-        $display("trace span %h", span_data);
+        $display("trace span %0d %h edge %0d", model.accepted + 1, span_data, clk_edges);
       end
       model.apply(span_data);
       last_accept_edge = clk_edges;
@@ -334,9 +335,9 @@ module wcb_tb;
         fail("cov_data changed while cov_valid was high and cov_ready low");
       end
     end
-    if (rst_n && cov_valid && cov_ready) begin
+    if (powered && rst_n && cov_valid && cov_ready) begin
       if (trace) begin
-        $display("trace beat %h", cov_data);
+        $display("trace beat %0d %h edge %0d", beats_taken, cov_data, clk_edges);
       end
       if (model.beats.size() == 0) begin
         fail($sformatf("unexpected coverage beat %h", cov_data));
@@ -355,7 +356,7 @@ module wcb_tb;
         marked_beat_edge = clk_edges;
       end
     end
-    cov_hold_check = rst_n && cov_valid && !cov_ready;
+    cov_hold_check = powered && rst_n && cov_valid && !cov_ready;
     cov_held_data = cov_data;
     if (cov_stall_left > 0) begin
       cov_ready <= 1'b0;
@@ -840,7 +841,7 @@ module wcb_tb;
   task automatic core_reset_begin();
     rst_n = 1'b0;
     if (trace) begin
-      $display("trace core reset");
+      $display("trace core reset edge %0d", clk_edges);
     end
     settled_time = -1.0;
     model.clear_state();
@@ -985,8 +986,14 @@ module wcb_tb;
   endtask
 
   task automatic power_on();
+    // Assert the resets only after a few clock edges, so that every reset net, the released core reset included,
+    // has a falling edge. A net that is low from time zero never runs the asynchronous reset of a flop behind a
+    // clock gate that stays off, and the flop keeps its random start value.
+    repeat (3) @(posedge clk);
+    #(1.0);
     rst_n = 1'b0;
     hresetn = 1'b0;
+    powered = 1'b1;
     core_quiet_zone = 1'b1;
     for (int k = 0; k < COUNTERS; k++) begin
       reference_low[k] = 0;
@@ -1306,10 +1313,115 @@ module wcb_tb;
     check_registers("stalls end");
   endtask
 
+  // one-pixel spans in slice 0 whose own undo restores the pixel, tracked per group and lane
+  int          pixel_increment [160][8];
+  logic [7:0]  pixel_mask [160][8];
+  bit          pixel_split [160][8];
+
+  function automatic logic [63:0] slice0_split(input int group, input int lane);
+    pixel_increment[group][lane] = random_range(1, 15);
+    pixel_mask[group][lane] = partial_mask();
+    pixel_split[group][lane] = 1'b1;
+    return stencil_span(group[0], (group / 2) % 64, 32 * (group / 128) + lane, 32 * (group / 128) + lane,
+                        pixel_increment[group][lane], pixel_mask[group][lane], 8'hFF);
+  endfunction
+
+  function automatic logic [63:0] slice0_merge(input int group, input int lane);
+    pixel_split[group][lane] = 1'b0;
+    return stencil_span(group[0], (group / 2) % 64, 32 * (group / 128) + lane, 32 * (group / 128) + lane,
+                        -pixel_increment[group][lane], pixel_mask[group][lane], 8'hFF);
+  endfunction
+
+  task automatic send_settled(input logic [63:0] word);
+    send(word);
+    wait_sent();
+    repeat (16) @(posedge clk);
+  endtask
+
+  // new splits sent to a full fragment bank while the pool is far from dry
+  task automatic pool_full_bank();
+    int filled;
+    int fresh;
+    filled = 129;
+    fresh = 16;
+    for (int group = 0; group < filled + fresh; group++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        pixel_split[group][lane] = 1'b0;
+      end
+    end
+
+    // After the first split one bank always holds more, so each later group starts in the emptier bank and its
+    // lanes alternate by the group rule. Merging the even lanes leaves four per group in the fuller bank, which
+    // reaches 512 in the last group while the slice holds 513. Each split waits until the one before has left the
+    // pipeline, because a bank choice made against splits still in flight may differ.
+    send_settled(slice0_split(0, 0));
+    for (int group = 1; group < filled; group++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        send_settled(slice0_split(group, lane));
+      end
+      for (int lane = 0; lane < 8; lane += 2) begin
+        send(slice0_merge(group, lane));
+      end
+      if (span_queue.size() > 32) begin
+        wait_queue_below(8);
+      end
+    end
+    drain();
+    if (model.held[0] != 1 + 4 * (filled - 1)) begin
+      fail($sformatf("full bank case built %0d split pixels, not %0d", model.held[0], 1 + 4 * (filled - 1)));
+    end
+    check_registers("one fragment bank full");
+
+    // fresh groups, whose second split picks the full bank by the group rule
+    for (int group = filled; group < filled + fresh; group++) begin
+      if (group % 2 == 0) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          send_settled(slice0_split(group, lane));
+        end
+      end else begin
+        // two new splits in one op, then the lanes between them
+        pixel_increment[group][0] = random_range(1, 15);
+        pixel_mask[group][0] = partial_mask();
+        pixel_increment[group][7] = pixel_increment[group][0];
+        pixel_mask[group][7] = partial_mask();
+        pixel_split[group][0] = 1'b1;
+        pixel_split[group][7] = 1'b1;
+        send(stencil_span(group[0], (group / 2) % 64, 32 * (group / 128), 32 * (group / 128) + 7,
+                          pixel_increment[group][0], pixel_mask[group][0], pixel_mask[group][7]));
+        for (int lane = 1; lane < 7; lane++) begin
+          send(slice0_split(group, lane));
+        end
+      end
+    end
+
+    // frees and splits back to back with the bank at or near full
+    for (int round = 0; round < 300; round++) begin
+      int group;
+      int lane;
+      if (chance(50)) begin
+        group = random_range(1, filled - 1);
+        lane = 2 * random_range(0, 3) + 1;
+      end else begin
+        group = random_range(1, filled + fresh - 1);
+        lane = random_range(0, 7);
+      end
+      send(pixel_split[group][lane] ? slice0_merge(group, lane) : slice0_split(group, lane));
+      if (span_queue.size() > 32) begin
+        wait_queue_below(8);
+      end
+    end
+    drain();
+    check_registers("splits with a full fragment bank");
+    sweep(1'b0);
+    drain();
+    check_registers("full bank case end");
+  endtask
+
   // fill slice 0 to its capacity, then free and split back to back
   task automatic test_pool();
     int groups;
     groups = CAPACITY / 8;
+    pool_full_bank();
     for (int group = 0; group < groups; group++) begin
       bit tile;
       int y;
@@ -1726,6 +1838,25 @@ module wcb_tb;
     end
   endtask
 
+  // one span file, such as a shortened failing run, with its beats and counters checked
+  task automatic test_replay();
+    string        path;
+    logic [255:0] spans [$];
+    if (!$value$plusargs("spans=%s", path)) begin
+      fail("+test=replay needs +spans=FILE");
+    end
+    read_hex(path, spans);
+    foreach (spans[i]) begin
+      send(spans[i][63:0]);
+    end
+    wait_sent();
+    wait_beats();
+    check_registers({"replay of ", path});
+    sweep(1'b0);
+    drain();
+    check_registers("replay end");
+  endtask
+
   initial begin
     real period;
     for (int k = 0; k < COUNTERS; k++) begin
@@ -1763,6 +1894,7 @@ module wcb_tb;
       "workload": test_workload();
       "registers": test_registers();
       "vectors": test_vectors();
+      "replay": test_replay();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d spans, %0d coverage beats, %0d clk cycles", model.accepted, beats_taken, clk_edges);
