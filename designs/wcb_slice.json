@@ -6,6 +6,7 @@
     "rtl/wcb_sram_2p_256x32.sv",
     "rtl/wcb_sram_2p_512x32.sv",
     "rtl/wcb_clock_gate.sv",
+    "rtl/wcb_reset_sync.sv",
     "rtl/wcb_slice_lane_mask.sv",
     "rtl/wcb_slice_sample_update.sv",
     "rtl/wcb_slice_history.sv",
@@ -31,7 +32,6 @@
     "top": "wcb_tb",
     "files": [
       "rtl/wcb_sync.sv",
-      "rtl/wcb_reset_sync.sv",
       "rtl/wcb_clear_cdc.sv",
       "rtl/wcb_snapshot_cdc.sv",
       "rtl/wcb_span_queue.sv",

@@ -30,6 +30,16 @@ module wcb_slice
   output logic        scan_out
 );
 
+  logic slice_rst_n;
+
+  // local release keeps the top's reset path off the slice's reset tree
+  wcb_reset_sync u_reset_sync (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(slice_rst_n)
+  );
+
   slice_op_t         op_in;
   logic              op_fire;
   slice_op_t [1:0]   buffer;
@@ -119,8 +129,8 @@ module wcb_slice
   assign count_if_held = buffer_count + 2'(op_fire);
   assign buffer_count_next = p0_free ? count_if_free : count_if_held;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge slice_rst_n) begin
+    if (!slice_rst_n) begin
       buffer_count <= 2'd0;
       op_ready <= 1'b0;
     end else begin
@@ -146,8 +156,8 @@ module wcb_slice
   assign credits_kept = credits + 4'(res_credit);
   assign credits_spent = credits - 4'd1 + 4'(res_credit);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge slice_rst_n) begin
+    if (!slice_rst_n) begin
       p0_valid <= 1'b0;
       p1_valid <= 1'b0;
       credits <= 4'(COLLECTOR_DEPTH);
@@ -173,8 +183,8 @@ module wcb_slice
   end
 
   // index map clear after reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge slice_rst_n) begin
+    if (!slice_rst_n) begin
       init_active <= 1'b1;
       init_address <= 8'd0;
       stat_init_done <= 1'b0;
@@ -209,7 +219,7 @@ module wcb_slice
   // P2
   wcb_slice_plan u_plan (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_rst_n),
     .p1_valid(p1_valid),
     .p1_op(p1_op),
     .index_data(index_read_data),
@@ -245,7 +255,7 @@ module wcb_slice
 
     wcb_slice_free_map u_free_map (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(slice_rst_n),
       .scan_en(scan_en),
       .take(take[b]),
       .release_valid(release_valid[b]),
@@ -260,7 +270,7 @@ module wcb_slice
   // P3 and P4
   wcb_slice_update u_update (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_rst_n),
     .pass_in(pass_p2),
     .fragment_data(fragment_read_data),
     .history_valid(history_valid),
@@ -295,7 +305,7 @@ module wcb_slice
 
   wcb_slice_history u_history (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_rst_n),
     .scan_en(scan_en),
     .push(history_push),
     .update(history_update),
