@@ -8,7 +8,7 @@ module wcb_feeder
   input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
-  output logic             space,
+  output logic             freed,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
   input  logic             head_ready
@@ -23,7 +23,6 @@ module wcb_feeder
   logic [POINTER_BITS-1:0]     write_pointer;
   logic [POINTER_BITS-1:0]     read_pointer;
   logic [POINTER_BITS:0]       stored;
-  logic [POINTER_BITS:0]       stored_next;
 
   logic pop;
   logic head_free;
@@ -76,16 +75,16 @@ module wcb_feeder
     head_data <= (stored != '0) ? entries[read_pointer] : push_data;
   end
 
-  // pointers and count
-  assign stored_next = stored + {{POINTER_BITS{1'b0}}, push_to_store} - {{POINTER_BITS{1'b0}}, refill};
-
+  // pointers, count and freed entries
+  // the distributor counts free entries itself from the freed pulses, to keep this end of the run out of its
+  // issue decision
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
       stored <= '0;
-      space <= 1'b1;
+      freed <= 1'b0;
     end else begin
       head_valid <= head_load | (head_valid & ~pop);
       if (push_to_store) begin
@@ -94,8 +93,8 @@ module wcb_feeder
       if (refill) begin
         read_pointer <= (read_pointer == POINTER_BITS'(STORE - 1)) ? '0 : read_pointer + 1'b1;
       end
-      stored <= stored_next;
-      space <= (stored_next != (POINTER_BITS + 1)'(STORE));
+      stored <= stored + {{POINTER_BITS{1'b0}}, push_to_store} - {{POINTER_BITS{1'b0}}, refill};
+      freed <= pop;
     end
   end
 

@@ -12,7 +12,8 @@ module wcb_span_queue
   output logic        out_valid,
   output logic [63:SPAN_RESERVED_HI+1] out_data,
   output logic        out_malformed,
-  output logic        out_no_ops,
+  output logic        out_skip,
+  output logic        out_single_quad,
   output logic [7:0]  out_touched,
   input  logic        out_pop,
   output logic [31:0] accepted_count
@@ -24,15 +25,20 @@ module wcb_span_queue
   logic [5:0]  first_x;
   logic [5:0]  last_x;
   logic [21:0] input_flags;
+  logic [7:0]  touched_groups;
   logic [63:0] stored_word;
   logic        input_clk;
   logic        input_valid;
   logic [63:0] input_data;
 
   logic [8:0]  write_address;
+  logic [8:0]  write_address_next;
   logic [8:0]  read_address;
+  logic [8:0]  read_address_next;
   logic [9:0]  stored_count;
   logic [9:0]  stored_count_next;
+  logic        stored_any;
+  logic        stored_one;
   logic        write_enable;
   logic        read_enable;
   logic        read_pending;
@@ -77,18 +83,24 @@ module wcb_span_queue
     end
   end
 
-  // span checks are decoded into the reserved field on the way in, so the
-  // distributor's issue logic ahead of the long runs to the feeders stays shallow
+  // span checks and the quads' slice sets are decoded into the reserved field on the
+  // way in, so the distributor's issue logic ahead of the long runs stays shallow
   assign first_x = input_data[SPAN_FIRST_X_HI:SPAN_FIRST_X_LO];
   assign last_x = input_data[SPAN_LAST_X_HI:SPAN_LAST_X_LO];
 
   always_comb begin
+    for (int group = 0; group < 2 * SLICES; group++) begin
+      touched_groups[group] = (first_x[5:3] <= 3'(group)) & (3'(group) <= last_x[5:3]);
+    end
+  end
+
+  always_comb begin
     input_flags = '0;
     input_flags[0] = (last_x < first_x) | (input_data[SPAN_RESERVED_HI:0] != '0);
-    input_flags[1] = ~input_data[SPAN_KIND] & (input_data[SPAN_INC_HI:SPAN_INC_LO] == 5'd0);
-    for (int group = 0; group < 2 * SLICES; group++) begin
-      input_flags[2 + group] = (first_x[5:3] <= 3'(group)) & (3'(group) <= last_x[5:3]);
-    end
+    input_flags[1] = input_flags[0] | (~input_data[SPAN_KIND] & (input_data[SPAN_INC_HI:SPAN_INC_LO] == 5'd0));
+    input_flags[2] = (first_x[5] == last_x[5]);
+    input_flags[3 +: SLICES] = first_x[5] ? touched_groups[SLICES +: SLICES] : touched_groups[0 +: SLICES];
+    input_flags[3 + SLICES +: SLICES] = touched_groups[SLICES +: SLICES];
   end
 
   assign stored_word = {input_data[63:SPAN_RESERVED_HI+1], input_flags};
@@ -99,7 +111,7 @@ module wcb_span_queue
   assign bypass_free = ~bypass_valid | pop_bypass;
   assign head_stays = head_valid & ~pop_head;
   assign move_head = bypass_free & head_stays;
-  assign older_waiting = head_valid | read_pending | (stored_count != 10'd0);
+  assign older_waiting = head_valid | read_pending | stored_any;
   assign input_to_bypass = input_valid & bypass_free & ~older_waiting;
   assign bypass_load = move_head | input_to_bypass;
 
@@ -111,7 +123,7 @@ module wcb_span_queue
 
   // a read is started only while at most one output slot stays taken, so the
   // capture two edges later always finds the head free or moving to the bypass
-  assign read_enable = (stored_count != 10'd0) & ~(bypass_valid_next & head_valid_next);
+  assign read_enable = stored_any & ~(bypass_valid_next & head_valid_next);
 
   wcb_sram_2p_512x32 u_queue_low (
     .clk(clk),
@@ -135,20 +147,39 @@ module wcb_span_queue
     .wr_mask(32'hffff_ffff)
   );
 
-  assign stored_count_next = stored_count + {9'd0, write_enable} - {9'd0, read_enable};
+  // addresses, count and empty flag
+  // the next addresses and both neighbours of the count come from the registers alone and the enables
+  // only select, to keep the pop decision off the carry chains
+  assign write_address_next = write_address + 9'd1;
+  assign read_address_next = read_address + 9'd1;
+  assign stored_one = (stored_count == 10'd1);
+
+  always_comb begin
+    case ({write_enable, read_enable})
+      2'b10: stored_count_next = stored_count + 10'd1;
+      2'b01: stored_count_next = stored_count - 10'd1;
+      default: stored_count_next = stored_count;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_address <= '0;
       read_address <= '0;
       stored_count <= '0;
+      stored_any <= 1'b0;
       read_pending <= 1'b0;
       head_valid <= 1'b0;
       bypass_valid <= 1'b0;
     end else begin
-      write_address <= write_address + {8'd0, write_enable};
-      read_address <= read_address + {8'd0, read_enable};
+      if (write_enable) begin
+        write_address <= write_address_next;
+      end
+      if (read_enable) begin
+        read_address <= read_address_next;
+      end
       stored_count <= stored_count_next;
+      stored_any <= write_enable | (stored_any & ~(read_enable & stored_one));
       read_pending <= read_enable;
       head_valid <= head_valid_next;
       bypass_valid <= bypass_valid_next;
@@ -171,8 +202,9 @@ module wcb_span_queue
   assign out_word = bypass_valid ? bypass_data : head_data;
   assign out_data = out_word[63:SPAN_RESERVED_HI+1];
   assign out_malformed = out_word[0];
-  assign out_no_ops = out_word[1];
-  assign out_touched = out_word[2 +: 2 * SLICES];
+  assign out_skip = out_word[1];
+  assign out_single_quad = out_word[2];
+  assign out_touched = out_word[3 +: 2 * SLICES];
 
   // ready leaves room for the two spans that can still arrive after it falls, and
   // is judged from registers alone to keep the pop logic off this path

@@ -37,6 +37,9 @@ module wcb_top
   localparam int SNAPSHOT_WIDTH = 1 + 32 + 16 + 32 + SLICES * (16 + 16 + 11);
 
   logic core_rst_n;
+  logic [SLICES-1:0] slice_rst_n;
+  logic [SLICES-1:0] collector_rst_n;
+  logic merge_rst_n;
   logic core_ready;
   logic clear_pulse;
   logic clear_acknowledge;
@@ -44,7 +47,8 @@ module wcb_top
   logic        queue_valid;
   logic [63:SPAN_RESERVED_HI+1] queue_data;
   logic        queue_malformed;
-  logic        queue_no_ops;
+  logic        queue_skip;
+  logic        queue_single_quad;
   logic [7:0]  queue_touched;
   logic        queue_pop;
   logic [31:0] accepted_count;
@@ -63,7 +67,7 @@ module wcb_top
   logic [4:0]                  push_inc;
   logic                        push_rule;
   logic [SLICES-1:0][OP_WIDTH-1:0] push_op;
-  logic [SLICES-1:0]           feeder_space;
+  logic [SLICES-1:0]           feeder_freed;
 
   logic [SLICES-1:0]           op_valid;
   logic [SLICES-1:0]           op_ready;
@@ -113,6 +117,32 @@ module wcb_top
     .rst_n_out(core_rst_n)
   );
 
+  // release stages beside the slices, collectors and merge
+  // far units take the core reset from a stage of their own to keep each reset tree local, at the cost of
+  // two more edges before release
+  for (genvar s = 0; s < SLICES; s++) begin : gen_region_reset
+    wcb_reset_sync u_slice_reset_sync (
+      .clk(clk),
+      .rst_n_in(core_rst_n),
+      .scan_mode(scan_mode),
+      .rst_n_out(slice_rst_n[s])
+    );
+
+    wcb_reset_sync u_collector_reset_sync (
+      .clk(clk),
+      .rst_n_in(core_rst_n),
+      .scan_mode(scan_mode),
+      .rst_n_out(collector_rst_n[s])
+    );
+  end
+
+  wcb_reset_sync u_merge_reset_sync (
+    .clk(clk),
+    .rst_n_in(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(merge_rst_n)
+  );
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_ready <= 1'b0;
@@ -134,7 +164,8 @@ module wcb_top
     .out_valid(queue_valid),
     .out_data(queue_data),
     .out_malformed(queue_malformed),
-    .out_no_ops(queue_no_ops),
+    .out_skip(queue_skip),
+    .out_single_quad(queue_single_quad),
     .out_touched(queue_touched),
     .out_pop(queue_pop),
     .accepted_count(accepted_count)
@@ -148,10 +179,11 @@ module wcb_top
     .span_valid(queue_valid),
     .span_data(queue_data),
     .span_malformed(queue_malformed),
-    .span_no_ops(queue_no_ops),
+    .span_skip(queue_skip),
+    .span_single_quad(queue_single_quad),
     .span_touched(queue_touched),
     .span_pop(queue_pop),
-    .feeder_space(feeder_space),
+    .feeder_freed(feeder_freed),
     .op_valid(push),
     .op_kind(push_kind),
     .op_tile(push_tile),
@@ -181,11 +213,11 @@ module wcb_top
     .WIDTH(OP_WIDTH)
   ) u_feeder0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(slice_rst_n[0]),
     .scan_en(scan_en),
     .push(push[0]),
     .push_data(push_op[0]),
-    .space(feeder_space[0]),
+    .freed(feeder_freed[0]),
     .head_valid(op_valid[0]),
     .head_data(op_word[0]),
     .head_ready(op_ready[0])
@@ -195,11 +227,11 @@ module wcb_top
     .WIDTH(OP_WIDTH)
   ) u_feeder1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(slice_rst_n[1]),
     .scan_en(scan_en),
     .push(push[1]),
     .push_data(push_op[1]),
-    .space(feeder_space[1]),
+    .freed(feeder_freed[1]),
     .head_valid(op_valid[1]),
     .head_data(op_word[1]),
     .head_ready(op_ready[1])
@@ -209,11 +241,11 @@ module wcb_top
     .WIDTH(OP_WIDTH)
   ) u_feeder2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(slice_rst_n[2]),
     .scan_en(scan_en),
     .push(push[2]),
     .push_data(push_op[2]),
-    .space(feeder_space[2]),
+    .freed(feeder_freed[2]),
     .head_valid(op_valid[2]),
     .head_data(op_word[2]),
     .head_ready(op_ready[2])
@@ -223,11 +255,11 @@ module wcb_top
     .WIDTH(OP_WIDTH)
   ) u_feeder3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(slice_rst_n[3]),
     .scan_en(scan_en),
     .push(push[3]),
     .push_data(push_op[3]),
-    .space(feeder_space[3]),
+    .freed(feeder_freed[3]),
     .head_valid(op_valid[3]),
     .head_data(op_word[3]),
     .head_ready(op_ready[3])
@@ -236,7 +268,7 @@ module wcb_top
   // slices, west to east
   wcb_slice u_slice0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(slice_rst_n[0]),
     .op_valid(op_valid[0]),
     .op_ready(op_ready[0]),
     .op_kind(op_kind[0]),
@@ -265,7 +297,7 @@ module wcb_top
 
   wcb_slice u_slice1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(slice_rst_n[1]),
     .op_valid(op_valid[1]),
     .op_ready(op_ready[1]),
     .op_kind(op_kind[1]),
@@ -294,7 +326,7 @@ module wcb_top
 
   wcb_slice u_slice2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(slice_rst_n[2]),
     .op_valid(op_valid[2]),
     .op_ready(op_ready[2]),
     .op_kind(op_kind[2]),
@@ -323,7 +355,7 @@ module wcb_top
 
   wcb_slice u_slice3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(slice_rst_n[3]),
     .op_valid(op_valid[3]),
     .op_ready(op_ready[3]),
     .op_kind(op_kind[3]),
@@ -353,7 +385,7 @@ module wcb_top
   // result queues below the slices
   wcb_collector u_collector0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(collector_rst_n[0]),
     .scan_en(scan_en),
     .res_valid(res_valid[0]),
     .res_data(res_data[0]),
@@ -365,7 +397,7 @@ module wcb_top
 
   wcb_collector u_collector1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(collector_rst_n[1]),
     .scan_en(scan_en),
     .res_valid(res_valid[1]),
     .res_data(res_data[1]),
@@ -377,7 +409,7 @@ module wcb_top
 
   wcb_collector u_collector2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(collector_rst_n[2]),
     .scan_en(scan_en),
     .res_valid(res_valid[2]),
     .res_data(res_data[2]),
@@ -389,7 +421,7 @@ module wcb_top
 
   wcb_collector u_collector3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(collector_rst_n[3]),
     .scan_en(scan_en),
     .res_valid(res_valid[3]),
     .res_data(res_data[3]),
@@ -402,7 +434,7 @@ module wcb_top
   // coverage beats
   wcb_cov_merge u_cov_merge (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(merge_rst_n),
     .scan_en(scan_en),
     .clear_counters(clear_pulse),
     .head_valid(collector_valid),
