@@ -27,4 +27,4 @@ early: build/wcb_slice/5_place.def build/wcb_top/5_place.def
 check-model:
 	python3 -m unittest discover -s model
 
-ci: check-model bench bench-slice place check-floorplan eqcheck-place early
+ci: check-model bench bench-slice mutants place check-floorplan eqcheck-place early
