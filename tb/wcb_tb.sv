@@ -1216,10 +1216,110 @@ module wcb_tb;
     check_registers("bank case");
   endtask
 
+  // three split pixels made one at a time in lanes 2, 5 and 3, so two of them share a bank
+  logic [7:0] split_mask [8];
+
+  task automatic split_three(input bit tile, input int y, input int base_x);
+    int lanes [3];
+    lanes = '{2, 5, 3};
+    foreach (lanes[i]) begin
+      split_mask[lanes[i]] = partial_mask();
+      send_settled(stencil_span(tile, y, base_x + lanes[i], base_x + lanes[i], 1, split_mask[lanes[i]],
+                                split_mask[lanes[i]]));
+    end
+  endtask
+
+  // history across a two-pass op
+  task automatic directed_two_pass_history();
+    for (int slice = 0; slice < 4; slice++) begin
+      int base_x;
+      base_x = 8 * slice + 32 * (slice % 2);
+      split_three(1'b0, 58, base_x);
+      send(stencil_span(1'b0, 59, base_x, base_x + 7, 1, 8'hFF, 8'hFF));
+      send(cover_span(1'b0, 58, base_x, base_x + 7, random_bit(), 8'hFF, 8'hFF));
+      send(stencil_span(1'b0, 59, base_x, base_x + 7, 1, 8'hFF, 8'hFF));
+      // even-odd tells +2 from a lost or repeated increment
+      send(cover_span(1'b0, 59, base_x, base_x + 7, 1'b1, 8'hFF, 8'hFF));
+      wait_sent();
+    end
+    drain();
+    check_registers("history across a two-pass op");
+  endtask
+
+  // The bank of the third split follows the free counts, so the pair that shares a bank is lanes 2 and 3 or
+  // lanes 3 and 5. Each case is run for both pairs, with either pixel of the pair as pixel a.
+  function automatic int pair_lane(input int variant, input bit first);
+    int low;
+    int high;
+    low = variant[0] ? 3 : 2;
+    high = variant[0] ? 5 : 3;
+    return (variant[1] == first) ? low : high;
+  endfunction
+
+  // reading a split made by an op still in P4
+  task automatic directed_split_in_p4();
+    for (int variant = 0; variant < 8; variant++) begin
+      int         base_x;
+      int         a;
+      int         b;
+      logic [7:0] mask_a;
+      logic [7:0] mask_b;
+      logic [7:0] mask_again;
+      base_x = 8 * (variant % 4) + 32 * variant[2];
+      a = pair_lane(variant, 1'b1);
+      b = pair_lane(variant, 1'b0);
+      split_three(1'b0, 60, base_x);
+      // the complement merges pixel a in the first stencil
+      mask_a = variant[2] ? ~split_mask[a] : partial_mask();
+      mask_b = partial_mask();
+      mask_again = partial_mask();
+      if (a < b) begin
+        send(stencil_span(1'b0, 60, base_x + a, base_x + b, 1, mask_a, mask_b));
+      end else begin
+        send(stencil_span(1'b0, 60, base_x + b, base_x + a, 1, mask_b, mask_a));
+      end
+      send(stencil_span(1'b0, 61, base_x, base_x + 7, 1, partial_mask(), partial_mask()));
+      send(stencil_span(1'b0, 60, base_x + a, base_x + a, 1, mask_again, mask_again));
+      send(cover_span(1'b0, 60, base_x, base_x + 7, 1'b1, 8'hFF, 8'hFF));
+      send(cover_span(1'b0, 61, base_x, base_x + 7, 1'b1, 8'hFF, 8'hFF));
+      wait_sent();
+    end
+    drain();
+    check_registers("reading a split made by an op still in P4");
+  endtask
+
+  // a cover ahead freeing a pointer in the bank read next
+  task automatic directed_cover_frees_ahead();
+    for (int variant = 0; variant < 8; variant++) begin
+      int         base_x;
+      int         a;
+      int         b;
+      logic [7:0] mask_a;
+      base_x = 8 * (variant % 4) + 32 * (1 - variant[2]);
+      a = pair_lane(variant, 1'b1);
+      b = pair_lane(variant, 1'b0);
+      split_three(1'b0, 62, base_x);
+      mask_a = partial_mask();
+      send(cover_span(1'b0, 62, base_x + a, base_x + a, random_bit(), 8'hFF, 8'hFF));
+      if (a < b) begin
+        send(stencil_span(1'b0, 62, base_x + a, base_x + b, 1, mask_a, 8'hFF));
+      end else begin
+        send(stencil_span(1'b0, 62, base_x + b, base_x + a, 1, 8'hFF, mask_a));
+      end
+      send(cover_span(1'b0, 62, base_x, base_x + 7, 1'b1, 8'hFF, 8'hFF));
+      wait_sent();
+    end
+    drain();
+    check_registers("a cover ahead freeing a pointer");
+  endtask
+
   task automatic test_directed();
     directed_masks();
     directed_history();
     directed_banks();
+    directed_two_pass_history();
+    directed_split_in_p4();
+    directed_cover_frees_ahead();
     sweep(1'b0);
     drain();
     check_registers("directed end");
@@ -1417,6 +1517,39 @@ module wcb_tb;
     check_registers("full bank case end");
   endtask
 
+  // pool at C - 1 with split, merge and split again
+  task automatic pool_less_one();
+    for (int variant = 0; variant < 2; variant++) begin
+      longint refused_before;
+      logic [63:0] word;
+      refused_before = model.refused[0];
+      if (variant == 0) begin
+        word = merge_span(1'b1, 61, 4);
+        if (word == 0) begin
+          fail("pool case found no pixel to merge");
+        end
+        send(word);
+        drain();
+        if (model.held[0] != CAPACITY - 1) begin
+          fail($sformatf("pool case holds %0d split pixels, not %0d", model.held[0], CAPACITY - 1));
+        end
+        check_registers("pool at capacity less one");
+      end else begin
+        // the cover frees the split left by the first round, back to back with the stencils behind it
+        send(cover_span(1'b0, 40, 32, 39, 1'b1, 8'hFF, 8'hFF));
+      end
+      send(stencil_span(1'b0, 40, 32, 39, 1, 8'h0F, 8'h0F));
+      send(stencil_span(1'b0, 40, 32, 39, 1, 8'hF0, 8'h0F));
+      send(stencil_span(1'b0, 40, 32, 39, 1, 8'h0F, 8'h0F));
+      drain();
+      if (model.held[0] != CAPACITY || model.refused[0] - refused_before != 3) begin
+        fail($sformatf("pool case ends with %0d split pixels and %0d refused, not %0d and 3", model.held[0],
+                       model.refused[0] - refused_before, CAPACITY));
+      end
+      check_registers("split, merge and split again at capacity less one");
+    end
+  endtask
+
   // fill slice 0 to its capacity, then free and split back to back
   task automatic test_pool();
     int groups;
@@ -1441,6 +1574,7 @@ module wcb_tb;
       fail($sformatf("pool case built %0d split pixels, not %0d", model.held[0], CAPACITY));
     end
     check_registers("pool full");
+    pool_less_one();
     // a merge frees room for the next op only, never for its own would-split lane
     for (int round = 0; round < 8; round++) begin
       logic [63:0] word;
