@@ -4,7 +4,9 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it, and each fault below was shown with
 its failing case. The plan was then fixed, and the specification states each fix once. The second group of rows
-comes from a second reading of the corrected plan, and the last group from writing the specification.
+comes from a second reading of the corrected plan and the third from writing the specification. The rows from
+DIE-CAP on come from a review of the centre-column floorplan as placed in run r03 and from the first power-up of
+the testbench. Their state is given with the fix.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +88,8 @@ comes from a second reading of the corrected plan, and the last group from writi
      - An 80 um south strip holds 0.187 mm2 of cells at 64%, but four collectors of 12 to 16 entries of 64 bits in
        scan flops need 0.21 to 0.28 mm2 alone.
      - serious
-     - Collectors of 12 entries, and a south strip sized from their scan flops (102 um).
+     - Collectors of 12 entries, and a south strip sized from the collector and merge cells at 64% (90.72 um in
+       run r03).
      - floorplan run and floorplan check of the top's utilization
    * - SCAN-AREA
      - utilization taken before the scan swap
@@ -184,3 +187,70 @@ comes from a second reading of the corrected plan, and the last group from writi
      - N quad ops give at most 32N / (N + 10) per cycle, which reaches 31.5 only from N = 630. The workload run
        holds at least 1,000 quad ops.
      - testbench run ``workload``
+   * - DIE-CAP
+     - die over the area cap
+     - The slice came to 444,956 um2 of cells after the scan swap (run r01) against 0.40 mm2 planned. With the
+       slices at 62% and the top at 64% the die of run r03 is 3839.04 x 1859.76 um, 7.14 mm2. With every level at
+       its target and nothing wasted the die cannot be below 7.02 mm2 at about 2:1, so the 7 mm2 cap and the
+       aspect ratio cannot both be met at this cell area.
+     - serious
+     - Open. The excess comes from the slice's cell area and not from the arrangement, and no fix has been chosen.
+     - runs r01 and r03, die area against 7 mm2 in the runs table
+   * - NORTH-CREDIT
+     - north strip sized with the column's area
+     - The north strip height is the north cells' area at 64% less the free area of the centre column (0.182 mm2),
+       over the core width, which gave 37.80 um in run r03. The feeders, distributor, AHB slave and texture
+       stations cannot use the column, so the strip held too little room and feeders 1 and 2 were placed about
+       1.9 mm from their slices.
+     - serious
+     - The north strip is to be sized from the cells that stand in it alone. Fix in progress in the layout flow.
+     - floorplan run of the top, feeder positions and op port timing after placement
+   * - TEX-PINS
+     - texture pins below the north strip
+     - The 145 texture pins at 0.84 um pitch take 121.8 um down from the core's north edge, below the 38 um north
+       strip, beside the bodies of ``u_slice0`` and ``u_slice3``, which block Metal1 to TopMetal1. The pins there
+       cannot be routed, and the trial global route of run r03 was 640% full at the east end of the north strip.
+     - serious
+     - Every texture pin must lie where the north strip can route it. Fix in progress in the layout flow.
+     - trial global route of the top, floorplan check of pin sides
+   * - NORTH-TRACKS
+     - north strip short of tracks
+     - About 307 wires cross the north strip west of the centre column, which holds about 185 tracks at its
+       37.80 um height in run r03.
+     - serious
+     - The strip must hold the tracks of the wires that cross it. Fix in progress in the layout flow.
+     - trial global route of the top
+   * - QUEUE-CAPTURE
+     - queue capture registers far from the macros
+     - The queue macros' read capture registers, which must stand at the macro pins with no logic in front, were
+       placed a median 454 um from those pins in run r03, and the read to the capture register missed by 0.29 ns.
+     - moderate
+     - The capture registers are to be placed at the macro pins. Fix in progress in the layout flow.
+     - placed timing of the top at the slow corner
+   * - TEX-STATIONS
+     - texture registers far from their edges
+     - The west and east texture registers were placed up to 3.7 mm from their edges in run r03. The two-cycle
+       budget assumes the west register at the west pins and the east register at the east pins, with the whole run
+       between them, and not on a port path that already holds 4.0 ns of the cycle.
+     - moderate
+     - The texture registers are to be placed at their edges. Fix in progress in the layout flow.
+     - placed timing of the texture ports, testbench run ``latency``
+   * - SPEC-SCRIPTS
+     - specification and scripts disagree
+     - The specification gave a 259.20 um centre column with the queue macros at its south end, the texture valid
+       pins north of bit 143 and power straps 10 um wide at 100 and 150 um pitch. The scripts build a 324.96 um
+       column with the macros at its north end, the valid pins south of bit 0 and straps 4 um wide at 60 um pitch.
+     - minor
+     - Fixed. The specification now describes the floorplan and the power grid as the scripts build them, with the
+       figures of run r03.
+     - no automatic check. The floorplan check covers utilization and pin sides only.
+   * - GATED-RESET
+     - gated words unset at power-up
+     - At the first power-up ``rst_n`` was held low from time zero. The free-map words of the slices stand behind
+       clock gates that were closed, and their asynchronous reset saw no falling edge in simulation, so they kept
+       their start values and the slices handed out pointers that were not free.
+     - serious
+     - Fixed. The free-map and history clock gates are held open during reset and for one cycle after it, so those
+       words also take their reset value on a clock edge.
+     - testbench power-up in every run (resets asserted after 3 ``clk`` edges), and a slice unit bench with
+       ``rst_n`` low from time zero, which is kept outside the repository

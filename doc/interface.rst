@@ -231,7 +231,23 @@ Input and output delays count from the mean clock arrival at the port registers.
      - ``func``
      - 10 ns on ``hclk``
      - 10 ns on ``hclk``
-   * - all ports
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``
+     - ``func``
+     - 4.0 ns on ``clk``
+     - 4.0 ns on ``clk``
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``func``
+     - 10 ns on ``hclk``
+     - 10 ns on ``hclk``
+   * - ``hresetn``
+     - ``func``
+     - 10 ns on ``hclk``
+     -
+   * - ``rst_n``
+     - ``func``, ``shift``
+     - 0 ns on ``clk``, at most 8 ns to every flop, no hold check
+     -
+   * - all other ports
      - ``shift``
      - 10 ns
      - 10 ns
@@ -240,10 +256,10 @@ Span input
 ==========
 
 A span is transferred at a rising edge of ``clk`` where ``span_valid`` and ``span_ready`` are both 1, and
-``span_data`` is taken at that edge. The edge walker may raise ``span_valid`` at any time. ``span_ready`` is 0 while
-the core is in reset, until all slices have cleared their index maps, and whenever the 512-entry queue has no room for
-two more spans. Each transferred span is counted in SPANS_ACCEPTED, and spans are applied in transfer
-order.
+``span_data`` is taken at that edge. The edge walker may raise ``span_valid`` at any time. ``span_ready`` comes from a
+register. It is 0 while the core is in reset and until all slices have cleared their index maps (the specification
+gives the edge at which it rises), and it falls whenever the queue has no room for two more spans. Each transferred
+span is counted in SPANS_ACCEPTED, and spans are applied in transfer order.
 
 Coverage output
 ===============
@@ -392,7 +408,11 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
    * - two quads of one span
      - Both quads run in ascending x, and a cover span gives its beats in that order.
    * - CONTROL.clear_counters against a counter increment in the same ``clk`` cycle
-     - The clear wins and that increment is lost. Increments after the clear edge count.
+     - The clear is one ``clk`` edge c, and at that edge it wins over an increment, which is lost. Increments after
+       it count. SPANS_ACCEPTED and BEATS_SENT count a transfer one edge after it, and CLAMP_COUNT and DRY_COUNT an
+       event of a slice's P4 cycle one edge after that cycle, so transfers and events up to the edge before c are
+       cleared and those from edge c on are counted. SPANS_DROPPED counts a span at the edge where the distributor
+       passes over it, so a drop at edge c is lost.
    * - a second write of 1 to CONTROL.clear_counters while a clear is pending
      - The writes merge into one clear, which may take effect before the second write. The bit reads 0 once that
        clear is done.

@@ -46,13 +46,15 @@ The mask of a pixel is:
 
 The distributor replaces an op's first or last mask by 8'hFF where the op's first or last lane is not the span's
 first or last pixel, and the slice applies the same rule to its op, so a one-pixel op uses the AND of both masks.
+A pixel whose mask is 0 is left unchanged and never splits.
 
 After an update a pixel is written back as follows. If all 8 samples are equal, the pixel is uniform at
 that count, and a split pixel merges and frees its fragment. Otherwise the pixel is split. Its base is the sample
 value b from which all samples lie 0 to 15 above, modulo 32, and each delta is (sample - b) mod 32. Such a b is
 unique when it exists. When none exists, the base is the smallest sample read as a signed 5-bit value, and each
 delta (sample - base) mod 32 above 15 is clamped to 15 if it is odd and to 14 if it is even. The clamp counter of
-the slice then increments once for the pixel, however many of its deltas were clamped.
+the slice then increments once for the pixel, however many of its deltas were clamped, so it counts at most once
+per pixel and op.
 
 The following examples fix the rule.
 
@@ -94,7 +96,7 @@ derives C. Let H be the count of split pixels that the slice holds when an op st
 A lane would split when it is uniform, its mask is neither 0 nor 8'hFF, and the increment is not 0. The would-split
 lanes of one op are admitted in ascending lane order while H plus the lanes admitted so far is below C. A
 refused lane stays uniform at its majority count, which is count + increment when more than 4 samples are masked and
-the old count otherwise, and the pool-dry counter of the slice increments once per refused lane. Merges and cover
+the old count otherwise, and the pool-dry counter of the slice increments once per refused lane. A refused lane never counts as a clamp. Merges and cover
 frees of an op reduce H only after that op, so they do not admit a split in the same op. The outcome therefore
 depends on span order alone.
 
@@ -182,6 +184,7 @@ Data formats
      - 256
      - pixel i = x[4:0] of the quad in [8i+7:8i], sample s in bit s, so slice s fills [64s+63:64s]
 
+
 Slice
 =====
 
@@ -192,8 +195,8 @@ Each slice contains four 2P 256x32 index macros behind ``wcb_sram_2p_256x32`` an
 behind ``wcb_sram_2p_512x32``. Port A of each macro only reads and port B only writes, with a bit mask. The read data
 of each macro is captured in a register at its pins on the edge after the read and held until the next read,
 because the access times at the slow corner (5.25 ns for 256x32, 6.56 ns for 512x32) leave no room for logic behind
-the macros. The free bitmaps of the two banks (512 flops each) stand in flops, with a precomputed next free pointer
-per bank, so no pass searches them.
+the macros. The free bitmaps of the two banks (512 flops each, in 16 words of 32) stand in flops, and each bank keeps
+two free pointers ready, so no pass searches the bitmap.
 
 Pipeline
 --------
@@ -218,150 +221,192 @@ Pipeline
        port B with a bit mask per pixel, fragment writes on port B, result register loaded
 
 The loop from the P3 capture registers through final forwarding, sample update, base rule and merge test to the
-port B pins must fit one 8 ns cycle at the slow corner. It is the slice's critical path.
+port B pins must fit one 8 ns cycle at the slow corner. It is the slice's critical path. To keep the merge test off
+the write port, a fragment write is enabled for every pixel that a pass updates, with all mask bits set. A pixel
+that merges therefore still writes its zero deltas into the fragment that it frees. The write is harmless because
+that pointer cannot be reserved again before the write has landed.
+
+An op with kind code 3 is handled as an empty op. Every op, empty ops included, takes an entry of the index history.
 
 Forwarding
 ----------
 
 An index read at the end of P0 can miss the writes of the 4 ops ahead of it, which are in P1 to P4 at that moment,
-because P4 writes port B on the same edge. P4 therefore keeps the index results of the last 4 ops by group address.
-This history ages by op and not by cycle, and the passes of one op update a single history entry. The two rules
-matter together because passes hold later ops in P1, so an op can wait in P1 for any number of cycles while only the
-same 4 ops stay ahead of it.
+because P4 writes port B on the same edge. The slice therefore keeps the index results of the last 4 ops by group
+address. This history ages by op and not by cycle. An op takes the newest entry at its first pass, and its later
+passes update that entry in place. The two rules matter together because passes hold later ops in P1, so an op can
+wait in P1 for any number of cycles while only the same 4 ops stay ahead of it.
 
-A fragment read at the end of P2 can miss the writes of the 2 passes ahead of it in its bank, so P4 keeps the last
-2 fragment writes of each bank by pointer.
+P2 uses the results of the ops that have left P4 and of the passes of the op in P4 that have already left it. For the
+passes still in P3 and P4 it uses their kind and their slots, and where their outcome is still open (a merge) it
+plans for every outcome. A pass reads a fragment only through the pointer that the pixel holds after the passes that
+have left P4. P2 plans an op on its first cycle. Its later passes keep that plan and take only a fresh index view from
+the history.
 
-P2 can use only the results of ops that have left P4. For the ops still in P3 and P4 it uses their kind and their
-reservations, and where their outcome is still open (a merge) it plans for both outcomes.
+A fragment read at the end of P2 can miss the writes of the 2 cycles ahead of it in its bank, so P4 keeps the last 2
+fragment writes of each bank, keyed by pixel (group and lane).
 
 Passes and bank choice
 ----------------------
 
-Each bank gives one read and one write per cycle. A split pixel that an op updates or covers needs a read in its
-bank, an update that stays split needs a write, and a new split needs a write in its chosen bank. An op whose plan
-needs more than one read or more than one write in a bank runs as several passes, one cycle each, and P0 and P1 wait
-while they run. An op therefore takes max(1, n) cycles, where n is the largest number of split pixels (held or new)
-of the op's lanes in one bank.
+Each bank gives one read on port A and one write on port B per cycle, so a pass has one slot per bank. A lane needs a
+slot in a bank when it holds a fragment there that the op must read (a stencil with a partial mask on a split pixel,
+or a cover of a split pixel) or when it reserves a pointer there for a new split. A stencil with a full mask on a
+split pixel changes only the base and needs no slot. Lanes that need no slot go with the first pass. Each pass then
+takes the lowest remaining lane for each bank. A lane that needs both banks (its own fragment in one, a reservation
+in the other) goes alone, when it is the lowest remaining lane. P0 and P1 wait while the passes run, so an op takes
+one cycle per pass. A stencil op has partial masks on at most its first and last lane, so it takes at most 2 passes.
+A cover op takes as many passes as the group's largest count of split pixels in one bank.
 
-A new split takes the bank that holds fewer of the group's split pixels, and on a tie the bank with more free
-entries. If the chosen bank has no free pointer for reservation, the other bank is used, with an extra
-pass if that bank then needs one.
+A new split takes the bank that holds fewer of the group's split pixels. On a tie it takes the bank with more free
+pointers, counted one cycle earlier. The second new split of an op applies the same rule with the first counted, and
+every further new split of the op takes the bank of the second. A lane that already holds a pointer, or may hold one
+after an op still in P3 or P4, reserves in that pointer's bank. If the chosen bank has no free pointer ready, the
+other bank is used, with an extra pass if that bank then needs one.
 
 Reservations and frees
 ----------------------
 
-P2 reserves a pointer for each lane that may split, at most one per bank per pass. P4 does not stall or
-allocate. It decides the pool-dry outcome from the in-order count H, not from what P2 found free, and
-returns the reservations that it did not use. A pointer freed by a merge or a cover is written back to the bitmap two
-cycles after the edge that frees it, once the passes that could still forward from its old data have left P4. The
-next free pointer takes it one cycle later, so a freed pointer becomes reservable again in the fourth cycle after
-the edge that freed it.
+P2 reserves a pointer for each stencil lane with a partial mask that is uniform, or that may be uniform after the ops
+still in P3 and P4 (a spare for a possible merge), at most one per bank and pass. P4 does not stall or allocate. It
+decides the pool-dry outcome for all lanes of the op at the P4 of the op's first pass, from the in-order count H and
+not from what P2 found free, and returns the reservations that it did not use. A pointer that P4 frees, and a
+reservation that it returns, reach the bitmap one cycle after that P4 cycle and the ready pointers one cycle later.
+A pointer freed or returned in the P4 cycle t can therefore be reserved again from cycle t + 3.
 
 Pool capacity and guard
 -----------------------
 
-A bank holds 512 fragments, 1024 for the two banks. When P2 looks for a pointer, the pointers of one bank that are
-neither free nor held by a split pixel of the in-order state are counted as follows.
+A bank holds 512 fragments, 1024 for the two banks. When P2 reserves, the pointers of one bank that are neither
+ready to reserve nor held by a split pixel of the in-order count are counted as follows. Each pass reserves at most
+one pointer per bank and frees at most one, because a free follows a read.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - Pointers held outside the in-order count, per bank
+   * - Pointers outside both, per bank
      - At most
    * - reservations of the passes in P3 and P4 that go unused (an open merge, a refused lane)
      - 2
-   * - fragments freed by the passes in P3 and P4, which the in-order count has already given back
+   * - pointers that the passes in P3 and P4 will free, which the in-order count gives back at their P4
      - 2
-   * - fragments freed in the last 4 cycles that still wait for the forwarding window, the bitmap write and the
-       next free pointer
+   * - pointers freed or returned in the last 2 P4 cycles, one free and one returned reservation per cycle, on their
+       way to the ready pointers
      - 4
    * - guard G
      - 8
 
-Each pass frees at most one fragment per bank, because a free follows a read, and reserves at most one. With G = 8
-per bank (``FRAG_GUARD``), C = 1024 - 2G = 1008. While H plus the lanes already admitted in the op is below C, at most
+Each term can be reached, so G = 8 per bank (``FRAG_GUARD``) is the smallest guard for this reservation scheme, and
+C = 1024 - 2G = 1008 (``FRAG_CAPACITY``). While H plus the lanes already admitted in the op is below C, at most
 1007 + 16 = 1023 pointers are taken, so one of the two banks has a free pointer, and the fallback to the other bank
 finds it. Without the fallback the bank choice could steer a split to a full bank while the other bank has free
-pointers and the pool is far from dry.
+pointers and the pool is far from dry. The section Model checking states what the slice model did and did not show
+about this guard.
 
 Initialization
 --------------
 
-After the core reset is released, each slice clears its index map (all 256 groups to uniform 0 through port B) in
-256 cycles, marks every fragment of both banks free, sets its credits to 12 and then raises ``stat_init_done``. It drives
-``op_ready`` low until then.
+After its reset is released, each slice clears its index map (all 256 groups to uniform 0 through port B) in 256
+cycles and then raises ``stat_init_done``. Its bitmaps are all free, its credits are 12 and ``res_data`` is 0 from the
+reset on. ``op_ready`` is 0 until one cycle after ``stat_init_done`` rises.
+
+Status counters
+---------------
+
+``stat_clamp`` and ``stat_dry`` take the events of a P4 cycle one cycle later, and ``stat_held`` follows the frees and
+admissions of a P4 cycle one cycle later too. ``stat_clear`` wins over an increment at the same edge, so an event of
+the P4 cycle just before the clear edge is lost and an event of the clear edge's own P4 cycle counts after the clear.
 
 Slice ports
 -----------
 
-Op ports stand on the slice's north edge and result ports on its south edge.
+Op ports stand on the slice's north edge and result ports on its south edge. Budgets are input or output delays on
+``clk`` from the mean clock arrival at the slice's port registers. They are first estimates from the top's floorplan
+and will be redone from the top's placed timing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 8 8 52
+   :widths: 30 8 8 40 14
 
    * - Port
      - Dir
      - Bits
      - Function
+     - Budget
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - core clock, released core reset from the top
+     - core clock, core reset from the top's release stage for this slice
+     - ``rst_n`` 0 ns
    * - ``op_valid``, ``op_ready``
      - in, out
      - 1
      - op handshake, ``op_ready`` from a register with a two-entry input buffer behind it
+     - in 2.0 ns, out 3.0 ns
    * - ``op_kind[1:0]``
      - in
      - 2
-     - 0 stencil, 1 cover, 2 empty
+     - 0 stencil, 1 cover, 2 empty (3 handled as empty)
+     - 2.0 ns
    * - ``op_tile``, ``op_y[5:0]``, ``op_half``
      - in
      - 8
      - group address
+     - 2.0 ns
    * - ``op_first_lane[2:0]``, ``op_last_lane[2:0]``
      - in
      - 6
      - lane range inside the group
+     - 2.0 ns
    * - ``op_first_mask[7:0]``, ``op_last_mask[7:0]``
      - in
      - 16
      - edge masks, 8'hFF where the lane is not the span's first or last pixel
+     - 2.0 ns
    * - ``op_inc[4:0]``, ``op_rule``
      - in
      - 6
      - increment (stencil), rule (cover)
+     - 2.0 ns
    * - ``res_valid``, ``res_data[63:0]``
      - out
      - 65
      - one result per cover or empty op, zero for empty ops and lanes outside the range
+     - 2.5 ns
    * - ``res_credit``
      - in
      - 1
-     - one pulse per collector entry taken by the merge
+     - one registered pulse per collector entry taken by the merge
+     - 2.0 ns
    * - ``stat_clamp[15:0]``, ``stat_dry[15:0]``
      - out
      - 32
      - saturating clamp and pool-dry counters
+     - 4.0 ns
    * - ``stat_held[10:0]``
      - out
      - 11
      - split pixels held (H)
+     - 4.0 ns
    * - ``stat_init_done``
      - out
      - 1
      - index map cleared after reset
+     - 4.0 ns
    * - ``stat_clear``
      - in
      - 1
      - one-cycle pulse that clears ``stat_clamp`` and ``stat_dry``
+     - 4.0 ns
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1 each
      - test ports, ``scan_out`` tied low in the RTL until stitching
+     - ``scan_in``, ``scan_out`` 4.0 ns
+
+``rst_n`` is asserted without regard to the clock and released through two flops, so its path is bounded by an 8 ns
+maximum delay from the port instead of being timed to ``clk``, and its removal has no hold check.
 
 Top level
 =========
@@ -376,46 +421,65 @@ Units
    * - Unit
      - Function
    * - ``wcb_span_queue``
-     - span input register, 512-entry queue in two 2P 512x32 macros (low and high word), read data captured in a head
-       register at the macro pins, and a bypass register joined after it for an empty queue
+     - span input register, 512-entry queue in two 2P 512x32 macros (low and high word), read data captured in a
+       head register at the macro pins, and a bypass register that is always older than the head. The span checks
+       are decoded on the way in and stored in the reserved bits of the stored word: [0] malformed, [1] skip
+       (malformed, or a stencil with increment 0), [2] single quad, [6:3] the slices touched in the span's first quad,
+       [10:7] the slices touched in the second quad (x[5] = 1), [21:11] zero.
    * - ``wcb_distributor``
-     - checks each span for the drop rule and cuts it into quad ops, one quad per cycle, with the op masks of the
-       mask rule. A stencil quad goes to the slices whose group it touches. A cover quad goes to all four slices.
+     - cuts each span into quad ops, one quad per cycle, with the op masks of the mask rule. A stencil quad goes to
+       the slices whose group it touches, a cover quad to all four. It counts the free entries of each feeder itself
+       (8 after reset) from the feeder's freed pulses, and counts dropped spans.
    * - ``wcb_feeder`` x4
-     - 8-entry op queue in front of each slice (``FEEDER_DEPTH``), whose head register drives the slice's op ports
+     - 8-entry op queue in front of each slice (``FEEDER_DEPTH``), a head register that drives the slice's op ports
+       and 7 entries behind it. It returns a registered freed pulse one edge after each op that the slice takes.
    * - ``wcb_collector`` x4
-     - 12-entry result queue behind each slice (``COLLECTOR_DEPTH``), with its head bypassed when empty. It returns one
-       ``res_credit`` pulse for each entry that the merge takes.
+     - 12-entry result queue behind each slice (``COLLECTOR_DEPTH``), a head register loaded straight from the slice
+       when the queue is empty and 11 entries behind it. It returns one registered ``res_credit`` pulse for each
+       entry that the merge takes.
    * - ``wcb_cov_merge``
-     - takes one entry from each collector head for each beat and loads the 256-bit coverage register
+     - takes one entry from each collector head for each beat into a two-entry output stage, the coverage register
+       and a 256-bit skid register behind it, and counts beats
    * - ``wcb_tex_pipe``
      - texture pass-through, a west edge register and an east edge register, without reset
    * - ``wcb_ahb_regs``
-     - AHB-Lite slave on ``hclk``, register file, counter snapshot and clear request
+     - AHB-Lite slave on ``hclk`` and its registers
+   * - ``wcb_snapshot_cdc``, ``wcb_clear_cdc``
+     - the counter snapshot from ``clk`` to ``hclk`` and the clear request from ``hclk`` to ``clk``
    * - wrappers
      - ``wcb_sram_2p_256x32``, ``wcb_sram_2p_512x32``, ``wcb_clock_gate``, ``wcb_sync``, ``wcb_reset_sync``
 
 Flow control and credits
 ------------------------
 
-``span_ready`` comes from a register. It is high while the core is out of reset, all four slices have raised
-``stat_init_done`` and the queue can take two more spans. The distributor sends a quad when each feeder that the
-quad needs has a free entry, so the ops of one cover quad enter the four feeders in the same cycle. A feeder sends
-its head to the slice over ``op_valid`` and ``op_ready``.
+``span_ready`` comes from a register. It is 1 while the core reset is released, all four slices have raised
+``stat_init_done`` and the queue has room for two more spans, counting the span in the input register, because two
+spans can still arrive after it falls. The queue starts a macro read only while at most one of the head and bypass
+registers stays taken. The distributor sends a quad when each feeder that the quad needs has a free entry, so the
+ops of one cover quad enter the four feeders in the same cycle.
 
 Results leave a slice over ``res_valid`` alone. A slice starts a cover or empty op (moves it from P0 to P1) only
 while it holds a credit, and spends one. It holds 12 credits after reset and gains one with each ``res_credit``
-pulse, so its collector does not overflow. Without contention a credit is spent as the op
-leaves P0 (edge 5 of the latency table), the result is registered at edge 9, the collector head is loaded at edge 10
-and the merge takes it at edge 11. The collector registers the credit pulse at the edge where the merge takes the
-entry, and the slice can spend the credit again one or two edges later, so the loop takes 8 to 9 cycles. The 12
-entries cover this loop with at least 3 entries of room for the slices to drift apart.
+pulse, so its collector never overflows. Without contention a credit is spent at edge 5 of the latency table, the
+result is registered at edge 9, the collector head is loaded at edge 10, the merge takes it at edge 11 and the
+registered ``res_credit`` pulse returns the credit at edge 12. The loop takes 7 cycles, and the other 5 entries leave
+room for the slices to drift apart.
 
-The merge takes the heads of all four collectors in one cycle when each holds an entry and the coverage register
-is empty or is being read. The coverage register follows the valid/ready rules of the interface manual. Each slice
-delivers its results in op order and each cover quad gives one op to each slice, so the heads taken together always
-belong to one quad. No deadlock can arise, because each op that a lagging slice needs for the oldest beat is
-already in its own feeder.
+The merge takes the heads of all four collectors in one cycle when each holds an entry and the skid register is
+empty. The taken beat goes into the coverage register when that is empty or being read and into the skid register
+otherwise, so ``cov_ready`` reaches only the two output registers. Each slice delivers its results in op order and
+each cover quad gives one op to each slice, so the heads taken together always belong to one quad. No deadlock can
+arise, because each op that a lagging slice needs for the oldest beat is already in its own feeder.
+
+Counter snapshot and clear
+--------------------------
+
+The core-side counters, the three per-slice status values and the acknowledge of the clear request form one
+253-bit snapshot. The ``clk`` side loads it into a hold register, which has no reset, and raises a request. The
+``hclk`` side captures the hold register when it sees the request, acknowledges, and the ``clk`` side loads the next
+snapshot only after it has seen the acknowledge fall. A clear request crosses the other way as a four-phase
+handshake. The ``clk`` side answers it with one ``clear_counters`` pulse and returns its acknowledge inside the
+snapshot, so the snapshot that reports the clear done already holds the cleared counters.
 
 Latency and throughput
 ======================
@@ -435,7 +499,7 @@ rising edges of ``clk``, and the span is accepted at edge 1 (t0, ``span_valid`` 
      - Place
    * - 1
      - span input register
-     - top, north strip
+     - top, north strip west of the column
    * - 2
      - queue head register or bypass register
      - top, centre column
@@ -461,7 +525,7 @@ rising edges of ``clk``, and the span is accepted at edge 1 (t0, ``span_valid`` 
      - P4 result register, port B writes
      - slice, south edge
    * - 10
-     - collector head (bypass when empty)
+     - collector head (loaded straight from the slice when empty)
      - top, south strip below the slice
    * - 11
      - coverage register, ``cov_valid`` rises
@@ -501,6 +565,25 @@ quad-aligned spans with at most one split pixel per bank per group. A stencil or
 updates of its pixels. Its goal is at least 31.5. Because the figure includes the pipeline's fill, N quad ops give at
 most 32N / (N + 10) per cycle, which reaches 31.5 only from N = 630, so the workload holds at least 1,000 quad ops.
 
+The testbench's latency and workload runs on the RTL of commit e7da925 gave these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Goal
+     - Measured
+   * - ``cover_latency_cycles``
+     - 11, at most 14
+     - 11
+   * - ``texture_latency_cycles``
+     - exactly 2
+     - 2
+   * - ``pixels_per_cycle``
+     - at least 31.5
+     - 31.86
+
 Clocks
 ======
 
@@ -521,10 +604,9 @@ Clocks
      - 40 ns
      - AHB-Lite slave and its registers
 
-The two clocks are asynchronous. Single control bits (the core status) cross through ``wcb_sync``. The counter
-snapshot crosses from ``clk`` to ``hclk``, and the clear request crosses from ``hclk`` to ``clk``, each over a
-four-phase request and acknowledge handshake that holds its data stable while the request is up. Each crossing path
-is bounded by ``set_max_delay`` of 8 ns with ``-ignore_clock_latency`` and has ``set_false_path -hold``. No clock
+The two clocks are asynchronous. Single control bits (the core status and the clear request) cross through
+``wcb_sync``, and the counter snapshot crosses in registers held stable for its handshake. Each crossing path is
+bounded by ``set_max_delay`` of 8 ns with ``-ignore_clock_latency`` and has ``set_false_path -hold``. No clock
 groups are used. Setup uncertainty is 0.25 ns and hold uncertainty 50 ps, at the slow corner (1.08 V, 125 C) and,
 for hold, also at the fast corner.
 
@@ -535,11 +617,36 @@ last reset of the ``hclk`` side.
 Resets
 ======
 
-``rst_n`` is the core reset. It is asserted asynchronously and released to the core through ``wcb_reset_sync`` (two
-``clk`` edges), and the slices receive the released core reset. ``hresetn`` is the AHB reset. It is released
-synchronously to ``hclk``, as AMBA requires, so the ``hclk`` registers take it directly and can take a transfer in
-the first cycle after it. The texture pass-through has no reset. No port takes a transfer while the logic behind it
-is in reset.
+``rst_n`` is the core reset. It is asserted asynchronously everywhere at once and released in three steps, each
+through its own ``wcb_reset_sync`` of two ``clk`` flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Stage
+     - Logic released
+     - Released after edge
+   * - ``u_core_reset_sync`` at the centre
+     - span queue, distributor, ``clk`` side of both handshakes, core status register
+     - 2
+   * - a release stage per region, from the centre's output
+     - each slice with its feeder (the slice's ``rst_n`` port), each collector, the merge
+     - 4
+   * - ``u_reset_sync`` inside each slice
+     - the slice's own logic
+     - 6
+
+Edges are counted from the first ``clk`` edge that samples ``rst_n`` high, and each stage can add one edge when the
+release meets its first flop's sampling window. The local stages keep each reset tree short, at the cost of the
+extra edges. ``hresetn`` is the AHB reset. It is released synchronously to ``hclk``, as AMBA requires, so the
+``hclk`` registers take it directly and can take a transfer in the first cycle after it. The texture pass-through has
+no reset. No port takes a transfer while the logic behind it is in reset.
+
+The free-map words and the history entries of each slice stand behind clock gates. Their gates are held open during
+the slice's reset and for one cycle after it, so those words also take their reset value on a clock edge. Without
+this, a reset that is low from power-up gives their asynchronous reset no falling edge in simulation, and they keep
+their start values.
 
 .. list-table::
    :header-rows: 1
@@ -555,9 +662,9 @@ is in reset.
    * - core counters and the ``clk`` side of both handshakes
      - cleared
      - unaffected. A clear request in flight may or may not take effect (the order is free).
-   * - AHB registers (SCRATCH, CONTROL), snapshot registers, ``hclk`` side of both handshakes
+   * - AHB registers (SCRATCH, CONTROL), ``hclk`` side of both handshakes
      - unaffected. STATUS.core_ready and STATUS.snapshot_valid fall within 3 ``hclk`` cycles.
-     - cleared
+     - cleared. The captured snapshot keeps its value but reads as 0 until the next snapshot arrives.
    * - texture pass-through
      - keeps running
      - keeps running
@@ -588,8 +695,10 @@ is in reset.
      - 0 in the RTL, the last flop of each chain after stitching
      - same
 
-``span_ready`` rises no later than 270 ``clk`` cycles after ``rst_n`` is
-released (2 for the reset synchroniser, 256 for the index map, and a few for the status registers).
+After ``rst_n`` is released, the slices' own logic leaves reset after edge 6 and clears the index map at edges 7 to
+262, so ``stat_init_done`` rises at edge 262. The core status register follows at edge 263 and ``span_ready`` at
+edge 264, so the first span can be accepted at edge 265. With one more edge at each release stage this moves by at
+most 3 edges. The testbench accepts ``span_ready`` from 258 to 270 edges after the release.
 
 Minimum reset lengths
 ---------------------
@@ -604,10 +713,13 @@ Both clocks run at their ``func`` periods during a reset.
      - What it must clear
      - Minimum
    * - ``rst_n``
-     - The texture pass-through has no reset and needs 2 ``clk`` edges (16 ns) so that its outputs are known when the
-       reset ends. The core status crosses to ``hclk`` through a two-flop synchroniser, which needs 2 ``hclk`` edges
-       and one more period for the asynchronous assertion, 3 ``hclk`` cycles (60 ns), so that STATUS.core_ready falls
-       while the reset is still asserted. All ``clk`` flops with a reset are cleared at assertion.
+     - All ``clk`` flops with a reset are cleared at assertion, through all three release stages. The texture
+       pass-through has no reset and needs 2 ``clk`` edges (16 ns) so that its outputs are known when the reset ends.
+       A reset held from power-up reaches a slice's own logic by edge 3, sets the gate hold flops at edge 4 and clears
+       the gated free-map and history words at edge 5 (40 ns). A snapshot capture started on the ``hclk`` side by a
+       request from before the reset takes up to 2 ``hclk`` edges to see the request and one more to capture, 3
+       ``hclk`` cycles (60 ns). The hold register loads again only after the release, so a reset of that length
+       keeps it stable through the capture.
      - 60 ns
    * - ``hresetn``
      - All ``hclk`` flops, including the ``hclk`` halves of both handshakes and the status synchronisers, are
@@ -634,171 +746,185 @@ Modes, scan and clock gating
      - 1
      - scan shift at 25 MHz on both clocks
 
-Every flop is a scan flop. In ``scan_mode`` the flops' resets come straight from the reset pins, bypassing
-``wcb_reset_sync``, and the tester holds both reset pins high while it shifts. Chains do not mix clock domains, and no
-chain ends on a synchroniser's first stage. Scan ports are declared in the RTL of both levels with their outputs tied
-low. Flops are swapped for scan flops after the floorplan and stitched by location after the first global
-placement.
+Every flop is a scan flop. In ``scan_mode`` every ``wcb_reset_sync`` passes ``rst_n`` straight to the flops, and the
+tester holds both reset pins high while it shifts. Chains do not mix clock domains, and no chain ends on a
+synchroniser's first stage. Scan ports are declared in the RTL of both levels with their outputs tied low. Flops are
+swapped for scan flops after the floorplan and stitched by location after the first global placement, in serpentine
+bands of 15.12 um. A top chain that holds a slice takes the top's flops north of the slice, then the slice, then
+those south of it. In ``func`` the scan ports have a 4.0 ns budget on ``clk`` (chains 0 to 4) or 10 ns on ``hclk``
+(chain 5), so the stitched chains need no exception.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 45 25
+   :widths: 12 12 46 30
 
    * - Chain
      - Clock
      - Flops
-     - Length (estimate)
+     - Length in run r03
    * - 0 to 3
      - ``clk``
-     - slice s (``u_slice<s>`` ``scan_in`` to ``scan_out``), then the top's feeder s and collector s
-     - about 3,700
+     - the top's flops within the columns of slice s, with ``u_slice<s>`` (``scan_in`` to ``scan_out``) in the middle
+     - 3,379 in the slice and 930 to 1,001 in the top
    * - 4
      - ``clk``
-     - the rest of the top's ``clk`` flops (queue, distributor, merge, coverage, texture, counters)
-     - about 1,200
+     - the rest of the top's ``clk`` flops (queue, distributor, centre of the merge, texture, counters)
+     - 1,588
    * - 5
      - ``hclk``
      - all ``hclk`` flops
-     - about 350
+     - 307
 
-The longest chain sets the shift time, about 3,700 cycles of 40 ns (150 us) per load. The lengths are estimates until
-stitching.
+The longest chain, about 4,380 flops, sets the shift time, about 175 us per load at 40 ns.
 
-Clock gates are ``sg13g2_slgcp_1`` cells behind ``wcb_clock_gate``. Each gates a register bank that has a common
-load enable (queue input and bypass registers, feeder and collector entries, free-bitmap words). The test enable is
-tied to ``scan_en``, so all gated flops shift in ``shift``.
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``wcb_clock_gate``, with the test enable tied to ``scan_en``, so all
+gated flops shift in ``shift``. Each gates a register bank with a common load enable: the queue input and bypass
+registers, the feeder and collector entries and heads, the coverage and skid registers, the snapshot hold and capture
+registers, the 16 free-map words of each bank and the 4 history entries of each slice.
 
 Floorplan
 =========
 
-The figures of this section are estimates from the planned cell areas (0.40 mm2 per slice and 0.45 mm2 at the top,
-scan flops included). The first synthesis replaces them, and the outline is re-derived before any placement is
-judged. Utilization is the standard-cell area of the netlist that placement starts with (after the scan swap, before
+Utilization is the standard-cell area of the netlist that placement starts with (after the scan swap, before
 buffering, clock tree and repair) over the core area left by the macros and their keep-outs. The targets are 62% in
-the slices and 64% at the top. Standard cells keep 10 um from each macro edge. Rows are 3.78 um high and sites
-0.48 um wide.
+the slices and 64% at the top. The floorplan scripts derive the outline from the synthesized cell area at each run,
+so the outline is re-derived whenever the netlist or the layout changes. The figures below are those of run r03 and
+hold only for its netlists. Rows are 3.78 um high and sites 0.48 um wide, and the core keeps a margin of 4.80 um
+east and west and 3.78 um north and south.
 
 Slice outline
 -------------
 
-The six macros stand in a column against the slice's west edge in facing pairs: index 0 over index 1, index 2 over
-index 3, fragment 0 over fragment 1. The upper macro of a pair is R0 and the lower one MX. The pins of both macros
-are on one long edge, so each pair shares one pin channel, where the read data is captured. The index pairs sit to
-the north, where ops enter, and the fragment pair to the south, next to the update logic and the result register. A
-pin channel is 35.12 um high (two 10 um keep-outs and 4 rows).
+The six macros stand in a column against the slice's west core edge in facing pairs: index 0 over index 1, index 2
+over index 3, fragment 0 over fragment 1. The upper macro of a pair is R0 with its pins on its south edge and the
+lower one MX, so each pair shares one pin channel, where the read data is captured. The index pairs sit to the north,
+where ops enter, and the fragment pair to the south. The column is centred north to south, and the pipeline logic
+fills the band east of it and the areas north and south of it. Each macro keeps a 5 um halo, and a pin channel is 8
+rows (30.24 um) of cells between the halos, 40.24 um between the macros.
+
+The outline follows from the cell area as shown below for run r03.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Quantity
-     - Value
-   * - 2P 256x32 macro
-     - 702.83 x 136.97 um (0.0963 mm2)
-   * - 2P 512x32 macro
-     - 685.49 x 219.77 um (0.1507 mm2)
-   * - macro area, 4 + 2 macros
-     - 0.686 mm2
-   * - macro column, with keep-outs and pin channels
-     - 712.83 x 1152.78 um
-   * - area taken by macros and keep-outs (column less the 3 channel bands of cells)
-     - 0.790 mm2
-   * - cell area needed at 62% (0.40 / 0.62)
-     - 0.645 mm2
-   * - core area (0.790 + 0.645)
-     - 1.436 mm2
-   * - slice outline (1771 sites x 447 rows)
-     - 850.08 x 1689.66 um
-   * - logic east of the macros, logic south of the column
-     - 137 um wide, 537 um high
+     - Value in run r03
+   * - cell area after the scan swap
+     - 442,743 um2
+   * - free area needed at 62%
+     - 714,101 um2
+   * - keep-out area, each macro (width + 5 um) times its height with halos in whole rows
+     - 735,820 um2
+   * - core area, width for a 2:1 core, snapped to sites and rows
+     - 851.52 x 1704.78 um
+   * - slice outline
+     - 861.12 x 1712.34 um
+   * - macro column with its channels
+     - 707.83 x 1141.56 um
+   * - logic east of the index macros, north and south of the column
+     - 144 um wide, about 280 um high each
+   * - utilization
+     - 61.9%
 
-The slice width is chosen so that the die comes to about 2:1 with the centre column of the top. Any width from
-713 um up holds the macro column, and a wider slice gives a wider and lower die.
+The op pins stand on the north edge, centred over the index macros' address pins, followed to the east by
+``clk``, ``rst_n``, the scan inputs and the ``stat_`` pins. The result pins and ``scan_out`` stand on the south edge
+at the centre. Pins are 2.88 um apart on Metal4.
 
 Top outline
 -----------
 
 The four slices stand side by side in one row, all R0, so their pins are identical and no bus crosses a slice. The
-two span-queue macros stand stacked in a centre column between ``u_slice1`` and ``u_slice2``, turned R90 so that
-their pins face the column's logic on its east side. The gaps between ``u_slice0`` and ``u_slice1`` and
-between ``u_slice2`` and ``u_slice3`` are plain 30 um channels. A north strip holds the span input register, the
-distributor, the AHB slave, the feeders above their slices and the texture stations. A south strip holds the
-collectors below their slices and the merge and coverage register at the centre. Both strips are sized from the cell
-area at 64%. The south strip holds about 0.24 mm2 of cells (the collectors' 3,072 scan flops, the merge and the
-coverage register), the centre column about 0.02 mm2 (queue pointers, head and bypass registers), and the north strip
-the rest.
+two span-queue macros stand stacked at the north end of a centre column between ``u_slice1`` and ``u_slice2``,
+turned R90 so that their pins face the column's 60 um logic band on the east side. The gaps between ``u_slice0`` and
+``u_slice1`` and between ``u_slice2`` and ``u_slice3`` are plain 30 um channels. A north strip holds the span input
+register, the distributor, the AHB slave, the feeders above their slices and the texture stations. A south strip
+holds the collectors below their slices and the merge and coverage register at the centre. Rows are cut 15 um to
+either side of every slice and queue macro, which clears the plain channels.
+
+The outline is built as follows, with the values of run r03.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Quantity
-     - Value
-   * - centre column (10 + 219.77 + 10 um keep-out and macro, 19 um logic band)
-     - 259.20 um wide
-   * - stacked queue macros with keep-outs
-     - 239.77 x 1410.98 um, at the column's south end
-   * - free column area (band and 279 um above the macros)
-     - 0.100 mm2
-   * - die width (4 x 850.08 + 2 x 30 + 259.20)
-     - 3719.52 um
-   * - south strip (0.24 / 0.64 over the die width, 27 rows)
-     - 102.06 um
-   * - north strip (the rest of 0.45 / 0.64, 16 rows)
-     - 60.48 um
-   * - die height (1689.66 + 60.48 + 102.06)
-     - 1852.20 um
+     - Value in run r03
+   * - centre column, 3 x 15 um of cut rows, 219.77 um of macro and 60 um of logic
+     - 324.96 um wide
+   * - core width, 4 slices, 2 channels and the column
+     - 3829.44 um
+   * - slice band, slice height and 5 um halos in whole rows
+     - 1723.68 um
+   * - free area of the column, less the cut rows and the macros with their cut
+     - 0.182 mm2
+   * - south strip, collector and merge cells (218,822 um2) at 64% over the core width
+     - 90.72 um
+   * - north strip, the other cells (209,687 um2) at 64% less the column's free area, over the core width
+     - 37.80 um
+   * - die
+     - 3839.04 x 1859.76 um
    * - die area, aspect ratio
-     - 6.89 mm2, 2.01 : 1
-   * - margin to the 7 mm2 cap
-     - 1.6%
-   * - top utilization (0.45 mm2 over 0.704 mm2)
-     - 64%
+     - 7.14 mm2, 2.06 : 1
+   * - utilization
+     - 63.6%
+
+The die of run r03 is 2% over the 7 mm2 cap, and the design does not meet that requirement at these cell areas. The
+slice came to 444,956 um2 of cells after the scan swap in run r01 against 0.40 mm2 planned, and with every level at
+its target utilization and nothing wasted the die cannot be below 7.02 mm2 at about 2:1. The north strip rule above
+credits the column's free area to cells that cannot use it. Both points are listed in the design review, and the
+north strip rule is being changed in the layout flow.
 
 The centre column replaces an arrangement with the queue macros R0 in a full-width north strip of 250 um, which was
 219.77 um of macro and a 30 um band for their pin escape. There the strip height followed the macros and not the
 cells. On a 3.65 x 1.89 mm die the strips covered 3.65 x (0.25 + 0.11) = 1.314 mm2, the macros and their keep-outs
 took 0.324 mm2, and 0.45 mm2 of cells over the remaining 0.990 mm2 gave 45%. In the centre column the strip heights
-follow the cell area alone, which gives 64% on about the same die area.
+follow the cell area alone, which gave 63.6% in run r03.
 
-The pins are placed as follows. Span, AHB, clock, reset and scan pins stand on the north edge above the centre
-column, span pins to the west and AHB pins to the east. Coverage pins stand on the south edge at the centre. Texture
-inputs stand on the west edge and texture outputs on the east edge, bit i of ``tex_in_data`` at the same height as
-bit i of ``tex_out_data``, with the valid bits north of bit 143 and the bits in descending order from north to south.
+The pins are placed as follows. The scan, clock, core reset and span pins stand on the north edge west of the centre
+column's middle, and ``hclk``, ``hresetn`` and the AHB pins east of it, 2.88 um apart on Metal4. The coverage pins
+stand on the south edge at the centre. The texture inputs stand on the west edge and the texture outputs on the east
+edge, 0.84 um apart on Metal3, from the core's north edge down: bit 143 at the top, the bits in descending order and
+the valid pin at the bottom, bit i of ``tex_in_data`` at the same height as bit i of ``tex_out_data``. The 145 pins
+take 121.8 um, which in run r03 reaches below the north strip beside the bodies of ``u_slice0`` and ``u_slice3``. The
+design review lists this, and the layout flow is being changed.
 
 Power plan
 ==========
 
-Each slice routes signals on Metal1 to Metal5 and power on Metal1 to TopMetal1. Its standard cells take power from
-Metal1 rails along the rows. Metal5 stripes cross each macro at right angles to its vertical Metal4 power pins
-(``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS), 4 um wide at a 30 um pitch, and stay over the macros, so Metal5
-remains a signal layer over the logic. TopMetal1 straps run north to south over the whole slice, 10 um wide, in
-VDD and VSS pairs at a 100 um pitch, and are joined to the rails and the Metal5 stripes. The slice's power pins are
-its TopMetal1 straps.
+Each slice routes signals on Metal2 to Metal5 and power on Metal1 to TopMetal1. Its standard cells take power from
+Metal1 rails (0.44 um) along the rows. TopMetal1 straps run north to south over the whole slice, 4 um wide, with VDD
+and VSS 6 um apart and a pair every 60 um, and are joined to the rails. Metal5 stripes cross each macro at right
+angles to its vertical Metal4 power pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS), 2 um wide at a 16 um
+pitch, and stay over the macros, so Metal5 remains a signal layer over the logic. They are joined to the TopMetal1
+straps. The slice's power pins are its TopMetal1 straps.
 
-The top routes up to TopMetal2. TopMetal2 straps run west to east across the whole die, 10 um wide, in VDD and VSS
-pairs at a 150 um pitch, with one pair over each strip. They join the slices' TopMetal1 straps where they cross them.
-The top's own cells take power from Metal1 rails and TopMetal1 straps in the strips and the centre column, joined to
-the same TopMetal2 straps. The top's power pins are the ends of the TopMetal2 straps at the west and east edges.
-TopMetal2 lines wider than 5 um keep 5 um to any line that runs beside them for more than 50 um (the kit's rule
-TM2.bR), in the straps and their pairs too, so the VDD and VSS straps of a pair stand 5 um apart.
+The top routes signals up to TopMetal2. Its own cells take power from Metal1 rails and TopMetal1 straps of the same
+size and pitch as the slices'. TopMetal2 straps run west to east across the whole die, 4 um wide, with VDD and VSS
+6 um apart and a pair every 60 um. They join the top's TopMetal1 straps and the slices' TopMetal1 straps where they
+cross them. The queue macros lie on their side, so their Metal4 power pins run west to east and are crossed by
+TopMetal1 stripes 2 um wide at a 16 um pitch. The top's power pins are the ends of the TopMetal2 straps at the west
+and east edges. TopMetal2 lines wider than 5 um must keep 5 um to any line that runs beside them for more than
+50 um (the kit's rule TM2.bR). The straps are 4 um wide, so the rule does not apply to them, and the two straps of a
+pair stand 6 um apart in any case.
 
 The static drop budget of 3% per rail is shared as 2% in the slice and 1% in the top, because the drops add. At the
-1.20 V typical supply these are 24 mV and 12 mV. A 10 um TopMetal2 strap (14.5 mOhm per square) across the
-3.72 mm die, fed at both ends and loaded evenly, drops 0.674 mV per mA that it carries, so a strap may carry at most
-17.8 mA for 12 mV. The technology LEF's DC current limits are 16 mA/um on TopMetal2, 15 mA/um on TopMetal1 and 2 mA/um
-on Metal5, so a 10 um strap may carry 160 mA or 150 mA and a 4 um Metal5 stripe 8 mA. The project's own script holds
-all segments and vias to those limits. The strap widths and pitches are first values, which the static IR runs on
-the placed design confirm or change.
+1.20 V supply these are 24 mV and 12 mV. A 4 um TopMetal2 strap (14.5 mOhm per square) across the 3.83 mm core, fed
+at both ends and loaded evenly, drops 1.74 mV per mA that it carries, so a strap may carry at most 6.9 mA for 12 mV,
+about 200 mA for the 30 straps of one net. The technology LEF's DC current limits are 16 mA/um on TopMetal2,
+15 mA/um on TopMetal1, 2 mA/um on Metal5 and 1 mA/um on Metal1, so a 4 um strap may carry 64 mA or 60 mA, a 2 um
+Metal5 stripe 4 mA and a rail 0.44 mA. The straps, stripes and pitches are first values. No level has been routed
+yet (runs r01 to r03), so neither the static drop nor the current density has been measured.
 
 Bus plan
 ========
 
 All span, coverage and texture signals are registered at the edge of the block. The top's buses run in the strips
 and the centre column on Metal2 to Metal5, horizontal runs on Metal3 and Metal5 and vertical runs on Metal2 and
-Metal4, because the slices block Metal1 to TopMetal1. Repeaters stand about every 400 um of a long run and are placed
-in the strips by the repair step. The delay figures below assume 0.1 ns per 100 um of repeated wire and are
-estimates. The worst slack of each bus comes from flat timing across both levels with extracted parasitics.
+Metal4, because the slices block Metal1 to TopMetal1. Repeaters are placed in the strips by the repair step. No bus
+crosses a slice, so the slices have no feedthrough pins. The delay figures below assume 0.1 ns per 100 um of
+repeated wire and are estimates. The worst slack of each bus will come from flat timing across both levels with
+extracted parasitics once the design is routed.
 
 .. list-table::
    :header-rows: 1
@@ -811,56 +937,114 @@ estimates. The worst slack of each bus comes from flat timing across both levels
      - Longest run
    * - span
      - 65 + 1
-     - pins, input register (edge 1) north of the column, queue macro write pins in the column
+     - pins and input register (edge 1) north, west of the column's middle, queue macro write pins in the column
      - Metal3, Metal4
-     - 1.4 mm
+     - 1.0 mm
    * - queue read and op
-     - 64, then about 63
+     - 64, then 4 x 38
      - head register at the macro pins (edge 2), distributor north of the column, feeder heads (edge 3) above the
        slices
      - Metal4 up the column, Metal3 and Metal5 along the north strip
-     - 1.4 mm + 1.7 mm
+     - 1.4 mm + 1.9 mm
    * - op to slice
      - 38 + 2
      - feeder head to the slice's north edge pins, no station
      - Metal2, Metal4
-     - 0.1 mm
+     - 0.45 mm
    * - result
-     - 65
-     - slice result register (edge 9) to the collector below it (edge 10), no station
+     - 65 + 1
+     - slice result register (edge 9) to the collector below it (edge 10), ``res_credit`` back, no station
      - Metal2, Metal4
-     - 0.1 mm
+     - 0.3 mm
    * - coverage
      - 4 x 64 + 4
-     - collector heads to the coverage register (edge 11) at the south centre, pins beside it
+     - collector heads to the coverage and skid registers (edge 11) at the south centre, pins beside them
      - Metal3, Metal5 along the south strip
      - 1.5 mm
-   * - credit
-     - 1 + 4
-     - merge take signal to the four collectors, collector credit register to ``res_credit``
+   * - take
+     - 1
+     - merge take signal from the south centre to the four collectors
      - Metal3, Metal5 along the south strip
      - 1.5 mm
    * - texture
      - 145
      - west register (edge 1) at the west pins, east register (edge 2) at the east pins
      - Metal3, Metal5 along the north strip
-     - 3.7 mm
+     - 3.83 mm
 
-The texture run costs about 3.7 ns of wire in an 8 ns cycle. The queue read and op path crosses about 3.1 mm and the
-distributor's logic in one cycle, about 6 ns. The ``cov_ready`` input arrives 3.6 ns into the cycle and reaches the
-collectors 1.5 mm away through the merge's take signal, about 7 ns. The last two are the top's critical bus paths.
-No bus crosses a slice, so the slices have no feedthrough pins.
+The texture run costs about 3.8 ns of wire in an 8 ns cycle. The run from the distributor to the far feeders starts
+from registers and decoded flags, so little logic stands before it. The merge's take signal starts from the collector
+heads and the skid register, never from ``cov_ready``.
 
-At 60.48 um the north strip has 144 tracks on each of Metal3 and Metal5. The texture bus and the op bus west or east
-of the distributor need about 208 of these 288 tracks. The placed design's congestion report decides whether the
-strip must grow beyond its cell-area height.
+Run r03 placed the top with these figures at the slow corner: worst slack -0.45 ns after repair, on the path from the
+core reset synchroniser into ``u_slice0``, and -1.20 ns at a trial global route. The queue's write from its input
+register to the lower queue macro missed by 0.64 ns at the trial route and the queue macro read to its capture
+register by 0.29 ns. The review of that floorplan found that about 307 wires cross the north strip west of the
+column against about 185 tracks, that the queue's read capture registers were placed a median 454 um from the
+macro pins and that the texture registers were placed up to 3.7 mm from their edges. These are being fixed in the
+layout flow, and the design review keeps their state.
 
 Model checking
 ==============
 
-The slice pipeline and the top's flow are model-checked with two Murphi models, which ``make model`` runs. The
-slice model holds the history, reservations, passes, delayed frees and the in-order count at 2 lanes, 4 groups and
-more than 2G fragments per bank, with the counts scaled down, and checks counts against a sequential reference,
-fragment ownership, order and deadlock. The flow model holds the distributor, the feeders, the slices with their
-credits, the collectors, the merge and ``cov_ready`` stalls, and checks beat alignment, credits, loss and deadlock.
-What each model leaves out is stated beside the models.
+The slice pipeline and the top's flow are checked with two Murphi models, which ``make model`` runs outside CI. A
+run passes only when the verifier finishes within five minutes without an error.
+
+Slice pipeline model
+--------------------
+
+The slice model steps the pipeline one clock at a time through P0 to P4 with every table of the slice: the index and
+fragment memories, the free bitmaps, the reservations, the history of the last 4 ops, the fragment forwarding
+registers, the delayed frees and the in-order count. Passes hold P0 and P1, and no other stall exists. A read that
+meets a write to the same word at the same edge returns an undefined value, so any use of it that forwarding does not
+cover is reported. Each op is checked at P4 against a sequential reference of the same ops (the counts read and
+written, the split flag, the pool-dry decision and the clamp). The model also checks that every pointer has exactly
+one owner, that a split admitted at P4 always has a reserved pointer, that no pass reads or writes a bank twice,
+that ops leave P4 in order, that the pipeline keeps moving, and that the memories equal the reference whenever the
+pipeline is empty.
+
+It runs at 2 lanes, 4 groups, 2 samples per pixel, 2-bit counts, 1-bit deltas, 6 fragments per bank with G = 2 and
+C = 8, increments of +1 and runs of 3 ops. A spread too wide for the 1-bit delta is clamped to 1, because such a
+delta cannot keep the parity. Four start states, in which most of a bank is held by pixels outside the model, make a
+full bank, the fallback, two-pass ops and a dry pool reachable within 3 ops. The model leaves out the two-entry input
+buffer, empty ops, the cover rules (it compares the counts a cover reads), the clamp and dry counters (it compares
+each op's events), the index clear after reset and increments other than +1. Runs of 4 ops explored 33 million states
+without an error but do not finish in five minutes.
+
+The model passes with the following rules, which the slice follows:
+
+* P2 forwards from the history of completed ops and from the passes of the op in P4 that have already left it.
+* A pass reads only the pointer that the pixel holds after the passes that have left P4.
+* P2 sees the results of completed ops and completed passes only. The slice gives it the same view by letting an op
+  take the newest history entry at its first pass and update it with each later pass.
+* P2 plans every outcome that the ops still in P3 and P4 may leave (a merge, a new split with their reservation, a
+  cover's clear).
+
+Two of the model's choices differ from the slice. The model reads every split pixel in an op's range, also under a
+full mask, where the slice needs no slot for a stencil with a full mask. The model reserves a pointer for every lane
+that may be uniform and has a partial mask, where the slice reserves at most one pointer per bank and pass.
+
+Three variants of the models must fail, and do: the history aged by cycle (an undefined index read is used at P4),
+G = 1 (an admitted split finds no reserved pointer) and credits spent at P4 (a result leaves P4 without a credit).
+The slice model found four cases, each of which the testbench replays at full size in its ``directed`` and ``pool``
+runs: history across a two-pass op, reading a split made by an op still in P4, a cover ahead that frees a pointer in
+the bank read next, and the pool at C - 1 with split, merge and split again.
+
+The guard is still open. With the model's reservation scheme, G = 1 fails and G = 2 passes every run of 3 ops at 2
+lanes, but the count of pointers that scheme can hold outside the in-order count grows with the lanes and exceeds 16
+per bank at 8 lanes. The slice's own scheme, one reservation per bank and pass, gives G = 8 by the derivation in the
+section Pool capacity and guard. The model does not implement that scheme, so G = 8 at full size rests on that
+derivation and on the testbench's ``pool`` run (a pool filled to C, frees and splits back to back, and new splits
+sent to a full bank), not on model checking.
+
+Top flow model
+--------------
+
+The flow model holds the distributor, four feeders, the slices with their registered ready, input buffer and
+credits, four collectors, the merge and the coverage register under any pattern of ``cov_ready``. A push into a full
+queue, a credit returned to a slice that holds all of them, a result that leaves without a credit and a beat whose
+four results belong to different quads are errors. It checks that beats leave in quad order, that credits, results
+in flight, collector entries and credit returns always add up to the collector depth, and that all issued covers can
+still be delivered from every state. It runs with feeders of 2, a one-entry input buffer, 3 slice stages, collectors
+of 2 and 4 quads per run. The span queue, the distributor's span checks, the skid register and op contents are left
+out, and cover and empty ops are one kind.
