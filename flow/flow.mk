@@ -1,6 +1,8 @@
 BUILD ?= build
 THREADS ?= 4
-VIEWER ?= openroad
+KLAYOUT ?= klayout
+KIT_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach memory,256x32 512x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_$(memory)_c2_bm_bist.lef)
 SDC_DIR ?= constraints
 IMAGES ?= runs/img
 IMAGE_WIDTH_wcb_slice := 300
@@ -56,14 +58,19 @@ $(BUILD)/$(1)/detail_place.stamp: $(BUILD)/$(1)/4_4_repair.odb $(SDC_DIR)/$(1)/f
 $(BUILD)/$(1)/5_place.odb $(BUILD)/$(1)/5_place.def &: $(BUILD)/$(1)/detail_place.stamp
 	$$(call layout_run,$(1),detail_place,$(SDC_DIR)/$(1)/func.sdc)
 
-$(IMAGES)/$(1)_place.png: $(BUILD)/$(1)/5_place.def flow/lib/picture.tcl
+$(IMAGES)/$(1)_place.png: $(BUILD)/$(1)/5_place.def scripts/layout_picture.py $(3)
 	@mkdir -p $(IMAGES)
-	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) \
-	  DEF_FILE=$$< IMAGE_FILE=$$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) $(VIEWER) -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$$< -rd "lefs=$(KIT_LEFS) $(3)" -rd image_file=$$@ \
+	  -rd image_width=$(IMAGE_WIDTH_$(1)) > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+
+# trial global route of the placed layout, for congestion
+$(BUILD)/$(1)/trial_route.log: $(BUILD)/$(1)/5_place.odb flow/lib/trial_route.tcl
+	$$(call layout_run,$(1),trial_route)
+	@grep -E 'GRT-9011|^Total' $$@
 
 check-floorplan-$(1): $(BUILD)/$(1)/5_place.def $(BUILD)/$(1)/3_grid.odb $(3)
 	python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/5_place.def \
-	  --start-def $(BUILD)/$(1)/3_grid.def --setup flow/$(1)/setup.tcl $(addprefix --lef ,$(3))
+	  --start-def $(BUILD)/$(1)/3_grid.def --setup flow/$(1)/setup.tcl --pending signoff/pending $(addprefix --lef ,$(3))
 endef
 
 $(eval $(call layout_level,wcb_slice,))
@@ -83,10 +90,11 @@ $(BUILD)/wcb_slice/wcb_slice_%.lib: $(BUILD)/wcb_slice/5_place.odb $(BUILD)/wcb_
 	  SDC_FILE=$(BUILD)/wcb_slice/abstract.sdc $(PNR_RUN) flow/lib/timing_view.tcl \
 	  > $(BUILD)/wcb_slice/timing_view_$*.log 2>&1 || { tail -20 $(BUILD)/wcb_slice/timing_view_$*.log; exit 1; }
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-wcb_slice check-floorplan-wcb_top FORCE
+.PHONY: floorplan place picture trial-route check-floorplan check-floorplan-wcb_slice check-floorplan-wcb_top FORCE
 floorplan: $(BUILD)/wcb_slice/1_floorplan.odb $(BUILD)/wcb_top/1_floorplan.odb
 place: $(BUILD)/wcb_slice/5_place.odb $(BUILD)/wcb_top/5_place.odb
 picture: $(IMAGES)/wcb_slice_place.png $(IMAGES)/wcb_top_place.png
+trial-route: $(BUILD)/wcb_slice/trial_route.log $(BUILD)/wcb_top/trial_route.log
 check-floorplan: check-floorplan-wcb_slice check-floorplan-wcb_top
 	python3 scripts/check_floorplan.py --level wcb_slice --def tests/cases/floorplan_bad.def \
 	  --setup flow/wcb_slice/setup.tcl --expect-failure

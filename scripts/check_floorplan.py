@@ -9,9 +9,11 @@ import sys
 
 UTILIZATION = {"wcb_slice": 0.62, "wcb_top": 0.64}
 UTILIZATION_TOLERANCE = 0.02
+DIE_AREA_CAP_MM2 = 7.0
+ASPECT_RANGE = (1.75, 2.25)
 PLAIN_CHANNEL_MAX = 30.0
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-TOP_SIGNAL_LAYER = {"wcb_slice": "Metal5", "wcb_top": "TopMetal2"}
+TOP_SIGNAL_LAYER = {"wcb_slice": "TopMetal1", "wcb_top": "TopMetal2"}
 POWER_PIN_LAYER = {"wcb_slice": "TopMetal1", "wcb_top": "TopMetal2"}
 MEMORIES = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
 SCAN_FLOPS = ["sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2"]
@@ -134,8 +136,10 @@ class Layout:
 
 
 class Checker:
-    def __init__(self, level, layout, masters, settings):
+    def __init__(self, level, layout, masters, settings, pending):
         self.level = level
+        self.pending = pending
+        self.open = 0
         self.layout = layout
         self.masters = masters
         self.settings = settings
@@ -146,9 +150,29 @@ class Checker:
                 self.pin_of[(owner, pin)] = net
 
     def result(self, name, passed, detail):
-        print("%-22s %s  %s" % (name, "pass" if passed else "MISS", detail))
-        if not passed:
+        key = "floorplan-%s-%s" % (self.level, name.replace(" ", "-"))
+        listed = key in self.pending
+        if passed and listed:
+            print("%-22s MISS  %s; listed as open under %s, which must be removed" % (name, detail, key))
             self.misses += 1
+        elif passed:
+            print("%-22s pass  %s" % (name, detail))
+        elif listed:
+            print("%-22s open  %s (%s)" % (name, detail, key))
+            self.open += 1
+        else:
+            print("%-22s MISS  %s" % (name, detail))
+            self.misses += 1
+
+    def outline(self):
+        x0, y0, x1, y1 = self.layout.die
+        width = x1 - x0
+        height = y1 - y0
+        area = width * height / 1e6
+        self.result("die area", area <= DIE_AREA_CAP_MM2, "%.3f mm2 (cap %.1f mm2)" % (area, DIE_AREA_CAP_MM2))
+        ratio = width / height
+        self.result("aspect", ASPECT_RANGE[0] <= ratio <= ASPECT_RANGE[1],
+                    "%.2f to 1 (about 2 to 1: %.2f to %.2f)" % (ratio, *ASPECT_RANGE))
 
     def master(self, component):
         name = self.layout.components[component]["master"]
@@ -422,6 +446,7 @@ def main():
     parser.add_argument("--start-def", help="DEF of the netlist that placement starts with, for utilization")
     parser.add_argument("--setup", required=True, help="the level's flow settings")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
+    parser.add_argument("--pending", help="open items; a listed miss is reported as open")
     parser.add_argument("--expect-failure", action="store_true", help="exit 0 only if some check misses")
     args = parser.parse_args()
 
@@ -435,12 +460,18 @@ def main():
 
     layout = Layout(args.def_file)
     start = Layout(args.start_def) if args.start_def else layout
-    checker = Checker(args.level, layout, masters, read_settings(args.setup))
+    pending = set()
+    if args.pending:
+        for line in pathlib.Path(args.pending).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                pending.add(line.split()[0])
+    checker = Checker(args.level, layout, masters, read_settings(args.setup), pending)
     x0, y0, x1, y1 = layout.die
     print("%-22s %.2f x %.2f um, %.3f mm2" % ("die", x1 - x0, y1 - y0, (x1 - x0) * (y1 - y0) / 1e6))
     checker.utilization(start)
     checker.keepouts()
     if args.level == "wcb_top":
+        checker.outline()
         checker.channels()
     checker.pin_sides()
     checker.orientation()
@@ -454,7 +485,7 @@ def main():
             return 1
         print("the bad case missed %d checks, as it must" % checker.misses)
         return 0
-    print("%d checks missed" % checker.misses)
+    print("%d checks missed, %d open" % (checker.misses, checker.open))
     return 1 if checker.misses else 0
 
 

@@ -10,9 +10,14 @@ foreach inst [$block getInsts] {
   if {![dict exists $scan_twin $name]} {
     continue
   }
-  # the twin has more pins, so the flop is rebuilt under its own name
+  # The twin has more pins, so the flop is rebuilt under its own name, keeping the place and fence
+  # that the floorplan gave it.
   set twin [[ord::get_db] findMaster [dict get $scan_twin $name]]
   set inst_name [$inst getName]
+  set location [$inst getLocation]
+  set orientation [$inst getOrient]
+  set status [$inst getPlacementStatus]
+  set group [$inst getGroup]
   set connections {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
@@ -21,6 +26,12 @@ foreach inst [$block getInsts] {
   }
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $twin $inst_name]
+  $inst setOrient $orientation
+  $inst setLocation {*}$location
+  $inst setPlacementStatus $status
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
   dict for {pin net} $connections {
     [$inst findITerm $pin] connect $net
   }

@@ -49,14 +49,19 @@ foreach inst $column {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# op pins above the index address pins, result pins south
+# read capture registers in the pin channels
+foreach inst $column {
+  place_capture_registers $inst $macro_halo
+}
+
+# op pins above the index address pins, result and status pins south
+# The counters are kept at the result register, so their pins join the south edge.
 set address_x [expr {$margin_x + [lindex [master_size [[[lindex $index_macros 0] getMaster] getName]] 0] / 2}]
 set op_pins [ports_matching {op_*}]
 set start [snap [expr {$address_x - [llength $op_pins] * $pin_pitch / 2}] 0.48]
 set next [place_pin_row $op_pins north $start $pin_pitch]
-set next [place_pin_row [ports_matching {clk rst_n scan_en scan_mode scan_in}] north $next $pin_pitch]
-place_pin_row [ports_matching {stat_*}] north $next $pin_pitch
+place_pin_row [ports_matching {clk rst_n scan_en scan_mode scan_in}] north $next $pin_pitch
 
-set result_pins [ports_matching {res_* scan_out}]
+set result_pins [ports_matching {res_* stat_* scan_out}]
 set start [snap [expr {$margin_x + ($core_width - [llength $result_pins] * $pin_pitch) / 2}] 0.48]
 place_pin_row $result_pins south $start $pin_pitch

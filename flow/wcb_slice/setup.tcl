@@ -5,13 +5,13 @@ set utilization 0.62
 set aspect 2.0
 set core_margin {4.80 3.78}
 set macro_halo 5.0
-set pin_channel 40.0
+set pin_channel 32.0
 
 # pins and layers
 set pin_layers {north Metal4 south Metal4 west Metal3 east Metal3}
 set pin_sizes {north {0.40 1.20} south {0.40 1.20} west {1.20 0.40} east {1.20 0.40}}
 set pin_pitch 2.88
-set signal_layers Metal2-Metal5
+set signal_layers Metal2-TopMetal1
 set clock_layers Metal3-Metal5
 set power_pin_layer TopMetal1
 

@@ -5,14 +5,20 @@ set utilization 0.64
 set core_margin {4.80 3.78}
 set slice_channel 30.0
 set slice_halo 5.0
-set column_logic 60.0
-set south_cells {*collector* *cov_merge*}
+set column_logic 30.0
+set fence_share 0.90
+set south_cells {*u_collector*}
+set column_cells {*u_span_queue.* *u_distributor.* *u_ahb_regs.* *u_snapshot_cdc.* *u_clear_cdc.* *u_cov_merge.*}
+set queue_north_macro *queue_low*
+set texture_west_cells *u_tex_pipe.west_*
+set texture_east_cells *u_tex_pipe.east_*
 
 # pins and layers
 set pin_layers {north Metal4 south Metal4 west Metal3 east Metal3}
 set pin_sizes {north {0.40 1.20} south {0.40 1.20} west {1.20 0.40} east {1.20 0.40}}
 set pin_pitch 2.88
-set texture_pin_pitch 0.84
+set texture_pin_pitch 0.42
+set texture_pin_layers {Metal3 Metal5}
 set signal_layers Metal2-TopMetal2
 set clock_layers Metal3-TopMetal1
 set power_pin_layer TopMetal2
