@@ -38,6 +38,24 @@ def drop_outputs(text, top, ports):
     return header + body + text[body_end:]
 
 
+def tie_box_pins(text, boxes, pins):
+    # scan stitching rewires these pins in the layout, and the slices read them only in scan mode
+    count = 0
+    for box in boxes:
+        instance = re.compile(r"(^\s*" + re.escape(box) + r"\s+\S+\s*\()(.*?)(\)\s*;)", re.M | re.S)
+
+        def tie(match):
+            nonlocal count
+            body = match.group(2)
+            for pin in pins:
+                body, found = re.subn(r"\.(" + re.escape(pin) + r")\s*\((?:[^()]|\([^()]*\))*\)", r".\1(1'b0)", body)
+                count += found
+            return match.group(1) + body + match.group(3)
+
+        text = instance.sub(tie, text)
+    return text, count
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -52,6 +70,7 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--blackbox", action="append", default=[])
     parser.add_argument("--drop", action="append", default=[])
+    parser.add_argument("--tie-box-pin", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[])
     parser.add_argument("--include", action="append", default=[])
     parser.add_argument("--threads", default="4")
@@ -100,6 +119,17 @@ def main():
         text = source.read()
     if args.drop:
         text = drop_outputs(text, args.top, args.drop)
+    if args.tie_box_pin:
+        text, tied = tie_box_pins(text, args.blackbox, args.tie_box_pin)
+        if tied == 0:
+            fail(f"no box pin {' '.join(args.tie_box_pin)} found in the netlist")
+        reference_path = os.path.join(inputs, "ref.v")
+        with open(reference_path) as source:
+            reference_text, reference_tied = tie_box_pins(source.read(), args.blackbox, args.tie_box_pin)
+        if reference_tied != tied:
+            fail(f"tied {tied} box pins in the netlist but {reference_tied} in the reference")
+        with open(reference_path, "w") as target:
+            target.write(reference_text)
     with open(os.path.join(inputs, "net.v"), "w") as target:
         target.write(text)
     hints = []

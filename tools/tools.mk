@@ -15,6 +15,7 @@ LEVELS := wcb_slice wcb_top
 DESIGN_wcb_top := design.json
 DESIGN_wcb_slice := designs/wcb_slice.json
 BLACKBOXES_wcb_top := wcb_slice
+TIED_BOX_PINS_wcb_top := scan_in
 CLOCKS_wcb_top := clk hclk
 CLOCKS_wcb_slice := clk
 
@@ -48,7 +49,7 @@ $(foreach level,$(LEVELS),build/$(level)/eqcheck.stamp): build/%/eqcheck.stamp: 
 build/%/eqcheck.log: build/%/eqcheck.stamp
 	$(EQCHECK_RUN) --top $* --netlist build/$*/synth.v --stages build/$*/stages --work build/$*/eqcheck --log $@ \
 	  $(addprefix --clock ,$(CLOCKS_$*)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) \
-	  --constant scan_en=0 --drop scan_out $(addprefix --include ,$(INC_$*)) $(RTL_$*)
+	  --constant scan_en=0 --constant scan_mode=0 --drop scan_out $(addprefix --include ,$(INC_$*)) $(RTL_$*)
 
 # equivalence of the placed netlist
 eqcheck-place: build/wcb_slice/eqcheck_place.log build/wcb_top/eqcheck_place.log
@@ -67,5 +68,5 @@ $(foreach level,$(LEVELS),build/$(level)/eqcheck_place.stamp): build/%/eqcheck_p
 
 build/%/eqcheck_place.log: build/%/eqcheck_place.stamp
 	$(EQCHECK_RUN) --top $* --netlist build/$*/5_place.v --stages build/$*/stages --work build/$*/eqcheck_place --log $@ \
-	  $(addprefix --clock ,$(CLOCKS_$*)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) \
-	  --constant scan_en=0 --drop scan_out $(addprefix --include ,$(INC_$*)) $(RTL_$*)
+	  $(addprefix --clock ,$(CLOCKS_$*)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) $(addprefix --tie-box-pin ,$(TIED_BOX_PINS_$*)) \
+	  --constant scan_en=0 --constant scan_mode=0 --drop scan_out $(addprefix --include ,$(INC_$*)) $(RTL_$*)
