@@ -6,7 +6,7 @@ The plan was reviewed before design work by working concrete cases through it, a
 its failing case. The plan was then fixed, and the specification states each fix once. The second group of rows
 comes from a second reading of the corrected plan and the third from writing the specification. The rows from
 DIE-CAP on come from a review of the centre-column floorplan as placed in run r03 and from the first power-up of
-the testbench. Their state is given with the fix.
+the testbench, and the last three from run r04. Their state after run r04 is given with the fix.
 
 .. list-table::
    :header-rows: 1
@@ -189,13 +189,11 @@ the testbench. Their state is given with the fix.
      - testbench run ``workload``
    * - DIE-CAP
      - die over the area cap
-     - The slice came to 444,956 um2 of cells after the scan swap (run r01) against 0.40 mm2 planned. With the
-       slices at 62% and the top at 64% the die of run r03 is 3839.04 x 1859.76 um, 7.14 mm2. With every level at
-       its target and nothing wasted the die cannot be below 7.02 mm2 at about 2:1, so the 7 mm2 cap and the
-       aspect ratio cannot both be met at this cell area.
+     - The slice's cells after the scan swap and tie cells take 455,113 um2 against 400,000 um2 planned, so the
+       four slices alone take 5.98 mm2. The die of run r04 is 3831.84 x 1927.80 um.
      - serious
-     - Open. The excess comes from the slice's cell area and not from the arrangement, and no fix has been chosen.
-     - runs r01 and r03, die area against 7 mm2 in the runs table
+     - Open at 7.387 mm2 in run r04. The excess comes from the slice's cell area, and no fix has been chosen.
+     - floorplan check of the top's die area (listed open), runs r01, r03 and r04
    * - NORTH-CREDIT
      - north strip sized with the column's area
      - The north strip height is the north cells' area at 64% less the free area of the centre column (0.182 mm2),
@@ -203,47 +201,51 @@ the testbench. Their state is given with the fix.
        stations cannot use the column, so the strip held too little room and feeders 1 and 2 were placed about
        1.9 mm from their slices.
      - serious
-     - The north strip is to be sized from the cells that stand in it alone. Fix in progress in the layout flow.
-     - floorplan run of the top, feeder positions and op port timing after placement
+     - Fixed in run r04. The north strip is sized from its own cells at 64% with no credit from the column, and
+       each feeder is fenced above its slice's op pins.
+     - run r04 (feeder fences, placed timing +0.339 ns)
    * - TEX-PINS
      - texture pins below the north strip
      - The 145 texture pins at 0.84 um pitch take 121.8 um down from the core's north edge, below the 38 um north
        strip, beside the bodies of ``u_slice0`` and ``u_slice3``, which block Metal1 to TopMetal1. The pins there
        cannot be routed, and the trial global route of run r03 was 640% full at the east end of the north strip.
      - serious
-     - Every texture pin must lie where the north strip can route it. Fix in progress in the layout flow.
-     - trial global route of the top, floorplan check of pin sides
+     - Fixed in run r04. The pins stand 0.42 um apart on Metal3 and Metal5, centred in the north strip (60.9 um of
+       71.82 um).
+     - floorplan check of pin sides and texture pin order, run r04
    * - NORTH-TRACKS
      - north strip short of tracks
      - About 307 wires cross the north strip west of the centre column, which holds about 185 tracks at its
        37.80 um height in run r03.
      - serious
-     - The strip must hold the tracks of the wires that cross it. Fix in progress in the layout flow.
-     - trial global route of the top
+     - Fixed in run r04. The slice status pins moved to the south edge, and the strip is sized for the 233 wires
+       that cross it at 3.33 per um (71.82 um).
+     - trial global route of the top in run r04
    * - QUEUE-CAPTURE
      - queue capture registers far from the macros
      - The queue macros' read capture registers, which must stand at the macro pins with no logic in front, were
        placed a median 454 um from those pins in run r03, and the read to the capture register missed by 0.29 ns.
      - moderate
-     - The capture registers are to be placed at the macro pins. Fix in progress in the layout flow.
-     - placed timing of the top at the slow corner
+     - Fixed in run r04. Every read capture flop is fixed beside its ``A_DOUT`` pin before placement, at both
+       levels.
+     - placed timing of run r04 at the slow corner
    * - TEX-STATIONS
      - texture registers far from their edges
      - The west and east texture registers were placed up to 3.7 mm from their edges in run r03. The two-cycle
        budget assumes the west register at the west pins and the east register at the east pins, with the whole run
        between them, and not on a port path that already holds 4.0 ns of the cycle.
      - moderate
-     - The texture registers are to be placed at their edges. Fix in progress in the layout flow.
-     - placed timing of the texture ports, testbench run ``latency``
+     - Fixed in run r04. The west and east texture registers are fenced at their edges of the north strip.
+     - placed timing of run r04, testbench run ``latency``
    * - SPEC-SCRIPTS
      - specification and scripts disagree
      - The specification gave a 259.20 um centre column with the queue macros at its south end, the texture valid
        pins north of bit 143 and power straps 10 um wide at 100 and 150 um pitch. The scripts build a 324.96 um
        column with the macros at its north end, the valid pins south of bit 0 and straps 4 um wide at 60 um pitch.
      - minor
-     - Fixed. The specification now describes the floorplan and the power grid as the scripts build them, with the
-       figures of run r03.
-     - no automatic check. The floorplan check covers utilization and pin sides only.
+     - Fixed. The specification describes the floorplan, pins, layers and power grid as the scripts build them,
+       with the figures of run r04.
+     - floorplan check of outline, pin sides, texture pin order, macro orientation and layers
    * - GATED-RESET
      - gated words unset at power-up
      - At the first power-up ``rst_n`` was held low from time zero. The free-map words of the slices stand behind
@@ -254,3 +256,25 @@ the testbench. Their state is given with the fix.
        words also take their reset value on a clock edge.
      - testbench power-up in every run (resets asserted after 3 ``clk`` edges), and a slice unit bench with
        ``rst_n`` low from time zero, which is kept outside the repository
+   * - TOP-FILL
+     - top utilization below target
+     - The top's 498,298 um2 of cells fill 840,328 um2 of free rows. The rows below the stacked queue macros hold
+       about 86,000 um2, and the north strip and collector fences are sized for wires and repair room.
+     - moderate
+     - Open at 59.3% against 64% in run r04.
+     - floorplan check of the top's utilization (listed open)
+   * - TOP-ROUTE
+     - top congested at global route
+     - At a trial global route, 16.7% of the top's die is above 100%. The worst point, 1802%, is horizontal Metal3 in
+       the south strip near the south-west corner of ``u_slice2``, where the collector fences meet the coverage
+       wires.
+     - serious
+     - Open at 16.7% in run r04.
+     - trial global route of the top
+   * - SLICE-ROUTE
+     - slice congested at global route
+     - At a trial global route, 14.9% of the slice's die is above 100%, with a worst point of 147% over the index
+       macros. Wider pin channels of 60 and 80 um made it worse.
+     - serious
+     - Open at 14.9% in run r04, from 27% in run r03.
+     - trial global route of the slice

@@ -321,9 +321,9 @@ the P4 cycle just before the clear edge is lost and an event of the clear edge's
 Slice ports
 -----------
 
-Op ports stand on the slice's north edge and result ports on its south edge. Budgets are input or output delays on
-``clk`` from the mean clock arrival at the slice's port registers. They are first estimates from the top's floorplan
-and will be redone from the top's placed timing.
+Op ports stand on the slice's north edge, and result and status ports on its south edge. Budgets are input or
+output delays on ``clk`` from the mean clock arrival at the slice's port registers. They are first estimates from the
+top's floorplan and will be redone from the top's placed timing.
 
 .. list-table::
    :header-rows: 1
@@ -788,7 +788,7 @@ Floorplan
 Utilization is the standard-cell area of the netlist that placement starts with (after the scan swap, before
 buffering, clock tree and repair) over the core area left by the macros and their keep-outs. The targets are 62% in
 the slices and 64% at the top. The floorplan scripts derive the outline from the synthesized cell area at each run,
-so the outline is re-derived whenever the netlist or the layout changes. The figures below are those of run r03 and
+so the outline is re-derived whenever the netlist or the layout changes. The figures below are those of run r04 and
 hold only for its netlists. Rows are 3.78 um high and sites 0.48 um wide, and the core keeps a margin of 4.80 um
 east and west and 3.78 um north and south.
 
@@ -799,100 +799,140 @@ The six macros stand in a column against the slice's west core edge in facing pa
 over index 3, fragment 0 over fragment 1. The upper macro of a pair is R0 with its pins on its south edge and the
 lower one MX, so each pair shares one pin channel, where the read data is captured. The index pairs sit to the north,
 where ops enter, and the fragment pair to the south. The column is centred north to south, and the pipeline logic
-fills the band east of it and the areas north and south of it. Each macro keeps a 5 um halo, and a pin channel is 8
-rows (30.24 um) of cells between the halos, 40.24 um between the macros.
+fills the band east of it and the areas north and south of it. Each macro keeps a 5 um halo, and a pin channel is 6
+rows (22.68 um) of cells between the halos, about 33 um between the macros.
 
-The outline follows from the cell area as shown below for run r03.
+Every read capture flop of a macro (``rd_data[i]``) is fixed in the channel beside the macro's ``A_DOUT[i]`` pin
+before placement, and the read-pending flop beside ``A_REN``, so no logic stands between a macro and its capture.
+The scan swap keeps each flop's position and fence. Every tied input has its own tie cell, because a shared tie
+net runs along the macros to more than a thousand pins.
+
+The outline follows from the cell area as shown below for run r04.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Quantity
-     - Value in run r03
+     - Value in run r04
    * - cell area after the scan swap
-     - 442,743 um2
+     - 455,113 um2
    * - free area needed at 62%
-     - 714,101 um2
+     - 734,054 um2
    * - keep-out area, each macro (width + 5 um) times its height with halos in whole rows
      - 735,820 um2
    * - core area, width for a 2:1 core, snapped to sites and rows
-     - 851.52 x 1704.78 um
+     - 857.28 x 1716.12 um
    * - slice outline
-     - 861.12 x 1712.34 um
+     - 866.88 x 1723.68 um (1.494 mm2)
    * - macro column with its channels
-     - 707.83 x 1141.56 um
+     - 707.83 x 1118.88 um
    * - logic east of the index macros, north and south of the column
-     - 144 um wide, about 280 um high each
+     - 149 um wide, about 299 um high each
    * - utilization
      - 61.9%
 
 The op pins stand on the north edge, centred over the index macros' address pins, followed to the east by
-``clk``, ``rst_n``, the scan inputs and the ``stat_`` pins. The result pins and ``scan_out`` stand on the south edge
-at the centre. Pins are 2.88 um apart on Metal4.
+``clk``, ``rst_n``, ``scan_en``, ``scan_mode`` and ``scan_in``. The result pins, the status pins (``stat_clamp``,
+``stat_dry``, ``stat_held``, ``stat_init_done`` and ``stat_clear``) and ``scan_out`` stand on the south edge at the
+centre, because the counters are kept beside the result register. Pins are 2.88 um apart on Metal4. Apart from
+``clk``, the north edge carries 44 signal pins and the south edge 112.
 
 Top outline
 -----------
 
 The four slices stand side by side in one row, all R0, so their pins are identical and no bus crosses a slice. The
 two span-queue macros stand stacked at the north end of a centre column between ``u_slice1`` and ``u_slice2``,
-turned R90 so that their pins face the column's 60 um logic band on the east side. The gaps between ``u_slice0`` and
-``u_slice1`` and between ``u_slice2`` and ``u_slice3`` are plain 30 um channels. A north strip holds the span input
-register, the distributor, the AHB slave, the feeders above their slices and the texture stations. A south strip
-holds the collectors below their slices and the merge and coverage register at the centre. Rows are cut 15 um to
-either side of every slice and queue macro, which clears the plain channels.
+turned R90 so that their pins face the column's 30 um logic band on the east side. The low word's macro stands to
+the north, next to the span input register, because its write data passes the span checks. The queue macros' read
+capture flops are fixed beside their pins as in the slice. The gaps between ``u_slice0`` and ``u_slice1`` and between
+``u_slice2`` and ``u_slice3`` are plain 30 um channels. Rows are cut 15 um to either side of every slice and queue
+macro, which clears the plain channels.
 
-The outline is built as follows, with the values of run r03.
+For sizing, the top's cells are counted in three groups. The collectors stand in the south strip. The span queue,
+distributor, AHB slave, clock-domain crossings and coverage merge are given to the column. All other cells, the
+feeders and the texture registers among them, stand in the north strip.
+
+Fences hold the west and east texture registers at their own edges of the north strip, each feeder in the north
+strip above its slice's op pins, and each collector in the south strip below its slice's result pins. Each fence is
+drawn round its cells at 64%, and a collector fence takes at most 90% of its slice's width, so repair buffers, which
+join no fence, still find room beside it. The column has no fence.
+
+Each strip is as high as the largest of its needs, in whole rows. The cells need their area at 64% over the core
+width, with no credit from the column. The wires that cross a strip need tracks. Two slices stand on either side of
+the column, so a cut beside it crosses the edge pins of two slices, and the north strip also carries the texture
+bus. Metal3 and Metal5 run east to west at 0.42 um, and 70% of their tracks are taken as usable, which gives 3.33
+wires per micron of strip height. The north strip must also hold the texture pins with a row to spare at either end,
+and the south strip the largest collector at 64% within 90% of a slice's width. The outline is built as follows,
+with the values of run r04.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Quantity
-     - Value in run r03
-   * - centre column, 3 x 15 um of cut rows, 219.77 um of macro and 60 um of logic
-     - 324.96 um wide
+     - Value in run r04
+   * - centre column, 3 x 15 um of cut rows, 219.77 um of macro and 30 um of logic
+     - 294.72 um wide
    * - core width, 4 slices, 2 channels and the column
-     - 3829.44 um
+     - 3822.24 um
    * - slice band, slice height and 5 um halos in whole rows
-     - 1723.68 um
-   * - free area of the column, less the cut rows and the macros with their cut
-     - 0.182 mm2
-   * - south strip, collector and merge cells (218,822 um2) at 64% over the core width
-     - 90.72 um
-   * - north strip, the other cells (209,687 um2) at 64% less the column's free area, over the core width
-     - 37.80 um
+     - 1735.02 um
+   * - north strip, cells (174,344 um2) at 64% over the core width
+     - 71.27 um
+   * - north strip, 145 texture wires and 2 x 44 slice pins (233 wires) at 3.33 per um
+     - 69.9 um
+   * - north strip, 145 texture pins at 0.42 um (60.9 um) and two rows
+     - 68.46 um
+   * - north strip, 19 rows
+     - 71.82 um
+   * - south strip, cells (223,207 um2) at 64% over the core width
+     - 91.25 um
+   * - south strip, 2 x 112 slice pins (224 wires) at 3.33 per um
+     - 67.2 um
+   * - south strip, largest collector (about 55,700 um2) at 64% over 90% of the slice width (780.19 um)
+     - 111.5 um
+   * - south strip, 30 rows
+     - 113.40 um
+   * - column cells
+     - 100,746 um2
+   * - core height, south strip, slice band and north strip
+     - 1920.24 um
    * - die
-     - 3839.04 x 1859.76 um
+     - 3831.84 x 1927.80 um
    * - die area, aspect ratio
-     - 7.14 mm2, 2.06 : 1
-   * - utilization
-     - 63.6%
+     - 7.387 mm2, 1.99 : 1
+   * - fences, each texture register, each feeder, each collector
+     - 223.2 x 71.8 um, 489.9 x 71.8 um, 767.0 x 113.4 um
+   * - utilization, 498,298 um2 of cells over 840,328 um2 of free rows
+     - 59.3%
 
-The die of run r03 is 2% over the 7 mm2 cap, and the design does not meet that requirement at these cell areas. The
-slice came to 444,956 um2 of cells after the scan swap in run r01 against 0.40 mm2 planned, and with every level at
-its target utilization and nothing wasted the die cannot be below 7.02 mm2 at about 2:1. The north strip rule above
-credits the column's free area to cells that cannot use it. Both points are listed in the design review, and the
-north strip rule is being changed in the layout flow.
+The die of run r04 is 7.387 mm2, 5.5% over the 7 mm2 cap, and the design does not meet that requirement at these
+cell areas. The four slices alone take 5.98 mm2, because the slice's cells after the scan swap and tie cells take
+455,113 um2 against the 400,000 um2 planned. The top's utilization is 59.3% against 64%. The free rows below the
+stacked queue macros in the column hold about 86,000 um2, the north strip is sized for its wires and pins as much as
+for its cells, and the collector fences set the south strip's height. The floorplan check reports both misses as
+open, and the design review lists them.
 
 The centre column replaces an arrangement with the queue macros R0 in a full-width north strip of 250 um, which was
 219.77 um of macro and a 30 um band for their pin escape. There the strip height followed the macros and not the
 cells. On a 3.65 x 1.89 mm die the strips covered 3.65 x (0.25 + 0.11) = 1.314 mm2, the macros and their keep-outs
 took 0.324 mm2, and 0.45 mm2 of cells over the remaining 0.990 mm2 gave 45%. In the centre column the strip heights
-follow the cell area alone, which gave 63.6% in run r03.
+follow the cells, wires and pins, which gave 59.3% in run r04.
 
 The pins are placed as follows. The scan, clock, core reset and span pins stand on the north edge west of the centre
 column's middle, and ``hclk``, ``hresetn`` and the AHB pins east of it, 2.88 um apart on Metal4. The coverage pins
 stand on the south edge at the centre. The texture inputs stand on the west edge and the texture outputs on the east
-edge, 0.84 um apart on Metal3, from the core's north edge down: bit 143 at the top, the bits in descending order and
-the valid pin at the bottom, bit i of ``tex_in_data`` at the same height as bit i of ``tex_out_data``. The 145 pins
-take 121.8 um, which in run r03 reaches below the north strip beside the bodies of ``u_slice0`` and ``u_slice3``. The
-design review lists this, and the layout flow is being changed.
+edge, centred in the height of the north strip, 0.42 um apart and alternating between Metal3 and Metal5. The valid
+pin is at the bottom on Metal3, and bits 0 to 143 follow upwards, so the even bits are on Metal5 and the odd bits on
+Metal3. Bit i of ``tex_in_data`` stands at the same height and on the same layer as bit i of ``tex_out_data``. The 145
+pins take 60.9 um of the 71.82 um strip, so none stands beside the body of a slice, which blocks Metal1 to TopMetal1.
 
 Power plan
 ==========
 
-Each slice routes signals on Metal2 to Metal5 and power on Metal1 to TopMetal1. Its standard cells take power from
+Each slice routes signals on Metal1 to TopMetal1. The router's own signal wires start at Metal2, because Metal1
+holds the cells' pins and rails. Its standard cells take power from
 Metal1 rails (0.44 um) along the rows. TopMetal1 straps run north to south over the whole slice, 4 um wide, with VDD
 and VSS 6 um apart and a pair every 60 um, and are joined to the rails. Metal5 stripes cross each macro at right
 angles to its vertical Metal4 power pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS), 2 um wide at a 16 um
@@ -914,7 +954,7 @@ at both ends and loaded evenly, drops 1.74 mV per mA that it carries, so a strap
 about 200 mA for the 30 straps of one net. The technology LEF's DC current limits are 16 mA/um on TopMetal2,
 15 mA/um on TopMetal1, 2 mA/um on Metal5 and 1 mA/um on Metal1, so a 4 um strap may carry 64 mA or 60 mA, a 2 um
 Metal5 stripe 4 mA and a rail 0.44 mA. The straps, stripes and pitches are first values. No level has been routed
-yet (runs r01 to r03), so neither the static drop nor the current density has been measured.
+yet (runs r01 to r04), so neither the static drop nor the current density has been measured.
 
 Bus plan
 ========
@@ -942,20 +982,25 @@ extracted parasitics once the design is routed.
      - 1.0 mm
    * - queue read and op
      - 64, then 4 x 38
-     - head register at the macro pins (edge 2), distributor north of the column, feeder heads (edge 3) above the
-       slices
+     - head register fixed at the macro pins (edge 2), distributor north of the column, feeder heads (edge 3) fenced
+       above their slices' op pins
      - Metal4 up the column, Metal3 and Metal5 along the north strip
      - 1.4 mm + 1.9 mm
    * - op to slice
      - 38 + 2
      - feeder head to the slice's north edge pins, no station
      - Metal2, Metal4
-     - 0.45 mm
+     - 0.1 mm
    * - result
      - 65 + 1
-     - slice result register (edge 9) to the collector below it (edge 10), ``res_credit`` back, no station
+     - slice result register (edge 9) to the collector fenced below it (edge 10), ``res_credit`` back, no station
      - Metal2, Metal4
      - 0.3 mm
+   * - status
+     - 4 x 44 + 1
+     - slice status pins on the south edge to the counter snapshot in the column, ``stat_clear`` back
+     - Metal3, Metal5 along the south strip
+     - 1.5 mm
    * - coverage
      - 4 x 64 + 4
      - collector heads to the coverage and skid registers (edge 11) at the south centre, pins beside them
@@ -968,21 +1013,21 @@ extracted parasitics once the design is routed.
      - 1.5 mm
    * - texture
      - 145
-     - west register (edge 1) at the west pins, east register (edge 2) at the east pins
+     - west register (edge 1) fenced at the west pins, east register (edge 2) fenced at the east pins
      - Metal3, Metal5 along the north strip
-     - 3.83 mm
+     - 3.82 mm
 
 The texture run costs about 3.8 ns of wire in an 8 ns cycle. The run from the distributor to the far feeders starts
 from registers and decoded flags, so little logic stands before it. The merge's take signal starts from the collector
 heads and the skid register, never from ``cov_ready``.
 
-Run r03 placed the top with these figures at the slow corner: worst slack -0.45 ns after repair, on the path from the
-core reset synchroniser into ``u_slice0``, and -1.20 ns at a trial global route. The queue's write from its input
-register to the lower queue macro missed by 0.64 ns at the trial route and the queue macro read to its capture
-register by 0.29 ns. The review of that floorplan found that about 307 wires cross the north strip west of the
-column against about 185 tracks, that the queue's read capture registers were placed a median 454 um from the
-macro pins and that the texture registers were placed up to 3.7 mm from their edges. These are being fixed in the
-layout flow, and the design review keeps their state.
+Run r04 placed both levels with these figures at the slow corner, with a worst slack after repair of +0.342 ns in
+the slice and +0.339 ns at the top and no negative slack. A trial global route with the routing stage's layer
+adjustments (0.65 on Metal2, 0.5 on Metal3 and 0.15 above) found 14.9% of the slice and 16.7% of the top above
+100% of what detailed routing can fill. The slice's worst point is 147%, near (173, 994) um over the index macros.
+The top's worst point is 1802%, horizontal Metal3 in the south strip near the south-west corner of ``u_slice2`` at
+(2059, 130) um, where the collector fences meet the coverage wires. Both are open in the design review. The clock
+tree, hold repair and detailed routing have not been run.
 
 Model checking
 ==============

@@ -14,10 +14,30 @@ module wcb_tb;
   localparam int CLEAR_HCLK_CYCLES = 60;
   localparam real RESET_MINIMUM_NS = 60.0;
 
+  // power-up style, chosen before time zero because a reset held low from then on must never fall
+  function automatic string power_style();
+    string style;
+    string name;
+    int    number;
+    if ($value$plusargs("power_up=%s", style)) begin
+      return style;
+    end
+    name = "directed";
+    number = 1;
+    void'($value$plusargs("test=%s", name));
+    void'($value$plusargs("seed=%d", number));
+    if (name == "resets") begin
+      return (number % 2 == 1) ? "low" : "scan";
+    end
+    return "falling";
+  endfunction
+
+  string power_up = power_style();
+
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b1;
-  logic hresetn = 1'b1;
+  logic rst_n = (power_up == "falling");
+  logic hresetn = (power_up == "falling");
 
   logic          span_valid = 1'b0;
   logic          span_ready;
@@ -42,7 +62,7 @@ module wcb_tb;
   logic          ahb_resp;
   logic [31:0]   ahb_rdata;
   logic          scan_en = 1'b0;
-  logic          scan_mode = 1'b0;
+  logic          scan_mode = (power_up == "scan");
   logic [5:0]    scan_in = '0;
   logic [5:0]    scan_out;
 
@@ -288,7 +308,8 @@ module wcb_tb;
     end else begin
       released_edges = 0;
     end
-    if (!rst_n && span_ready) begin
+    // a reset low from time zero clears the port registers at the first edge
+    if (clk_edges > 1 && !rst_n && span_ready) begin
       fail("span_ready high during rst_n");
     end
     if (powered && span_ready && released_edges < READY_EARLIEST) begin
@@ -325,7 +346,7 @@ module wcb_tb;
     end
 
     // coverage port
-    if (!rst_n && cov_valid) begin
+    if (clk_edges > 1 && !rst_n && cov_valid) begin
       fail("cov_valid high during rst_n");
     end
     if (cov_hold_check && rst_n) begin
@@ -986,13 +1007,21 @@ module wcb_tb;
   endtask
 
   task automatic power_on();
-    // Assert the resets only after a few clock edges, so that every reset net, the released core reset included,
-    // has a falling edge. A net that is low from time zero never runs the asynchronous reset of a flop behind a
-    // clock gate that stays off, and the flop keeps its random start value.
-    repeat (3) @(posedge clk);
-    #(1.0);
-    rst_n = 1'b0;
-    hresetn = 1'b0;
+    if (power_up == "falling") begin
+      // Assert the resets only after a few clock edges, so that every reset net, the released core reset included,
+      // has a falling edge.
+      repeat (3) @(posedge clk);
+      #(1.0);
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+    end else begin
+      // Both resets are low from time zero and never fall, so a flop behind a clock gate is cleared only where the
+      // gate is open during reset. The scan style also takes the core reset straight from the pin at first, so
+      // that the reset synchronizers cannot make a falling edge either.
+      repeat (3) @(posedge clk);
+      #(1.0);
+      scan_mode = 1'b0;
+    end
     powered = 1'b1;
     core_quiet_zone = 1'b1;
     for (int k = 0; k < COUNTERS; k++) begin
@@ -1004,6 +1033,14 @@ module wcb_tb;
     settle_after_edge();
     rst_n = 1'b1;
     wait_core_ready("power-on");
+    if (power_up != "falling") begin
+      // the first ops after power-up go to the highest and lowest group addresses, which a register left at its
+      // start value would match
+      send(cover_span(1'b1, 63, 32, 63, 1'b0, 8'hFF, 8'hFF));
+      send(cover_span(1'b0, 0, 0, 31, 1'b1, 8'hFF, 8'hFF));
+      wait_sent();
+      wait_beats();
+    end
   endtask
 
   // random traffic
@@ -1191,27 +1228,43 @@ module wcb_tb;
     check_registers("op history cases");
   endtask
 
-  // two split pixels of one group must land in different banks
+  // two split pixels of one group must land in different banks, in every slice and with either lane made first
   task automatic directed_banks();
-    longint start;
-    longint cycles;
-    int     ops;
+    int ops;
     ops = 48;
-    send(stencil_span(1'b1, 20, 1, 1, 1, 8'h0F, 8'h0F));
-    send(stencil_span(1'b1, 20, 6, 6, 1, 8'hF0, 8'hF0));
-    drain();
-    repeat (4) @(posedge clk);
-    start = clk_edges;
-    for (int i = 0; i < ops; i++) begin
-      send(stencil_span(1'b1, 20, 0, 7, 1, 8'hFF, 8'hFF));
-    end
-    send(cover_span(1'b1, 20, 0, 7, 1'b1, 8'hFF, 8'hFF));
-    wait_sent();
-    wait_beats();
-    cycles = last_beat_edge - start;
-    $display("bank case: %0d ops on a group with two split pixels took %0d cycles", ops, cycles);
-    if (cycles > ops + ops / 2 + 20) begin
-      fail($sformatf("%0d ops on a group with one split pixel per bank took %0d cycles", ops, cycles));
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int order = 0; order < 2; order++) begin
+        int     base_x;
+        int     low_lane;
+        int     high_lane;
+        longint start;
+        longint cycles;
+        base_x = 8 * slice + 32 * order;
+        low_lane = 1 + order;
+        high_lane = 5;
+        if (order == 0) begin
+          send_settled(stencil_span(1'b1, 20, base_x + low_lane, base_x + low_lane, 1, 8'h0F, 8'h0F));
+          send_settled(stencil_span(1'b1, 20, base_x + high_lane, base_x + high_lane, 1, 8'hF0, 8'hF0));
+        end else begin
+          send_settled(stencil_span(1'b1, 20, base_x + high_lane, base_x + high_lane, 1, 8'hF0, 8'hF0));
+          send_settled(stencil_span(1'b1, 20, base_x + low_lane, base_x + low_lane, 1, 8'h0F, 8'h0F));
+        end
+        drain();
+        repeat (4) @(posedge clk);
+        start = clk_edges;
+        for (int i = 0; i < ops; i++) begin
+          send(stencil_span(1'b1, 20, base_x, base_x + 7, 1, 8'hFF, 8'hFF));
+        end
+        send(cover_span(1'b1, 20, base_x, base_x + 7, 1'b1, 8'hFF, 8'hFF));
+        wait_sent();
+        wait_beats();
+        cycles = last_beat_edge - start;
+        $display("bank case: %0d ops on a group of slice %0d with two split pixels took %0d cycles", ops, slice, cycles);
+        if (cycles > ops + 24) begin
+          fail($sformatf("%0d ops on a group of slice %0d with one split pixel per bank took %0d cycles", ops, slice,
+                         cycles));
+        end
+      end
     end
     check_registers("bank case");
   endtask
@@ -1313,6 +1366,115 @@ module wcb_tb;
     check_registers("a cover ahead freeing a pointer");
   endtask
 
+  // No base fits samples of about -14, 0 and +12, so the base is the signed minimum, here sample 4 alone.
+  task automatic directed_signed_minimum();
+    for (int round = 0; round < 4; round++) begin
+      bit tile;
+      tile = round[0];
+      for (int x = 0; x < 64; x++) begin
+        logic [7:0] high_mask;
+        logic [7:0] middle_mask;
+        int         zero_sample;
+        int         high_sample;
+        int         low;
+        if (chance(50)) begin
+          // the lowest of the other samples comes after sample 4, every sample before it is high
+          zero_sample = random_range(5, 7);
+          high_mask = (8'h0F | (8'hE0 & ~(8'hFF << zero_sample)) | (8'(random32()) & (8'hFE << zero_sample)));
+          middle_mask = 8'h00;
+        end else begin
+          zero_sample = random_range(0, 6);
+          zero_sample = zero_sample + (zero_sample >= 4 ? 1 : 0);
+          high_sample = random_range(0, 6);
+          high_sample = high_sample + (high_sample >= 4 ? 1 : 0);
+          if (high_sample == zero_sample) begin
+            high_sample = (zero_sample == 7) ? 0 : (zero_sample == 3 ? 5 : zero_sample + 1);
+          end
+          high_mask = (8'(random32()) | (8'h01 << high_sample)) & ~(8'h01 << zero_sample) & 8'hEF;
+          middle_mask = (round < 2) ? 8'h00 : 8'(random32()) & ~high_mask & ~(8'h01 << zero_sample) & 8'hEF;
+        end
+        low = random_range(-16, -12);
+        send(stencil_span(tile, 30, x, x, low, 8'h10 | middle_mask, 8'h10 | middle_mask));
+        if (middle_mask != 0) begin
+          // other negative samples above the minimum
+          send(stencil_span(tile, 30, x, x, random_range(3, 8), middle_mask, middle_mask));
+        end
+        send(stencil_span(tile, 30, x, x, random_range(8, 15), high_mask, high_mask));
+      end
+      send(cover_span(tile, 30, 0, 63, round[1], 8'hFF, 8'hFF));
+      wait_sent();
+    end
+    drain();
+    check_registers("signed minimum as base");
+  endtask
+
+  // every sample cleared or set alone in the one pixel and in the last pixel of a span, in every slice and lane
+  task automatic directed_edge_masks();
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int x = 0; x < 64; x++) begin
+          logic [7:0] mask;
+          int         increment;
+          mask = chance(60) ? ~(8'h01 << bit_index) : 8'h01 << bit_index;
+          increment = random_range(1, 15) * (random_bit() ? 1 : -1);
+          if (kind == 0 || x == 0) begin
+            if (x % 2 == 0) begin
+              send(stencil_span(1'(kind), 34 + bit_index, x, x, increment, mask, 8'hFF));
+            end else begin
+              send(stencil_span(1'(kind), 34 + bit_index, x, x, increment, 8'hFF, mask));
+            end
+          end else begin
+            send(stencil_span(1'(kind), 34 + bit_index, random_range(x > 6 ? x - 6 : 0, x - 1), x, increment, 8'hFF,
+                              mask));
+          end
+        end
+        send(cover_span(1'(kind), 34 + bit_index, 0, 63, random_bit(), 8'hFF, 8'hFF));
+        if (span_queue.size() > 32) begin
+          wait_queue_below(8);
+        end
+      end
+    end
+    drain();
+    check_registers("edge masks in every lane");
+  endtask
+
+  // A lane that an op leaves out keeps its older history entry, so a later op of the group must not take the lane's
+  // value from the newer entry, which holds another group's data for it.
+  task automatic directed_partial_history();
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int fill = 0; fill < 6; fill++) begin
+        for (int variant = 0; variant < 2; variant++) begin
+          int         base_x;
+          int         lane;
+          logic [7:0] mask;
+          base_x = 8 * slice + 32 * variant;
+          lane = (variant == 0) ? 4 : random_range(0, 7);
+          mask = partial_mask();
+          send_settled(stencil_span(1'b0, 36, base_x + lane, base_x + lane, random_range(1, 15), mask, mask));
+          send(stencil_span(1'b0, 37, base_x + lane, base_x + lane, random_range(1, 15), 8'hFF, 8'hFF));
+          if (lane > 0) begin
+            send(stencil_span(1'b0, 36, base_x, base_x + lane - 1, random_range(1, 15), 8'hFF, 8'hFF));
+          end else begin
+            send(stencil_span(1'b0, 36, base_x + 1, base_x + 7, random_range(1, 15), 8'hFF, 8'hFF));
+          end
+          for (int k = 0; k < fill; k++) begin
+            send(stencil_span(1'b1, 36 + k, base_x, base_x + 7, random_range(1, 15), 8'hFF, 8'hFF));
+          end
+          mask = random_bit() ? 8'hFF : partial_mask();
+          send(stencil_span(1'b0, 36, base_x + lane, base_x + lane, random_range(1, 15), mask, mask));
+          send(cover_span(1'b0, 36, base_x, base_x + 7, 1'b1, 8'hFF, 8'hFF));
+          send(cover_span(1'b0, 37, base_x, base_x + 7, 1'b1, 8'hFF, 8'hFF));
+          wait_sent();
+        end
+      end
+    end
+    for (int k = 0; k < 6; k++) begin
+      send(cover_span(1'b1, 36 + k, 0, 63, 1'b1, 8'hFF, 8'hFF));
+    end
+    drain();
+    check_registers("lanes left out of a history entry");
+  endtask
+
   task automatic test_directed();
     directed_masks();
     directed_history();
@@ -1320,6 +1482,9 @@ module wcb_tb;
     directed_two_pass_history();
     directed_split_in_p4();
     directed_cover_frees_ahead();
+    directed_signed_minimum();
+    directed_edge_masks();
+    directed_partial_history();
     sweep(1'b0);
     drain();
     check_registers("directed end");
@@ -1550,6 +1715,62 @@ module wcb_tb;
     end
   endtask
 
+  // Every slice is filled to its capacity, so that every free-map word is taken. Halfway, pairs of stencils on one
+  // split pixel make the second reserve for a merge that does not happen, so reservations come back in the middle
+  // words. Pixels that merged on the way are split again.
+  task automatic pool_every_slice(input string where);
+    for (int group = 0; group < CAPACITY / 8; group++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int k = 0; k < 4; k++) begin
+          send(stencil_span(group[0], group / 2, 8 * slice + k, 8 * slice + 7 - k, random_range(1, 15), partial_mask(),
+                            partial_mask()));
+        end
+      end
+      if (span_queue.size() > 32) begin
+        wait_queue_below(8);
+      end
+      if (group == 40) begin
+        for (int round = 0; round < 48; round++) begin
+          int old_group;
+          int x;
+          old_group = random_range(0, 39);
+          for (int slice = 0; slice < 4; slice++) begin
+            x = 8 * slice + random_range(0, 7);
+            send(stencil_span(old_group[0], old_group / 2, x, x, random_range(1, 15), partial_mask(), 8'hFF));
+            send(stencil_span(old_group[0], old_group / 2, x, x, random_range(1, 15), partial_mask(), 8'hFF));
+          end
+          if (span_queue.size() > 32) begin
+            wait_queue_below(8);
+          end
+        end
+      end
+    end
+    drain();
+    for (int group = 0; group < CAPACITY / 8; group++) begin
+      for (int x = 0; x < 32; x++) begin
+        if (!model.split[span_model::pixel_index(group[0], group / 2, x)]) begin
+          send(stencil_span(group[0], group / 2, x, x, random_range(1, 15), partial_mask(), 8'hFF));
+        end
+      end
+    end
+    drain();
+    for (int slice = 0; slice < 4; slice++) begin
+      if (model.held[slice] != CAPACITY) begin
+        fail($sformatf("%s: slice %0d holds %0d split pixels, not %0d", where, slice, model.held[slice], CAPACITY));
+      end
+    end
+    check_registers(where);
+    for (int x = 0; x < 32; x++) begin
+      send(stencil_span(1'b1, 63, x, x, random_range(1, 15), partial_mask(), 8'hFF));
+      send(stencil_span(1'b0, 63, 32 + x, 32 + x, -random_range(1, 15), partial_mask(), 8'hFF));
+    end
+    drain();
+    check_registers({where, ", refused splits"});
+    sweep(1'b0);
+    drain();
+    check_registers({where, ", freed"});
+  endtask
+
   // fill slice 0 to its capacity, then free and split back to back
   task automatic test_pool();
     int groups;
@@ -1626,6 +1847,8 @@ module wcb_tb;
     sweep(1'b0);
     drain();
     check_registers("pool end");
+    pool_every_slice("every slice full");
+    pool_every_slice("every slice full again");
   endtask
 
   // resets in mid-traffic, alone and together
