@@ -1,0 +1,72 @@
+include tools/sim.mk
+
+GATESIM ?= build/gatesim
+GATE_STAGE ?= 5_place
+GATE_NETLIST_wcb_slice ?= build/wcb_slice/$(GATE_STAGE).v
+GATE_NETLIST_wcb_top ?= build/wcb_top/$(GATE_STAGE).v
+
+.PHONY: scan-shift gate-x-check scan-shift-bad gate-x-check-bad scan-shift-wcb_slice scan-shift-wcb_top \
+  gate-x-check-wcb_slice gate-x-check-wcb_top
+
+# scan shift through every chain: level, netlist, block netlists, folder
+scan_shift = mkdir -p $(4) && \
+  { python3 scripts/scan_shift.py prepare --top $(1) --netlist $(2) $(addprefix --block ,$(3)) --out $(4) \
+    > $(4)/chains.txt; status=$$?; cat $(4)/chains.txt; test $$status -eq 0; } && \
+  { $(call gate_sim,$(1)_scan_tb,$(4),tb/gate/wcb_scan_tester.sv tb/gate/$(1)_scan_tb.sv $(3) $(2),$(4)/scan.log) \
+    || { tail -20 $(4)/scan.log; false; }; } && \
+  { python3 scripts/scan_shift.py check --chains $(4)/chains.json --log $(4)/scan.log > $(4)/report.txt; \
+    status=$$?; cat $(4)/report.txt; test $$status -eq 0; }
+
+scan-shift: scan-shift-wcb_slice scan-shift-wcb_top
+
+scan-shift-wcb_slice: $(GATE_NETLIST_wcb_slice)
+	@$(call scan_shift,wcb_slice,$(GATE_NETLIST_wcb_slice),,$(GATESIM)/wcb_slice/scan)
+
+scan-shift-wcb_top: $(GATE_NETLIST_wcb_top) $(GATE_NETLIST_wcb_slice)
+	@$(call scan_shift,wcb_top,$(GATE_NETLIST_wcb_top),$(GATE_NETLIST_wcb_slice),$(GATESIM)/wcb_top/scan)
+
+# four-state run from an unknown state: level, netlist, block netlists, folder
+x_check = mkdir -p $(4) && \
+  { $(call gate_sim,$(1)_x_tb,$(4),$(3) $(2) tb/gate/$(1)_x_tb.sv,$(4)/x.log); \
+    status=$$?; grep '^X CHECK' $(4)/x.log | head -40; test $$status -eq 0 || tail -20 $(4)/x.log; \
+    test $$status -eq 0 && grep -q '^X CHECK PASS' $(4)/x.log && ! grep -q '^X CHECK FAIL' $(4)/x.log; }
+
+gate-x-check: gate-x-check-wcb_slice gate-x-check-wcb_top
+
+gate-x-check-wcb_slice: $(GATE_NETLIST_wcb_slice)
+	@$(call x_check,wcb_slice,$(GATE_NETLIST_wcb_slice),,$(GATESIM)/wcb_slice/x)
+
+gate-x-check-wcb_top: $(GATE_NETLIST_wcb_top) $(GATE_NETLIST_wcb_slice)
+	@$(call x_check,wcb_top,$(GATE_NETLIST_wcb_top),$(GATE_NETLIST_wcb_slice),$(GATESIM)/wcb_top/x)
+
+# Each bad input is an edit of the slice netlist, run alone and inside the top, and its first line gives the
+# failure that the check must report. A run that fails in any other way, or an edit that changes nothing, fails
+# the target.
+GATE_BAD = $(GATESIM)/bad
+GATE_CASES = tests/cases/gate
+
+bad_netlist = mkdir -p $(GATE_BAD) && sed -f $(GATE_CASES)/$(1).sed $(GATE_NETLIST_wcb_slice) > $(GATE_BAD)/$(1).v && \
+  { ! cmp -s $(GATE_NETLIST_wcb_slice) $(GATE_BAD)/$(1).v || { echo "$(1): the edit matches nothing"; false; }; }
+bad_level_netlist = $(if $(filter wcb_top,$(2)),$(GATE_NETLIST_wcb_top),$(GATE_BAD)/$(1).v)
+bad_block_netlist = $(if $(filter wcb_top,$(2)),$(GATE_BAD)/$(1).v)
+
+# bad case: name, check, level
+expect_failure = $(call bad_netlist,$(1)) && \
+  if ( $(call $(2),$(3),$(call bad_level_netlist,$(1),$(3)),$(call bad_block_netlist,$(1),$(3)),$(GATE_BAD)/$(1)_$(3)) ) \
+    > $(GATE_BAD)/$(1)_$(3).log 2>&1; then \
+    echo "$(1) in $(3): the check passed a bad netlist"; false; \
+  elif grep -Eq "^$$(sed -n 's/^\# expect: //p' $(GATE_CASES)/$(1).sed)" $(GATE_BAD)/$(1)_$(3).log; then \
+    echo "$(1) in $(3): failed as expected"; \
+  else \
+    tail -20 $(GATE_BAD)/$(1)_$(3).log; echo "$(1) in $(3): failed without the expected report"; false; \
+  fi
+
+scan-shift-bad: $(GATE_NETLIST_wcb_slice) $(GATE_NETLIST_wcb_top)
+	@$(call expect_failure,slice_chain_cut,scan_shift,wcb_slice)
+	@$(call expect_failure,slice_chain_cut,scan_shift,wcb_top)
+	@$(call expect_failure,slice_scan_enable_cut,scan_shift,wcb_slice)
+	@$(call expect_failure,slice_scan_enable_cut,scan_shift,wcb_top)
+
+gate-x-check-bad: $(GATE_NETLIST_wcb_slice) $(GATE_NETLIST_wcb_top)
+	@$(call expect_failure,slice_init_done_reset_cut,x_check,wcb_slice)
+	@$(call expect_failure,slice_init_done_reset_cut,x_check,wcb_top)
