@@ -5,6 +5,7 @@ set queue_macros [instances_of RM_IHPSG13_2P_512x32*]
 lassign [master_size wcb_slice] slice_width slice_height
 lassign [master_size [[[lindex $queue_macros 0] getMaster] getName]] queue_length queue_depth
 set row 3.78
+set site 0.48
 
 # cell groups by their place on the die
 proc group_area {patterns} {
@@ -18,25 +19,62 @@ set south_area [group_area $south_cells]
 set column_area [group_area $column_cells]
 set north_area [expr {[swapped_cell_area] - $south_area - $column_area}]
 
+# flops by name, without escapes or the synthesis suffix
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $scan_twin [[$inst getMaster] getName]]} {
+    regsub {\$_.*$} [string map {\\ {}} [$inst getName]] {} name
+    dict set flops $name $inst
+  }
+}
+
+# queue flops of a unit, entries in order, bit 0 first
+proc queue_entries {unit} {
+  set entries {}
+  for {set entry 0} {[dict exists $::flops "$unit.gen_entry\[$entry\].value\[0\]"]} {incr entry} {
+    lappend entries $entry
+  }
+  return $entries
+}
+
+proc queue_bits {unit} {
+  set bits {}
+  for {set bit 0} {[dict exists $::flops "$unit.head_data\[$bit\]"]} {incr bit} {
+    lappend bits $bit
+  }
+  return $bits
+}
+
+# bit columns of the collectors and feeders
+# Each bit of a queue keeps its entries, its head and, in the collectors, its two coverage stages in one
+# column, so the data wires of the queue run along the column and only the write data and the head fan
+# out across the strip. Two bits share a column, so a column is as tall as twice the flops of one bit.
+set collector_bits [queue_bits u_collector0]
+set collector_rows [expr {2 * ([llength [queue_entries u_collector0]] + 3)}]
+set feeder_bits [queue_bits u_feeder0]
+set feeder_rows [expr {2 * ([llength [queue_entries u_feeder0]] + 1)}]
+
 # centre column: queue macros turned on their side, pins towards the column logic
 # Rows are cut half a channel to either side of every block, which clears the plain channels and
-# keeps the queue macros' halo in the column.
+# keeps the queue macros' halo in the column. A lane without rows between the logic and slice 2 carries
+# the queue's buses and the bus interface's read path up and down the column.
 set side_halo [expr {$slice_channel / 2}]
-set column_width [snap [expr {3 * $side_halo + $queue_depth + $column_logic}] 0.48]
+set column_width [snap [expr {3 * $side_halo + $queue_depth + $column_logic + $column_lane}] $site]
 set row_width [expr {4 * $slice_width + 2 * $slice_channel + $column_width}]
-set core_width [expr {ceil($row_width / 0.48) * 0.48}]
+set core_width [expr {ceil($row_width / $site) * $site}]
 set band_height [expr {ceil(($slice_height + 2 * $slice_halo) / $row) * $row}]
 
 # tracks across a strip
 # Two slices stand west of the column, so a cut there crosses their edge pins twice over, and the north
-# strip also carries the texture bus. Metal3 and Metal5 run east to west at 0.42 um, and 70% of their
-# tracks are taken as usable, which gives 3.33 wires per micron of strip height.
-proc slice_edge_pins {side} {
+# strip also carries the texture bus. Result wires stay in the bit columns below their own slice. Wires
+# that cross a strip get only part of the tracks that routing leaves on its horizontal layers, because the
+# strip's own cells take the rest.
+proc slice_edge_pins {side {local {}}} {
   set master [[ord::get_db] findMaster wcb_slice]
   set height [$master getHeight]
   set count 0
   foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "clk"} {
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "clk" || [string match $local [$mterm getName]]} {
       continue
     }
     set box [$mterm getBBox]
@@ -46,24 +84,23 @@ proc slice_edge_pins {side} {
   }
   return $count
 }
-set wires_per_micron [expr {2 * 0.70 / 0.42}]
+set wires_per_micron 0.0
+foreach {layer pitch share} $strip_layers {
+  set wires_per_micron [expr {$wires_per_micron + $share / $pitch * $through_share}]
+}
 set texture_in [ports_matching {tex_in_valid tex_in_data*}]
 set texture_out [ports_matching {tex_out_valid tex_out_data*}]
 set north_wires [expr {[llength $texture_in] + 2 * [slice_edge_pins north]}]
-set south_wires [expr {2 * [slice_edge_pins south]}]
+set south_wires [expr {2 * [slice_edge_pins south res_*]}]
 
-# strip heights: cells at the utilization without credit from the column, the wires across them,
-# for the north strip the texture pins, which stay clear of the slices' edges, and for the south strip
-# a collector fence that leaves part of its slice's width to repair buffers
+# strip heights: cells at the utilization without credit from the column, the wires across them, the
+# bit columns with rows to spare for their control and repair, and for the north strip the texture pins,
+# which stay clear of the slices' edges
 set texture_span [expr {[llength $texture_in] * $texture_pin_pitch}]
 set north_height [expr {max(ceil($north_area / $utilization / $core_width / $row), ceil($north_wires / $wires_per_micron / $row),
-  ceil(($texture_span + 2 * $row) / $row)) * $row}]
-set largest_collector 0.0
-foreach slice_index {0 1 2 3} {
-  set largest_collector [expr {max($largest_collector, [swapped_cell_area *u_collector$slice_index.*])}]
-}
+  ceil(($texture_span + 2 * $row) / $row), $feeder_rows + $spare_rows) * $row}]
 set south_height [expr {max(ceil($south_area / $utilization / $core_width / $row), ceil($south_wires / $wires_per_micron / $row),
-  ceil($largest_collector / $utilization / ($fence_share * $slice_width) / $row)) * $row}]
+  $collector_rows + $spare_rows) * $row}]
 set core_height [expr {$south_height + $band_height + $north_height}]
 
 lassign $core_margin margin_x margin_y
@@ -89,6 +126,8 @@ foreach slice $slices index {0 1 2 3} {
 
 # queue macros stacked at the north end of the column
 # The low word's macro goes north, next to the input register, because its write data passes the span checks.
+# The stack stands a few rows below the north strip, where the queue's buses turn from the column into the
+# strip and the span and bus interface logic needs room.
 set ordered {}
 foreach macro $queue_macros {
   if {[string match $queue_north_macro [$macro getName]]} {
@@ -98,16 +137,52 @@ foreach macro $queue_macros {
   }
 }
 set column_x [expr {$margin_x + 2 * $slice_width + $slice_channel + $side_halo}]
-set top [expr {$margin_y + $south_height + $band_height - $slice_halo}]
+set top [expr {$margin_y + $south_height + $band_height - $slice_halo - $queue_gap}]
 foreach macro $ordered {
   set top [expr {$top - $queue_length}]
   place_macro -macro_name [$macro getName] -location [list $column_x $top] -orientation R90 -exact
   $macro setPlacementStatus FIRM
   set top [expr {$top - 2 * $slice_halo}]
 }
-set stack_bottom [expr {$top + $slice_halo}]
 
 cut_rows -halo_width_x $side_halo -halo_width_y $slice_halo
+
+# a span of every row between two heights taken out, for wires alone
+proc cut_row_span {left right low high} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  foreach cut [$block getRows] {
+    set box [$cut getBBox]
+    if {[microns [$box xMax]] <= $left || [microns [$box xMin]] >= $right
+        || [microns [$box yMin]] < $low || [microns [$box yMin]] >= $high} {
+      continue
+    }
+    set name [$cut getName]
+    set site [$cut getSite]
+    set orient [$cut getOrient]
+    set step [$cut getSpacing]
+    set west_sites [expr {max(0, int((round($left * $units) - [$box xMin]) / $step))}]
+    set east_x [expr {[$box xMin] + int(ceil((round($right * $units) - [$box xMin]) / double($step))) * $step}]
+    set east_sites [expr {([$box xMax] - $east_x) / $step}]
+    odb::dbRow_destroy $cut
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $step
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $step
+    }
+  }
+}
+
+set north_bottom [expr {$margin_y + $south_height + $band_height}]
+set north_top [expr {$margin_y + $core_height}]
+set south_bottom $margin_y
+set south_top [expr {$margin_y + $south_height}]
+set core_right [expr {$margin_x + $core_width}]
+
+# routing lane beside slice 2
+set lane_right [expr {$margin_x + 2 * $slice_width + $slice_channel + $column_width - $side_halo}]
+cut_row_span [expr {$lane_right - $column_lane}] $lane_right $south_top $north_bottom
 
 # read capture registers beside the queue macros
 foreach macro $queue_macros {
@@ -115,9 +190,8 @@ foreach macro $queue_macros {
 }
 
 # fences
-# The column has no fence, because repair buffers join no group and would be pushed out of it.
-# Each fence is drawn round its cells at the utilization, so the strip outside keeps the same density and
-# repair buffers, which join no group, still find room.
+# The placer keeps every other cell out of a fence, so only the texture registers, which have no logic of
+# their own, are fenced. Each fence is drawn round its cells at the utilization.
 proc fence {name box patterns} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -152,53 +226,155 @@ proc strip_fence {name patterns centre low high bottom top} {
   fence $name [list $x0 $bottom $x1 $top] $patterns
 }
 
-set north_bottom [expr {$margin_y + $south_height + $band_height}]
-set north_top [expr {$margin_y + $core_height}]
-set south_bottom $margin_y
-set south_top [expr {$margin_y + $south_height}]
-set core_right [expr {$margin_x + $core_width}]
-
 # texture edge registers at their own edges
 strip_fence texture_west [list $texture_west_cells] $margin_x $margin_x $core_right $north_bottom $north_top
 strip_fence texture_east [list $texture_east_cells] $core_right $margin_x $core_right $north_bottom $north_top
 set west_end [microns [[lindex [[$block findRegion texture_west] getBoundaries] 0] xMax]]
 set east_end [microns [[lindex [[$block findRegion texture_east] getBoundaries] 0] xMin]]
 
-# feeders above their slices' op pins, collectors below their result pins
-proc slice_pin_centre {slice pattern} {
-  set sum 0.0
-  set count 0
-  foreach iterm [$slice getITerms] {
-    if {[string match $pattern [[$iterm getMTerm] getName]]} {
-      set box [$iterm getBBox]
-      set sum [expr {$sum + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
-      incr count
-    }
-  }
-  return [expr {$sum / $count}]
-}
-
-foreach slice $slices index {0 1 2 3} {
-  set box [$slice getBBox]
-  set low [expr {max($west_end, [microns [$box xMin]])}]
-  set high [expr {min($east_end, [microns [$box xMax]])}]
-  set op_x [slice_pin_centre $slice op_*]
-  strip_fence feeder$index [list "*u_feeder$index.*"] $op_x $low $high $north_bottom $north_top
-  set result_x [slice_pin_centre $slice res_*]
-  strip_fence collector$index [list "*u_collector$index.*"] $result_x [microns [$box xMin]] [microns [$box xMax]] \
-    $south_bottom $south_top
-}
-
 # north edge: span west of the column centre, bus interface east of it
 set centre [expr {$margin_x + 2 * $slice_width + $slice_channel + $column_width / 2}]
 set west_pins [ports_matching {scan_* clk rst_n span_*}]
-set start [snap [expr {$centre - [llength $west_pins] * $pin_pitch - $pin_pitch}] 0.48]
+set start [snap [expr {$centre - [llength $west_pins] * $pin_pitch - $pin_pitch}] $site]
 place_pin_row $west_pins north $start $pin_pitch
-place_pin_row [ports_matching {hclk hresetn ahb_*}] north [snap [expr {$centre + $pin_pitch}] 0.48] $pin_pitch
+set hub_right [place_pin_row [ports_matching {hclk hresetn ahb_*}] north [snap [expr {$centre + $pin_pitch}] $site] $pin_pitch]
 
-# coverage south at the centre
-set coverage_pins [ports_matching {cov_*}]
-place_pin_row $coverage_pins south [snap [expr {$centre - [llength $coverage_pins] * $pin_pitch / 2}] 0.48] $pin_pitch
+# wire tracks above the feeders
+# The strip is as high as its wires need, but its cells need only the feeder columns and their spare rows,
+# so the rows above them are kept only in the texture fences and behind the north edge's pins.
+set upper_rows [expr {$north_bottom + ($feeder_rows + $spare_rows) * $row}]
+cut_row_span $west_end $start $upper_rows $north_top
+cut_row_span $hub_right $east_end $upper_rows $north_top
+
+# x of the slice pin that a flop's output reaches, through buffers
+proc reached_pin_x {inst slice} {
+  set net [[$inst findITerm Q] getNet]
+  for {set step 0} {$step < 4 && $net ne "NULL"} {incr step} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $slice} {
+        set box [$iterm getBBox]
+        return [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+      if {[$iterm isInputSignal] && [llength [[$iterm getInst] getITerms]] <= 4} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            set next [$output getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  error "bit columns: [$inst getName] reaches no pin of [$slice getName]"
+}
+
+proc slice_pin_x {slice pin} {
+  set box [[$slice findITerm $pin] getBBox]
+  return [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+# flops of a column, one a row from the bottom row upwards
+proc stack_column {insts x y} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst $insts {
+    set row [row_at $x $y]
+    if {$row eq ""} {
+      error "bit columns: no row for [$inst getName] at $x $y"
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $inst setPlacementStatus FIRM
+    set y [expr {$y + $::row}]
+  }
+}
+
+# columns of bit pairs from a west edge at a pitch, flops of a pair alternating up the column, so both
+# heads sit next to the slice
+proc place_bit_columns {columns x0 pitch y0} {
+  set column 0
+  foreach {first second} $columns {
+    set stack {}
+    foreach one $first other $second {
+      lappend stack [dict get $::flops $one] [dict get $::flops $other]
+    }
+    stack_column $stack [expr {$x0 + $column * $pitch}] $y0
+    incr column
+  }
+}
+
+# bits in the order of the slice pins that they serve
+proc by_pin {pin_x bits} {
+  return [lsort -command [list apply {{pin_x a b} {
+    expr {[dict get $pin_x $a] < [dict get $pin_x $b] ? -1 : 1}
+  }} $pin_x] $bits]
+}
+
+proc columns_start {centre count pitch low high} {
+  set width [expr {$count * $pitch}]
+  set x0 [expr {max($low, min($high - $width, $centre - $width / 2))}]
+  return [expr {$::margin_x + floor(($x0 - $::margin_x) / $::site) * $::site}]
+}
+
+# collectors below their slices' result pins, coverage stages below them
+# Slice s fills bits 64s to 64s + 63 of the beat, so the coverage register and skid register of those bits
+# stand in the columns of collector s, with the coverage pins right under them.
+set column_pitch [expr {floor($slice_width / ([llength $collector_bits] / 2) / $site) * $site}]
+set coverage_x {}
+foreach slice $slices index {0 1 2 3} {
+  set unit u_collector$index
+  set pin_x [dict create]
+  foreach bit $collector_bits {
+    dict set pin_x $bit [slice_pin_x $slice "res_data\[$bit\]"]
+  }
+  set box [$slice getBBox]
+  set count [expr {[llength $collector_bits] / 2}]
+  set x0 [columns_start [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $count $column_pitch \
+    [microns [$box xMin]] [microns [$box xMax]]]
+  set columns {}
+  set pin_order [by_pin $pin_x $collector_bits]
+  foreach bit $pin_order position [lsearch -all $pin_order *] {
+    set beat [expr {[llength $collector_bits] * $index + $bit}]
+    set names [list "u_cov_merge.cov_data\[$beat\]" "u_cov_merge.skid_data\[$beat\]" "$unit.head_data\[$bit\]"]
+    foreach entry [queue_entries $unit] {
+      lappend names "$unit.gen_entry\[$entry\].value\[$bit\]"
+    }
+    lappend columns $names
+    dict set coverage_x $beat [expr {$x0 + ($position / 2) * $column_pitch + (2 + 2 * ($position % 2)) * $pin_pitch}]
+  }
+  place_bit_columns $columns $x0 $column_pitch $south_bottom
+}
+
+# feeders above their slices' op pins, heads next to the pins
+foreach slice $slices index {0 1 2 3} {
+  set unit u_feeder$index
+  set pin_x [dict create]
+  foreach bit $feeder_bits {
+    dict set pin_x $bit [reached_pin_x [dict get $flops "$unit.head_data\[$bit\]"] $slice]
+  }
+  set columns {}
+  foreach bit [by_pin $pin_x $feeder_bits] {
+    set names [list "$unit.head_data\[$bit\]"]
+    foreach entry [queue_entries $unit] {
+      lappend names "$unit.gen_entry\[$entry\].value\[$bit\]"
+    }
+    lappend columns $names
+  }
+  set box [$slice getBBox]
+  set op_centre [expr {[tcl::mathop::+ {*}[dict values $pin_x]] / [dict size $pin_x]}]
+  set count [expr {[llength $columns] / 2}]
+  set x0 [columns_start $op_centre $count $column_pitch [expr {max($west_end, [microns [$box xMin]])}] \
+    [expr {min($east_end, [microns [$box xMax]])}]]
+  place_bit_columns $columns $x0 $column_pitch $north_bottom
+}
+
+# coverage south: data under its bit columns, handshake at the centre
+foreach pin [ports_matching {cov_data*}] {
+  regexp {\[(\d+)\]} $pin -> bit
+  place_pin -pin_name $pin -layer [dict get $pin_layers south] -location [list [snap [dict get $coverage_x $bit] $site] 0] \
+    -pin_size [dict get $pin_sizes south] -force_to_die_boundary
+}
+place_pin_row [ports_matching {cov_valid cov_ready}] south [snap $centre $site] $pin_pitch
 
 # texture return in the north strip, the same order and heights on both edges
 # Pins alternate between Metal3 and Metal5 at one track each, so the bus fits the strip beside the slices'
