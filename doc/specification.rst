@@ -322,8 +322,8 @@ Slice ports
 -----------
 
 Op ports stand on the slice's north edge, and result and status ports on its south edge. Budgets are input or
-output delays on ``clk`` from the mean clock arrival at the slice's port registers. They are first estimates from the
-top's floorplan and will be redone from the top's placed timing.
+output delays on ``clk`` from the mean clock arrival at the slice's port registers. They were first estimated from
+the top's floorplan and then set from flat timing of both placed levels (the top floorplan of commit a188de0): each port's top-side delay in the worst of the four contexts, rounded up to leave the top at least 0.4 ns.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +343,7 @@ top's floorplan and will be redone from the top's placed timing.
      - in, out
      - 1
      - op handshake, ``op_ready`` from a register with a two-entry input buffer behind it
-     - in 2.0 ns, out 3.0 ns
+     - in 2.0 ns, out 3.5 ns
    * - ``op_kind[1:0]``
      - in
      - 2
@@ -373,7 +373,7 @@ top's floorplan and will be redone from the top's placed timing.
      - out
      - 65
      - one result per cover or empty op, zero for empty ops and lanes outside the range
-     - 2.5 ns
+     - ``res_valid`` 3.5 ns, ``res_data`` 2.5 ns
    * - ``res_credit``
      - in
      - 1
@@ -383,12 +383,12 @@ top's floorplan and will be redone from the top's placed timing.
      - out
      - 32
      - saturating clamp and pool-dry counters
-     - 4.0 ns
+     - 6.0 ns
    * - ``stat_held[10:0]``
      - out
      - 11
      - split pixels held (H)
-     - 4.0 ns
+     - 6.0 ns
    * - ``stat_init_done``
      - out
      - 1
@@ -398,7 +398,7 @@ top's floorplan and will be redone from the top's placed timing.
      - in
      - 1
      - one-cycle pulse that clears ``stat_clamp`` and ``stat_dry``
-     - 4.0 ns
+     - 5.5 ns
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1 each

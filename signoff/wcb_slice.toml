@@ -29,7 +29,7 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 [[timing.port]]
 name = "op_ready"
 modes = ["func"]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -48,6 +48,13 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
+name = "res_valid"
+modes = ["func"]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
 name = "res_*"
 modes = ["func"]
 output_ns = [0.0, 2.5]
@@ -55,10 +62,23 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
+name = "stat_init_done"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "stat_clear"
+modes = ["func"]
+input_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
 name = "stat_*"
 modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 6.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
