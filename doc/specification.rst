@@ -321,9 +321,10 @@ the P4 cycle just before the clear edge is lost and an event of the clear edge's
 Slice ports
 -----------
 
-Op ports stand on the slice's north edge, and result and status ports on its south edge. Budgets are input or
-output delays on ``clk`` from the mean clock arrival at the slice's port registers. They were first estimated from
-the top's floorplan and then set from flat timing of both placed levels (the top floorplan of commit a188de0): each port's top-side delay in the worst of the four contexts, rounded up to leave the top at least 0.4 ns.
+Op ports stand on the slice's north edge, and result and status ports on its south edge. Budgets are input or output
+delays on ``clk`` from the mean clock arrival at the slice's port registers. They were first estimated from the
+top's floorplan and then set from flat timing of both placed levels (the top floorplan of commit a188de0): each
+port's top-side delay in the worst of the four contexts, rounded up to leave the top at least 0.4 ns.
 
 .. list-table::
    :header-rows: 1
