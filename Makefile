@@ -8,6 +8,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include mk/gatesim.mk
+include mk/physical.mk
 -include model/model.mk
 
 # rtl and bench checks of the sign-off command, each in its own folder

@@ -144,6 +144,7 @@ class Checker:
         self.masters = masters
         self.settings = settings
         self.misses = 0
+        self.missed = []
         self.pin_of = {}
         for net, terms in layout.nets.items():
             for owner, pin in terms:
@@ -152,6 +153,8 @@ class Checker:
     def result(self, name, passed, detail):
         key = "floorplan-%s-%s" % (self.level, name.replace(" ", "-"))
         listed = key in self.pending
+        if not passed:
+            self.missed.append(name)
         if passed and listed:
             print("%-22s MISS  %s; listed as open under %s, which must be removed" % (name, detail, key))
             self.misses += 1
@@ -232,15 +235,18 @@ class Checker:
         others = [self.box(name) for name in self.blocks() if name not in slices]
         widths = []
         wide = []
+        columns = []
         for west, east in zip(slices, slices[1:]):
             gap = (self.box(west)[2], self.box(east)[0])
             if any(box[0] >= gap[0] - 1e-3 and box[2] <= gap[1] + 1e-3 for box in others):
+                columns.append("%s-%s %.2f um" % (west, east, gap[1] - gap[0]))
                 continue
-            widths.append(gap[1] - gap[0])
+            widths.append("%s-%s %.2f" % (west, east, gap[1] - gap[0]))
             if gap[1] - gap[0] > PLAIN_CHANNEL_MAX + 1e-3 or gap[1] <= gap[0]:
                 wide.append("%s-%s" % (west, east))
         self.result("channels", not wide and len(widths) == 2, "plain channels %s um (at most %.0f)%s" % (
-            ", ".join("%.2f" % width for width in widths), PLAIN_CHANNEL_MAX, (", over: " + " ".join(wide)) if wide else ""))
+            ", ".join(widths) or "none", PLAIN_CHANNEL_MAX, (", over: " + " ".join(wide)) if wide else ""))
+        print("%-22s %s" % ("macro column", ", ".join(columns) or "none"))
 
     def side(self, location):
         x, y = location
@@ -448,6 +454,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
     parser.add_argument("--pending", help="open items; a listed miss is reported as open")
     parser.add_argument("--expect-failure", action="store_true", help="exit 0 only if some check misses")
+    parser.add_argument("--expect-miss", action="append", default=[], help="with --expect-failure, a check that must miss")
     args = parser.parse_args()
 
     kit = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
@@ -480,8 +487,9 @@ def main():
     checker.supplies()
 
     if args.expect_failure:
-        if checker.misses == 0:
-            print("the bad case passed every check")
+        passed = [name for name in args.expect_miss if name not in checker.missed]
+        if checker.misses == 0 or passed:
+            print("the bad case passed %s" % (" and ".join(passed) if passed else "every check"))
             return 1
         print("the bad case missed %d checks, as it must" % checker.misses)
         return 0
