@@ -2,7 +2,7 @@ THREADS ?= 4
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 
-.PHONY: all bench bench-slice mutants early check-model ci
+.PHONY: all bench bench-slice mutants coverage early check-model ci signoff
 all: place
 
 include tools/tools.mk
@@ -20,6 +20,10 @@ bench-slice:
 
 mutants:
 	$(SIGNOFF) run signoff/wcb_top.toml --only mutants --out $(CI_OUT)/top_mutants
+
+coverage:
+	$(SIGNOFF) run signoff/wcb_top.toml --only coverage --out $(CI_OUT)/top_coverage
+	$(SIGNOFF) run signoff/wcb_slice.toml --only coverage --out $(CI_OUT)/slice_coverage
 
 # constraints and taps on the placed layouts
 early: build/wcb_slice/5_place.def build/wcb_top/5_place.def

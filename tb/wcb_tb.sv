@@ -1475,6 +1475,30 @@ module wcb_tb;
     check_registers("lanes left out of a history entry");
   endtask
 
+  // Lanes 0 and 7 of a group of slice 0 are split 16 apart and clamped to 14, and every +2 on samples 0 to 3 then
+  // spreads them by 16 again. 32,800 such ops take the clamp counter to its limit, and a clear restarts it.
+  task automatic directed_clamp_saturation();
+    longint clamped_before;
+    clamped_before = model.clamped[0];
+    send(stencil_span(1'b0, 3, 0, 7, -16, 8'h0F, 8'h0F));
+    send(stencil_span(1'b0, 3, 0, 7, -2, 8'h0F, 8'h0F));
+    for (int op = 0; op < 32800; op++) begin
+      send(stencil_span(1'b0, 3, 0, 7, 2, 8'h0F, 8'h0F));
+      if (span_queue.size() > 64) begin
+        wait_queue_below(32);
+      end
+    end
+    drain();
+    if (model.clamped[0] - clamped_before < 65535) begin
+      fail($sformatf("saturation case clamped only %0d pixels", model.clamped[0] - clamped_before));
+    end
+    check_registers("clamp counter at its limit");
+    clear_counters("clamp counter at its limit");
+    send(stencil_span(1'b0, 3, 0, 0, 2, 8'h0F, 8'h0F));
+    drain();
+    check_registers("clamp counter after a clear");
+  endtask
+
   task automatic test_directed();
     directed_masks();
     directed_history();
@@ -1485,6 +1509,7 @@ module wcb_tb;
     directed_signed_minimum();
     directed_edge_masks();
     directed_partial_history();
+    directed_clamp_saturation();
     sweep(1'b0);
     drain();
     check_registers("directed end");
@@ -1603,6 +1628,53 @@ module wcb_tb;
     repeat (16) @(posedge clk);
   endtask
 
+  function automatic logic [63:0] slice0_stencil(input int group, input int low_lane, input int high_lane,
+                                                 input int increment);
+    return stencil_span(group[0], (group / 2) % 64, 32 * (group / 128) + low_lane, 32 * (group / 128) + high_lane,
+                        increment, pixel_mask[group][low_lane], pixel_mask[group][high_lane]);
+  endfunction
+
+  // a step that leaves both pixels split and unclamped, up on the high lane and down on the low lane
+  function automatic int safe_step(input int group, input int low_lane, input int high_lane);
+    int steps [6];
+    steps = '{1, -1, 2, -2, 3, -3};
+    foreach (steps[i]) begin
+      logic [4:0] high_delta;
+      logic [4:0] low_delta;
+      high_delta = 5'(pixel_increment[group][high_lane] + steps[i]);
+      low_delta = 5'(pixel_increment[group][low_lane] - steps[i]);
+      if (high_delta != 0 && high_delta != 16 && low_delta != 0 && low_delta != 16) begin
+        return steps[i];
+      end
+    end
+    return 0;
+  endfunction
+
+  // A stencil right behind another on the same split pixel reserves a spare for a possible merge. The pixel's
+  // own bank is full, so the spare goes to the other bank and the lane needs both, alone or after a lower lane.
+  task automatic pool_spare_in_other_bank(input int held);
+    for (int round = 0; round < 24; round++) begin
+      int group;
+      int high_lane;
+      int step;
+      group = 1 + 5 * round;
+      high_lane = 3 + 2 * (round % 3);
+      step = safe_step(group, 1, high_lane);
+      send(slice0_stencil(group, high_lane, high_lane, step));
+      if (round % 2 == 0) begin
+        send(slice0_stencil(group, high_lane, high_lane, -step));
+      end else begin
+        send(slice0_stencil(group, 1, high_lane, -step));
+        send(slice0_stencil(group, 1, 1, step));
+      end
+    end
+    drain();
+    if (model.held[0] != held) begin
+      fail($sformatf("spare case left %0d split pixels, not %0d", model.held[0], held));
+    end
+    check_registers("stencils back to back on a full bank");
+  endtask
+
   // new splits sent to a full fragment bank while the pool is far from dry
   task automatic pool_full_bank();
     int filled;
@@ -1636,6 +1708,7 @@ module wcb_tb;
       fail($sformatf("full bank case built %0d split pixels, not %0d", model.held[0], 1 + 4 * (filled - 1)));
     end
     check_registers("one fragment bank full");
+    pool_spare_in_other_bank(1 + 4 * (filled - 1));
 
     // fresh groups, whose second split picks the full bank by the group rule
     for (int group = filled; group < filled + fresh; group++) begin
@@ -1771,12 +1844,8 @@ module wcb_tb;
     check_registers({where, ", freed"});
   endtask
 
-  // fill slice 0 to its capacity, then free and split back to back
-  task automatic test_pool();
-    int groups;
-    groups = CAPACITY / 8;
-    pool_full_bank();
-    for (int group = 0; group < groups; group++) begin
+  task automatic pool_fill_slice0(input string where);
+    for (int group = 0; group < CAPACITY / 8; group++) begin
       bit tile;
       int y;
       int base_x;
@@ -1794,7 +1863,39 @@ module wcb_tb;
     if (model.held[0] != CAPACITY) begin
       fail($sformatf("pool case built %0d split pixels, not %0d", model.held[0], CAPACITY));
     end
-    check_registers("pool full");
+    check_registers(where);
+  endtask
+
+  // Each op offers two would-split lanes to a full pool, so 32,768 ops take the pool-dry counter of slice 0 to
+  // its limit. The clear that follows shows that the counter starts again from 0.
+  task automatic pool_dry_saturation();
+    longint refused_before;
+    pool_fill_slice0("pool full again");
+    refused_before = model.refused[0];
+    for (int op = 0; op < 32800; op++) begin
+      send(stencil_span(1'b1, 63, 0, 7, (op % 2 == 0) ? 3 : -3, 8'h0F, 8'hF0));
+      if (span_queue.size() > 64) begin
+        wait_queue_below(32);
+      end
+    end
+    drain();
+    if (model.refused[0] - refused_before < 65535) begin
+      fail($sformatf("saturation case refused only %0d lanes", model.refused[0] - refused_before));
+    end
+    check_registers("pool-dry counter at its limit");
+    clear_counters("pool-dry counter at its limit");
+    send(stencil_span(1'b1, 63, 0, 7, 3, 8'h0F, 8'hFF));
+    drain();
+    check_registers("pool-dry counter after a clear");
+    sweep(1'b0);
+    drain();
+    check_registers("pool-dry case end");
+  endtask
+
+  // fill slice 0 to its capacity, then free and split back to back
+  task automatic test_pool();
+    pool_full_bank();
+    pool_fill_slice0("pool full");
     pool_less_one();
     // a merge frees room for the next op only, never for its own would-split lane
     for (int round = 0; round < 8; round++) begin
@@ -1849,6 +1950,7 @@ module wcb_tb;
     check_registers("pool end");
     pool_every_slice("every slice full");
     pool_every_slice("every slice full again");
+    pool_dry_saturation();
   endtask
 
   // resets in mid-traffic, alone and together
@@ -2236,7 +2338,8 @@ module wcb_tb;
     hclk_phase = hclk_period * real'(random_range(0, 999)) / 1000.0;
     model = new();
     case (test_name)
-      "resets", "cdc": watchdog_ns = 1500000.0;
+      "resets", "cdc", "pool": watchdog_ns = 1500000.0;
+      "directed": watchdog_ns = 1000000.0;
       default: watchdog_ns = 600000.0;
     endcase
     power_on();
