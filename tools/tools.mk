@@ -25,7 +25,7 @@ RTL_wcb_slice = $(call design_list,$(DESIGN_wcb_slice),files)
 INC_wcb_top = $(call design_list,$(DESIGN_wcb_top),inc)
 INC_wcb_slice = $(call design_list,$(DESIGN_wcb_slice),inc)
 
-.PHONY: synth eqcheck eqcheck-place FORCE
+.PHONY: synth eqcheck eqcheck-place eqcheck-final FORCE
 
 # synthesis
 synth: build/wcb_slice/synth.v build/wcb_top/synth.v
@@ -68,5 +68,16 @@ $(foreach level,$(LEVELS),build/$(level)/eqcheck_place.stamp): build/%/eqcheck_p
 
 build/%/eqcheck_place.log: build/%/eqcheck_place.stamp
 	$(EQCHECK_RUN) --top $* --netlist build/$*/5_place.v --stages build/$*/stages --work build/$*/eqcheck_place --log $@ \
+	  $(addprefix --clock ,$(CLOCKS_$*)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) $(addprefix --tie-box-pin ,$(TIED_BOX_PINS_$*)) \
+	  --constant scan_en=0 --constant scan_mode=0 --drop scan_out $(addprefix --include ,$(INC_$*)) $(RTL_$*)
+
+# equivalence of the routed netlist
+eqcheck-final: build/wcb_slice/eqcheck_final.log build/wcb_top/eqcheck_final.log
+
+$(foreach level,$(LEVELS),build/$(level)/eqcheck_final.stamp): build/%/eqcheck_final.stamp: FORCE build/%/final.v build/%/synth.v
+	@python3 scripts/content_stamp.py $@ tools/eqcheck.py build/$*/final.v $(DESIGN_$*) $(RTL_$*)
+
+build/%/eqcheck_final.log: build/%/eqcheck_final.stamp
+	$(EQCHECK_RUN) --top $* --netlist build/$*/final.v --stages build/$*/stages --work build/$*/eqcheck_final --log $@ \
 	  $(addprefix --clock ,$(CLOCKS_$*)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) $(addprefix --tie-box-pin ,$(TIED_BOX_PINS_$*)) \
 	  --constant scan_en=0 --constant scan_mode=0 --drop scan_out $(addprefix --include ,$(INC_$*)) $(RTL_$*)
