@@ -9,13 +9,20 @@ IMAGE_WIDTH_wcb_slice := 300
 IMAGE_WIDTH_wcb_top := 640
 
 LAYOUT_COMMON := flow/lib/kit.tcl flow/lib/geometry.tcl
+REPAIR_CORNERS := CORNERS="slow fast"
+VIEW_CORNERS := slow typ fast
+TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach memory,256x32 512x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_$(memory)_c2_bm_bist.gds)
+
 SLICE_ABSTRACT := $(BUILD)/wcb_slice/wcb_slice.lef $(foreach corner,slow typ fast,$(BUILD)/wcb_slice/wcb_slice_$(corner).lib)
 
 # one layout session: level, stage script
-layout_run = cd $(CURDIR) && LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) SDC_FILE=$(3) \
+layout_run = cd $(CURDIR) && LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) SDC_FILE=$(3) $(4) \
   $(PNR_RUN) flow/lib/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
 
-# stages of one level: level, extra floorplan inputs, block LEFs for the check
+# stages of one level: level, block views that the stages read, block LEFs, block GDS
 define layout_level
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $(2) FORCE
 	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/lib/tracks.tcl \
@@ -33,7 +40,7 @@ $(BUILD)/$(1)/grid.stamp: $(BUILD)/$(1)/2_scan_swap.odb FORCE
 $(BUILD)/$(1)/3_grid.odb: $(BUILD)/$(1)/grid.stamp
 	$$(call layout_run,$(1),grid)
 
-$(BUILD)/$(1)/global_place.stamp: $(BUILD)/$(1)/3_grid.odb $(SDC_DIR)/$(1)/func.sdc FORCE
+$(BUILD)/$(1)/global_place.stamp: $(BUILD)/$(1)/3_grid.odb $(SDC_DIR)/$(1)/func.sdc $(2) FORCE
 	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/lib/global_place.tcl
 $(BUILD)/$(1)/4_1_global.odb: $(BUILD)/$(1)/global_place.stamp
 	$$(call layout_run,$(1),global_place,$(SDC_DIR)/$(1)/func.sdc)
@@ -43,20 +50,84 @@ $(BUILD)/$(1)/scan_stitch.stamp: $(BUILD)/$(1)/4_1_global.odb FORCE
 $(BUILD)/$(1)/4_2_stitch.odb: $(BUILD)/$(1)/scan_stitch.stamp
 	$$(call layout_run,$(1),scan_stitch)
 
-$(BUILD)/$(1)/repair_design.stamp: $(BUILD)/$(1)/4_2_stitch.odb $(SDC_DIR)/$(1)/func.sdc FORCE
+$(BUILD)/$(1)/repair_design.stamp: $(BUILD)/$(1)/4_2_stitch.odb $(SDC_DIR)/$(1)/func.sdc $(2) FORCE
 	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/lib/repair_design.tcl
 $(BUILD)/$(1)/4_3_resize.odb: $(BUILD)/$(1)/repair_design.stamp
 	$$(call layout_run,$(1),repair_design,$(SDC_DIR)/$(1)/func.sdc)
 
-$(BUILD)/$(1)/repair_timing.stamp: $(BUILD)/$(1)/4_3_resize.odb $(SDC_DIR)/$(1)/func.sdc FORCE
+$(BUILD)/$(1)/repair_timing.stamp: $(BUILD)/$(1)/4_3_resize.odb $(SDC_DIR)/$(1)/func.sdc $(2) FORCE
 	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/lib/repair_timing.tcl
 $(BUILD)/$(1)/4_4_repair.odb: $(BUILD)/$(1)/repair_timing.stamp
 	$$(call layout_run,$(1),repair_timing,$(SDC_DIR)/$(1)/func.sdc)
 
-$(BUILD)/$(1)/detail_place.stamp: $(BUILD)/$(1)/4_4_repair.odb $(SDC_DIR)/$(1)/func.sdc FORCE
+$(BUILD)/$(1)/detail_place.stamp: $(BUILD)/$(1)/4_4_repair.odb $(SDC_DIR)/$(1)/func.sdc $(2) FORCE
 	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/lib/detail_place.tcl
 $(BUILD)/$(1)/5_place.odb $(BUILD)/$(1)/5_place.def &: $(BUILD)/$(1)/detail_place.stamp
 	$$(call layout_run,$(1),detail_place,$(SDC_DIR)/$(1)/func.sdc)
+
+$(BUILD)/$(1)/clock_tree.stamp: $(BUILD)/$(1)/5_place.odb $(SDC_DIR)/$(1)/func.sdc $(2) FORCE
+	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+	  flow/lib/clock_tree.tcl
+$(BUILD)/$(1)/6_cts.odb $(BUILD)/$(1)/6_cts.def &: $(BUILD)/$(1)/clock_tree.stamp
+	$$(call layout_run,$(1),clock_tree,$(SDC_DIR)/$(1)/func.sdc,$(REPAIR_CORNERS))
+
+$(BUILD)/$(1)/global_route.stamp: $(BUILD)/$(1)/6_cts.odb $(SDC_DIR)/$(1)/func.sdc $(2) FORCE
+	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
+	  flow/lib/global_route.tcl
+$(BUILD)/$(1)/7_groute.odb $(BUILD)/$(1)/7_groute.def &: $(BUILD)/$(1)/global_route.stamp
+	$$(call layout_run,$(1),global_route,$(SDC_DIR)/$(1)/func.sdc,$(REPAIR_CORNERS))
+
+$(BUILD)/$(1)/detail_route.stamp: $(BUILD)/$(1)/7_groute.odb $(SDC_DIR)/$(1)/func.sdc $(2) FORCE
+	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/lib/detail_route.tcl
+$(BUILD)/$(1)/8_route.odb $(BUILD)/$(1)/8_route.def &: $(BUILD)/$(1)/detail_route.stamp
+	$$(call layout_run,$(1),detail_route,$(SDC_DIR)/$(1)/func.sdc,$(REPAIR_CORNERS))
+
+$(BUILD)/$(1)/finish.stamp: $(BUILD)/$(1)/8_route.odb $(SDC_DIR)/$(1)/func.sdc $(2) FORCE
+	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/lib/finish.tcl
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/final_$(corner).spef) &: $(BUILD)/$(1)/finish.stamp
+	$$(call layout_run,$(1),finish,$(SDC_DIR)/$(1)/func.sdc,$(REPAIR_CORNERS))
+
+# GDS of the routed layout with every cell's own layout
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/merge_gds.py $(3) $(4)
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$$< -rd "lefs=$(TECH_LEF) $(KIT_LEFS) $(3)" \
+	  -rd "gds_files=$(4) $(KIT_GDS)" -rd layer_map=$(LAYER_MAP) -rd out_file=$$@ \
+	  > $(BUILD)/$(1)/final_gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/final_gds.log; exit 1; }
+
+# hand-off views, a session for each corner
+$(BUILD)/$(1)/abstract.sdc: $(SDC_DIR)/$(1)/func.sdc
+	grep -v set_driving_cell $$< > $$@
+
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_%.spef $(BUILD)/$(1)/abstract.sdc flow/lib/views.tcl
+	@mkdir -p $$(@D)
+	cd $(CURDIR) && LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) CORNER=$$* SDC_FILE=$(BUILD)/$(1)/abstract.sdc \
+	  $(PNR_RUN) flow/lib/views.tcl > $(BUILD)/$(1)/views_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_$$*.log; exit 1; }
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
+
+$(BUILD)/$(1)/views/$(1)_%.spef: $(BUILD)/$(1)/final_%.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(BUILD)/$(1)/views/$(1).sdc: $(BUILD)/$(1)/final.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+views-$(1): $(foreach view,$(1).gds $(1).lef $(1).v $(1).sdc $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef),\
+  $(BUILD)/$(1)/views/$(view))
+
+# router violations and final slack against the open items
+route-check-$(1): $(BUILD)/$(1)/final.def
+	python3 scripts/route_gate.py --level $(1) --violations $(BUILD)/$(1)/8_route_drc.rpt \
+	  --timing $(BUILD)/$(1)/timing/final.rpt --pending signoff/pending
 
 $(IMAGES)/$(1)_place.png: $(BUILD)/$(1)/5_place.def scripts/layout_picture.py $(3)
 	@mkdir -p $(IMAGES)
@@ -73,26 +144,43 @@ check-floorplan-$(1): $(BUILD)/$(1)/5_place.def $(BUILD)/$(1)/3_grid.odb $(3)
 	  --start-def $(BUILD)/$(1)/3_grid.def --setup flow/$(1)/setup.tcl --pending signoff/pending $(addprefix --lef ,$(3))
 endef
 
-$(eval $(call layout_level,wcb_slice,))
-$(eval $(call layout_level,wcb_top,$(SLICE_ABSTRACT),$(BUILD)/wcb_slice/wcb_slice.lef))
+$(eval $(call layout_level,wcb_slice,,,))
+$(eval $(call layout_level,wcb_top,$(SLICE_ABSTRACT),$(BUILD)/wcb_slice/wcb_slice.lef,$(BUILD)/wcb_slice/final.gds))
 
 # slice abstract for the top
+# Sign-off takes it from the routed slice. ABSTRACT_STAGE=6_cts takes it from the placed slice with its clock
+# tree, which has the same outline, pins and obstructions, so that both levels can be routed side by side.
 # Each corner is written in a session of its own, from constraints without driving cells, because a view
 # written with several corners loaded takes the slow clock-to-output and a driving cell adds its delay to every arc.
-$(BUILD)/wcb_slice/abstract.sdc: $(SDC_DIR)/wcb_slice/func.sdc
-	grep -v set_driving_cell $< > $@
+ABSTRACT_STAGE ?= final
+ifeq ($(ABSTRACT_STAGE),final)
+$(BUILD)/wcb_slice/wcb_slice.lef: $(BUILD)/wcb_slice/views/wcb_slice.lef
+	cp $< $@
 
-$(BUILD)/wcb_slice/wcb_slice.lef: $(BUILD)/wcb_slice/5_place.odb flow/lib/abstract.tcl
-	$(call layout_run,wcb_slice,abstract,$(BUILD)/wcb_slice/abstract.sdc)
+$(BUILD)/wcb_slice/wcb_slice_%.lib: $(BUILD)/wcb_slice/views/wcb_slice_%.lib
+	cp $< $@
+else
+$(BUILD)/wcb_slice/wcb_slice.lef: $(BUILD)/wcb_slice/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
+	$(call layout_run,wcb_slice,abstract,$(BUILD)/wcb_slice/abstract.sdc,ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
-$(BUILD)/wcb_slice/wcb_slice_%.lib: $(BUILD)/wcb_slice/5_place.odb $(BUILD)/wcb_slice/abstract.sdc flow/lib/timing_view.tcl
-	cd $(CURDIR) && LEVEL=wcb_slice BUILD_ROOT=$(BUILD) THREADS=$(THREADS) CORNER=$* \
+$(BUILD)/wcb_slice/wcb_slice_%.lib: $(BUILD)/wcb_slice/$(ABSTRACT_STAGE).odb $(BUILD)/wcb_slice/abstract.sdc flow/lib/timing_view.tcl
+	cd $(CURDIR) && LEVEL=wcb_slice BUILD_ROOT=$(BUILD) THREADS=$(THREADS) CORNER=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
 	  SDC_FILE=$(BUILD)/wcb_slice/abstract.sdc $(PNR_RUN) flow/lib/timing_view.tcl \
 	  > $(BUILD)/wcb_slice/timing_view_$*.log 2>&1 || { tail -20 $(BUILD)/wcb_slice/timing_view_$*.log; exit 1; }
+endif
 
-.PHONY: floorplan place picture trial-route check-floorplan check-floorplan-wcb_slice check-floorplan-wcb_top FORCE
+.PHONY: floorplan place picture trial-route check-floorplan check-floorplan-wcb_slice check-floorplan-wcb_top FORCE \
+  cts route final gds views views-wcb_slice views-wcb_top route-check route-check-wcb_slice route-check-wcb_top
 floorplan: $(BUILD)/wcb_slice/1_floorplan.odb $(BUILD)/wcb_top/1_floorplan.odb
 place: $(BUILD)/wcb_slice/5_place.odb $(BUILD)/wcb_top/5_place.odb
+cts: $(BUILD)/wcb_slice/6_cts.odb $(BUILD)/wcb_top/6_cts.odb
+route: $(BUILD)/wcb_slice/8_route.odb $(BUILD)/wcb_top/8_route.odb
+final: $(BUILD)/wcb_slice/final.odb $(BUILD)/wcb_top/final.odb
+gds: $(BUILD)/wcb_slice/final.gds $(BUILD)/wcb_top/final.gds
+views: views-wcb_slice views-wcb_top
+route-check: route-check-wcb_slice route-check-wcb_top
+	python3 scripts/route_gate.py --level wcb_slice --violations tests/cases/route_gate_bad.drc.rpt \
+	  --timing tests/cases/route_gate_bad.timing.rpt --pending signoff/pending --expect-failure
 picture: $(IMAGES)/wcb_slice_place.png $(IMAGES)/wcb_top_place.png
 trial-route: $(BUILD)/wcb_slice/trial_route.log $(BUILD)/wcb_top/trial_route.log
 check-floorplan: check-floorplan-wcb_slice check-floorplan-wcb_top

@@ -40,6 +40,15 @@ for match in re.finditer(r"- \S+ (\S+) .*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (\S+
     layer = macros_layer if master in blocks else cells_layer
     top.shapes(layer).insert(pya.DBox(x, y, x + width, y + height))
 
+# overfull gcells from a global route's congestion report, by direction
+overfull = {"Horizontal": layout.layer(4, 0), "Vertical": layout.layer(5, 0)}
+report = globals().get("congestion_file", "")
+if report:
+    entries = re.findall(r"violation type: (\w+) congestion.*?bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\)",
+                         open(report).read(), re.S)
+    for direction, *box in entries:
+        top.shapes(overfull[direction]).insert(pya.DBox(*[float(value) for value in box]))
+
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -49,6 +58,8 @@ view.clear_layers()
 
 # dither pattern 1 leaves the die hollow
 for layer, fill, frame, pattern in ((macros_layer, 0x6f8fbf, 0x203050, 0), (cells_layer, 0xd08040, 0xd08040, 0),
+                                    (overfull["Horizontal"], 0x00a000, 0x00a000, 0),
+                                    (overfull["Vertical"], 0xd00000, 0xd00000, 0),
                                     (die_layer, 0xffffff, 0x000000, 1)):
     properties = pya.LayerPropertiesNode()
     properties.source_layer = layout.get_info(layer).layer

@@ -3,7 +3,7 @@ design = "designs/wcb_slice.json"
 
 [files]
 synth = "build/wcb_slice/synth.v"
-def = "build/wcb_slice/5_place.def"
+def = "build/wcb_slice/final.def"
 gds = "build/wcb_slice/final.gds"
 
 [[mode]]

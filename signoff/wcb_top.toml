@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/wcb_top/synth.v"
-def = "build/wcb_top/5_place.def"
+def = "build/wcb_top/final.def"
 gds = "build/wcb_top/final.gds"
 
 [[mode]]

@@ -6,14 +6,15 @@ source $flow_dir/$design/setup.tcl
 set_thread_count $::env(THREADS)
 set stage_start [clock milliseconds]
 
-# views at one corner
+# corners: one for views and reports, slow and fast together for repair
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set corner slow
-if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
+set corners slow
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+} elseif {[info exists ::env(CORNER)]} {
+  set corners $::env(CORNER)
 }
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+set corner [lindex $corners 0]
 set memories {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 
 # The platform's technology LEF, which sign-off reads too, names the TopMetal via rules differently from the kit's.
@@ -26,12 +27,26 @@ foreach block $hard_blocks {
   read_lef $::env(BUILD_ROOT)/$block/$block.lef
 }
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-foreach memory $memories {
-  read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_corner.lib
+proc read_corner_libraries {name {scene ""}} {
+  set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $name]
+  set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $name]
+  set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  read_liberty {*}$option $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  foreach memory $::memories {
+    read_liberty {*}$option $::kit/sg13g2_sram/lib/${memory}_$memory_corner.lib
+  }
+  foreach block $::hard_blocks {
+    read_liberty {*}$option $::env(BUILD_ROOT)/$block/${block}_$name.lib
+  }
 }
-foreach block $hard_blocks {
-  read_liberty $::env(BUILD_ROOT)/$block/${block}_$corner.lib
+
+if {[llength $corners] == 1} {
+  read_corner_libraries $corner
+} else {
+  define_corners {*}$corners
+  foreach name $corners {
+    read_corner_libraries $name $name
+  }
 }
 
 # flops and their scan twins
@@ -46,6 +61,30 @@ set clock_gate_master sg13g2_slgcp_1
 proc open_stage {name} {
   read_db $::build/$name.odb
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  spread_wire_rc
+}
+
+# wire estimates at each corner's extraction
+# The platform's values are nominal. Extraction at the slow corner takes 1.12 times the capacitance and at
+# the fast corner 0.88 times, as sign-off does, so the estimates of a session with both corners follow.
+proc spread_wire_rc {} {
+  if {[llength $::corners] < 2} {
+    return
+  }
+  set channel [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  foreach name $::corners {
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $name]
+    foreach {line layer resistance capacitance} \
+      [regexp -all -inline {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+      set_layer_rc -corner $name -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {line kind resistance capacitance} \
+      [regexp -all -inline {set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $text] {
+      set_wire_rc -corner $name $kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
 }
 
 # slack and utilization between steps
@@ -73,3 +112,60 @@ proc save_stage {name} {
   write_def $::build/$name.def
   puts [format "stage %s: %.1f s" $name [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
 }
+
+# worst slack of one corner, setup (max) or hold (min)
+proc corner_slack {scene delay} {
+  with_output_to_variable text [list report_checks -path_delay $delay -scenes $scene -group_path_count 1 -format slack_only]
+  set worst ""
+  foreach line [split $text \n] {
+    if {[regexp {^\S.*\s(-?[0-9.]+)\s*$} $line -> slack] && [string is double -strict $slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "no $delay paths at corner $scene"
+  }
+  return $worst
+}
+
+# timing report of a stage, and its worst slacks as lines that scripts read
+proc report_stage {name} {
+  file mkdir $::build/timing
+  set report $::build/timing/$name.rpt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+  report_tns >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_clock_skew >> $report
+  set summary {}
+  foreach scene $::corners {
+    lappend summary [format "slack %s setup %s %.3f" $name $scene [corner_slack $scene max]]
+    lappend summary [format "slack %s hold %s %.3f" $name $scene [corner_slack $scene min]]
+  }
+  set channel [open $report a]
+  puts $channel [join $summary \n]
+  close $channel
+  puts [join $summary \n]
+}
+
+# global route adjustments, kept equal in the trial route and the routing stage
+# The tracks follow the cell grid (0.48 um by 0.42 um), so detailed routing needs only a modest reserve. Metal2
+# and Metal3 keep more of it than the layers above for the cells' pin access.
+proc adjust_routing_layers {} {
+  set_global_routing_layer_adjustment Metal2-Metal3 0.3
+  set_global_routing_layer_adjustment Metal4-[lindex [split $::signal_layers -] 1] 0.15
+}
+
+# repair after the tree and on global routes, the same at both levels
+# Hold is repaired 0.1 ns past zero at the fast corner, because the SRAM inputs lose hold once wires are
+# extracted. Setup reads worse on global routes than after extraction, so the margin there is smaller.
+set hold_margin 0.1
+set routed_setup_margin 0.1
+set routed_limit_margin 20
+
+# antenna repair and fill
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

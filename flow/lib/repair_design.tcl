@@ -6,6 +6,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 report_progress "before repair"
 
+# a buffer at every switching port, so the outside sees one known load and drive
+buffer_ports
+
 # slew, load and fanout, the scan enable among them
 repair_design
 detailed_placement

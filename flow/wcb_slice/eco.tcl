@@ -1,5 +1,1 @@
-# placed-database repair round
-estimate_parasitics -placement
-repair_timing -setup
-detailed_placement
-check_placement
+# nothing to add ahead of the global route
