@@ -189,49 +189,6 @@ foreach macro $queue_macros {
   place_capture_registers $macro $side_halo
 }
 
-# fences
-# The placer keeps every other cell out of a fence, so only the texture registers, which have no logic of
-# their own, are fenced. Each fence is drawn round its cells at the utilization.
-proc fence {name box patterns} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
-    [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  puts [format "fence %s: %d cells in %.1f x %.1f um" $name $members [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-}
-
-# a strip's fence of the width that holds its cells, centred on a point and kept within limits
-proc strip_fence {name patterns centre low high bottom top} {
-  set width [expr {[group_area $patterns] / $::utilization / ($top - $bottom)}]
-  set x0 [expr {max($low, $centre - $width / 2)}]
-  set x1 [expr {min($high, $x0 + $width)}]
-  set x0 [expr {max($low, $x1 - $width)}]
-  fence $name [list $x0 $bottom $x1 $top] $patterns
-}
-
-# texture edge registers at their own edges
-strip_fence texture_west [list $texture_west_cells] $margin_x $margin_x $core_right $north_bottom $north_top
-strip_fence texture_east [list $texture_east_cells] $core_right $margin_x $core_right $north_bottom $north_top
-set west_end [microns [[lindex [[$block findRegion texture_west] getBoundaries] 0] xMax]]
-set east_end [microns [[lindex [[$block findRegion texture_east] getBoundaries] 0] xMin]]
-
 # north edge: span west of the column centre, bus interface east of it
 set centre [expr {$margin_x + 2 * $slice_width + $slice_channel + $column_width / 2}]
 set west_pins [ports_matching {scan_* clk rst_n span_*}]
@@ -239,9 +196,67 @@ set start [snap [expr {$centre - [llength $west_pins] * $pin_pitch - $pin_pitch}
 place_pin_row $west_pins north $start $pin_pitch
 set hub_right [place_pin_row [ports_matching {hclk hresetn ahb_*}] north [snap [expr {$centre + $pin_pitch}] $site] $pin_pitch]
 
+# texture return in the north strip, the same order and heights on both edges
+# Pins alternate between Metal3 and Metal5 at one track each, so the bus fits the strip beside the slices'
+# bodies, where the slice abstract blocks every layer up to TopMetal1.
+set texture_start [expr {$north_bottom + floor(($north_top - $north_bottom - $texture_span) / 2 / 0.42) * 0.42}]
+foreach input $texture_in output $texture_out index [lsearch -all $texture_in *] {
+  set layer [lindex $texture_pin_layers [expr {$index % 2}]]
+  set y [expr {$texture_start + $index * $texture_pin_pitch}]
+  place_pin -pin_name $input -layer $layer -location [list 0 $y] -pin_size {1.20 0.28} -force_to_die_boundary
+  place_pin -pin_name $output -layer $layer -location [list $die_width $y] -pin_size {1.20 0.28} -force_to_die_boundary
+}
+
+# one register at a place on a row
+proc place_at {inst x y} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set row [row_at $x $y]
+  if {$row eq ""} {
+    error "no row for [$inst getName] at $x $y"
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $inst setPlacementStatus FIRM
+}
+
+# the register that a port feeds or that drives it
+proc port_flop {port} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {[dict exists $::scan_twin [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "no register at port $port"
+}
+
+# texture registers beside their pins
+# A row takes the registers of the pins beside it, in pin order from the edge inwards. The gap at the edge is
+# left to the port buffers and the hold delays in front of the registers, so no fence keeps them out.
+proc texture_block {ports side} {
+  set rows {}
+  set inner [expr {$side eq "west" ? 0.0 : 1e9}]
+  foreach port $ports index [lsearch -all $ports *] {
+    set y [expr {$::texture_start + $index * $::texture_pin_pitch}]
+    set row_y [expr {$::north_bottom + floor(($y - $::north_bottom) / $::row) * $::row}]
+    dict incr rows $row_y
+    set slot [expr {[dict get $rows $row_y] - 1}]
+    if {$side eq "west"} {
+      set x [expr {$::margin_x + $::edge_gap + $slot * $::texture_slot}]
+      set inner [expr {max($inner, $x + $::texture_slot)}]
+    } else {
+      set x [expr {$::margin_x + $::core_width - $::edge_gap - ($slot + 1) * $::texture_slot}]
+      set inner [expr {min($inner, $x)}]
+    }
+    place_at [port_flop $port] $x $row_y
+  }
+  return $inner
+}
+set west_end [texture_block $texture_in west]
+set east_end [texture_block $texture_out east]
+
 # wire tracks above the feeders
 # The strip is as high as its wires need, but its cells need only the feeder columns and their spare rows,
-# so the rows above them are kept only in the texture fences and behind the north edge's pins.
+# so the rows above them are kept only in the texture blocks and behind the north edge's pins.
 set upper_rows [expr {$north_bottom + ($feeder_rows + $spare_rows) * $row}]
 cut_row_span $west_end $start $upper_rows $north_top
 cut_row_span $hub_right $east_end $upper_rows $north_top
@@ -276,15 +291,8 @@ proc slice_pin_x {slice pin} {
 
 # flops of a column, one a row from the bottom row upwards
 proc stack_column {insts x y} {
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
   foreach inst $insts {
-    set row [row_at $x $y]
-    if {$row eq ""} {
-      error "bit columns: no row for [$inst getName] at $x $y"
-    }
-    $inst setOrient [$row getOrient]
-    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-    $inst setPlacementStatus FIRM
+    place_at $inst $x $y
     set y [expr {$y + $::row}]
   }
 }
@@ -375,14 +383,3 @@ foreach pin [ports_matching {cov_data*}] {
     -pin_size [dict get $pin_sizes south] -force_to_die_boundary
 }
 place_pin_row [ports_matching {cov_valid cov_ready}] south [snap $centre $site] $pin_pitch
-
-# texture return in the north strip, the same order and heights on both edges
-# Pins alternate between Metal3 and Metal5 at one track each, so the bus fits the strip beside the slices'
-# bodies, where the slice abstract blocks every layer up to TopMetal1.
-set start [expr {$north_bottom + floor(($north_top - $north_bottom - $texture_span) / 2 / 0.42) * 0.42}]
-foreach input $texture_in output $texture_out index [lsearch -all $texture_in *] {
-  set layer [lindex $texture_pin_layers [expr {$index % 2}]]
-  set y [expr {$start + $index * $texture_pin_pitch}]
-  place_pin -pin_name $input -layer $layer -location [list 0 $y] -pin_size {1.20 0.28} -force_to_die_boundary
-  place_pin -pin_name $output -layer $layer -location [list $die_width $y] -pin_size {1.20 0.28} -force_to_die_boundary
-}

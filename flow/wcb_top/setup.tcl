@@ -6,18 +6,19 @@ set core_margin {4.80 3.78}
 set slice_channel 30.0
 set slice_halo 5.0
 set column_logic 30.0
-set column_lane 30.0
+set column_lane 15.0
 set spare_rows 2
 # A strip's horizontal layers with their track pitch and the share of tracks that routing leaves after its
-# layer adjustments and the TopMetal2 straps. Wires that cross a strip get three quarters of those tracks.
-set strip_layers {Metal3 0.42 0.50 Metal5 0.42 0.85 TopMetal2 4.00 0.60}
-set through_share 0.75
+# layer adjustments and the TopMetal2 straps. Wires that cross a strip get 65% of those tracks, because the
+# strip's own cells, their clock tree, hold buffers and the slices' diodes take the rest.
+set strip_layers {Metal3 0.42 0.70 Metal5 0.42 0.85 TopMetal2 4.00 0.60}
+set through_share 0.65
 set south_cells {*u_collector* *u_cov_merge.*}
 set column_cells {*u_span_queue.* *u_distributor.* *u_ahb_regs.* *u_snapshot_cdc.* *u_clear_cdc.*}
 set queue_north_macro *queue_low*
 set queue_gap 60.48
-set texture_west_cells *u_tex_pipe.west_*
-set texture_east_cells *u_tex_pipe.east_*
+set texture_slot 24.0
+set edge_gap 38.4
 
 # pins and layers
 set pin_layers {north Metal4 south Metal4 west Metal3 east Metal3}
