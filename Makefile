@@ -2,7 +2,7 @@ THREADS ?= 4
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 
-.PHONY: all bench bench-slice mutants coverage early check-model ci signoff
+.PHONY: all bench bench-slice mutants coverage early check-model ci ci-function ci-flow signoff
 all: place
 
 include tools/tools.mk
@@ -33,4 +33,22 @@ early: build/wcb_slice/5_place.def build/wcb_top/5_place.def
 check-model:
 	python3 -m unittest discover -s model
 
-ci: check-model bench bench-slice mutants place check-floorplan eqcheck-place early
+# CI: the function checks beside the flow through detailed routing at both levels, then the checks of the routed
+# layouts; .ci/run gives make two jobs, so one sign-off run and one layout step run side by side
+ci: ci-function ci-flow
+
+ci-function: check-model bench bench-slice coverage mutants physical-bad
+
+ci-flow: route-check eqcheck-final check-floorplan early
+	$(MAKE) scan-shift gate-x-check GATE_STAGE=final
+
+# sign-off of record: both levels rebuilt to GDS and views, the command at each level, then the project's own checks
+SIGNOFF_OWN_CHECKS := route-check eqcheck-final check-floorplan scan-shift gate-x-check physical
+
+signoff:
+	$(MAKE) views gds
+	status=0; \
+	$(SIGNOFF) run signoff/wcb_slice.toml || status=1; \
+	$(SIGNOFF) run signoff/wcb_top.toml || status=1; \
+	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) GATE_STAGE=final || status=1; \
+	exit $$status
