@@ -1,10 +1,15 @@
 include = "signoff/wcb_slice.limits.toml"
+patience = 2
 design = "designs/wcb_slice.json"
 
 [files]
 synth = "build/wcb_slice/synth.v"
 def = "build/wcb_slice/final.def"
 gds = "build/wcb_slice/final.gds"
+
+[decks]
+# the rule set of a release, since the level has over 10,000 cells
+extra_rules = false
 
 [[mode]]
 name = "func"

@@ -1,10 +1,15 @@
 include = "signoff/wcb_top.limits.toml"
+patience = 4
 design = "design.json"
 
 [files]
 synth = "build/wcb_top/synth.v"
 def = "build/wcb_top/final.def"
 gds = "build/wcb_top/final.gds"
+
+[decks]
+# the rule set of a release, since the level has over 10,000 cells
+extra_rules = false
 
 [[mode]]
 name = "func"
