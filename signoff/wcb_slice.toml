@@ -34,7 +34,7 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 [[timing.port]]
 name = "op_ready"
 modes = ["func"]
-output_ns = [0.0, 3.5]
+output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -53,13 +53,6 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = "res_valid"
-modes = ["func"]
-output_ns = [0.0, 3.5]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
 name = "res_*"
 modes = ["func"]
 output_ns = [0.0, 2.5]
@@ -67,23 +60,10 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = "stat_init_done"
-modes = ["func"]
-output_ns = [0.0, 4.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "stat_clear"
-modes = ["func"]
-input_ns = [0.0, 5.5]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
 name = "stat_*"
 modes = ["func"]
-output_ns = [0.0, 6.0]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

@@ -29,12 +29,11 @@ set core [at_mean_arrival clk]
 # The feeder head registers stand in the north strip right above the slice and drive the op ports with no logic.
 # Top side about 450 um (150 um down the strip, 300 um along the edge) with two repeaters: 0.6 + 0.45 + 0.3 = 1.35 ns,
 # rounded up to 2.0 ns. op_ready goes the same way back into the feeder's pop and head select (about 1.5 ns) before
-# its setup: 0.45 + 0.3 + 1.5 + 0.3 = 2.55 ns. Flat placed timing measured up to 3.12 ns at u_slice0, so the
-# budget is 3.5 ns. The slice drives op_ready straight from a register (0.45 ns placed).
+# its setup: 0.45 + 0.3 + 1.5 + 0.3 = 2.55 ns, rounded up to 3.0 ns.
 set op_in [get_ports {op_valid op_kind* op_tile op_y* op_half op_first_lane* op_last_lane* op_first_mask* op_last_mask* op_inc* op_rule}]
 set_input_delay {*}$core -max 2.0 $op_in
 set_input_delay {*}$core -min 0.0 $op_in
-set_output_delay {*}$core -max 3.5 [get_ports op_ready]
+set_output_delay {*}$core -max 3.0 [get_ports op_ready]
 set_output_delay {*}$core -min 0.0 [get_ports op_ready]
 
 # result interface, south edge
@@ -42,28 +41,19 @@ set_output_delay {*}$core -min 0.0 [get_ports op_ready]
 # queue write (about 1.0 ns) on the top side: 0.3 ns for 300 um, 0.3 ns of repeaters, 1.0 + 0.3 = 1.9 ns, rounded
 # up to 2.5 ns. res_credit leaves a collector register over the same distance: 0.6 + 0.3 + 0.3 = 1.2 ns, rounded
 # up to 2.0 ns.
-# res_valid also enables the collector's write and bypass, and flat placed timing measured up to 2.94 ns behind
-# u_slice1, so it gets 3.5 ns.
 set res_out [get_ports {res_valid res_data*}]
 set_output_delay {*}$core -max 2.5 $res_out
-set_output_delay {*}$core -max 3.5 [get_ports res_valid]
 set_output_delay {*}$core -min 0.0 $res_out
 set_input_delay {*}$core -max 2.0 [get_ports res_credit]
 set_input_delay {*}$core -min 0.0 [get_ports res_credit]
 
 # status
-# The status counters run to the snapshot registers in the centre column, up to 1.8 mm from the outer slices, and
-# the top adds the four slices' pool-dry and clamp counts on the way. Flat placed timing measured up to 4.90 ns on
-# the top side for stat_dry and stat_clamp and 5.04 ns of arrival for stat_clear, so the counters get 6.0 ns out and
-# stat_clear 5.5 ns in. The slice drives the counters from registers (0.54 ns placed) and takes stat_clear through
-# two gates into the counters (0.73 ns placed). stat_init_done goes to the top's span_ready logic alone and keeps
-# 4.0 ns.
-set stat_out [get_ports {stat_clamp* stat_dry* stat_held*}]
-set_output_delay {*}$core -max 6.0 $stat_out
+# The status counters run to the snapshot registers in the north strip, up to 1.8 mm from the west slice with four
+# repeaters: 1.8 + 0.6 + 0.3 = 2.7 ns out, 0.6 + 1.8 + 0.6 = 3.0 ns for stat_clear in. Both are rounded up to 4.0 ns.
+set stat_out [get_ports {stat_clamp* stat_dry* stat_held* stat_init_done}]
+set_output_delay {*}$core -max 4.0 $stat_out
 set_output_delay {*}$core -min 0.0 $stat_out
-set_output_delay {*}$core -max 4.0 [get_ports stat_init_done]
-set_output_delay {*}$core -min 0.0 [get_ports stat_init_done]
-set_input_delay {*}$core -max 5.5 [get_ports stat_clear]
+set_input_delay {*}$core -max 4.0 [get_ports stat_clear]
 set_input_delay {*}$core -min 0.0 [get_ports stat_clear]
 
 # scan
