@@ -1475,6 +1475,107 @@ module wcb_tb;
     check_registers("lanes left out of a history entry");
   endtask
 
+  // A cover of a group whose lanes 0 to L are split takes two or more passes, and lane L goes in the last. An
+  // older stencil of the group that leaves lane L out stands at each distance ahead of the cover, with ops of other
+  // groups between, so a later pass must take lane L from the cover's own index view and never from that entry.
+  task automatic directed_later_pass_history();
+    for (int last_lane = 2; last_lane < 8; last_lane++) begin
+      for (int distance = 1; distance <= 6; distance++) begin
+        for (int lane = 0; lane <= last_lane; lane++) begin
+          for (int slice = 0; slice < 4; slice++) begin
+            logic [7:0] mask;
+            mask = partial_mask();
+            send(stencil_span(1'b1, 24, 8 * slice + lane, 8 * slice + lane, random_range(1, 15), mask, mask));
+          end
+          wait_sent();
+          repeat (16) @(posedge clk);
+        end
+        send(stencil_span(1'b1, 25, 0, 31, random_range(1, 15), 8'hFF, 8'hFF));
+        for (int slice = 0; slice < 4; slice++) begin
+          send(stencil_span(1'b1, 24, 8 * slice, 8 * slice + last_lane - 1, random_range(1, 15), 8'hFF, 8'hFF));
+        end
+        for (int k = 1; k < distance; k++) begin
+          send(stencil_span(1'b1, 26 + k % 4, 0, 31, random_range(1, 15), 8'hFF, 8'hFF));
+        end
+        send(cover_span(1'b1, 24, 0, 31, random_bit(), 8'hFF, 8'hFF));
+        wait_sent();
+        repeat (20) @(posedge clk);
+      end
+    end
+    drain();
+    check_registers("history of a later pass");
+  endtask
+
+  // Partial masks on two neighbouring split pixels, one in each bank, must cost no cycle over full masks, whichever
+  // bank holds the lower lane. Pixels are split in pairs, so neighbours sit in different banks, and odd groups pair
+  // the lanes the other way round. One or two pixels of a bank are merged again, so that the banks' split counts
+  // differ by -2 to +2.
+  task automatic directed_one_pass_per_bank();
+    logic [7:0] merged [9];
+    merged = '{8'h00, 8'h01, 8'h02, 8'h05, 8'h0A, 8'h80, 8'h40, 8'hA0, 8'h50};
+    for (int group = 0; group < 18; group++) begin
+      for (int step = 0; step < 8; step++) begin
+        int lane;
+        lane = (group % 2 == 0) ? step : step ^ 1;
+        for (int slice = 0; slice < 4; slice++) begin
+          send(stencil_span(1'b1, 42 + group, 8 * slice + lane, 8 * slice + lane, 5, 8'h0F, 8'h0F));
+        end
+        wait_sent();
+        repeat (16) @(posedge clk);
+      end
+    end
+    for (int group = 0; group < 18; group++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          if (merged[group / 2][lane]) begin
+            send(stencil_span(1'b1, 42 + group, 8 * slice + lane, 8 * slice + lane, -5, 8'h0F, 8'h0F));
+          end
+        end
+      end
+    end
+    drain();
+    for (int slice = 0; slice < 4; slice++) begin
+      longint cycles [2];
+      int     ops;
+      for (int partial = 0; partial < 2; partial++) begin
+        longint start;
+        logic [7:0] low_mask;
+        logic [7:0] high_mask;
+        low_mask = partial ? 8'h01 : 8'hFF;
+        high_mask = partial ? 8'h80 : 8'hFF;
+        ops = 0;
+        repeat (4) @(posedge clk);
+        start = clk_edges;
+        for (int round = 0; round < 2; round++) begin
+          for (int lane = 0; lane < 7; lane++) begin
+            for (int group = 0; group < 18; group++) begin
+              if (!merged[group / 2][lane] && !merged[group / 2][lane + 1]) begin
+                send(stencil_span(1'b1, 42 + group, 8 * slice + lane, 8 * slice + lane + 1, (round == 0) ? 1 : -1,
+                                  low_mask, high_mask));
+                ops++;
+              end
+            end
+          end
+        end
+        send(cover_span(1'b1, 60, 8 * slice, 8 * slice + 7, 1'b0, 8'hFF, 8'hFF));
+        wait_sent();
+        wait_beats();
+        cycles[partial] = last_beat_edge - start;
+      end
+      $display("one pass per bank: %0d ops on slice %0d took %0d cycles with full masks and %0d with partial masks",
+               ops, slice, cycles[0], cycles[1]);
+      if (cycles[1] > cycles[0]) begin
+        fail($sformatf("%0d ops with one slot lane in each bank on slice %0d took %0d cycles, %0d with full masks", ops,
+                       slice, cycles[1], cycles[0]));
+      end
+    end
+    for (int group = 0; group < 18; group++) begin
+      send(cover_span(1'b1, 42 + group, 0, 31, 1'b1, 8'hFF, 8'hFF));
+    end
+    drain();
+    check_registers("one pass per bank");
+  endtask
+
   // Lanes 0 and 7 of a group of slice 0 are split 16 apart and clamped to 14, and every +2 on samples 0 to 3 then
   // spreads them by 16 again. 32,800 such ops take the clamp counter to its limit, and a clear restarts it.
   task automatic directed_clamp_saturation();
@@ -1509,6 +1610,8 @@ module wcb_tb;
     directed_signed_minimum();
     directed_edge_masks();
     directed_partial_history();
+    directed_later_pass_history();
+    directed_one_pass_per_bank();
     directed_clamp_saturation();
     sweep(1'b0);
     drain();
