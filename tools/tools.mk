@@ -9,6 +9,10 @@ PNR := laypnr
 PNR_RUN := $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 SIM := poppy
 EQCHECK := eqcheck
+
+# the router's extraction goes on over a short that it finds, so that a layout with an open router violation
+# still gets its views
+export EXTRACT_OPTIONS := -allow_connection_faults
 EQCHECK_RUN := python3 tools/eqcheck.py --threads $(THREADS) --synthesis $(SYNTH) --checker $(EQCHECK)
 
 LEVELS := wcb_slice wcb_top
