@@ -1,7 +1,4 @@
-"""Stream a routed DEF to GDS and merge the layouts of its cells, in KLayout batch mode.
-
-Variables (-rd): def_file, lefs (technology LEF first), gds_files, layer_map, out_file.
-"""
+"""Stream a routed DEF to GDS with the layouts of its cells, in KLayout batch mode."""
 import sys
 
 import pya

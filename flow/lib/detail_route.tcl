@@ -15,6 +15,42 @@ if {[check_antennas] > 0} {
   detailed_route -output_drc $build/8_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -verbose 1
 }
+
+# Nets that the router left in violation are ripped up and routed again, with the rest of the wiring kept, for as
+# long as the count falls.
+proc violating_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set names [string map {\\ {}} $name] 1
+  }
+  return [dict keys $names]
+}
+proc router_violations {report} {
+  set channel [open $report]
+  set count [regexp -all {violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+set left [router_violations $build/8_route_drc.rpt]
+for {set call 0} {$call < 3 && $left > 0} {incr call} {
+  foreach name [violating_nets $build/8_route_drc.rpt] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $build/8_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -verbose 1
+  set count [router_violations $build/8_route_drc.rpt]
+  puts "detailed route: $count violations left after ripping up the nets in violation"
+  if {$count >= $left} {
+    break
+  }
+  set left $count
+}
 check_antennas -report_file $build/8_route_antenna.rpt
 
 save_stage 8_route

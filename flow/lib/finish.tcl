@@ -18,7 +18,13 @@ write_sdc $build/final.sdc
 # The platform's rules are nominal, so the slow and fast corners scale their capacitance by the spread of the
 # kit's other rule sets, as sign-off does.
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# A layout that the router left with a violation is still extracted, with the options that tools/ gives, so that
+# its views can be written while the violation is listed as open.
+set extract_options {}
+if {[info exists ::env(EXTRACT_OPTIONS)]} {
+  set extract_options $::env(EXTRACT_OPTIONS)
+}
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules {*}$extract_options
 write_spef $build/final_typ.spef
 set nominal [open $build/final_typ.spef]
 set text [read $nominal]

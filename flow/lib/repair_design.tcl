@@ -7,7 +7,8 @@ estimate_parasitics -placement
 report_progress "before repair"
 
 # a buffer at every switching port, so the outside sees one known load and drive
-buffer_ports
+# The ports' wires run far along the strips, so the port buffers are as strong as the driving cell assumed outside.
+buffer_ports -buffer_cell sg13g2_buf_4
 
 # slew, load and fanout, the scan enable among them
 repair_design
