@@ -29,7 +29,7 @@ RTL_wcb_slice = $(call design_list,$(DESIGN_wcb_slice),files)
 INC_wcb_top = $(call design_list,$(DESIGN_wcb_top),inc)
 INC_wcb_slice = $(call design_list,$(DESIGN_wcb_slice),inc)
 
-.PHONY: synth eqcheck eqcheck-place eqcheck-final FORCE
+.PHONY: synth equivalence equivalence-place equivalence-final FORCE
 
 # synthesis
 synth: build/wcb_slice/synth.v build/wcb_top/synth.v
@@ -45,7 +45,7 @@ build/%/synth.v: build/%/synth.stamp
 	@cat build/$*/synth.stat
 
 # equivalence against the rtl
-eqcheck: build/wcb_slice/eqcheck.log build/wcb_top/eqcheck.log
+equivalence: build/wcb_slice/eqcheck.log build/wcb_top/eqcheck.log
 
 $(foreach level,$(LEVELS),build/$(level)/eqcheck.stamp): build/%/eqcheck.stamp: FORCE build/%/synth.v
 	@python3 scripts/content_stamp.py $@ tools/eqcheck.py build/$*/synth.v $(DESIGN_$*) $(RTL_$*)
@@ -56,7 +56,7 @@ build/%/eqcheck.log: build/%/eqcheck.stamp
 	  --constant scan_en=0 --constant scan_mode=0 --drop scan_out $(addprefix --include ,$(INC_$*)) $(RTL_$*)
 
 # equivalence of the placed netlist
-eqcheck-place: build/wcb_slice/eqcheck_place.log build/wcb_top/eqcheck_place.log
+equivalence-place: build/wcb_slice/eqcheck_place.log build/wcb_top/eqcheck_place.log
 
 LEF_wcb_top = build/wcb_slice/wcb_slice.lef
 
@@ -76,7 +76,7 @@ build/%/eqcheck_place.log: build/%/eqcheck_place.stamp
 	  --constant scan_en=0 --constant scan_mode=0 --drop scan_out $(addprefix --include ,$(INC_$*)) $(RTL_$*)
 
 # equivalence of the routed netlist
-eqcheck-final: build/wcb_slice/eqcheck_final.log build/wcb_top/eqcheck_final.log
+equivalence-final: build/wcb_slice/eqcheck_final.log build/wcb_top/eqcheck_final.log
 
 $(foreach level,$(LEVELS),build/$(level)/eqcheck_final.stamp): build/%/eqcheck_final.stamp: FORCE build/%/final.v build/%/synth.v
 	@python3 scripts/content_stamp.py $@ tools/eqcheck.py build/$*/final.v $(DESIGN_$*) $(RTL_$*)
