@@ -134,6 +134,13 @@ $(IMAGES)/$(1)_place.png: $(BUILD)/$(1)/5_place.def scripts/layout_picture.py $(
 	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$$< -rd "lefs=$(KIT_LEFS) $(3)" -rd image_file=$$@ \
 	  -rd image_width=$(IMAGE_WIDTH_$(1)) > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
 
+# the routed layout with the global route's overfull gcells over it
+$(IMAGES)/$(1)_route.png: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/7_groute.odb scripts/layout_picture.py $(3)
+	@mkdir -p $(IMAGES)
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$$< -rd "lefs=$(KIT_LEFS) $(3)" -rd image_file=$$@ \
+	  -rd congestion_file=$(BUILD)/$(1)/7_groute_congestion.rpt -rd image_width=$(IMAGE_WIDTH_$(1)) \
+	  > $(BUILD)/$(1)/route_picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/route_picture.log; exit 1; }
+
 # trial global route of the placed layout, for congestion
 $(BUILD)/$(1)/trial_route.log: $(BUILD)/$(1)/5_place.odb flow/lib/trial_route.tcl
 	$$(call layout_run,$(1),trial_route)
@@ -169,7 +176,7 @@ $(BUILD)/wcb_slice/wcb_slice_%.lib: $(BUILD)/wcb_slice/$(ABSTRACT_STAGE).odb $(B
 	  > $(BUILD)/wcb_slice/timing_view_$*.log 2>&1 || { tail -20 $(BUILD)/wcb_slice/timing_view_$*.log; exit 1; }
 endif
 
-.PHONY: floorplan place picture trial-route check-floorplan check-floorplan-wcb_slice check-floorplan-wcb_top FORCE \
+.PHONY: floorplan place picture route-picture trial-route check-floorplan check-floorplan-wcb_slice check-floorplan-wcb_top FORCE \
   cts route final gds views views-wcb_slice views-wcb_top route-check route-check-wcb_slice route-check-wcb_top
 floorplan: $(BUILD)/wcb_slice/1_floorplan.odb $(BUILD)/wcb_top/1_floorplan.odb
 place: $(BUILD)/wcb_slice/5_place.odb $(BUILD)/wcb_top/5_place.odb
@@ -182,6 +189,7 @@ route-check: route-check-wcb_slice route-check-wcb_top
 	python3 scripts/route_gate.py --level wcb_slice --violations tests/cases/route_gate_bad.drc.rpt \
 	  --timing tests/cases/route_gate_bad.timing.rpt --pending signoff/pending --expect-failure
 picture: $(IMAGES)/wcb_slice_place.png $(IMAGES)/wcb_top_place.png
+route-picture: $(IMAGES)/wcb_slice_route.png $(IMAGES)/wcb_top_route.png
 trial-route: $(BUILD)/wcb_slice/trial_route.log $(BUILD)/wcb_top/trial_route.log
 check-floorplan: check-floorplan-wcb_slice check-floorplan-wcb_top
 	python3 scripts/check_floorplan.py --level wcb_slice --def tests/cases/floorplan_bad.def \
