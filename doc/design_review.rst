@@ -6,7 +6,9 @@ The plan was reviewed before design work by working concrete cases through it, a
 its failing case. The plan was then fixed, and the specification states each fix once. The second group of rows
 comes from a second reading of the corrected plan and the third from writing the specification. The rows from
 DIE-CAP on come from a review of the centre-column floorplan as placed in run r03 and from the first power-up of
-the testbench, and the last three from run r04. Their state after run r04 is given with the fix.
+the testbench, the three from TOP-FILL on from run r04, and the last five from the rework of the top floorplan and
+the slice budgets that followed run r04. Where a row's state has changed since, the fix gives the state of the top
+floorplan of commit 5659724.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +91,8 @@ the testbench, and the last three from run r04. Their state after run r04 is giv
        scan flops need 0.21 to 0.28 mm2 alone.
      - serious
      - Collectors of 12 entries, and a south strip sized from the collector and merge cells at 64% (90.72 um in
-       run r03).
+       run r03). Since the collectors stand in bit columns (BIT-COLUMNS), the strip is as high as the columns need,
+       30 rows (113.40 um).
      - floorplan run and floorplan check of the top's utilization
    * - SCAN-AREA
      - utilization taken before the scan swap
@@ -192,7 +195,8 @@ the testbench, and the last three from run r04. Their state after run r04 is giv
      - The slice's cells after the scan swap and tie cells take 455,113 um2 against 400,000 um2 planned, so the
        four slices alone take 5.98 mm2. The die of run r04 is 3831.84 x 1927.80 um.
      - serious
-     - Open at 7.387 mm2 in run r04. The excess comes from the slice's cell area, and no fix has been chosen.
+     - Open at 7.503 mm2 with the top floorplan of commit 5659724 (7.387 mm2 in run r04). The excess comes from
+       the slice's cell area, and no fix has been chosen.
      - floorplan check of the top's die area (listed open), runs r01, r03 and r04
    * - NORTH-CREDIT
      - north strip sized with the column's area
@@ -202,7 +206,8 @@ the testbench, and the last three from run r04. Their state after run r04 is giv
        1.9 mm from their slices.
      - serious
      - Fixed in run r04. The north strip is sized from its own cells at 64% with no credit from the column, and
-       each feeder is fenced above its slice's op pins.
+       each feeder is fenced above its slice's op pins. The feeders now stand in bit columns above their op pins
+       instead (BIT-COLUMNS).
      - run r04 (feeder fences, placed timing +0.339 ns)
    * - TEX-PINS
      - texture pins below the north strip
@@ -211,7 +216,7 @@ the testbench, and the last three from run r04. Their state after run r04 is giv
        cannot be routed, and the trial global route of run r03 was 640% full at the east end of the north strip.
      - serious
      - Fixed in run r04. The pins stand 0.42 um apart on Metal3 and Metal5, centred in the north strip (60.9 um of
-       71.82 um).
+       71.82 um, now of 94.50 um).
      - floorplan check of pin sides and texture pin order, run r04
    * - NORTH-TRACKS
      - north strip short of tracks
@@ -219,7 +224,7 @@ the testbench, and the last three from run r04. Their state after run r04 is giv
        37.80 um height in run r03.
      - serious
      - Fixed in run r04. The slice status pins moved to the south edge, and the strip is sized for the 233 wires
-       that cross it at 3.33 per um (71.82 um).
+       that cross it at 3.33 per um (71.82 um). That share of the tracks was too high (STRIP-TRACKS).
      - trial global route of the top in run r04
    * - QUEUE-CAPTURE
      - queue capture registers far from the macros
@@ -235,7 +240,8 @@ the testbench, and the last three from run r04. Their state after run r04 is giv
        budget assumes the west register at the west pins and the east register at the east pins, with the whole run
        between them, and not on a port path that already holds 4.0 ns of the cycle.
      - moderate
-     - Fixed in run r04. The west and east texture registers are fenced at their edges of the north strip.
+     - Fixed in run r04. The west and east texture registers are fenced at their edges of the north strip. They
+       are now fixed beside their pins instead (TEX-FIXED).
      - placed timing of run r04, testbench run ``latency``
    * - SPEC-SCRIPTS
      - specification and scripts disagree
@@ -244,7 +250,7 @@ the testbench, and the last three from run r04. Their state after run r04 is giv
        column with the macros at its north end, the valid pins south of bit 0 and straps 4 um wide at 60 um pitch.
      - minor
      - Fixed. The specification describes the floorplan, pins, layers and power grid as the scripts build them,
-       with the figures of run r04.
+       with the figures of run r04, and since then with those of the top floorplan of commit 5659724.
      - floorplan check of outline, pin sides, texture pin order, macro orientation and layers
    * - GATED-RESET
      - gated words unset at power-up
@@ -261,7 +267,9 @@ the testbench, and the last three from run r04. Their state after run r04 is giv
      - The top's 498,298 um2 of cells fill 840,328 um2 of free rows. The rows below the stacked queue macros hold
        about 86,000 um2, and the north strip and collector fences are sized for wires and repair room.
      - moderate
-     - Open at 59.3% against 64% in run r04.
+     - Open at 58.1% against 64% with the top floorplan of commit 5659724 (59.3% in run r04). The column's cells
+       fill 47.0% of its rows, and the strips come to about 60% because they are sized by their bit columns and
+       their wires.
      - floorplan check of the top's utilization (listed open)
    * - TOP-ROUTE
      - top congested at global route
@@ -269,12 +277,75 @@ the testbench, and the last three from run r04. Their state after run r04 is giv
        the south strip near the south-west corner of ``u_slice2``, where the collector fences meet the coverage
        wires.
      - serious
-     - Open at 16.7% in run r04.
+     - Fixed by COVERAGE-PINS, BIT-COLUMNS, STRIP-TRACKS and TEX-FIXED. The trial global route of commit 5659724
+       has 1 track over the adjusted capacity on one gcell edge, which keeps free tracks, and its tightest area at
+       95%. The top of commit 5659724 was routed in run r05 with no router or antenna violation.
      - trial global route of the top
    * - SLICE-ROUTE
      - slice congested at global route
      - At a trial global route, 14.9% of the slice's die is above 100%, with a worst point of 147% over the index
        macros. Wider pin channels of 60 and 80 um made it worse.
      - serious
-     - Open at 14.9% in run r04, from 27% in run r03.
+     - Open. TopMetal1 straps of 2.2 um, Metal5 stripes 32 um apart over the macros and the routing stage's new
+       layer adjustments took the trial overflow from 17,946 to 6,196 tracks (commit a0ce5b3), but the detailed
+       route still leaves one short and -0.465 ns of setup slack at sign-off (run r06). The cure needs a slice
+       floorplan that gives the north-south traffic more room.
      - trial global route of the slice
+   * - COVERAGE-PINS
+     - coverage wires meet at the south centre
+     - In run r04 the 256 coverage wires ran from the collectors below all four slices to pins at the south centre,
+       across the collectors' own wires. A trial global route was 1802% full on horizontal Metal3 in the south strip
+       near the south-west corner of ``u_slice2``, and 43,745 gcell edges were short of tracks.
+     - serious
+     - Fixed in commit a188de0. Slice s fills bits 64s to 64s + 63 of the beat, so the coverage and skid register
+       bits stand in the bit columns of collector s, and each coverage pin stands on the south edge under its
+       column, along the width of the four slices. Only ``cov_valid`` and ``cov_ready`` stay at the centre.
+     - trial global route of the top, floorplan check of pin sides
+   * - BIT-COLUMNS
+     - queue bits scattered in fences
+     - The collector and feeder flops were placed with their bits scattered across wide fences, so each queue's own
+       entry and select wires ran along the strips. Of the 731 nets that crossed the south strip at one cut in run
+       r04, 536 belonged to a collector.
+     - serious
+     - Fixed in commit a188de0. No fences are used. The flops of every collector and feeder are fixed before
+       placement in bit columns below or above their slice's pins, ordered by the pins, two bits to a column with
+       their heads and entries. The trial global route's wirelength fell from 5.10 m to 2.48 m.
+     - trial global route of the top, placed timing at the slow corner (+0.339 ns), equivalence of the placed
+       netlist
+   * - STRIP-TRACKS
+     - strips sized for more tracks than the router leaves
+     - With the bit columns in place, a trial global route still had 6,218 tracks over the adjusted capacity on
+       3,379 gcell edges, across the north strip and up the column's logic band. The north strip was sized at 70% of
+       the Metal3 and Metal5 tracks (3.33 wires per um). The router leaves less after its layer adjustments and the
+       TopMetal2 straps, and the strip's own cells take part of the rest. The column's queue buses also ran through
+       its rows of cells.
+     - moderate
+     - Fixed in commits a188de0 and 5659724. A strip is sized at the router's share of Metal3, Metal5 and TopMetal2
+       with 65% of it for the wires that cross the strip (2.50 per um, 25 rows in the north strip), the column gets
+       a lane of 15 um without rows beside ``u_slice2``, and the queue stack stands 60.48 um below the north strip.
+     - trial global route of the top
+   * - TEX-FIXED
+     - port buffers kept out of the texture fences
+     - Repair puts a buffer at every switching port. The buffers of the 290 texture pins joined no fence, and the
+       fences round the texture registers kept them out, so they piled up beside the fences. A trial global route
+       had 1,324 tracks over the adjusted capacity at the corners of the north strip.
+     - moderate
+     - Fixed in commit 5659724. Each texture register is fixed beside its pin, at most 9 to a row in 24 um slots,
+       and the 38.4 um at the core's edge are left to the port buffers and hold delays. No fence is left. The
+       trial global route has 1 track over on one gcell edge.
+     - trial global route of the top, floorplan check of texture pin order, flat timing of the texture bus
+   * - SLICE-BUDGETS
+     - slice budgets the top does not meet
+     - Flat timing of both placed levels (top floorplan of commit a188de0) found 38 slice ports over their
+       budgets in the four contexts, while the flat paths met. The status counters needed up to 4.90 ns on the top
+       side against 4.0 ns, ``stat_clear`` arrived at 5.04 ns against 4.0 ns, ``res_valid`` needed 2.94 ns against
+       2.5 ns and ``op_ready`` 3.12 ns against 3.0 ns. A slice signed off against those budgets would not hold in
+       its contexts.
+     - serious
+     - Open. Budgets that cover the figures (``op_ready`` and ``res_valid`` 3.5 ns, the counters 6.0 ns,
+       ``stat_clear`` 5.5 ns) were tried in commit aeb6f05, but the slice synthesized against them came to 26,793
+       cells and failed the global route with 33% of its die above 100%. The first budgets stand (commit 1fb8ed6)
+       until the slice's congestion is fixed. The specification compares each budget with its figure in the section
+       Slice budgets.
+     - ``make boundary-timing`` in all four contexts (listed open) and the slice's sign-off timing against its port
+       entries

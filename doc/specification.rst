@@ -322,9 +322,8 @@ Slice ports
 -----------
 
 Op ports stand on the slice's north edge, and result and status ports on its south edge. Budgets are input or output
-delays on ``clk`` from the mean clock arrival at the slice's port registers. They were first estimated from the
-top's floorplan and then set from flat timing of both placed levels (the top floorplan of commit a188de0): each
-port's top-side delay in the worst of the four contexts, rounded up to leave the top at least 0.4 ns.
+delays on ``clk`` from the mean clock arrival at the slice's port registers. They are estimates from the top's
+floorplan, which the section Slice budgets derives and compares with flat timing of both placed levels.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +343,7 @@ port's top-side delay in the worst of the four contexts, rounded up to leave the
      - in, out
      - 1
      - op handshake, ``op_ready`` from a register with a two-entry input buffer behind it
-     - in 2.0 ns, out 3.5 ns
+     - in 2.0 ns, out 3.0 ns
    * - ``op_kind[1:0]``
      - in
      - 2
@@ -374,7 +373,7 @@ port's top-side delay in the worst of the four contexts, rounded up to leave the
      - out
      - 65
      - one result per cover or empty op, zero for empty ops and lanes outside the range
-     - ``res_valid`` 3.5 ns, ``res_data`` 2.5 ns
+     - 2.5 ns
    * - ``res_credit``
      - in
      - 1
@@ -384,12 +383,12 @@ port's top-side delay in the worst of the four contexts, rounded up to leave the
      - out
      - 32
      - saturating clamp and pool-dry counters
-     - 6.0 ns
+     - 4.0 ns
    * - ``stat_held[10:0]``
      - out
      - 11
      - split pixels held (H)
-     - 6.0 ns
+     - 4.0 ns
    * - ``stat_init_done``
      - out
      - 1
@@ -399,7 +398,7 @@ port's top-side delay in the worst of the four contexts, rounded up to leave the
      - in
      - 1
      - one-cycle pulse that clears ``stat_clamp`` and ``stat_dry``
-     - 5.5 ns
+     - 4.0 ns
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1 each
@@ -408,6 +407,143 @@ port's top-side delay in the worst of the four contexts, rounded up to leave the
 
 ``rst_n`` is asserted without regard to the clock and released through two flops, so its path is bounded by an 8 ns
 maximum delay from the port instead of being timed to ``clk``, and its removal has no hold check.
+
+Slice budgets
+-------------
+
+A budget splits the cycle between the levels. Of the 8 ns period less the 0.25 ns setup uncertainty, the top keeps
+the budget for its register, its logic, its repeaters and the wire to the slice's pin. The slice keeps the rest,
+7.75 ns less the budget, for the path between the pin and its own register. Every hold budget is 0 ns.
+
+The budgets were estimated from the top's floorplan. The top's share of a port is its wire at 0.1 ns per 100 um,
+0.15 ns for each repeater, 0.6 ns of clock to output for a top register that drives the port or 0.3 ns of setup for
+one that it feeds, and the logic on the top side, rounded up with room to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 48 10 10
+
+   * - Ports
+     - Dir
+     - Top side as estimated
+     - Budget (top)
+     - Slice's share
+   * - ``op_*`` except ``op_ready``
+     - in
+     - feeder head in the north strip above the slice, no logic, about 450 um with two repeaters:
+       0.6 + 0.45 + 0.3 = 1.35 ns
+     - 2.0 ns
+     - 5.75 ns
+   * - ``op_ready``
+     - out
+     - the same way back into the feeder's pop and head select (about 1.5 ns): 0.45 + 0.3 + 1.5 + 0.3 = 2.55 ns
+     - 3.0 ns
+     - 4.75 ns
+   * - ``res_valid``, ``res_data``
+     - out
+     - collector head in the south strip below the slice, through the bypass select and the queue write (about
+       1.0 ns), 300 um with repeaters: 0.3 + 0.3 + 1.0 + 0.3 = 1.9 ns
+     - 2.5 ns
+     - 5.25 ns
+   * - ``res_credit``
+     - in
+     - a collector register over the same distance: 0.6 + 0.3 + 0.3 = 1.2 ns
+     - 2.0 ns
+     - 5.75 ns
+   * - ``stat_*`` out
+     - out
+     - snapshot registers up to 1.8 mm from the outer slices with four repeaters: 1.8 + 0.6 + 0.3 = 2.7 ns
+     - 4.0 ns
+     - 3.75 ns
+   * - ``stat_clear``
+     - in
+     - the same distance from a register: 0.6 + 1.8 + 0.6 = 3.0 ns
+     - 4.0 ns
+     - 3.75 ns
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - no function in ``func``, the loosest budget of the slice
+     - 4.0 ns
+     - 3.75 ns
+
+Flat timing of both placed levels at the slow corner with ideal clocks (the slice of run r04 and the top floorplan
+of commit a188de0) measured the top side of every port in the worst of the four contexts. For an input of the slice
+the figure is the latest arrival at the slice's own loads, and for an output 7.75 ns less the time that the top
+requires at the slice's driver, so the whole wire of a net that crosses the edge counts to the top. The figures are
+estimates, because the wires are estimated from the placement and the clocks are ideal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 26 12 20
+
+   * - Ports
+     - Dir
+     - Top side, worst context
+     - Budget
+     - Margin
+   * - ``op_*`` except ``op_ready``
+     - in
+     - 0.73 ns (``u_slice0``)
+     - 2.0 ns
+     - +1.27 ns
+   * - ``op_ready``
+     - out
+     - 3.12 ns (``u_slice0``)
+     - 3.0 ns
+     - -0.12 ns
+   * - ``res_data``
+     - out
+     - 1.41 ns (``u_slice1``)
+     - 2.5 ns
+     - +1.09 ns
+   * - ``res_valid``
+     - out
+     - 2.94 ns (``u_slice1``)
+     - 2.5 ns
+     - -0.44 ns
+   * - ``res_credit``
+     - in
+     - 1.57 ns (``u_slice0``)
+     - 2.0 ns
+     - +0.43 ns
+   * - ``stat_clamp``, ``stat_dry``
+     - out
+     - 4.90 ns (``stat_dry``, ``u_slice2``)
+     - 4.0 ns
+     - -0.90 ns
+   * - ``stat_held``
+     - out
+     - 2.50 ns (``u_slice3``)
+     - 4.0 ns
+     - +1.50 ns
+   * - ``stat_init_done``
+     - out
+     - 3.39 ns (``u_slice3``)
+     - 4.0 ns
+     - +0.61 ns
+   * - ``stat_clear``
+     - in
+     - 5.04 ns (``u_slice3``)
+     - 4.0 ns
+     - -1.04 ns
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 0.88 ns, 0.55 ns
+     - 4.0 ns
+     - +3.12 ns, +3.45 ns
+
+The flat paths themselves meet (placed worst slack +0.339 ns), but 38 ports over the four contexts are over their
+budgets. The estimates left out that the status counters run to the snapshot registers in the centre column, where
+the top adds the four slices' counts, and that ``res_valid`` also enables the collector's write and bypass.
+``op_ready`` misses its estimate by 0.12 ns.
+Budgets that cover the figures (``op_ready`` and ``res_valid`` 3.5 ns, ``stat_clamp``, ``stat_dry`` and
+``stat_held`` 6.0 ns, ``stat_clear`` 5.5 ns) were tried in commit aeb6f05. The slice synthesized against them came
+to 26,793 cells instead of 26,368, and its placement failed the global route with 33% of the die above 100%, while
+the slice built against the first budgets routes with a few violations left. The slice's routing hangs on the band
+of 150 um east of the macro column, which carries all its north-south traffic, so the first budgets stand (commit
+1fb8ed6). The misses are open, with the budgets that would remove them, until the slice's congestion is fixed.
+``make boundary-timing`` holds the top's timing at every port of the four slices to these budgets, from the flat
+timing of both levels.
 
 Top level
 =========
@@ -500,7 +636,7 @@ rising edges of ``clk``, and the span is accepted at edge 1 (t0, ``span_valid`` 
      - Place
    * - 1
      - span input register
-     - top, north strip west of the column
+     - top, north edge by the span pins
    * - 2
      - queue head register or bypass register
      - top, centre column
@@ -530,7 +666,7 @@ rising edges of ``clk``, and the span is accepted at edge 1 (t0, ``span_valid`` 
      - top, south strip below the slice
    * - 11
      - coverage register, ``cov_valid`` rises
-     - top, south centre
+     - top, south strip, in the collectors' bit columns
    * - 12
      - ``cov_valid`` sampled high (t1)
      - blender
@@ -757,26 +893,44 @@ those south of it. In ``func`` the scan ports have a 4.0 ns budget on ``clk`` (c
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 46 30
+   :widths: 10 10 50 30
 
    * - Chain
      - Clock
      - Flops
-     - Length in run r03
-   * - 0 to 3
+     - Length
+   * - 0
      - ``clk``
-     - the top's flops within the columns of slice s, with ``u_slice<s>`` (``scan_in`` to ``scan_out``) in the middle
-     - 3,379 in the slice and 930 to 1,001 in the top
+     - the top's flops within the columns of slice 0, with ``u_slice0`` (``scan_in`` to ``scan_out``) in the middle
+     - 4,570 (1,250 in the top)
+   * - 1
+     - ``clk``
+     - the same for slice 1
+     - 4,488 (1,168 in the top)
+   * - 2
+     - ``clk``
+     - the same for slice 2
+     - 4,530 (1,210 in the top)
+   * - 3
+     - ``clk``
+     - the same for slice 3
+     - 4,569 (1,249 in the top)
    * - 4
      - ``clk``
      - the rest of the top's ``clk`` flops (queue, distributor, centre of the merge, texture, counters)
-     - 1,588
+     - 911
    * - 5
      - ``hclk``
      - all ``hclk`` flops
      - 307
 
-The longest chain, about 4,380 flops, sets the shift time, about 175 us per load at 40 ns.
+Each slice has one chain of 3,320 flops. The lengths were measured by ``make scan-shift`` on the placed netlists of
+run r04, which traces every chain through the netlist, shifts a pattern through it and finds the measured length
+equal to the netlist's count on each chain. All 19,375 scan flops of the block lie on a chain. The chains are
+stitched by location, so the split of the top's flops between chains 0 to 4 follows the top floorplan and may move
+by some flops on the floorplan of commit 5659724, which the check has not run on yet.
+
+The longest chain sets the shift time. At 4,570 flops and 40 ns per shift cycle a load takes 182.8 us.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``wcb_clock_gate``, with the test enable tied to ``scan_en``, so all
 gated flops shift in ``shift``. Each gates a register bank with a common load enable: the queue input and bypass
@@ -789,8 +943,9 @@ Floorplan
 Utilization is the standard-cell area of the netlist that placement starts with (after the scan swap, before
 buffering, clock tree and repair) over the core area left by the macros and their keep-outs. The targets are 62% in
 the slices and 64% at the top. The floorplan scripts derive the outline from the synthesized cell area at each run,
-so the outline is re-derived whenever the netlist or the layout changes. The figures below are those of run r04 and
-hold only for its netlists. Rows are 3.78 um high and sites 0.48 um wide, and the core keeps a margin of 4.80 um
+so the outline is re-derived whenever the netlist or the layout changes. The slice's figures below are those of run
+r04, and the slice floorplan has not changed since. The top's figures are those of the top floorplan of commit
+5659724 on the same netlists. Rows are 3.78 um high and sites 0.48 um wide, and the core keeps a margin of 4.80 um
 east and west and 3.78 um north and south.
 
 Slice outline
@@ -805,8 +960,8 @@ rows (22.68 um) of cells between the halos, about 33 um between the macros.
 
 Every read capture flop of a macro (``rd_data[i]``) is fixed in the channel beside the macro's ``A_DOUT[i]`` pin
 before placement, and the read-pending flop beside ``A_REN``, so no logic stands between a macro and its capture.
-The scan swap keeps each flop's position and fence. Every tied input has its own tie cell, because a shared tie
-net runs along the macros to more than a thousand pins.
+The scan swap keeps each flop's position. Every tied input has its own tie cell, because a shared tie net runs along
+the macros to more than a thousand pins.
 
 The outline follows from the cell area as shown below for run r04.
 
@@ -839,196 +994,408 @@ The op pins stand on the north edge, centred over the index macros' address pins
 centre, because the counters are kept beside the result register. Pins are 2.88 um apart on Metal4. Apart from
 ``clk``, the north edge carries 44 signal pins and the south edge 112.
 
+The macros block Metal1 to Metal4, so the wires that cross the macro column run on Metal5 from west to east and on
+TopMetal1 from north to south. For that reason the slice's TopMetal1 power straps are 2.2 um wide, and its Metal5
+supply stripes over the macros stand 32 um apart (section Power plan). With these and the routing stage's layer
+adjustments (0.3 on Metal2 and Metal3, 0.15 above), a trial global route of the slice came to 6,196 tracks over the
+adjusted capacity, from 17,946 with 4 um straps and 16 um stripes (commit a0ce5b3). The slice's detailed route is
+still open. In run r06 it left one short on Metal5 and -0.465 ns of setup slack at sign-off, on nets detoured over
+the index macros.
+
 Top outline
 -----------
 
 The four slices stand side by side in one row, all R0, so their pins are identical and no bus crosses a slice. The
-two span-queue macros stand stacked at the north end of a centre column between ``u_slice1`` and ``u_slice2``,
-turned R90 so that their pins face the column's 30 um logic band on the east side. The low word's macro stands to
-the north, next to the span input register, because its write data passes the span checks. The queue macros' read
-capture flops are fixed beside their pins as in the slice. The gaps between ``u_slice0`` and ``u_slice1`` and between
-``u_slice2`` and ``u_slice3`` are plain 30 um channels. Rows are cut 15 um to either side of every slice and queue
-macro, which clears the plain channels.
+two span-queue macros stand stacked in a centre column between ``u_slice1`` and ``u_slice2``, turned R90 so that
+their pins face the column's 30 um logic band on the east side. The low word's macro stands to the north, next to
+the span input register, because its write data passes the span checks. The stack ends 60.48 um below the north
+strip, where the queue's buses turn from the column into the strip and the span and bus interface logic needs room.
+Between the logic band and ``u_slice2`` a lane 15 um wide is left without rows, for the queue's buses and the bus
+interface's read path, which run up and down the column. The queue macros' read capture flops are fixed beside their
+pins as in the slice. The gaps between ``u_slice0`` and ``u_slice1`` and between ``u_slice2`` and ``u_slice3`` are
+plain 30 um channels. Rows are cut 15 um to either side of every slice and queue macro, which clears the plain
+channels.
 
-For sizing, the top's cells are counted in three groups. The collectors stand in the south strip. The span queue,
-distributor, AHB slave, clock-domain crossings and coverage merge are given to the column. All other cells, the
-feeders and the texture registers among them, stand in the north strip.
+No fences are used. Instead, the flops of the feeders, the collectors and the coverage stages are fixed in bit
+columns, and the texture registers beside their pins, before placement. All other cells are placed freely.
 
-Fences hold the west and east texture registers at their own edges of the north strip, each feeder in the north
-strip above its slice's op pins, and each collector in the south strip below its slice's result pins. Each fence is
-drawn round its cells at 64%, and a collector fence takes at most 90% of its slice's width, so repair buffers, which
-join no fence, still find room beside it. The column has no fence.
+Each bit of a feeder or collector keeps its entries and its head in one column, so the entry and select wires of the
+queue run along the column and only the write data and the head data cross the strip. Two bits share a column, with
+their flops alternating up it, and the columns of one queue stand side by side at 26.88 um, the slice's width over
+the 32 columns of a collector, ordered by the x of the slice pins that they serve. A collector's columns stand in the
+south strip below its slice's result pins. From the south edge upwards a column holds the coverage and skid register
+bits of its two beat positions, the two head bits and the 11 entries of each bit, 28 rows in all. Slice s fills bits
+64s to 64s + 63 of the beat, so the coverage register needs no wire along the strip. A feeder's 19 columns of 16
+rows stand in the lowest rows of the north strip above its slice's op pins, heads nearest the slice.
+
+The coverage pins stand on the south edge, each under the bit column of its coverage register, so they spread over
+the width of the four slices. ``cov_valid`` and ``cov_ready`` stand at the centre of the column, 2.88 um apart. The
+merge's control, which takes the heads of all four collectors at once, is placed freely.
+
+For sizing, the top's cells are counted in three groups. The collectors and the merge stand in the south strip. The
+span queue, distributor, AHB slave and clock-domain crossings are given to the column. All other cells, the feeders
+and the texture registers among them, stand in the north strip.
 
 Each strip is as high as the largest of its needs, in whole rows. The cells need their area at 64% over the core
 width, with no credit from the column. The wires that cross a strip need tracks. Two slices stand on either side of
 the column, so a cut beside it crosses the edge pins of two slices, and the north strip also carries the texture
-bus. Metal3 and Metal5 run east to west at 0.42 um, and 70% of their tracks are taken as usable, which gives 3.33
-wires per micron of strip height. The north strip must also hold the texture pins with a row to spare at either end,
-and the south strip the largest collector at 64% within 90% of a slice's width. The outline is built as follows,
-with the values of run r04.
+bus. The result wires stay in the bit columns below their own slice and are not counted. The strip's horizontal
+layers are Metal3 and Metal5 at 0.42 um and TopMetal2 at 4.0 um. The router leaves 70% of the Metal3 tracks, 85% of
+Metal5 and 60% of TopMetal2 after its layer adjustments and the power straps, and the wires that cross a strip are
+given 65% of those, because the strip's own cells, their clock tree, the hold buffers and the slices' diodes take
+the rest. That gives 2.50 wires per micron of strip height. The bit columns need their rows with 2 rows to spare,
+and the north strip must also hold the texture pins with a row to spare at either end. The outline is built as
+follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Quantity
-     - Value in run r04
-   * - centre column, 3 x 15 um of cut rows, 219.77 um of macro and 30 um of logic
-     - 294.72 um wide
+     - Value, commit 5659724
+   * - centre column, 3 x 15 um of cut rows, 219.77 um of macro, 30 um of logic and a 15 um lane
+     - 309.60 um wide
    * - core width, 4 slices, 2 channels and the column
-     - 3822.24 um
+     - 3837.12 um
    * - slice band, slice height and 5 um halos in whole rows
      - 1735.02 um
    * - north strip, cells (174,344 um2) at 64% over the core width
-     - 71.27 um
-   * - north strip, 145 texture wires and 2 x 44 slice pins (233 wires) at 3.33 per um
-     - 69.9 um
+     - 70.99 um
+   * - north strip, 145 texture wires and 2 x 44 slice pins (233 wires) at 2.50 per um
+     - 93.34 um
    * - north strip, 145 texture pins at 0.42 um (60.9 um) and two rows
      - 68.46 um
-   * - north strip, 19 rows
-     - 71.82 um
-   * - south strip, cells (223,207 um2) at 64% over the core width
-     - 91.25 um
-   * - south strip, 2 x 112 slice pins (224 wires) at 3.33 per um
-     - 67.2 um
-   * - south strip, largest collector (about 55,700 um2) at 64% over 90% of the slice width (780.19 um)
-     - 111.5 um
-   * - south strip, 30 rows
+   * - north strip, feeder columns of 16 rows and 2 spare rows
+     - 68.04 um
+   * - north strip, 25 rows
+     - 94.50 um
+   * - south strip, cells (261,722 um2) at 64% over the core width
+     - 106.58 um
+   * - south strip, 2 x 46 slice pins (92 wires) at 2.50 per um
+     - 36.85 um
+   * - south strip, collector columns of 28 rows and 2 spare rows, 30 rows
      - 113.40 um
    * - column cells
-     - 100,746 um2
+     - 62,232 um2
    * - core height, south strip, slice band and north strip
-     - 1920.24 um
+     - 1942.92 um
    * - die
-     - 3831.84 x 1927.80 um
+     - 3846.72 x 1950.48 um
    * - die area, aspect ratio
-     - 7.387 mm2, 1.99 : 1
-   * - fences, each texture register, each feeder, each collector
-     - 223.2 x 71.8 um, 489.9 x 71.8 um, 767.0 x 113.4 um
-   * - utilization, 498,298 um2 of cells over 840,328 um2 of free rows
-     - 59.3%
+     - 7.503 mm2, 1.97 : 1
+   * - utilization, 498,298 um2 of cells over 856,954 um2 of free rows
+     - 58.1%
 
-The die of run r04 is 7.387 mm2, 5.5% over the 7 mm2 cap, and the design does not meet that requirement at these
-cell areas. The four slices alone take 5.98 mm2, because the slice's cells after the scan swap and tie cells take
-455,113 um2 against the 400,000 um2 planned. The top's utilization is 59.3% against 64%. The free rows below the
-stacked queue macros in the column hold about 86,000 um2, the north strip is sized for its wires and pins as much as
-for its cells, and the collector fences set the south strip's height. The floorplan check reports both misses as
-open, and the design review lists them.
+The north strip is as high as its wires need, but its cells need only the feeder columns and their spare rows. Above
+the 18 rows of the feeders, rows are therefore kept only beside the texture registers and behind the north edge's
+pins, and the rest of the strip's upper 7 rows is left to wires.
+
+The pins are placed as follows. The scan, clock, core reset and span pins stand on the north edge west of the centre
+column's middle, and ``hclk``, ``hresetn`` and the AHB pins east of it, 2.88 um apart on Metal4. The coverage pins
+stand on the south edge as described above, on Metal4. The texture inputs stand on the west edge and the texture
+outputs on the east edge, centred in the height of the north strip, 0.42 um apart and alternating between Metal3 and
+Metal5. The valid pin is at the bottom on Metal3, 16.80 um above the strip's south edge, and bits 0 to 143 follow
+upwards, so the even bits are on Metal5 and the odd bits on Metal3. Bit i of ``tex_in_data`` stands at the same
+height and on the same layer as bit i of ``tex_out_data``. The 145 pins take 60.9 um of the 94.50 um strip, so none
+stands beside the body of a slice, which blocks Metal1 to TopMetal1.
+
+Each texture register is fixed beside its pin. A row takes the registers of the pins beside it, at most 9, in pin
+order from the edge inwards, in slots 24 um wide that start 38.4 um from the core's edge. The 38.4 um at the edge are
+left to the port buffers and the hold delays in front of the registers, which a fence had kept away from them.
+
+The trial global route of the top of commit 5659724 (run r05) found 1 track over the adjusted capacity on one gcell
+edge, which still has free tracks, and its tightest area at 95% of what detailed routing can fill. The placed worst
+slack is +0.338 ns at the slow corner.
+
+The die of commit 5659724 is 7.503 mm2, 7.2% over the 7 mm2 cap, and the design does not meet that requirement at
+these cell areas. The four slices alone take 5.98 mm2, because the slice's cells after the scan swap and tie cells
+take 455,113 um2 against the 400,000 um2 planned. The top's utilization is 58.1% against 64%. By the groups used
+for sizing, the column's cells fill 47.0% of its 132,373 um2 of rows, most of which lie below the queue stack, and
+each strip comes to about 60%. The south strip is as high as its bit columns need (30 rows, where its cells at 64%
+need 29), and the north strip as high as its wires need (25 rows, where its cells need 19). The floorplan check
+reports both misses as open, and the design review lists them.
 
 The centre column replaces an arrangement with the queue macros R0 in a full-width north strip of 250 um, which was
 219.77 um of macro and a 30 um band for their pin escape. There the strip height followed the macros and not the
 cells. On a 3.65 x 1.89 mm die the strips covered 3.65 x (0.25 + 0.11) = 1.314 mm2, the macros and their keep-outs
-took 0.324 mm2, and 0.45 mm2 of cells over the remaining 0.990 mm2 gave 45%. In the centre column the strip heights
-follow the cells, wires and pins, which gave 59.3% in run r04.
-
-The pins are placed as follows. The scan, clock, core reset and span pins stand on the north edge west of the centre
-column's middle, and ``hclk``, ``hresetn`` and the AHB pins east of it, 2.88 um apart on Metal4. The coverage pins
-stand on the south edge at the centre. The texture inputs stand on the west edge and the texture outputs on the east
-edge, centred in the height of the north strip, 0.42 um apart and alternating between Metal3 and Metal5. The valid
-pin is at the bottom on Metal3, and bits 0 to 143 follow upwards, so the even bits are on Metal5 and the odd bits on
-Metal3. Bit i of ``tex_in_data`` stands at the same height and on the same layer as bit i of ``tex_out_data``. The 145
-pins take 60.9 um of the 71.82 um strip, so none stands beside the body of a slice, which blocks Metal1 to TopMetal1.
+took 0.324 mm2, and 0.45 mm2 of cells over the remaining 0.990 mm2 gave 45%.
 
 Power plan
 ==========
 
 Each slice routes signals on Metal1 to TopMetal1. The router's own signal wires start at Metal2, because Metal1
-holds the cells' pins and rails. Its standard cells take power from
-Metal1 rails (0.44 um) along the rows. TopMetal1 straps run north to south over the whole slice, 4 um wide, with VDD
-and VSS 6 um apart and a pair every 60 um, and are joined to the rails. Metal5 stripes cross each macro at right
-angles to its vertical Metal4 power pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS), 2 um wide at a 16 um
-pitch, and stay over the macros, so Metal5 remains a signal layer over the logic. They are joined to the TopMetal1
-straps. The slice's power pins are its TopMetal1 straps.
+holds the cells' pins and rails. The slice's standard cells take power from Metal1 rails (0.44 um) along the rows.
+TopMetal1 straps run north to south over the whole slice, 2.2 um wide, with VDD and VSS 3.28 um apart and a pair
+every 60 um, and are joined to the rails. TopMetal1 is also the north-south signal layer over the macros, so its
+straps are kept narrow. The top feeds them from its TopMetal2 straps at every crossing, 60 um apart, so their width
+adds little to the drop. Metal5 stripes cross each macro at right angles to its vertical Metal4 power pins
+(``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS), 2 um wide, with VDD and VSS 2 um apart and a pair every 32 um,
+and stay over the macros, so Metal5 remains a signal layer over the logic. Over the macros Metal5 also carries the
+pin channels' buses east, which is why the pairs stand 32 um apart. The stripes are joined to the TopMetal1 straps.
+The slice's power pins are its TopMetal1 straps.
 
-The top routes signals up to TopMetal2. Its own cells take power from Metal1 rails and TopMetal1 straps of the same
-size and pitch as the slices'. TopMetal2 straps run west to east across the whole die, 4 um wide, with VDD and VSS
-6 um apart and a pair every 60 um. They join the top's TopMetal1 straps and the slices' TopMetal1 straps where they
-cross them. The queue macros lie on their side, so their Metal4 power pins run west to east and are crossed by
-TopMetal1 stripes 2 um wide at a 16 um pitch. The top's power pins are the ends of the TopMetal2 straps at the west
-and east edges. TopMetal2 lines wider than 5 um must keep 5 um to any line that runs beside them for more than
-50 um (the kit's rule TM2.bR). The straps are 4 um wide, so the rule does not apply to them, and the two straps of a
-pair stand 6 um apart in any case.
+The top routes signals up to TopMetal2. Its own cells take power from Metal1 rails and from TopMetal1 straps 4 um
+wide, with VDD and VSS 6 um apart and a pair every 60 um. TopMetal2 straps run west to east across the whole die,
+from the west edge to the east edge, 4 um wide, with VDD and VSS 6 um apart and a pair every 60 um, starting with
+VSS 20 um above the core's south edge. The die of commit 5659724 has 33 VSS straps and 32 VDD straps. Vias join them
+to the top's TopMetal1 straps and to the TopMetal1 straps of each slice wherever they cross. The queue macros lie on
+their side, so their Metal4 power pins run west to east. They are crossed by TopMetal1 stripes 2 um wide, with VDD
+and VSS 2 um apart and a pair every 32 um, which leaves most of TopMetal1 over them to the wires that run up the
+column, and the stripes are joined to the TopMetal2 straps.
+
+The top's power pins are the ends of its TopMetal2 straps. Each strap carries a pin of its net, 2 um by 4 um on
+TopMetal2, at its west end and at its east end, which gives 64 pins of VDD and 66 of VSS. TopMetal2 lines wider than
+5 um must keep 5 um to any line that runs beside them for more than 50 um (the kit's rule TM2.bR). The straps are 4
+um wide, so the rule does not arise, and the two straps of a pair stand 6 um apart in any case. ``make tm2-spacing``
+measures the rule on the final layout.
 
 The static drop budget of 3% per rail is shared as 2% in the slice and 1% in the top, because the drops add. At the
-1.20 V supply these are 24 mV and 12 mV. A 4 um TopMetal2 strap (14.5 mOhm per square) across the 3.83 mm core, fed
-at both ends and loaded evenly, drops 1.74 mV per mA that it carries, so a strap may carry at most 6.9 mA for 12 mV,
-about 200 mA for the 30 straps of one net. The technology LEF's DC current limits are 16 mA/um on TopMetal2,
-15 mA/um on TopMetal1, 2 mA/um on Metal5 and 1 mA/um on Metal1, so a 4 um strap may carry 64 mA or 60 mA, a 2 um
-Metal5 stripe 4 mA and a rail 0.44 mA. The straps, stripes and pitches are first values. No level has been routed
-yet (runs r01 to r04), so neither the static drop nor the current density has been measured.
+1.20 V supply these are 24 mV and 12 mV. A 4 um TopMetal2 strap (14.5 mOhm per square) across the 3.85 mm die, fed
+at both ends and loaded evenly, drops 1.74 mV per mA that it carries, so a strap may carry at most 6.9 mA for
+12 mV, about 220 mA for the 32 VDD straps. The technology LEF's DC current limits are 16 mA/um on TopMetal2,
+15 mA/um on TopMetal1, 2 mA/um on Metal5 and 1 mA/um on Metal1, so a 4 um TopMetal2 strap may carry 64 mA, a
+TopMetal1 strap 60 mA at the top and 33 mA in the slice, a 2 um Metal5 stripe 4 mA and a rail 0.44 mA. The straps,
+stripes and pitches are first values. Neither the static drop nor the current density has been measured on a routed
+layout. ``make grid-current`` adds each rail's drop over both levels from the sign-off run and holds every segment
+and via of the grid to the technology LEF's limits.
+
+Clock trees
+===========
+
+Each level builds its trees in the clock-tree stage, on the placed layout, with the settings of its own clock
+script. Leaves drive at most 8 sinks, the kit's fanout limit, within 60 um, and the tree is built from
+``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` under an ``sg13g2_buf_16`` at the root. Its skew is bounded
+at 0.15 ns, because the tree builder would otherwise trade skew for slack, which the port budgets would then pay.
+Clock wires are routed on Metal3 to Metal5 in the slice and on Metal3 to TopMetal1 at the top.
+
+Once the tree stands, the clocks are propagated and the constraints are read again, so that every port budget
+counts from the mean arrival of the built tree at the port registers. Setup is then repaired 0.3 ns past zero and
+hold 0.1 ns past zero at the slow and the fast corner together, because the SRAM inputs lose hold once the wires are
+extracted. The hold buffers can take more loads than the fanout limit, so the loads are repaired and hold is
+repaired once more before the cells are legalized.
+
+The slice has one tree, for ``clk``. Its sinks are the 3,320 flops and the clock pins of the six macros.
+
+The top has two trees. The ``clk`` tree reaches the top's 5,788 ``clk`` flops, the clock pins of the two queue
+macros and the ``clk`` pins of the four slices. Each slice pin is a sink with the insertion delay of the slice's
+timing view, which is written after the slice's own tree is built, so the tree taps the slices' pins early by about
+that delay and balances the slices' registers against the top's. The routed slice's views serve the sign-off build,
+and the view of the slice's clock-tree stage (``ABSTRACT_STAGE=6_cts``) lets the top be built beside the slice. A
+view from before the slice's tree is not used, because it gives the clock pin the load of every register of the
+slice and no insertion delay. ``hclk`` has its own tree over its 307 flops. The two clocks are asynchronous, so the
+trees are not balanced against each other.
+
+The slice's figures below come from run r06 (the flow of commit a0ce5b3), and the top's from a build of the same flow
+with the top floorplan of commit a188de0 and the slice's clock-tree view. They are on wires estimated from the
+placement, and the skew is the tree builder's, with the slices' insertion delay counted at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 24 12 24
+
+   * - Tree
+     - Sinks
+     - Buffers
+     - Latency
+     - Skew
+     - Slack after repair
+   * - slice ``clk``
+     - 3,332
+     - 839
+     - 1.40 to 1.51 ns
+     - 108 ps
+     - setup +0.310 ns (slow), hold +0.100 ns (fast)
+   * - top ``clk``
+     - 5,796
+     - 1,509
+     - 0.99 to 2.57 ns, the slices' pins earliest
+     - 133 ps
+     - setup +0.290 ns (slow), hold +0.100 ns (fast)
+   * - top ``hclk``
+     - 307
+     - 98
+     - 1.41 to 1.43 ns
+     - 27 ps
+     -
 
 Bus plan
 ========
 
 All span, coverage and texture signals are registered at the edge of the block. The top's buses run in the strips
-and the centre column on Metal2 to Metal5, horizontal runs on Metal3 and Metal5 and vertical runs on Metal2 and
-Metal4, because the slices block Metal1 to TopMetal1. Repeaters are placed in the strips by the repair step. No bus
-crosses a slice, so the slices have no feedthrough pins. The delay figures below assume 0.1 ns per 100 um of
-repeated wire and are estimates. The worst slack of each bus will come from flat timing across both levels with
-extracted parasitics once the design is routed.
+and the centre column on Metal2 to Metal5, with some TopMetal1 and TopMetal2, because the slices block Metal1 to
+TopMetal1. No bus crosses a slice, so the slices have no feedthrough pins. Every station is a register of the
+latency table, no station has been added, and the cover latency stays at 11 cycles. Repeaters are placed by the
+repair steps after placement, after the clock tree and on the global route.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 10 35 20 20
+   :widths: 16 10 50 24
 
    * - Bus
      - Wires
      - Stations and path
-     - Layers
-     - Longest run
+     - Pins
    * - span
      - 65 + 1
-     - pins and input register (edge 1) north, west of the column's middle, queue macro write pins in the column
-     - Metal3, Metal4
-     - 1.0 mm
-   * - queue read and op
+     - pins, input register (edge 1) west of the column's middle, queue macros' write pins down the column
+     - north edge, west of the column's middle
+   * - queue to feeder
      - 64, then 4 x 38
-     - head register fixed at the macro pins (edge 2), distributor north of the column, feeder heads (edge 3) fenced
-       above their slices' op pins
-     - Metal4 up the column, Metal3 and Metal5 along the north strip
-     - 1.4 mm + 1.9 mm
-   * - op to slice
+     - head register fixed at the macro pins (edge 2), distributor, feeder bit columns (edge 3) above their
+       slices' op pins
+     - none
+   * - op
      - 38 + 2
-     - feeder head to the slice's north edge pins, no station
-     - Metal2, Metal4
-     - 0.1 mm
+     - feeder heads, in the lowest rows of the bit columns, to the slice's north edge pins, no station
+     - slice north edge
    * - result
      - 65 + 1
-     - slice result register (edge 9) to the collector fenced below it (edge 10), ``res_credit`` back, no station
-     - Metal2, Metal4
-     - 0.3 mm
+     - slice result register (edge 9) to the collector bit columns below it (edge 10), ``res_credit`` back, no
+       station
+     - slice south edge
    * - status
      - 4 x 44 + 1
      - slice status pins on the south edge to the counter snapshot in the column, ``stat_clear`` back
-     - Metal3, Metal5 along the south strip
-     - 1.5 mm
+     - slice south edge
    * - coverage
-     - 4 x 64 + 4
-     - collector heads to the coverage and skid registers (edge 11) at the south centre, pins beside them
-     - Metal3, Metal5 along the south strip
-     - 1.5 mm
+     - 256 + 2
+     - collector heads to the coverage and skid registers (edge 11) in the same bit columns, and down to the pins
+     - south edge, under the bit columns, with ``cov_valid`` and ``cov_ready`` at the centre
    * - take
      - 1
-     - merge take signal from the south centre to the four collectors
-     - Metal3, Metal5 along the south strip
-     - 1.5 mm
+     - merge control at the south centre to every bit column of the four collectors
+     - none
    * - texture
      - 145
-     - west register (edge 1) fenced at the west pins, east register (edge 2) fenced at the east pins
-     - Metal3, Metal5 along the north strip
-     - 3.82 mm
+     - west register (edge 1) fixed beside the west pins, east register (edge 2) fixed beside the east pins
+     - west and east edges in the north strip, bit i at the same height on both
+   * - AHB
+     - 59 + 1 in, 34 out
+     - pins to the bus slave in the column, read data back to the pins
+     - north edge, east of the column's middle
 
-The texture run costs about 3.8 ns of wire in an 8 ns cycle. The run from the distributor to the far feeders starts
-from registers and decoded flags, so little logic stands before it. The merge's take signal starts from the collector
-heads and the skid register, never from ``cov_ready``.
+Layers, repeaters and runs below are read from the routed top of layout K of run r05 (the top floorplan of commit
+5659724), whose detailed route has no violation. Each net is followed from the station's register or pin back
+through its repeaters to its driver, the layers are the shares of the routed wire of those nets, and a run is the
+distance between the two ends along x and y. That build took the slice's timing view from the slice's placement,
+which gives the slice no clock insertion delay, so its hold delays are left out here. The slacks are from flat
+timing of both placed levels with ideal clocks and estimated wires (the slice of run r04 and the top floorplan of
+commit a188de0), setup at the slow corner and hold at the worse of the two corners. They are estimates, and the hold
+figures are from before any hold repair, which the clock-tree stage does. Flat timing of the routed levels (``make
+flat-timing``) has not run yet.
 
-Run r04 placed both levels with these figures at the slow corner, with a worst slack after repair of +0.342 ns in
-the slice and +0.339 ns at the top and no negative slack. A trial global route with the routing stage's layer
-adjustments (0.65 on Metal2, 0.5 on Metal3 and 0.15 above) found 14.9% of the slice and 16.7% of the top above
-100% of what detailed routing can fill. The slice's worst point is 147%, near (173, 994) um over the index macros.
-The top's worst point is 1802%, horizontal Metal3 in the south strip near the south-west corner of ``u_slice2`` at
-(2059, 130) um, where the collector fences meet the coverage wires. Both are open in the design review. The clock
-tree, hold repair and detailed routing have not been run.
+.. list-table::
+   :header-rows: 1
+   :widths: 17 27 14 12 15 15
+
+   * - Bus
+     - Layers, share of routed wire
+     - Repeaters in series, at most
+     - Longest run
+     - Setup slack
+     - Hold slack
+   * - span, pins to input register
+     - Metal2 46%, Metal3 33%, Metal4 20%
+     - 1
+     - 122 um
+     - +2.74 ns
+     - -0.36 ns
+   * - span, input register to queue macros
+     - Metal2 37%, Metal4 36%, Metal3 14%, Metal5 10%
+     - 3
+     - 1,649 um
+     - (with the above)
+     - (with the above)
+   * - queue to feeder 0, 1, 2, 3
+     - Metal5 36 to 51%, Metal3 36 to 40%, the rest Metal2 and Metal4
+     - 5, 4, 3, 5
+     - 1,688, 972, 782, 1,660 um
+     - +1.52, +1.34, +1.75, +0.86 ns
+     - +0.85, +0.18, +0.19, +0.67 ns
+   * - op, slices 0 to 3
+     - Metal3 and Metal5, 38 to 59% Metal3
+     - none
+     - 215 to 362 um
+     - +4.11 to +4.74 ns
+     - +0.29 ns
+   * - result, slices 0 to 3
+     - Metal2 to Metal5, 22 to 30% each
+     - 4
+     - 479 um
+     - +4.20 to +4.31 ns
+     - +0.28 ns
+   * - ``res_credit``, slices 0 to 3
+     - Metal3 55 to 87%, Metal5
+     - 1
+     - 55 to 1,030 um
+     - +3.46 to +4.33 ns
+     - +1.03 ns
+   * - status, slices 0 to 3
+     - Metal5 41 to 45%, Metal3 29 to 40%, Metal4, TopMetal2 up to 9%
+     - 5
+     - 652 to 1,633 um
+     - +1.29 to +1.52 ns
+     - +0.33 ns
+   * - ``stat_clear``
+     - Metal5 42%, Metal4 36%, TopMetal1 12%
+     - 9
+     - 3,279 um
+     - (with status)
+     - (with status)
+   * - coverage, collector heads to coverage registers
+     - Metal3 58%, Metal2 37%
+     - 3
+     - 8 um
+     - +3.16 ns
+     - +0.11 ns
+   * - coverage, registers to pins
+     - Metal3 57%, Metal2 26%, Metal4 18%
+     - 4
+     - 154 um
+     - (with the above)
+     - (with the above)
+   * - take
+     - not measured
+     - not measured
+     - not measured
+     - +1.90 ns
+     - +0.19 ns
+   * - texture, pins to west register
+     - Metal5 46%, Metal3 38%, Metal2 10%
+     - 5
+     - 262 um
+     - (with the run)
+     - (with the run)
+   * - texture, west to east register
+     - Metal5 56%, Metal3 36%, Metal4 4%, TopMetal2 4%
+     - 9 (531 on 145 wires)
+     - 3,736 um
+     - +1.72 ns
+     - +0.05 ns
+   * - texture, east register to pins
+     - Metal3 49%, Metal5 42%
+     - 3
+     - 286 um
+     - (with the run)
+     - (with the run)
+   * - AHB
+     - Metal4 and Metal2 mostly, then Metal3 and Metal5
+     - 6 in, 5 out
+     - 491 um in, 1,677 um out
+     - +4.37 ns
+     - +0.12 ns
+
+Where a row says "with the above", flat timing reports the bus as one, and its slack covers both parts. The span
+bus's hold figure is the input register's, before repair. The worst setup slack of the block's buses is the run from
+the queue to the far feeder 3 (+0.86 ns), and the texture run, about 3.7 mm of wire in one 8 ns cycle, keeps
++1.72 ns. The run from the distributor to the far feeders starts from registers and decoded flags, so little logic
+stands before it. The merge's take signal starts from the collector heads and the skid register, never from
+``cov_ready``.
+
+The placed worst slack of the top of commit 5659724 is +0.338 ns at the slow corner. Taken through the clock tree
+and routing in run r05, that top had no router or antenna violation and, after extraction, +0.160 ns setup slack at
+the slow corner and +0.070 ns hold slack at the fast corner. With the slice's clock-tree view, the top of commit
+a0ce5b3 routed with no router violation and +0.290 ns setup and +0.060 ns hold after extraction.
 
 Model checking
 ==============

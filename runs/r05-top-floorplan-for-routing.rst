@@ -69,7 +69,7 @@ at the corners). TopMetal2 straps run to the die edges with a supply pin at each
 
 From run A on, every gcell edge over its adjusted capacity still had free tracks, and a global route without
 ``-allow_congestion`` completed. Run K, taken through the clock tree and routing stages in the same private
-build with the slice's clock-tree abstract, routed with no router or antenna violation and extracted at +0.160 ns
+build with the abstract of run r04's placed slice (no clock insertion delay in its timing view), routed with no router or antenna violation and extracted at +0.160 ns
 setup (slow) and +0.070 ns hold (fast). ``signoff run --only placement,grid,antenna,routing,macros`` passed on that
 routed DEF; placement densities of 0.80 and 0.65 were tried once each and helped neither.
 
