@@ -1277,12 +1277,11 @@ repair steps after placement, after the clock tree and on the global route.
 Layers, repeaters and runs below are read from the routed top of layout K of run r05 (the top floorplan of commit
 5659724), whose detailed route has no violation. Each net is followed from the station's register or pin back
 through its repeaters to its driver, the layers are the shares of the routed wire of those nets, and a run is the
-distance between the two ends along x and y. That build took the slice's timing view from the slice's placement,
-which gives the slice no clock insertion delay, so its hold delays are left out here. The slacks are from flat
-timing of both placed levels with ideal clocks and estimated wires (the slice of run r04 and the top floorplan of
-commit a188de0), setup at the slow corner and hold at the worse of the two corners. They are estimates, and the hold
-figures are from before any hold repair, which the clock-tree stage does. Flat timing of the routed levels (``make
-flat-timing``) has not run yet.
+distance between the two ends along x and y. The slacks are from flat timing of both routed levels of run r07
+(``make flat-timing``: the top's and the slice's routed netlists linked, each slice's parasitics read by instance,
+propagated clocks), setup at the slow corner and hold at the worse of the slow and fast corners. Run r07's top
+differs from layout K only in its slice views and repair, so its layers and runs are close to these but were not
+measured again.
 
 .. list-table::
    :header-rows: 1
@@ -1298,8 +1297,8 @@ flat-timing``) has not run yet.
      - Metal2 46%, Metal3 33%, Metal4 20%
      - 1
      - 122 um
-     - +2.74 ns
-     - -0.36 ns
+     - +2.51 ns
+     - +0.01 ns
    * - span, input register to queue macros
      - Metal2 37%, Metal4 36%, Metal3 14%, Metal5 10%
      - 3
@@ -1310,32 +1309,32 @@ flat-timing``) has not run yet.
      - Metal5 36 to 51%, Metal3 36 to 40%, the rest Metal2 and Metal4
      - 5, 4, 3, 5
      - 1,688, 972, 782, 1,660 um
-     - +1.52, +1.34, +1.75, +0.86 ns
-     - +0.85, +0.18, +0.19, +0.67 ns
+     - +0.88, +0.38, +0.72, +0.56 ns
+     - +0.59, +0.15, +0.15, +0.34 ns
    * - op, slices 0 to 3
      - Metal3 and Metal5, 38 to 59% Metal3
      - none
      - 215 to 362 um
-     - +4.11 to +4.74 ns
-     - +0.29 ns
+     - +3.04 to +3.65 ns
+     - +0.32 to +0.37 ns
    * - result, slices 0 to 3
      - Metal2 to Metal5, 22 to 30% each
      - 4
      - 479 um
-     - +4.20 to +4.31 ns
-     - +0.28 ns
+     - +3.32 to +3.96 ns
+     - +0.14 to +0.30 ns
    * - ``res_credit``, slices 0 to 3
      - Metal3 55 to 87%, Metal5
      - 1
      - 55 to 1,030 um
-     - +3.46 to +4.33 ns
-     - +1.03 ns
+     - +1.91 to +2.80 ns
+     - +1.02 to +1.26 ns
    * - status, slices 0 to 3
      - Metal5 41 to 45%, Metal3 29 to 40%, Metal4, TopMetal2 up to 9%
      - 5
      - 652 to 1,633 um
-     - +1.29 to +1.52 ns
-     - +0.33 ns
+     - +2.93 to +3.96 ns
+     - +0.27 to +0.44 ns
    * - ``stat_clear``
      - Metal5 42%, Metal4 36%, TopMetal1 12%
      - 9
@@ -1346,8 +1345,8 @@ flat-timing``) has not run yet.
      - Metal3 58%, Metal2 37%
      - 3
      - 8 um
-     - +3.16 ns
-     - +0.11 ns
+     - +1.35 ns
+     - +0.10 ns
    * - coverage, registers to pins
      - Metal3 57%, Metal2 26%, Metal4 18%
      - 4
@@ -1358,8 +1357,8 @@ flat-timing``) has not run yet.
      - not measured
      - not measured
      - not measured
-     - +1.90 ns
-     - +0.19 ns
+     - +1.00 ns
+     - +0.11 ns
    * - texture, pins to west register
      - Metal5 46%, Metal3 38%, Metal2 10%
      - 5
@@ -1370,7 +1369,7 @@ flat-timing``) has not run yet.
      - Metal5 56%, Metal3 36%, Metal4 4%, TopMetal2 4%
      - 9 (531 on 145 wires)
      - 3,736 um
-     - +1.72 ns
+     - +0.87 ns
      - +0.05 ns
    * - texture, east register to pins
      - Metal3 49%, Metal5 42%
@@ -1382,20 +1381,20 @@ flat-timing``) has not run yet.
      - Metal4 and Metal2 mostly, then Metal3 and Metal5
      - 6 in, 5 out
      - 491 um in, 1,677 um out
-     - +4.37 ns
-     - +0.12 ns
+     - +2.66 ns
+     - +0.14 ns
 
-Where a row says "with the above", flat timing reports the bus as one, and its slack covers both parts. The span
-bus's hold figure is the input register's, before repair. The worst setup slack of the block's buses is the run from
-the queue to the far feeder 3 (+0.86 ns), and the texture run, about 3.7 mm of wire in one 8 ns cycle, keeps
-+1.72 ns. The run from the distributor to the far feeders starts from registers and decoded flags, so little logic
-stands before it. The merge's take signal starts from the collector heads and the skid register, never from
-``cov_ready``.
+Where a row says "with the above", flat timing reports the bus as one, and its slack covers both parts. The worst
+setup slack of the block's buses is the run from the queue to feeder 1 (+0.38 ns), and the texture run, about
+3.7 mm of wire in one 8 ns cycle, keeps +0.87 ns. The worst hold slacks are those of the span input (+0.01 ns) and
+the texture run (+0.05 ns) at the fast corner. The run from the distributor to the far feeders starts from
+registers and decoded flags, so little logic stands before it. The merge's take signal starts from the collector
+heads and the skid register, never from ``cov_ready``. No bus calls for a station, so the cover latency stays at
+11 cycles.
 
-The placed worst slack of the top of commit 5659724 is +0.338 ns at the slow corner. Taken through the clock tree
-and routing in run r05, that top had no router or antenna violation and, after extraction, +0.160 ns setup slack at
-the slow corner and +0.070 ns hold slack at the fast corner. With the slice's clock-tree view, the top of commit
-a0ce5b3 routed with no router violation and +0.290 ns setup and +0.060 ns hold after extraction.
+Flat timing of run r07 fails inside the slices, not on a bus. Its worst setup slack, -2.24 ns at the slow corner
+(total -190 ns), is the slice's own index write path, the same in all four instances (run r07 in the runs). Hold
+is met everywhere, at +0.012 ns worst.
 
 Model checking
 ==============

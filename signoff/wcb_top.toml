@@ -31,6 +31,16 @@ lef = "build/wcb_slice/wcb_slice.lef"
 gds = "build/wcb_slice/final.gds"
 lib = { slow = "build/wcb_slice/wcb_slice_slow.lib", typical = "build/wcb_slice/wcb_slice_typ.lib", fast = "build/wcb_slice/wcb_slice_fast.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["ahb_readyout", "ahb_resp"]
+reason = "the register slave has no wait states and never answers with an error, so HREADYOUT is tied high and HRESP to OKAY, as the interface manual specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_trans[0]", "ahb_size", "ahb_burst", "ahb_prot"]
+reason = "the registers are 32-bit words at word addresses and every transfer is taken as a single word access whatever its size, burst and protection, and HTRANS[1] alone tells an active transfer from IDLE and BUSY"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -48,10 +58,10 @@ from = ["u_snapshot_cdc.hold_data*"]
 reason = "the hold register is loaded before the request rises and stays unchanged until the acknowledge returns, and the bus side captures it only on the synchronized request"
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_slice*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; the stitching rewires each slice's scan_in from its tie to the top's chain, which the slice reads only in shift mode, so it is held at 0 for the comparison"
 
 [[timing.port]]
 name = "hresetn"
