@@ -142,8 +142,8 @@ Scan ports and chains
 
 The block has six scan chains, from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 4 hold ``clk`` flops, chains 0 to
 3 each with one slice's chain inside it, and chain 5 holds the ``hclk`` flops. For a shift, ``scan_mode`` and
-``scan_en`` are held at 1, both reset pins are held at 1, and both clocks run at 40 ns. The longest chain has 4,570
-flops, so a load takes 182.8 us. The specification's section Modes, scan and clock gating gives every chain's
+``scan_en`` are held at 1, both reset pins are held at 1, and both clocks run at 40 ns. The longest chain has 4,678
+flops, so a load takes 187.1 us. The specification's section Modes, scan and clock gating gives every chain's
 length, measured by ``make scan-shift``. The SRAMs and the clock-gate latches are on no chain, and the memories'
 built-in test pins are tied off inside the block, so the chip has no test access to the SRAMs. In operation
 ``scan_mode`` and ``scan_en`` must be held at 0.

@@ -902,35 +902,34 @@ those south of it. In ``func`` the scan ports have a 4.0 ns budget on ``clk`` (c
    * - 0
      - ``clk``
      - the top's flops within the columns of slice 0, with ``u_slice0`` (``scan_in`` to ``scan_out``) in the middle
-     - 4,570 (1,250 in the top)
+     - 4,678 (1,358 in the top)
    * - 1
      - ``clk``
      - the same for slice 1
-     - 4,488 (1,168 in the top)
+     - 4,582 (1,262 in the top)
    * - 2
      - ``clk``
      - the same for slice 2
-     - 4,530 (1,210 in the top)
+     - 4,589 (1,269 in the top)
    * - 3
      - ``clk``
      - the same for slice 3
-     - 4,569 (1,249 in the top)
+     - 4,676 (1,356 in the top)
    * - 4
      - ``clk``
      - the rest of the top's ``clk`` flops (queue, distributor, centre of the merge, texture, counters)
-     - 911
+     - 543
    * - 5
      - ``hclk``
      - all ``hclk`` flops
      - 307
 
-Each slice has one chain of 3,320 flops. The lengths were measured by ``make scan-shift`` on the placed netlists of
-run r04, which traces every chain through the netlist, shifts a pattern through it and finds the measured length
+Each slice has one chain of 3,320 flops. The lengths were measured by ``make scan-shift`` on the routed netlists of
+run r07, which traces every chain through the netlist, shifts a pattern through it and finds the measured length
 equal to the netlist's count on each chain. All 19,375 scan flops of the block lie on a chain. The chains are
-stitched by location, so the split of the top's flops between chains 0 to 4 follows the top floorplan and may move
-by some flops on the floorplan of commit 5659724, which the check has not run on yet.
+stitched by location, so the split of the top's flops between chains 0 to 4 follows the top floorplan.
 
-The longest chain sets the shift time. At 4,570 flops and 40 ns per shift cycle a load takes 182.8 us.
+The longest chain sets the shift time. At 4,678 flops and 40 ns per shift cycle a load takes 187.1 us.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``wcb_clock_gate``, with the test enable tied to ``scan_en``, so all
 gated flops shift in ``shift``. Each gates a register bank with a common load enable: the queue input and bypass

@@ -2,7 +2,14 @@ Runs
 ====
 
 One row per run that decided something; each has a record beside this file. Slack figures are at the slow corner
-(1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, with ideal clocks before the clock tree.
+(1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, with ideal clocks before the clock tree; hold is at
+the fast corner. From run r07 on, slack is sign-off's, on its own extraction. Records r05 and r06 describe runs
+in private builds of the flow changes that followed.
+
+RTL freeze is declared with run r07 at commit e7da925, whose RTL both levels were built from. The outline that the
+measured utilization gives is 866.88 x 1723.68 um (1.494 mm2) for ``wcb_slice`` at 61.9% and 3846.72 x 1950.48 um
+(7.503 mm2) for ``wcb_top`` at 58.1%. From here on an RTL change needs a reason from a report, a review or a
+failing test.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +77,39 @@ One row per run that decided something; each has a record beside this file. Slac
      - 16.7% of the die above 100% at a trial global route
      - not run
      - die 3831.8 x 1927.8 um, 7.387 mm2
+   * - r05
+     - top
+     - placement and trial global route (layout K), clock tree and routing in a private build
+     - +0.338 placed, +0.160 routed
+     - 0
+     - +0.070
+     - 1 track over on 1 gcell edge
+     - 0
+     - die 3846.7 x 1950.5 um, 7.503 mm2
+   * - r06
+     - slice
+     - detailed routing, three attempts
+     - -0.465 (sign-off, attempt 3)
+     - not recorded
+     - +0.094
+     - about 6,000 tracks over, every edge with free tracks
+     - 22, 18, then 1 short
+     - die 866.9 x 1723.7 um
+   * - r07
+     - slice
+     - GDS, views, whole sign-off (FAIL: slack, electrical)
+     - -1.863
+     - -28.65
+     - +0.095
+     - 5,918 tracks over, every edge with free tracks
+     - 0 (router), 0 (DRC deck)
+     - die 866.9 x 1723.7 um, 34,602 cells
+   * - r07
+     - top
+     - GDS, views, whole sign-off (FAIL: slack from the slice view, electrical, levels)
+     - +0.236 (own paths)
+     - 0
+     - +0.059
+     - none
+     - 0 (router), 0 (DRC deck)
+     - die 3846.7 x 1950.5 um, 7.503 mm2, 25,482 cells

@@ -5,62 +5,87 @@ per-sample winding counts of two 64x64-pixel tiles with 8 samples per pixel, app
 walker and turns cover spans into 8-bit coverage masks for the blender, 32 pixels per cycle at 125 MHz. It is built
 in IHP SG13G2 as a top level (`wcb_top`) around four identical hardened slices (`wcb_slice`), with 26 two-port
 SRAMs in all. The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
-[doc/interface.rst](doc/interface.rst) and the design review in [doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the hand-off in [doc/integration.rst](doc/integration.rst) and the design
+review in [doc/design_review.rst](doc/design_review.rst).
 
-![Placed top level](runs/img/wcb_top_place.png)
+![Routed top level, run r07](runs/img/wcb_top_route.png)
 
-State: trial netlist. Both levels are synthesized and placed at full size; nothing is routed and nothing is
-signed off.
+State: first full pass. Both levels are routed, filled and streamed to GDS from a clean checkout, and both have
+been through a whole `signoff run`; neither is signed off. RTL freeze is declared at commit e7da925 (the RTL of
+both levels, unchanged since): from here on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from run r04 (layout of commit c013c2b) and from the bench on commit fdfb9d1; the runs table is in
-[runs/runs.rst](runs/runs.rst). Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup
-uncertainty, after placement with ideal clocks: no clock tree, hold or routing yet.
+Figures are from run r07 (flow of commit 02b07d0, sign-off configurations of commit a68779a, RTL of commit
+e7da925); the runs table is in [runs/runs.rst](runs/runs.rst) and the record in
+[runs/r07-first-full-pass.rst](runs/r07-first-full-pass.rst). Slack is sign-off's, at the slow corner (1.08 V,
+125 C) for setup and the fast corner for hold, on its own extraction with 5% derates.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock | 8 ns | placed worst slack +0.342 ns (slice), +0.339 ns (top) | met at placement |
+| Core clock, slice | 8 ns | setup -1.863 ns (67 endpoints, index write nets detoured over the macros), hold +0.095 ns | **missed** |
+| Core clock, top | 8 ns | setup +0.236 ns, hold +0.059 ns on the top's paths; each slice's view gives a minimum period 2.24 ns over 8 ns | **missed through the slice** |
+| Flat timing, both levels | met | every bus meets (worst +0.38 ns, queue to feeder 1); worst -2.239 ns inside the slices | **missed inside the slices** |
+| Slice budgets in four contexts | met | 9 ports over the first budgets, worst `op_ready` -0.918 ns | **missed** |
 | Cover latency | at most 14 cycles | 11 cycles | met |
 | Texture latency | exactly 2 cycles | 2 cycles | met |
 | Throughput | at least 31.5 pixels per cycle | 31.86 | met |
-| Die area | at most 7 mm2 | 7.387 mm2 (3831.84 x 1927.80 um) | **missed** |
-| Aspect | about 2:1 | 1.99:1 | met |
-| Starting utilization | 62% slice, 64% top | 61.9% slice, 59.3% top | **missed at the top** |
+| Die area | at most 7 mm2 | 7.503 mm2 (3846.72 x 1950.48 um) | **missed** |
+| Aspect | about 2:1 | 1.97:1 | met |
+| Starting utilization | 62% slice, 64% top | 61.9% slice, 58.1% top | **missed at the top** |
 | Plain channels between slices | at most 30 um | 30.00 um | met |
-| Routing layers | slice to TopMetal1, top to TopMetal2 | as set | met |
-| Cells | about 24,000 per slice, 18,000 top | 26,368 and 12,559 synthesized | recorded |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 and 17 of 20 (one proved equivalent) | met |
-| Static IR drop | 2% slice, 1% top | not measured | open |
-| Hold, clock tree, routing, DRC, LVS | sign-off | not run | open |
+| Static IR drop | 3% over both levels (2% slice, 1% top) | 0.22% slice, 0.91% top, 1.13% together | met |
+| Grid current density | within the LEF's DC limits | worst segment at 30.4% of its limit | met |
+| TopMetal2 spacing | 5 um beside lines wider than 5 um | no line wider than 5 um | met |
+| DRC, LVS, antennas, routing | clean | clean at both levels | met |
+| Slew, load, fanout | within limits | slice: 2 detoured nets over slew and load; top: 21 hold buffers over fanout 8, `rst_n` without a port buffer | **missed** |
+| Coverage | 90% of lines and branches | 100% at both levels | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 | met |
+| Scan | every flop on a chain | 19,375 flops on 6 top chains (slices inside), lengths measured by shifting | met |
+| Cells | about 24,000 per slice, 18,000 top | 26,368 and 12,559 synthesized; 113,055 logic cells over all levels | recorded |
 
+Outline at RTL freeze, from the measured utilization: slice 866.88 x 1723.68 um (1.494 mm2) at 61.9%, top
+3846.72 x 1950.48 um (7.503 mm2) at 58.1%.
 
 ## What is closed and what is open
 
 Closed in this state of the design:
 
-- The specification, the interface manual and the review table, with the rules settled while building.
+- The specification, the interface manual, the integration notes and the review table, with the bus plan (each
+  bus's worst slack from flat routed timing) and the slice budgets with their derivation.
 - The reference model with its unit tests and vectors, and the two Murphi models (`make model`).
-- The RTL of both levels with all 26 SRAMs at full size, `LANES` = 8. The slice comes to 26,368 cells against
-  the estimate of 24,000, and 4 lanes would halve the throughput below the locked goal.
-- The testbench: twelve runs pass under `signoff run --only lock,design,bench` at both levels.
-- Constraints for both levels and both modes; synthesis, floorplan, power grid, scan swap and stitching, and
-  placement at both levels, with placed slack met at the slow corner. Both placed netlists prove equal to the RTL.
-- CI (`.ci/run`, which runs `make -k ci`).
+- The RTL of both levels with all 26 SRAMs at full size, `LANES` = 8, frozen at commit e7da925.
+- The testbench: twelve runs pass at both levels, with 100% line and branch coverage and no exclusion.
+- The flow through clock trees, routing, fill, GDS and the hand-off views at both levels (`make views gds`), with
+  no router violation at either level; DRC, LVS, antennas, grid and IR drop pass at both levels.
+- The project's own checks on the routed data: scan shift through every chain, the four-state netlist run, flat
+  timing, boundary timing, grid current, TopMetal2 spacing, utilization and channels, each seen to fail on a bad
+  input kept under `tests/cases/`.
+- CI through detailed routing at both levels, with coverage and mutants.
 
-Open, each with its figure in `signoff/pending` where a check fails:
+Open, each with its figure in `signoff/pending`:
 
-- The die is 7.387 mm2 against the 7 mm2 cap. The slice cells after scan swap take 455,000 um2 against the
-  400,000 um2 planned, so the four slices alone take 5.98 mm2; the fix has to come from the slice's area.
-- The top's utilization is 59.3% against 64%, from the free rows below the queue macros in the centre column.
-- Congestion at a trial global route: 14.9% of the slice and 16.7% of the top above 100%. Nothing is routed.
-- Mutant survivors: four (a pass-count change in the plan, two in the history, one in the plan) are not caught yet; two of them change no output for a reset of legal length, by reasoning, not by proof.
-- The pool guard G = 8 per bank rests on the RTL's derivation and the bench's pool run; the Murphi slice model uses
-  a different reservation scheme and did not confirm it at full size.
-- The SRAMs have no conflict handling: the slice relies on a read that meets a masked write to the same word on the
-  other port returning good data on the bits not written (forwarding covers the written pixel).
-- Not run yet: clock trees, hold, routing, GDS, hand-off views, a whole `signoff run`, coverage, gate-level and
-  scan shift simulation, IR drop and current density, flat timing and the slice budgets from the top's timing.
+- Slice timing: the macro column leaves a 150 um band for all north-south traffic, so the router detours the
+  index and fragment write nets over the macros, and the flow has no repair after routing yet (-1.863 ns at
+  sign-off, -2.240 ns in the flow, slew and load on two nets). This also fails the top's minimum period, flat
+  timing and the top's levels check. The cure is a slice floorplan with room for that traffic and a repair stage
+  after routing.
+- Slice budgets: 9 ports over the first budgets in flat routed timing. Budgets set from flat placed timing were
+  tried, but the slice synthesized against them did not pass global routing, so they wait on the slice floorplan.
+- The die is 7.503 mm2 against the 7 mm2 cap: the four slices alone take 5.98 mm2, because the slice cells after
+  scan swap take 455,000 um2 against the 400,000 um2 planned.
+- The top's utilization is 58.1% against 64%: the north strip is sized by the wires that cross it.
+- Top electrical: hold repair fans 21 buffers out to 11 loads, and `rst_n` has no port buffer.
+- Mutant survivors 12, 91 and 103 (history valid bits and the history gate during reset) change nothing at the
+  ports by reasoning, not by proof.
+- The pool guard G = 8 per bank rests on the RTL's derivation and the bench's pool run; the Murphi slice model
+  uses a different reservation scheme and did not confirm it at full size.
+- The SRAMs have no conflict handling: the slice relies on a read that meets a masked write to the same word on
+  the other port returning good data on the bits not written (forwarding covers the written pixel).
+- Not run: a repair or ECO after routing, shift-mode hold repair in the flow, the kit's extra DRC rules and metal
+  density. The flow has not yet been run through `make signoff` in one piece; its parts were run one by one in
+  run r07.
+- The SDC sets no clock-path transition limit, so clock slew is measured only by sign-off's slew check.
 
 
 ## Building and testing
@@ -71,10 +96,13 @@ named in [tools/README.rst](tools/README.rst), which also gives their versions a
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model unit tests, the bench under sign-off at both levels, mutants, synthesis and placement of both levels, the floorplan check, equivalence of the placed netlists and the early sign-off run on both placed layouts |
-| `make synth`, `make place`, `make picture` | single flow steps; `build/LEVEL/` keeps a database and a DEF after each stage |
+| `make ci` | the test command: model unit tests, bench, coverage and mutants under sign-off, the bad inputs of the physical checks, and the flow of both levels through routing, views and GDS, then the route gate, equivalence of the routed netlists, the floorplan check, the early sign-off runs and the scan shift and unknown-state simulations of the routed netlists |
+| `make signoff` | rebuilds both levels to GDS and views, runs `signoff run` on `wcb_slice` and then `wcb_top`, and then the project's own checks; outside CI |
+| `make synth`, `place`, `cts`, `route`, `final`, `gds`, `views` | flow steps; `build/LEVEL/` keeps a database and a DEF after each stage, and `build/LEVEL/views/` the hand-off views |
+| `make picture`, `make route-picture` | layout pictures of the placed and routed levels |
+| `make scan-shift`, `gate-x-check`, `flat-timing`, `boundary-timing`, `grid-current`, `tm2-spacing`, `check-floorplan`, `route-check` | the project's own checks (`GATE_STAGE=final` for the routed netlists) |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
-| `make bench` | `signoff run --only lock,design,bench` on `wcb_top` |
+| `make bench`, `make coverage`, `make mutants` | `signoff run --only` on the bench, coverage and mutants |
 
 `.ci/run` runs `make ci` on a clean checkout. `build/` is never committed.
 
@@ -83,12 +111,14 @@ named in [tools/README.rst](tools/README.rst), which also gives their versions a
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level testbench and `tb/pending` |
+| `tb/` | the top-level testbench and the netlist benches of the scan shift and unknown-state checks |
 | `model/` | the bit-exact reference model, its vector generator and the Murphi models |
 | `tests/cases/` | vectors and bad inputs written by the project |
+| `mk/` | make rules of the project's own netlist and physical checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow: a small Tcl library and setup, floorplan, grid, clock and ECO files per level |
 | `tools/` | everything that names the tools |
 | `signoff/` | sign-off configurations, the locked limits and `signoff/pending` |
+| `scripts/` | the project's own checks, the GDS merge, the layout pictures and the content stamps |
 | `runs/` | the runs table, one record per run that decided something, and the pictures |
-| `doc/` | specification, interface and review |
+| `doc/` | specification, interface, integration notes and review |
