@@ -52,7 +52,10 @@ that the AHB registers use. The rerun passes those four.
   PASS  lvs          11 of 11 items passed
   SIGNOFF FAIL wcb_top (not signed off): 27 passed; failed: slack, electrical, levels
 
-Each of these misses now stands in ``signoff/pending``, so the same layouts read OPEN, not FAIL.
+Each of these misses now stands in ``signoff/pending``. ``make signoff`` on the same build (nothing rebuilt, 20
+minutes) then gave ``SIGNOFF OPEN wcb_slice (not signed off): 27 passed; open: slack, electrical`` and ``SIGNOFF
+OPEN wcb_top (not signed off): 28 passed; open: slack, electrical, levels``, and ran the project's own checks with
+no miss beyond the listed ones.
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,9 @@ review in [doc/design_review.rst](doc/design_review.rst).
 ![Routed top level, run r07](runs/img/wcb_top_route.png)
 
 State: first full pass. Both levels are routed, filled and streamed to GDS from a clean checkout, and both have
-been through a whole `signoff run`; neither is signed off. RTL freeze is declared at commit e7da925 (the RTL of
+been through a whole `signoff run`: `make signoff` on run r07's build gives SIGNOFF OPEN at both levels, with every
+miss listed in `signoff/pending`, and the project's own checks pass or report only listed items. Neither level is
+signed off. RTL freeze is declared at commit e7da925 (the RTL of
 both levels, unchanged since): from here on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
@@ -83,8 +85,7 @@ Open, each with its figure in `signoff/pending`:
 - The SRAMs have no conflict handling: the slice relies on a read that meets a masked write to the same word on
   the other port returning good data on the bits not written (forwarding covers the written pixel).
 - Not run: a repair or ECO after routing, shift-mode hold repair in the flow, the kit's extra DRC rules and metal
-  density. The flow has not yet been run through `make signoff` in one piece; its parts were run one by one in
-  run r07.
+  density.
 - The SDC sets no clock-path transition limit, so clock slew is measured only by sign-off's slew check.
 
 
