@@ -101,5 +101,10 @@ worst grid segment at 30.4% of its DC limit. ``make tm2-spacing``: no TopMetal2 
 level. ``make equivalence-final``: both routed netlists equal to the RTL. ``make route-check`` and ``make
 check-floorplan``: no miss beyond the listed ones.
 
+A clean checkout of commit a68779a ran ``.ci/run`` (``make -k -j2 ci``, 8 threads) with an empty home folder in 73
+minutes and passed: the same routes (slice 0 router violations after three rip-up calls, top 0), both route gates
+with only the listed slice setup miss, both routed netlists equal to the RTL, and the scan shift and unknown-state
+runs of the routed netlists.
+
 Not run: a repair after routing, an ECO, shift-mode hold repair in the flow, the kit's extra DRC rules (not run
 at a release of this size either) and metal density, which a block needs only after fill.
