@@ -15,7 +15,7 @@ PHYSICAL_LEFS ?= $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   flat-timing-bad boundary-timing-bad grid-current-bad tm2-spacing-bad check-floorplan-top-bad
 
 physical: flat-timing boundary-timing grid-current tm2-spacing
-physical-bad: flat-timing-bad boundary-timing-bad grid-current-bad tm2-spacing-bad check-floorplan-top-bad
+physical-bad: flat-timing-bad boundary-timing-bad grid-current-bad tm2-spacing-bad check-floorplan-top-bad bus-plan-bad slice-budgets-bad pin-table-bad
 
 # inputs of the flat session
 # FLAT_SOURCE=placed times the placed levels with wires estimated from placement and ideal clocks, until the
@@ -111,3 +111,32 @@ check-floorplan-top-bad:
 	python3 scripts/check_floorplan.py --level wcb_top --def $(PHYSICAL_CASES)/floorplan_top_bad.def \
 	  --setup flow/wcb_top/setup.tcl --lef $(PHYSICAL_CASES)/floorplan_top_bad.lef \
 	  --expect-failure --expect-miss channels --expect-miss utilization
+
+# bus plan and slice budgets of the routed layouts, written into doc/generated for the documents to include
+BUS_DEF ?= $(BUILD)/wcb_top/final.def
+BUS_SLICE_DEF ?= $(BUILD)/wcb_slice/final.def
+GENERATED ?= doc/generated
+BUS_PLAN_CHECK := python3 scripts/bus_plan.py --def $(BUS_DEF) --slice-def $(BUS_SLICE_DEF) $(addprefix --lef ,$(PHYSICAL_LEFS))
+
+.PHONY: bus-plan bus-plan-bad slice-budgets slice-budgets-bad pin-table pin-table-bad
+
+bus-plan: $(FLAT_RESULTS)_slow.txt $(FLAT_RESULTS)_fast.txt
+	$(BUS_PLAN_CHECK) --slow $(FLAT_RESULTS)_slow.txt --fast $(FLAT_RESULTS)_fast.txt --run $(RUN) --out $(GENERATED)/bus_plan.rst
+
+bus-plan-bad:
+	$(BUS_PLAN_CHECK) --slow $(PHYSICAL_CASES)/flat_sections_missing_slow.txt \
+	  --fast $(PHYSICAL_CASES)/flat_sections_missing_fast.txt --run bad --expect-missing "bus texture"
+
+slice-budgets: $(FLAT_RESULTS)_slow.txt $(FLAT_RESULTS)_fast.txt
+	python3 scripts/slice_budgets.py --def $(BUS_DEF) $(addprefix --lef ,$(PHYSICAL_LEFS)) --slow $(FLAT_RESULTS)_slow.txt \
+	  --fast $(FLAT_RESULTS)_fast.txt --run $(RUN) --out $(GENERATED)/slice_budgets.rst
+
+slice-budgets-bad:
+	python3 scripts/slice_budgets.py --slow $(PHYSICAL_CASES)/flat_sections_missing_slow.txt \
+	  --fast $(PHYSICAL_CASES)/flat_sections_missing_fast.txt --run bad --expect-missing "ports of u_slice0"
+
+pin-table:
+	python3 scripts/pin_table.py --def $(BUS_DEF) --run $(RUN) --out $(GENERATED)/pins.rst
+
+pin-table-bad:
+	python3 scripts/pin_table.py --def $(PHYSICAL_CASES)/pins_texture_bad.def --run bad --expect-failure

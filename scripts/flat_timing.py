@@ -4,7 +4,7 @@ import argparse
 import pathlib
 import sys
 
-TOP_BUSES = ["span", "coverage", "take", "texture", "ahb"]
+TOP_BUSES = ["span", "coverage", "take", "texture", "ahb", "snapshot", "reset", "hresetn", "scan_en"]
 SLICE_BUSES = ["queue_to_feeder", "op", "result", "credit", "status"]
 
 

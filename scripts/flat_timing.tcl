@@ -133,6 +133,11 @@ lappend buses texture [list \
 lappend buses ahb [list \
   [list -from [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_burst* ahb_prot* ahb_wdata* ahb_ready}]] \
   [list -to [get_ports {ahb_readyout ahb_resp ahb_rdata*}]]]
+lappend buses snapshot [list \
+  [list -from [get_cells u_snapshot_cdc.hold_data*] -to [get_cells u_snapshot_cdc.captured_data*]] \
+  [list -from [get_cells u_clear_cdc.*] -through [get_pins u_slice*/stat_clear]]]
+lappend buses reset [list [list -from [get_ports rst_n]] [list -through [get_pins u_slice*/rst_n]]]
+lappend buses hresetn [list [list -from [get_ports hresetn]]]
 
 foreach {bus selections} $buses {
   puts $results "bus $bus setup [value [worst max $selections]] hold [value [worst min $selections]]"
@@ -318,7 +323,6 @@ foreach slice $slices {
     puts $results "port $slice $port $direction [join $times] [budget $port $direction max] [budget $port $direction min]"
   }
 }
-close $results
 
 # worst paths for the reader
 set report $::env(REPORT)
@@ -327,3 +331,25 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >>
 report_tns >> $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
+
+# scan enable
+# scan_en is held by case analysis in both modes, so neither mode times its tree. It is timed last, as in shift:
+# both clocks at 40 ns and the 10 ns budget of the other scan ports, with its case analysis lifted.
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name hclk -period 40.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set scan_enable {setup {} hold {}}
+foreach clock {clk hclk} {
+  set_input_delay -clock $clock -max 10.0 [get_ports scan_en]
+  set_input_delay -clock $clock -min 0.0 [get_ports scan_en]
+  set selection [list [list -from [get_ports scan_en] -to [all_registers -clock $clock]]]
+  dict lappend scan_enable setup [worst max $selection]
+  dict lappend scan_enable hold [worst min $selection]
+  report_checks -path_delay min_max -from [get_ports scan_en] -to [all_registers -clock $clock] >> $report
+}
+set found [dict map {side slacks} $scan_enable {lsearch -all -inline -not $slacks {}}]
+puts $results "bus scan_en setup [value [tcl::mathfunc::min {*}[dict get $found setup]]] hold [value [tcl::mathfunc::min {*}[dict get $found hold]]]"
+close $results
