@@ -1,4 +1,6 @@
 THREADS ?= 4
+# name of the run of record, written into the hand-off views and the generated tables
+RUN ?= unnamed
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 
@@ -9,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 include mk/gatesim.mk
 include mk/physical.mk
+include mk/views.mk
 -include model/model.mk
 
 # rtl and bench checks of the sign-off command, each in its own folder
