@@ -43,10 +43,10 @@ ci: ci-function ci-flow
 ci-function: check-model bench bench-slice coverage mutants physical-bad
 
 ci-flow: route-check equivalence-final check-floorplan early
-	$(MAKE) scan-shift gate-x-check GATE_STAGE=final
+	$(MAKE) scan-shift gate-x-check latency latency-bad GATE_STAGE=final
 
 # sign-off of record: both levels rebuilt to GDS and views, the command at each level, then the project's own checks
-SIGNOFF_OWN_CHECKS := route-check equivalence-final check-floorplan scan-shift gate-x-check physical
+SIGNOFF_OWN_CHECKS := route-check equivalence-final check-floorplan scan-shift gate-x-check latency physical
 
 signoff:
 	$(MAKE) views gds

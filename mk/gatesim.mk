@@ -70,3 +70,32 @@ scan-shift-bad: $(GATE_NETLIST_wcb_slice) $(GATE_NETLIST_wcb_top)
 gate-x-check-bad: $(GATE_NETLIST_wcb_slice) $(GATE_NETLIST_wcb_top)
 	@$(call expect_failure,slice_init_done_reset_cut,x_check,wcb_slice)
 	@$(call expect_failure,slice_init_done_reset_cut,x_check,wcb_top)
+
+# fixed latencies: the bench's latency run on the rtl and on the top's netlist with the slices' netlists inside
+LATENCY_RUNS = rtl netlist
+LATENCY_FILES_rtl = $(RTL_wcb_top)
+LATENCY_FILES_netlist = $(GATE_NETLIST_wcb_slice) $(GATE_NETLIST_wcb_top)
+
+.PHONY: latency latency-bad $(addprefix latency-,$(LATENCY_RUNS))
+
+latency: $(addprefix latency-,$(LATENCY_RUNS))
+
+$(addprefix latency-,$(LATENCY_RUNS)): latency-%:
+	@mkdir -p $(GATESIM)/latency
+	@{ $(call gate_sim,wcb_tb,tb,tb/wcb_tb_pkg.sv tb/wcb_tb.sv $(LATENCY_FILES_$*) +test=latency,$(GATESIM)/latency/$*.log) \
+	  && grep -q '^BENCH PASS' $(GATESIM)/latency/$*.log; } || { tail -20 $(GATESIM)/latency/$*.log; false; }
+	@sed -n 's/^FIGURE \(.*_latency_cycles\) \(.*\)/$* \1 \2/p' $(GATESIM)/latency/$*.log
+
+# a top netlist whose east texture register is cut off must fail the latency run
+latency-bad: $(GATE_NETLIST_wcb_top) $(GATE_NETLIST_wcb_slice)
+	@mkdir -p $(GATE_BAD)
+	@sed -f $(GATE_CASES)/top_texture_valid_tied.sed $(GATE_NETLIST_wcb_top) > $(GATE_BAD)/top_texture_valid_tied.v
+	@! cmp -s $(GATE_NETLIST_wcb_top) $(GATE_BAD)/top_texture_valid_tied.v || { echo "top_texture_valid_tied: the edit matches nothing"; false; }
+	@if $(MAKE) --no-print-directory latency-netlist GATESIM=$(GATE_BAD) GATE_NETLIST_wcb_top=$(GATE_BAD)/top_texture_valid_tied.v \
+	  > $(GATE_BAD)/top_texture_valid_tied.log 2>&1; then \
+	  echo "top_texture_valid_tied: the latency run passed a bad netlist"; false; \
+	elif grep -Eq "^$$(sed -n 's/^# expect: //p' $(GATE_CASES)/top_texture_valid_tied.sed)" $(GATE_BAD)/latency/netlist.log; then \
+	  echo "top_texture_valid_tied: failed as expected"; \
+	else \
+	  tail -20 $(GATE_BAD)/top_texture_valid_tied.log; echo "top_texture_valid_tied: failed without the expected report"; false; \
+	fi
