@@ -4,108 +4,51 @@ Integration notes
 
 ``wcb_top`` is handed to chip integration as one hardened block in IHP SG13G2. It contains four instances of the
 hardened slice ``wcb_slice`` (``u_slice0`` to ``u_slice3`` from west to east) and 26 two-port SRAM macros of the kit,
-and it runs on ``clk`` at 125 MHz and ``hclk`` at 50 MHz. The top floorplan of commit 5659724 gives a die of
-3846.72 x 1950.48 um (7.503 mm2). The block is not signed off. Its die is over the 7 mm2 cap, and the open items are
-listed at the end of these notes. The function of every port and register is in the interface manual, and the
+and it runs on ``clk`` at 125 MHz and ``hclk`` at 50 MHz. The figures in these notes are those of run r07, whose
+die is 3846.72 x 1950.48 um (7.503 mm2). The block is not signed off. Its die is over the 7 mm2 cap, and the other
+open items are listed at the end. The function of every port and register is in the interface manual, and the
 design, its clocks, resets and floorplan are in the specification.
 
-Hand-off views
-==============
+Pins
+====
 
-``make views`` builds the views of both levels from a checkout, each level under ``build/LEVEL/views/``. The slice's
-views are handed over too, because the top's netlist and parasitics stop at the slice's boundary, so a flat analysis
-of the block reads the slice's netlist and parasitics for each of its four instances.
+Every signal pin stands on the die edge. The span, AHB, clock, reset and scan pins are on the north edge, the
+coverage pins on the south edge under the columns of their coverage register bits, the texture inputs on the west
+edge and the texture outputs on the east edge. ``make pin-table`` writes the table below from the routed top.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 32 68
+.. include:: generated/pins.rst
 
-   * - File
-     - Content
-   * - ``LEVEL.gds``
-     - the routed and filled layout with the kit's cells and memories merged in, and at the top the slice's layout
-   * - ``LEVEL.lef``
-     - the abstract: outline, pins and obstructions over every layer that the level uses
-   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, memories
-       -55 C) corners
-   * - ``LEVEL.v``
-     - the routed netlist without fill cells
-   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
-     - the extracted parasitics of each corner
-   * - ``LEVEL.sdc``
-     - the functional-mode constraints as timed after routing
-
-Each Liberty file is written from the final layout and the parasitics of its corner, in a session with that corner
-alone, from the functional constraints without their driving cells. A model written with several corners loaded
-would take the slow clock-to-output at every corner, and a driving cell would add its delay to every arc. The
-extraction uses the platform's nominal rules, and the slow and fast parasitics scale its capacitance by 1.12 and
-0.88, as the sign-off does. The shift-mode constraints are those of the repository (``constraints/LEVEL/shift.sdc``).
-In the constraints every port delay counts from the mean clock arrival at the level's registers, so the written
-constraints refer each delay to the clock pin of the register whose arrival is nearest that mean.
-
-No set of views has yet been built from a layout that signs off.
-
-Pins and edges
-==============
+Texture bit i stands at the same height and on the same layer on both edges, valid at the bottom and bits 0 to 143
+upwards, with the valid pin and the odd bits on Metal3 and the even bits on Metal5. The texture return bus can
+therefore run straight through the chip's floorplan on either side of the block. ``make pin-table`` fails where a
+texture bit differs between the edges.
 
 The block uses every routing layer of the kit up to TopMetal2, and its TopMetal2 straps cross the whole die, so no
-chip wire may cross it. All signal pins stand on the die edge. Positions are pin centres from the die's south-west
-corner in the floorplan of commit 5659724, which the floorplan scripts re-derive when the netlists change.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 44 42
-
-   * - Edge
-     - Pins
-     - Place and layer
-   * - north
-     - ``scan_en``, ``scan_in[0]`` to ``scan_in[5]``, ``scan_mode``, ``scan_out[0]`` to ``scan_out[5]``, ``clk``,
-       ``rst_n``, ``span_data[0]`` to ``span_data[63]``, ``span_ready``, ``span_valid``, in that order from the west
-     - x = 1684.32 to 1917.60 um, 2.88 um apart, Metal4
-   * - north
-     - ``hclk``, ``hresetn``, then the ``ahb_`` pins in the order of their names
-     - x = 1926.24 to 2196.96 um, 2.88 um apart, Metal4
-   * - south
-     - ``cov_data[255:0]``, each below the column of its coverage register bit, bit 0 at the west
-     - x = 13.92 to 3823.20 um, Metal4
-   * - south
-     - ``cov_valid``, ``cov_ready``
-     - x = 1923.36 and 1926.24 um, Metal4
-   * - west
-     - ``tex_in_valid``, then ``tex_in_data[0]`` to ``tex_in_data[143]`` upwards
-     - y = 1869.00 to 1929.48 um, 0.42 um apart, valid and odd bits on Metal3, even bits on Metal5
-   * - east
-     - ``tex_out_valid``, then ``tex_out_data[0]`` to ``tex_out_data[143]`` upwards
-     - the same heights and layers as on the west edge
-   * - west and east
-     - ``VDD``, ``VSS``
-     - the ends of the TopMetal2 straps (section Power connection)
-
-Each texture bit stands at the same height on both edges, so the texture return bus can run straight through the
-chip's floorplan on either side of the block.
+chip wire may cross it.
 
 Power connection
 ================
 
 The block takes ``VDD`` and ``VSS`` at the ends of its TopMetal2 straps. The straps run west to east across the
-whole die, 4 um wide, a pair every 60 um, ``VSS`` at y = 23.78 um + 60k um and ``VDD`` 10 um above it (k = 0 to 32
-for ``VSS`` and 0 to 31 for ``VDD``). Each strap ends in a pin of 2 x 4 um on TopMetal2 at the west edge and another
-at the east edge, 66 pins of ``VSS`` and 64 of ``VDD``. Vias join the straps to the TopMetal1 straps of the top and
-of every slice, which carry the supply down to the cells and memories.
+whole die, 4 um wide, a pair every 60 um, with ``VSS`` first (pin centres from y = 23.78 um) and ``VDD`` 10 um above
+it. Each strap ends in a pin of 2 x 4 um on TopMetal2 at the west edge and another at the east edge, which gives 66
+pins of ``VSS`` and 64 of ``VDD``. Vias join the straps to the TopMetal1 straps of the top and of every slice, which
+carry the supply down to the cells and memories.
 
-The grid is sized for a supply at both ends of every strap. The block's static drop budget of 3% per rail (2% in
-the slice and 1% in the top) counts from these pins, so the chip must bring the nominal supply to them. The straps
-are 4 um wide, so the kit's rule TM2.bR, 5 um beside TopMetal2 lines wider than 5 um, does not arise inside the
-block.
+The grid is sized for a supply at both ends of every strap, and the chip must bring the nominal supply to every
+pin. The block's static drop budget of 3% per rail counts from these pins and is shared as 2% in the slice and 1% in
+the top, because the drops of the two levels add. Run r07 measured 0.22% in the slice and 0.91% in the top on the
+worst rail, 1.13% together on ``VDD`` and 1.01% on ``VSS``, and its worst grid segment carries 30.4% of the
+technology LEF's DC current limit. The straps are 4 um wide, so the kit's rule TM2.bR, 5 um beside TopMetal2 lines
+wider than 5 um, does not arise inside the block. A chip strap wider than 5 um that runs beside the block's edge
+pins for more than 50 um must keep 5 um from them.
 
-Clocks and resets
-=================
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 16 54
+   :widths: 12 12 12 64
 
    * - Pin
      - ``func``
@@ -114,39 +57,75 @@ Clocks and resets
    * - ``clk``
      - 8 ns
      - 40 ns
-     - core clock, whose insertion delay to the block's registers the Liberty models carry
+     - core clock
    * - ``hclk``
      - 20 ns
      - 40 ns
      - AHB clock, asynchronous to ``clk``, no phase relation needed
+
+Both clock trees are built inside the block, so each clock pin is one sink for the chip's tree. The block's Liberty
+models carry the insertion delay from each clock pin to the block's registers. In run r07 it is 2.33 to 2.78 ns
+for ``clk`` and 1.18 to 1.26 ns for ``hclk`` at the slow corner, and 0.96 to 1.13 ns and 0.49 to 0.52 ns at the fast
+corner, at the sharpest input slew.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Pin
+     - Minimum length
+     - Use
    * - ``rst_n``
-     - at least 60 ns
-     -
+     - 60 ns
      - core reset, asserted asynchronously and released inside the block through its own synchronizers
    * - ``hresetn``
-     - at least 1 ``hclk`` cycle
-     -
+     - 1 ``hclk`` cycle
      - AHB reset, which the system must release synchronously to ``hclk``
 
-Both clock trees are built inside the block, so each clock pin is one sink for the chip's tree. A build of the flow
-of commit a0ce5b3 (top floorplan of commit a188de0) put the sinks of the ``clk`` tree 0.99 to 2.57 ns behind the pin,
-the slices' clock pins being the earliest, and the ``hclk`` registers 1.41 to 1.43 ns behind it, on wires estimated
-after placement. The Liberty models of the routed block give the figures to use.
+Both clocks must run at their ``func`` periods during a reset. Each reset may be asserted alone. ``span_ready``
+stays 0 from the core reset until all four slices have cleared their index maps, 258 to 270 ``clk`` cycles after
+``rst_n`` is released. The AHB slave takes a transfer in the first ``hclk`` cycle after ``hresetn`` is released. The
+texture pass-through has no reset and keeps running through both resets. The specification's section Resets
+states what each reset does alone and the state of every port during it.
 
-``span_ready`` stays 0 from the core reset until all four slices have cleared their index maps, about 264 ``clk``
-cycles after ``rst_n`` is released. The texture pass-through has no reset and keeps running through both resets.
-The specification's section Resets states what each reset does alone and the state of every port during it.
+``rst_n`` is not timed to a clock. Inside the block it reaches every flop within 8 ns of the pin and its release is
+resampled, so the chip needs only to meet its minimum length.
 
-Scan ports and chains
-=====================
+Scan chains
+===========
 
-The block has six scan chains, from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 4 hold ``clk`` flops, chains 0 to
-3 each with one slice's chain inside it, and chain 5 holds the ``hclk`` flops. For a shift, ``scan_mode`` and
-``scan_en`` are held at 1, both reset pins are held at 1, and both clocks run at 40 ns. The longest chain has 4,678
-flops, so a load takes 187.1 us. The specification's section Modes, scan and clock gating gives every chain's
-length, measured by ``make scan-shift``. The SRAMs and the clock-gate latches are on no chain, and the memories'
-built-in test pins are tied off inside the block, so the chip has no test access to the SRAMs. In operation
-``scan_mode`` and ``scan_en`` must be held at 0.
+The block has six scan chains, from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 4 hold ``clk`` flops, chains 0
+to 3 each with one slice's chain inside it, and chain 5 holds the ``hclk`` flops. Run r07 measured these lengths by
+shifting through the routed netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Chain
+     - Clock
+     - Length
+   * - 0 to 3
+     - ``clk``
+     - 4,678, 4,582, 4,589 and 4,676 (3,320 of each in its slice)
+   * - 4
+     - ``clk``
+     - 543
+   * - 5
+     - ``hclk``
+     - 307
+
+To shift, hold ``scan_mode`` and both reset pins at 1, set ``scan_en`` to 1 and run both clocks at 40 ns. A load of
+the longest chain takes 4,678 cycles, 187.1 us. For a capture, ``scan_en`` falls for one clock edge with
+``scan_mode`` still at 1. ``scan_en`` must change no earlier than 2.5 ns after a ``clk`` or ``hclk`` edge at the
+block's pins and no later than 10 ns after it, the budget of the other scan ports. Its tree in run r07 reaches its
+first loads before the clock tree does and its last ones 9.4 ns after the pin (section Bus plan of the
+specification). The SRAMs and the
+clock-gate latches are on no chain, and the memories' built-in test pins are tied off inside the block, so the chip
+has no test access to the SRAMs. In operation ``scan_mode`` and ``scan_en`` must be held at 0.
 
 Port budgets
 ============
@@ -195,24 +174,20 @@ budgets assume that every input is driven by an ``sg13g2_buf_4`` or stronger and
 The block's share is the period less the 0.25 ns setup uncertainty and the outside share. Every span, coverage and
 texture signal is registered at the edge of the block, so its share holds the wire between the pin and its register
 and little else. ``hresetn`` has 10 ns on ``hclk`` in ``func``. The scan ports have 4.0 ns on ``clk`` (chains 0 to
-4) and 10 ns on ``hclk`` (chain 5) in ``func``, where they carry no function. ``rst_n`` is not timed to a clock.
-Inside the block it reaches every flop within 8 ns of the pin and its release is resampled, so the chip needs only to
-meet its minimum length.
+4) and 10 ns on ``hclk`` (chain 5) in ``func``, where they carry no function.
 
 Fixed latencies
 ===============
 
-Two latencies are fixed and are part of the block's interface with the chip.
-
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 24 16 60
 
    * - Latency
      - Cycles of ``clk``
      - Counted
    * - cover latency
-     - 11, bound 14
+     - 11, at most 14
      - from the edge at which a span is accepted to the edge at which the blender first samples ``cov_valid`` high
        with its beat
    * - texture latency
@@ -222,38 +197,110 @@ Two latencies are fixed and are part of the block's interface with the chip.
 
 The cover latency holds without contention, with ``cov_ready`` high and the block's queues empty. A stall of
 ``cov_ready`` or a full queue delays the beat and loses nothing. The texture latency holds in every cycle, through
-both resets. The testbench measured both on the RTL of commit e7da925 (``cover_latency_cycles`` 11 and
-``texture_latency_cycles`` 2). Neither has been measured on a netlist.
+both resets. ``make latency GATE_STAGE=final`` runs the testbench's latency case on the RTL and on the routed top
+netlist with the routed slice netlist in each of the four instances, and prints both figures of each. On the RTL
+of commit e7da925 and the routed netlists of run r07 it gave ``cover_latency_cycles`` 11 and
+``texture_latency_cycles`` 2 in both. The netlist runs without delays, so the figures count cycles only.
 
-Open items
-==========
+Timing views and corners
+========================
+
+``make views`` builds the views of both levels, each level under ``build/LEVEL/views/``. The slice's views are
+handed over too, because the top's netlist and parasitics stop at the slice's boundary, so a flat analysis of the
+block reads the slice's netlist and parasitics for each of its four instances.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - the routed and filled layout with the kit's cells and memories merged in, and at the top the slice's layout
+   * - ``LEVEL.lef``
+     - the abstract: outline, pins and obstructions over every layer that the level uses
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing models of the functional mode at each corner
+   * - ``LEVEL.v``
+     - the routed netlist without fill cells
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - the extracted parasitics of each corner
+   * - ``LEVEL.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of ``func`` and of ``shift`` as timed on the routed layout
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Corner
+     - Cells
+     - Memories and use
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C. Setup and hold.
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C. Power.
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C. Hold.
+
+Each view states the run and commit that made it. ``make views RUN=NAME`` writes ``made by run NAME at commit
+ID`` into every view that it builds, where ``ID`` is the output of ``git describe --always --dirty`` at the build.
+The note stands in a comment line of the LEF, netlist, SPEF and SDC files, in the ``comment`` attribute of each
+Liberty library and in the library name of each GDS file.
+
+Each Liberty file is written from the final layout and the parasitics of its corner, in a session with that corner
+alone, from the functional constraints without their driving cells. A model written with several corners loaded
+would take the slow clock-to-output at every corner, and a driving cell would add its delay to every arc. The
+extraction uses the platform's nominal rules, and the slow and fast parasitics scale its capacitance by 1.12 and
+0.88, as the sign-off does. In the constraints every port delay counts from the mean clock arrival at the level's
+registers, so the written constraints refer each delay to the clock pin of the register whose arrival is nearest
+that mean. No set of views has yet been built from a layout that signs off.
+
+Bus plan and slice budgets
+==========================
+
+The specification's section Bus plan gives each long bus of the block with its stations, layers, repeaters, slice
+pins and worst slack in flat timing of both routed levels, and its section Slice budgets gives each slice port's
+budget, its derivation from the top's placement and its margin in each of the four placed contexts. ``make
+bus-plan``, ``make slice-budgets`` and ``make pin-table`` renew these tables from the layouts and flat timing of a
+build, named by ``RUN``. No bus passes through a slice, so the slices have no feedthrough pins.
+
+Known limitations and open items
+================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
 
    * - Item
-     - State
+     - State in run r07
    * - die area
-     - 7.503 mm2 against the 7 mm2 cap (top floorplan of commit 5659724). The four slices alone take 5.98 mm2.
+     - 7.503 mm2 against the 7 mm2 cap. The four slices alone take 5.98 mm2, because the slice's cells after the
+       scan swap take 455,000 um2 against the 400,000 um2 planned.
    * - top utilization
-     - 58.1% against 64% (commit 5659724)
-   * - slice routing
-     - The slice's detailed route still leaves router violations (run r06: one short on Metal5 and -0.465 ns
-       of setup slack at sign-off), so no routed slice and no final views of either level are clean.
-   * - sign-off
-     - No whole sign-off run at either level: DRC, LVS, static IR drop, current density, the netlist testbench runs
-       and timing with extracted parasitics of the whole block are not yet judged.
+     - 58.1% against 64%. The north strip is sized by the wires that cross it, not by its cells.
+   * - slice timing
+     - setup -1.863 ns at the slow corner at sign-off (-2.239 ns in flat timing of both levels), on the index and
+       fragment write nets that the router detoured over the macros, with slew and load over their limits on the
+       same nets. The slice's timing view carries the miss, so the top's minimum period fails through each slice.
    * - slice budgets
-     - In flat placed timing, 38 slice ports in the four contexts are over the slice's budgets (worst
-       ``stat_clear``, 1.04 ns over), while the flat paths meet. The specification's section Slice budgets gives
-       each figure.
-   * - flat timing
-     - Flat timing of the routed levels (``make flat-timing``, ``make boundary-timing``) has run only on placed
-       data.
-   * - TopMetal2 spacing
-     - ``make tm2-spacing`` has not run on a final layout.
-   * - scan chain lengths
-     - measured on the placed netlists of run r04, not yet on the floorplan of commit 5659724
-   * - pin positions
-     - follow the floorplan, which is re-derived from the cell area at each run
+     - ``op_ready``, ``res_valid`` and ``res_credit`` are over their budgets in nine of their twelve contexts, worst
+       ``op_ready`` by 0.918 ns at ``u_slice0``. The paths themselves meet in flat timing.
+   * - top electrical
+     - hold repair fans 21 buffers out to 11 loads against 8, and ``rst_n`` reaches logic with no port buffer.
+   * - ``scan_en`` tree
+     - no mode times it, because both hold it by case analysis. Timed as in ``shift`` it misses hold by 2.50 ns,
+       so the chip must keep its edges 2.5 ns clear of the clock edges (section Scan chains).
+   * - SRAM read during write
+     - the slice relies on a read that meets a masked write to the same word on the other port returning good
+       data on the bits not written. The kit's documentation defines no such collision.
+   * - SRAM test
+     - the memories' built-in test pins are tied off, so the chip has no test access to them.
+   * - not run
+     - a repair or ECO after routing, shift-mode hold repair in the flow, the kit's extra DRC rules and metal
+       density. The constraints set no clock-path transition limit, so clock slew is judged only by sign-off's
+       slew check.
+   * - latency on delays
+     - the latency run on the netlists has no delays, and timing is judged by the timing checks alone.

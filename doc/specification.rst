@@ -323,7 +323,7 @@ Slice ports
 
 Op ports stand on the slice's north edge, and result and status ports on its south edge. Budgets are input or output
 delays on ``clk`` from the mean clock arrival at the slice's port registers. They are estimates from the top's
-floorplan, which the section Slice budgets derives and compares with flat timing of both placed levels.
+floorplan, which the section Slice budgets derives and compares with flat timing of both routed levels.
 
 .. list-table::
    :header-rows: 1
@@ -466,84 +466,23 @@ one that it feeds, and the logic on the top side, rounded up with room to spare.
      - 4.0 ns
      - 3.75 ns
 
-Flat timing of both placed levels at the slow corner with ideal clocks (the slice of run r04 and the top floorplan
-of commit a188de0) measured the top side of every port in the worst of the four contexts. For an input of the slice
-the figure is the latest arrival at the slice's own loads, and for an output 7.75 ns less the time that the top
-requires at the slice's driver, so the whole wire of a net that crosses the edge counts to the top. The figures are
-estimates, because the wires are estimated from the placement and the clocks are ideal.
+``make slice-budgets`` holds the top's timing at every port of the four slices to these budgets, from flat timing
+of both routed levels, and writes the table below, named by the run. For each port it also gives the top's share
+as estimated from the top's placement in the farthest of the four contexts, by the rule above without the logic,
+which the table marks where the port meets logic at the top's end. An input's margin is the budget less the
+latest arrival at the slice's own loads, and an output's is the budget less 7.75 ns plus the time that the top
+requires at the slice's driver, so the whole wire of a net that crosses the edge counts to the top.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 8 26 12 20
+.. include:: generated/slice_budgets.rst
 
-   * - Ports
-     - Dir
-     - Top side, worst context
-     - Budget
-     - Margin
-   * - ``op_*`` except ``op_ready``
-     - in
-     - 0.73 ns (``u_slice0``)
-     - 2.0 ns
-     - +1.27 ns
-   * - ``op_ready``
-     - out
-     - 3.12 ns (``u_slice0``)
-     - 3.0 ns
-     - -0.12 ns
-   * - ``res_data``
-     - out
-     - 1.41 ns (``u_slice1``)
-     - 2.5 ns
-     - +1.09 ns
-   * - ``res_valid``
-     - out
-     - 2.94 ns (``u_slice1``)
-     - 2.5 ns
-     - -0.44 ns
-   * - ``res_credit``
-     - in
-     - 1.57 ns (``u_slice0``)
-     - 2.0 ns
-     - +0.43 ns
-   * - ``stat_clamp``, ``stat_dry``
-     - out
-     - 4.90 ns (``stat_dry``, ``u_slice2``)
-     - 4.0 ns
-     - -0.90 ns
-   * - ``stat_held``
-     - out
-     - 2.50 ns (``u_slice3``)
-     - 4.0 ns
-     - +1.50 ns
-   * - ``stat_init_done``
-     - out
-     - 3.39 ns (``u_slice3``)
-     - 4.0 ns
-     - +0.61 ns
-   * - ``stat_clear``
-     - in
-     - 5.04 ns (``u_slice3``)
-     - 4.0 ns
-     - -1.04 ns
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 0.88 ns, 0.55 ns
-     - 4.0 ns
-     - +3.12 ns, +3.45 ns
-
-The flat paths themselves meet (placed worst slack +0.339 ns), but 38 ports over the four contexts are over their
-budgets. The estimates left out that the status counters run to the snapshot registers in the centre column, where
-the top adds the four slices' counts, and that ``res_valid`` also enables the collector's write and bypass.
-``op_ready`` misses its estimate by 0.12 ns.
-Budgets that cover the figures (``op_ready`` and ``res_valid`` 3.5 ns, ``stat_clamp``, ``stat_dry`` and
-``stat_held`` 6.0 ns, ``stat_clear`` 5.5 ns) were tried in commit aeb6f05. The slice synthesized against them came
-to 26,793 cells instead of 26,368, and its placement failed the global route with 33% of the die above 100%, while
-the slice built against the first budgets routes with a few violations left. The slice's routing hangs on the band
-of 150 um east of the macro column, which carries all its north-south traffic, so the first budgets stand (commit
-1fb8ed6). The misses are open, with the budgets that would remove them, until the slice's congestion is fixed.
-``make boundary-timing`` holds the top's timing at every port of the four slices to these budgets, from the flat
-timing of both levels.
+In run r07 three handshake ports are over their budgets, in nine of their twelve contexts. ``op_ready`` feeds the
+feeder's pop and head select (worst -0.92 ns at ``u_slice0``), ``res_valid`` enables the collector's write and
+bypass (-0.71 ns at ``u_slice0``), and ``res_credit`` comes from a collector register 830 um away (-0.21 ns at
+``u_slice0``). The flat paths themselves meet on every bus. Budgets that cover the placed figures (``op_ready`` and
+``res_valid`` 3.5 ns, ``stat_clamp``, ``stat_dry`` and ``stat_held`` 6.0 ns, ``stat_clear`` 5.5 ns) were tried in
+commit aeb6f05. The slice synthesized against them came to 26,793 cells instead of 26,368, and its placement failed
+the global route with 33% of the die above 100%, so the first budgets stand
+(commit 1fb8ed6). The misses are open until the top's side of the three handshakes is registered.
 
 Top level
 =========
@@ -1273,127 +1212,29 @@ repair steps after placement, after the clock tree and on the global route.
      - pins to the bus slave in the column, read data back to the pins
      - north edge, east of the column's middle
 
-Layers, repeaters and runs below are read from the routed top of layout K of run r05 (the top floorplan of commit
-5659724), whose detailed route has no violation. Each net is followed from the station's register or pin back
-through its repeaters to its driver, the layers are the shares of the routed wire of those nets, and a run is the
-distance between the two ends along x and y. The slacks are from flat timing of both routed levels of run r07
-(``make flat-timing``: the top's and the slice's routed netlists linked, each slice's parasitics read by instance,
-propagated clocks), setup at the slow corner and hold at the worse of the slow and fast corners. Run r07's top
-differs from layout K only in its slice views and repair, so its layers and runs are close to these but were not
-measured again.
+``make bus-plan`` measures every bus on the routed levels and writes the tables below, named by the run that
+built them (``RUN``). Each bus is followed from every load back through its repeaters and hold delays to its
+driver. Its stations are the registers and macros at either end, its layers are the shares of the routed wire of
+the nets passed, and its longest run is the distance from driver to load along x and y. The slacks are those of
+flat timing of both routed levels (``make flat-timing``: the top's and the slice's routed netlists linked, each
+slice's parasitics read by instance, propagated clocks), setup and hold at the slow and at the fast corner. Both
+modes hold ``scan_en`` by case analysis, so no mode times its tree. Flat timing therefore times it last, with the
+case analysis lifted and both clocks at 40 ns, as in ``shift``, and with the 10 ns budget of the other scan ports.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 17 27 14 12 15 15
+.. include:: generated/bus_plan.rst
 
-   * - Bus
-     - Layers, share of routed wire
-     - Repeaters in series, at most
-     - Longest run
-     - Setup slack
-     - Hold slack
-   * - span, pins to input register
-     - Metal2 46%, Metal3 33%, Metal4 20%
-     - 1
-     - 122 um
-     - +2.51 ns
-     - +0.01 ns
-   * - span, input register to queue macros
-     - Metal2 37%, Metal4 36%, Metal3 14%, Metal5 10%
-     - 3
-     - 1,649 um
-     - (with the above)
-     - (with the above)
-   * - queue to feeder 0, 1, 2, 3
-     - Metal5 36 to 51%, Metal3 36 to 40%, the rest Metal2 and Metal4
-     - 5, 4, 3, 5
-     - 1,688, 972, 782, 1,660 um
-     - +0.88, +0.38, +0.72, +0.56 ns
-     - +0.59, +0.15, +0.15, +0.34 ns
-   * - op, slices 0 to 3
-     - Metal3 and Metal5, 38 to 59% Metal3
-     - none
-     - 215 to 362 um
-     - +3.04 to +3.65 ns
-     - +0.32 to +0.37 ns
-   * - result, slices 0 to 3
-     - Metal2 to Metal5, 22 to 30% each
-     - 4
-     - 479 um
-     - +3.32 to +3.96 ns
-     - +0.14 to +0.30 ns
-   * - ``res_credit``, slices 0 to 3
-     - Metal3 55 to 87%, Metal5
-     - 1
-     - 55 to 1,030 um
-     - +1.91 to +2.80 ns
-     - +1.02 to +1.26 ns
-   * - status, slices 0 to 3
-     - Metal5 41 to 45%, Metal3 29 to 40%, Metal4, TopMetal2 up to 9%
-     - 5
-     - 652 to 1,633 um
-     - +2.93 to +3.96 ns
-     - +0.27 to +0.44 ns
-   * - ``stat_clear``
-     - Metal5 42%, Metal4 36%, TopMetal1 12%
-     - 9
-     - 3,279 um
-     - (with status)
-     - (with status)
-   * - coverage, collector heads to coverage registers
-     - Metal3 58%, Metal2 37%
-     - 3
-     - 8 um
-     - +1.35 ns
-     - +0.10 ns
-   * - coverage, registers to pins
-     - Metal3 57%, Metal2 26%, Metal4 18%
-     - 4
-     - 154 um
-     - (with the above)
-     - (with the above)
-   * - take
-     - not measured
-     - not measured
-     - not measured
-     - +1.00 ns
-     - +0.11 ns
-   * - texture, pins to west register
-     - Metal5 46%, Metal3 38%, Metal2 10%
-     - 5
-     - 262 um
-     - (with the run)
-     - (with the run)
-   * - texture, west to east register
-     - Metal5 56%, Metal3 36%, Metal4 4%, TopMetal2 4%
-     - 9 (531 on 145 wires)
-     - 3,736 um
-     - +0.87 ns
-     - +0.05 ns
-   * - texture, east register to pins
-     - Metal3 49%, Metal5 42%
-     - 3
-     - 286 um
-     - (with the run)
-     - (with the run)
-   * - AHB
-     - Metal4 and Metal2 mostly, then Metal3 and Metal5
-     - 6 in, 5 out
-     - 491 um in, 1,677 um out
-     - +2.66 ns
-     - +0.14 ns
+In run r07 the worst setup slack of a bus is that of the run from the queue to feeder 1 (+0.38 ns), and the texture
+run, about 3.7 mm of wire in one 8 ns cycle, keeps +0.87 ns. The worst hold slacks of the functional buses are those
+of the span input (+0.01 ns) and the texture run (+0.05 ns) at the fast corner. The run from the distributor to the
+far feeders starts from registers and decoded flags, so little logic stands before it. The merge's take signal
+starts from the collector heads and the skid register, never from ``cov_ready``. No functional bus calls for a
+station, so the cover latency stays at 11 cycles. Flat timing of run r07 fails inside the slices, not on a bus
+(-2.24 ns at the slow corner, the slice's own index write path in all four instances).
 
-Where a row says "with the above", flat timing reports the bus as one, and its slack covers both parts. The worst
-setup slack of the block's buses is the run from the queue to feeder 1 (+0.38 ns), and the texture run, about
-3.7 mm of wire in one 8 ns cycle, keeps +0.87 ns. The worst hold slacks are those of the span input (+0.01 ns) and
-the texture run (+0.05 ns) at the fast corner. The run from the distributor to the far feeders starts from
-registers and decoded flags, so little logic stands before it. The merge's take signal starts from the collector
-heads and the skid register, never from ``cov_ready``. No bus calls for a station, so the cover latency stays at
-11 cycles.
-
-Flat timing of run r07 fails inside the slices, not on a bus. Its worst setup slack, -2.24 ns at the slow corner
-(total -190 ns), is the slice's own index write path, the same in all four instances (run r07 in the runs). Hold
-is met everywhere, at +0.012 ns worst.
+The ``scan_en`` tree of run r07 misses hold by 2.50 ns. The repair steps built it as chains of up to 42 small
+buffers, so its latest load switches 9.4 ns after the pin and its earliest before the clock tree has reached the
+nearby flops. Its setup slack in ``shift`` is +18.39 ns. Until the tree is rebuilt, ``scan_en`` must change no
+earlier than 2.5 ns after a ``clk`` or ``hclk`` edge at the block's pins.
 
 Model checking
 ==============

@@ -99,9 +99,11 @@ named in [tools/README.rst](tools/README.rst), which also gives their versions a
 |---|---|
 | `make ci` | the test command: model unit tests, bench, coverage and mutants under sign-off, the bad inputs of the physical checks, and the flow of both levels through routing, views and GDS, then the route gate, equivalence of the routed netlists, the floorplan check, the early sign-off runs and the scan shift and unknown-state simulations of the routed netlists |
 | `make signoff` | rebuilds both levels to GDS and views, runs `signoff run` on `wcb_slice` and then `wcb_top`, and then the project's own checks; outside CI |
-| `make synth`, `place`, `cts`, `route`, `final`, `gds`, `views` | flow steps; `build/LEVEL/` keeps a database and a DEF after each stage, and `build/LEVEL/views/` the hand-off views |
+| `make synth`, `place`, `cts`, `route`, `final`, `gds`, `views` | flow steps; `build/LEVEL/` keeps a database and a DEF after each stage, and `build/LEVEL/views/` the hand-off views, each stating the run (`RUN=NAME`) and commit that made it |
 | `make picture`, `make route-picture` | layout pictures of the placed and routed levels |
 | `make scan-shift`, `gate-x-check`, `flat-timing`, `boundary-timing`, `grid-current`, `tm2-spacing`, `check-floorplan`, `route-check` | the project's own checks (`GATE_STAGE=final` for the routed netlists) |
+| `make bus-plan`, `slice-budgets`, `pin-table` | the bus plan, the slice budget table and the pin table of a routed build, written to `doc/generated/` for the documents, named by `RUN` |
+| `make latency` | the testbench's latency case on the RTL and on the routed netlists (`GATE_STAGE=final`), printing both fixed latencies of each |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make bench`, `make coverage`, `make mutants` | `signoff run --only` on the bench, coverage and mutants |
 
