@@ -1,5 +1,7 @@
 set level [lindex $argv 0]
 set threads 4
+set out build/$level
+set units 0
 set boxes {}
 set includes {}
 set sources {}
@@ -10,14 +12,15 @@ while {[llength $words]} {
     -threads {set words [lassign $words threads]}
     -blackbox {set words [lassign $words box]; lappend boxes $box}
     -include {set words [lassign $words folder]; lappend includes $folder}
+    -out {set words [lassign $words out]}
+    -units {set units 1}
     default {lappend sources $word}
   }
 }
 if {$level eq "" || ![llength $sources]} {
-  error "usage: gatesyn tools/synth.tcl LEVEL \[-threads N\] \[-blackbox MODULE\]... \[-include FOLDER\]... FILE..."
+  error "usage: gatesyn tools/synth.tcl LEVEL \[-threads N\] \[-out FOLDER\] \[-units\] \[-blackbox MODULE\]... \[-include FOLDER\]... FILE..."
 }
 
-set out build/$level
 file mkdir $out
 set_thread_count $threads
 
@@ -47,6 +50,12 @@ unset_dont_use sg13g2_slgcp_1
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# Every module is kept for the area table by unit. That netlist is a little larger than the flat one and
+# is never laid out.
+if {$units} {
+  set_keep_hierarchy -all
+}
 
 # sources
 foreach box $boxes {
@@ -105,5 +114,44 @@ dict for {name value} $counts {
 puts $channel "worst_slack_ns [format %.3f [worst_slack -max]]"
 puts $channel "total_negative_slack_ns [format %.3f [total_negative_slack -max]]"
 close $channel
+
+# area by unit, flops counted as their scan twins too
+if {$units} {
+  set twin_area {}
+  foreach {plain scan} {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2} {
+    dict set twin_area $plain [get_property [get_lib_cells $scan] area]
+  }
+  set table [dict create]
+  foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    set area [get_property $cell area]
+    if {$master in $boxes || $master in $macros || $area eq ""} {
+      continue
+    }
+    set name [get_full_name $cell]
+    set unit [expr {[string first / $name] < 0 ? $level : [lindex [split $name /] 0]}]
+    if {![dict exists $table $unit]} {
+      dict set table $unit {0 0 0.0 0.0 0.0}
+    }
+    lassign [dict get $table $unit] cells flops flop_area scan_area logic_area
+    incr cells
+    if {[dict exists $twin_area $master]} {
+      incr flops
+      set flop_area [expr {$flop_area + $area}]
+      set scan_area [expr {$scan_area + [dict get $twin_area $master]}]
+    } else {
+      set logic_area [expr {$logic_area + $area}]
+    }
+    dict set table $unit [list $cells $flops $flop_area $scan_area $logic_area]
+  }
+  set channel [open $out/units.tsv w]
+  puts $channel "unit\tcells\tflops\tflop_um2\tscan_flop_um2\tlogic_um2"
+  foreach unit [lsort -dictionary [dict keys $table]] {
+    lassign [dict get $table $unit] cells flops flop_area scan_area logic_area
+    puts $channel [format "%s\t%d\t%d\t%.1f\t%.1f\t%.1f" $unit $cells $flops $flop_area $scan_area $logic_area]
+  }
+  close $channel
+}
 
 write_netlist $out/synth.v

@@ -29,7 +29,7 @@ RTL_wcb_slice = $(call design_list,$(DESIGN_wcb_slice),files)
 INC_wcb_top = $(call design_list,$(DESIGN_wcb_top),inc)
 INC_wcb_slice = $(call design_list,$(DESIGN_wcb_slice),inc)
 
-.PHONY: synth equivalence equivalence-place equivalence-final FORCE
+.PHONY: synth synth-units equivalence equivalence-place equivalence-final FORCE
 
 # synthesis
 synth: build/wcb_slice/synth.v build/wcb_top/synth.v
@@ -43,6 +43,15 @@ build/%/synth.v: build/%/synth.stamp
 	  $(addprefix -include ,$(INC_$*)) $(RTL_$*) > build/$*/synth.log 2>&1 \
 	  || { tail -20 build/$*/synth.log; exit 1; }
 	@cat build/$*/synth.stat
+
+# area by unit, from a build that keeps every module
+synth-units: build/wcb_slice/units/units.tsv build/wcb_top/units/units.tsv
+
+build/%/units/units.tsv: build/%/synth.stamp
+	$(SYNTH) tools/synth.tcl $* -threads $(THREADS) -out build/$*/units -units $(addprefix -blackbox ,$(BLACKBOXES_$*)) \
+	  $(addprefix -include ,$(INC_$*)) $(RTL_$*) > build/$*/units.log 2>&1 \
+	  || { tail -20 build/$*/units.log; exit 1; }
+	@column -t $@
 
 # equivalence against the rtl
 equivalence: build/wcb_slice/eqcheck.log build/wcb_top/eqcheck.log
