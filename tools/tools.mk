@@ -13,6 +13,9 @@ EQCHECK := eqcheck
 # the router's extraction goes on over a short that it finds, so that a layout with an open router violation
 # still gets its views
 export EXTRACT_OPTIONS := -allow_connection_faults
+
+# the router's own repair of a routed layout, in place of the plain incremental round
+export ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
 EQCHECK_RUN := python3 tools/eqcheck.py --threads $(THREADS) --synthesis $(SYNTH) --checker $(EQCHECK)
 
 LEVELS := wcb_slice wcb_top
