@@ -88,3 +88,7 @@ max = 14
 figure = "bench_texture_latency_cycles"
 min = 2
 max = 2
+
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
