@@ -882,63 +882,120 @@ Utilization is the standard-cell area of the netlist that placement starts with 
 buffering, clock tree and repair) over the core area left by the macros and their keep-outs. The targets are 62% in
 the slices and 64% at the top. The floorplan scripts derive the outline from the synthesized cell area at each run,
 so the outline is re-derived whenever the netlist or the layout changes. The slice's figures below are those of run
-r04, and the slice floorplan has not changed since. The top's figures are those of the top floorplan of commit
+r08. The top's figures are those of the top floorplan of commit
 5659724 on the same netlists. Rows are 3.78 um high and sites 0.48 um wide, and the core keeps a margin of 4.80 um
 east and west and 3.78 um north and south.
 
 Slice outline
 -------------
 
-The six macros stand in a column against the slice's west core edge in facing pairs: index 0 over index 1, index 2
-over index 3, fragment 0 over fragment 1. The upper macro of a pair is R0 with its pins on its south edge and the
-lower one MX, so each pair shares one pin channel, where the read data is captured. The index pairs sit to the north,
-where ops enter, and the fragment pair to the south. The column is centred north to south, and the pipeline logic
-fills the band east of it and the areas north and south of it. Each macro keeps a 5 um halo, and a pin channel is 6
-rows (22.68 um) of cells between the halos, about 33 um between the macros.
+The slice's data flow sets its floorplan. An op enters at the north edge, and P0 to P2 plan it there. Each lane's
+P3 and P4 logic reads and writes one index macro, which holds the entries of two lanes, and reads and writes both
+fragment banks, because a lane's fragment can lie in either bank. Results leave at the south edge. The floorplan
+therefore gives each index macro a band of logic beside its pins, puts the fragment banks, which every lane uses,
+between the index macros, and leaves the north and south ends to the plan and the result logic.
 
-Every read capture flop of a macro (``rd_data[i]``) is fixed in the channel beside the macro's ``A_DOUT[i]`` pin
-before placement, and the read-pending flop beside ``A_REN``, so no logic stands between a macro and its capture.
-The scan swap keeps each flop's position. Every tied input has its own tie cell, because a shared tie net runs along
-the macros to more than a thousand pins.
+The six macros lie on their side in three columns, each a pair stacked north to south with its pins on a long
+edge. Index 0 over index 1 stands against the west core edge, turned R90 so that its pins face east. Index 2 over
+index 3 stands against the east core edge, turned R270 so that its pins face west. The fragment pair, also R270,
+stands between them with its pins facing west. Lanes 0 to 3 and the fragment ports fill the west band, between the
+west column and the fragment column, and lanes 4 to 7 fill the east band. Both bands run the full height of the
+macros, so a lane's logic stands beside the data pins of its own index macro, where bits 0 to 15 and 16 to 31 (its
+two lanes) lie along the macro's length, and its wires to the other bank cross the fragment column on Metal5. The
+columns are centred north to south. The west band takes 55% of the width left between the columns, because it
+also holds the fragment ports and the write selection of both banks. Each macro keeps a 5 um halo.
 
-The outline follows from the cell area as shown below for run r04.
+Every read capture flop of a macro (``rd_data[i]``) is fixed in the first free site column beside the macro's
+``A_DOUT[i]`` pin before placement, and the read-pending flop beside ``A_REN``, so no logic stands between a macro
+and its capture. The scan swap keeps each flop's origin, and the scan flop is wider, so a flop west of a macro is
+placed at the scan flop's width from the halo. Every tied input has its own tie cell, because a shared tie net runs
+along the macros to more than a thousand pins.
+
+The outline follows from the cell area as shown below for run r08.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Quantity
-     - Value in run r04
+     - Value in run r08
    * - cell area after the scan swap
      - 455,113 um2
    * - free area needed at 62%
      - 734,054 um2
-   * - keep-out area, each macro (width + 5 um) times its height with halos in whole rows
-     - 735,820 um2
+   * - keep-out area, each macro (its short side + 5 um) times its long side with halos in whole rows
+     - 718,369 um2
    * - core area, width for a 2:1 core, snapped to sites and rows
-     - 857.28 x 1716.12 um
+     - 852.00 x 1704.78 um
    * - slice outline
-     - 866.88 x 1723.68 um (1.494 mm2)
-   * - macro column with its channels
-     - 707.83 x 1118.88 um
-   * - logic east of the index macros, north and south of the column
-     - 149 um wide, about 299 um high each
-   * - utilization
-     - 61.9%
+     - 861.60 x 1712.34 um (1.475 mm2)
+   * - macro columns, west to east
+     - 136.97, 219.77 and 136.97 um wide, 1415.66 um high
+   * - logic bands between the columns
+     - 186.15 um (west) and 152.14 um (east)
+   * - logic north and south of the columns
+     - 852.00 x 144.56 um each
 
-The op pins stand on the north edge, centred over the index macros' address pins, followed to the east by
-``clk``, ``rst_n``, ``scan_en``, ``scan_mode`` and ``scan_in``. The result pins, the status pins (``stat_clamp``,
-``stat_dry``, ``stat_held``, ``stat_init_done`` and ``stat_clear``) and ``scan_out`` stand on the south edge at the
-centre, because the counters are kept beside the result register. Pins are 2.88 um apart on Metal4. Apart from
-``clk``, the north edge carries 44 signal pins and the south edge 112.
+The op pins stand on the north edge, centred over the west band, followed to the east by ``clk``, ``rst_n``,
+``scan_en``, ``scan_mode`` and ``scan_in``. The result pins, the status pins (``stat_clamp``, ``stat_dry``,
+``stat_held``, ``stat_init_done`` and ``stat_clear``) and ``scan_out`` stand on the south edge at the centre,
+because the counters are kept beside the result register. Pins are 2.88 um apart on Metal4. Apart from ``clk``,
+the north edge carries 44 signal pins and the south edge 112.
 
-The macros block Metal1 to Metal4, so the wires that cross the macro column run on Metal5 from west to east and on
-TopMetal1 from north to south. For that reason the slice's TopMetal1 power straps are 2.2 um wide, and its Metal5
-supply stripes over the macros stand 32 um apart (section Power plan). With these and the routing stage's layer
-adjustments (0.3 on Metal2 and Metal3, 0.15 above), a trial global route of the slice came to 6,196 tracks over the
-adjusted capacity, from 17,946 with 4 um straps and 16 um stripes (commit a0ce5b3). The slice's detailed route is
-still open. In run r06 it left one short on Metal5 and -0.465 ns of setup slack at sign-off, on nets detoured over
-the index macros.
+Track budget
+~~~~~~~~~~~~
+
+The macros block Metal1 to Metal4. Wires that run north to south use Metal2 and Metal4 in the bands and strips and
+TopMetal1 anywhere, and wires that cross a macro column from west to east use Metal5 over the macros. Metal5 carries
+no supply over the macros, because the macros' Metal4 supply pins, which run west to east once the macros are
+turned, are taken by the TopMetal1 straps that cross them (section Power plan). The table gives, for each cut
+across the slice, the nets whose pins lie on both sides of it on the placed layout of run r08
+(``make cut-wires``), against the tracks that the layers running across the cut give after the routing stage's
+adjustments (30% of Metal2 and Metal3, 15% above) and the TopMetal1 straps. A net is counted once per cut, so the
+count is an upper bound on the wires for a net that crosses on one layer. Most of the nets are not named by bus,
+because buffering renames them. The buses that name them are the macros' read data, write data, masks and
+addresses, which cross the bands and the fragment column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Cut
+     - Length (um)
+     - Nets
+     - Tracks
+     - Share
+   * - north strip to the macro rows, full width
+     - 861.6
+     - 309
+     - 3,054
+     - 10%
+   * - west band at the middle, lanes 0 to 3 and the fragment ports
+     - 196.1
+     - 603
+     - 695
+     - 87%
+   * - fragment column, west band to east band
+     - 1,415.7
+     - 913
+     - 2,939
+     - 31%
+   * - east band at the middle, lanes 4 to 7
+     - 162.1
+     - 370
+     - 574
+     - 64%
+   * - macro rows to the south strip, full width
+     - 861.6
+     - 707
+     - 3,054
+     - 23%
+
+The west band at the middle is the tightest cut, because the plan and the write selection of both banks meet
+there. The previous arrangement, a single column of the macros lying flat with the logic in a 149 um band beside
+it and in the areas north and south, gave every wire between the north and south ends that band alone. A trial
+global route of its placement (run r07) came to 5,643 tracks over the adjusted capacity with 15.8% of the die above
+what detailed routing can fill, against 87 tracks and 3.1% for this arrangement on the same netlist.
 
 Top outline
 -----------
@@ -1066,11 +1123,11 @@ holds the cells' pins and rails. The slice's standard cells take power from Meta
 TopMetal1 straps run north to south over the whole slice, 2.2 um wide, with VDD and VSS 3.28 um apart and a pair
 every 60 um, and are joined to the rails. TopMetal1 is also the north-south signal layer over the macros, so its
 straps are kept narrow. The top feeds them from its TopMetal2 straps at every crossing, 60 um apart, so their width
-adds little to the drop. Metal5 stripes cross each macro at right angles to its vertical Metal4 power pins
-(``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS), 2 um wide, with VDD and VSS 2 um apart and a pair every 32 um,
-and stay over the macros, so Metal5 remains a signal layer over the logic. Over the macros Metal5 also carries the
-pin channels' buses east, which is why the pairs stand 32 um apart. The stripes are joined to the TopMetal1 straps.
-The slice's power pins are its TopMetal1 straps.
+adds little to the drop. The macros lie on their side, so their Metal4 power pins (``VDD!`` and ``VDDARRAY!`` to
+VDD, ``VSS!`` to VSS) run west to east under the TopMetal1 straps, which are joined to them at every crossing. An
+index macro, 137 um wide, is crossed by at least two pairs and a fragment macro, 220 um wide, by at least three.
+Metal5 carries no supply in the slice and is left to the wires that cross the macro columns. The slice's power pins
+are its TopMetal1 straps.
 
 The top routes signals up to TopMetal2. Its own cells take power from Metal1 rails and from TopMetal1 straps 4 um
 wide, with VDD and VSS 6 um apart and a pair every 60 um. TopMetal2 straps run west to east across the whole die,

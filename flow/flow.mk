@@ -72,7 +72,7 @@ $(BUILD)/$(1)/6_cts.odb $(BUILD)/$(1)/6_cts.def &: $(BUILD)/$(1)/clock_tree.stam
 	$$(call layout_run,$(1),clock_tree,$(SDC_DIR)/$(1)/func.sdc,$(REPAIR_CORNERS))
 
 $(BUILD)/$(1)/global_route.stamp: $(BUILD)/$(1)/6_cts.odb $(SDC_DIR)/$(1)/func.sdc $(2) FORCE
-	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
+	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/$(1)/pre_route.tcl \
 	  flow/lib/global_route.tcl
 $(BUILD)/$(1)/7_groute.odb $(BUILD)/$(1)/7_groute.def &: $(BUILD)/$(1)/global_route.stamp
 	$$(call layout_run,$(1),global_route,$(SDC_DIR)/$(1)/func.sdc,$(REPAIR_CORNERS))
@@ -82,7 +82,13 @@ $(BUILD)/$(1)/detail_route.stamp: $(BUILD)/$(1)/7_groute.odb $(SDC_DIR)/$(1)/fun
 $(BUILD)/$(1)/8_route.odb $(BUILD)/$(1)/8_route.def &: $(BUILD)/$(1)/detail_route.stamp
 	$$(call layout_run,$(1),detail_route,$(SDC_DIR)/$(1)/func.sdc,$(REPAIR_CORNERS))
 
-$(BUILD)/$(1)/finish.stamp: $(BUILD)/$(1)/8_route.odb $(SDC_DIR)/$(1)/func.sdc $(2) FORCE
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/8_route.odb $(SDC_DIR)/$(1)/func.sdc $(SDC_DIR)/$(1)/shift.sdc $(2) FORCE
+	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
+	  flow/lib/eco.tcl $(ROUTED_REPAIR_HOOK)
+$(BUILD)/$(1)/9_eco.odb $(BUILD)/$(1)/9_eco.def &: $(BUILD)/$(1)/eco.stamp
+	$$(call layout_run,$(1),eco,$(SDC_DIR)/$(1)/func.sdc,$(REPAIR_CORNERS) SHIFT_SDC_FILE=$(SDC_DIR)/$(1)/shift.sdc)
+
+$(BUILD)/$(1)/finish.stamp: $(BUILD)/$(1)/9_eco.odb $(SDC_DIR)/$(1)/func.sdc $(2) FORCE
 	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/lib/finish.tcl
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.sdc \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/final_$(corner).spef) &: $(BUILD)/$(1)/finish.stamp
@@ -126,7 +132,7 @@ views-$(1): $(foreach view,$(1).gds $(1).lef $(1).v $(1).sdc $(foreach corner,$(
 
 # router violations and final slack against the open items
 route-check-$(1): $(BUILD)/$(1)/final.def
-	python3 scripts/route_gate.py --level $(1) --violations $(BUILD)/$(1)/8_route_drc.rpt \
+	python3 scripts/route_gate.py --level $(1) --violations $(BUILD)/$(1)/9_eco_drc.rpt \
 	  --timing $(BUILD)/$(1)/timing/final.rpt --pending signoff/pending
 
 $(IMAGES)/$(1)_place.png: $(BUILD)/$(1)/5_place.def scripts/layout_picture.py $(3)
@@ -176,12 +182,13 @@ $(BUILD)/wcb_slice/wcb_slice_%.lib: $(BUILD)/wcb_slice/$(ABSTRACT_STAGE).odb $(B
 	  > $(BUILD)/wcb_slice/timing_view_$*.log 2>&1 || { tail -20 $(BUILD)/wcb_slice/timing_view_$*.log; exit 1; }
 endif
 
-.PHONY: floorplan place picture route-picture trial-route check-floorplan check-floorplan-wcb_slice check-floorplan-wcb_top FORCE \
-  cts route final gds views views-wcb_slice views-wcb_top route-check route-check-wcb_slice route-check-wcb_top
+.PHONY: floorplan place picture route-picture trial-route cut-wires check-floorplan check-floorplan-wcb_slice check-floorplan-wcb_top FORCE \
+  cts route eco final gds views views-wcb_slice views-wcb_top route-check route-check-wcb_slice route-check-wcb_top
 floorplan: $(BUILD)/wcb_slice/1_floorplan.odb $(BUILD)/wcb_top/1_floorplan.odb
 place: $(BUILD)/wcb_slice/5_place.odb $(BUILD)/wcb_top/5_place.odb
 cts: $(BUILD)/wcb_slice/6_cts.odb $(BUILD)/wcb_top/6_cts.odb
 route: $(BUILD)/wcb_slice/8_route.odb $(BUILD)/wcb_top/8_route.odb
+eco: $(BUILD)/wcb_slice/9_eco.odb $(BUILD)/wcb_top/9_eco.odb
 final: $(BUILD)/wcb_slice/final.odb $(BUILD)/wcb_top/final.odb
 gds: $(BUILD)/wcb_slice/final.gds $(BUILD)/wcb_top/final.gds
 views: views-wcb_slice views-wcb_top
@@ -191,6 +198,12 @@ route-check: route-check-wcb_slice route-check-wcb_top
 picture: $(IMAGES)/wcb_slice_place.png $(IMAGES)/wcb_top_place.png
 route-picture: $(IMAGES)/wcb_slice_route.png $(IMAGES)/wcb_top_route.png
 trial-route: $(BUILD)/wcb_slice/trial_route.log $(BUILD)/wcb_top/trial_route.log
+
+# nets across the slice's cuts against the tracks there, on the placed slice
+cut-wires: $(BUILD)/wcb_slice/5_place.odb scripts/cut_wires.tcl
+	cd $(CURDIR) && LAYOUT_DB=$< $(PNR_RUN) scripts/cut_wires.tcl > $(BUILD)/wcb_slice/cut_wires.log 2>&1 \
+	  || { tail -20 $(BUILD)/wcb_slice/cut_wires.log; exit 1; }
+	@grep '^cut' $(BUILD)/wcb_slice/cut_wires.log
 check-floorplan: check-floorplan-wcb_slice check-floorplan-wcb_top
 	python3 scripts/check_floorplan.py --level wcb_slice --def tests/cases/floorplan_bad.def \
 	  --setup flow/wcb_slice/setup.tcl --expect-failure

@@ -9,7 +9,7 @@ commit a68779a) and the project's own checks.
    :width: 640
 
 The pictures are drawn by ``make route-picture`` (``scripts/layout_picture.py``): macros and slices blue, cells
-orange, gcells that the global route filled beyond capacity red, antenna diodes green.
+orange, gcells that the global route filled beyond capacity red (vertical layers) and green (horizontal layers).
 
 Slice. Global routing left 5,918 tracks over the adjusted capacity, every gcell edge with free tracks. The first
 detailed routing call ended with violations over index pairs 1 to 3, the antenna repair and a second call left 28,

@@ -113,3 +113,21 @@ failing test.
      - none
      - 0 (router), 0 (DRC deck)
      - die 3846.7 x 1950.5 um, 7.503 mm2, 25,482 cells
+   * - r08
+     - slice
+     - turned macros in three columns, routing and repair after routing, whole sign-off (private build)
+     - +0.045
+     - 0
+     - +0.085
+     - 130 tracks over, every edge with free tracks
+     - 0 (router), 0 (DRC deck)
+     - die 861.6 x 1712.3 um, 1.475 mm2
+   * - r09
+     - slice / top
+     - detailed placement, synthesis settings for area (private build, none taken)
+     - +0.314 / +0.328 placed
+     - 0
+     - not run
+     - 16.3% of the slice above 100% at a trial global route
+     - not run
+     - die 864.5 x 1716.1 um / 7.455 mm2

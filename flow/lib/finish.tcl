@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] kit.tcl]
-open_stage 8_route
+open_stage 9_eco
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -135,7 +135,12 @@ proc place_capture_registers {macro halo} {
   set along [expr {$side in {south north} ? 0 : 1}]
   foreach item [lsort -real -index $along $wanted] {
     lassign $item pin_x pin_y inst
-    lassign [master_size [[$inst getMaster] getName]] width height
+    # the scan twin is wider and keeps the flop's origin, so it is sized for
+    set master_name [[$inst getMaster] getName]
+    if {[dict exists $::scan_twin $master_name]} {
+      set master_name [dict get $::scan_twin $master_name]
+    }
+    lassign [master_size $master_name] width height
     switch $side {
       south {
         set y [expr {$core_y + floor(($bottom - $halo - $core_y) / $row_height) * $row_height - $row_height}]

@@ -7,7 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 adjust_routing_layers
 
 # level-specific work ahead of the route, such as diodes at block pins
-source $flow_dir/$design/eco.tcl
+source $flow_dir/$design/pre_route.tcl
 
 # The route stops on overflow, so detailed routing never starts from an overfull die.
 global_route -congestion_report_file $build/7_groute_congestion.rpt -verbose
@@ -24,8 +24,10 @@ repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # hold buffers can take more loads than the kit's fanout limit of 8
+# The last repair splits them again, which only adds delay on the hold paths.
 repair_design
 repair_timing -hold -hold_margin $hold_margin
+repair_design
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build/7_groute_congestion.rpt

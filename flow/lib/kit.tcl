@@ -165,6 +165,13 @@ set hold_margin 0.1
 set routed_setup_margin 0.1
 set routed_limit_margin 20
 
+# repair on the routed layout
+# Extraction already holds the wires, so setup and hold keep only a small margin. Slew and load keep some,
+# because sign-off extracts each corner on its own.
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
+set eco_limit_margin 15
+
 # antenna repair and fill
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10

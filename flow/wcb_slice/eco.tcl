@@ -1,1 +1,1 @@
-# nothing to add ahead of the global route
+# nothing to edit ahead of the routed repair

@@ -5,7 +5,7 @@ set utilization 0.62
 set aspect 2.0
 set core_margin {4.80 3.78}
 set macro_halo 5.0
-set pin_channel 32.0
+set west_band_share 0.55
 
 # pins and layers
 set pin_layers {north Metal4 south Metal4 west Metal3 east Metal3}

@@ -1,0 +1,1 @@
+# nothing to add ahead of the global route
