@@ -55,11 +55,11 @@ set feeder_bits [queue_bits u_feeder0]
 set feeder_rows [expr {2 * ([llength [queue_entries u_feeder0]] + 1)}]
 
 # centre column: queue macros turned on their side, pins towards the column logic
-# Rows are cut half a channel to either side of every block, which clears the plain channels and
-# keeps the queue macros' halo in the column. A lane without rows between the logic and slice 2 carries
-# the queue's buses and the bus interface's read path up and down the column.
+# Rows are cut half a channel to either side of every block, which clears the plain channels. The column
+# keeps wider gaps without rows beside slice 1 and, as a lane between the logic and slice 2, for the queue's
+# buses and the bus interface's read path, which run up and down the column.
 set side_halo [expr {$slice_channel / 2}]
-set column_width [snap [expr {3 * $side_halo + $queue_depth + $column_logic + $column_lane}] $site]
+set column_width [snap [expr {3 * $column_halo + $queue_depth + $column_logic + $column_lane}] $site]
 set row_width [expr {4 * $slice_width + 2 * $slice_channel + $column_width}]
 set core_width [expr {ceil($row_width / $site) * $site}]
 set band_height [expr {ceil(($slice_height + 2 * $slice_halo) / $row) * $row}]
@@ -136,7 +136,7 @@ foreach macro $queue_macros {
     lappend ordered $macro
   }
 }
-set column_x [expr {$margin_x + 2 * $slice_width + $slice_channel + $side_halo}]
+set column_x [expr {$margin_x + 2 * $slice_width + $slice_channel + $column_halo}]
 set top [expr {$margin_y + $south_height + $band_height - $slice_halo - $queue_gap}]
 foreach macro $ordered {
   set top [expr {$top - $queue_length}]
@@ -180,13 +180,15 @@ set south_bottom $margin_y
 set south_top [expr {$margin_y + $south_height}]
 set core_right [expr {$margin_x + $core_width}]
 
-# routing lane beside slice 2
-set lane_right [expr {$margin_x + 2 * $slice_width + $slice_channel + $column_width - $side_halo}]
-cut_row_span [expr {$lane_right - $column_lane}] $lane_right $south_top $north_bottom
+# the column's gaps and lane
+set slice1_right [expr {$margin_x + 2 * $slice_width + $slice_channel}]
+set lane_right [expr {$slice1_right + $column_width - $column_halo}]
+cut_row_span $slice1_right [expr {$slice1_right + $column_halo}] $south_top $north_bottom
+cut_row_span [expr {$lane_right - $column_lane}] [expr {$slice1_right + $column_width}] $south_top $north_bottom
 
 # read capture registers beside the queue macros
 foreach macro $queue_macros {
-  place_capture_registers $macro $side_halo
+  place_capture_registers $macro $column_halo
 }
 
 # north edge: span west of the column centre, bus interface east of it

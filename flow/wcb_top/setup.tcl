@@ -3,7 +3,8 @@ set hard_blocks {wcb_slice}
 # floorplan
 set utilization 0.64
 set core_margin {4.80 3.78}
-set slice_channel 30.0
+set slice_channel 10.0
+set column_halo 15.0
 set slice_halo 5.0
 set column_logic 30.0
 set column_lane 15.0
