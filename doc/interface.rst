@@ -31,7 +31,7 @@ Ports
      - 1
      - async
      - north
-     - core reset, active low, asserted asynchronously, released through ``wcb_reset_sync``
+     - core reset, active low, asserted asynchronously, released through three stages of ``wcb_reset_sync``
    * - ``hclk``
      - in
      - 1

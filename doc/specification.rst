@@ -405,8 +405,9 @@ floorplan, which the section Slice budgets derives and compares with flat timing
      - test ports, ``scan_out`` tied low in the RTL until stitching
      - ``scan_in``, ``scan_out`` 4.0 ns
 
-``rst_n`` is asserted without regard to the clock and released through two flops, so its path is bounded by an 8 ns
-maximum delay from the port instead of being timed to ``clk``, and its removal has no hold check.
+``rst_n`` is asserted without regard to the clock. In ``func`` it reaches only the two flops of the slice's own
+``wcb_reset_sync``, which release the slice's logic, so its path is bounded by an 8 ns maximum delay from the port
+instead of being timed to ``clk``, and its removal has no hold check.
 
 Slice budgets
 -------------

@@ -65,7 +65,7 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out]
 
 # reset
 set_input_delay 0.0 -clock clk [get_ports rst_n]
-# rst_n comes from the top's reset synchronizer and is asserted asynchronously, so its arrival is bounded instead of timed to the clock.
+# rst_n is asserted asynchronously and in this mode reaches only the two flops of the slice's own reset synchronizer, so its arrival is bounded instead of timed to the clock.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
-# Removal is settled at the top, where release is resampled by two flops.
+# Removal is not a timing path, because that synchronizer resamples the release with two flops.
 set_false_path -hold -from [get_ports rst_n]
