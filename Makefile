@@ -12,6 +12,7 @@ include flow/flow.mk
 include mk/gatesim.mk
 include mk/physical.mk
 include mk/views.mk
+include mk/proofs.mk
 -include model/model.mk
 
 # rtl and bench checks of the sign-off command, each in its own folder

@@ -1358,3 +1358,52 @@ in flight, collector entries and credit returns always add up to the collector d
 still be delivered from every state. It runs with feeders of 2, a one-entry input buffer, 3 slice stages, collectors
 of 2 and 4 quads per run. The span queue, the distributor's span checks, the skid register and op contents are left
 out, and cover and empty ops are one kind.
+
+Mutant proofs
+=============
+
+Three mutants of the sign-off mutant check survive every testbench run, because they cannot change the ports. Two
+change valid bits of the slice's index history, which the forwarding reads only together with the entry's written
+lanes. The third keeps the clock gate of history entry 2 closed during reset, where the asynchronous reset clears
+the entry's valid and written bits anyway and its group and result words are not read until the entry holds lanes.
+``make mutant-proofs`` proves each of them equal to the design at the slice's ports and macro pins with Yosys and
+yosys-smtbmc on z3, and ``make mutant-proof NUMBER=n`` finds the description of mutant n in the list of a sign-off
+run by its text, since the numbers move when the RTL changes.
+
+Each description names the RTL file, the line at which the sign-off run listed the mutant and the change. Both
+copies of the slice are flattened, and every flop is cut into its present state and its next state. A flop behind a
+clock gate takes the gate's enable or test enable as its clock enable, an asynchronous reset acts in the cycle in
+which it is asserted, and the macros are cut at their pins. Flops of the same name share one present state. The
+flops that the mutant may change keep a present state of their own in each copy and are tied by the invariants of
+the description. With ``scan_mode`` and ``scan_en`` held at 0, the checks show that a reset cycle from one state in
+both copies leads into the invariants, that from every state inside the invariants the ports, the macro input pins
+and the next states of the shared flops are equal and the invariants hold again, and that the invariants leave some
+state. Together these prove the mutant equal to the design from its first reset on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 42 12
+
+   * - Mutant
+     - Flops kept apart
+     - Invariants
+     - Result
+   * - valid bit of history entry 1 not reset
+     - valid bits of entries 1 to 3
+     - A valid bit differs only in an entry without written lanes.
+     - proved
+   * - valid bit of history entry 0 set in every clocked cycle without a push and kept on a push
+     - valid bits of entries 0 to 3
+     - As above. A later pass of an op follows its first pass, which set the design's valid bit. In the cycle after
+       reset no pass is in P4, and the lanes of the P3 and P4 registers are 0, because the slice's synchronizer
+       holds its logic in reset for at least two edges.
+     - proved
+   * - clock gate of history entry 2 closed during reset
+     - group and result words of entries 2 and 3
+     - These words differ only in an entry without written lanes. P2 and P4 take a lane from an entry only where
+       the entry holds it. Every entry is clear in the cycle after reset.
+     - proved
+   * - P2's held view takes entry 3 whatever its group (a mutant that the testbench catches)
+     - none
+     -
+     - not proved, as it must be

@@ -63,7 +63,9 @@ Closed in this state of the design:
 - The project's own checks on the routed data: scan shift through every chain, the four-state netlist run, flat
   timing, boundary timing, grid current, TopMetal2 spacing, utilization and channels, each seen to fail on a bad
   input kept under `tests/cases/`.
-- CI through detailed routing at both levels, with coverage and mutants.
+- CI through detailed routing at both levels, with coverage and mutants. The three mutants that survive the bench
+  (history valid bits and the history gate during reset) are proved equal to the design at the slice's ports and
+  macro pins (`make mutant-proofs`).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -78,8 +80,6 @@ Open, each with its figure in `signoff/pending`:
   scan swap take 455,000 um2 against the 400,000 um2 planned.
 - The top's utilization is 58.1% against 64%: the north strip is sized by the wires that cross it.
 - Top electrical: hold repair fans 21 buffers out to 11 loads, and `rst_n` has no port buffer.
-- Mutant survivors 12, 91 and 103 (history valid bits and the history gate during reset) change nothing at the
-  ports by reasoning, not by proof.
 - The pool guard G = 8 per bank rests on the RTL's derivation and the bench's pool run; the Murphi slice model
   uses a different reservation scheme and did not confirm it at full size.
 - The SRAMs have no conflict handling: the slice relies on a read that meets a masked write to the same word on
@@ -93,7 +93,8 @@ Open, each with its figure in `signoff/pending`:
 
 The project needs the `signoff` command (the sign-off of record: only its SIGNOFF PASS signs the design off), the
 IHP SG13G2 kit in `$PDK_ROOT`, Verilator, Python 3 and the synthesis, layout, simulation and equivalence tools
-named in [tools/README.rst](tools/README.rst), which also gives their versions and which tool runs each step.
+named in [tools/README.rst](tools/README.rst), which also gives their versions and which tool runs each step. The
+mutant proofs need Yosys with its `read_slang` frontend, yosys-smtbmc and z3.
 
 | Command | What it does |
 |---|---|
@@ -106,6 +107,7 @@ named in [tools/README.rst](tools/README.rst), which also gives their versions a
 | `make latency` | the testbench's latency case on the RTL and on the routed netlists (`GATE_STAGE=final`), printing both fixed latencies of each |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make bench`, `make coverage`, `make mutants` | `signoff run --only` on the bench, coverage and mutants |
+| `make mutant-proofs`, `make mutant-proof NUMBER=n` | the equivalence proofs of the surviving mutants and their bad input, or the proof of mutant n of a sign-off run's list (`MUTANT_LIST`) |
 
 `.ci/run` runs `make ci` on a clean checkout. `build/` is never committed.
 
