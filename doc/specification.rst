@@ -1304,22 +1304,23 @@ Slice pipeline model
 --------------------
 
 The slice model steps the pipeline one clock at a time through P0 to P4 with every table of the slice: the index and
-fragment memories, the free bitmaps, the reservations, the history of the last 4 ops, the fragment forwarding
-registers, the delayed frees and the in-order count. Passes hold P0 and P1, and no other stall exists. A read that
-meets a write to the same word at the same edge returns an undefined value, so any use of it that forwarding does not
-cover is reported. Each op is checked at P4 against a sequential reference of the same ops (the counts read and
-written, the split flag, the pool-dry decision and the clamp). The model also checks that every pointer has exactly
-one owner, that a split admitted at P4 always has a reserved pointer, that no pass reads or writes a bank twice,
-that ops leave P4 in order, that the pipeline keeps moving, and that the memories equal the reference whenever the
-pipeline is empty.
+fragment memories, the free bitmaps with their ready pointers and free counts, the reservations, the history of the
+last 4 ops, the fragment forwarding registers, the delayed frees and returns and the in-order count. It plans passes,
+bank choices and reservations as the sections Passes and bank choice and Reservations and frees state. Passes hold P0
+and P1, and no other stall exists. A read that meets a write to the same word at the same edge returns an undefined
+value, so any use of it that forwarding does not cover is reported. Each op is checked at P4 against a sequential
+reference of the same ops (the counts read and written, the split flag, the pool-dry decision and the clamp). The
+model also checks that every pointer has exactly one owner, that a split admitted at P4 always has a reserved
+pointer, that no pass reads or writes a bank twice, that ops leave P4 in order, that the pipeline keeps moving, and
+that the memories equal the reference whenever the pipeline is empty.
 
-It runs at 2 lanes, 4 groups, 2 samples per pixel, 2-bit counts, 1-bit deltas, 6 fragments per bank with G = 2 and
-C = 8, increments of +1 and runs of 3 ops. A spread too wide for the 1-bit delta is clamped to 1, because such a
+It runs at 2 lanes, 4 groups, 2 samples per pixel, 2-bit counts, 1-bit deltas, 18 fragments per bank with G = 8 and
+C = 20, increments of +1 and runs of 3 ops. A spread too wide for the 1-bit delta is clamped to 1, because such a
 delta cannot keep the parity. Four start states, in which most of a bank is held by pixels outside the model, make a
 full bank, the fallback, two-pass ops and a dry pool reachable within 3 ops. The model leaves out the two-entry input
 buffer, empty ops, the cover rules (it compares the counts a cover reads), the clamp and dry counters (it compares
-each op's events), the index clear after reset and increments other than +1. Runs of 4 ops explored 33 million states
-without an error but do not finish in five minutes.
+each op's events), the index clear after reset and increments other than +1. A run of 3 ops explores 2,830,123
+states in about 3.5 minutes on two threads.
 
 The model passes with the following rules, which the slice follows:
 
@@ -1327,12 +1328,10 @@ The model passes with the following rules, which the slice follows:
 * A pass reads only the pointer that the pixel holds after the passes that have left P4.
 * P2 sees the results of completed ops and completed passes only. The slice gives it the same view by letting an op
   take the newest history entry at its first pass and update it with each later pass.
-* P2 plans every outcome that the ops still in P3 and P4 may leave (a merge, a new split with their reservation, a
-  cover's clear).
-
-Two of the model's choices differ from the slice. The model reads every split pixel in an op's range, also under a
-full mask, where the slice needs no slot for a stencil with a full mask. The model reserves a pointer for every lane
-that may be uniform and has a partial mask, where the slice reserves at most one pointer per bank and pass.
+* A lane that a pass still in P3 or P4 holds in a slot gets a slot in that bank, and with a partial mask a
+  reservation, so that it can split again after a merge ahead.
+* A lane reserves only in the pass that gives it its slot, from the pointers ready in that P2 cycle.
+* A returned reservation becomes ready again 3 cycles after its P4, as a freed pointer does.
 
 Three variants of the models must fail, and do: the history aged by cycle (an undefined index read is used at P4),
 G = 1 (an admitted split finds no reserved pointer) and credits spent at P4 (a result leaves P4 without a credit).
@@ -1340,12 +1339,12 @@ The slice model found four cases, each of which the testbench replays at full si
 runs: history across a two-pass op, reading a split made by an op still in P4, a cover ahead that frees a pointer in
 the bank read next, and the pool at C - 1 with split, merge and split again.
 
-The guard is still open. With the model's reservation scheme, G = 1 fails and G = 2 passes every run of 3 ops at 2
-lanes, but the count of pointers that scheme can hold outside the in-order count grows with the lanes and exceeds 16
-per bank at 8 lanes. The slice's own scheme, one reservation per bank and pass, gives G = 8 by the derivation in the
-section Pool capacity and guard. The model does not implement that scheme, so G = 8 at full size rests on that
-derivation and on the testbench's ``pool`` run (a pool filled to C, frees and splits back to back, and new splits
-sent to a full bank), not on model checking.
+The model runs at G = 8, the guard that the section Pool capacity and guard derives, and passes. Because its
+reservation scheme is the slice's, the derivation gives the same value at its size. G = 1 fails, as stated above,
+but G = 2, 4 and 7 pass every run of 3 ops as well. Runs of 3 ops at 2 lanes do not put enough passes in flight to
+fill every term of the derivation at once, so the model shows that G = 8 is enough but not that it is the smallest
+guard. That rests on the derivation alone, and the testbench's ``pool`` run covers a pool filled to C, frees and
+splits back to back, and new splits sent to a full bank.
 
 Top flow model
 --------------

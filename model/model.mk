@@ -35,7 +35,7 @@ $(MODEL_OUT)/history_by_cycle.m: model/wcb_slice_pipe.m
 
 $(MODEL_OUT)/guard_1.m: model/wcb_slice_pipe.m
 	mkdir -p $(MODEL_OUT)
-	sed 's/^  GUARD: 2;/  GUARD: 1;/' $< > $@
+	sed 's/^  GUARD: 8;/  GUARD: 1;/' $< > $@
 	grep -q "GUARD: 1;" $@
 
 $(MODEL_OUT)/credit_at_p4.m: model/wcb_top_flow.m

@@ -7,8 +7,8 @@ const
   DELTA_MAX: 1;
   INCREMENT: 1;
   FULL_MASK: 3;
-  BANK_SIZE: 6;
-  GUARD: 2;
+  BANK_SIZE: 18;
+  GUARD: 8;
   CAPACITY: 2 * BANK_SIZE - 2 * GUARD;
   HISTORY_DEPTH: 4;
   WINDOW: 2;
@@ -52,9 +52,17 @@ type
   end;
 
   plan_t: record
-    passes: pass_t;
-    pass_of: array [lane_t] of pass_t;
-    reserved: array [lane_t] of pointer_t;
+    candidate: array [lane_t] of array [bank_t] of boolean;
+    reserve: array [lane_t] of boolean;
+    prefer: array [lane_t] of bank_t;
+    remaining: array [lane_t] of boolean;
+  end;
+
+  port_t: record
+    valid: boolean;
+    lane: lane_t;
+    reserved: boolean;
+    pointer: pointer_t;
   end;
 
   stage_t: record
@@ -62,7 +70,11 @@ type
     op: op_t;
     index: array [lane_t] of entry_t;
     plan: plan_t;
+    planned: boolean;
     pass: pass_t;
+    last: boolean;
+    lanes: array [lane_t] of boolean;
+    port: array [bank_t] of port_t;
     read_pointer: array [lane_t] of pointer_t;
     read_data: array [lane_t] of fragment_t;
   end;
@@ -87,6 +99,7 @@ type
   end;
 
   expect_t: record
+    before: pixel_t;
     pixel: pixel_t;
     refused: boolean;
     clamped: boolean;
@@ -116,6 +129,12 @@ var
   fragment_memory: array [pointer_t] of fragment_t;
   free: array [pointer_t] of boolean;
   wait: array [pointer_t] of 0..FREE_DELAY;
+  free_count: array [bank_t] of 0..BANK_SIZE;
+  released_seen: array [bank_t] of 0..2;
+  take_seen: array [bank_t] of boolean;
+  more_free1: boolean;
+  more_free1_after0: boolean;
+  more_free1_after1: boolean;
   reserved: array [pointer_t] of boolean;
   background: array [pointer_t] of boolean;
   stage: array [0..4] of stage_t;
@@ -250,6 +269,7 @@ begin
   for l: lane_t do
     if in_range(op, l) then
       p := truth[op.group][l];
+      expect[l].before := p;
       expect[l].seen := samples_of(p);
       expect[l].refused := false;
       expect[l].clamped := false;
@@ -441,64 +461,89 @@ var e: entry_t;
     clamped: boolean;
     refused: boolean;
     used: boolean;
+    has_reservation: boolean;
+    reservation: pointer_t;
     pointer: pointer_t;
+    zeros: fragment_t;
 begin
   alias s4: stage[4] do
   alias x: current.expect[l] do
     e := lookup(s4.op.group, l, 4);
-    p := pixel_of(e, l);
-    updated := samples_of(p);
-    assert forall s: sample_t do updated[s] = x.seen[s] end "pixel read does not match the reference";
     clamped := false;
     refused := false;
     used := false;
+    has_reservation := false;
+    undefine reservation;
     undefine pointer;
-    if s4.op.kind = cover_op then
-      if e.split then
-        pending.release[e.pointer] := true;
-        current.frees := current.frees + 1;
+    for b: bank_t do
+      if s4.port[b].valid then
+        if s4.port[b].lane = l & s4.port[b].reserved then
+          assert !has_reservation "two reservations for one pixel";
+          has_reservation := true;
+          reservation := s4.port[b].pointer;
+        endif;
       endif;
-      undefine next;
-      next.split := false;
-      next.base := 0;
+    end;
+    if s4.op.kind = stencil_op & !partial(s4.op, l) & e.split then
+      -- a full mask moves only the base, so the fragment is neither read nor written
+      assert x.before.split & e.value = x.before.base "pixel read does not match the reference";
+      next := x.before;
+      next.base := (x.before.base + INCREMENT) % COUNT_LEVELS;
+      pointer := e.pointer;
     else
-      for s: sample_t do
-        if masked(s4.op.mask[l], s) then
-          updated[s] := (updated[s] + INCREMENT) % COUNT_LEVELS;
-        endif;
-      end;
-      if !e.split & partial(s4.op, l) & !current.admitted[l] then
-        next := majority(s4.op, l, p);
-        refused := true;
-      elsif !e.split & partial(s4.op, l) then
-        rebase(updated, next, clamped);
-        if isundefined(s4.plan.reserved[l]) then
-          error "admitted split has no reserved pointer";
-        endif;
-        pointer := s4.plan.reserved[l];
-        used := true;
-        reserved[pointer] := false;
-        current.splits := current.splits + 1;
-        write_fragment(pending, pointer, next.delta);
-      elsif !e.split then
-        next := p;
-        next.base := updated[0];
-      else
-        rebase(updated, next, clamped);
-        pointer := e.pointer;
-        if !next.split then
-          pending.release[pointer] := true;
+      p := pixel_of(e, l);
+      updated := samples_of(p);
+      assert forall s: sample_t do updated[s] = x.seen[s] end "pixel read does not match the reference";
+      if s4.op.kind = cover_op then
+        if e.split then
+          pending.release[e.pointer] := true;
           current.frees := current.frees + 1;
-        elsif partial(s4.op, l) then
+        endif;
+        undefine next;
+        next.split := false;
+        next.base := 0;
+      else
+        for s: sample_t do
+          if masked(s4.op.mask[l], s) then
+            updated[s] := (updated[s] + INCREMENT) % COUNT_LEVELS;
+          endif;
+        end;
+        if !e.split & partial(s4.op, l) & !current.admitted[l] then
+          next := majority(s4.op, l, p);
+          refused := true;
+        elsif !e.split & partial(s4.op, l) then
+          rebase(updated, next, clamped);
+          if !has_reservation then
+            error "admitted split has no reserved pointer";
+          endif;
+          pointer := reservation;
+          used := true;
+          reserved[pointer] := false;
+          current.splits := current.splits + 1;
           write_fragment(pending, pointer, next.delta);
+        elsif !e.split then
+          next := p;
+          next.base := updated[0];
         else
-          assert forall s: sample_t do next.delta[s] = p.delta[s] end "full mask changed the deltas";
+          rebase(updated, next, clamped);
+          pointer := e.pointer;
+          if !next.split then
+            -- the merged pixel still writes its zero deltas into the pointer that it frees
+            for s: sample_t do
+              zeros[s] := 0;
+            end;
+            write_fragment(pending, pointer, zeros);
+            pending.release[pointer] := true;
+            current.frees := current.frees + 1;
+          else
+            write_fragment(pending, pointer, next.delta);
+          endif;
         endif;
       endif;
     endif;
-    if !isundefined(s4.plan.reserved[l]) & !used then
-      reserved[s4.plan.reserved[l]] := false;
-      pending.restore[s4.plan.reserved[l]] := true;
+    if has_reservation & !used then
+      reserved[reservation] := false;
+      pending.restore[reservation] := true;
     endif;
     assert same_pixel(next, x.pixel) "count differs from the reference";
     assert refused = x.refused "pool-dry decision differs from the reference";
@@ -518,13 +563,11 @@ begin
       start_op(pending);
     endif;
     for l: lane_t do
-      if in_range(s4.op, l) then
-        if s4.plan.pass_of[l] = s4.pass then
-          retire_lane(pending, l);
-        endif;
+      if s4.lanes[l] then
+        retire_lane(pending, l);
       endif;
     end;
-    if s4.pass = s4.plan.passes then
+    if s4.last then
       held := held + current.splits - current.frees;
       pending.retire := true;
       retired := retired + 1;
@@ -532,195 +575,249 @@ begin
   end;
 end;
 
--- fragment plan, reservations and passes at P2
-procedure apply_ahead(op: op_t; plan: plan_t; g: group_t; var may_uniform: array [lane_t] of boolean; var may_hold: array [lane_t] of array [pointer_t] of boolean);
-begin
-  if op.group = g then
-    for l: lane_t do
-      if in_range(op, l) then
-        if op.kind = cover_op then
-          may_uniform[l] := true;
-          for p: pointer_t do
-            may_hold[l][p] := false;
-          end;
-        elsif partial(op, l) then
-          if may_uniform[l] & !isundefined(plan.reserved[l]) then
-            may_hold[l][plan.reserved[l]] := true;
-          endif;
-          if exists p: pointer_t do may_hold[l][p] end then
-            may_uniform[l] := true;
-          endif;
-        endif;
-      endif;
-    end;
-  endif;
-end;
-
--- what each pixel may hold once the ops still in P3 and P4 have finished
-procedure possible_states(var may_uniform: array [lane_t] of boolean; var may_hold: array [lane_t] of array [pointer_t] of boolean);
+-- bank plan of an op, made in its first P2 cycle from the view after the passes that have left P4
+procedure plan_op();
 var e: entry_t;
-begin
-  alias g: stage[2].op.group do
-    for l: lane_t do
-      e := lookup(g, l, 2);
-      may_uniform[l] := !e.split;
-      for p: pointer_t do
-        may_hold[l][p] := false;
-      end;
-      if e.split then
-        may_hold[l][e.pointer] := true;
-      endif;
-    end;
-    for k := 4 to 3 by -1 do
-      if stage[k].valid then
-        if stage[k].op.serial != stage[2].op.serial then
-          apply_ahead(stage[k].op, stage[k].plan, g, may_uniform, may_hold);
-        endif;
-      endif;
-    end;
-  end;
-end;
-
-procedure make_plan();
-var may_uniform: array [lane_t] of boolean;
-    may_hold: array [lane_t] of array [pointer_t] of boolean;
-    may_read: array [lane_t] of array [bank_t] of boolean;
-    may_write: array [lane_t] of array [bank_t] of boolean;
     count: array [bank_t] of 0..LANES;
-    choice: bank_t;
-    found: boolean;
-    clash: boolean;
-    passes: pass_t;
+    split: array [lane_t] of boolean;
+    pending: array [lane_t] of boolean;
+    edge: boolean;
+    first_choice: bank_t;
+    second_choice: bank_t;
+    seen: boolean;
 begin
   alias s2: stage[2] do
   alias g: stage[2].op.group do
-    possible_states(may_uniform, may_hold);
-
     undefine s2.plan;
+    for b: bank_t do
+      count[b] := 0;
+    end;
     for l: lane_t do
+      e := lookup(g, l, 2);
+      split[l] := e.split;
       for b: bank_t do
-        may_read[l][b] := false;
-        may_write[l][b] := false;
+        s2.plan.candidate[l][b] := false;
+        for k := 3 to 4 do
+          if stage[k].valid then
+            if stage[k].op.group = g & stage[k].port[b].valid then
+              if stage[k].port[b].lane = l then
+                s2.plan.candidate[l][b] := true;
+              endif;
+            endif;
+          endif;
+        end;
       end;
-      if in_range(s2.op, l) then
-        for p: pointer_t do
-          if may_hold[l][p] then
-            may_read[l][bank_of(p)] := true;
-            if partial(s2.op, l) then
-              may_write[l][bank_of(p)] := true;
-            endif;
-          endif;
-        end;
+      pending[l] := s2.plan.candidate[l][0] | s2.plan.candidate[l][1];
+      if e.split then
+        count[bank_of(e.pointer)] := count[bank_of(e.pointer)] + 1;
+        s2.plan.candidate[l][bank_of(e.pointer)] := true;
       endif;
     end;
 
-    -- reservations in lane order
+    -- bank for a new split, fewer split pixels of the group first, then more free pointers
+    if count[1] >= count[0] + 2 then
+      first_choice := 0;
+      second_choice := 0;
+    elsif count[1] = count[0] + 1 then
+      first_choice := 0;
+      second_choice := more_free1_after0 ? 1 : 0;
+    elsif count[1] = count[0] then
+      first_choice := more_free1 ? 1 : 0;
+      second_choice := more_free1 ? 0 : 1;
+    elsif count[0] = count[1] + 1 then
+      first_choice := 1;
+      second_choice := more_free1_after1 ? 1 : 0;
+    else
+      first_choice := 1;
+      second_choice := 1;
+    endif;
+
+    seen := false;
     for l: lane_t do
-      if in_range(s2.op, l) & partial(s2.op, l) & may_uniform[l] then
-        for b: bank_t do
-          count[b] := 0;
-        end;
-        for m: lane_t do
-          if m != l then
-            for b: bank_t do
-              if exists p: pointer_t do may_hold[m][p] & bank_of(p) = b end then
-                count[b] := count[b] + 1;
-              elsif m < l & !isundefined(s2.plan.reserved[m]) then
-                if bank_of(s2.plan.reserved[m]) = b then
-                  count[b] := count[b] + 1;
-                endif;
-              endif;
-            end;
-          endif;
-        end;
-        if count[0] != count[1] then
-          choice := count[0] < count[1] ? 0 : 1;
+      edge := in_range(s2.op, l) & partial(s2.op, l);
+      s2.plan.remaining[l] := edge | (s2.op.kind = cover_op & in_range(s2.op, l) & (s2.plan.candidate[l][0] | s2.plan.candidate[l][1]));
+      s2.plan.reserve[l] := edge & (!split[l] | pending[l]);
+      if s2.plan.reserve[l] then
+        if s2.plan.candidate[l][0] | s2.plan.candidate[l][1] then
+          s2.plan.prefer[l] := s2.plan.candidate[l][0] ? 0 : 1;
         else
-          choice := free_in(1) > free_in(0) ? 1 : 0;
+          s2.plan.prefer[l] := seen ? second_choice : first_choice;
+          seen := true;
         endif;
-        if free_in(choice) = 0 then
-          choice := 1 - choice;
-        endif;
-        found := false;
-        for a: address_t do
-          if !found & free[choice * BANK_SIZE + a] then
-            found := true;
-            s2.plan.reserved[l] := choice * BANK_SIZE + a;
-            free[choice * BANK_SIZE + a] := false;
-            reserved[choice * BANK_SIZE + a] := true;
-            may_write[l][choice] := true;
-          endif;
+      endif;
+      if !s2.plan.remaining[l] then
+        for b: bank_t do
+          s2.plan.candidate[l][b] := false;
         end;
+      endif;
+    end;
+    s2.planned := true;
+  end;
+  end;
+end;
+
+function ready(b: bank_t): boolean;
+begin
+  return exists a: address_t do free[b * BANK_SIZE + a] end;
+end;
+
+-- one pass: a slot per bank, a reservation taken from the ready pointers with the slot
+procedure plan_pass();
+var want: array [lane_t] of array [bank_t] of boolean;
+    use: array [lane_t] of boolean;
+    target: array [lane_t] of bank_t;
+    lowest: lane_t;
+    any: boolean;
+    needs: array [bank_t] of 0..LANES;
+    e: entry_t;
+    found: boolean;
+    l: lane_t;
+begin
+  alias s2: stage[2] do
+  alias g: stage[2].op.group do
+    if !s2.planned then
+      plan_op();
+    endif;
+
+    -- banks each waiting lane wants in this pass
+    any := false;
+    undefine lowest;
+    for m: lane_t do
+      use[m] := false;
+      undefine target[m];
+      for b: bank_t do
+        want[m][b] := s2.plan.candidate[m][b];
+      end;
+      if s2.plan.remaining[m] then
+        if !any then
+          any := true;
+          lowest := m;
+        endif;
+        if s2.plan.reserve[m] then
+          if ready(s2.plan.prefer[m]) then
+            use[m] := true;
+            target[m] := s2.plan.prefer[m];
+          elsif ready(1 - s2.plan.prefer[m]) then
+            use[m] := true;
+            target[m] := 1 - s2.plan.prefer[m];
+          endif;
+          if use[m] then
+            want[m][target[m]] := true;
+          endif;
+        endif;
       endif;
     end;
 
-    -- one read and one write per bank in a pass
-    passes := 1;
-    for l: lane_t do
-      if in_range(s2.op, l) then
-        found := false;
-        for k: pass_t do
-          if !found then
-            clash := false;
-            for m: lane_t do
-              if m < l & in_range(s2.op, m) then
-                if s2.plan.pass_of[m] = k & exists b: bank_t do (may_read[l][b] & may_read[m][b]) | (may_write[l][b] & may_write[m][b]) end then
-                  clash := true;
-                endif;
-              endif;
-            end;
-            if !clash then
-              found := true;
-              s2.plan.pass_of[l] := k;
-              if k > passes then
-                passes := k;
-              endif;
-            endif;
+    -- the pass is the last when no bank is wanted twice and no lane that wants both waits behind another
+    s2.last := true;
+    for b: bank_t do
+      needs[b] := 0;
+    end;
+    for m: lane_t do
+      if s2.plan.remaining[m] then
+        for b: bank_t do
+          if want[m][b] then
+            needs[b] := needs[b] + 1;
           endif;
         end;
-        assert found "more passes than the model allows";
+        if want[m][0] & want[m][1] & m != lowest then
+          s2.last := false;
+        endif;
       endif;
     end;
-    s2.plan.passes := passes;
-    s2.pass := 1;
+    if needs[0] > 1 | needs[1] > 1 then
+      s2.last := false;
+    endif;
+
+    -- lanes of this pass
+    undefine s2.port;
+    undefine s2.read_pointer;
+    undefine s2.read_data;
+    for b: bank_t do
+      s2.port[b].valid := false;
+    end;
+    for m: lane_t do
+      s2.lanes[m] := s2.plan.remaining[m] & !want[m][0] & !want[m][1];
+      if s2.pass = 1 & in_range(s2.op, m) & !s2.plan.remaining[m] then
+        s2.lanes[m] := true;
+      endif;
+    end;
+    if any then
+      if want[lowest][0] & want[lowest][1] then
+        s2.lanes[lowest] := true;
+        for b: bank_t do
+          s2.port[b].valid := true;
+          s2.port[b].lane := lowest;
+        end;
+      else
+        for b: bank_t do
+          found := false;
+          for m: lane_t do
+            if !found & s2.plan.remaining[m] & want[m][b] & !want[m][1 - b] then
+              found := true;
+              s2.lanes[m] := true;
+              s2.port[b].valid := true;
+              s2.port[b].lane := m;
+            endif;
+          end;
+        end;
+      endif;
+    endif;
+
+    -- reservations and reads of the slots
+    for b: bank_t do
+      if s2.port[b].valid then
+        l := s2.port[b].lane;
+        s2.port[b].reserved := false;
+        if use[l] then
+          s2.port[b].reserved := target[l] = b;
+        endif;
+        if s2.port[b].reserved then
+          found := false;
+          for a: address_t do
+            if !found & free[b * BANK_SIZE + a] then
+              found := true;
+              s2.port[b].pointer := b * BANK_SIZE + a;
+              free[b * BANK_SIZE + a] := false;
+              reserved[b * BANK_SIZE + a] := true;
+            endif;
+          end;
+        endif;
+        e := lookup(g, l, 2);
+        if e.split then
+          if bank_of(e.pointer) = b then
+            s2.read_pointer[l] := e.pointer;
+          endif;
+        endif;
+      endif;
+    end;
+
+    for m: lane_t do
+      if s2.lanes[m] then
+        s2.plan.remaining[m] := false;
+      endif;
+    end;
+    if s2.last then
+      assert forall m: lane_t do !s2.plan.remaining[m] end "last pass leaves a lane behind";
+    endif;
   end;
   end;
 end;
 
 -- fragment reads issued at the end of P2
 procedure issue_reads(pending: pending_t; var next: stage_t);
-var e: entry_t;
-    reads: array [bank_t] of 0..LANES;
-    b: bank_t;
-    may_uniform: array [lane_t] of boolean;
-    may_hold: array [lane_t] of array [pointer_t] of boolean;
+var b: bank_t;
 begin
-  possible_states(may_uniform, may_hold);
-  alias s2: stage[2] do
-    for b: bank_t do
-      reads[b] := 0;
-    end;
-    undefine next.read_pointer;
-    undefine next.read_data;
-    for l: lane_t do
-      if in_range(s2.op, l) then
-        if s2.plan.pass_of[l] = s2.pass then
-          e := lookup(s2.op.group, l, 2);
-          if e.split & may_hold[l][e.pointer] then
-            b := bank_of(e.pointer);
-            reads[b] := reads[b] + 1;
-            assert reads[b] <= 1 "two fragment reads in one bank in one pass";
-            next.read_pointer[l] := e.pointer;
-            next.read_data[l] := fragment_memory[e.pointer];
-            if pending.fragment[b].valid then
-              if pending.fragment[b].pointer = e.pointer then
-                undefine next.read_data[l];
-              endif;
-            endif;
-          endif;
+  for l: lane_t do
+    if !isundefined(next.read_pointer[l]) then
+      b := bank_of(next.read_pointer[l]);
+      next.read_data[l] := fragment_memory[next.read_pointer[l]];
+      if pending.fragment[b].valid then
+        if pending.fragment[b].pointer = next.read_pointer[l] then
+          undefine next.read_data[l];
         endif;
       endif;
-    end;
+    endif;
   end;
 end;
 
@@ -730,6 +827,8 @@ var pending: pending_t;
     hold: boolean;
     next: array [0..4] of stage_t;
     row: row_t;
+    took: array [bank_t] of boolean;
+    released: array [bank_t] of 0..2;
 begin
   undefine pending;
   for l: lane_t do
@@ -755,13 +854,29 @@ begin
 
   -- P2 to P3
   hold := false;
+  for b: bank_t do
+    took[b] := false;
+  end;
   if stage[2].valid then
+    for b: bank_t do
+      if stage[2].port[b].valid then
+        took[b] := stage[2].port[b].reserved;
+      endif;
+    end;
     next[3] := stage[2];
+    undefine next[3].plan;
+    undefine next[3].planned;
     issue_reads(pending, next[3]);
-    if stage[2].pass < stage[2].plan.passes then
+    if !stage[2].last then
+      assert stage[2].pass < MAX_PASSES "more passes than the model allows";
       hold := true;
       next[2] := stage[2];
       next[2].pass := stage[2].pass + 1;
+      undefine next[2].last;
+      undefine next[2].lanes;
+      undefine next[2].port;
+      undefine next[2].read_pointer;
+      undefine next[2].read_data;
     endif;
   endif;
 
@@ -778,7 +893,7 @@ begin
     if stage[1].valid then
       next[2] := stage[1];
       next[2].pass := 1;
-      undefine next[2].plan;
+      next[2].planned := false;
     endif;
     if stage[0].valid then
       next[1] := stage[0];
@@ -820,7 +935,17 @@ begin
     endif;
   end;
 
-  -- late frees
+  -- free counts of the bank choice, a take counted one cycle late and a release when it reaches the bitmap
+  more_free1 := free_count[1] > free_count[0];
+  more_free1_after0 := free_count[1] + 1 > free_count[0];
+  more_free1_after1 := free_count[1] > free_count[0] + 1;
+  for b: bank_t do
+    free_count[b] := free_count[b] + released_seen[b] - (take_seen[b] ? 1 : 0);
+    take_seen[b] := took[b];
+    released[b] := 0;
+  end;
+
+  -- late frees, returned reservations as freed pointers
   for p: pointer_t do
     if wait[p] > 0 then
       wait[p] := wait[p] - 1;
@@ -828,18 +953,19 @@ begin
         free[p] := true;
       endif;
     endif;
-    if pending.release[p] then
-      undefine fragment_memory[p];
+    if pending.release[p] | pending.restore[p] then
+      released[bank_of(p)] := released[bank_of(p)] + 1;
+      if pending.release[p] then
+        undefine fragment_memory[p];
+      endif;
       if FREE_DELAY = 0 then
         free[p] := true;
       else
         wait[p] := FREE_DELAY;
       endif;
     endif;
-    if pending.restore[p] then
-      free[p] := true;
-    endif;
   end;
+  released_seen := released;
 
   -- history
   if AGE_BY_CYCLE then
@@ -875,11 +1001,9 @@ begin
     endif;
   end;
 
-  -- the plan is made from the state at the start of the op's first P2 cycle
+  -- each pass is planned from the state at the start of its P2 cycle
   if stage[2].valid then
-    if isundefined(stage[2].plan.passes) then
-      make_plan();
-    endif;
+    plan_pass();
   endif;
 
   if drained() | pending.retire then
@@ -891,7 +1015,7 @@ end;
 
 function can_accept(): boolean;
 begin
-  return issued < OP_BUDGET & !(stage[0].valid & stage[2].valid & stage[2].pass < stage[2].plan.passes);
+  return issued < OP_BUDGET & !(stage[0].valid & stage[2].valid & !stage[2].last);
 end;
 
 -- stencils cover the whole group, so every lane can take a partial mask
@@ -1000,6 +1124,15 @@ ruleset preset: preset_t do
       for w := 1 to WINDOW do
         forward[b][w].valid := false;
       end;
+    end;
+    free_count[0] := BANK_SIZE - taken0;
+    free_count[1] := BANK_SIZE - taken1;
+    more_free1 := free_count[1] > free_count[0];
+    more_free1_after0 := free_count[1] + 1 > free_count[0];
+    more_free1_after1 := free_count[1] > free_count[0] + 1;
+    for b: bank_t do
+      released_seen[b] := 0;
+      take_seen[b] := false;
     end;
     held := taken0 + taken1;
     truth_held := taken0 + taken1;

@@ -80,8 +80,8 @@ Open, each with its figure in `signoff/pending`:
   scan swap take 455,000 um2 against the 400,000 um2 planned.
 - The top's utilization is 58.1% against 64%: the north strip is sized by the wires that cross it.
 - Top electrical: hold repair fans 21 buffers out to 11 loads, and `rst_n` has no port buffer.
-- The pool guard G = 8 per bank rests on the RTL's derivation and the bench's pool run; the Murphi slice model
-  uses a different reservation scheme and did not confirm it at full size.
+- The pool guard G = 8 per bank is enough in the Murphi slice model, which now plans reservations as the slice
+  does, but runs of 3 ops pass there down to G = 2, so that 8 is the smallest guard rests on the derivation alone.
 - The SRAMs have no conflict handling: the slice relies on a read that meets a masked write to the same word on
   the other port returning good data on the bits not written (forwarding covers the written pixel).
 - Not run: a repair or ECO after routing, shift-mode hold repair in the flow, the kit's extra DRC rules and metal
