@@ -297,8 +297,9 @@ one pointer per bank and frees at most one, because a free follows a read.
    * - guard G
      - 8
 
-Each term can be reached, so G = 8 per bank (``FRAG_GUARD``) is the smallest guard for this reservation scheme, and
-C = 1024 - 2G = 1008 (``FRAG_CAPACITY``). While H plus the lanes already admitted in the op is below C, at most
+The sum bounds the pointers outside both counts, so G = 8 per bank (``FRAG_GUARD``) is enough for this reservation
+scheme, and C = 1024 - 2G = 1008 (``FRAG_CAPACITY``). That no smaller guard serves rests on this derivation alone,
+since the derivation takes every term at its largest at once. While H plus the lanes already admitted in the op is below C, at most
 1007 + 16 = 1023 pointers are taken, so one of the two banks has a free pointer, and the fallback to the other bank
 finds it. Without the fallback the bank choice could steer a split to a full bank while the other bank has free
 pointers and the pool is far from dry. The section Model checking states what the slice model did and did not show
