@@ -85,12 +85,12 @@ module wcb_slice
 
   logic [3:0]        history_valid;
   logic [3:0][7:0]   history_groups;
-  logic [3:0][7:0]   history_written;
+  logic [3:0][3:0]   history_written;
   logic [3:0][127:0] history_results;
   logic              history_push;
   logic              history_update;
   logic [7:0]        history_group;
-  logic [7:0]        history_lanes;
+  logic [3:0]        history_words;
   logic [127:0]      history_entries;
 
   slice_pass_t       pass_p2;
@@ -283,7 +283,7 @@ module wcb_slice
     .history_push(history_push),
     .history_update(history_update),
     .history_group(history_group),
-    .history_lanes(history_lanes),
+    .history_words(history_words),
     .history_entries(history_entries),
     .index_write(update_index_write),
     .index_address(update_index_address),
@@ -310,7 +310,7 @@ module wcb_slice
     .push(history_push),
     .update(history_update),
     .group(history_group),
-    .lanes(history_lanes),
+    .words(history_words),
     .entries(history_entries),
     .valid(history_valid),
     .groups(history_groups),

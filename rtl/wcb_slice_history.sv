@@ -5,11 +5,11 @@ module wcb_slice_history (
   input  logic                  push,
   input  logic                  update,
   input  logic [7:0]            group,
-  input  logic [7:0]            lanes,
+  input  logic [3:0]            words,
   input  logic [127:0]          entries,
   output logic [3:0]            valid,
   output logic [3:0][7:0]       groups,
-  output logic [3:0][7:0]       written,
+  output logic [3:0][3:0]       written,
   output logic [3:0][127:0]     results
 );
 
@@ -44,12 +44,12 @@ module wcb_slice_history (
   always_ff @(posedge entry_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       valid[0] <= 1'b0;
-      written[0] <= 8'd0;
+      written[0] <= 4'd0;
     end else if (push) begin
       valid[0] <= 1'b1;
-      written[0] <= lanes;
+      written[0] <= words;
     end else begin
-      written[0] <= written[0] | lanes;
+      written[0] <= written[0] | words;
     end
   end
 
@@ -57,23 +57,23 @@ module wcb_slice_history (
     if (push) begin
       groups[0] <= group;
     end
-    for (int lane = 0; lane < 8; lane++) begin
-      if (lanes[lane]) begin
-        results[0][16*lane +: 16] <= entries[16*lane +: 16];
+    for (int word = 0; word < 4; word++) begin
+      if (words[word]) begin
+        results[0][32*word +: 32] <= entries[32*word +: 32];
       end
     end
   end
 
   for (genvar e = 1; e < 4; e++) begin : g_older
     logic         entry_valid;
-    logic [7:0]   entry_written;
+    logic [3:0]   entry_written;
     logic [7:0]   entry_group;
     logic [127:0] entry_result;
 
     always_ff @(posedge entry_clk[e] or negedge rst_n) begin
       if (!rst_n) begin
         entry_valid <= 1'b0;
-        entry_written <= 8'd0;
+        entry_written <= 4'd0;
       end else begin
         entry_valid <= valid[e-1];
         entry_written <= written[e-1];

@@ -9,7 +9,7 @@ module wcb_slice_plan
   input  logic [127:0]      index_data,
   input  logic [3:0]        history_valid,
   input  logic [3:0][7:0]   history_groups,
-  input  logic [3:0][7:0]   history_written,
+  input  logic [3:0][3:0]   history_written,
   input  logic [3:0][127:0] history_results,
   input  slice_pass_t       p3_pass,
   input  slice_pass_t       p4_pass,
@@ -32,7 +32,7 @@ module wcb_slice_plan
   logic [7:0][1:0] saved_candidate;
   logic [7:0]      saved_reserve;
   logic [7:0]      saved_prefer;
-  logic [7:0][4:0] source;
+  logic [3:0][4:0] source;
   logic [7:0][1:0] pending;
   logic            more_free1;
   logic            more_free1_after0;
@@ -51,9 +51,10 @@ module wcb_slice_plan
   logic [127:0]    fresh_entries;
   logic [3:0]      history_hit_p1;
   logic [3:0]      history_hit_held;
-  logic [3:0][7:0] written_next;
-  logic [7:0][4:0] source_p1;
-  logic [7:0][4:0] source_held;
+  logic [3:0]      p4_words;
+  logic [3:0][3:0] written_next;
+  logic [3:0][4:0] source_p1;
+  logic [3:0][4:0] source_held;
   logic [7:0][1:0] pending_next;
   logic [7:0]      split;
   logic [7:0]      bank;
@@ -112,13 +113,14 @@ module wcb_slice_plan
   assign cover_op = valid && op.kind == OP_COVER;
 
   // index view after every op that has left P4, later passes refresh the kept view
+  // Each word comes whole from one source, and a read that met a write to its word at the same edge is never used.
   assign read_entries = first ? index_data : saved_entries;
 
   always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      fresh_entries[16*lane +: 16] = {16{source[lane][4]}} & read_entries[16*lane +: 16];
+    for (int word = 0; word < 4; word++) begin
+      fresh_entries[32*word +: 32] = {32{source[word][4]}} & read_entries[32*word +: 32];
       for (int e = 0; e < 4; e++) begin
-        fresh_entries[16*lane +: 16] = fresh_entries[16*lane +: 16] | ({16{source[lane][e]}} & history_results[e][16*lane +: 16]);
+        fresh_entries[32*word +: 32] = fresh_entries[32*word +: 32] | ({32{source[word][e]}} & history_results[e][32*word +: 32]);
       end
     end
   end
@@ -140,14 +142,20 @@ module wcb_slice_plan
     end
   end
 
-  // newest source of every lane, chosen a cycle ahead
+  // newest source of every word, chosen a cycle ahead
+  always_comb begin
+    for (int word = 0; word < 4; word++) begin
+      p4_words[word] = p4_pass.lanes[2*word +: 2] != 2'b00;
+    end
+  end
+
   always_comb begin
     logic push;
     push = p4_pass.valid && p4_pass.first_pass;
     if (push) begin
-      written_next[0] = p4_pass.lanes;
+      written_next[0] = p4_words;
     end else if (p4_pass.valid) begin
-      written_next[0] = history_written[0] | p4_pass.lanes;
+      written_next[0] = history_written[0] | p4_words;
     end else begin
       written_next[0] = history_written[0];
     end
@@ -157,15 +165,15 @@ module wcb_slice_plan
   end
 
   always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      source_p1[lane] = 5'b10000;
-      source_held[lane] = 5'b10000;
+    for (int word = 0; word < 4; word++) begin
+      source_p1[word] = 5'b10000;
+      source_held[word] = 5'b10000;
       for (int e = 3; e >= 0; e--) begin
-        if (history_hit_p1[e] && written_next[e][lane]) begin
-          source_p1[lane] = 5'(1 << e);
+        if (history_hit_p1[e] && written_next[e][word]) begin
+          source_p1[word] = 5'(1 << e);
         end
-        if (history_hit_held[e] && written_next[e][lane]) begin
-          source_held[lane] = 5'(1 << e);
+        if (history_hit_held[e] && written_next[e][word]) begin
+          source_held[word] = 5'(1 << e);
         end
       end
     end

@@ -8,7 +8,7 @@ module wcb_slice_update
   input  logic [1:0][31:0]  fragment_data,
   input  logic [3:0]        history_valid,
   input  logic [3:0][7:0]   history_groups,
-  input  logic [3:0][7:0]   history_written,
+  input  logic [3:0][3:0]   history_written,
   input  logic [3:0][127:0] history_results,
   input  logic              stat_clear,
   output slice_pass_t       p3_pass,
@@ -16,7 +16,7 @@ module wcb_slice_update
   output logic              history_push,
   output logic              history_update,
   output logic [7:0]        history_group,
-  output logic [7:0]        history_lanes,
+  output logic [3:0]        history_words,
   output logic [127:0]      history_entries,
   output logic [3:0]        index_write,
   output logic [7:0]        index_address,
@@ -41,9 +41,10 @@ module wcb_slice_update
   logic              p4_valid;
   slice_pass_t       p4_body;
   logic [3:0]        history_hit_next;
-  logic [3:0][7:0]   written_next;
-  logic [7:0][4:0]   source_next;
-  logic [7:0][4:0]   source;
+  logic [3:0]        p4_words;
+  logic [3:0][3:0]   written_next;
+  logic [3:0][4:0]   source_next;
+  logic [3:0][4:0]   source;
   logic [7:0]        p3_in_range;
   logic [63:0]       p3_lane_mask;
   logic [1:0]        freed_seen;
@@ -142,8 +143,8 @@ module wcb_slice_update
     for (int lane = 0; lane < 8; lane++) begin
       logic [4:0] pick;
       logic [3:0] split;
-      pick = source_next[lane];
-      if (p4_pass.valid && p4_pass.lanes[lane]) begin
+      pick = source_next[lane/2];
+      if (p4_pass.valid && p4_words[lane/2]) begin
         split[0] = new_entries[16*lane + ENTRY_SPLIT];
       end else begin
         split[0] = history_results[0][16*lane + ENTRY_SPLIT];
@@ -167,8 +168,8 @@ module wcb_slice_update
       logic [4:0]       pick;
       logic [3:0][15:0] older;
       lane = p3_pass.slot_lane[b];
-      pick = source_next[lane];
-      if (p4_pass.valid && p4_pass.lanes[lane]) begin
+      pick = source_next[lane/2];
+      if (p4_pass.valid && p4_words[lane/2]) begin
         older[0] = plain_entries[16*lane +: 16];
       end else begin
         older[0] = history_results[0][16*lane +: 16];
@@ -234,12 +235,18 @@ module wcb_slice_update
   end
 
   always_comb begin
+    for (int word = 0; word < 4; word++) begin
+      p4_words[word] = p4_pass.lanes[2*word +: 2] != 2'b00;
+    end
+  end
+
+  always_comb begin
     logic push;
     push = p4_pass.valid && p4_pass.first_pass;
     if (push) begin
-      written_next[0] = p4_pass.lanes;
+      written_next[0] = p4_words;
     end else if (p4_pass.valid) begin
-      written_next[0] = history_written[0] | p4_pass.lanes;
+      written_next[0] = history_written[0] | p4_words;
     end else begin
       written_next[0] = history_written[0];
     end
@@ -249,11 +256,11 @@ module wcb_slice_update
   end
 
   always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      source_next[lane] = 5'b10000;
+    for (int word = 0; word < 4; word++) begin
+      source_next[word] = 5'b10000;
       for (int e = 3; e >= 0; e--) begin
-        if (history_hit_next[e] && written_next[e][lane]) begin
-          source_next[lane] = 5'(1 << e);
+        if (history_hit_next[e] && written_next[e][word]) begin
+          source_next[word] = 5'(1 << e);
         end
       end
     end
@@ -264,10 +271,10 @@ module wcb_slice_update
 
   // final index forwarding
   always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      entries[16*lane +: 16] = {16{source[lane][4]}} & p4_pass.entries[16*lane +: 16];
+    for (int word = 0; word < 4; word++) begin
+      entries[32*word +: 32] = {32{source[word][4]}} & p4_pass.entries[32*word +: 32];
       for (int e = 0; e < 4; e++) begin
-        entries[16*lane +: 16] = entries[16*lane +: 16] | ({16{source[lane][e]}} & history_results[e][16*lane +: 16]);
+        entries[32*word +: 32] = entries[32*word +: 32] | ({32{source[word][e]}} & history_results[e][32*word +: 32]);
       end
     end
   end
@@ -413,7 +420,9 @@ module wcb_slice_update
       count = entry[4:0];
       handled0 = p4_pass.slot_valid[0] && p4_pass.slot_lane[0] == 3'(lane) && (owned[0] || fresh[0]);
       handled1 = p4_pass.slot_valid[1] && p4_pass.slot_lane[1] == 3'(lane) && (owned[1] || fresh[1]);
-      if (cover_op) begin
+      if (!p4_pass.lanes[lane]) begin
+        plain_entries[16*lane +: 16] = entry;
+      end else if (cover_op) begin
         plain_entries[16*lane +: 16] = 16'd0;
       end else if (uniform[lane]) begin
         if (mask == 8'hFF || (partial[lane] && $countones(mask) > 4)) begin
@@ -429,8 +438,8 @@ module wcb_slice_update
         end
       end
 
-      if (cover_op) begin
-        new_entries[16*lane +: 16] = 16'd0;
+      if (cover_op || !p4_pass.lanes[lane]) begin
+        new_entries[16*lane +: 16] = plain_entries[16*lane +: 16];
       end else if (handled0) begin
         new_entries[16*lane +: 16] = slot_entry_out[0];
       end else if (handled1) begin
@@ -452,13 +461,12 @@ module wcb_slice_update
     end
   end
 
-  // index write on port B, one mask bit group per pixel
+  // index write on port B, whole words
+  // The pixel that the pass leaves in a written word is written back as forwarded, and the history takes the word.
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
-      index_write[macro] = p4_pass.valid && p4_pass.lanes[2*macro +: 2] != 2'b00;
-    end
-    for (int lane = 0; lane < 8; lane++) begin
-      index_mask[16*lane +: 16] = {16{p4_pass.lanes[lane]}};
+      index_write[macro] = p4_pass.valid && p4_words[macro];
+      index_mask[32*macro +: 32] = {32{p4_words[macro]}};
     end
   end
 
@@ -469,7 +477,7 @@ module wcb_slice_update
   assign history_push = p4_pass.valid && p4_pass.first_pass;
   assign history_update = p4_pass.valid && !p4_pass.first_pass;
   assign history_group = p4_pass.op.group;
-  assign history_lanes = p4_pass.lanes;
+  assign history_words = p4_words;
   assign history_entries = new_entries;
 
   // last two fragment writes of each bank, aged every cycle
