@@ -4,7 +4,7 @@ RUN ?= unnamed
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 
-.PHONY: all bench bench-slice mutants coverage early check-model ci ci-function ci-flow signoff
+.PHONY: all bench bench-slice bench-bad mutants coverage early check-model ci ci-function ci-flow signoff
 all: place
 
 include tools/tools.mk
@@ -21,6 +21,23 @@ bench:
 
 bench-slice:
 	$(SIGNOFF) run signoff/wcb_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_bench
+
+# The same bench on a copy of the sources whose index is forwarded by pixel must fail, because the SRAM models
+# corrupt the reads that meet a write to the same word.
+BENCH_BAD := build/bench_bad
+
+bench-bad:
+	rm -rf $(BENCH_BAD)
+	mkdir -p $(BENCH_BAD)/copy
+	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(BENCH_BAD)/copy
+	patch -s -p1 -d $(BENCH_BAD)/copy < tests/cases/index_forward_by_pixel.patch
+	@if (cd $(BENCH_BAD)/copy && $(SIGNOFF) run signoff/wcb_slice.toml --only bench --out ../report) > $(BENCH_BAD)/bench.log 2>&1; then \
+	  echo "index_forward_by_pixel: the bench passed a bad copy"; false; \
+	elif grep -q "fail run/.*BENCH FAIL" $(BENCH_BAD)/bench.log; then \
+	  grep -c "fail run/" $(BENCH_BAD)/bench.log | sed 's/$$/ runs failed as expected/'; \
+	else \
+	  tail -20 $(BENCH_BAD)/bench.log; echo "index_forward_by_pixel: the bench failed without a failed run"; false; \
+	fi
 
 mutants:
 	$(SIGNOFF) run signoff/wcb_top.toml --only mutants --out $(CI_OUT)/top_mutants

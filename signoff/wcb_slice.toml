@@ -21,9 +21,11 @@ sdc = ["constraints/wcb_slice/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/cells/sram_2p.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/cells/sram_2p.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
