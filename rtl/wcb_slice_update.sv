@@ -103,7 +103,6 @@ module wcb_slice_update
   logic [127:0]      new_entries;
   logic [127:0]      plain_entries;
   logic [63:0]       pass_coverage;
-  logic [63:0]       coverage;
   logic [63:0]       coverage_next;
   logic [10:0]       space_count;
   logic [3:0]        admitted_seen;
@@ -503,13 +502,9 @@ module wcb_slice_update
   end
 
   // result of a cover or empty op after its last pass
-  assign coverage_next = (p4_pass.first_pass ? 64'd0 : coverage) | pass_coverage;
-
-  always_ff @(posedge clk) begin
-    if (p4_pass.valid) begin
-      coverage <= coverage_next;
-    end
-  end
+  // The result register also gathers the coverage of the passes, which run in back-to-back cycles, so res_data
+  // holds a result only in the cycle in which res_valid is high.
+  assign coverage_next = (p4_pass.first_pass ? 64'd0 : res_data) | pass_coverage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -517,9 +512,7 @@ module wcb_slice_update
       res_data <= 64'd0;
     end else begin
       res_valid <= p4_pass.valid && p4_pass.last_pass && p4_pass.op.kind != OP_STENCIL;
-      if (p4_pass.valid && p4_pass.last_pass && p4_pass.op.kind != OP_STENCIL) begin
-        res_data <= coverage_next;
-      end
+      res_data <= coverage_next;
     end
   end
 
@@ -549,14 +542,14 @@ module wcb_slice_update
       space_count <= 11'(FRAG_CAPACITY);
       admitted_seen <= 4'd0;
       release_count <= 2'd0;
-      stat_held <= 11'd0;
     end else begin
       space_count <= space;
       admitted_seen <= admitted_count;
       release_count <= release_next;
-      stat_held <= 11'(FRAG_CAPACITY) - space;
     end
   end
+
+  assign stat_held = 11'(FRAG_CAPACITY) - space_count;
 
   // sticky counters
   always_ff @(posedge clk or negedge rst_n) begin
