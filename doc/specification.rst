@@ -192,11 +192,18 @@ Memories
 --------
 
 Each slice contains four 2P 256x32 index macros behind ``wcb_sram_2p_256x32`` and two 2P 512x32 fragment banks
-behind ``wcb_sram_2p_512x32``. Port A of each macro only reads and port B only writes, with a bit mask. The read data
-of each macro is captured in a register at its pins on the edge after the read and held until the next read,
-because the access times at the slow corner (5.25 ns for 256x32, 6.56 ns for 512x32) leave no room for logic behind
-the macros. The free bitmaps of the two banks (512 flops each, in 16 words of 32) stand in flops, and each bank keeps
-two free pointers ready, so no pass searches the bitmap.
+behind ``wcb_sram_2p_512x32``. Port A of each macro only reads and port B only writes, always whole 32-bit words. An
+index word holds the entries of two pixels (pixels 2m and 2m+1 in macro m). The read data of each macro is captured
+in a register at its pins on the edge after the read and held until the next read, because the access times at the
+slow corner (5.25 ns for 256x32, 6.56 ns for 512x32) leave no room for logic behind the macros. The free bitmaps of
+the two banks (512 flops each, in 16 words of 32) stand in flops, and each bank keeps two free pointers ready, so no
+pass searches the bitmap.
+
+The kit does not define what a read on port A returns when port B writes the same word at the same edge, for the
+bits written or for the others. The slice never uses such a read. Every bit of a word that was written at the edge
+of its read is taken from the slice's own forwarding, as the section Forwarding describes. In simulation the
+testbench replaces the kit's SRAM models, which are ideal, with models in which such a read returns the inverted old
+word. Each model prints its count of these reads at the end of a run.
 
 Pipeline
 --------
@@ -218,7 +225,7 @@ Pipeline
      - fragment read, data captured
    * - P4
      - final forwarding, sample update, base and clamp, merge test, pool-dry decision, coverage, index write on
-       port B with a bit mask per pixel, fragment writes on port B, result register loaded
+       port B of every word that the pass updates, fragment writes on port B, result register loaded
 
 The loop from the P3 capture registers through final forwarding, sample update, base rule and merge test to the
 port B pins must fit one 8 ns cycle at the slow corner. It is the slice's critical path. To keep the merge test off
@@ -237,6 +244,12 @@ address. This history ages by op and not by cycle. An op takes the newest entry 
 passes update that entry in place. The two rules matter together because passes hold later ops in P1, so an op can
 wait in P1 for any number of cycles while only the same 4 ops stay ahead of it.
 
+Forwarding works on whole index words. A pass writes both pixels of every word in which it updates a pixel, the
+other pixel with its forwarded entry, and the history records the word as written. P2 and P4 take each word either
+from the newest history entry that wrote it or, where none did, from the read data. The op in P4 at the edge of a
+read is in the history by the time the read data is used, so a word that was written at that edge never comes from
+the macro.
+
 P2 uses the results of the ops that have left P4 and of the passes of the op in P4 that have already left it. For the
 passes still in P3 and P4 it uses their kind and their slots, and where their outcome is still open (a merge) it
 plans for every outcome. A pass reads a fragment only through the pointer that the pixel holds after the passes that
@@ -244,7 +257,9 @@ have left P4. P2 plans an op on its first cycle. Its later passes keep that plan
 the history.
 
 A fragment read at the end of P2 can miss the writes of the 2 cycles ahead of it in its bank, so P4 keeps the last 2
-fragment writes of each bank, keyed by pixel (group and lane).
+fragment writes of each bank, keyed by pixel (group and lane). Fragment writes are whole words, and the older of the
+two is the write at the edge of the read, so a fragment read that meets a write never reaches the sample update
+either.
 
 Passes and bank choice
 ----------------------
@@ -373,7 +388,8 @@ floorplan, which the section Slice budgets derives and compares with flat timing
    * - ``res_valid``, ``res_data[63:0]``
      - out
      - 65
-     - one result per cover or empty op, zero for empty ops and lanes outside the range
+     - one result per cover or empty op, zero for empty ops and lanes outside the range, ``res_data`` read only
+       while ``res_valid`` is high
      - 2.5 ns
    * - ``res_credit``
      - in
@@ -1309,11 +1325,13 @@ fragment memories, the free bitmaps with their ready pointers and free counts, t
 last 4 ops, the fragment forwarding registers, the delayed frees and returns and the in-order count. It plans passes,
 bank choices and reservations as the sections Passes and bank choice and Reservations and frees state. Passes hold P0
 and P1, and no other stall exists. A read that meets a write to the same word at the same edge returns an undefined
-value, so any use of it that forwarding does not cover is reported. Each op is checked at P4 against a sequential
-reference of the same ops (the counts read and written, the split flag, the pool-dry decision and the clamp). The
-model also checks that every pointer has exactly one owner, that a split admitted at P4 always has a reserved
-pointer, that no pass reads or writes a bank twice, that ops leave P4 in order, that the pipeline keeps moving, and
-that the memories equal the reference whenever the pipeline is empty.
+value, so any use of it that forwarding does not cover is reported. The model holds each pixel in a word of its own,
+so the sharing of an index word by two pixels is checked by the testbench with the SRAM models of the section
+Memories, not by the model. Each op is checked at P4 against a sequential reference of the same ops (the counts
+read and written, the split flag, the pool-dry decision and the clamp). The model also checks that every pointer
+has exactly one owner, that a split admitted at P4 always has a reserved pointer, that no pass reads or writes a
+bank twice, that ops leave P4 in order, that the pipeline keeps moving, and that the memories equal the reference
+whenever the pipeline is empty.
 
 It runs at 2 lanes, 4 groups, 2 samples per pixel, 2-bit counts, 1-bit deltas, 18 fragments per bank with G = 8 and
 C = 20, increments of +1 and runs of 3 ops. A spread too wide for the 1-bit delta is clamped to 1, because such a
