@@ -82,8 +82,6 @@ Open, each with its figure in `signoff/pending`:
 - Top electrical: hold repair fans 21 buffers out to 11 loads, and `rst_n` has no port buffer.
 - The pool guard G = 8 per bank is enough in the Murphi slice model, which now plans reservations as the slice
   does, but runs of 3 ops pass there down to G = 2, so that 8 is the smallest guard rests on the derivation alone.
-- The SRAMs have no conflict handling: the slice relies on a read that meets a masked write to the same word on
-  the other port returning good data on the bits not written (forwarding covers the written pixel).
 - Not run: a repair or ECO after routing, shift-mode hold repair in the flow, the kit's extra DRC rules and metal
   density.
 - The SDC sets no clock-path transition limit, so clock slew is measured only by sign-off's slew check.
