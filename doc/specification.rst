@@ -1026,8 +1026,10 @@ strip, where the queue's buses turn from the column into the strip and the span 
 Between the logic band and ``u_slice2`` a lane 15 um wide is left without rows, for the queue's buses and the bus
 interface's read path, which run up and down the column. The queue macros' read capture flops are fixed beside their
 pins as in the slice. The gaps between ``u_slice0`` and ``u_slice1`` and between ``u_slice2`` and ``u_slice3`` are
-plain 30 um channels. Rows are cut 15 um to either side of every slice and queue macro, which clears the plain
-channels.
+plain 10 um channels, because the slices have pins only on their north and south edges and no wire runs between
+them. Rows are cut 5 um to either side of every slice and queue macro, which clears the plain channels, and the
+centre column keeps 15 um without rows beside ``u_slice1``, beside each queue macro and, with the lane, beside
+``u_slice2`` for its north-south wires (run r11).
 
 No fences are used. Instead, the flops of the feeders, the collectors and the coverage stages are fixed in bit
 columns, and the texture registers beside their pins, before placement. All other cells are placed freely.

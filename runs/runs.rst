@@ -131,3 +131,12 @@ failing test.
      - 16.3% of the slice above 100% at a trial global route
      - not run
      - die 864.5 x 1716.1 um / 7.455 mm2
+   * - r11
+     - top
+     - top floorplan for die area, placement to routing (private build, slice of r08)
+     - +0.150 (own paths, sign-off)
+     - 0
+     - +0.092
+     - 15 tracks over, every edge with free tracks
+     - 0 (router)
+     - die 3785.8 x 1939.1 um, 7.34 mm2
