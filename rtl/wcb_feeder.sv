@@ -14,30 +14,38 @@ module wcb_feeder
   input  logic             head_ready
 );
 
-  localparam int STORE = FEEDER_DEPTH - 1;
-  localparam int POINTER_BITS = $clog2(STORE);
+  localparam int STORE = FEEDER_DEPTH - 2;
+  localparam int POINTER_BITS = (STORE > 1) ? $clog2(STORE) : 1;
   localparam int SLOTS = 2 ** POINTER_BITS;
+  localparam int COUNT_BITS = $clog2(STORE + 1);
 
   logic [SLOTS-1:0][WIDTH-1:0] entries;
   logic [STORE-1:0]            entry_clk;
   logic [POINTER_BITS-1:0]     write_pointer;
   logic [POINTER_BITS-1:0]     read_pointer;
-  logic [POINTER_BITS:0]       stored;
+  logic [COUNT_BITS-1:0]       stored;
 
-  logic pop;
-  logic head_free;
-  logic push_to_head;
-  logic push_to_store;
-  logic refill;
-  logic head_load;
-  logic head_clk;
+  logic             next_valid;
+  logic [WIDTH-1:0] next_data;
+  logic             next_take;
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic             skid_clk;
+  logic             head_free;
+  logic             head_clk;
+  logic             refill;
+  logic             push_to_store;
 
-  assign pop = head_valid & head_ready;
-  assign head_free = ~head_valid | pop;
-  assign push_to_head = push & head_free & (stored == '0);
-  assign push_to_store = push & ~push_to_head;
-  assign refill = head_free & (stored != '0);
-  assign head_load = push_to_head | refill;
+  // next op for the head, from the store or straight from the distributor
+  assign next_valid = push | (stored != '0);
+  assign next_data = (stored != '0) ? entries[read_pointer] : push_data;
+
+  // The skid register turns the ready seen by the store into a register, so the slice's op_ready reaches only
+  // the head register's gate, the valid bits and the freed pulse.
+  assign next_take = next_valid & ~skid_valid;
+  assign refill = next_take & (stored != '0);
+  assign push_to_store = push & (skid_valid | (stored != '0));
+  assign head_free = ~head_valid | head_ready;
 
   // entry bank, written on every push because the slot under the write pointer
   // is always free, so the far end of the distributor run only meets one gate
@@ -63,16 +71,28 @@ module wcb_feeder
     assign entries[e] = '0;
   end
 
+  // skid register
+  wcb_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(next_take & head_valid),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= next_data;
+  end
+
   // head register drives the slice
   wcb_clock_gate u_head_gate (
     .clk(clk),
-    .enable(head_load),
+    .enable(head_free & (skid_valid | next_valid)),
     .test_enable(scan_en),
     .gated_clk(head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_data <= (stored != '0) ? entries[read_pointer] : push_data;
+    head_data <= skid_valid ? skid_data : next_data;
   end
 
   // pointers, count and freed entries
@@ -81,21 +101,35 @@ module wcb_feeder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      write_pointer <= '0;
-      read_pointer <= '0;
+      skid_valid <= 1'b0;
       stored <= '0;
       freed <= 1'b0;
     end else begin
-      head_valid <= head_load | (head_valid & ~pop);
-      if (push_to_store) begin
-        write_pointer <= (write_pointer == POINTER_BITS'(STORE - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      if (refill) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(STORE - 1)) ? '0 : read_pointer + 1'b1;
-      end
-      stored <= stored + {{POINTER_BITS{1'b0}}, push_to_store} - {{POINTER_BITS{1'b0}}, refill};
-      freed <= pop;
+      head_valid <= ~head_free | skid_valid | next_valid;
+      skid_valid <= ~head_free & (skid_valid | next_valid);
+      stored <= stored + COUNT_BITS'(push_to_store) - COUNT_BITS'(refill);
+      freed <= head_valid & head_ready;
     end
+  end
+
+  // a store of one entry needs no pointers
+  if (STORE > 1) begin : gen_pointers
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+      end else begin
+        if (push_to_store) begin
+          write_pointer <= (write_pointer == POINTER_BITS'(STORE - 1)) ? '0 : write_pointer + 1'b1;
+        end
+        if (refill) begin
+          read_pointer <= (read_pointer == POINTER_BITS'(STORE - 1)) ? '0 : read_pointer + 1'b1;
+        end
+      end
+    end
+  end else begin : gen_single
+    assign write_pointer = '0;
+    assign read_pointer = '0;
   end
 
 endmodule

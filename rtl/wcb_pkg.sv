@@ -30,7 +30,7 @@ package wcb_pkg;
 
   // credit loop between slice and collector
   localparam int COLLECTOR_DEPTH = 12;
-  localparam int FEEDER_DEPTH = 8;
+  localparam int FEEDER_DEPTH = 3;
 
   // fragment pool
   localparam int FRAG_GUARD = 8;

@@ -2194,8 +2194,8 @@ module wcb_tb;
       if (round == 0) begin
         $display("FIGURE cover_latency_cycles %0d", latency);
       end
-      if (latency != 11) begin
-        fail($sformatf("cover latency %0d cycles, expected 11", latency));
+      if (latency != 12) begin
+        fail($sformatf("cover latency %0d cycles, expected 12", latency));
       end
     end
     repeat (10) @(posedge clk);
