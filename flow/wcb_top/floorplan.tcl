@@ -46,13 +46,13 @@ proc queue_bits {unit} {
 }
 
 # bit columns of the collectors and feeders
-# Each bit of a queue keeps its entries, its head and, in the collectors, its two coverage stages in one
-# column, so the data wires of the queue run along the column and only the write data and the head fan
-# out across the strip. Two bits share a column, so a column is as tall as twice the flops of one bit.
+# Each bit of a queue keeps its entries, its head, its input or skid register and, in the collectors, its two
+# coverage stages in one column, so the data wires of the queue run along the column and only the write data
+# and the head fan out across the strip. Two bits share a column, so a column is as tall as twice the flops of one bit.
 set collector_bits [queue_bits u_collector0]
-set collector_rows [expr {2 * ([llength [queue_entries u_collector0]] + 3)}]
+set collector_rows [expr {2 * ([llength [queue_entries u_collector0]] + 4)}]
 set feeder_bits [queue_bits u_feeder0]
-set feeder_rows [expr {2 * ([llength [queue_entries u_feeder0]] + 1)}]
+set feeder_rows [expr {2 * ([llength [queue_entries u_feeder0]] + 2)}]
 
 # centre column: queue macros turned on their side, pins towards the column logic
 # Rows are cut half a channel to either side of every block, which clears the plain channels. The column
@@ -349,6 +349,7 @@ foreach slice $slices index {0 1 2 3} {
     foreach entry [queue_entries $unit] {
       lappend names "$unit.gen_entry\[$entry\].value\[$bit\]"
     }
+    lappend names "$unit.input_data\[$bit\]"
     lappend columns $names
     dict set coverage_x $beat [expr {$x0 + ($position / 2) * $column_pitch + (2 + 2 * ($position % 2)) * $pin_pitch}]
   }
@@ -364,7 +365,7 @@ foreach slice $slices index {0 1 2 3} {
   }
   set columns {}
   foreach bit [by_pin $pin_x $feeder_bits] {
-    set names [list "$unit.head_data\[$bit\]"]
+    set names [list "$unit.head_data\[$bit\]" "$unit.skid_data\[$bit\]"]
     foreach entry [queue_entries $unit] {
       lappend names "$unit.gen_entry\[$entry\].value\[$bit\]"
     }
