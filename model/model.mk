@@ -26,7 +26,8 @@ $(MODEL_OUT)/%.pass: $(MODEL_OUT)/%.bin
 	touch $@
 
 # each variant brings back a fault from the design review, so it must fail with a trace
-model-variants: $(MODEL_OUT)/history_by_cycle.fail $(MODEL_OUT)/credit_at_p4.fail $(MODEL_OUT)/guard_1.fail
+model-variants: $(MODEL_OUT)/history_by_cycle.fail $(MODEL_OUT)/credit_at_p4.fail $(MODEL_OUT)/guard_1.fail \
+  $(MODEL_OUT)/input_unheld.fail
 
 $(MODEL_OUT)/history_by_cycle.m: model/wcb_slice_pipe.m
 	mkdir -p $(MODEL_OUT)
@@ -42,6 +43,11 @@ $(MODEL_OUT)/credit_at_p4.m: model/wcb_top_flow.m
 	mkdir -p $(MODEL_OUT)
 	sed 's/^  CREDIT_AT_P0: true;/  CREDIT_AT_P0: false;/' $< > $@
 	grep -q "CREDIT_AT_P0: false;" $@
+
+$(MODEL_OUT)/input_unheld.m: model/wcb_top_flow.m
+	mkdir -p $(MODEL_OUT)
+	sed 's/^      queue_room := collector\[s\].count < COLLECTOR_DEPTH - 1;/      queue_room := true;/' $< > $@
+	grep -q "queue_room := true;" $@
 
 $(MODEL_OUT)/%.c: $(MODEL_OUT)/%.m
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<

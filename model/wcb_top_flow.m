@@ -6,7 +6,7 @@ const
   COLLECTOR_DEPTH: 2;
   STAGES: 3;
   HELD_STAGES: 2;
-  QUAD_BUDGET: 4;
+  QUAD_BUDGET: 3;
   CREDIT_AT_P0: true;
 
 type
@@ -35,12 +35,19 @@ type
       op: op_t;
     end;
     credits: 0..COLLECTOR_DEPTH;
-    credit_pulse: boolean;
+    credit_taken: boolean;
+    credit_return: boolean;
+  end;
+
+  input_t: record
+    valid: boolean;
+    op: op_t;
   end;
 
 var
   feeder: array [slice_t] of queue_t;
   slice: array [slice_t] of slice_state_t;
+  collector_input: array [slice_t] of input_t;
   collector: array [slice_t] of queue_t;
   coverage: record
     valid: boolean;
@@ -97,7 +104,7 @@ function drained(): boolean;
 begin
   return !coverage.valid &
     forall s: slice_t do
-      feeder[s].count = 0 & collector[s].count = 0 & slice[s].input.count = 0 &
+      feeder[s].count = 0 & collector[s].count = 0 & !collector_input[s].valid & slice[s].input.count = 0 &
       forall k: stage_t do !slice[s].stage[k].valid end
     end;
 end;
@@ -108,6 +115,7 @@ var take: boolean;
     op: op_t;
     targets: array [slice_t] of boolean;
     room: boolean;
+    queue_room: boolean;
     before: array [stage_t] of record
       valid: boolean;
       op: op_t;
@@ -135,20 +143,28 @@ begin
 
   for s: slice_t do
     alias sl: slice[s] do
-      -- credits come back one cycle after the merge takes an entry
-      if sl.credit_pulse then
+      -- credits come back two cycles after the merge takes an entry
+      if sl.credit_return then
         if sl.credits = COLLECTOR_DEPTH then
           error "credit returned to a slice that holds all of them";
         endif;
         sl.credits := sl.credits + 1;
-        sl.credit_pulse := false;
       endif;
+      sl.credit_return := sl.credit_taken;
+      sl.credit_taken := take;
+
+      -- the input register moves on while the head and store have room before the take, and holds otherwise
+      queue_room := collector[s].count < COLLECTOR_DEPTH - 1;
       if take then
         pop(collector[s]);
-        sl.credit_pulse := true;
+      endif;
+      if collector_input[s].valid & queue_room then
+        push(collector[s], COLLECTOR_DEPTH - 1, collector_input[s].op);
+        undefine collector_input[s].op;
+        collector_input[s].valid := false;
       endif;
 
-      -- P4 result into the collector
+      -- P4 result into the collector's input register
       if sl.stage[STAGES - 1].valid then
         if gives_result(sl.stage[STAGES - 1].op) then
           if !CREDIT_AT_P0 then
@@ -157,7 +173,11 @@ begin
             endif;
             sl.credits := sl.credits - 1;
           endif;
-          push(collector[s], COLLECTOR_DEPTH, sl.stage[STAGES - 1].op);
+          if collector_input[s].valid then
+            error "result arrives at a full collector input";
+          endif;
+          collector_input[s].valid := true;
+          collector_input[s].op := sl.stage[STAGES - 1].op;
         endif;
       endif;
 
@@ -253,16 +273,19 @@ begin
   undefine feeder;
   undefine slice;
   undefine collector;
+  undefine collector_input;
   for s: slice_t do
     feeder[s].count := 0;
     collector[s].count := 0;
+    collector_input[s].valid := false;
     slice[s].input.count := 0;
     slice[s].ready := true;
     for k: stage_t do
       slice[s].stage[k].valid := false;
     end;
     slice[s].credits := COLLECTOR_DEPTH;
-    slice[s].credit_pulse := false;
+    slice[s].credit_taken := false;
+    slice[s].credit_return := false;
   end;
   undefine coverage;
   coverage.valid := false;
@@ -274,7 +297,8 @@ end;
 invariant "credits and collector entries add up"
   CREDIT_AT_P0 ->
     forall s: slice_t do
-      slice[s].credits + results_in_flight(s) + collector[s].count + (slice[s].credit_pulse ? 1 : 0) = COLLECTOR_DEPTH
+      slice[s].credits + results_in_flight(s) + collector[s].count + (collector_input[s].valid ? 1 : 0) +
+        (slice[s].credit_taken ? 1 : 0) + (slice[s].credit_return ? 1 : 0) = COLLECTOR_DEPTH
     end;
 
 liveness "every beat is delivered"
