@@ -187,7 +187,7 @@ Fixed latencies
      - Cycles of ``clk``
      - Counted
    * - cover latency
-     - 11, at most 14
+     - 12, at most 14
      - from the edge at which a span is accepted to the edge at which the blender first samples ``cov_valid`` high
        with its beat
    * - texture latency
@@ -198,9 +198,9 @@ Fixed latencies
 The cover latency holds without contention, with ``cov_ready`` high and the block's queues empty. A stall of
 ``cov_ready`` or a full queue delays the beat and loses nothing. The texture latency holds in every cycle, through
 both resets. ``make latency GATE_STAGE=final`` runs the testbench's latency case on the RTL and on the routed top
-netlist with the routed slice netlist in each of the four instances, and prints both figures of each. On the RTL
-of commit e7da925 and the routed netlists of run r07 it gave ``cover_latency_cycles`` 11 and
-``texture_latency_cycles`` 2 in both. The netlist runs without delays, so the figures count cycles only.
+netlist with the routed slice netlist in each of the four instances, and prints both figures of each. With the
+collector's input register the RTL gives ``cover_latency_cycles`` 12 and ``texture_latency_cycles`` 2. The netlist
+runs without delays, so the figures count cycles only.
 
 Timing views and corners
 ========================

@@ -270,6 +270,9 @@ only after a transfer or at the core reset. ``cov_data`` is defined only while `
 hold ``cov_ready`` low for any time, and no beat or span is lost. Beats leave in span order, and the beats of one
 cover span in ascending x. Each transferred beat is counted in BEATS_SENT.
 
+Without contention, with ``cov_ready`` high and the block's queues empty, the first beat of a cover span is sampled
+with ``cov_valid`` high at the 12th rising edge of ``clk`` after the edge that transferred the span.
+
 Texture pass-through
 ====================
 

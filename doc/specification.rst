@@ -454,18 +454,20 @@ one that it feeds, and the logic on the top side, rounded up with room to spare.
      - 5.75 ns
    * - ``op_ready``
      - out
-     - the same way back into the feeder's pop and head select (about 1.5 ns): 0.45 + 0.3 + 1.5 + 0.3 = 2.55 ns
+     - the same way back to the feeder's head gate and valid bits through one gate (about 0.3 ns):
+       0.45 + 0.3 + 0.3 + 0.3 = 1.35 ns
      - 3.0 ns
      - 4.75 ns
    * - ``res_valid``, ``res_data``
      - out
-     - collector head in the south strip below the slice, through the bypass select and the queue write (about
-       1.0 ns), 300 um with repeaters: 0.3 + 0.3 + 1.0 + 0.3 = 1.9 ns
+     - collector input register in the south strip below the slice, no logic, 300 um with repeaters:
+       0.3 + 0.3 + 0.3 = 0.9 ns
      - 2.5 ns
      - 5.25 ns
    * - ``res_credit``
      - in
-     - a collector register over the same distance: 0.6 + 0.3 + 0.3 = 1.2 ns
+     - the collector's second credit register, which has no other load, over the same distance:
+       0.6 + 0.3 + 0.3 = 1.2 ns
      - 2.0 ns
      - 5.75 ns
    * - ``stat_*`` out
@@ -502,6 +504,15 @@ commit aeb6f05. The slice synthesized against them came to 26,793 cells instead 
 the global route with 33% of the die above 100%, so the first budgets stand
 (commit 1fb8ed6). The misses are open until the top's side of the three handshakes is registered.
 
+Flat routed timing of run r07 found three handshakes over their budgets on the top's side, all at ``u_slice0``:
+``op_ready`` by 0.918 ns, ``res_valid`` by 0.710 ns and ``res_credit`` by 0.206 ns. The top's side of each was then
+rebuilt, with the slice unchanged. ``op_ready`` ran through nine gates into the feeder's pop, pointers, count and
+head select, and now reaches the head register's clock gate through one gate and the valid bits and freed pulse
+(section Flow control and credits). ``res_valid`` ran through three gates into the clock gates of the collector's
+entries, and now loads only the collector's input register. ``res_credit`` came from a register that the merge's
+take held up to 1,030 um from the slice's pin, and now comes from a second register with no other load. The
+estimates above are those of the rebuilt top, which has not yet been laid out.
+
 Top level
 =========
 
@@ -523,14 +534,15 @@ Units
    * - ``wcb_distributor``
      - cuts each span into quad ops, one quad per cycle, with the op masks of the mask rule. A stencil quad goes to
        the slices whose group it touches, a cover quad to all four. It counts the free entries of each feeder itself
-       (8 after reset) from the feeder's freed pulses, and counts dropped spans.
+       (3 after reset) from the feeder's freed pulses, and counts dropped spans.
    * - ``wcb_feeder`` x4
-     - 8-entry op queue in front of each slice (``FEEDER_DEPTH``), a head register that drives the slice's op ports
-       and 7 entries behind it. It returns a registered freed pulse one edge after each op that the slice takes.
+     - 3-entry op queue in front of each slice (``FEEDER_DEPTH``): a head register that drives the slice's op ports,
+       a skid register and one stored entry. It returns a registered freed pulse one edge after each op that the
+       slice takes.
    * - ``wcb_collector`` x4
-     - 12-entry result queue behind each slice (``COLLECTOR_DEPTH``), a head register loaded straight from the slice
-       when the queue is empty and 11 entries behind it. It returns one registered ``res_credit`` pulse for each
-       entry that the merge takes.
+     - 12-entry result queue behind each slice (``COLLECTOR_DEPTH``): an input register that takes every result of
+       the slice, a head register loaded straight from the input register when the store is empty, and 10 stored
+       entries. It returns one ``res_credit`` pulse for each entry that the merge takes, two edges later.
    * - ``wcb_cov_merge``
      - takes one entry from each collector head for each beat into a two-entry output stage, the coverage register
        and a 256-bit skid register behind it, and counts beats
@@ -552,12 +564,36 @@ spans can still arrive after it falls. The queue starts a macro read only while 
 registers stays taken. The distributor sends a quad when each feeder that the quad needs has a free entry, so the
 ops of one cover quad enter the four feeders in the same cycle.
 
+The feeder's head register drives the slice's op ports. The slice's registered ``op_ready`` reaches only the head
+register's clock gate, the valid bits of the head and skid registers and the freed pulse. The next op for the head
+is the oldest stored entry, or the distributor's push when nothing is stored. It moves on while the skid register is
+empty, into the head when the head is free and into the skid register otherwise, and the skid register goes to the
+head first. The store and its pointers therefore work from registers alone, and a push into an empty feeder still
+reaches the head at the next edge.
+
+An entry of a feeder is taken in the distributor's count from the edge that pushes it (edge p). The slice takes the
+op at edge p + 1 at the earliest, the freed pulse is registered at that edge and counted at edge p + 2, and the
+entry can take the push of edge p + 3. Three entries thus keep one op per cycle flowing into a slice, which sets
+``FEEDER_DEPTH`` to 3. Beyond that the feeders absorb no drift between the slices. A slice that runs passes holds
+up the distributor, and the other slices wait for it at the next quad that it takes part in.
+
 Results leave a slice over ``res_valid`` alone. A slice starts a cover or empty op (moves it from P0 to P1) only
 while it holds a credit, and spends one. It holds 12 credits after reset and gains one with each ``res_credit``
-pulse, so its collector never overflows. Without contention a credit is spent at edge 5 of the latency table, the
-result is registered at edge 9, the collector head is loaded at edge 10, the merge takes it at edge 11 and the
-registered ``res_credit`` pulse returns the credit at edge 12. The loop takes 7 cycles, and the other 5 entries leave
-room for the slices to drift apart.
+pulse, so its collector never overflows. ``res_valid`` and ``res_data`` load only the collector's input register,
+which counts as one of the 12 entries. The input register moves its result on while the store has room, into the
+head when the store is empty and the head is free, and holds it while the store is full. It can then take no new
+result, because the slice holds no credit. The entry under the write pointer is written whenever the input register
+holds a result and the store has room, so no clock gate of the store waits for the merge.
+
+Without contention a credit is spent at edge 5 of the latency table, the result is registered at edge 9 and taken
+into the input register at edge 10, the collector head is loaded at edge 11 and the merge takes it at edge 12. The
+take sets the first credit register at edge 12 and the second at edge 13, the slice counts the credit at edge 14
+and can spend it at edge 15. A credit thus comes round in 10 cycles, and a slice needs 10 credits to start one cover
+or empty op per cycle. The slice's 12 credits leave 2 for the slices to drift apart. The collector must hold all
+12, because the slice may spend them all while the merge stands still. The workload run gives the same
+``pixels_per_cycle`` with 10 credits and collectors of 10 entries, so the collector can shrink to 10 only together
+with the slice's credit count. The second credit register has no other
+load, so it can stand by the slice's pin while the first takes the merge's take from the centre.
 
 The merge takes the heads of all four collectors in one cycle when each holds an entry and the skid register is
 empty. The taken beat goes into the coverage register when that is empty or being read and into the skid register
@@ -581,7 +617,7 @@ Latency and throughput
 Cover latency
 -------------
 
-Without contention the blender samples a coverage beat 11 cycles after its span is accepted. Edges are counted as
+Without contention the blender samples a coverage beat 12 cycles after its span is accepted. Edges are counted as
 rising edges of ``clk``, and the span is accepted at edge 1 (t0, ``span_valid`` and ``span_ready`` sampled high).
 
 .. list-table::
@@ -619,17 +655,21 @@ rising edges of ``clk``, and the span is accepted at edge 1 (t0, ``span_valid`` 
      - P4 result register, port B writes
      - slice, south edge
    * - 10
-     - collector head (loaded straight from the slice when empty)
+     - collector input register
      - top, south strip below the slice
    * - 11
+     - collector head (loaded straight from the input register when the store is empty)
+     - top, south strip below the slice
+   * - 12
      - coverage register, ``cov_valid`` rises
      - top, south strip, in the collectors' bit columns
-   * - 12
+   * - 13
      - ``cov_valid`` sampled high (t1)
      - blender
 
-The figure ``cover_latency_cycles`` is t1 - t0 = 11. The bound is 14, and the spare 3 cycles are kept for
-stations that flat timing may call for. A station added to any path of the table adds one to the figure.
+The figure ``cover_latency_cycles`` is t1 - t0 = 12. The bound is 14. The collector's input register is a station
+added for the slice's ``res_valid`` budget, and the spare 2 cycles are kept for stations that flat timing may call
+for. A station added to any path of the table adds one to the figure.
 
 Texture latency
 ---------------
@@ -657,9 +697,10 @@ Each slice updates one group per cycle while neither bank sees more than one spl
 the number of pixel updates over the cycles from the first span accepted to the last coverage beat, in a workload of
 quad-aligned spans with at most one split pixel per bank per group. A stencil or cover quad op counts as the
 updates of its pixels. Its goal is at least 31.5. Because the figure includes the pipeline's fill, N quad ops give at
-most 32N / (N + 10) per cycle, which reaches 31.5 only from N = 630, so the workload holds at least 1,000 quad ops.
+most 32N / (N + 11) per cycle, which reaches 31.5 only from N = 693, so the workload holds at least 1,000 quad ops.
 
-The testbench's latency and workload runs on the RTL of commit e7da925 gave these figures.
+The testbench's latency and workload runs on the RTL with feeders of 3 entries and the collector's input register
+gave these figures.
 
 .. list-table::
    :header-rows: 1
@@ -669,14 +710,14 @@ The testbench's latency and workload runs on the RTL of commit e7da925 gave thes
      - Goal
      - Measured
    * - ``cover_latency_cycles``
-     - 11, at most 14
-     - 11
+     - 12, at most 14
+     - 12
    * - ``texture_latency_cycles``
      - exactly 2
      - 2
    * - ``pixels_per_cycle``
      - at least 31.5
-     - 31.86
+     - 31.85
 
 Clocks
 ======
@@ -1034,14 +1075,15 @@ centre column keeps 15 um without rows beside ``u_slice1``, beside each queue ma
 No fences are used. Instead, the flops of the feeders, the collectors and the coverage stages are fixed in bit
 columns, and the texture registers beside their pins, before placement. All other cells are placed freely.
 
-Each bit of a feeder or collector keeps its entries and its head in one column, so the entry and select wires of the
-queue run along the column and only the write data and the head data cross the strip. Two bits share a column, with
-their flops alternating up it, and the columns of one queue stand side by side at 26.88 um, the slice's width over
-the 32 columns of a collector, ordered by the x of the slice pins that they serve. A collector's columns stand in the
-south strip below its slice's result pins. From the south edge upwards a column holds the coverage and skid register
-bits of its two beat positions, the two head bits and the 11 entries of each bit, 28 rows in all. Slice s fills bits
-64s to 64s + 63 of the beat, so the coverage register needs no wire along the strip. A feeder's 19 columns of 16
-rows stand in the lowest rows of the north strip above its slice's op pins, heads nearest the slice.
+Each bit of a feeder or collector keeps its entries, its head and its skid or input register in one column, so the
+entry and select wires of the queue run along the column and only the write data and the head data cross the strip.
+Two bits share a column, with their flops alternating up it, and the columns of one queue stand side by side at
+26.88 um, the slice's width over the 32 columns of a collector, ordered by the x of the slice pins that they serve.
+A collector's columns stand in the south strip below its slice's result pins. From the south edge upwards a column
+holds the coverage and skid register bits of its two beat positions, the two head bits, the 10 entries of each bit
+and the two input register bits, 28 rows in all. Slice s fills bits 64s to 64s + 63 of the beat, so the coverage
+register needs no wire along the strip. A feeder's 19 columns of 6 rows stand in the lowest rows of the north strip
+above its slice's op pins, heads nearest the slice and skid registers above them.
 
 The coverage pins stand on the south edge, each under the bit column of its coverage register, so they spread over
 the width of the four slices. ``cov_valid`` and ``cov_ready`` stand at the centre of the column, 2.88 um apart. The
@@ -1101,9 +1143,11 @@ follows.
    * - utilization, 498,298 um2 of cells over 856,954 um2 of free rows
      - 58.1%
 
-The north strip is as high as its wires need, but its cells need only the feeder columns and their spare rows. Above
-the 18 rows of the feeders, rows are therefore kept only beside the texture registers and behind the north edge's
-pins, and the rest of the strip's upper 7 rows is left to wires.
+The north strip is as high as its wires need, but its cells need only the feeder columns and their spare rows. The
+table was built with feeders of 8 entries, whose columns took 16 rows. With 3 entries they take 6, and the strip's
+height, set by its wires, does not change. In that build, above the 18 rows of the feeders, rows are therefore kept
+only beside the texture registers and behind the north edge's pins, and the rest of the strip's upper 7 rows is left
+to wires.
 
 The pins are placed as follows. The scan, clock, core reset and span pins stand on the north edge west of the centre
 column's middle, and ``hclk``, ``hresetn`` and the AHB pins east of it, 2.88 um apart on Metal4. The coverage pins
@@ -1239,8 +1283,9 @@ Bus plan
 All span, coverage and texture signals are registered at the edge of the block. The top's buses run in the strips
 and the centre column on Metal2 to Metal5, with some TopMetal1 and TopMetal2, because the slices block Metal1 to
 TopMetal1. No bus crosses a slice, so the slices have no feedthrough pins. Every station is a register of the
-latency table, no station has been added, and the cover latency stays at 11 cycles. Repeaters are placed by the
-repair steps after placement, after the clock tree and on the global route.
+latency table. The collector's input register is the one station added, for the slice's ``res_valid`` budget, and
+it brings the cover latency to 12 cycles. Repeaters are placed by the repair steps after placement, after the clock
+tree and on the global route.
 
 .. list-table::
    :header-rows: 1
@@ -1265,8 +1310,8 @@ repair steps after placement, after the clock tree and on the global route.
      - slice north edge
    * - result
      - 65 + 1
-     - slice result register (edge 9) to the collector bit columns below it (edge 10), ``res_credit`` back, no
-       station
+     - slice result register (edge 9) to the collector's input register (edge 10) at the top of its bit columns
+       below the slice, ``res_credit`` back from the second credit register
      - slice south edge
    * - status
      - 4 x 44 + 1
@@ -1274,7 +1319,7 @@ repair steps after placement, after the clock tree and on the global route.
      - slice south edge
    * - coverage
      - 256 + 2
-     - collector heads to the coverage and skid registers (edge 11) in the same bit columns, and down to the pins
+     - collector heads to the coverage and skid registers (edge 12) in the same bit columns, and down to the pins
      - south edge, under the bit columns, with ``cov_valid`` and ``cov_ready`` at the centre
    * - take
      - 1
@@ -1305,7 +1350,7 @@ run, about 3.7 mm of wire in one 8 ns cycle, keeps +0.87 ns. The worst hold slac
 of the span input (+0.01 ns) and the texture run (+0.05 ns) at the fast corner. The run from the distributor to the
 far feeders starts from registers and decoded flags, so little logic stands before it. The merge's take signal
 starts from the collector heads and the skid register, never from ``cov_ready``. No functional bus calls for a
-station, so the cover latency stays at 11 cycles. Flat timing of run r07 fails inside the slices, not on a bus
+station, so none adds a cycle to the cover latency. Flat timing of run r07 fails inside the slices, not on a bus
 (-2.24 ns at the slow corner, the slice's own index write path in all four instances).
 
 The ``scan_en`` tree of run r07 misses hold by 2.50 ns. The repair steps built it as chains of up to 42 small
@@ -1371,13 +1416,17 @@ Top flow model
 --------------
 
 The flow model holds the distributor, four feeders, the slices with their registered ready, input buffer and
-credits, four collectors, the merge and the coverage register under any pattern of ``cov_ready``. A push into a full
-queue, a credit returned to a slice that holds all of them, a result that leaves without a credit and a beat whose
-four results belong to different quads are errors. It checks that beats leave in quad order, that credits, results
-in flight, collector entries and credit returns always add up to the collector depth, and that all issued covers can
-still be delivered from every state. It runs with feeders of 2, a one-entry input buffer, 3 slice stages, collectors
-of 2 and 4 quads per run. The span queue, the distributor's span checks, the skid register and op contents are left
-out, and cover and empty ops are one kind.
+credits, four collectors with their input registers, the merge and the coverage register under any pattern of
+``cov_ready``. A collector's input register is one of its entries and holds its result while the rest of the
+collector is full, and a credit returns two cycles after the merge takes an entry. A push into a full queue, a
+result that meets a full input register, a credit returned to a slice that holds all of them, a result that leaves
+without a credit and a beat whose four results belong to different quads are errors. It checks that beats leave in
+quad order, that credits, results in flight, collector entries and credit returns always add up to the collector
+depth, and that all issued covers can still be delivered from every state. It runs with feeders of 2, a one-entry
+input buffer, 3 slice stages, collectors of 2 (the input register and the head) and 3 quads per run (runs of 4 quads
+do not finish in five minutes). The span queue, the distributor's span checks and its late count of free feeder
+entries, the feeder's skid register, which only splits the feeder's queue, the merge's skid register and op contents
+are left out, and cover and empty ops are one kind.
 
 Mutant proofs
 =============

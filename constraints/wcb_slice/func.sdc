@@ -28,8 +28,8 @@ set core [at_mean_arrival clk]
 # op interface, north edge
 # The feeder head registers stand in the north strip right above the slice and drive the op ports with no logic.
 # Top side about 450 um (150 um down the strip, 300 um along the edge) with two repeaters: 0.6 + 0.45 + 0.3 = 1.35 ns,
-# rounded up to 2.0 ns. op_ready goes the same way back into the feeder's pop and head select (about 1.5 ns) before
-# its setup: 0.45 + 0.3 + 1.5 + 0.3 = 2.55 ns, rounded up to 3.0 ns.
+# rounded up to 2.0 ns. op_ready goes the same way back through one gate (about 0.3 ns) to the feeder's head gate
+# and valid bits: 0.45 + 0.3 + 0.3 + 0.3 = 1.35 ns, rounded up to 3.0 ns.
 set op_in [get_ports {op_valid op_kind* op_tile op_y* op_half op_first_lane* op_last_lane* op_first_mask* op_last_mask* op_inc* op_rule}]
 set_input_delay {*}$core -max 2.0 $op_in
 set_input_delay {*}$core -min 0.0 $op_in
@@ -37,10 +37,10 @@ set_output_delay {*}$core -max 3.0 [get_ports op_ready]
 set_output_delay {*}$core -min 0.0 [get_ports op_ready]
 
 # result interface, south edge
-# The collector head stands in the south strip right below the slice. Results pass the bypass select and the
-# queue write (about 1.0 ns) on the top side: 0.3 ns for 300 um, 0.3 ns of repeaters, 1.0 + 0.3 = 1.9 ns, rounded
-# up to 2.5 ns. res_credit leaves a collector register over the same distance: 0.6 + 0.3 + 0.3 = 1.2 ns, rounded
-# up to 2.0 ns.
+# The collector's input register stands in the south strip right below the slice and takes the results with no
+# logic: 0.3 ns for 300 um, 0.3 ns of repeaters and 0.3 ns of setup, 0.9 ns, rounded up to 2.5 ns. res_credit
+# leaves the collector's second credit register over the same distance: 0.6 + 0.3 + 0.3 = 1.2 ns, rounded up to
+# 2.0 ns.
 set res_out [get_ports {res_valid res_data*}]
 set_output_delay {*}$core -max 2.5 $res_out
 set_output_delay {*}$core -min 0.0 $res_out
