@@ -18,6 +18,11 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# transitions
+# At the slow corner a slow edge makes a gate's delay grow fastest with its load, and weak drivers on long nets
+# then read far later once extracted, so every transition is held to 0.75 ns.
+set_max_transition 0.75 [current_design]
+
 # port budgets
 # First estimate from the floorplan, to be redone from the top's placed timing. A port's outside share is the
 # top-side wire at 0.1 ns per 100 um, 0.15 ns for each repeater and 0.6 ns of clock to output or 0.3 ns of setup,

@@ -7,13 +7,15 @@ set cell_area [swapped_cell_area]
 set free_area [expr {$cell_area / $utilization}]
 
 # keep-outs in whole sites and rows, so the rows left match the free area
-# The macros lie on their side. The west and east halos of the outer columns lie outside the core and are left out.
+# The macros lie on their side. The outer halos of the index columns lie outside the core and are left out, and
+# the fragment column keeps a halo on either side.
 set row 3.78
 set site 0.48
 set keepout_area 0.0
 foreach inst $macros {
   lassign [master_size [[$inst getMaster] getName]] length width
-  set keepout_area [expr {$keepout_area + ($width + $macro_halo) * ceil(($length + 2 * $macro_halo) / $row) * $row}]
+  set halos [expr {$inst in $fragment_macros ? 2 : 1}]
+  set keepout_area [expr {$keepout_area + ($width + $halos * $macro_halo) * ceil(($length + 2 * $macro_halo) / $row) * $row}]
 }
 
 set core_width [snap [expr {sqrt(($free_area + $keepout_area) / $aspect)}] $site]
