@@ -8,7 +8,10 @@ comes from a second reading of the corrected plan and the third from writing the
 DIE-CAP on come from a review of the centre-column floorplan as placed in run r03 and from the first power-up of
 the testbench, the three from TOP-FILL on from run r04, and the last five from the rework of the top floorplan and
 the slice budgets that followed run r04. Where a row's state has changed since, the fix gives the state of the top
-floorplan of commit 5659724.
+floorplan of commit 5659724. The rows from DIE-FIGURES on come from a review of the changed plan after runs r08 to
+r11: the turned slice macros, the repair after routing, the narrower channels, whole-word forwarding, the trimmed
+registers and the registered handshakes. It read the specification, the interface manual and the run records and
+ran no tool.
 
 .. list-table::
    :header-rows: 1
@@ -349,3 +352,224 @@ floorplan of commit 5659724.
        Slice budgets.
      - ``make boundary-timing`` in all four contexts (listed open) and the slice's sign-off timing against its port
        entries
+   * - DIE-FIGURES
+     - die figures after the area runs
+     - The section Top outline describes the 10 um channels of run r11, but its sizing table and the paragraph
+       after it give the 30 um outline of commit 5659724 (7.503 mm2), as do the README and the integration notes.
+       Run r11 routes a die of 3785.76 x 1939.14 um (7.34 mm2), and run r10 derives 3766.56 x 1927.80 um
+       (7.26 mm2) from the trimmed registers by the floorplan scripts. Every figure is over the 7 mm2 cap. With
+       the top floorplan of run r07, run r09 puts the slice cells that would meet the cap at 387,500 um2 after the
+       scan swap, against 444,394 um2 in run r10.
+     - serious
+     - Open. The sizing table is rebuilt from the current outline, and one best routed figure is given in every
+       document and in the pending list. Runs r09, r10 and r11 are recorded as three attempts that missed the cap.
+       The levers left are collectors and slice credits of 10 (4 rows of the south strip, about 0.06 mm2) and a
+       texture bus held on TopMetal2 over the slices by construction rather than by the router's choice (a 20-row
+       north strip, 0.07 mm2 in run r11), which together still leave about 0.13 mm2 over the cap.
+     - floorplan check of the top's die area (listed open), runs r09, r10 and r11
+   * - TOP-UTIL-FEEDERS
+     - top utilization after the feeder cut
+     - With feeders of 3 entries the north strip's cells fall from 174,344 um2 to 108,512 um2 (run r10), while
+       the strip stays 25 rows for the wires that cross it. The top's starting utilization, 58.1% against 64%
+       before, falls to about 51% by a rough count of the free rows, and no document gives the new figure.
+     - moderate
+     - Open. The floorplan check measures the top's utilization on the next top floorplan and the figure replaces
+       58.1% in the pending list and the section Top outline. The strip height cannot follow the cells while the
+       texture bus runs in the strip (DIE-FIGURES).
+     - floorplan check of the top's utilization (listed open)
+   * - READY-GATE
+     - ``op_ready`` into a clock gate
+     - ``op_ready`` now ends at the enable of the feeder head's clock gate. The enable is checked at the gate's
+       clock pin, which the tree reaches before the head's flops, while the budget counts from the mean arrival at
+       the port registers. The estimate of 1.35 ns counts the wire, two repeaters, one gate and a flop's setup
+       only. In run r07 ``res_valid``, 528 um through three gates into the collectors' clock gates, took 3.21 ns
+       on the top side (-0.71 ns against 2.5 ns at ``u_slice0``) where its wire estimate was 0.83 ns, so
+       ``op_ready`` at about 450 um and one gate can reach its 3.0 ns budget.
+     - moderate
+     - Proposed. Either the head register is loaded through a hold mux with a clock gate enabled by
+       ``skid_valid | next_valid`` alone, so ``op_ready`` reaches data pins only, or the gate's early clock and
+       setup are added to the derivation in the section Slice budgets. In both cases flat timing of the laid-out
+       top confirms the margin before the slice is hardened against 3.0 ns.
+     - ``make boundary-timing`` in all four contexts on the rebuilt top, flat timing
+   * - CREDIT-PIN
+     - second credit register placed freely
+     - The 2.0 ns budget of ``res_credit`` assumes that the collector's second credit register stands by the
+       slice's pin, about 300 um from it. The floorplan fixes the input and skid registers in the bit columns
+       but not the credit registers, and the first of them is pulled towards the merge's take at the centre. Any
+       point between the first register and the pin gives the placer the same wirelength. In run r07 the credit
+       register stood 827 um from the pin and missed by 0.21 ns at ``u_slice0``.
+     - minor
+     - Proposed. The second credit register of each collector is fixed beside the slice's ``res_credit`` pin
+       before placement, as the macros' read capture flops are.
+     - ``make boundary-timing`` on the rebuilt top, floorplan check of fixed cells
+   * - TRACK-VIAS
+     - Metal5 over the fragment column
+     - The section Track budget gives the fragment column 2,939 Metal5 tracks and a 31% share, and says that Metal5
+       carries no supply there. The grid joins the TopMetal1 straps to the fragment macros' Metal4 supply pins at
+       every crossing, and each via stack lands a pad on Metal5. The kit's LEF gives the 512x32 macro 112 Metal4
+       supply stripes, about 469 um of its 685.49 um length, each crossed by up to four straps of its net. A
+       straight west-to-east wire is then left only the tracks between the stripes, by a rough count 800 to 900
+       against 913 nets. The green overflow over the column in the picture of run r08 shows the same. The detailed
+       route still closed with no violation, so the wires found other paths at a cost that the table hides.
+     - moderate
+     - Proposed. The track count reads the grid's Metal5 shapes from the database and deducts them, and the
+       table is restated with the fragment column's true share. The routed run r08 (no violations) stays the
+       evidence that the column routes.
+     - ``make cut-wires`` and the trial global route of the next slice placement
+   * - SLICE-KEEPOUT
+     - keep-out of the middle column
+     - The outline counts each macro's short side plus one 5 um halo. The outer columns have their outer halos
+       outside the core, but the fragment column has a halo on both sides inside it, and the bands are the core
+       width less the columns and four halos (20 um). About 6,950 um2 of halo thus counts as free area, and the
+       starting utilization of run r08 comes to about 62.6% where 62% is derived. Run r08 gives no measured
+       utilization.
+     - minor
+     - Proposed. The keep-out counts both halos of the fragment macros, and the record of the next slice
+       floorplan gives the measured utilization.
+     - floorplan check of the slice's utilization
+   * - REBUILD
+     - changed RTL not laid out
+     - Run r08's sign-off slack (+0.045 ns), the section Track budget and the slice outline come from the netlist
+       of run r07. Since then the slice writes and forwards whole index words, lost 131 flops and derives
+       ``stat_held`` by a subtraction, and the top has a skid register, an input register per collector, two
+       credit registers and new bit columns. Run r10 gives synthesis figures and outlines of this RTL, but no
+       placed, routed or signed-off figures, and no record shows the top's new bit columns built.
+     - moderate
+     - Open. The next full pass builds both levels from the current RTL and records the cut counts, the trial
+       route and sign-off. No pending entry of the slice's timing is removed on the strength of run r08.
+     - next full pass of both levels, ``make signoff``
+   * - REPAIR-MARGIN
+     - repair after routing ends below zero
+     - After the repair stage the slice of run r08 reads -0.091 ns at the flow's slow-corner extraction and
+       +0.045 ns at sign-off. The slice's timing view carries -0.091 ns into the top's minimum period (run r11),
+       and the route gate fails on any negative slack that the pending list does not hold.
+     - moderate
+     - Open. The pending entries of the slice's routed setup and of the top's minimum period stay until the
+       flow's own figure is positive. The repair's target at the slow corner is raised until it is.
+     - route gate of both levels, sign-off of ``wcb_top`` (minimum period)
+   * - MUTANT-PROOFS
+     - mutant proofs written for lane-wise history
+     - The three descriptions of the surviving history mutants were written before the history recorded words.
+       The description ``history_valid0_without_push`` replaces a line ``written[0] <= written[0] | lanes;``,
+       which no longer exists, and ``history_gate2_closed_in_reset`` ties ``source`` for lanes 0 to 7 to
+       ``entry_written`` by lane, where both are now kept per word. The section Mutant proofs still speaks of the
+       entry's written lanes. No run shows ``make mutant-proofs`` since the change, yet the README counts the
+       survivors as proved.
+     - moderate
+     - Open. The descriptions are rewritten for the word-wise history and run with their bad input, and the
+       section and the README follow. A survivor that no longer proves gets a better test.
+     - ``make mutant-proofs``, sign-off mutant run
+   * - FEEDER-COUNT
+     - feeder depth outside the flow model
+     - ``FEEDER_DEPTH`` = 3 rests on the distributor's late count of free entries (push at edge p, freed pulse at
+       p + 1, counted at p + 2, entry reused at p + 3). The top flow model leaves out that count and the skid
+       register, so its feeders of 2 never see the lag. At depth 3 the store's count is one bit wide, and one push
+       too many wraps it to 0 and loses an op without any error in the feeder.
+     - minor
+     - Proposed. The testbench asserts at each feeder that no push meets a full feeder, and the assertion is seen
+       to fail once with the distributor's count started at 4. The section Top flow model states that the count
+       is left out.
+     - testbench runs ``stalls`` and ``workload`` with the assertion
+   * - GUARD-LEAST
+     - least guard claimed from a bound
+     - The section Pool capacity and guard says that no smaller guard than G = 8 serves, resting on the
+       derivation alone because it takes every term at its largest at once. A sum of worst-case terms shows that
+       8 is enough. It shows that 7 fails only with a reachable state that fills every term at once, which no
+       case gives, and the slice model passes at G = 2, 4 and 7. The README repeats the claim.
+     - minor
+     - Proposed. Both documents say that G = 8 is enough and that no smaller guard is claimed. C = 1008 stays the
+       specified capacity, which the reference model and the ``pool`` run use.
+     - slice pipeline model at G = 8, testbench run ``pool``
+   * - WORKLOAD-12
+     - fill cycles after the input register
+     - The row WORKLOAD-LENGTH still gives 32N / (N + 10) and N = 630. With the collector's input register the
+       cover latency is 12 cycles, the figure is 32N / (N + 11), and 31.5 needs N = 693 (section Throughput).
+     - minor
+     - Proposed. The row takes the figures of the section Throughput. The workload's 1,000 quad ops still
+       suffice.
+     - testbench run ``workload``
+   * - STALE-TEXT
+     - documents behind the changes
+     - The README says that the RTL is unchanged since commit e7da925, gives a cover latency of 11 cycles, says
+       that the flow has no repair after routing and lists that repair as not run. The integration notes still
+       list a read that meets a masked write as a risk of the slice, which whole-word writes removed, and also
+       list the repair as not run. The section Power plan says that neither the static drop nor the current
+       density has been measured on a routed layout, while run r07 measured both and run r08 passed the drop
+       checks. The sections Clock trees and Modes, scan and clock gating give 3,320 slice flops (3,189 after
+       run r10).
+     - minor
+     - Proposed. Each passage states the current state and the run that shows it. The RTL changes since the
+       freeze are listed with their reasons (run r07's budget misses, the die miss, the kit's undefined
+       collision).
+     - none, text only
+   * - WORD-FORWARD
+     - index read that meets a write
+     - Worked through for every case where an index read meets a write to its word. The op or pass in P4 at the
+       edge of the read is in the history by P2. A later pass of a multi-pass op ahead updates that op's entry
+       while the reader waits in P1, and at most 4 ops stand ahead of it. The other pixel of the word comes whole
+       from the history because every pass writes and records whole words. The clear after reset ends before
+       ``op_ready`` rises. No case uses the macro's data for a word written at the edge of its read.
+     - none
+     - Sound. The slice model keeps one pixel per word, so the word sharing rests on the testbench with the
+       corrupting SRAM models. The test cases list ``make bench-bad`` as the bad input, but no record gives its
+       output or the models' counts of colliding reads, which the next record should.
+     - testbench with the SRAM models of the section Memories, ``make bench-bad``, slice pipeline model
+   * - FRAGMENT-FORWARD
+     - fragment read that meets a write
+     - Worked through. A fragment read at the end of P2 can miss the writes of the 2 cycles ahead in its bank, and
+       P4 keeps exactly those, the older being the write at the edge of the read. Keying them by pixel serves a
+       split made by an op still in P4, whose pointer P2 cannot know. A merged pixel's zero write into the
+       fragment that it frees cannot meet a new owner's read, because the pointer is reserved again only from
+       t + 3 and first written at that owner's P4.
+     - none
+     - Sound.
+     - slice pipeline model (reading a split made by an op still in P4), testbench run ``pool``
+   * - CREDIT-LOOP
+     - credit round trip, depths and latency
+     - Worked through without contention. A credit is spent at edge 5, the merge takes the result at edge 12,
+       the credit registers load at edges 12 and 13, the slice counts it at edge 14 and spends it again at edge
+       15, so the loop is 10 cycles. The 12 credits leave 2 for drift, and the 12 entries (input register, head
+       and 10 stored) hold every credit. The input register holds a result only while 12 results are queued, when
+       the slice has no credit left. The feeder loop is 3 cycles. The latency is 12 cycles against 14, and the
+       workload measured 31.85 pixels per cycle against 31.5.
+     - none
+     - Sound. The figures are from the RTL, since the rebuilt top has not been laid out. The feeders now absorb
+       no drift, so extra passes in different slices add rather than overlap. The throughput goal excludes extra
+       passes, so no requirement is lost, but no run measures the effect.
+     - testbench runs ``latency`` and ``workload``, top flow model with its input register variant
+   * - TRACK-TABLE
+     - track budget against run r08
+     - The nets and tracks of the section Track budget equal the cut listing of run r08, the shares follow from
+       them (603 of 695 is 87%), and the band cuts are the band widths plus two halos (186.15 + 10 um). The core
+       of 852.00 x 1704.78 um and the outline of 861.60 x 1712.34 um follow from the keep-out and free area. The
+       5,643 and 87 tracks quoted are those of the trial route of run r08, and the 5,918 and 130 of its results
+       table come from the flow's global route.
+     - none
+     - Sound, apart from TRACK-VIAS and SLICE-KEEPOUT.
+     - ``make cut-wires``, run r08
+   * - SLICE-POWER
+     - grid of the turned slice
+     - The TopMetal1 straps at 60 um cross an index macro (137 um) at least twice and a fragment macro (220 um)
+       at least three times, and the whole sign-off of run r08 passed the grid and drop checks. The TopMetal2
+       strap figures of the section Power plan check (1.74 mV per mA, 6.9 mA per strap, 220 mA for 32 straps).
+     - none
+     - Sound. The top's drop of run r07 (0.91% of its 1% share) leaves little room and is measured again on the
+       rebuilt top.
+     - ``make grid-current``, sign-off drop checks of both levels
+   * - CHANNELS
+     - 10 um channels
+     - The slices have pins only on their north and south edges, so no wire runs in the plain channels, and 10 um
+       is within the 30 um limit. The centre column keeps its 15 um gaps because 5 um gaps overflowed by 1,277
+       tracks. The top of run r11 routed with no violation and met its own paths.
+     - none
+     - Sound.
+     - run r11, floorplan check of channels
+   * - REGISTER-TRIM
+     - slice registers removed
+     - The coverage register duplicated ``res_data``, which the collector reads only with ``res_valid``, and the
+       passes of one op run back to back, so ``res_data`` can gather the coverage itself. ``stat_held`` equals the
+       capacity less the free space count. The per-word source registers follow from whole-word forwarding.
+     - none
+     - Sound. The subtraction now lies inside the slice's 3.75 ns share of ``stat_held``, which the slice's own
+       timing checks once it is laid out.
+     - sign-off bench and mutant runs, slice timing of the next pass
