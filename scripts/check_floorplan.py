@@ -288,23 +288,34 @@ class Checker:
 
     def orientation(self):
         if self.level == "wcb_slice":
-            memories = sorted((name for name in self.blocks() if self.layout.components[name]["master"] in MEMORIES),
+            memories = [name for name in self.blocks() if self.layout.components[name]["master"] in MEMORIES]
+            index = sorted((name for name in memories if "256x32" in self.layout.components[name]["master"]),
+                           key=lambda name: (self.box(name)[0], -self.box(name)[1]))
+            fragment = sorted((name for name in memories if "512x32" in self.layout.components[name]["master"]),
                               key=lambda name: -self.box(name)[1])
             faults = []
-            for upper, lower in zip(memories[0::2], memories[1::2]):
-                if self.layout.components[upper]["location"][2] != "N" or self.layout.components[lower]["location"][2] != "FS":
-                    faults.append("%s/%s not R0 over MX" % (upper, lower))
+            columns = [("west index", index[:2], "W"), ("fragment", fragment, "E"), ("east index", index[2:], "E")]
+            for label, pair, orient in columns:
+                if len(pair) != 2:
+                    faults.append("%s column holds %d memories" % (label, len(pair)))
+                    continue
+                upper, lower = pair
+                for name in pair:
+                    if self.layout.components[name]["location"][2] != orient:
+                        faults.append("%s not %s" % (name, {"W": "R90", "E": "R270"}[orient]))
+                if self.box(upper)[0] != self.box(lower)[0]:
+                    faults.append("%s and %s not in one column" % (upper, lower))
                 if self.box(upper)[1] < self.box(lower)[3]:
                     faults.append("%s overlaps %s" % (upper, lower))
-            index = [self.box(name)[1] for name in memories if "256x32" in self.layout.components[name]["master"]]
-            fragment = [self.box(name)[3] for name in memories if "512x32" in self.layout.components[name]["master"]]
-            if index and fragment and min(index) < max(fragment):
-                faults.append("index pairs not north of the fragment pair")
-            west = min(self.box(name)[0] for name in memories) if memories else 0
-            if west > self.layout.die[0] + 10:
-                faults.append("column not on the west edge")
+            if len(index) == 4 and len(fragment) == 2:
+                if not self.box(index[1])[2] < self.box(fragment[0])[0] < self.box(fragment[0])[2] < self.box(index[2])[0]:
+                    faults.append("fragment column not between the index columns")
+                if self.box(index[0])[0] > self.layout.die[0] + 10:
+                    faults.append("west index column not on the west edge")
+                if self.box(index[2])[2] < self.layout.die[2] - 10:
+                    faults.append("east index column not on the east edge")
             self.result("macro orientation", not faults and len(memories) == 6,
-                        "%d memories in R0/MX pairs%s" % (len(memories), (": " + "; ".join(faults)) if faults else ""))
+                        "%d memories in three turned columns%s" % (len(memories), (": " + "; ".join(faults)) if faults else ""))
         else:
             slices = sorted((name for name in self.blocks() if self.layout.components[name]["master"] == "wcb_slice"))
             faults = [name for name in slices if self.layout.components[name]["location"][2] != "N"]
