@@ -1433,8 +1433,8 @@ Mutant proofs
 
 Three mutants of the sign-off mutant check survive every testbench run, because they cannot change the ports. Two
 change valid bits of the slice's index history, which the forwarding reads only together with the entry's written
-lanes. The third keeps the clock gate of history entry 2 closed during reset, where the asynchronous reset clears
-the entry's valid and written bits anyway and its group and result words are not read until the entry holds lanes.
+words. The third keeps the clock gate of history entry 2 closed during reset, where the asynchronous reset clears
+the entry's valid and written bits anyway and its group and result words are not read until the entry holds words.
 ``make mutant-proofs`` proves each of them equal to the design at the slice's ports and macro pins with Yosys and
 yosys-smtbmc on z3, and ``make mutant-proof NUMBER=n`` finds the description of mutant n in the list of a sign-off
 run by its text, since the numbers move when the RTL changes.
@@ -1459,7 +1459,7 @@ state. Together these prove the mutant equal to the design from its first reset 
      - Result
    * - valid bit of history entry 1 not reset
      - valid bits of entries 1 to 3
-     - A valid bit differs only in an entry without written lanes.
+     - A valid bit differs only in an entry without written words.
      - proved
    * - valid bit of history entry 0 set in every clocked cycle without a push and kept on a push
      - valid bits of entries 0 to 3
@@ -1469,8 +1469,8 @@ state. Together these prove the mutant equal to the design from its first reset 
      - proved
    * - clock gate of history entry 2 closed during reset
      - group and result words of entries 2 and 3
-     - These words differ only in an entry without written lanes. P2 and P4 take a lane from an entry only where
-       the entry holds it. Every entry is clear in the cycle after reset.
+     - These words differ only in an entry without written words. P2 and P4 take an index word from an entry only
+       where the entry holds it. Every entry is clear in the cycle after reset.
      - proved
    * - P2's held view takes entry 3 whatever its group (a mutant that the testbench catches)
      - none
