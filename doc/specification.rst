@@ -601,6 +601,12 @@ otherwise, so ``cov_ready`` reaches only the two output registers. Each slice de
 each cover quad gives one op to each slice, so the heads taken together always belong to one quad. No deadlock can
 arise, because each op that a lagging slice needs for the oldest beat is already in its own feeder.
 
+The coverage register is loaded only with a taken beat, so ``cov_data`` keeps the last beat offered until the next
+one, across a core reset as well. The interface leaves ``cov_data`` undefined while ``cov_valid`` is 0, but the
+testbench's ``resets`` runs check this hold. A skid register that the reset left full would show at the ports only
+there, because the clock runs through the reset and the register would empty itself into ``cov_data`` at the
+first edge.
+
 Counter snapshot and clear
 --------------------------
 

@@ -2120,6 +2120,48 @@ module wcb_tb;
       wait_sent();
       wait_beats();
     end
+
+    // core reset while the coverage register and its skid hold different beats
+    // The merge loads its coverage register only with a taken beat, so cov_data must keep the unsent beat through
+    // the reset. A skid left full at reset would load its own beat at the first edge and send it after the release.
+    send(cover_span(1'b1, 62, 0, 63, 1'b0, 8'hFF, 8'hFF));
+    send(stencil_span(1'b1, 62, 0, 31, 1, 8'hFF, 8'hFF));
+    wait_sent();
+    wait_beats();
+    cov_stall_left = 1000000;
+    send(cover_span(1'b1, 62, 0, 63, 1'b0, 8'hFF, 8'hFF));
+    for (int row = 0; row < 3; row++) begin
+      send(cover_span(1'b0, row, 0, 63, random_bit(), 8'hFF, 8'hFF));
+    end
+    wait_sent();
+    repeat (100) @(posedge clk);
+    if (!cov_valid || model.beats.size() < 3 || cov_data != model.beats[0] || model.beats[0] == model.beats[1]) begin
+      fail($sformatf("stalled coverage port not set up before rst_n (cov_valid %b, %0d beats due)", cov_valid,
+                     model.beats.size()));
+    end
+    begin
+      logic [255:0] unsent;
+      unsent = cov_data;
+      settle_after_edge();
+      core_reset_begin();
+      cov_stall_left = 0;
+      cov_ready_percent = 100;
+      #(RESET_MINIMUM_NS);
+      rst_n = 1'b1;
+      repeat (20) begin
+        @(posedge clk);
+        if (cov_valid || cov_data != unsent) begin
+          fail($sformatf("cov_data changed across rst_n without a beat (cov_valid %b, %h, was %h)", cov_valid,
+                         cov_data, unsent));
+        end
+      end
+    end
+    wait_core_ready("core reset behind a stalled coverage port");
+    send(stencil_span(1'b0, 2, 0, 15, 3, 8'hFF, 8'hFF));
+    send(cover_span(1'b0, 2, 0, 31, 1'b0, 8'hFF, 8'hFF));
+    wait_sent();
+    wait_beats();
+
     sweep(1'b0);
     drain();
     check_registers("resets end");
