@@ -65,7 +65,9 @@ Closed in this state of the design:
   input kept under `tests/cases/`.
 - CI through detailed routing at both levels, with coverage and mutants. The three mutants that survive the bench
   (history valid bits and the history gate during reset) are proved equal to the design at the slice's ports and
-  macro pins (`make mutant-proofs`).
+  macro pins (`make mutant-proofs`). A fourth survivor, P4's slot 1 taking a fresh pixel without testing its split
+  bit, has no proof yet. Admission takes only uniform lanes, so it should be equal, but the one-step induction
+  needs invariants that tie the index views of P3 and P4 to the history.
 
 Open, each with its figure in `signoff/pending`:
 
