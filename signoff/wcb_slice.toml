@@ -57,7 +57,14 @@ load_ff = 20
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-output_ns = [0.0, 2.5]
+output_ns = [-0.2, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "stat_clear"
+modes = ["func"]
+input_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

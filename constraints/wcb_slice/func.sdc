@@ -18,11 +18,6 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# transitions
-# At the slow corner a slow edge makes a gate's delay grow fastest with its load, and weak drivers on long nets
-# then read far later once extracted, so every transition is held to 0.75 ns.
-set_max_transition 0.75 [current_design]
-
 # port budgets
 # First estimate from the floorplan, to be redone from the top's placed timing. A port's outside share is the
 # top-side wire at 0.1 ns per 100 um, 0.15 ns for each repeater and 0.6 ns of clock to output or 0.3 ns of setup,
@@ -45,20 +40,24 @@ set_output_delay {*}$core -min 0.0 [get_ports op_ready]
 # The collector's input register stands in the south strip right below the slice and takes the results with no
 # logic: 0.3 ns for 300 um, 0.3 ns of repeaters and 0.3 ns of setup, 0.9 ns, rounded up to 2.5 ns. res_credit
 # leaves the collector's second credit register over the same distance: 0.6 + 0.3 + 0.3 = 1.2 ns, rounded up to
-# 2.0 ns.
+# 2.0 ns. Because that register stands at the pins, the top side adds almost nothing for hold, and in the
+# routed top of run r12 it fell 0.124 ns short of a zero budget, so the slice holds its results 0.2 ns past the
+# edge.
 set res_out [get_ports {res_valid res_data*}]
 set_output_delay {*}$core -max 2.5 $res_out
-set_output_delay {*}$core -min 0.0 $res_out
+set_output_delay {*}$core -min -0.2 $res_out
 set_input_delay {*}$core -max 2.0 [get_ports res_credit]
 set_input_delay {*}$core -min 0.0 [get_ports res_credit]
 
 # status
 # The status counters run to the snapshot registers in the north strip, up to 1.8 mm from the west slice with four
-# repeaters: 1.8 + 0.6 + 0.3 = 2.7 ns out, 0.6 + 1.8 + 0.6 = 3.0 ns for stat_clear in. Both are rounded up to 4.0 ns.
+# repeaters: 1.8 + 0.6 + 0.3 = 2.7 ns out, rounded up to 4.0 ns. stat_clear comes from the clear synchronizer
+# at the centre column and reached the outer slices at 4.42 ns in the routed top of run r12, so it gets 5.0 ns;
+# inside the slice it only clears the counters beside the result register.
 set stat_out [get_ports {stat_clamp* stat_dry* stat_held* stat_init_done}]
 set_output_delay {*}$core -max 4.0 $stat_out
 set_output_delay {*}$core -min 0.0 $stat_out
-set_input_delay {*}$core -max 4.0 [get_ports stat_clear]
+set_input_delay {*}$core -max 5.0 [get_ports stat_clear]
 set_input_delay {*}$core -min 0.0 [get_ports stat_clear]
 
 # scan

@@ -19,9 +19,9 @@ repair_timing -hold -hold_margin $hold_margin
 
 # hold buffers can take more loads than the kit's fanout limit of 8
 # The last repair splits them again, which only adds delay on the hold paths.
-repair_design
+repair_limits
 repair_timing -hold -hold_margin $hold_margin
-repair_design
+repair_limits
 detailed_placement
 check_placement
 estimate_parasitics -placement

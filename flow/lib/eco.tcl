@@ -43,7 +43,7 @@ proc routed_repair {setup_margin hold_margin limit_margin} {
     }
   }
   global_route -start_incremental
-  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  repair_limits -slew_margin $limit_margin -cap_margin $limit_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
@@ -81,7 +81,15 @@ if {[info exists ::env(ROUTED_REPAIR_HOOK)]} {
 source $flow_dir/$design/eco.tcl
 
 # setup, slew, load and fanout, then hold in the functional mode
+set_max_transition $repair_transition [current_design]
 routed_repair $eco_setup_margin $eco_hold_margin $eco_limit_margin
+
+# a second round with the case analysis on the scan controls lifted, so that the limits of their trees are
+# repaired on the routed wires too
+set scan_controls [get_ports -quiet {scan_en scan_mode}]
+unset_case_analysis $scan_controls
+routed_repair $eco_setup_margin $eco_hold_margin $eco_limit_margin
+set_case_analysis 0 $scan_controls
 check_antennas -report_file $build/9_eco_antenna.rpt
 drt::check_drc -output_file $build/9_eco_drc.rpt -fixed_pairs off
 save_stage 9_eco

@@ -19,15 +19,15 @@ repair_antennas $antenna_cell -ratio_margin $antenna_margin
 global_route -start_incremental
 estimate_parasitics -global_routing
 # Extraction at the slow corner reads 12% more capacitance than these estimates, so slew and load keep a margin.
-repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
+repair_limits -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # hold buffers can take more loads than the kit's fanout limit of 8
 # The last repair splits them again, which only adds delay on the hold paths.
-repair_design
+repair_limits
 repair_timing -hold -hold_margin $hold_margin
-repair_design
+repair_limits
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build/7_groute_congestion.rpt

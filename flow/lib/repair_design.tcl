@@ -11,12 +11,7 @@ report_progress "before repair"
 buffer_ports -buffer_cell sg13g2_buf_4
 
 # slew, load and fanout, the scan controls among them
-# The functional constraints hold the scan controls by case analysis, and repair passes over the nets of such
-# ports, so their trees are repaired with the case lifted.
-set scan_controls [get_ports {scan_en scan_mode}]
-unset_case_analysis $scan_controls
-repair_design
-set_case_analysis 0 $scan_controls
+repair_limits
 detailed_placement
 estimate_parasitics -placement
 report_progress "repair_design"
