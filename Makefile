@@ -38,6 +38,18 @@ bench-bad:
 	else \
 	  tail -20 $(BENCH_BAD)/bench.log; echo "index_forward_by_pixel: the bench failed without a failed run"; false; \
 	fi
+	rm -rf $(BENCH_BAD)/feeder
+	mkdir -p $(BENCH_BAD)/feeder
+	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(BENCH_BAD)/feeder
+	patch -s -p1 -d $(BENCH_BAD)/feeder < tests/cases/feeder_overflow.patch
+	@if (cd $(BENCH_BAD)/feeder && $(SIGNOFF) run signoff/wcb_top.toml --only bench --out ../feeder_report) \
+	  > $(BENCH_BAD)/feeder_bench.log 2>&1; then \
+	  echo "feeder_overflow: the bench passed a bad copy"; false; \
+	elif grep -q "Assertion failed.*push into a full feeder store" $(BENCH_BAD)/feeder_bench.log; then \
+	  echo "feeder_overflow: the feeder's assertion failed as expected"; \
+	else \
+	  tail -20 $(BENCH_BAD)/feeder_bench.log; echo "feeder_overflow: the bench failed without the feeder's assertion"; false; \
+	fi
 
 mutants:
 	$(SIGNOFF) run signoff/wcb_top.toml --only mutants --out $(CI_OUT)/top_mutants

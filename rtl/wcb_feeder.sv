@@ -132,4 +132,9 @@ module wcb_feeder
     assign read_pointer = '0;
   end
 
+  // The distributor counts free entries one edge late, and a push into a full store would wrap the count and
+  // drop an op, so it must never come.
+  assert property (@(posedge clk) disable iff (!rst_n) !(push_to_store && !refill && stored == COUNT_BITS'(STORE)))
+    else $error("push into a full feeder store");
+
 endmodule
