@@ -215,7 +215,7 @@ $reader eval {
         -max - -min { lappend sides [string range $word 1 end] }
         -clock - -reference_pin - -clock_fall { incr index }
         default {
-          if {![string match -* $word]} {
+          if {[string is double -strict $word] || ![string match -* $word]} {
             lappend words $word
           }
         }
