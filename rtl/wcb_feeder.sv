@@ -133,8 +133,9 @@ module wcb_feeder
   end
 
   // The distributor counts free entries one edge late, and a push into a full store would wrap the count and
-  // drop an op, so it must never come.
-  assert property (@(posedge clk) disable iff (!rst_n) !(push_to_store && !refill && stored == COUNT_BITS'(STORE)))
+  // drop an op, so it must never come. Unknown states before the first reset do not count.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   (push_to_store && !refill && stored == COUNT_BITS'(STORE)) !== 1'b1)
     else $error("push into a full feeder store");
 
 endmodule
