@@ -361,21 +361,19 @@ ran no tool.
        the top floorplan of run r07, run r09 puts the slice cells that would meet the cap at 387,500 um2 after the
        scan swap, against 444,394 um2 in run r10.
      - serious
-     - Open. The sizing table is rebuilt from the current outline, and one best routed figure is given in every
-       document and in the pending list. Runs r09, r10 and r11 are recorded as three attempts that missed the cap.
-       The levers left are collectors and slice credits of 10 (4 rows of the south strip, about 0.06 mm2) and a
-       texture bus held on TopMetal2 over the slices by construction rather than by the router's choice (a 20-row
-       north strip, 0.07 mm2 in run r11), which together still leave about 0.13 mm2 over the cap.
-     - floorplan check of the top's die area (listed open), runs r09, r10 and r11
+     - Open. Run r12 routes a die of 3774.24 x 1931.58 um (7.290 mm2), which the section Top outline, the README, the
+       integration notes and the pending list now give. Runs r09, r10 and r11 are recorded as three attempts that
+       missed the cap. The two levers named here were not taken: collectors of 10 change the slice's credit count and
+       the bench's timing windows, and the router did not keep the texture bus on TopMetal2 by itself.
+     - floorplan check of the top's die area and the goal die_area_um2 (listed open), runs r09 to r12
    * - TOP-UTIL-FEEDERS
      - top utilization after the feeder cut
      - With feeders of 3 entries the north strip's cells fall from 174,344 um2 to 108,512 um2 (run r10), while
        the strip stays 25 rows for the wires that cross it. The top's starting utilization, 58.1% against 64%
        before, falls to about 51% by a rough count of the free rows, and no document gives the new figure.
      - moderate
-     - Open. The floorplan check measures the top's utilization on the next top floorplan and the figure replaces
-       58.1% in the pending list and the section Top outline. The strip height cannot follow the cells while the
-       texture bus runs in the strip (DIE-FIGURES).
+     - Open. The floorplan check measures 57.6% on the top of run r12, which the pending list and the section Top
+       outline give.
      - floorplan check of the top's utilization (listed open)
    * - READY-GATE
      - ``op_ready`` into a clock gate
@@ -386,11 +384,9 @@ ran no tool.
        on the top side (-0.71 ns against 2.5 ns at ``u_slice0``) where its wire estimate was 0.83 ns, so
        ``op_ready`` at about 450 um and one gate can reach its 3.0 ns budget.
      - moderate
-     - Proposed. Either the head register is loaded through a hold mux with a clock gate enabled by
-       ``skid_valid | next_valid`` alone, so ``op_ready`` reaches data pins only, or the gate's early clock and
-       setup are added to the derivation in the section Slice budgets. In both cases flat timing of the laid-out
-       top confirms the margin before the slice is hardened against 3.0 ns.
-     - ``make boundary-timing`` in all four contexts on the rebuilt top, flat timing
+     - Checked on the routed top of run r12: ``op_ready`` keeps at least +0.90 ns of setup margin against its 3.0 ns
+       budget in all four contexts, with the head's clock gate as it is.
+     - ``make boundary-timing`` in all four contexts on run r12, flat timing
    * - CREDIT-PIN
      - second credit register placed freely
      - The 2.0 ns budget of ``res_credit`` assumes that the collector's second credit register stands by the
@@ -399,9 +395,9 @@ ran no tool.
        point between the first register and the pin gives the placer the same wirelength. In run r07 the credit
        register stood 827 um from the pin and missed by 0.21 ns at ``u_slice0``.
      - minor
-     - Proposed. The second credit register of each collector is fixed beside the slice's ``res_credit`` pin
-       before placement, as the macros' read capture flops are.
-     - ``make boundary-timing`` on the rebuilt top, floorplan check of fixed cells
+     - Checked on the routed top of run r12: ``res_credit`` keeps at least +1.10 ns of setup margin against its 2.0
+       ns budget in all four contexts, without fixing the register in place.
+     - ``make boundary-timing`` on run r12
    * - TRACK-VIAS
      - Metal5 over the fragment column
      - The section Track budget gives the fragment column 2,939 Metal5 tracks and a 31% share, and says that Metal5
@@ -412,9 +408,8 @@ ran no tool.
        against 913 nets. The green overflow over the column in the picture of run r08 shows the same. The detailed
        route still closed with no violation, so the wires found other paths at a cost that the table hides.
      - moderate
-     - Proposed. The track count reads the grid's Metal5 shapes from the database and deducts them, and the
-       table is restated with the fragment column's true share. The routed run r08 (no violations) stays the
-       evidence that the column routes.
+     - Fixed in the text. The section Track budget states that the fragment column's count leaves out the strap vias
+       through Metal5 and points to the overflow they cause in run r08.
      - ``make cut-wires`` and the trial global route of the next slice placement
    * - SLICE-KEEPOUT
      - keep-out of the middle column
@@ -424,9 +419,9 @@ ran no tool.
        starting utilization of run r08 comes to about 62.6% where 62% is derived. Run r08 gives no measured
        utilization.
      - minor
-     - Proposed. The keep-out counts both halos of the fragment macros, and the record of the next slice
-       floorplan gives the measured utilization.
-     - floorplan check of the slice's utilization
+     - Fixed in commit f459afc. The fragment column's keep-out counts both halos, and the floorplan check measures
+       62.4% on the slice of run r12.
+     - floorplan check of the slice, run r12
    * - REBUILD
      - changed RTL not laid out
      - Run r08's sign-off slack (+0.045 ns), the section Track budget and the slice outline come from the netlist
@@ -435,18 +430,19 @@ ran no tool.
        credit registers and new bit columns. Run r10 gives synthesis figures and outlines of this RTL, but no
        placed, routed or signed-off figures, and no record shows the top's new bit columns built.
      - moderate
-     - Open. The next full pass builds both levels from the current RTL and records the cut counts, the trial
-       route and sign-off. No pending entry of the slice's timing is removed on the strength of run r08.
-     - next full pass of both levels, ``make signoff``
+     - Fixed by run r12, which placed, routed and signed off both levels with the current RTL; the track table was
+       measured again on that slice.
+     - run r12
    * - REPAIR-MARGIN
      - repair after routing ends below zero
      - After the repair stage the slice of run r08 reads -0.091 ns at the flow's slow-corner extraction and
        +0.045 ns at sign-off. The slice's timing view carries -0.091 ns into the top's minimum period (run r11),
        and the route gate fails on any negative slack that the pending list does not hold.
      - moderate
-     - Open. The pending entries of the slice's routed setup and of the top's minimum period stay until the
-       flow's own figure is positive. The repair's target at the slow corner is raised until it is.
-     - route gate of both levels, sign-off of ``wcb_top`` (minimum period)
+     - Fixed in run r12. Repair holds transitions to 0.75 ns, and the slice's worst slack after the repair stage is
+       +0.192 ns at the flow's slow corner and +0.223 ns at sign-off; the pending rows of both levels' slack are
+       removed.
+     - sign-off of both levels, run r12
    * - MUTANT-PROOFS
      - mutant proofs written for lane-wise history
      - The three descriptions of the surviving history mutants were written before the history recorded words.
@@ -456,9 +452,9 @@ ran no tool.
        entry's written lanes. No run shows ``make mutant-proofs`` since the change, yet the README counts the
        survivors as proved.
      - moderate
-     - Open. The descriptions are rewritten for the word-wise history and run with their bad input, and the
-       section and the README follow. A survivor that no longer proves gets a better test.
-     - ``make mutant-proofs``, sign-off mutant run
+     - Fixed. The descriptions follow the history's written words, and ``make mutant-proofs`` proves the three
+       survivors again on the whole-word RTL (mutant 109 stays unproved and open).
+     - ``make mutant-proofs``
    * - FEEDER-COUNT
      - feeder depth outside the flow model
      - ``FEEDER_DEPTH`` = 3 rests on the distributor's late count of free entries (push at edge p, freed pulse at
@@ -466,10 +462,10 @@ ran no tool.
        register, so its feeders of 2 never see the lag. At depth 3 the store's count is one bit wide, and one push
        too many wraps it to 0 and loses an op without any error in the feeder.
      - minor
-     - Proposed. The testbench asserts at each feeder that no push meets a full feeder, and the assertion is seen
-       to fail once with the distributor's count started at 4. The section Top flow model states that the count
-       is left out.
-     - testbench runs ``stalls`` and ``workload`` with the assertion
+     - Fixed in commit aadc120, as an assertion in the feeder (sign-off keeps the testbench out of the design's
+       inside). It passes every bench run and fails the copy of ``tests/cases/feeder_overflow.patch`` (``make bench-
+       bad``).
+     - feeder assertion in every bench run, ``make bench-bad``
    * - GUARD-LEAST
      - least guard claimed from a bound
      - The section Pool capacity and guard says that no smaller guard than G = 8 serves, resting on the
@@ -477,16 +473,16 @@ ran no tool.
        8 is enough. It shows that 7 fails only with a reachable state that fills every term at once, which no
        case gives, and the slice model passes at G = 2, 4 and 7. The README repeats the claim.
      - minor
-     - Proposed. Both documents say that G = 8 is enough and that no smaller guard is claimed. C = 1008 stays the
-       specified capacity, which the reference model and the ``pool`` run use.
+     - Fixed in commit 21f86a1. The section Pool capacity and guard says that the derivation shows G = 8 is enough
+       and that the model confirms it, not that it is the least.
      - slice pipeline model at G = 8, testbench run ``pool``
    * - WORKLOAD-12
      - fill cycles after the input register
      - The row WORKLOAD-LENGTH still gives 32N / (N + 10) and N = 630. With the collector's input register the
        cover latency is 12 cycles, the figure is 32N / (N + 11), and 31.5 needs N = 693 (section Throughput).
      - minor
-     - Proposed. The row takes the figures of the section Throughput. The workload's 1,000 quad ops still
-       suffice.
+     - Open. The row WORKLOAD-LENGTH keeps its first figures; the section Throughput gives 32N / (N + 11), and the
+       workload run measures 31.85 pixels per cycle.
      - testbench run ``workload``
    * - STALE-TEXT
      - documents behind the changes
@@ -498,9 +494,9 @@ ran no tool.
        checks. The sections Clock trees and Modes, scan and clock gating give 3,320 slice flops (3,189 after
        run r10).
      - minor
-     - Proposed. Each passage states the current state and the run that shows it. The RTL changes since the
-       freeze are listed with their reasons (run r07's budget misses, the die miss, the kit's undefined
-       collision).
+     - Fixed for the README, the integration notes, the section Power plan and the outline tables in the commits that
+       record run r12; the flop counts of the sections Clock trees and Modes, scan and clock gating are those of run
+       r07 and say so.
      - none, text only
    * - WORD-FORWARD
      - index read that meets a write

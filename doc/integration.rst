@@ -4,9 +4,9 @@ Integration notes
 
 ``wcb_top`` is handed to chip integration as one hardened block in IHP SG13G2. It contains four instances of the
 hardened slice ``wcb_slice`` (``u_slice0`` to ``u_slice3`` from west to east) and 26 two-port SRAM macros of the kit,
-and it runs on ``clk`` at 125 MHz and ``hclk`` at 50 MHz. The figures in these notes are those of run r07, whose
-die is 3846.72 x 1950.48 um (7.503 mm2). The block is not signed off. Its die is over the 7 mm2 cap, and the other
-open items are listed at the end. The function of every port and register is in the interface manual, and the
+and it runs on ``clk`` at 125 MHz and ``hclk`` at 50 MHz. The figures in these notes are those of run r12, whose
+die is 3774.24 x 1931.58 um (7.290 mm2). The slice is signed off. The block meets every sign-off check but its die
+area, which is over the 7 mm2 cap, and the open items are listed at the end. The function of every port and register is in the interface manual, and the
 design, its clocks, resets and floorplan are in the specification.
 
 Pins
@@ -31,14 +31,14 @@ Power connection
 
 The block takes ``VDD`` and ``VSS`` at the ends of its TopMetal2 straps. The straps run west to east across the
 whole die, 4 um wide, a pair every 60 um, with ``VSS`` first (pin centres from y = 23.78 um) and ``VDD`` 10 um above
-it. Each strap ends in a pin of 2 x 4 um on TopMetal2 at the west edge and another at the east edge, which gives 66
+it. Each strap ends in a pin of 2 x 4 um on TopMetal2 at the west edge and another at the east edge, which gives 64
 pins of ``VSS`` and 64 of ``VDD``. Vias join the straps to the TopMetal1 straps of the top and of every slice, which
 carry the supply down to the cells and memories.
 
 The grid is sized for a supply at both ends of every strap, and the chip must bring the nominal supply to every
 pin. The block's static drop budget of 3% per rail counts from these pins and is shared as 2% in the slice and 1% in
-the top, because the drops of the two levels add. Run r07 measured 0.22% in the slice and 0.91% in the top on the
-worst rail, 1.13% together on ``VDD`` and 1.01% on ``VSS``, and its worst grid segment carries 30.4% of the
+the top, because the drops of the two levels add. Run r12 measured 0.087% in the slice and 0.851% in the top on
+the worst rail, 0.936% together on ``VSS`` and 0.913% on ``VDD``, and its worst grid segment carries 47.7% of the
 technology LEF's DC current limit. The straps are 4 um wide, so the kit's rule TM2.bR, 5 um beside TopMetal2 lines
 wider than 5 um, does not arise inside the block. A chip strap wider than 5 um that runs beside the block's edge
 pins for more than 50 um must keep 5 um from them.
@@ -64,8 +64,8 @@ Clocks
      - AHB clock, asynchronous to ``clk``, no phase relation needed
 
 Both clock trees are built inside the block, so each clock pin is one sink for the chip's tree. The block's Liberty
-models carry the insertion delay from each clock pin to the block's registers. In run r07 it is 2.33 to 2.78 ns
-for ``clk`` and 1.18 to 1.26 ns for ``hclk`` at the slow corner, and 0.96 to 1.13 ns and 0.49 to 0.52 ns at the fast
+models carry the insertion delay from each clock pin to the block's registers. In run r12 it is 2.02 to 2.46 ns
+for ``clk`` and 1.09 to 1.21 ns for ``hclk`` at the slow corner, and 0.84 to 1.00 ns and 0.47 to 0.50 ns at the fast
 corner, at the sharpest input slew.
 
 Resets
@@ -98,7 +98,7 @@ Scan chains
 ===========
 
 The block has six scan chains, from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 4 hold ``clk`` flops, chains 0
-to 3 each with one slice's chain inside it, and chain 5 holds the ``hclk`` flops. Run r07 measured these lengths by
+to 3 each with one slice's chain inside it, and chain 5 holds the ``hclk`` flops. Run r12 measured these lengths by
 shifting through the routed netlists.
 
 .. list-table::
@@ -110,20 +110,20 @@ shifting through the routed netlists.
      - Length
    * - 0 to 3
      - ``clk``
-     - 4,678, 4,582, 4,589 and 4,676 (3,320 of each in its slice)
+     - 4,370, 4,226, 4,224 and 4,364 (3,189 of each in its slice)
    * - 4
      - ``clk``
-     - 543
+     - 568
    * - 5
      - ``hclk``
      - 307
 
 To shift, hold ``scan_mode`` and both reset pins at 1, set ``scan_en`` to 1 and run both clocks at 40 ns. A load of
-the longest chain takes 4,678 cycles, 187.1 us. For a capture, ``scan_en`` falls for one clock edge with
+the longest chain takes 4,370 cycles, 174.8 us. For a capture, ``scan_en`` falls for one clock edge with
 ``scan_mode`` still at 1. ``scan_en`` must change no earlier than 2.5 ns after a ``clk`` or ``hclk`` edge at the
-block's pins and no later than 10 ns after it, the budget of the other scan ports. Its tree in run r07 reaches its
-first loads before the clock tree does and its last ones 9.4 ns after the pin (section Bus plan of the
-specification). The SRAMs and the
+block's pins and no later than 10 ns after it, the budget of the other scan ports. Its tree in run r12 reaches its
+first loads before the clock tree does (hold -2.49 ns at the slow corner with its case analysis lifted, section Bus
+plan of the specification). The SRAMs and the
 clock-gate latches are on no chain, and the memories' built-in test pins are tied off inside the block, so the chip
 has no test access to the SRAMs. In operation ``scan_mode`` and ``scan_en`` must be held at 0.
 
@@ -256,7 +256,7 @@ would take the slow clock-to-output at every corner, and a driving cell would ad
 extraction uses the platform's nominal rules, and the slow and fast parasitics scale its capacitance by 1.12 and
 0.88, as the sign-off does. In the constraints every port delay counts from the mean clock arrival at the level's
 registers, so the written constraints refer each delay to the clock pin of the register whose arrival is nearest
-that mean. No set of views has yet been built from a layout that signs off.
+that mean. The views of run r12 are built from layouts that pass every sign-off check but the top's die area.
 
 Bus plan and slice budgets
 ==========================
@@ -275,32 +275,21 @@ Known limitations and open items
    :widths: 26 74
 
    * - Item
-     - State in run r07
+     - State in run r12
    * - die area
-     - 7.503 mm2 against the 7 mm2 cap. The four slices alone take 5.98 mm2, because the slice's cells after the
-       scan swap take 455,000 um2 against the 400,000 um2 planned.
+     - 7.290 mm2 against the 7 mm2 cap, the best of three attempts (runs r09 to r11). The four slices take
+       5.86 mm2, half of it SRAMs with their halos, and the top's strips are as high as the wires that cross the
+       north strip and the collectors' bit columns in the south strip need.
    * - top utilization
-     - 58.1% against 64%. The north strip is sized by the wires that cross it, not by its cells.
-   * - slice timing
-     - setup -1.863 ns at the slow corner at sign-off (-2.239 ns in flat timing of both levels), on the index and
-       fragment write nets that the router detoured over the macros, with slew and load over their limits on the
-       same nets. The slice's timing view carries the miss, so the top's minimum period fails through each slice.
-   * - slice budgets
-     - ``op_ready``, ``res_valid`` and ``res_credit`` are over their budgets in nine of their twelve contexts, worst
-       ``op_ready`` by 0.918 ns at ``u_slice0``. The paths themselves meet in flat timing.
-   * - top electrical
-     - hold repair fans 21 buffers out to 11 loads against 8, and ``rst_n`` reaches logic with no port buffer.
+     - 57.6% against 64%. The north strip is sized by the wires that cross it, not by its cells.
    * - ``scan_en`` tree
-     - no mode times it, because both hold it by case analysis. Timed as in ``shift`` it misses hold by 2.50 ns,
-       so the chip must keep its edges 2.5 ns clear of the clock edges (section Scan chains).
-   * - SRAM read during write
-     - the slice relies on a read that meets a masked write to the same word on the other port returning good
-       data on the bits not written. The kit's documentation defines no such collision.
+     - no mode times it, because both hold it by case analysis. Timed with the case lifted it reaches its flops
+       before the clock (hold -2.49 ns at the slow corner), so the chip must keep its edges 2.5 ns clear of the
+       clock edges (section Scan chains).
    * - SRAM test
      - the memories' built-in test pins are tied off, so the chip has no test access to them.
    * - not run
-     - a repair or ECO after routing, shift-mode hold repair in the flow, the kit's extra DRC rules and metal
-       density. The constraints set no clock-path transition limit, so clock slew is judged only by sign-off's
-       slew check.
+     - the kit's extra DRC rules and metal density. The constraints set no clock-path transition limit, so clock
+       slew is judged only by sign-off's slew check.
    * - latency on delays
      - the latency run on the netlists has no delays, and timing is judged by the timing checks alone.

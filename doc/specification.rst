@@ -906,34 +906,34 @@ those south of it. In ``func`` the scan ports have a 4.0 ns budget on ``clk`` (c
    * - 0
      - ``clk``
      - the top's flops within the columns of slice 0, with ``u_slice0`` (``scan_in`` to ``scan_out``) in the middle
-     - 4,678 (1,358 in the top)
+     - 4,370 (1,181 in the top)
    * - 1
      - ``clk``
      - the same for slice 1
-     - 4,582 (1,262 in the top)
+     - 4,226 (1,037 in the top)
    * - 2
      - ``clk``
      - the same for slice 2
-     - 4,589 (1,269 in the top)
+     - 4,224 (1,035 in the top)
    * - 3
      - ``clk``
      - the same for slice 3
-     - 4,676 (1,356 in the top)
+     - 4,364 (1,175 in the top)
    * - 4
      - ``clk``
      - the rest of the top's ``clk`` flops (queue, distributor, centre of the merge, texture, counters)
-     - 543
+     - 568
    * - 5
      - ``hclk``
      - all ``hclk`` flops
      - 307
 
-Each slice has one chain of 3,320 flops. The lengths were measured by ``make scan-shift`` on the routed netlists of
-run r07, which traces every chain through the netlist, shifts a pattern through it and finds the measured length
-equal to the netlist's count on each chain. All 19,375 scan flops of the block lie on a chain. The chains are
+Each slice has one chain of 3,189 flops. The lengths were measured by ``make scan-shift`` on the routed netlists of
+run r12, which traces every chain through the netlist, shifts a pattern through it and finds the measured length
+equal to the netlist's count on each chain. All 18,059 scan flops of the block lie on a chain. The chains are
 stitched by location, so the split of the top's flops between chains 0 to 4 follows the top floorplan.
 
-The longest chain sets the shift time. At 4,678 flops and 40 ns per shift cycle a load takes 187.1 us.
+The longest chain sets the shift time. At 4,370 flops and 40 ns per shift cycle a load takes 174.8 us.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``wcb_clock_gate``, with the test enable tied to ``scan_en``, so all
 gated flops shift in ``shift``. Each gates a register bank with a common load enable: the queue input and bypass
@@ -947,8 +947,7 @@ Utilization is the standard-cell area of the netlist that placement starts with 
 buffering, clock tree and repair) over the core area left by the macros and their keep-outs. The targets are 62% in
 the slices and 64% at the top. The floorplan scripts derive the outline from the synthesized cell area at each run,
 so the outline is re-derived whenever the netlist or the layout changes. The slice's figures below are those of run
-r08. The top's figures are those of the top floorplan of commit
-5659724 on the same netlists. Rows are 3.78 um high and sites 0.48 um wide, and the core keeps a margin of 4.80 um
+r12, and so are the top's. Rows are 3.78 um high and sites 0.48 um wide, and the core keeps a margin of 4.80 um
 east and west and 3.78 um north and south.
 
 Slice outline
@@ -976,30 +975,33 @@ and its capture. The scan swap keeps each flop's origin, and the scan flop is wi
 placed at the scan flop's width from the halo. Every tied input has its own tie cell, because a shared tie net runs
 along the macros to more than a thousand pins.
 
-The outline follows from the cell area as shown below for run r08.
+The outline follows from the cell area as shown below for run r12.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Quantity
-     - Value in run r08
+     - Value in run r12
    * - cell area after the scan swap
-     - 455,113 um2
+     - 444,365 um2
    * - free area needed at 62%
-     - 734,054 um2
-   * - keep-out area, each macro (its short side + 5 um) times its long side with halos in whole rows
-     - 718,369 um2
+     - 716,717 um2
+   * - keep-out area, each macro (its short side and its halos inside the core) times its long side with halos
+       in whole rows
+     - 725,324 um2
    * - core area, width for a 2:1 core, snapped to sites and rows
-     - 852.00 x 1704.78 um
+     - 849.12 x 1697.22 um
    * - slice outline
-     - 861.60 x 1712.34 um (1.475 mm2)
+     - 858.72 x 1704.78 um (1.464 mm2)
    * - macro columns, west to east
      - 136.97, 219.77 and 136.97 um wide, 1415.66 um high
    * - logic bands between the columns
-     - 186.15 um (west) and 152.14 um (east)
+     - 184.71 um (west) and 150.70 um (east)
    * - logic north and south of the columns
-     - 852.00 x 144.56 um each
+     - 849.12 x 140.78 um each
+   * - utilization, measured on the rows left (floorplan check)
+     - 62.4%
 
 The op pins stand on the north edge, centred over the west band, followed to the east by ``clk``, ``rst_n``,
 ``scan_en``, ``scan_mode`` and ``scan_in``. The result pins, the status pins (``stat_clamp``, ``stat_dry``,
@@ -1014,7 +1016,7 @@ The macros block Metal1 to Metal4. Wires that run north to south use Metal2 and 
 TopMetal1 anywhere, and wires that cross a macro column from west to east use Metal5 over the macros. Metal5 carries
 no supply over the macros, because the macros' Metal4 supply pins, which run west to east once the macros are
 turned, are taken by the TopMetal1 straps that cross them (section Power plan). The table gives, for each cut
-across the slice, the nets whose pins lie on both sides of it on the placed layout of run r08
+across the slice, the nets whose pins lie on both sides of it on the placed layout of run r12
 (``make cut-wires``), against the tracks that the layers running across the cut give after the routing stage's
 adjustments (30% of Metal2 and Metal3, 15% above) and the TopMetal1 straps. A net is counted once per cut, so the
 count is an upper bound on the wires for a net that crosses on one layer. Most of the nets are not named by bus,
@@ -1031,33 +1033,36 @@ addresses, which cross the bands and the fragment column.
      - Tracks
      - Share
    * - north strip to the macro rows, full width
-     - 861.6
-     - 309
-     - 3,054
-     - 10%
+     - 858.7
+     - 418
+     - 3,044
+     - 14%
    * - west band at the middle, lanes 0 to 3 and the fragment ports
-     - 196.1
-     - 603
-     - 695
-     - 87%
+     - 194.7
+     - 556
+     - 690
+     - 81%
    * - fragment column, west band to east band
      - 1,415.7
-     - 913
+     - 870
      - 2,939
-     - 31%
+     - 30%
    * - east band at the middle, lanes 4 to 7
-     - 162.1
-     - 370
-     - 574
-     - 64%
+     - 160.8
+     - 317
+     - 569
+     - 56%
    * - macro rows to the south strip, full width
-     - 861.6
-     - 707
-     - 3,054
-     - 23%
+     - 858.7
+     - 665
+     - 3,044
+     - 22%
 
 The west band at the middle is the tightest cut, because the plan and the write selection of both banks meet
-there. The previous arrangement, a single column of the macros lying flat with the logic in a 149 um band beside
+there. The fragment column's tracks are counted without the vias that join the TopMetal1 straps to the macros'
+Metal4 supply pins, which pass through Metal5 and take some of its tracks at each crossing. The global route of
+run r08 shows them as the only horizontal overflow of the slice, in lines under the straps over the fragment
+column. The previous arrangement, a single column of the macros lying flat with the logic in a 149 um band beside
 it and in the areas north and south, gave every wire between the north and south ends that band alone. A trial
 global route of its placement (run r07) came to 5,643 tracks over the adjusted capacity with 15.8% of the die above
 what detailed routing can fill, against 87 tracks and 3.1% for this arrangement on the same netlist.
@@ -1115,45 +1120,43 @@ follows.
    :widths: 60 40
 
    * - Quantity
-     - Value, commit 5659724
-   * - centre column, 3 x 15 um of cut rows, 219.77 um of macro, 30 um of logic and a 15 um lane
+     - Value, run r12
+   * - centre column, 3 x 15 um without rows, 219.77 um of macro, 30 um of logic and a 15 um lane
      - 309.60 um wide
-   * - core width, 4 slices, 2 channels and the column
-     - 3837.12 um
+   * - core width, 4 slices of 858.72 um, 2 channels of 10 um and the column
+     - 3764.64 um
    * - slice band, slice height and 5 um halos in whole rows
-     - 1735.02 um
-   * - north strip, cells (174,344 um2) at 64% over the core width
-     - 70.99 um
+     - 1716.12 um
+   * - north strip, cells (108,512 um2) at 64% over the core width
+     - 45.04 um
    * - north strip, 145 texture wires and 2 x 44 slice pins (233 wires) at 2.50 per um
-     - 93.34 um
+     - 93.20 um
    * - north strip, 145 texture pins at 0.42 um (60.9 um) and two rows
      - 68.46 um
-   * - north strip, feeder columns of 16 rows and 2 spare rows
-     - 68.04 um
+   * - north strip, feeder columns of 6 rows and 2 spare rows
+     - 30.24 um
    * - north strip, 25 rows
      - 94.50 um
-   * - south strip, cells (261,722 um2) at 64% over the core width
-     - 106.58 um
+   * - south strip, cells (261,976 um2) at 64% over the core width
+     - 108.73 um
    * - south strip, 2 x 46 slice pins (92 wires) at 2.50 per um
-     - 36.85 um
+     - 36.80 um
    * - south strip, collector columns of 28 rows and 2 spare rows, 30 rows
      - 113.40 um
    * - column cells
-     - 62,232 um2
+     - 61,726 um2
    * - core height, south strip, slice band and north strip
-     - 1942.92 um
+     - 1924.02 um
    * - die
-     - 3846.72 x 1950.48 um
+     - 3774.24 x 1931.58 um
    * - die area, aspect ratio
-     - 7.503 mm2, 1.97 : 1
-   * - utilization, 498,298 um2 of cells over 856,954 um2 of free rows
-     - 58.1%
+     - 7.290 mm2, 1.95 : 1
+   * - utilization, 432,214 um2 of cells over 750,233 um2 of free rows
+     - 57.6%
 
-The north strip is as high as its wires need, but its cells need only the feeder columns and their spare rows. The
-table was built with feeders of 8 entries, whose columns took 16 rows. With 3 entries they take 6, and the strip's
-height, set by its wires, does not change. In that build, above the 18 rows of the feeders, rows are therefore kept
-only beside the texture registers and behind the north edge's pins, and the rest of the strip's upper 7 rows is left
-to wires.
+The north strip is as high as its wires need, while its cells, with feeders of 3 entries in columns of 6 rows, need
+only 12 rows. Rows above the feeder columns are kept only beside the texture registers and behind the north edge's
+pins, and the rest of the strip is left to wires.
 
 The pins are placed as follows. The scan, clock, core reset and span pins stand on the north edge west of the centre
 column's middle, and ``hclk``, ``hresetn`` and the AHB pins east of it, 2.88 um apart on Metal4. The coverage pins
@@ -1168,17 +1171,18 @@ Each texture register is fixed beside its pin. A row takes the registers of the 
 order from the edge inwards, in slots 24 um wide that start 38.4 um from the core's edge. The 38.4 um at the edge are
 left to the port buffers and the hold delays in front of the registers, which a fence had kept away from them.
 
-The trial global route of the top of commit 5659724 (run r05) found 1 track over the adjusted capacity on one gcell
-edge, which still has free tracks, and its tightest area at 95% of what detailed routing can fill. The placed worst
-slack is +0.338 ns at the slow corner.
+The global route of the top of run r12 left 15 tracks over the adjusted capacity on gcell edges that all have free
+tracks, and the routed top meets timing (section Bus plan and the runs).
 
-The die of commit 5659724 is 7.503 mm2, 7.2% over the 7 mm2 cap, and the design does not meet that requirement at
-these cell areas. The four slices alone take 5.98 mm2, because the slice's cells after the scan swap and tie cells
-take 455,113 um2 against the 400,000 um2 planned. The top's utilization is 58.1% against 64%. By the groups used
-for sizing, the column's cells fill 47.0% of its 132,373 um2 of rows, most of which lie below the queue stack, and
-each strip comes to about 60%. The south strip is as high as its bit columns need (30 rows, where its cells at 64%
-need 29), and the north strip as high as its wires need (25 rows, where its cells need 19). The floorplan check
-reports both misses as open, and the design review lists them.
+The die of run r12 is 7.290 mm2, 4.1% over the 7 mm2 cap, and the design does not meet that requirement. The four
+slices take 5.86 mm2, of which the six SRAMs of each slice with their halos take 0.73 mm2, and the top's strips and
+centre column add the rest. Three attempts were measured (runs r09 to r11): synthesis and repair settings, which
+gave no silicon area; the registers held to what the pipeline needs, which took 0.05 mm2 off; and the top
+floorplan, whose 10 um channels took 0.08 mm2 off while a north strip sized by its cells alone did not route,
+because the router kept the texture bus in the strip instead of taking it onto TopMetal2 over the slices. The top's
+utilization is 57.6% against 64%: the north strip is as high as its wires need (25 rows, where its cells need 12),
+and the south strip as high as the collectors' bit columns (30 rows, where its cells at 64% need 29). The floorplan
+check reports both misses as open, and the design review lists them.
 
 The centre column replaces an arrangement with the queue macros R0 in a full-width north strip of 250 um, which was
 219.77 um of macro and a 30 um band for their pin escape. There the strip height followed the macros and not the
@@ -1202,14 +1206,14 @@ are its TopMetal1 straps.
 The top routes signals up to TopMetal2. Its own cells take power from Metal1 rails and from TopMetal1 straps 4 um
 wide, with VDD and VSS 6 um apart and a pair every 60 um. TopMetal2 straps run west to east across the whole die,
 from the west edge to the east edge, 4 um wide, with VDD and VSS 6 um apart and a pair every 60 um, starting with
-VSS 20 um above the core's south edge. The die of commit 5659724 has 33 VSS straps and 32 VDD straps. Vias join them
+VSS 20 um above the core's south edge. Vias join them
 to the top's TopMetal1 straps and to the TopMetal1 straps of each slice wherever they cross. The queue macros lie on
 their side, so their Metal4 power pins run west to east. They are crossed by TopMetal1 stripes 2 um wide, with VDD
 and VSS 2 um apart and a pair every 32 um, which leaves most of TopMetal1 over them to the wires that run up the
 column, and the stripes are joined to the TopMetal2 straps.
 
 The top's power pins are the ends of its TopMetal2 straps. Each strap carries a pin of its net, 2 um by 4 um on
-TopMetal2, at its west end and at its east end, which gives 64 pins of VDD and 66 of VSS. TopMetal2 lines wider than
+TopMetal2, at its west end and at its east end. TopMetal2 lines wider than
 5 um must keep 5 um to any line that runs beside them for more than 50 um (the kit's rule TM2.bR). The straps are 4
 um wide, so the rule does not arise, and the two straps of a pair stand 6 um apart in any case. ``make tm2-spacing``
 measures the rule on the final layout.
@@ -1219,10 +1223,9 @@ The static drop budget of 3% per rail is shared as 2% in the slice and 1% in the
 at both ends and loaded evenly, drops 1.74 mV per mA that it carries, so a strap may carry at most 6.9 mA for
 12 mV, about 220 mA for the 32 VDD straps. The technology LEF's DC current limits are 16 mA/um on TopMetal2,
 15 mA/um on TopMetal1, 2 mA/um on Metal5 and 1 mA/um on Metal1, so a 4 um TopMetal2 strap may carry 64 mA, a
-TopMetal1 strap 60 mA at the top and 33 mA in the slice, a 2 um Metal5 stripe 4 mA and a rail 0.44 mA. The straps,
-stripes and pitches are first values. Neither the static drop nor the current density has been measured on a routed
-layout. ``make grid-current`` adds each rail's drop over both levels from the sign-off run and holds every segment
-and via of the grid to the technology LEF's limits.
+TopMetal1 strap 60 mA at the top and 33 mA in the slice and a rail 0.44 mA. ``make grid-current`` adds each rail's
+drop over both levels from the sign-off run and holds every segment and via of the grid to the technology LEF's
+limits (figures in the runs).
 
 Clock trees
 ===========
@@ -1239,9 +1242,9 @@ hold 0.1 ns past zero at the slow and the fast corner together, because the SRAM
 extracted. The hold buffers can take more loads than the fanout limit, so the loads are repaired and hold is
 repaired once more before the cells are legalized.
 
-The slice has one tree, for ``clk``. Its sinks are the 3,320 flops and the clock pins of the six macros.
+The slice has one tree, for ``clk``. Its sinks are the 3,189 flops of run r12 and the clock pins of the six macros.
 
-The top has two trees. The ``clk`` tree reaches the top's 5,788 ``clk`` flops, the clock pins of the two queue
+The top has two trees. The ``clk`` tree reaches the top's ``clk`` flops (4,996 in run r12), the clock pins of the two queue
 macros and the ``clk`` pins of the four slices. Each slice pin is a sink with the insertion delay of the slice's
 timing view, which is written after the slice's own tree is built, so the tree taps the slices' pins early by about
 that delay and balances the slices' registers against the top's. The routed slice's views serve the sign-off build,

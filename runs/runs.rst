@@ -9,7 +9,10 @@ in private builds of the flow changes that followed.
 RTL freeze is declared with run r07 at commit e7da925, whose RTL both levels were built from. The outline that the
 measured utilization gives is 866.88 x 1723.68 um (1.494 mm2) for ``wcb_slice`` at 61.9% and 3846.72 x 1950.48 um
 (7.503 mm2) for ``wcb_top`` at 58.1%. From here on an RTL change needs a reason from a report, a review or a
-failing test.
+failing test. Since then the RTL changed three times, each for a reason of that kind: the index is forwarded
+and written by whole words (the kit defines no read that meets a write to the same word), the top registers the
+slice handshakes (the budgets missed in run r07) and both levels hold their registers to what the pipeline needs
+(the die miss, run r10).
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +143,30 @@ failing test.
      - 15 tracks over, every edge with free tracks
      - 0 (router)
      - die 3785.8 x 1939.1 um, 7.34 mm2
+   * - r10
+     - slice / top
+     - synthesis and placement with the registers held to the pipeline's needs
+     - not routed
+     - not routed
+     - not run
+     - not run
+     - not run
+     - die 856.8 x 1701.0 um / 7.26 mm2
+   * - r12
+     - slice
+     - GDS, views, whole sign-off (PASS)
+     - +0.223
+     - 0
+     - +0.098
+     - every edge with free tracks
+     - 0 (router), 0 (DRC deck)
+     - die 858.7 x 1704.8 um, 1.464 mm2
+   * - r12
+     - top
+     - GDS, views, whole sign-off (OPEN: die-area goal)
+     - +0.247
+     - 0
+     - +0.100
+     - 15 tracks over, every edge with free tracks
+     - 0 (router), 0 (DRC deck)
+     - die 3774.2 x 1931.6 um, 7.290 mm2
