@@ -1,5 +1,5 @@
 Run r12: both levels closed on the new slice floorplan and the trimmed RTL
-=========================================================================
+==========================================================================
 
 Flow, constraints and RTL of commit 610daa7 (the routed build was made before its last two commits, which change
 only an assertion and leave both netlists as they were), built by ``make views gds THREADS=8 RUN=r12`` into a
