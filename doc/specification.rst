@@ -477,9 +477,9 @@ one that it feeds, and the logic on the top side, rounded up with room to spare.
      - 3.75 ns
    * - ``stat_clear``
      - in
-     - the same distance from a register: 0.6 + 1.8 + 0.6 = 3.0 ns
-     - 4.0 ns
-     - 3.75 ns
+     - from the clear synchronizer at the centre column, 4.42 ns to the outer slices in the routed top of run r12
+     - 5.0 ns
+     - 2.75 ns
    * - ``scan_in``, ``scan_out``
      - in, out
      - no function in ``func``, the loosest budget of the slice
@@ -495,23 +495,25 @@ requires at the slice's driver, so the whole wire of a net that crosses the edge
 
 .. include:: generated/slice_budgets.rst
 
-In run r07 three handshake ports are over their budgets, in nine of their twelve contexts. ``op_ready`` feeds the
-feeder's pop and head select (worst -0.92 ns at ``u_slice0``), ``res_valid`` enables the collector's write and
-bypass (-0.71 ns at ``u_slice0``), and ``res_credit`` comes from a collector register 830 um away (-0.21 ns at
-``u_slice0``). The flat paths themselves meet on every bus. Budgets that cover the placed figures (``op_ready`` and
-``res_valid`` 3.5 ns, ``stat_clamp``, ``stat_dry`` and ``stat_held`` 6.0 ns, ``stat_clear`` 5.5 ns) were tried in
-commit aeb6f05. The slice synthesized against them came to 26,793 cells instead of 26,368, and its placement failed
-the global route with 33% of the die above 100%, so the first budgets stand
-(commit 1fb8ed6). The misses are open until the top's side of the three handshakes is registered.
+The result outputs also have a hold budget: the slice holds them 0.2 ns past the edge at its pins, because the
+collector's input register stands right at those pins and the top's side adds almost nothing for hold (it fell
+0.124 ns short of a zero budget in the routed top of run r12). Every other port has a hold budget of zero.
 
-Flat routed timing of run r07 found three handshakes over their budgets on the top's side, all at ``u_slice0``:
-``op_ready`` by 0.918 ns, ``res_valid`` by 0.710 ns and ``res_credit`` by 0.206 ns. The top's side of each was then
-rebuilt, with the slice unchanged. ``op_ready`` ran through nine gates into the feeder's pop, pointers, count and
-head select, and now reaches the head register's clock gate through one gate and the valid bits and freed pulse
-(section Flow control and credits). ``res_valid`` ran through three gates into the clock gates of the collector's
-entries, and now loads only the collector's input register. ``res_credit`` came from a register that the merge's
-take held up to 1,030 um from the slice's pin, and now comes from a second register with no other load. The
-estimates above are those of the rebuilt top, which has not yet been laid out.
+In run r12 every port of the four slices is within its budget in all four contexts, with the worst setup margin
++0.379 ns (``op_tile`` at ``u_slice0``) and the worst hold margin +0.069 ns (``op_ready`` at ``u_slice3``). The
+slice was synthesized and laid out against these budgets and passed its global route with every gcell edge keeping
+free tracks.
+
+In run r07 three handshakes were over their budgets on the top's side, all at ``u_slice0``: ``op_ready`` by
+0.918 ns, ``res_valid`` by 0.710 ns and ``res_credit`` by 0.206 ns. Budgets that covered those figures were tried
+in commit aeb6f05, but the slice synthesized against them failed its global route on the old floorplan. The top's
+side of each handshake was rebuilt instead, with the slice's ports unchanged. ``op_ready`` ran through nine gates
+into the feeder's pop, pointers, count and head select, and now reaches the head register's clock gate through one
+gate and the valid bits and freed pulse (section Flow control and credits). ``res_valid`` ran through three gates
+into the clock gates of the collector's entries, and now loads only the collector's input register. ``res_credit``
+came from a register that the merge's take held up to 1,030 um from the slice's pin, and now comes from a second
+register with no other load. ``stat_clear`` then missed its first budget of 4.0 ns by 0.416 ns at ``u_slice3``
+and got 5.0 ns.
 
 Top level
 =========
@@ -1354,18 +1356,17 @@ case analysis lifted and both clocks at 40 ns, as in ``shift``, and with the 10 
 
 .. include:: generated/bus_plan.rst
 
-In run r07 the worst setup slack of a bus is that of the run from the queue to feeder 1 (+0.38 ns), and the texture
-run, about 3.7 mm of wire in one 8 ns cycle, keeps +0.87 ns. The worst hold slacks of the functional buses are those
-of the span input (+0.01 ns) and the texture run (+0.05 ns) at the fast corner. The run from the distributor to the
-far feeders starts from registers and decoded flags, so little logic stands before it. The merge's take signal
-starts from the collector heads and the skid register, never from ``cov_ready``. No functional bus calls for a
-station, so none adds a cycle to the cover latency. Flat timing of run r07 fails inside the slices, not on a bus
-(-2.24 ns at the slow corner, the slice's own index write path in all four instances).
+In run r12 the worst setup slack of a bus is that of the run from the queue to feeder 0 (+0.92 ns), and the texture
+run, about 3.7 mm of wire in one 8 ns cycle, keeps +1.64 ns. The worst hold slacks of the functional buses are those
+of the coverage output (+0.12 ns) and the queue to feeder 1 (+0.13 ns) at the fast corner. The run from the
+distributor to the far feeders starts from registers and decoded flags, so little logic stands before it. The
+merge's take signal starts from the collector heads and the skid register, never from ``cov_ready``. No functional
+bus calls for a station, so none adds a cycle to the cover latency. Flat timing of run r12 meets everywhere, with
++0.173 ns of setup at the slow corner and +0.086 ns of hold at the fast corner.
 
-The ``scan_en`` tree of run r07 misses hold by 2.50 ns. The repair steps built it as chains of up to 42 small
-buffers, so its latest load switches 9.4 ns after the pin and its earliest before the clock tree has reached the
-nearby flops. Its setup slack in ``shift`` is +18.39 ns. Until the tree is rebuilt, ``scan_en`` must change no
-earlier than 2.5 ns after a ``clk`` or ``hclk`` edge at the block's pins.
+The ``scan_en`` tree reaches its flops before the clock tree does: timed with its case analysis lifted, it misses
+hold by 2.49 ns at the slow corner and 1.02 ns at the fast corner in run r12, with +9.56 ns of setup in ``shift``.
+``scan_en`` must therefore change no earlier than 2.5 ns after a ``clk`` or ``hclk`` edge at the block's pins.
 
 Model checking
 ==============
