@@ -158,7 +158,7 @@ slice handshakes (the budgets missed in run r07) and both levels hold their regi
      - +0.223
      - 0
      - +0.098
-     - every edge with free tracks
+     - 61 tracks over, every edge with free tracks
      - 0 (router), 0 (DRC deck)
      - die 858.7 x 1704.8 um, 1.464 mm2
    * - r12
@@ -167,6 +167,6 @@ slice handshakes (the budgets missed in run r07) and both levels hold their regi
      - +0.247
      - 0
      - +0.100
-     - 15 tracks over, every edge with free tracks
+     - 19 tracks over, every edge with free tracks
      - 0 (router), 0 (DRC deck)
      - die 3774.2 x 1931.6 um, 7.290 mm2
