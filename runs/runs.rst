@@ -170,3 +170,12 @@ slice handshakes (the budgets missed in run r07) and both levels hold their regi
      - 19 tracks over, every edge with free tracks
      - 0 (router), 0 (DRC deck)
      - die 3774.2 x 1931.6 um, 7.290 mm2
+   * - r13
+     - slice / top
+     - release 1.0: make signoff from a clean checkout (slice PASS, top OPEN: die-area goal)
+     - +0.223 / +0.247
+     - 0
+     - +0.098 / +0.100
+     - as run r12
+     - 0 (router), 0 (DRC deck)
+     - die 1.464 mm2 / 7.290 mm2

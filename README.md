@@ -8,21 +8,21 @@ SRAMs in all. The specification is in [doc/specification.rst](doc/specification.
 [doc/interface.rst](doc/interface.rst), the hand-off in [doc/integration.rst](doc/integration.rst) and the design
 review in [doc/design_review.rst](doc/design_review.rst).
 
-![Routed top level, run r12](runs/img/wcb_top_route.png)
+![Routed top level, run r12 (run r13 rebuilt it unchanged)](runs/img/wcb_top_route.png)
 
-State: release 1.0 candidate, run r12. Both levels go from a clean checkout through scan, clock trees, routing, a
-repair stage on the routed layout, fill, GDS and the hand-off views. The slice is signed off (SIGNOFF PASS). The top
-meets every check but its die area: SIGNOFF OPEN, with the die of 7.290 mm2 against the 7 mm2 cap and its
-utilization listed in `signoff/pending`. The RTL changed after the freeze declared at commit e7da925, each change
-with a reason: whole-word index forwarding (the SRAMs define no read that meets a write to the same word),
+State: release 1.0. `make signoff` from a clean checkout of commit 87090e4 (run r13) gives SIGNOFF PASS for the
+slice and SIGNOFF OPEN for the top, whose only open item is its die area: 7.290 mm2 against the 7 mm2 cap, with
+its utilization of 57.6% against 64%, both listed in `signoff/pending`. The top is therefore not signed off. The
+commits after 87090e4 change documents only. The RTL changed after the freeze declared at commit e7da925, each
+change with a reason: whole-word index forwarding (the SRAMs define no read that meets a write to the same word),
 registered handshakes at the top (slice budgets missed in run r07) and registers held to what the pipeline needs
 (the die area).
 
 ## Targets and results
 
-Figures are from run r12 (flow, constraints and RTL of commit 610daa7, sign-off configurations of the same
-commit); the runs table is in [runs/runs.rst](runs/runs.rst) and the record in
-[runs/r12-closure.rst](runs/r12-closure.rst). Slack is sign-off's, at the slow corner (1.08 V, 125 C) for setup
+Figures are from run r13, `make signoff` on a clean checkout of commit 87090e4, which reproduced run r12 to the
+last digit; the runs table is in [runs/runs.rst](runs/runs.rst) and the records in
+[runs/r13-release.rst](runs/r13-release.rst) and [runs/r12-closure.rst](runs/r12-closure.rst). Slack is sign-off's, at the slow corner (1.08 V, 125 C) for setup
 and the fast corner for hold, on its own extraction with 5% derates.
 
 | Target | Specification | Measured | State |
