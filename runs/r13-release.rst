@@ -40,3 +40,5 @@ The top has an open item, so it was not run with the release bars.
 Release 1.0 is declared on this state. The slice is signed off. The top is not: it passes every check but the
 die-area goal, 7.290 mm2 against the 7 mm2 cap, which three attempts (runs r09 to r11) did not close, and its
 starting utilization is 57.6% against 64%.
+
+``.ci/run`` passed again on a clean clone of commit f727bcc, which declares the release, in 10 minutes 32 seconds.
