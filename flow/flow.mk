@@ -182,7 +182,7 @@ $(BUILD)/wcb_slice/wcb_slice_%.lib: $(BUILD)/wcb_slice/$(ABSTRACT_STAGE).odb $(B
 	  > $(BUILD)/wcb_slice/timing_view_$*.log 2>&1 || { tail -20 $(BUILD)/wcb_slice/timing_view_$*.log; exit 1; }
 endif
 
-.PHONY: floorplan place picture route-picture trial-route cut-wires check-floorplan check-floorplan-wcb_slice check-floorplan-wcb_top FORCE \
+.PHONY: floorplan place picture route-picture trial-route cut-wires cut-wires-wcb_slice cut-wires-wcb_top check-floorplan check-floorplan-wcb_slice check-floorplan-wcb_top FORCE \
   cts route eco final gds views views-wcb_slice views-wcb_top route-check route-check-wcb_slice route-check-wcb_top
 floorplan: $(BUILD)/wcb_slice/1_floorplan.odb $(BUILD)/wcb_top/1_floorplan.odb
 place: $(BUILD)/wcb_slice/5_place.odb $(BUILD)/wcb_top/5_place.odb
@@ -199,11 +199,21 @@ picture: $(IMAGES)/wcb_slice_place.png $(IMAGES)/wcb_top_place.png
 route-picture: $(IMAGES)/wcb_slice_route.png $(IMAGES)/wcb_top_route.png
 trial-route: $(BUILD)/wcb_slice/trial_route.log $(BUILD)/wcb_top/trial_route.log
 
-# nets across the slice's cuts against the tracks there, on the placed slice
-cut-wires: $(BUILD)/wcb_slice/5_place.odb scripts/cut_wires.tcl
+# nets across the cuts of each level against the tracks there, on the placed layouts
+# TOP_CUT_DB can name the placed top of another build, which is then read as it is.
+cut-wires: cut-wires-wcb_slice cut-wires-wcb_top
+
+cut-wires-wcb_slice: $(BUILD)/wcb_slice/5_place.odb scripts/cut_wires.tcl
 	cd $(CURDIR) && LAYOUT_DB=$< $(PNR_RUN) scripts/cut_wires.tcl > $(BUILD)/wcb_slice/cut_wires.log 2>&1 \
 	  || { tail -20 $(BUILD)/wcb_slice/cut_wires.log; exit 1; }
 	@grep '^cut' $(BUILD)/wcb_slice/cut_wires.log
+
+TOP_CUT_DB ?= $(BUILD)/wcb_top/5_place.odb
+cut-wires-wcb_top: $(TOP_CUT_DB) scripts/top_cut_wires.tcl flow/lib/kit.tcl flow/wcb_top/setup.tcl
+	@mkdir -p $(BUILD)/wcb_top
+	cd $(CURDIR) && LAYOUT_DB=$< $(PNR_RUN) scripts/top_cut_wires.tcl > $(BUILD)/wcb_top/cut_wires.log 2>&1 \
+	  || { tail -20 $(BUILD)/wcb_top/cut_wires.log; exit 1; }
+	@grep '^total' $(BUILD)/wcb_top/cut_wires.log
 check-floorplan: check-floorplan-wcb_slice check-floorplan-wcb_top
 	python3 scripts/check_floorplan.py --level wcb_slice --def tests/cases/floorplan_bad.def \
 	  --setup flow/wcb_slice/setup.tcl --expect-failure

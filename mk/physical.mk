@@ -15,7 +15,8 @@ PHYSICAL_LEFS ?= $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   flat-timing-bad boundary-timing-bad grid-current-bad tm2-spacing-bad check-floorplan-top-bad
 
 physical: flat-timing boundary-timing grid-current tm2-spacing
-physical-bad: flat-timing-bad boundary-timing-bad grid-current-bad tm2-spacing-bad check-floorplan-top-bad bus-plan-bad slice-budgets-bad pin-table-bad
+physical-bad: flat-timing-bad boundary-timing-bad grid-current-bad tm2-spacing-bad check-floorplan-top-bad bus-plan-bad slice-budgets-bad pin-table-bad \
+  cut-wires-bad
 
 # inputs of the flat session
 # FLAT_SOURCE=placed times the placed levels with wires estimated from placement and ideal clocks, until the
@@ -140,3 +141,24 @@ pin-table:
 
 pin-table-bad:
 	python3 scripts/pin_table.py --def $(PHYSICAL_CASES)/pins_texture_bad.def --run bad --expect-failure
+
+# track budget of the placed top, and a layout without slices, which the count must refuse
+.PHONY: top-track-budget cut-wires-bad
+
+top-track-budget: cut-wires-wcb_top
+	python3 scripts/track_budget.py --report $(BUILD)/wcb_top/cut_wires.log --run $(RUN) --out $(GENERATED)/top_track_budget.rst
+
+CUT_WIRES_BAD_LEFS := $(TECH_LEF) $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+cut-wires-bad:
+	@mkdir -p $(PHYSICAL)
+	@if LAYOUT_DEF=$(PHYSICAL_CASES)/cut_wires_no_slices.def LAYOUT_LEFS="$(CUT_WIRES_BAD_LEFS)" \
+	  $(PNR_RUN) scripts/top_cut_wires.tcl > $(PHYSICAL)/cut_wires_bad.log 2>&1; then \
+	  echo "cut_wires_no_slices: the track budget counted a layout without slices"; false; \
+	elif grep -q "no instance of wcb_slice" $(PHYSICAL)/cut_wires_bad.log; then \
+	  echo "cut_wires_no_slices: the track budget refused the layout as expected"; \
+	else \
+	  tail -20 $(PHYSICAL)/cut_wires_bad.log; echo "cut_wires_no_slices: the track budget failed for another reason"; false; \
+	fi
+	python3 scripts/track_budget.py --report $(PHYSICAL)/cut_wires_bad.log --run bad --expect-failure

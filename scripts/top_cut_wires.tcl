@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 if {$block eq "NULL"} {
   error "the layout holds no design"
 }
+puts "layout | [expr {[info exists ::env(LAYOUT_DEF)] ? $::env(LAYOUT_DEF) : $::env(LAYOUT_DB)}]"
 set tech [[ord::get_db] getTech]
 set units [$block getDbUnitsPerMicron]
 
@@ -349,7 +350,7 @@ set bus_label {
   clock "clock"
   scan "scan"
   reset "reset"
-  texture "texture (tex_)"
+  texture "texture"
   feeder "ops, feeders to slices"
   ahb "AHB registers and counters"
   results "results and coverage"
@@ -767,6 +768,7 @@ foreach net $signal_nets {
 }
 
 # report: one line a bus, then the tracks of each layer that runs across the cut, then the total
+puts "buses | [join [lmap bus $bus_order {dict get $bus_label $bus}] { | }]"
 foreach cut $cuts {
   lassign $cut name kind axis position from to
   set direction [expr {$axis eq "x" ? "HORIZONTAL" : "VERTICAL"}]

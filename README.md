@@ -101,7 +101,8 @@ mutant proofs need Yosys with its `read_slang` frontend, yosys-smtbmc and z3.
 | `make signoff` | rebuilds both levels to GDS and views, runs `signoff run` on `wcb_slice` and then `wcb_top`, and then the project's own checks; outside CI |
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views` | flow steps; `build/LEVEL/` keeps a database and a DEF after each stage, and `build/LEVEL/views/` the hand-off views, each stating the run (`RUN=NAME`) and commit that made it |
 | `make picture`, `make route-picture` | layout pictures of the placed and routed levels |
-| `make cut-wires` | the nets across each cut of the placed slice against the tracks there |
+| `make cut-wires` | the nets across each cut of the placed slice and the placed top against the tracks there (`cut-wires-wcb_slice`, `cut-wires-wcb_top`; `TOP_CUT_DB` names another placed top) |
+| `make top-track-budget` | the top's track budget table of the placed top, written to `doc/generated/` and named by `RUN` |
 | `make bench-bad` | the testbench on copies with a known fault (SRAM collision used, feeder overflow), which must fail |
 | `make scan-shift`, `gate-x-check`, `flat-timing`, `boundary-timing`, `grid-current`, `tm2-spacing`, `check-floorplan`, `route-check` | the project's own checks (`GATE_STAGE=final` for the routed netlists) |
 | `make bus-plan`, `slice-budgets`, `pin-table` | the bus plan, the slice budget table and the pin table of a routed build, written to `doc/generated/` for the documents, named by `RUN` |
