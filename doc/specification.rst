@@ -1191,6 +1191,70 @@ The centre column replaces an arrangement with the queue macros R0 in a full-wid
 cells. On a 3.65 x 1.89 mm die the strips covered 3.65 x (0.25 + 0.11) = 1.314 mm2, the macros and their keep-outs
 took 0.324 mm2, and 0.45 mm2 of cells over the remaining 0.990 mm2 gave 45%.
 
+Track budget at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slices block Metal1 to TopMetal1 and the queue macros Metal1 to Metal4, so a wire of the top runs in the
+strips, in the centre column, in a plain channel or on TopMetal2 over a slice. ``make top-track-budget`` counts on
+the placed top the nets that cross each cut through these regions, by bus, against the tracks that the layers
+running across the cut leave free. The cuts are found from the slices, the queue macros and the rows:
+
+- in each strip, a vertical cut at the west and the east edge of every slice, from the slices to the strip's last
+  row, where the cuts at the column's sides show what enters and leaves the column;
+- across the centre column, a horizontal cut above the queue macros, one beside each macro and one below them;
+- across each plain channel, a horizontal cut at half the slices' height;
+- over each slice, a vertical cut through its middle over the slices' height, where only TopMetal2 is free.
+
+A net crosses a cut when its pins lie on both sides of it. A net with pins in both strips and none between the
+slices is taken through the column or the channel that adds the least wire, and the point where it leaves that
+gap counts as a pin of the strip. The row over a slice counts every net that passes the slice's middle in either
+strip, so it shows how much of that traffic TopMetal2 over the slice could take. Each net counts once at a cut,
+and a buffered net counts as the nets between its buffers. A net takes the bus of the units and ports that it
+reaches through buffers and inverters, and a net between unnamed gates takes that of the nearest named unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bus
+     - Nets
+   * - texture
+     - ``tex_`` ports and ``u_tex_pipe``
+   * - ops, distributor to feeders
+     - ``u_distributor`` and the feeders
+   * - ops, feeders to slices
+     - the slices' ``op_`` pins
+   * - results and coverage
+     - the slices' ``res_`` pins, the collectors, ``u_cov_merge`` and the ``cov_`` ports
+   * - span queue
+     - ``span_`` ports, ``u_span_queue`` and the queue macros
+   * - AHB registers and counters
+     - ``ahb_`` ports, ``u_ahb_regs``, the counter crossings and the slices' ``stat_`` pins
+   * - scan
+     - nets that drive only scan data and scan enable pins, and the ``scan_`` ports
+   * - clock
+     - nets that drive a clock pin, ``clk`` and ``hclk``
+   * - reset
+     - nets that drive only reset pins, the reset synchronisers, ``rst_n`` and ``hresetn``
+
+A track counts where a wire of the layer's width keeps the layer's spacing to every obstruction in the cut's
+window, which are the slices' and macros' abstracts with their pins and the supply's straps and via stacks. A
+vertical cut is a window as wide as the pitch of the TopMetal1 straps, because a wire along a strip passes the via
+stacks under every strap, and a horizontal cut a window of two rows. TopMetal1's track pitch of 2.28 um is finer
+than its width and spacing, so only tracks 3.28 um apart count, which leaves one track in two. The routing stage's
+layer adjustments are then taken off. The TopMetal2 straps lie off the track grid, so each pair takes 5 of the 15
+tracks in its 60 um, and the rule TM2.bR does not arise because no strap is wider than 5 um.
+
+A bus is given its layer and route from the table. A bus along a strip runs on Metal3 and Metal5 while the
+share at every cut that it crosses stays below 65%, the part of the strip's tracks that the strip's height gives
+to the wires that cross it. Where a cut is above that, the widest bus crossing it moves onto TopMetal2 over the
+slices, whose tracks over one slice take the texture bus whole. A bus up the column runs on Metal2 and Metal4 in
+the logic band and the lane and on TopMetal1 over the macros. The column's tightest cut is beside the low word's
+macro, where the queue's buses and the counters' paths run side by side. The plain channels carry almost no net,
+since the slices have no pins on their west and east edges.
+
+.. include:: generated/top_track_budget.rst
+
 Power plan
 ==========
 
