@@ -97,18 +97,22 @@ read_routed_parasitics
 report_progress "routed repair"
 report_stage 9_eco
 
-# hold in shift mode, where every flop loads from its chain
-# A new mode starts without constraints, so this comes last.
+# hold in shift mode, where scan_en is timed at its port and every flop either shifts or captures
+# A new mode starts without constraints, so this comes last. The repair of limits keeps scan_mode high here.
 set_mode shift
 read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
-set shift_hold [corner_slack fast min]
-puts [format "shift mode: hold slack %.3f ns at the fast corner" $shift_hold]
+set scan_case {scan_mode 1}
+proc shift_hold {} {
+  tcl::mathfunc::min {*}[lmap scene $::corners {corner_slack $scene min}]
+}
+set shift_hold [shift_hold]
+puts [format "shift mode: hold slack %.3f ns at the worst corner of %s" $shift_hold $corners]
 if {$shift_hold < 0} {
   routed_repair 0.0 $eco_hold_margin $eco_limit_margin
   check_antennas -report_file $build/9_eco_antenna.rpt
   drt::check_drc -output_file $build/9_eco_drc.rpt -fixed_pairs off
   save_stage 9_eco
   read_routed_parasitics
-  puts [format "shift mode after repair: hold slack %.3f ns at the fast corner" [corner_slack fast min]]
+  puts [format "shift mode after repair: hold slack %.3f ns at the worst corner" [shift_hold]]
 }

@@ -174,16 +174,20 @@ set eco_limit_margin 15
 
 # repair of slew, load and fanout, the scan controls' trees among them
 # The functional constraints hold scan_en and scan_mode by case analysis, and repair passes over the nets of such
-# ports, so every repair of limits runs with the case lifted. Repair also holds every transition to 0.75 ns, well
-# inside the kit's limits: at the slow corner a slow edge makes a gate's delay grow fastest with its load, and
-# weak drivers on long nets then read far later once extracted.
+# ports, so every repair of limits runs with the case lifted and then puts back the levels of the session's mode
+# (scan_case). Repair also holds every transition to 0.75 ns, well inside the kit's limits: at the slow corner a
+# slow edge makes a gate's delay grow fastest with its load, and weak drivers on long nets then read far later once
+# extracted.
 set repair_transition 0.75
+set scan_case {scan_en 0 scan_mode 0}
 proc repair_limits {args} {
   set controls [get_ports -quiet {scan_en scan_mode}]
   unset_case_analysis $controls
   set_max_transition $::repair_transition [current_design]
   repair_design {*}$args
-  set_case_analysis 0 $controls
+  dict for {name level} $::scan_case {
+    set_case_analysis $level [get_ports $name]
+  }
 }
 
 # antenna repair and fill
