@@ -55,6 +55,53 @@ set reset_buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net rst_n -buffer_nam
   -location [list [microns [$reset_box xMin]] [expr {[microns [$reset_box yMin]] - 12.0}]]]
 set_dont_touch $reset_buffer
 
+# a port buffer and a delay chain at the root of the scan enable tree
+# In shift, scan_en is timed from the mean clock arrival at the registers, and its tree reaches the flops nearest
+# the port before their clock does. Delay cells between the port buffer and the tree delay every load alike, where
+# hold repair would buffer each flop. The chain grows until the hold slack from the port keeps a margin at every
+# corner loaded, measured here with scan_en's case analysis lifted and its shift budget of 0 ns.
+set scan_enable_pin [[ord::get_db_block] findBTerm scan_en]
+set scan_enable_box [$scan_enable_pin getBBox]
+set scan_enable_x [microns [expr {([$scan_enable_box xMin] + [$scan_enable_box xMax]) / 2}]]
+set scan_enable_y [expr {[microns [$scan_enable_box yMin]] - 12.0}]
+set scan_enable_stage [insert_buffer -buffer_cell sg13g2_buf_4 -net scan_en -buffer_name scan_en_port \
+  -net_name scan_en_port -location [list $scan_enable_x $scan_enable_y]]
+set scan_enable_chain [list $scan_enable_stage]
+
+# The functional constraints cut scan_en's paths to the hclk registers, whose clock arrives earlier than clk's, so
+# only the clk registers are measured. The input delay stays, since the case analysis hides it again afterwards.
+proc scan_enable_hold {} {
+  estimate_parasitics -placement
+  set slacks {}
+  foreach scene $::corners {
+    set ends [find_timing_paths -from [get_ports scan_en] -to [all_registers -clock clk] -path_delay min -scenes $scene]
+    lappend slacks [get_property [lindex $ends 0] slack]
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_en]
+set scan_enable_margin 0.2
+set scan_enable_delays 0
+set scan_enable_slack [scan_enable_hold]
+puts [format "scan_en hold slack %.3f ns after the port buffer" $scan_enable_slack]
+while {$scan_enable_slack < $scan_enable_margin} {
+  if {[incr scan_enable_delays] > 8} {
+    error "scan_en hold slack still [format %.3f $scan_enable_slack] ns after 8 delay cells"
+  }
+  set root_net [[[[ord::get_db_block] findInst [get_full_name $scan_enable_stage]] findITerm X] getNet]
+  set scan_enable_stage [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [$root_net getName] \
+    -buffer_name scan_en_delay -net_name scan_en_delay \
+    -location [list $scan_enable_x [expr {$scan_enable_y - 4.0 * $scan_enable_delays}]]]
+  lappend scan_enable_chain $scan_enable_stage
+  set scan_enable_slack [scan_enable_hold]
+  puts [format "scan_en hold slack %.3f ns with %d delay cells" $scan_enable_slack $scan_enable_delays]
+}
+set_case_analysis 0 [get_ports scan_en]
+foreach stage $scan_enable_chain {
+  set_dont_touch $stage
+}
+
 detailed_placement
 check_placement
 global_connect
