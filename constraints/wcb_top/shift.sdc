@@ -1,13 +1,13 @@
 # clocks
+# The tester drives both clock pins from its one shift clock, in phase, so paths between clk and hclk are timed as synchronous paths.
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name hclk -period 40.0 [get_ports hclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # shift mode
-# The tester holds scan mode and scan enable high for the whole shift, so every flop loads from its chain.
+# The tester holds scan mode high for the whole test, while scan enable is left free and timed at its port below.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # variation
 set_timing_derate -early 0.95 -cell_delay
@@ -40,6 +40,11 @@ set bus_out [get_ports {ahb_readyout ahb_resp ahb_rdata* scan_out[5]}]
 set_output_delay {*}$bus -max 10.0 $bus_out
 set_output_delay {*}$bus -min 0.0 $bus_out
 
+# scan enable
+# scan_en changes between shift and capture, so it is timed like a data input from a scan controller flop on the shift clock, with the budget of the other scan ports.
+set_input_delay {*}$core -max 10.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+
 # core reset
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 # In scan mode rst_n reaches the flops' reset pins straight from the port and is held inactive while shifting, so its arrival is bounded instead of timed to a clock.
@@ -48,9 +53,5 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # clock crossings
-# No chain mixes clk and hclk flops, and the functional crossings behind the scan muxes are synchronizers and held handshake data, so paths between the clocks need only a bounded delay.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# The clocks are asynchronous, so no hold relation exists between them.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# Every path from hclk to clk ends at the first stage of a two-flop synchronizer, so its hold decides only the edge on which the synchronizer takes the new level, as in operation.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
