@@ -4,9 +4,8 @@ set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # shift mode
-# The tester holds scan mode and scan enable high for the whole shift, so every flop loads from its chain.
+# The tester holds scan mode high for the whole test, while scan enable is left free and timed at its port below.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # variation
 set_timing_derate -early 0.95 -cell_delay
@@ -34,6 +33,15 @@ set_input_delay {*}$core -max 10.0 [get_ports scan_in]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in]
 set_output_delay {*}$core -max 10.0 [get_ports scan_out]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out]
+
+# scan enable
+# scan_en changes between shift and capture, so it is timed like a data input, against the arrival that the top
+# gives it. In the routed top with its root delay chain it reached the slice's pin from 0.91 ns (u_slice1, fast
+# corner) to 21.03 ns (u_slice3, slow corner) after the mean clock arrival at the slice's registers, because the top's
+# own tree takes up to 10.8 ns after its 10 ns budget. The minimum is rounded down to the top's 0 ns and the maximum
+# up to 22 ns.
+set_input_delay {*}$core -max 22.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 
 # reset
 set_input_delay 0.0 -clock clk [get_ports rst_n]
