@@ -118,12 +118,12 @@ shifting through the routed netlists.
      - ``hclk``
      - 307
 
-To shift, hold ``scan_mode`` and both reset pins at 1, set ``scan_en`` to 1 and run both clocks at 40 ns. A load of
-the longest chain takes 4,370 cycles, 174.8 us. For a capture, ``scan_en`` falls for one clock edge with
-``scan_mode`` still at 1. ``scan_en`` must change no earlier than 2.5 ns after a ``clk`` or ``hclk`` edge at the
-block's pins and no later than 10 ns after it, the budget of the other scan ports. Its tree in run r12 reaches its
-first loads before the clock tree does (hold -2.49 ns at the slow corner with its case analysis lifted, section Bus
-plan of the specification). The SRAMs and the
+To shift, hold ``scan_mode`` and both reset pins at 1, set ``scan_en`` to 1 and run both clocks at 40 ns from one
+source, so that their edges meet in phase at the block's pins. A load of the longest chain takes 4,370 cycles,
+174.8 us. For a capture, ``scan_en`` falls for one clock edge with ``scan_mode`` still at 1. ``scan_en`` has the
+budget of the other ports in ``shift``, counted from the mean clock arrival at the block's ``clk`` registers: it may
+change from that arrival on and must be stable 10 ns after it. A scan controller flop on the shift clock can
+therefore drive it without a delay of its own. The SRAMs and the
 clock-gate latches are on no chain, and the memories' built-in test pins are tied off inside the block, so the chip
 has no test access to the SRAMs. In operation ``scan_mode`` and ``scan_en`` must be held at 0.
 
@@ -165,9 +165,9 @@ budgets assume that every input is driven by an ``sg13g2_buf_4`` or stronger and
      - ``hclk``
      - 10 ns
      - 9.75 ns
-   * - all ports
+   * - all ports, ``scan_en`` against ``clk``
      - ``shift``
-     - both at 40 ns
+     - both at 40 ns, in phase
      - 10 ns
      - 29.75 ns
 
@@ -282,10 +282,6 @@ Known limitations and open items
        north strip and the collectors' bit columns in the south strip need.
    * - top utilization
      - 57.6% against 64%. The north strip is sized by the wires that cross it, not by its cells.
-   * - ``scan_en`` tree
-     - no mode times it, because both hold it by case analysis. Timed with the case lifted it reaches its flops
-       before the clock (hold -2.49 ns at the slow corner), so the chip must keep its edges 2.5 ns clear of the
-       clock edges (section Scan chains).
    * - SRAM test
      - the memories' built-in test pins are tied off, so the chip has no test access to them.
    * - not run

@@ -420,7 +420,7 @@ floorplan, which the section Slice budgets derives and compares with flat timing
      - in, in, in, out
      - 1 each
      - test ports, ``scan_out`` tied low in the RTL until stitching
-     - ``scan_in``, ``scan_out`` 4.0 ns
+     - ``scan_in``, ``scan_out`` 4.0 ns, ``scan_en`` 22 ns in ``shift``
 
 ``rst_n`` is asserted without regard to the clock. In ``func`` it reaches only the two flops of the slice's own
 ``wcb_reset_sync``, which release the slice's logic, so its path is bounded by an 8 ns maximum delay from the port
@@ -494,6 +494,13 @@ latest arrival at the slice's own loads, and an output's is the budget less 7.75
 requires at the slice's driver, so the whole wire of a net that crosses the edge counts to the top.
 
 .. include:: generated/slice_budgets.rst
+
+In ``shift`` every port has the 10 ns budget of the top's ports except ``scan_en``. The top's ``scan_en`` tree,
+built by the repairs of slew and fanout, runs from the top's port to all four slices and takes up to 10.8 ns at the
+slow corner after the port's own 10 ns. In the routed top with the root delay chain the pin of ``u_slice3`` saw
+``scan_en`` up to 21.03 ns after the mean clock arrival at the slice's registers (slow corner), and the pin of
+``u_slice1`` as early as 0.91 ns after it (fast corner). The slice's budget for ``scan_en`` is therefore 22 ns, with
+a hold budget of 0 ns, the top's own, which the slice meets with its own tree and leaves the top's chain as margin.
 
 The result outputs also have a hold budget: the slice holds them 0.2 ns past the edge at its pins, because the
 collector's input register stands right at those pins and the top's side adds almost nothing for hold (it fell
@@ -748,9 +755,12 @@ Clocks
      - AHB-Lite slave and its registers
 
 The two clocks are asynchronous. Single control bits (the core status and the clear request) cross through
-``wcb_sync``, and the counter snapshot crosses in registers held stable for its handshake. Each crossing path is
-bounded by ``set_max_delay`` of 8 ns with ``-ignore_clock_latency`` and has ``set_false_path -hold``. No clock
-groups are used. Setup uncertainty is 0.25 ns and hold uncertainty 50 ps, at the slow corner (1.08 V, 125 C) and,
+``wcb_sync``, and the counter snapshot crosses in registers held stable for its handshake. In ``func`` each crossing
+path is bounded by ``set_max_delay`` of 8 ns with ``-ignore_clock_latency`` and has ``set_false_path -hold``. No
+clock groups are used. In ``shift`` the tester drives both clock pins from its one shift clock in phase, so the
+paths between them are timed as synchronous paths. Every path from ``hclk`` to ``clk`` ends at the first stage of a
+two-flop synchroniser, and its hold is not checked there, because it decides only the edge on which the synchroniser
+takes the new level. Setup uncertainty is 0.25 ns and hold uncertainty 50 ps, at the slow corner (1.08 V, 125 C) and,
 for hold, also at the fast corner.
 
 After a reset of either domain a handshake side starts idle, and a side raises a new request only after it has seen
@@ -886,8 +896,8 @@ Modes, scan and clock gating
      - operation
    * - ``shift``
      - 1
-     - 1
-     - scan shift at 25 MHz on both clocks
+     - 1, 0 for a capture
+     - scan shift and capture at 25 MHz on both clocks
 
 Every flop is a scan flop. In ``scan_mode`` every ``wcb_reset_sync`` passes ``rst_n`` straight to the flops, and the
 tester holds both reset pins high while it shifts. Chains do not mix clock domains, and no chain ends on a
@@ -936,6 +946,16 @@ equal to the netlist's count on each chain. All 18,059 scan flops of the block l
 stitched by location, so the split of the top's flops between chains 0 to 4 follows the top floorplan.
 
 The longest chain sets the shift time. At 4,370 flops and 40 ns per shift cycle a load takes 174.8 us.
+
+``scan_mode`` is static for the whole test and is held at 1 by case analysis in ``shift``. ``scan_en`` changes
+between shift and capture, so it is timed at its port like a data input, with the budget of the other ports in
+``shift``: 0 to 10 ns from the mean arrival of ``clk`` at the top's registers. A scan controller flop on the shift
+clock meets the 0 ns minimum directly. The ``scan_en`` tree is built by the repairs of slew and fanout and reaches the
+flops nearest its port before their clock does, so the top's flow puts a port buffer and a chain of
+``sg13g2_dlygate4sd3_1`` delay cells at the root of the tree before the global route. The chain grows until the hold
+slack from the port is at least 0.2 ns at the slow and the fast corner on the placement's wire estimate, and delays
+every load of the tree alike, where hold repair would buffer each flop. Each slice times its own ``scan_en`` pin
+against a budget derived from the top (section Slice budgets).
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``wcb_clock_gate``, with the test enable tied to ``scan_en``, so all
 gated flops shift in ``shift``. Each gates a register bank with a common load enable: the queue input and bypass
@@ -1414,9 +1434,10 @@ built them (``RUN``). Each bus is followed from every load back through its repe
 driver. Its stations are the registers and macros at either end, its layers are the shares of the routed wire of
 the nets passed, and its longest run is the distance from driver to load along x and y. The slacks are those of
 flat timing of both routed levels (``make flat-timing``: the top's and the slice's routed netlists linked, each
-slice's parasitics read by instance, propagated clocks), setup and hold at the slow and at the fast corner. Both
-modes hold ``scan_en`` by case analysis, so no mode times its tree. Flat timing therefore times it last, with the
-case analysis lifted and both clocks at 40 ns, as in ``shift``, and with the 10 ns budget of the other scan ports.
+slice's parasitics read by instance, propagated clocks), setup and hold at the slow and at the fast corner. Flat
+timing times ``scan_en`` last, with its case analysis lifted and both clocks at 40 ns, as in ``shift``, and with
+the 10 ns budget of the other scan ports counted from the clocks' source edges. That is stricter than the budget of
+``shift``, which counts from the mean clock arrival, by the latency of the clock tree.
 
 .. include:: generated/bus_plan.rst
 
@@ -1428,9 +1449,11 @@ merge's take signal starts from the collector heads and the skid register, never
 bus calls for a station, so none adds a cycle to the cover latency. Flat timing of run r12 meets everywhere, with
 +0.173 ns of setup at the slow corner and +0.086 ns of hold at the fast corner.
 
-The ``scan_en`` tree reaches its flops before the clock tree does: timed with its case analysis lifted, it misses
-hold by 2.49 ns at the slow corner and 1.02 ns at the fast corner in run r12, with +9.56 ns of setup in ``shift``.
-``scan_en`` must therefore change no earlier than 2.5 ns after a ``clk`` or ``hclk`` edge at the block's pins.
+In run r12 the ``scan_en`` row misses hold by 2.49 ns at the slow corner and 1.02 ns at the fast corner. Most of
+that is the clock tree's latency, which the source edges leave out. Against its budget in ``shift`` the routed top
+without a delay chain missed by about 0.02 ns at both corners, at a reset synchroniser flop whose scan enable the
+port drove without a buffer, and the chain at the root of the tree closes that miss (section Modes, scan and clock
+gating).
 
 Model checking
 ==============
