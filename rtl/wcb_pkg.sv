@@ -29,7 +29,7 @@ package wcb_pkg;
   localparam int SPAN_RESERVED_HI = 21;
 
   // credit loop between slice and collector
-  localparam int COLLECTOR_DEPTH = 12;
+  localparam int COLLECTOR_DEPTH = 10;
   localparam int FEEDER_DEPTH = 3;
 
   // fragment pool
