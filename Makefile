@@ -70,7 +70,7 @@ check-model:
 # layouts; .ci/run gives make two jobs, so one sign-off run and one layout step run side by side
 ci: ci-function ci-flow
 
-ci-function: check-model bench bench-slice coverage mutants physical-bad
+ci-function: check-model bench bench-slice coverage mutants physical-bad credit-loop credit-loop-bad
 
 ci-flow: route-check equivalence-final check-floorplan early
 	$(MAKE) scan-shift gate-x-check latency latency-bad GATE_STAGE=final

@@ -99,3 +99,42 @@ latency-bad: $(GATE_NETLIST_wcb_top) $(GATE_NETLIST_wcb_slice)
 	else \
 	  tail -20 $(GATE_BAD)/top_texture_valid_tied.log; echo "top_texture_valid_tied: failed without the expected report"; false; \
 	fi
+
+# credit loop: the bench's latency and workload runs on the rtl with a monitor bound into every slice
+# Each slice must see the loop of the specification, and in the workload run no cover or empty op may wait for a
+# credit, because the collector depth is sized to the loop with none to spare.
+CREDIT_LOOP_CYCLES = 10
+CREDIT_LOOP_RUNS = latency workload
+
+.PHONY: credit-loop credit-loop-bad $(addprefix credit-loop-,$(CREDIT_LOOP_RUNS))
+
+credit-loop: $(addprefix credit-loop-,$(CREDIT_LOOP_RUNS))
+
+$(addprefix credit-loop-,$(CREDIT_LOOP_RUNS)): credit-loop-%:
+	@mkdir -p $(GATESIM)/credit_loop
+	@{ $(call gate_sim,wcb_tb,tb,tb/wcb_tb_pkg.sv tb/wcb_tb.sv $(RTL_wcb_top) tests/credit_monitor.sv +test=$*,$(GATESIM)/credit_loop/$*.log) \
+	  && grep -q '^BENCH PASS' $(GATESIM)/credit_loop/$*.log; } || { tail -20 $(GATESIM)/credit_loop/$*.log; false; }
+	@sed -n 's/^CREDIT_LOOP wcb_tb\.dut\.\(u_slice[0-3]\)\.u_credit_monitor /$* \1 /p' $(GATESIM)/credit_loop/$*.log
+	@awk -v run=$* -v expected=$(CREDIT_LOOP_CYCLES) ' \
+	  $$1 == "CREDIT_LOOP" { lines++; slice = $$2; sub(/^wcb_tb\.dut\./, "", slice); sub(/\.u_credit_monitor$$/, "", slice); \
+	    if ($$4 == 0) { print run ": " slice " returned no credit"; bad = 1 } \
+	    if ($$6 != expected) { print run ": " slice " has a shortest loop of " $$6 " cycles, expected " expected; bad = 1 } \
+	    if (run == "workload" && $$10 != 0) { print run ": " slice " waited " $$10 " cycles for a credit"; bad = 1 } } \
+	  END { if (lines != 4) { print run ": " lines + 0 " slice monitors reported, expected 4"; bad = 1 } exit bad }' \
+	  $(GATESIM)/credit_loop/$*.log
+
+# the same runs on a copy whose collectors and credits are one short of the loop must fail
+CREDIT_BAD := build/credit_bad
+
+credit-loop-bad:
+	rm -rf $(CREDIT_BAD)
+	mkdir -p $(CREDIT_BAD)/copy
+	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(CREDIT_BAD)/copy
+	patch -s -p1 -d $(CREDIT_BAD)/copy < tests/cases/collector_depth_9.patch
+	@if $(MAKE) --no-print-directory -C $(CREDIT_BAD)/copy credit-loop GATESIM=../report > $(CREDIT_BAD)/credit_loop.log 2>&1; then \
+	  echo "collector_depth_9: the credit loop passed a bad copy"; false; \
+	elif grep -q "^workload: u_slice[0-3] waited [1-9][0-9]* cycles for a credit" $(CREDIT_BAD)/credit_loop.log; then \
+	  echo "collector_depth_9: the workload waited for credits as expected"; \
+	else \
+	  tail -20 $(CREDIT_BAD)/credit_loop.log; echo "collector_depth_9: the credit loop failed without a credit wait"; false; \
+	fi
