@@ -95,7 +95,7 @@ ran no tool.
      - serious
      - Collectors of 12 entries, and a south strip sized from the collector and merge cells at 64% (90.72 um in
        run r03). Since the collectors stand in bit columns (BIT-COLUMNS), the strip is as high as the columns need,
-       30 rows (113.40 um).
+       30 rows (113.40 um) in run r12. The collectors now hold 10 entries, so their columns need 24 rows.
      - floorplan run and floorplan check of the top's utilization
    * - SCAN-AREA
      - utilization taken before the scan swap
@@ -363,8 +363,9 @@ ran no tool.
      - serious
      - Open. Run r12 routes a die of 3774.24 x 1931.58 um (7.290 mm2), which the section Top outline, the README, the
        integration notes and the pending list now give. Runs r09, r10 and r11 are recorded as three attempts that
-       missed the cap. The two levers named here were not taken: collectors of 10 change the slice's credit count and
-       the bench's timing windows, and the router did not keep the texture bus on TopMetal2 by itself.
+       missed the cap. Of the two levers named here, the router did not keep the texture bus on TopMetal2 by itself.
+       The other, collectors of 10 entries with 10 reset credits in the slice, is now in the RTL, and every testbench
+       run passes with the same figures. Its die has not been laid out.
      - floorplan check of the top's die area and the goal die_area_um2 (listed open), runs r09 to r12
    * - TOP-UTIL-FEEDERS
      - top utilization after the feeder cut
@@ -531,7 +532,9 @@ ran no tool.
      - none
      - Sound. The figures are from the RTL, since the rebuilt top has not been laid out. The feeders now absorb
        no drift, so extra passes in different slices add rather than overlap. The throughput goal excludes extra
-       passes, so no requirement is lost, but no run measures the effect.
+       passes, so no requirement is lost, but no run measures the effect. The credits and collector entries are now
+       10, the loop itself, for the die area, so the credits absorb no drift either. ``make credit-loop`` measures
+       the loop at 10 cycles for every credit and fails if the workload waits for a credit.
      - testbench runs ``latency`` and ``workload``, top flow model with its input register variant
    * - TRACK-TABLE
      - track budget against run r08

@@ -445,5 +445,5 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
    * - texture returns through a core reset or an ``hresetn``
      - Passed unchanged, none lost, each exactly 2 cycles after it entered.
    * - ``cov_ready`` low for a long time during cover traffic
-     - A slice starts no cover or empty op while 12 of its results wait for the merge, ``span_ready`` falls when
+     - A slice starts no cover or empty op while 10 of its results wait for the merge, ``span_ready`` falls when
        the queue is full, and no beat is lost or misaligned.

@@ -324,7 +324,7 @@ Initialization
 --------------
 
 After its reset is released, each slice clears its index map (all 256 groups to uniform 0 through port B) in 256
-cycles and then raises ``stat_init_done``. Its bitmaps are all free, its credits are 12 and ``res_data`` is 0 from the
+cycles and then raises ``stat_init_done``. Its bitmaps are all free, its credits are 10 and ``res_data`` is 0 from the
 reset on. ``op_ready`` is 0 until one cycle after ``stat_init_done`` rises.
 
 Status counters
@@ -549,8 +549,8 @@ Units
        a skid register and one stored entry. It returns a registered freed pulse one edge after each op that the
        slice takes.
    * - ``wcb_collector`` x4
-     - 12-entry result queue behind each slice (``COLLECTOR_DEPTH``): an input register that takes every result of
-       the slice, a head register loaded straight from the input register when the store is empty, and 10 stored
+     - 10-entry result queue behind each slice (``COLLECTOR_DEPTH``): an input register that takes every result of
+       the slice, a head register loaded straight from the input register when the store is empty, and 8 stored
        entries. It returns one ``res_credit`` pulse for each entry that the merge takes, two edges later.
    * - ``wcb_cov_merge``
      - takes one entry from each collector head for each beat into a two-entry output stage, the coverage register
@@ -587,9 +587,9 @@ entry can take the push of edge p + 3. Three entries thus keep one op per cycle 
 up the distributor, and the other slices wait for it at the next quad that it takes part in.
 
 Results leave a slice over ``res_valid`` alone. A slice starts a cover or empty op (moves it from P0 to P1) only
-while it holds a credit, and spends one. It holds 12 credits after reset and gains one with each ``res_credit``
+while it holds a credit, and spends one. It holds 10 credits after reset and gains one with each ``res_credit``
 pulse, so its collector never overflows. ``res_valid`` and ``res_data`` load only the collector's input register,
-which counts as one of the 12 entries. The input register moves its result on while the store has room, into the
+which counts as one of the 10 entries. The input register moves its result on while the store has room, into the
 head when the store is empty and the head is free, and holds it while the store is full. It can then take no new
 result, because the slice holds no credit. The entry under the write pointer is written whenever the input register
 holds a result and the store has room, so no clock gate of the store waits for the merge.
@@ -598,11 +598,19 @@ Without contention a credit is spent at edge 5 of the latency table, the result 
 into the input register at edge 10, the collector head is loaded at edge 11 and the merge takes it at edge 12. The
 take sets the first credit register at edge 12 and the second at edge 13, the slice counts the credit at edge 14
 and can spend it at edge 15. A credit thus comes round in 10 cycles, and a slice needs 10 credits to start one cover
-or empty op per cycle. The slice's 12 credits leave 2 for the slices to drift apart. The collector must hold all
-12, because the slice may spend them all while the merge stands still. The workload run gives the same
-``pixels_per_cycle`` with 10 credits and collectors of 10 entries, so the collector can shrink to 10 only together
-with the slice's credit count. The second credit register has no other
-load, so it can stand by the slice's pin while the first takes the merge's take from the centre.
+or empty op per cycle. ``make credit-loop`` measures the loop on the RTL in the testbench's latency and workload
+runs, and every credit of every slice came round in exactly 10 cycles. The collector must hold every credit,
+because the slice may spend them all while the merge stands still, so ``COLLECTOR_DEPTH`` sets both the
+collector's entries and the slice's reset credit count. It is 10, the loop itself, because the collectors'
+entries stand in scan flops in the south strip, whose height adds to the die area. Collectors of 12 entries gave
+the same ``pixels_per_cycle`` and latencies. With 10 credits no credit is left for the slices to drift apart, so a
+slice that runs ahead of the others by one or more cover ops waits for credits until they catch up. The merge
+waits for the slowest slice anyway, but a slice that waits for a credit also holds back the stencil ops behind
+its cover op, and no testbench run measures that loss. In the workload run no slice waits for a credit and the
+lowest count that a slice holds is 1, and ``make credit-loop`` fails if a slice waits.
+
+The second credit register has no other load, so it can stand by the slice's pin while the first takes the
+merge's take from the centre.
 
 The merge takes the heads of all four collectors in one cycle when each holds an entry and the skid register is
 empty. The taken beat goes into the coverage register when that is empty or being read and into the skid register
@@ -714,8 +722,8 @@ quad-aligned spans with at most one split pixel per bank per group. A stencil or
 updates of its pixels. Its goal is at least 31.5. Because the figure includes the pipeline's fill, N quad ops give at
 most 32N / (N + 11) per cycle, which reaches 31.5 only from N = 693, so the workload holds at least 1,000 quad ops.
 
-The testbench's latency and workload runs on the RTL with feeders of 3 entries and the collector's input register
-gave these figures.
+The testbench's latency and workload runs on the RTL with feeders of 3 entries and collectors of 10 entries, each
+with its input register, gave these figures.
 
 .. list-table::
    :header-rows: 1
@@ -1113,10 +1121,12 @@ entry and select wires of the queue run along the column and only the write data
 Two bits share a column, with their flops alternating up it, and the columns of one queue stand side by side at
 26.88 um, the slice's width over the 32 columns of a collector, ordered by the x of the slice pins that they serve.
 A collector's columns stand in the south strip below its slice's result pins. From the south edge upwards a column
-holds the coverage and skid register bits of its two beat positions, the two head bits, the 10 entries of each bit
-and the two input register bits, 28 rows in all. Slice s fills bits 64s to 64s + 63 of the beat, so the coverage
-register needs no wire along the strip. A feeder's 19 columns of 6 rows stand in the lowest rows of the north strip
-above its slice's op pins, heads nearest the slice and skid registers above them.
+holds the coverage and skid register bits of its two beat positions, the two head bits, the 8 stored entries of each
+bit and the two input register bits, 24 rows in all. The floorplan counts the entries from the netlist, and the
+outline below is that of run r12, whose collectors stored 10 entries in columns of 28 rows. Slice s fills bits 64s
+to 64s + 63 of the beat, so the coverage register needs no wire along the strip. A feeder's 19 columns of 6 rows
+stand in the lowest rows of the north strip above its slice's op pins, heads nearest the slice and skid registers
+above them.
 
 The coverage pins stand on the south edge, each under the bit column of its coverage register, so they spread over
 the width of the four slices. ``cov_valid`` and ``cov_ready`` stand at the centre of the column, 2.88 um apart. The
