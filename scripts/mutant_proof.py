@@ -7,6 +7,7 @@ import json
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 
@@ -110,14 +111,27 @@ def mutate(source, description, target):
         handle.writelines(lines)
 
 
-def run(command, log):
+def limited(command, log, seconds):
+    # A run past its time limit ends the proof as failed, never as passed. The run has its own process group, so
+    # the solver that yosys-smtbmc starts is stopped with it.
     with open(log, "w") as handle:
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
+        process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            process.wait(timeout=seconds)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            sys.exit("timed out after %d s: %s, see %s" % (seconds, " ".join(command), log))
+    return process
+
+
+def run(command, log, seconds):
+    result = limited(command, log, seconds)
     if result.returncode != 0:
         sys.exit("failed (%d): %s, see %s" % (result.returncode, " ".join(command), log))
 
 
-def netlist(name, files, top, work):
+def netlist(name, files, top, work, seconds):
     # flattened netlist with every flop as a plain $dff, gates folded into enables
     first = os.path.join(work, name + "_read.json")
     script = os.path.join(work, name + "_read.ys")
@@ -126,7 +140,7 @@ def netlist(name, files, top, work):
         handle.write("read_slang --top %s --single-unit --ignore-assertions -Irtl %s\n" % (top, " ".join(files)))
         handle.write("hierarchy -top %s\nproc\nflatten\nopt_dff -nodffe -nosdff\nopt_clean\n" % top)
         handle.write("write_json %s\n" % first)
-    run(["yosys", "-q", "-s", script], os.path.join(work, name + "_read.log"))
+    run(["yosys", "-q", "-s", script], os.path.join(work, name + "_read.log"), seconds)
 
     data = json.load(open(first))
     module = data["modules"][top]
@@ -140,7 +154,7 @@ def netlist(name, files, top, work):
         handle.write("read_verilog -sv -lib %s\n" % os.path.join(work, "stubs.v"))
         handle.write("read_json %s\nhierarchy -top %s\nasync2sync\ndffunmap\nopt_clean\n" % (second, top))
         handle.write("write_json %s\n" % third)
-    run(["yosys", "-q", "-s", script], os.path.join(work, name + "_flops.log"))
+    run(["yosys", "-q", "-s", script], os.path.join(work, name + "_flops.log"), seconds)
     return json.load(open(third))["modules"][top]
 
 
@@ -348,7 +362,7 @@ def wrapper(gold, gate, flops_gold, flops_gate, description, reset, path):
     return compared, len(shared), only
 
 
-def check(work, name, source, defines):
+def check(work, name, source, defines, seconds):
     script = os.path.join(work, name + ".ys")
     smt2 = os.path.join(work, name + ".smt2")
     options = "".join(" -D " + define for define in defines)
@@ -357,12 +371,11 @@ def check(work, name, source, defines):
         handle.write("read_verilog -sv -formal%s %s\nhierarchy -top proof\nproc\nflatten\nasync2sync\nopt -fast\n"
                      % (options, source))
         handle.write("write_smt2 -wires %s\n" % smt2)
-    run(["yosys", "-q", "-s", script], os.path.join(work, name + "_yosys.log"))
+    run(["yosys", "-q", "-s", script], os.path.join(work, name + "_yosys.log"), seconds)
     log = os.path.join(work, name + "_smtbmc.log")
     command = ["yosys-smtbmc", "-s", "z3", "-t", "1", "--dump-vcd", os.path.join(work, name + ".vcd"), smt2]
     print("running: %s" % " ".join(command))
-    with open(log, "w") as handle:
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
+    result = limited(command, log, seconds)
     text = open(log).read()
     for line in text.splitlines():
         if "Status:" in line or "Assert failed" in line:
@@ -381,6 +394,7 @@ def main():
     parser.add_argument("--number", help="mutant number in that list")
     parser.add_argument("--folder", default="tests/cases/mutants", help="where the descriptions are")
     parser.add_argument("--work", default="build/mutant_proof")
+    parser.add_argument("--seconds", type=int, default=900, help="time limit of each tool run")
     args = parser.parse_args()
 
     if args.description:
@@ -411,8 +425,8 @@ def main():
     mutate(description["file"], description, mutated)
     mutant_files = [mutated if item == description["file"] else item for item in files]
 
-    gold = netlist("gold", files, top, work)
-    gate = netlist("gate", mutant_files, top, work)
+    gold = netlist("gold", files, top, work, args.seconds)
+    gate = netlist("gate", mutant_files, top, work, args.seconds)
     flops_gold = cut(gold)
     flops_gate = cut(gate)
     for module in (gold, gate):
@@ -428,12 +442,12 @@ def main():
         print("  only in one copy: %s" % register)
 
     # from the same state, a reset cycle leads both copies into the invariants
-    proved = check(work, "base", proof_v, ["BASE"])
+    proved = check(work, "base", proof_v, ["BASE"], args.seconds)
     # from any state inside the invariants, one cycle keeps the ports, macro pins and shared flops equal
     if proved:
-        proved = check(work, "proof", proof_v, [])
+        proved = check(work, "proof", proof_v, [], args.seconds)
     # the assumptions must leave some state, or the proof says nothing
-    if check(work, "vacuity", proof_v, ["VACUITY"]):
+    if check(work, "vacuity", proof_v, ["VACUITY"], args.seconds):
         sys.exit("the invariants and holds exclude every state, so the proof is empty")
     verdict = "proved" if proved else "differs"
     print("MUTANT %s %s" % (name, "PROVED EQUAL" if proved else "NOT PROVED"))
