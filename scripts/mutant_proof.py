@@ -65,6 +65,9 @@ def read_description(path):
                 description["separate"].extend(value.split())
             elif key == "invariant":
                 description["invariant"].extend(expand(value))
+            elif key == "invariants":
+                # the invariants of another description, so a bad input can be checked against a proof's set
+                description["invariant"].extend(read_description(value)["invariant"])
             elif key == "hold":
                 port, _, level = value.partition("=")
                 description["hold"].append((port.strip(), level.strip()))
