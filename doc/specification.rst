@@ -1542,6 +1542,9 @@ Three mutants of the sign-off mutant check survive every testbench run, because 
 change valid bits of the slice's index history, which the forwarding reads only together with the entry's written
 words. The third keeps the clock gate of history entry 2 closed during reset, where the asynchronous reset clears
 the entry's valid and written bits anyway and its group and result words are not read until the entry holds words.
+A fourth survived in earlier draws of the top's list. It drops the split-bit test from the fresh-pixel condition of
+slot 1 in P4. Admission takes only lanes that P4 sees as uniform, so the test matters only where the slot's pixel
+entry disagrees with P4's uniform lanes, which no reachable state allows.
 ``make mutant-proofs`` proves each of them equal to the design at the slice's ports and macro pins with Yosys and
 yosys-smtbmc on z3, and ``make mutant-proof NUMBER=n`` finds the description of mutant n in the list of a sign-off
 run by its text, since the numbers move when the RTL changes.
@@ -1554,7 +1557,10 @@ flops that the mutant may change keep a present state of their own in each copy 
 the description. With ``scan_mode`` and ``scan_en`` held at 0, the checks show that a reset cycle from one state in
 both copies leads into the invariants, that from every state inside the invariants the ports, the macro input pins
 and the next states of the shared flops are equal and the invariants hold again, and that the invariants leave some
-state. Together these prove the mutant equal to the design from its first reset on.
+state. Together these prove the mutant equal to the design from its first reset on. The induction has depth one,
+and each tool run stops after 900 seconds (``--seconds``), which fails the proof. A bad input can take the
+invariants of a proof's description, so the same invariants are seen not to prove a mutant that the testbench
+catches.
 
 .. list-table::
    :header-rows: 1
@@ -1579,7 +1585,20 @@ state. Together these prove the mutant equal to the design from its first reset 
      - These words differ only in an entry without written words. P2 and P4 take an index word from an entry only
        where the entry holds it. Every entry is clear in the cycle after reset.
      - proved
+   * - slot 1 of P4 takes a fresh pixel without testing its split bit
+     - none
+     - P4's uniform lanes follow its forwarded index view, and a slot's pixel entry agrees with them. The registered
+       sources of P2 and P4 name the newest history entry that holds each word. P2's kept view holds the entries
+       that were in the history when the op entered P2, and a later pass in P3 sees the index as P4 does outside
+       the newest entry's words. The passes of one op follow each other in back-to-back cycles and take disjoint
+       lanes, so a lane admitted at the first pass is still uniform in the pass that takes it. Reset leaves an
+       empty history and no op in the cycle after it. These are 73 invariants.
+     - proved
    * - P2's held view takes entry 3 whatever its group (a mutant that the testbench catches)
      - none
      -
+     - not proved, as it must be
+   * - slot 0 of P4 never takes a fresh pixel (a mutant that the testbench catches)
+     - none
+     - those of slot 1's proof
      - not proved, as it must be

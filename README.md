@@ -67,8 +67,10 @@ Closed in this state of the design:
 - The project's own checks on the routed data: scan shift through every chain, the four-state netlist run, flat
   timing, boundary timing, grid current, TopMetal2 spacing, utilization and channels, the latency run and the route
   gate, each seen to fail on a bad input kept under `tests/cases/`.
-- The mutant survivors 12, 91 and 104 (history valid bits and the history gate during reset) are proved equal to
-  the design at the slice's pins (`make mutant-proofs`).
+- The mutant survivors 12, 91 and 104 (history valid bits and the history gate during reset) and 109 (slot 1 of P4
+  taking a fresh pixel without testing its split bit) are proved equal to the design at the slice's pins by
+  one-step induction on yosys-smtbmc with z3 (`make mutant-proofs`). They are numbered as in the top's lists in
+  which they survived. The numbers move with the RTL, and the release run's list no longer draws mutant 109.
 
 Open, each with its figure in `signoff/pending` where sign-off reads it:
 
@@ -78,8 +80,6 @@ Open, each with its figure in `signoff/pending` where sign-off reads it:
   as high as the wires across the north strip and the collectors' bit columns in the south strip need.
 - The top's utilization is 57.6% against 64%: its north strip is as high as its wires need and its cells fell by a
   third with the 3-entry feeders.
-- Mutant 109 of the top's list (the split-bit test dropped from slot 1's fresh-pixel condition in
-  `rtl/wcb_slice_update.sv`) survives; it is argued unobservable but its proof did not close.
 - The pool guard G = 8 is enough in the model, but that no smaller guard serves rests on the derivation alone
   (runs of 3 ops pass down to G = 2).
 - The `scan_en` tree still reaches its flops before the clock when its case analysis is lifted (hold -2.49 ns at the slow corner), so the
