@@ -104,7 +104,8 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/merge_gds.py $(3) $(4)
 $(BUILD)/$(1)/abstract.sdc: $(SDC_DIR)/$(1)/func.sdc
 	grep -v set_driving_cell $$< > $$@
 
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_%.spef $(BUILD)/$(1)/abstract.sdc flow/lib/views.tcl
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_%.spef $(BUILD)/$(1)/abstract.sdc flow/lib/views.tcl \
+  flow/lib/abstract_lef.tcl
 	@mkdir -p $$(@D)
 	cd $(CURDIR) && LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) CORNER=$$* SDC_FILE=$(BUILD)/$(1)/abstract.sdc \
 	  $(PNR_RUN) flow/lib/views.tcl > $(BUILD)/$(1)/views_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_$$*.log; exit 1; }
@@ -167,13 +168,14 @@ $(eval $(call layout_level,wcb_top,$(SLICE_ABSTRACT),$(BUILD)/wcb_slice/wcb_slic
 # written with several corners loaded takes the slow clock-to-output and a driving cell adds its delay to every arc.
 ABSTRACT_STAGE ?= final
 ifeq ($(ABSTRACT_STAGE),final)
-$(BUILD)/wcb_slice/wcb_slice.lef: $(BUILD)/wcb_slice/views/wcb_slice.lef
-	cp $< $@
+# The slow corner's session writes the abstract too, so the copy follows that view.
+$(BUILD)/wcb_slice/wcb_slice.lef: $(BUILD)/wcb_slice/views/wcb_slice_slow.lib
+	cp $(BUILD)/wcb_slice/views/wcb_slice.lef $@
 
 $(BUILD)/wcb_slice/wcb_slice_%.lib: $(BUILD)/wcb_slice/views/wcb_slice_%.lib
 	cp $< $@
 else
-$(BUILD)/wcb_slice/wcb_slice.lef: $(BUILD)/wcb_slice/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
+$(BUILD)/wcb_slice/wcb_slice.lef: $(BUILD)/wcb_slice/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl flow/lib/abstract_lef.tcl
 	$(call layout_run,wcb_slice,abstract,$(BUILD)/wcb_slice/abstract.sdc,ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
 $(BUILD)/wcb_slice/wcb_slice_%.lib: $(BUILD)/wcb_slice/$(ABSTRACT_STAGE).odb $(BUILD)/wcb_slice/abstract.sdc flow/lib/timing_view.tcl

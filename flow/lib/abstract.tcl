@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] kit.tcl]
+source $flow_dir/lib/abstract_lef.tcl
 open_stage $::env(ABSTRACT_STAGE)
 
-write_abstract_lef -bloat_occupied_layers $build/$design.lef
+write_block_abstract $build/$design.lef

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] kit.tcl]
+source $flow_dir/lib/abstract_lef.tcl
 open_stage final
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -9,5 +10,5 @@ set views $build/views
 file mkdir $views
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_block_abstract $views/$design.lef
 }
