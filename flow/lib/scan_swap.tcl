@@ -19,9 +19,15 @@ foreach inst [$block getInsts] {
   set status [$inst getPlacementStatus]
   set group [$inst getGroup]
   set connections {}
+  set kept {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] $net
+      if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend kept $net
+      }
     }
   }
   odb::dbInst_destroy $inst
@@ -36,6 +42,9 @@ foreach inst [$block getInsts] {
     [$inst findITerm $pin] connect $net
   }
   [$inst findITerm SCE] connect $scan_enable
+  foreach net $kept {
+    $net setDoNotTouch 1
+  }
   incr swapped
 }
 puts "scan swap: $swapped flops"
