@@ -153,9 +153,11 @@ proc report_stage {name} {
 # global route adjustments, kept equal in the trial route and the routing stage
 # The tracks follow the cell grid (0.48 um by 0.42 um), so detailed routing needs only a modest reserve. Metal2
 # and Metal3 keep more of it than the layers above for the cells' pin access.
+# TopMetal2 keeps all its tracks: they stand 4 um apart, so a gcell holds one or two, and any cut takes a
+# whole track from it.
 proc adjust_routing_layers {} {
   set_global_routing_layer_adjustment Metal2-Metal3 0.3
-  set_global_routing_layer_adjustment Metal4-[lindex [split $::signal_layers -] 1] 0.15
+  set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 }
 
 # repair after the tree and on global routes, the same at both levels
