@@ -73,7 +73,7 @@ $(BUILD)/$(1)/6_cts.odb $(BUILD)/$(1)/6_cts.def &: $(BUILD)/$(1)/clock_tree.stam
 
 $(BUILD)/$(1)/global_route.stamp: $(BUILD)/$(1)/6_cts.odb $(SDC_DIR)/$(1)/func.sdc $(2) FORCE
 	@python3 scripts/content_stamp.py $$@ $$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/$(1)/setup.tcl flow/$(1)/pre_route.tcl \
-	  flow/lib/global_route.tcl
+	  $(wildcard flow/$(1)/route_guides.tcl) flow/lib/global_route.tcl
 $(BUILD)/$(1)/7_groute.odb $(BUILD)/$(1)/7_groute.def &: $(BUILD)/$(1)/global_route.stamp
 	$$(call layout_run,$(1),global_route,$(SDC_DIR)/$(1)/func.sdc,$(REPAIR_CORNERS))
 

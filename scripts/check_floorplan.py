@@ -242,7 +242,7 @@ class Checker:
                 columns.append("%s-%s %.2f um" % (west, east, gap[1] - gap[0]))
                 continue
             widths.append("%s-%s %.2f" % (west, east, gap[1] - gap[0]))
-            if gap[1] - gap[0] > PLAIN_CHANNEL_MAX + 1e-3 or gap[1] <= gap[0]:
+            if gap[1] - gap[0] > PLAIN_CHANNEL_MAX + 1e-3 or gap[1] < gap[0] - 1e-3:
                 wide.append("%s-%s" % (west, east))
         self.result("channels", not wide and len(widths) == 2, "plain channels %s um (at most %.0f)%s" % (
             ", ".join(widths) or "none", PLAIN_CHANNEL_MAX, (", over: " + " ".join(wide)) if wide else ""))

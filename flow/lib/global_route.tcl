@@ -34,5 +34,10 @@ global_route -end_incremental -congestion_report_file $build/7_groute_congestion
 estimate_parasitics -global_routing
 report_progress "global route repair"
 
+# guides that a level fixes itself, such as wires with a track of their own
+if {[file exists $flow_dir/$design/route_guides.tcl]} {
+  source $flow_dir/$design/route_guides.tcl
+}
+
 save_stage 7_groute
 report_stage 7_groute

@@ -17,7 +17,8 @@ proc group_area {patterns} {
 }
 set south_area [group_area $south_cells]
 set column_area [group_area $column_cells]
-set north_area [expr {[swapped_cell_area] - $south_area - $column_area}]
+set edge_area [group_area $edge_cells]
+set north_area [expr {[swapped_cell_area] - $south_area - $column_area - $edge_area}]
 
 # flops by name, without escapes or the synthesis suffix
 set flops [dict create]
@@ -55,20 +56,19 @@ set feeder_bits [queue_bits u_feeder0]
 set feeder_rows [expr {2 * ([llength [queue_entries u_feeder0]] + 2)}]
 
 # centre column: queue macros turned on their side, pins towards the column logic
-# Rows are cut half a channel to either side of every block, which clears the plain channels. The column
-# keeps wider gaps without rows beside slice 1 and, as a lane between the logic and slice 2, for the queue's
-# buses and the bus interface's read path, which run up and down the column.
-set side_halo [expr {$slice_channel / 2}]
-set column_width [snap [expr {3 * $column_halo + $queue_depth + $column_logic + $column_lane}] $site]
-set row_width [expr {4 * $slice_width + 2 * $slice_channel + $column_width}]
+# The column holds the macros, the logic beside them and two lanes without rows, beside slice 1 and between
+# the logic and slice 2, for the queue's buses and the bus interface's read path, which run up and down the
+# column on Metal2, Metal4 and TopMetal1.
+set column_width [snap [expr {$column_gap + $queue_depth + $queue_halo + $column_logic + $column_lane + $block_gap}] $site]
+set row_width [expr {$west_edge_width + $east_edge_width + 2 * $block_gap + 4 * $slice_width + 2 * $slice_channel + $column_width}]
 set core_width [expr {ceil($row_width / $site) * $site}]
 set band_height [expr {ceil(($slice_height + 2 * $slice_halo) / $row) * $row}]
 
 # tracks across a strip
-# Two slices stand west of the column, so a cut there crosses their edge pins twice over, and the north
-# strip also carries the texture bus. Result wires stay in the bit columns below their own slice. Wires
-# that cross a strip get only part of the tracks that routing leaves on its horizontal layers, because the
-# strip's own cells take the rest.
+# Two slices stand west of the column, so a cut there crosses their edge pins twice over. Result wires stay
+# in the bit columns below their own slice, and the texture bus runs over the slices on TopMetal2. Wires that
+# cross a strip get only part of the tracks that routing leaves on its horizontal layers, because the strip's
+# own cells take the rest.
 proc slice_edge_pins {side {local {}}} {
   set master [[ord::get_db] findMaster wcb_slice]
   set height [$master getHeight]
@@ -90,34 +90,32 @@ foreach {layer pitch share} $strip_layers {
 }
 set texture_in [ports_matching {tex_in_valid tex_in_data*}]
 set texture_out [ports_matching {tex_out_valid tex_out_data*}]
-set north_wires [expr {[llength $texture_in] + 2 * [slice_edge_pins north]}]
+set north_wires [expr {2 * [slice_edge_pins north]}]
 set south_wires [expr {2 * [slice_edge_pins south res_*]}]
 
-# strip heights: cells at the utilization without credit from the column, the wires across them, the
-# bit columns with rows to spare for their control and repair, and for the north strip the texture pins,
-# which stay clear of the slices' edges
-set texture_span [expr {[llength $texture_in] * $texture_pin_pitch}]
+# strip heights: cells at the utilization without credit from the column, the wires across them, and the
+# bit columns with rows to spare for their control and repair
 set north_height [expr {max(ceil($north_area / $utilization / $core_width / $row), ceil($north_wires / $wires_per_micron / $row),
-  ceil(($texture_span + 2 * $row) / $row), $feeder_rows + $spare_rows) * $row}]
+  $feeder_rows + $spare_rows) * $row}]
 set south_height [expr {max(ceil($south_area / $utilization / $core_width / $row), ceil($south_wires / $wires_per_micron / $row),
   $collector_rows + $spare_rows) * $row}]
 set core_height [expr {$south_height + $band_height + $north_height}]
 
-lassign $core_margin margin_x margin_y
+lassign $core_margin margin_x margin_y margin_north
 set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_height [expr {$core_height + $margin_y + $margin_north}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-puts [format "outline: north cells %.0f um2, %d wires, south cells %.0f um2, %d wires, column cells %.0f um2" \
-  $north_area $north_wires $south_area $south_wires $column_area]
+puts [format "outline: north cells %.0f um2, %d wires, south cells %.0f um2, %d wires, column cells %.0f um2, edge cells %.0f um2" \
+  $north_area $north_wires $south_area $south_wires $column_area $edge_area]
 puts [format "outline: strips %.2f and %.2f um, core %.2f x %.2f um, die %.2f x %.2f um (%.2f mm2, %.2f to 1)" \
   $north_height $south_height $core_width $core_height $die_width $die_height \
   [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
 source $flow_dir/lib/tracks.tcl
 
-# slices in one row, west to east
-set slice_y [expr {$margin_y + $south_height + $slice_halo}]
-set x $margin_x
+# slices in one row, west to east, between the edge columns
+set slice_y [expr {$margin_y + $south_height + ($band_height - $slice_height) / 2}]
+set x [expr {$margin_x + $west_edge_width + $block_gap}]
 foreach slice $slices index {0 1 2 3} {
   place_macro -macro_name [$slice getName] -location [list $x $slice_y] -orientation R0 -exact
   $slice setPlacementStatus FIRM
@@ -136,16 +134,17 @@ foreach macro $queue_macros {
     lappend ordered $macro
   }
 }
-set column_x [expr {$margin_x + 2 * $slice_width + $slice_channel + $column_halo}]
+set slice1_right [expr {$margin_x + $west_edge_width + $block_gap + 2 * $slice_width + $slice_channel}]
+set column_x [expr {$slice1_right + $column_gap}]
 set top [expr {$margin_y + $south_height + $band_height - $slice_halo - $queue_gap}]
 foreach macro $ordered {
   set top [expr {$top - $queue_length}]
   place_macro -macro_name [$macro getName] -location [list $column_x $top] -orientation R90 -exact
   $macro setPlacementStatus FIRM
-  set top [expr {$top - 2 * $slice_halo}]
+  set top [expr {$top - 2 * $queue_halo}]
 }
 
-cut_rows -halo_width_x $side_halo -halo_width_y $slice_halo
+cut_rows -halo_width_x $block_gap -halo_width_y $slice_halo
 
 # a span of every row between two heights taken out, for wires alone
 proc cut_row_span {left right low high} {
@@ -178,36 +177,28 @@ set north_bottom [expr {$margin_y + $south_height + $band_height}]
 set north_top [expr {$margin_y + $core_height}]
 set south_bottom $margin_y
 set south_top [expr {$margin_y + $south_height}]
-set core_right [expr {$margin_x + $core_width}]
 
-# the column's gaps and lane
-set slice1_right [expr {$margin_x + 2 * $slice_width + $slice_channel}]
-set lane_right [expr {$slice1_right + $column_width - $column_halo}]
-cut_row_span $slice1_right [expr {$slice1_right + $column_halo}] $south_top $north_bottom
-cut_row_span [expr {$lane_right - $column_lane}] [expr {$slice1_right + $column_width}] $south_top $north_bottom
+# the queue macros' halo, and the column's lane
+foreach macro $queue_macros {
+  set box [$macro getBBox]
+  cut_row_span [microns [$box xMin]] [expr {[microns [$box xMax]] + $queue_halo}] \
+    [expr {[microns [$box yMin]] - $queue_halo}] [expr {[microns [$box yMax]] + $queue_halo}]
+}
+set lane_right [expr {$slice1_right + $column_width - $block_gap}]
+cut_row_span $slice1_right $column_x $south_top $north_bottom
+cut_row_span [expr {$lane_right - $column_lane}] $lane_right $south_top $north_bottom
 
 # read capture registers beside the queue macros
 foreach macro $queue_macros {
-  place_capture_registers $macro $column_halo
+  place_capture_registers $macro $queue_halo
 }
 
 # north edge: span west of the column centre, bus interface east of it
-set centre [expr {$margin_x + 2 * $slice_width + $slice_channel + $column_width / 2}]
+set centre [expr {$slice1_right + $column_width / 2}]
 set west_pins [ports_matching {scan_* clk rst_n span_*}]
 set start [snap [expr {$centre - [llength $west_pins] * $pin_pitch - $pin_pitch}] $site]
 place_pin_row $west_pins north $start $pin_pitch
-set hub_right [place_pin_row [ports_matching {hclk hresetn ahb_*}] north [snap [expr {$centre + $pin_pitch}] $site] $pin_pitch]
-
-# texture return in the north strip, the same order and heights on both edges
-# Pins alternate between Metal3 and Metal5 at one track each, so the bus fits the strip beside the slices'
-# bodies, where the slice abstract blocks every layer up to TopMetal1.
-set texture_start [expr {$north_bottom + floor(($north_top - $north_bottom - $texture_span) / 2 / 0.42) * 0.42}]
-foreach input $texture_in output $texture_out index [lsearch -all $texture_in *] {
-  set layer [lindex $texture_pin_layers [expr {$index % 2}]]
-  set y [expr {$texture_start + $index * $texture_pin_pitch}]
-  place_pin -pin_name $input -layer $layer -location [list 0 $y] -pin_size {1.20 0.28} -force_to_die_boundary
-  place_pin -pin_name $output -layer $layer -location [list $die_width $y] -pin_size {1.20 0.28} -force_to_die_boundary
-}
+place_pin_row [ports_matching {hclk hresetn ahb_*}] north [snap [expr {$centre + $pin_pitch}] $site] $pin_pitch
 
 # one register at a place on a row
 proc place_at {inst x y} {
@@ -231,37 +222,96 @@ proc port_flop {port} {
   error "no register at port $port"
 }
 
-# texture registers beside their pins
-# A row takes the registers of the pins beside it, in pin order from the edge inwards. The gap at the edge is
-# left to the port buffers and the hold delays in front of the registers, so no fence keeps them out.
-proc texture_block {ports side} {
-  set rows {}
-  set inner [expr {$side eq "west" ? 0.0 : 1e9}]
-  foreach port $ports index [lsearch -all $ports *] {
-    set y [expr {$::texture_start + $index * $::texture_pin_pitch}]
-    set row_y [expr {$::north_bottom + floor(($y - $::north_bottom) / $::row) * $::row}]
-    dict incr rows $row_y
-    set slot [expr {[dict get $rows $row_y] - 1}]
-    if {$side eq "west"} {
-      set x [expr {$::margin_x + $::edge_gap + $slot * $::texture_slot}]
-      set inner [expr {max($inner, $x + $::texture_slot)}]
-    } else {
-      set x [expr {$::margin_x + $::core_width - $::edge_gap - ($slot + 1) * $::texture_slot}]
-      set inner [expr {min($inner, $x)}]
-    }
-    place_at [port_flop $port] $x $row_y
-  }
-  return $inner
+# texture stations at both die edges
+# Each bit has a TopMetal2 pin on the west and on the east edge at the same height, on a track clear of the
+# straps, and its two registers stand in the edge columns beside the pins. The wire between them runs straight
+# over the slices on TopMetal2, the one layer that the slices leave free. A driver beside the west register takes
+# the wire, which repair must neither buffer nor reroute.
+set strap_centres {}
+for {set y [expr {$margin_y + $strap_offset + $strap_width / 2}]} {$y < $die_height} {set y [expr {$y + $strap_pitch}]} {
+  lappend strap_centres $y [expr {$y + $strap_width + $strap_spacing}]
 }
-set west_end [texture_block $texture_in west]
-set east_end [texture_block $texture_out east]
+# The router takes a track that lies exactly at the spacing from a strap as blocked, so a track must clear it.
+set clearance [expr {$strap_width / 2 + 2.0 + [lindex $texture_pin_size 1] / 2 + 0.5}]
+set free_tracks {}
+for {set y 2.0} {$y < $die_height} {set y [expr {$y + 4.0}]} {
+  if {$y < $north_bottom - $slice_halo - 2 * $row && $y > $south_top + $slice_halo + 2 * $row} {
+    set clear 1
+    foreach centre_y $strap_centres {
+      if {abs($y - $centre_y) < $clearance} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend free_tracks $y
+    }
+  }
+}
+# one track for each routing cell, the one nearest its middle
+# The global router counts tracks by routing cell, 15 Metal2 pitches high, and one that holds two texture
+# wires sends one of them round through a strip. So no cell gets two, and each wire runs in the middle of its
+# cell, where the registers' pins in the same row fall too.
+set routing_cell [expr {15 * 0.48}]
+set nearest [dict create]
+foreach y $free_tracks {
+  set cell [expr {int(floor($y / $routing_cell))}]
+  set offset [expr {abs($y - ($cell + 0.5) * $routing_cell)}]
+  if {![dict exists $nearest $cell] || $offset < [lindex [dict get $nearest $cell] 1]} {
+    dict set nearest $cell [list $y $offset]
+  }
+}
+set free_tracks {}
+foreach cell [lsort -integer [dict keys $nearest]] {
+  lappend free_tracks [lindex [dict get $nearest $cell] 0]
+}
+set texture_count [llength $texture_in]
+if {[llength $free_tracks] < $texture_count} {
+  error "texture bus: [llength $free_tracks] free TopMetal2 tracks over the band for $texture_count bits"
+}
+set texture_y {}
+for {set index 0} {$index < $texture_count} {incr index} {
+  lappend texture_y [lindex $free_tracks [expr {int(($index + 0.5) * [llength $free_tracks] / double($texture_count))}]]
+}
+foreach input $texture_in output $texture_out y $texture_y {
+  place_pin -pin_name $input -layer $texture_pin_layer -location [list 0 $y] -pin_size $texture_pin_size -force_to_die_boundary
+  place_pin -pin_name $output -layer $texture_pin_layer -location [list $die_width $y] -pin_size $texture_pin_size -force_to_die_boundary
+}
 
-# wire tracks above the feeders
-# The strip is as high as its wires need, but its cells need only the feeder columns and their spare rows,
-# so the rows above them are kept only in the texture blocks and behind the north edge's pins.
-set upper_rows [expr {$north_bottom + ($feeder_rows + $spare_rows) * $row}]
-cut_row_span $west_end $start $upper_rows $north_top
-cut_row_span $hub_right $east_end $upper_rows $north_top
+# a free row of the edge columns near a height, nearest first
+set used_rows {}
+proc free_row {y} {
+  set base [expr {$::margin_y + floor(($y - $::margin_y) / $::row) * $::row}]
+  foreach step {0 1 -1 2 -2 3 -3} {
+    set row_y [format %.2f [expr {$base + $step * $::row}]]
+    if {![dict exists $::used_rows $row_y]} {
+      dict set ::used_rows $row_y 1
+      return $row_y
+    }
+  }
+  error "texture bus: no free edge row near $y"
+}
+
+set driver_master [[ord::get_db] findMaster $texture_driver]
+foreach input $texture_in output $texture_out y $texture_y {
+  set row_y [free_row $y]
+  set west [port_flop $input]
+  set east [port_flop $output]
+  lassign [master_size [dict get $scan_twin [[$east getMaster] getName]]] east_width
+  place_at $east [expr {$margin_x + $core_width - $east_width}] $row_y
+
+  # driver of the wire across, in the row of the east register, and the west register next to it
+  set across [[$west findITerm Q] getNet]
+  set local [odb::dbNet_create $block "[$across getName]_local"]
+  set driver [odb::dbInst_create $block $driver_master "[$west getName]_driver"]
+  [$west findITerm Q] disconnect
+  [$west findITerm Q] connect $local
+  [$driver findITerm A] connect $local
+  [$driver findITerm X] connect $across
+  place_at $driver $margin_x $row_y
+  place_at $west $margin_x [free_row $row_y]
+  $driver setDoNotTouch 1
+  $across setDoNotTouch 1
+}
 
 # x of the slice pin that a flop's output reaches, through buffers
 proc reached_pin_x {inst slice} {
@@ -374,8 +424,7 @@ foreach slice $slices index {0 1 2 3} {
   set box [$slice getBBox]
   set op_centre [expr {[tcl::mathop::+ {*}[dict values $pin_x]] / [dict size $pin_x]}]
   set count [expr {[llength $columns] / 2}]
-  set x0 [columns_start $op_centre $count $column_pitch [expr {max($west_end, [microns [$box xMin]])}] \
-    [expr {min($east_end, [microns [$box xMax]])}]]
+  set x0 [columns_start $op_centre $count $column_pitch [microns [$box xMin]] [microns [$box xMax]]]
   place_bit_columns $columns $x0 $column_pitch $north_bottom
 }
 

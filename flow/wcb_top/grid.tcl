@@ -1,14 +1,37 @@
+# TopMetal1 straps clear of the edge columns
+# The first offset from the strap offset on whose pitch no pair reaches into either edge column is taken.
+set core [[ord::get_db_block] getCoreArea]
+set core_width [expr {double([$core dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set west_clear [expr {$west_edge_width + $block_gap}]
+set east_clear [expr {$east_edge_width + $block_gap}]
+set vertical_offset ""
+for {set offset $strap_offset} {$offset < $strap_offset + $strap_pitch} {set offset [expr {$offset + 0.48}]} {
+  set last [expr {$offset + floor(($core_width - $offset) / $strap_pitch) * $strap_pitch}]
+  if {$offset >= $west_clear && ($last + $pair_width <= $core_width - $east_clear || $last >= $core_width)} {
+    set vertical_offset $offset
+    break
+  }
+}
+if {$vertical_offset eq ""} {
+  error "no TopMetal1 strap offset keeps the edge columns clear"
+}
+
+# a Metal4 pair along the inner side of each edge column
+set edge_pair [expr {2 * $edge_stripe_width + $edge_stripe_width}]
+set edge_offset [expr {$west_edge_width - $edge_pair - 0.48}]
+set edge_pitch [expr {$core_width - $west_edge_width - $east_edge_width + $edge_pair + 2 * 0.48}]
+
 # rails and straps, TopMetal2 straps across the whole die
-set strap_width 4.0
-set strap_spacing 6.0
-set strap_pitch 60.0
-set strap_offset 20.0
 define_pdn_grid -name core -voltage_domains CORE -starts_with GROUND
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer Metal4 -width $edge_stripe_width -spacing $edge_stripe_width -pitch $edge_pitch -offset $edge_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $vertical_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 TopMetal2}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # slices joined from TopMetal2 onto their TopMetal1 straps
