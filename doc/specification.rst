@@ -977,8 +977,8 @@ Utilization is the standard-cell area of the netlist that placement starts with 
 buffering, clock tree and repair) over the core area left by the macros and their keep-outs. The targets are 62% in
 the slices and 64% at the top. The floorplan scripts derive the outline from the synthesized cell area at each run,
 so the outline is re-derived whenever the netlist or the layout changes. The slice's figures below are those of run
-r12, and so are the top's. Rows are 3.78 um high and sites 0.48 um wide, and the core keeps a margin of 4.80 um
-east and west and 3.78 um north and south.
+r12 and the top's those of run r14. Rows are 3.78 um high and sites 0.48 um wide. The slice's core keeps a margin of
+4.80 um east and west and 3.78 um north and south, and the top's margins are derived in section Top outline.
 
 Slice outline
 -------------
@@ -1100,121 +1100,128 @@ what detailed routing can fill, against 87 tracks and 3.1% for this arrangement 
 Top outline
 -----------
 
-The four slices stand side by side in one row, all R0, so their pins are identical and no bus crosses a slice. The
-two span-queue macros stand stacked in a centre column between ``u_slice1`` and ``u_slice2``, turned R90 so that
-their pins face the column's 30 um logic band on the east side. The low word's macro stands to the north, next to
-the span input register, because its write data passes the span checks. The stack ends 60.48 um below the north
-strip, where the queue's buses turn from the column into the strip and the span and bus interface logic needs room.
-Between the logic band and ``u_slice2`` a lane 15 um wide is left without rows, for the queue's buses and the bus
-interface's read path, which run up and down the column. The queue macros' read capture flops are fixed beside their
-pins as in the slice. The gaps between ``u_slice0`` and ``u_slice1`` and between ``u_slice2`` and ``u_slice3`` are
-plain 10 um channels, because the slices have pins only on their north and south edges and no wire runs between
-them. Rows are cut 5 um to either side of every slice and queue macro, which clears the plain channels, and the
-centre column keeps 15 um without rows beside ``u_slice1``, beside each queue macro and, with the lane, beside
-``u_slice2`` for its north-south wires (run r11).
+The four slices stand side by side in one row, all R0, so their pins are identical and no bus crosses a slice.
+``u_slice0`` abuts ``u_slice1`` and ``u_slice2`` abuts ``u_slice3``: the slices have pins only on their south and
+north edges, and the track budget finds one net, the core reset, that would use a channel between them. The two
+span-queue macros stand stacked in a centre column between ``u_slice1`` and ``u_slice2``, turned R90 so that their
+pins face the column's 40 um logic band on the east side. The low word's macro stands to the north, next to the span
+input register, because its write data passes the span checks, and the stack ends 60.48 um below the north strip,
+where the queue's buses turn from the column into the strip. The column keeps two lanes without rows, 15 um beside
+``u_slice1`` and 15 um between the logic band and ``u_slice2``, for the queue's buses, the bus interface's read path
+and the counters' paths, which run up and down the column on Metal2, Metal4 and TopMetal1. The queue macros' read
+capture flops are fixed beside their pins as in the slice.
+
+The texture bus crosses the die in the slices' band. At each die edge a column of rows as high as the band holds
+the bus's edge registers: 24 um wide at the west edge, where each bit has its register, a ``sg13g2_buf_8`` that
+drives the wire across, its input buffer and its hold delays, and 17.28 um, one scan flop, at the east edge, where
+each bit has its register and its output buffer. Each bit has a TopMetal2 pin on both edges at the same height. The
+heights are TopMetal2 tracks that keep more than the spacing rule from the straps, at most one in each 7.20 um
+routing cell of the global router, nearest the cell's middle, spread evenly over the band, 145 of the 152 such
+tracks. A bit's driver and east register stand in the row of its track and its west register in the next free
+row, so the wire between them runs straight along its track over both slice pairs and the centre column, on
+TopMetal2, which the slices leave free. The wire is kept from repair, and the global route stage replaces its guides
+with the routing cells of its pins on every layer and its track's row on TopMetal2 from end to end, because the
+global router otherwise sends some bits round through the strips where a cell on the way is busy. The wire is
+3.7 mm long and is driven without repeaters, since TopMetal2 has 0.0145 ohm per square (section Bus plan).
 
 No fences are used. Instead, the flops of the feeders, the collectors and the coverage stages are fixed in bit
-columns, and the texture registers beside their pins, before placement. All other cells are placed freely.
+columns, the texture registers and drivers in the edge columns and the capture flops beside the macros, before
+placement. All other cells are placed freely.
 
 Each bit of a feeder or collector keeps its entries, its head and its skid or input register in one column, so the
 entry and select wires of the queue run along the column and only the write data and the head data cross the strip.
 Two bits share a column, with their flops alternating up it, and the columns of one queue stand side by side at
 26.88 um, the slice's width over the 32 columns of a collector, ordered by the x of the slice pins that they serve.
 A collector's columns stand in the south strip below its slice's result pins. From the south edge upwards a column
-holds the coverage and skid register bits of its two beat positions, the two head bits, the 8 stored entries of each
-bit and the two input register bits, 24 rows in all. The floorplan counts the entries from the netlist, and the
-outline below is that of run r12, whose collectors stored 10 entries in columns of 28 rows. Slice s fills bits 64s
-to 64s + 63 of the beat, so the coverage register needs no wire along the strip. A feeder's 19 columns of 6 rows
-stand in the lowest rows of the north strip above its slice's op pins, heads nearest the slice and skid registers
-above them.
+holds the coverage and skid register bits of its two beat positions, the two head bits, the 8 entries of each bit
+and the two input register bits, 24 rows in all. Slice s fills bits 64s to 64s + 63 of the beat, so the coverage
+register needs no wire along the strip. A feeder's 19 columns of 6 rows stand in the lowest rows of the north strip
+above its slice's op pins, heads nearest the slice and skid registers above them.
 
 The coverage pins stand on the south edge, each under the bit column of its coverage register, so they spread over
-the width of the four slices. ``cov_valid`` and ``cov_ready`` stand at the centre of the column, 2.88 um apart. The
+the width of the four slices. ``cov_valid`` and ``cov_ready`` stand at the centre of the column, 1.92 um apart. The
 merge's control, which takes the heads of all four collectors at once, is placed freely.
 
-For sizing, the top's cells are counted in three groups. The collectors and the merge stand in the south strip. The
-span queue, distributor, AHB slave and clock-domain crossings are given to the column. All other cells, the feeders
-and the texture registers among them, stand in the north strip.
+For sizing, the top's cells are counted in four groups. The collectors and the merge stand in the south strip. The
+span queue, distributor, AHB slave and clock-domain crossings are given to the column, and the texture registers to
+the edge columns. All other cells, the feeders among them, stand in the north strip.
 
 Each strip is as high as the largest of its needs, in whole rows. The cells need their area at 64% over the core
 width, with no credit from the column. The wires that cross a strip need tracks. Two slices stand on either side of
-the column, so a cut beside it crosses the edge pins of two slices, and the north strip also carries the texture
-bus. The result wires stay in the bit columns below their own slice and are not counted. The strip's horizontal
-layers are Metal3 and Metal5 at 0.42 um and TopMetal2 at 4.0 um. The router leaves 70% of the Metal3 tracks, 85% of
-Metal5 and 60% of TopMetal2 after its layer adjustments and the power straps, and the wires that cross a strip are
-given 65% of those, because the strip's own cells, their clock tree, the hold buffers and the slices' diodes take
-the rest. That gives 2.50 wires per micron of strip height. The bit columns need their rows with 2 rows to spare,
-and the north strip must also hold the texture pins with a row to spare at either end. The outline is built as
-follows.
+the column, so a cut beside it crosses the edge pins of two slices. The result wires stay in the bit columns below
+their own slice and are not counted. The strip's horizontal layers are Metal3 and Metal5 at 0.42 um and TopMetal2 at
+4.0 um. The router leaves 70% of the Metal3 tracks, 85% of Metal5 and 60% of TopMetal2 after its layer adjustments
+and the power straps, and the wires that cross a strip are given half of those, because the strip's own cells, their
+clock tree, the hold buffers and the slices' diodes take the rest. That gives 1.92 wires per micron of strip height.
+A north strip sized at 65% of the tracks, 10 rows, overflowed at the global route of run r14 beside the column, where
+the feeders' heads, the AHB registers and the distributor's ops meet. The bit columns need their rows with a row to
+spare. The outline is built as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Quantity
-     - Value, run r12
-   * - centre column, 3 x 15 um without rows, 219.77 um of macro, 30 um of logic and a 15 um lane
-     - 309.60 um wide
-   * - core width, 4 slices of 858.72 um, 2 channels of 10 um and the column
-     - 3764.64 um
-   * - slice band, slice height and 5 um halos in whole rows
-     - 1716.12 um
-   * - north strip, cells (108,512 um2) at 64% over the core width
-     - 45.04 um
-   * - north strip, 145 texture wires and 2 x 44 slice pins (233 wires) at 2.50 per um
-     - 93.20 um
-   * - north strip, 145 texture pins at 0.42 um (60.9 um) and two rows
-     - 68.46 um
-   * - north strip, feeder columns of 6 rows and 2 spare rows
-     - 30.24 um
-   * - north strip, 25 rows
+     - Value, run r14
+   * - centre column, a 15 um lane, 219.77 um of macro, a 5 um halo, 40 um of logic, a 15 um lane and a site
+     - 295.20 um wide
+   * - core width, west edge column (24 um), east edge column (17.28 um), a site beside each, 4 slices of 858.72 um
+       and the column
+     - 3772.32 um
+   * - slice band, the slices' height, 451 rows
+     - 1704.78 um
+   * - north strip, cells (81,555 um2) at 64% over the core width, 9 rows
+     - 33.78 um
+   * - north strip, 2 x 44 slice pins (88 wires) at 1.92 per um, 13 rows
+     - 45.83 um
+   * - north strip, feeder columns of 6 rows and a spare row
+     - 26.46 um
+   * - north strip, 13 rows
+     - 49.14 um
+   * - south strip, cells (224,991 um2) at 64% over the core width, 25 rows
+     - 93.19 um
+   * - south strip, 2 x 46 slice pins (92 wires) at 1.92 per um
+     - 47.91 um
+   * - south strip, collector columns of 24 rows and a spare row, 25 rows
      - 94.50 um
-   * - south strip, cells (261,976 um2) at 64% over the core width
-     - 108.73 um
-   * - south strip, 2 x 46 slice pins (92 wires) at 2.50 per um
-     - 36.80 um
-   * - south strip, collector columns of 28 rows and 2 spare rows, 30 rows
-     - 113.40 um
-   * - column cells
-     - 61,726 um2
+   * - column cells, edge column cells
+     - 61,724 um2, 20,521 um2
    * - core height, south strip, slice band and north strip
-     - 1924.02 um
-   * - die
-     - 3774.24 x 1931.58 um
+     - 1848.42 um
+   * - die, margins of a site west and east, a row south and 0.84 um north
+     - 3773.28 x 1853.04 um
    * - die area, aspect ratio
-     - 7.290 mm2, 1.95 : 1
-   * - utilization, 432,214 um2 of cells over 750,233 um2 of free rows
-     - 57.6%
+     - 6.992 mm2, 2.04 : 1
+   * - utilization, 392,212 um2 of cells over 749,808 um2 of free rows
+     - 52.3%
 
-The north strip is as high as its wires need, while its cells, with feeders of 3 entries in columns of 6 rows, need
-only 12 rows. Rows above the feeder columns are kept only beside the texture registers and behind the north edge's
-pins, and the rest of the strip is left to wires.
+The margins hold no ring, because the TopMetal2 straps end in the supply pins at the die's west and east edges. They
+keep the cells a site from the west and east edges. The core's south edge must lie on the row grid, which takes a
+whole row there, and the north margin keeps the top row's rail off the die edge. Rows stop a site short of the
+slices' west and east edges, where the slices keep their own cells 4.8 um inside, and run up to their south and north
+edges, since the slice abstract obstructs Metal1 only over its core. Rows stop 5 um short of the queue macros, whose
+pins need the room.
+
+The die meets the 7 mm2 cap. Against run r12 (7.290 mm2) the four slices (5.856 mm2) and the queue macros
+(0.301 mm2) are unchanged, the free rows are about as large (0.750 mm2 against 0.750 mm2), and the rest of the top
+fell from 0.383 to 0.085 mm2: the north strip's 12 rows of wires alone, the two 10 um channels with their halos,
+the column's 15 um halos beside the macros and slice 2, the slices' 5 um halos and the wider margins are gone, and
+the edge columns came in. The south strip lost 5 rows with collectors of 10 entries (section Flow control and
+credits). The runs record gives the account item by item.
+
+The top's utilization is 52.3% against 64%, and the design does not meet that target. The cells would fill
+612,800 um2 of rows at 64%. The north strip is as high as its wires need (13 rows, where its cells need 9), the
+column's logic band as wide as the wires up the column and the capture flops need, and the edge columns hold the
+texture stations beside their pins over the band's height. Cutting rows out of these places would raise the figure
+without freeing any area, so they are kept. The floorplan check reports the miss as open, and the design review
+lists it.
 
 The pins are placed as follows. The scan, clock, core reset and span pins stand on the north edge west of the centre
-column's middle, and ``hclk``, ``hresetn`` and the AHB pins east of it, 2.88 um apart on Metal4. The coverage pins
-stand on the south edge as described above, on Metal4. The texture inputs stand on the west edge and the texture
-outputs on the east edge, centred in the height of the north strip, 0.42 um apart and alternating between Metal3 and
-Metal5. The valid pin is at the bottom on Metal3, 16.80 um above the strip's south edge, and bits 0 to 143 follow
-upwards, so the even bits are on Metal5 and the odd bits on Metal3. Bit i of ``tex_in_data`` stands at the same
-height and on the same layer as bit i of ``tex_out_data``. The 145 pins take 60.9 um of the 94.50 um strip, so none
-stands beside the body of a slice, which blocks Metal1 to TopMetal1.
-
-Each texture register is fixed beside its pin. A row takes the registers of the pins beside it, at most 9, in pin
-order from the edge inwards, in slots 24 um wide that start 38.4 um from the core's edge. The 38.4 um at the edge are
-left to the port buffers and the hold delays in front of the registers, which a fence had kept away from them.
-
-The global route of the top of run r12 left 15 tracks over the adjusted capacity on gcell edges that all have free
-tracks, and the routed top meets timing (section Bus plan and the runs).
-
-The die of run r12 is 7.290 mm2, 4.1% over the 7 mm2 cap, and the design does not meet that requirement. The four
-slices take 5.86 mm2, of which the six SRAMs of each slice with their halos take 0.73 mm2, and the top's strips and
-centre column add the rest. Three attempts were measured (runs r09 to r11): synthesis and repair settings, which
-gave no silicon area; the registers held to what the pipeline needs, which took 0.05 mm2 off; and the top
-floorplan, whose 10 um channels took 0.08 mm2 off while a north strip sized by its cells alone did not route,
-because the router kept the texture bus in the strip instead of taking it onto TopMetal2 over the slices. The top's
-utilization is 57.6% against 64%: the north strip is as high as its wires need (25 rows, where its cells need 12),
-and the south strip as high as the collectors' bit columns (30 rows, where its cells at 64% need 29). The floorplan
-check reports both misses as open, and the design review lists them.
+column's middle, and ``hclk``, ``hresetn`` and the AHB pins east of it, 1.92 um apart on Metal4, so that all of them
+stand over the column. The coverage pins stand on the south edge as described above, on Metal4. The texture inputs
+stand on the west edge and the texture outputs on the east edge, on TopMetal2, 4 um long and 2 um wide, at the
+heights given above, with the valid pin lowest and bits 0 to 143 upwards. Bit i of ``tex_in_data`` stands at the
+same height as bit i of ``tex_out_data``, and the pin table gives every height.
 
 The centre column replaces an arrangement with the queue macros R0 in a full-width north strip of 250 um, which was
 219.77 um of macro and a 30 um band for their pin escape. There the strip height followed the macros and not the
@@ -1300,10 +1307,15 @@ Metal5 carries no supply in the slice and is left to the wires that cross the ma
 are its TopMetal1 straps.
 
 The top routes signals up to TopMetal2. Its own cells take power from Metal1 rails and from TopMetal1 straps 4 um
-wide, with VDD and VSS 6 um apart and a pair every 60 um. TopMetal2 straps run west to east across the whole die,
-from the west edge to the east edge, 4 um wide, with VDD and VSS 6 um apart and a pair every 60 um, starting with
-VSS 20 um above the core's south edge. Vias join them
-to the top's TopMetal1 straps and to the TopMetal1 straps of each slice wherever they cross. The queue macros lie on
+wide, with VDD and VSS 6 um apart and a pair every 60 um. The TopMetal1 pairs keep out of the edge columns, whose
+TopMetal1 the texture pins' vias need: their offset is the first one from 20 um, in steps of a site, on whose pitch
+no pair reaches into either edge column. Each edge column takes instead a Metal4 pair, 1 um wide with 1 um between
+VDD and VSS, along its inner side, joined to the rails of every row and to every TopMetal2 strap that crosses it.
+TopMetal2 straps run west to east across the whole die, from the west edge to the east edge, 4 um wide, with VDD
+and VSS 6 um apart and a pair every 60 um, starting with VSS 21.22 um above the core's south edge. That offset puts
+the 40 um between two pairs on whole TopMetal2 tracks, so that eleven tracks there clear the straps for the texture
+wires (section Top outline). Vias join the TopMetal2 straps to the top's TopMetal1 straps, to the edge columns'
+Metal4 pairs and to the TopMetal1 straps of each slice wherever they cross. The queue macros lie on
 their side, so their Metal4 power pins run west to east. They are crossed by TopMetal1 stripes 2 um wide, with VDD
 and VSS 2 um apart and a pair every 32 um, which leaves most of TopMetal1 over them to the wires that run up the
 column, and the stripes are joined to the TopMetal2 straps.
