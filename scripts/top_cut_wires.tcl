@@ -150,23 +150,36 @@ if {$north_top eq "" || $south_bottom eq ""} {
   error "no rows north or south of the slices, so the layout has no strips"
 }
 
-set gaps {}
+# lanes of the band, west to east: the edge columns and the gaps between the slices
+# Abutted slices leave no gap, so their shared edge is neither a lane nor a channel.
+set core [$block getCoreArea]
+set lanes {}
+if {[lindex $slice_boxes 0 1] > [$core xMin]} {
+  lappend lanes [list [$core xMin] [lindex $slice_boxes 0 1] edge "west edge column"]
+}
+set abutted {}
 for {set index 1} {$index < [llength $slice_boxes]} {incr index} {
   set west [lindex $slice_boxes $index-1]
   set east [lindex $slice_boxes $index]
   if {[lindex $east 1] > [lindex $west 3]} {
-    lappend gaps [list [lindex $west 3] [lindex $east 1] [lindex $west 0] [lindex $east 0]]
+    lappend lanes [list [lindex $west 3] [lindex $east 1] channel "channel between [lindex $west 0] and [lindex $east 0]"]
+  } else {
+    lappend abutted "[lindex $west 0] and [lindex $east 0]"
   }
 }
+if {[lindex $slice_boxes end 3] < [$core xMax]} {
+  lappend lanes [list [lindex $slice_boxes end 3] [$core xMax] edge "east edge column"]
+}
+puts "abutted | [expr {$abutted eq "" ? "none" : [join $abutted ", "]}]"
 set column ""
 set queue_boxes {}
 foreach macro $queue_macros {
   set box [$macro getBBox]
   lappend queue_boxes [list [$macro getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-  for {set index 0} {$index < [llength $gaps]} {incr index} {
-    lassign [lindex $gaps $index] west east
-    if {$middle > $west && $middle < $east} {
+  for {set index 0} {$index < [llength $lanes]} {incr index} {
+    lassign [lindex $lanes $index] west east kind
+    if {$kind eq "channel" && $middle > $west && $middle < $east} {
       if {$column ne "" && $column != $index} {
         error "the queue macros stand in more than one gap between the slices"
       }
@@ -177,6 +190,8 @@ foreach macro $queue_macros {
 if {$column eq ""} {
   error "no gap between the slices holds the queue macros"
 }
+lset lanes $column 2 column
+lset lanes $column 3 column
 set queue_boxes [lsort -integer -decreasing -index 2 $queue_boxes]
 
 # obstructions on the routing layers: macro and slice abstracts with their pins, and the supply's special wires
@@ -272,8 +287,13 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set window [dict create x [expr {$strap_pitch / 2}] y $row_height]
 puts [format "window | vertical cuts %.2f um | horizontal cuts %.2f um" [microns $strap_pitch] [microns [expr {2 * $row_height}]]]
 
-# free tracks across a cut on one layer
-# A track is lost where its wire would come closer than the layer's spacing to an obstruction in the window. The
+# routing cells of the global router, 15 Metal2 pitches square from the die's origin
+set metal2_tracks [dict get $track_grid Metal2]
+set routing_cell [expr {15 * ([lindex $metal2_tracks 1] - [lindex $metal2_tracks 0])}]
+
+# free tracks across a cut on one layer, and the routing cells that hold them
+# A track is lost where its wire would come closer than the layer's spacing to an obstruction in the window,
+# and also where it lies exactly at the spacing, because the router takes such a track as blocked. The
 # kit's rule TM2.bR asks 5 um beside a TopMetal2 line wider than 5 um that runs for more than 50 um. Where the
 # track pitch is finer than width plus spacing (TopMetal1), only tracks that far apart are counted.
 proc free_tracks {layer axis position from to} {
@@ -315,6 +335,7 @@ proc free_tracks {layer axis position from to} {
   set free 0
   set last_all ""
   set last_free ""
+  set cells {}
   set index 0
   foreach track [dict get $::track_grid $layer] {
     if {$track < $from || $track > $to} {
@@ -324,12 +345,12 @@ proc free_tracks {layer axis position from to} {
       incr all
       set last_all $track
     }
-    while {$index < [llength $blocked] && [lindex $blocked $index 1] <= $track} {
+    while {$index < [llength $blocked] && [lindex $blocked $index 1] < $track} {
       incr index
     }
     set open 1
-    for {set other $index} {$other < [llength $blocked] && [lindex $blocked $other 0] < $track} {incr other} {
-      if {[lindex $blocked $other 1] > $track} {
+    for {set other $index} {$other < [llength $blocked] && [lindex $blocked $other 0] <= $track} {incr other} {
+      if {[lindex $blocked $other 1] >= $track} {
         set open 0
         break
       }
@@ -337,9 +358,10 @@ proc free_tracks {layer axis position from to} {
     if {$open && ($last_free eq "" || $track - $last_free >= $pitch)} {
       incr free
       set last_free $track
+      dict set cells [expr {$track / $::routing_cell}] 1
     }
   }
-  return [list $all $free [expr {int($free * (1.0 - [dict get $::adjustment $layer]))}]]
+  return [list $all $free [expr {int($free * (1.0 - [dict get $::adjustment $layer]))}] [dict size $cells]]
 }
 
 # buses
@@ -562,7 +584,100 @@ proc bus_of_group {group} {
   return $::group_bus($group)
 }
 
-# where each pin stands: north strip, south strip or a gap between the slices
+# sinks that serve scan alone: scan data and enable pins, scan ports, and repeaters that drive only such sinks
+array set scan_only {}
+proc scan_only_net {net} {
+  set id [$net getId]
+  if {[info exists ::scan_only($id)]} {
+    return $::scan_only($id)
+  }
+  set ::scan_only($id) 0
+  set sinks 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr sinks
+      if {![string match scan_* [$bterm getName]]} {
+        return 0
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    incr sinks
+    if {![scan_only_pin $iterm]} {
+      return 0
+    }
+  }
+  set ::scan_only($id) [expr {$sinks > 0}]
+  return $::scan_only($id)
+}
+
+proc scan_only_pin {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set name [[$iterm getMTerm] getName]
+  if {[$master isBlock]} {
+    return [string match scan_* $name]
+  }
+  if {$name in {SCD SCE}} {
+    return 1
+  }
+  if {![is_repeater $master]} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+      return [scan_only_net [$output getNet]]
+    }
+  }
+  return 0
+}
+
+# A wire whose pins beyond a cut, away from its driver, all serve scan alone crosses the cut for scan, whatever
+# bus the rest of its net serves. Stitching by location takes the chains between the column and the edge
+# columns, and those hops would otherwise count with the units at their ends.
+proc crossing_bus {net axis position} {
+  set driver_side ""
+  set far_scan 1
+  set far {}
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set coordinate [expr {$axis eq "x" ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}]
+    set side [expr {$coordinate < 2 * $position}]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver_side $side
+    } else {
+      lappend far $side [string match scan_* [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set coordinate [expr {$axis eq "x" ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}]
+    set side [expr {$coordinate < 2 * $position}]
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver_side $side
+    } elseif {[$iterm getIoType] eq "INPUT"} {
+      lappend far $side [scan_only_pin $iterm]
+    }
+  }
+  set beyond 0
+  foreach {side scan} $far {
+    if {$side ne $driver_side} {
+      incr beyond
+      if {!$scan} {
+        set far_scan 0
+      }
+    }
+  }
+  if {$driver_side ne "" && $beyond > 0 && $far_scan} {
+    return scan
+  }
+  return [bus_of_group [root [$net getId]]]
+}
+
+# where each pin stands: north strip, south strip or a lane of the band
 proc place_of {x y} {
   if {$y >= $::band_high} {
     return north
@@ -570,8 +685,8 @@ proc place_of {x y} {
   if {$y <= $::band_low} {
     return south
   }
-  for {set index 0} {$index < [llength $::gaps]} {incr index} {
-    lassign [lindex $::gaps $index] west east
+  for {set index 0} {$index < [llength $::lanes]} {incr index} {
+    lassign [lindex $::lanes $index] west east
     if {$x >= $west && $x <= $east} {
       return $index
     }
@@ -583,8 +698,10 @@ proc distance_to {low high x0 x1} {
   return [expr {max(0, $x0 - $high, $low - $x1)}]
 }
 
-# A net with pins in both strips and none between the slices runs through the gap that adds the least wire.
-# A strip's horizontal extent then includes the places where its gaps join it.
+# extents of a net: along each strip, up and down each lane, and across the slices
+# A net with pins in both strips and none in the band runs through the lane that adds the least wire, and
+# where a lane joins a strip counts as a pin of the strip. A net whose pins all stand in the band runs across
+# the slices between its lanes on TopMetal2, at the mean height of its pins, and never enters a strip.
 proc net_spans {net} {
   set points {}
   foreach iterm [$net getITerms] {
@@ -604,48 +721,58 @@ proc net_spans {net} {
   }
   set north {}
   set south {}
-  set gap_points {}
+  set lane_points {}
   foreach {x y} $points {
     set place [place_of $x $y]
     switch $place {
       north { lappend north $x }
       south { lappend south $x }
-      default { dict lappend gap_points $place $x $y }
+      default { dict lappend lane_points $place $x $y }
     }
   }
-  if {$north ne "" && $south ne "" && [dict size $gap_points] == 0} {
+  set spans [dict create lanes {}]
+
+  if {$north eq "" && $south eq ""} {
+    set xs {}
+    set ys {}
+    foreach {x y} $points {
+      lappend xs $x
+      lappend ys $y
+    }
+    set across [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    dict for {index coordinates} $lane_points {
+      set lane_ys [list $across]
+      foreach {x y} $coordinates {
+        lappend lane_ys $y
+      }
+      dict set spans lanes $index [list [tcl::mathfunc::min {*}$lane_ys] [tcl::mathfunc::max {*}$lane_ys]]
+    }
+    if {[dict size $lane_points] > 1} {
+      dict set spans over [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+    }
+    return $spans
+  }
+
+  if {$north ne "" && $south ne "" && [dict size $lane_points] == 0} {
     set north_low [tcl::mathfunc::min {*}$north]
     set north_high [tcl::mathfunc::max {*}$north]
     set south_low [tcl::mathfunc::min {*}$south]
     set south_high [tcl::mathfunc::max {*}$south]
     set best ""
-    foreach index $::gap_order {
-      lassign [lindex $::gaps $index] west east
+    foreach index $::lane_order {
+      lassign [lindex $::lanes $index] west east
       set detour [expr {[distance_to $north_low $north_high $west $east] + [distance_to $south_low $south_high $west $east]}]
       if {$best eq "" || $detour < $best} {
         set best $detour
         set chosen $index
       }
     }
-    dict set gap_points $chosen {}
+    dict set lane_points $chosen {}
   }
-  if {$north eq "" && $south eq "" && [dict size $gap_points] > 1} {
-    set ys {}
-    foreach {index coordinates} $gap_points {
-      foreach {x y} $coordinates {
-        lappend ys $y
-      }
-    }
-    set mean [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-    set join [expr {2 * $mean > $::band_low + $::band_high ? "north" : "south"}]
-  } else {
-    set join ""
-  }
-  set gap_extent {}
   set north_xs $north
   set south_xs $south
-  dict for {index coordinates} $gap_points {
-    lassign [lindex $::gaps $index] west east
+  dict for {index coordinates} $lane_points {
+    lassign [lindex $::lanes $index] west east
     set xs {}
     set ys {}
     foreach {x y} $coordinates {
@@ -653,7 +780,7 @@ proc net_spans {net} {
       lappend ys $y
     }
     foreach {side strip top} [list north $north $::band_high south $south $::band_low] {
-      if {$strip eq "" && $join ne $side} {
+      if {$strip eq ""} {
         continue
       }
       lappend ys $top
@@ -666,9 +793,8 @@ proc net_spans {net} {
       }
       lappend ${side}_xs {*}$joins
     }
-    dict set gap_extent $index [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+    dict set spans lanes $index [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
   }
-  set spans [list gaps $gap_extent]
   foreach side {north south} {
     set xs [set ${side}_xs]
     if {[llength $xs] > 1} {
@@ -677,46 +803,95 @@ proc net_spans {net} {
   }
   return $spans
 }
-set gap_order $column
-for {set index 0} {$index < [llength $gaps]} {incr index} {
-  if {$index != $column} {
-    lappend gap_order $index
+
+# the column first, then the channels, then the edge columns
+set lane_order $column
+foreach kind {channel edge} {
+  for {set index 0} {$index < [llength $lanes]} {incr index} {
+    if {[lindex $lanes $index 2] eq $kind} {
+      lappend lane_order $index
+    }
   }
 }
 
 # cuts: name, kind, axis of the line, position, extent along it
+# The strips are cut at every slice edge, once where two slices abut.
+set edges {}
+foreach box $slice_boxes {
+  lassign $box name west _ east
+  dict lappend edges $west "west edge of $name"
+  dict lappend edges $east "east edge of $name"
+}
+lassign [lindex $lanes $column] column_west column_east
 set cuts {}
 foreach strip {north south} {
   set from [expr {$strip eq "north" ? $band_high : $south_bottom}]
   set to [expr {$strip eq "north" ? $north_top : $band_low}]
-  foreach box $slice_boxes {
-    lassign $box name west _ east
-    foreach side {west east} x [list $west $east] {
-      set where ""
-      lassign [lindex $gaps $column] column_west column_east
-      if {$x == $column_west || $x == $column_east} {
-        set where ", beside the column"
+  foreach x [lsort -integer [dict keys $edges]] {
+    set names [dict get $edges $x]
+    if {[llength $names] > 1} {
+      set where "between [lindex [lindex $names 0] end] and [lindex [lindex $names 1] end]"
+    } else {
+      set where [lindex $names 0]
+    }
+    if {$x == $column_west || $x == $column_east} {
+      append where ", beside the column"
+    }
+    lappend cuts [list "$strip strip, $where" $strip x $x $from $to]
+  }
+}
+
+set top [lindex $queue_boxes 0 4]
+lappend cuts [list "column above the queue macros" lane:$column y [expr {($top + $band_high) / 2}] $column_west $column_east]
+foreach box $queue_boxes {
+  lassign $box name _ y0 _ y1
+  lappend cuts [list "column beside $name" lane:$column y [expr {($y0 + $y1) / 2}] $column_west $column_east]
+}
+set bottom [lindex $queue_boxes end 2]
+lappend cuts [list "column below the queue macros" lane:$column y [expr {($bottom + $band_low) / 2}] $column_west $column_east]
+for {set index 0} {$index < [llength $lanes]} {incr index} {
+  lassign [lindex $lanes $index] west east kind name
+  if {$kind eq "channel"} {
+    lappend cuts [list $name lane:$index y [expr {($band_low + $band_high) / 2}] $west $east]
+  }
+}
+
+# edge columns: near each strip and at the middle, each on a TopMetal2 strap
+# The Metal4 pair of the column takes the strap's via stack there, which a wire along the column passes at
+# every strap.
+set strap_rows {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getWireShapeType] eq "STRIPE" && [[$box getTechLayer] getName] eq "TopMetal2"} {
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$y - $row_height >= $band_low && $y + $row_height <= $band_high} {
+          lappend strap_rows $y
+        }
       }
-      lappend cuts [list "$strip strip, $side edge of $name$where" $strip x $x $from $to]
     }
   }
-  if {$strip eq "north"} {
-    lassign [lindex $gaps $column] column_west column_east
-    set top [lindex $queue_boxes 0 4]
-    lappend cuts [list "column above the queue macros" gap:$column y [expr {($top + $band_high) / 2}] $column_west $column_east]
-    foreach box $queue_boxes {
-      lassign $box name _ y0 _ y1
-      lappend cuts [list "column beside $name" gap:$column y [expr {($y0 + $y1) / 2}] $column_west $column_east]
-    }
-    set bottom [lindex $queue_boxes end 2]
-    lappend cuts [list "column below the queue macros" gap:$column y [expr {($bottom + $band_low) / 2}] $column_west $column_east]
-    for {set index 0} {$index < [llength $gaps]} {incr index} {
-      if {$index != $column} {
-        lassign [lindex $gaps $index] west east west_slice east_slice
-        lappend cuts [list "channel between $west_slice and $east_slice" gap:$index y \
-          [expr {($band_low + $band_high) / 2}] $west $east]
-      }
-    }
+}
+set strap_rows [lsort -integer -unique $strap_rows]
+if {[llength $strap_rows] < 3} {
+  error "fewer than three TopMetal2 straps cross the band"
+}
+set middle_row [lindex $strap_rows 0]
+foreach y $strap_rows {
+  if {abs(2 * $y - $band_low - $band_high) < abs(2 * $middle_row - $band_low - $band_high)} {
+    set middle_row $y
+  }
+}
+for {set index 0} {$index < [llength $lanes]} {incr index} {
+  lassign [lindex $lanes $index] west east kind name
+  if {$kind ne "edge"} {
+    continue
+  }
+  foreach where {"near the north strip" "at the middle" "near the south strip"} y [list [lindex $strap_rows end] $middle_row [lindex $strap_rows 0]] {
+    lappend cuts [list "$name, $where" lane:$index y $y $west $east]
   }
 }
 foreach box $slice_boxes {
@@ -731,38 +906,26 @@ foreach net $signal_nets {
     continue
   }
   set spans [net_spans $net]
-  set bus ""
   foreach cut $cuts {
     lassign $cut name kind axis position
     set crosses 0
     switch -glob $kind {
-      north - south {
+      north - south - over {
         if {[dict exists $spans $kind]} {
           lassign [dict get $spans $kind] low high
           set crosses [expr {$low < $position && $high > $position}]
         }
       }
-      over {
-        foreach side {north south} {
-          if {[dict exists $spans $side]} {
-            lassign [dict get $spans $side] low high
-            set crosses [expr {$crosses || ($low < $position && $high > $position)}]
-          }
-        }
-      }
-      gap:* {
-        set index [string range $kind 4 end]
-        if {[dict exists $spans gaps $index]} {
-          lassign [dict get $spans gaps $index] low high
+      lane:* {
+        set index [string range $kind 5 end]
+        if {[dict exists $spans lanes $index]} {
+          lassign [dict get $spans lanes $index] low high
           set crosses [expr {$low < $position && $high > $position}]
         }
       }
     }
     if {$crosses} {
-      if {$bus eq ""} {
-        set bus [bus_of_group [root [$net getId]]]
-      }
-      dict incr counts [list $name $bus]
+      dict incr counts [list $name [crossing_bus $net $axis $position]]
     }
   }
 }
@@ -792,9 +955,13 @@ foreach cut $cuts {
     if {[[routing_layer $layer] getDirection] ne $direction} {
       continue
     }
-    lassign [free_tracks $layer $axis $position $from $to] all free usable
+    lassign [free_tracks $layer $axis $position $from $to] all free usable cells
     puts [format "tracks | %s | %s | %d | %d | %d" $name $layer $all $free $usable]
     incr tracks $usable
+    # The texture bus takes one track a routing cell over the slices, so its room there is the cells.
+    if {$kind eq "over" && $layer eq "TopMetal2"} {
+      puts [format "cells | %s | %s | %d" $name $layer $cells]
+    }
   }
   if {$tracks == 0} {
     puts [format "total | %s | %d | 0 | no tracks" $name $nets]
