@@ -503,6 +503,10 @@ foreach net $signal_nets {
     if {[$iterm getIoType] eq "INPUT"} {
       lappend sinks($group) [list [expr {[$master isBlock] ? "block" : "cell"}] [$mterm getName] [$mterm getSigType]]
     }
+    # a register's scan inputs join a chain, not its unit's bus
+    if {![$master isBlock] && [$mterm getName] in {SCD SCE}} {
+      continue
+    }
     if {[string match $::block_master [$master getName]]} {
       set bus [match_bus [$mterm getName] $slice_pin_buses]
     } elseif {[string match $::queue_master [$master getName]]} {
