@@ -1232,22 +1232,27 @@ Track budget at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The slices block Metal1 to TopMetal1 and the queue macros Metal1 to Metal4, so a wire of the top runs in the
-strips, in the centre column, in a plain channel or on TopMetal2 over a slice. ``make top-track-budget`` counts on
-the placed top the nets that cross each cut through these regions, by bus, against the tracks that the layers
-running across the cut leave free. The cuts are found from the slices, the queue macros and the rows:
+strips, in the centre column, in an edge column or on TopMetal2 over a slice. The slices abut in pairs, so no plain
+channel lies between them. ``make top-track-budget`` counts on the placed top the nets that cross each cut through
+these regions, by bus, against the tracks that the layers running across the cut leave free. The cuts are found
+from the slices, the queue macros, the rows and the supply straps:
 
-- in each strip, a vertical cut at the west and the east edge of every slice, from the slices to the strip's last
-  row, where the cuts at the column's sides show what enters and leaves the column;
+- in each strip, a vertical cut at every slice edge, from the slices to the strip's last row, with one cut where
+  two slices abut. The cuts beside the column show what enters and leaves the column;
 - across the centre column, a horizontal cut above the queue macros, one beside each macro and one below them;
-- across each plain channel, a horizontal cut at half the slices' height;
-- over each slice, a vertical cut through its middle over the slices' height, where only TopMetal2 is free.
+- across each edge column, a horizontal cut near each strip and one at the middle, each on a TopMetal2 strap so
+  that the cut holds the via stack joining the column's Metal4 supply pair to the strap;
+- over each slice, a vertical cut through its middle over the slices' height, where only TopMetal2 is free;
+- across a plain channel, where two slices do not abut, a horizontal cut at half the slices' height.
 
-A net crosses a cut when its pins lie on both sides of it. A net with pins in both strips and none between the
-slices is taken through the column or the channel that adds the least wire, and the point where it leaves that
-gap counts as a pin of the strip. The row over a slice counts every net that passes the slice's middle in either
-strip, so it shows how much of that traffic TopMetal2 over the slice could take. Each net counts once at a cut,
-and a buffered net counts as the nets between its buffers. A net takes the bus of the units and ports that it
-reaches through buffers and inverters, and a net between unnamed gates takes that of the nearest named unit.
+A net crosses a cut when its pins lie on both sides of it. A net whose pins all stand in the band (the edge
+columns, the centre column and any channel) runs across the slices between them on TopMetal2 at the mean height of
+its pins, and counts at the cuts over those slices and never in a strip. A net with pins in both strips and none in
+the band is taken through the column, channel or edge column that adds the least wire, and the point where it
+leaves that lane counts as a pin of the strip. Each net counts once at a cut, and a buffered net counts as the
+nets between its buffers. A net takes the bus of the units and ports that it reaches through buffers and
+inverters, and a net between unnamed gates takes that of the nearest named unit. Scan data and scan enable pins
+name no unit, and a wire whose pins beyond a cut, away from its driver, serve scan alone counts as scan there.
 
 .. list-table::
    :header-rows: 1
@@ -1275,20 +1280,53 @@ reaches through buffers and inverters, and a net between unnamed gates takes tha
      - nets that drive only reset pins, the reset synchronisers, ``rst_n`` and ``hresetn``
 
 A track counts where a wire of the layer's width keeps the layer's spacing to every obstruction in the cut's
-window, which are the slices' and macros' abstracts with their pins and the supply's straps and via stacks. A
-vertical cut is a window as wide as the pitch of the TopMetal1 straps, because a wire along a strip passes the via
-stacks under every strap, and a horizontal cut a window of two rows. TopMetal1's track pitch of 2.28 um is finer
-than its width and spacing, so only tracks 3.28 um apart count, which leaves one track in two. The routing stage's
-layer adjustments are then taken off. The TopMetal2 straps lie off the track grid, so each pair takes 5 of the 15
-tracks in its 60 um, and the rule TM2.bR does not arise because no strap is wider than 5 um.
+window, which are the slices' and macros' abstracts with their pins and the supply's straps and via stacks. A track
+that lies exactly at the spacing counts as blocked, as the router takes it. A vertical cut is a window as wide as
+the pitch of the TopMetal1 straps, because a wire along a strip passes the via stacks under every strap, and a
+horizontal cut a window of two rows. TopMetal1's track pitch of 2.28 um is finer than its width and spacing, so
+only tracks 3.28 um apart count. The routing stage's layer adjustments are then taken off, and TopMetal2 keeps all
+of its tracks. The TopMetal2 straps leave 10 of the 15 tracks in each 60 um free, and the rule TM2.bR does not arise
+because no strap is wider than 5 um. Over a slice the table also gives the routing cells of the global route
+(15 Metal2 pitches, 7.2 um) that hold a free TopMetal2 track.
 
-A bus is given its layer and route from the table. A bus along a strip runs on Metal3 and Metal5 while the
-share at every cut that it crosses stays below 65%, the part of the strip's tracks that the strip's height gives
-to the wires that cross it. Where a cut is above that, the widest bus crossing it moves onto TopMetal2 over the
-slices, whose tracks over one slice take the texture bus whole. A bus up the column runs on Metal2 and Metal4 in
-the logic band and the lane and on TopMetal1 over the macros. The column's tightest cut is beside the low word's
-macro, where the queue's buses and the counters' paths run side by side. The plain channels carry almost no net,
-since the slices have no pins on their west and east edges.
+Each bus takes its layer and route from the table as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Bus
+     - Layers
+     - Route
+   * - texture
+     - TopMetal2
+     - straight across the slices and the centre column from the west register to the east register, one track in
+       a routing cell of its own, with guides fixed by ``flow/wcb_top/route_guides.tcl``
+   * - ops, distributor to feeders; span queue; AHB registers and counters
+     - Metal3, Metal5
+     - along the north strip, from the column to the feeders and to the north edge's pins
+   * - AHB registers and counters
+     - Metal3, Metal5
+     - along the south strip, from the slices' ``stat_`` pins to the column
+   * - results and coverage
+     - Metal3, Metal5
+     - in the south strip below their own slice, where at most 8 wires cross a slice edge
+   * - span queue; AHB registers and counters
+     - Metal2, Metal4, TopMetal1
+     - up and down the centre column in its lanes, on TopMetal1 over the macros
+   * - scan, clock and reset
+     - every layer of the region
+     - into the edge columns from both strips, and across the slices on TopMetal2 where a chain steps between the
+       column and an edge column
+
+The tightest cuts are those over the slices. Over each slice 145 texture wires cross, with 87 scan steps over
+``u_slice0`` and ``u_slice1`` and 105 over ``u_slice2`` and ``u_slice3``, on 286 free TopMetal2 tracks (81% and
+87%). The texture bus takes 145 of the 172 routing cells that hold a free track, so the scan steps share the rest
+of the cells and the second track of some. In the north strip the cuts beside the column carry 124 and 121 nets
+on 148 tracks (84% and 82%), above the half of the strip's tracks that its height gives to wires crossing it.
+Beside the low word's macro the column carries 197 nets on 260 tracks (76%), where the span queue's buses and the
+counters' paths run side by side. The south strip stays at or below 45%, most of it the slices' counters, and
+the edge columns at or below 25%.
 
 .. include:: generated/top_track_budget.rst
 
