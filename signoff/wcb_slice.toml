@@ -110,3 +110,9 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the slice releases the reset that it receives through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan mode the flops' resets and the logic that the synchronized reset feeds take rst_n straight from the port, which the tester holds inactive for the whole shift and capture; its arrival is bounded by set_max_delay in the shift constraints"

@@ -50,6 +50,12 @@ modes = ["func"]
 reason = "the core reset is asserted at once and released through the two-flop reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan mode the flops' resets and the logic that the synchronized reset feeds take rst_n straight from the port, which the tester holds inactive for the whole shift and capture; its arrival is bounded by set_max_delay in the shift constraints"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_snapshot_cdc.request", "u_snapshot_cdc.acknowledge", "u_clear_cdc.request", "core_ready"]
 reason = "request and acknowledge levels of the snapshot and clear handshakes, and the core-ready flag, each into a two-flop synchronizer"
