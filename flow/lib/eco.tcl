@@ -77,8 +77,53 @@ if {[info exists ::env(ROUTED_REPAIR_HOOK)]} {
   source $::env(ROUTED_REPAIR_HOOK)
 }
 
-# level-specific edits on the routed layout
+# edits of a level on the routed layout, in an incremental round of their own
+# The edited cells are placed around the others held in place, and every net of an edited cell, clock nets too,
+# loses its wires and is routed again.
+proc routed_edit {edits} {
+  set block [ord::get_db_block]
+  read_routed_parasitics
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  uplevel #0 $edits
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::build/9_eco_drc.rpt -bottom_routing_layer $::bottom_layer \
+    -top_routing_layer $::top_layer -verbose 1
+}
+set level_edits {}
 source $flow_dir/$design/eco.tcl
+if {$level_edits ne ""} {
+  routed_edit $level_edits
+}
 
 # setup, slew, load and fanout, then hold in the functional mode
 set_max_transition $repair_transition [current_design]
