@@ -117,7 +117,24 @@ foreach chain $scan_chains {
   set members [dict get $chain_members $scan_in]
   set order {}
   if {$block_index eq ""} {
-    set order [serpentine $members $scan_band]
+    # Flops west of the hardened blocks, between them and east of them are stitched region by region, so the
+    # chain crosses a block's row only twice.
+    set regions {}
+    foreach inst $members {
+      set x [lindex [centre $inst] 0]
+      set region 1
+      if {[llength $blocks] && $x < [microns [[[lindex $blocks 0] getBBox] xMin]]} {
+        set region 0
+      } elseif {[llength $blocks] && $x > [microns [[[lindex $blocks end] getBBox] xMax]]} {
+        set region 2
+      }
+      dict lappend regions $region $inst
+    }
+    foreach region {0 1 2} {
+      if {[dict exists $regions $region]} {
+        lappend order {*}[serpentine [dict get $regions $region] $scan_band]
+      }
+    }
   } else {
     set block_inst [lindex $blocks $block_index]
     set middle [microns [expr {([[$block_inst getBBox] yMin] + [[$block_inst getBBox] yMax]) / 2}]]
