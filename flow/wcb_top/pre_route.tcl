@@ -55,6 +55,37 @@ set reset_buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net rst_n -buffer_nam
   -location [list [microns [$reset_box xMin]] [expr {[microns [$reset_box yMin]] - 12.0}]]]
 set_dont_touch $reset_buffer
 
+# a kept port buffer for every other input
+# The repairs before the route take port buffers out or put hold and repair buffers beside them, which left
+# ahb_wdata[0] driving two gates and hresetn three buffers in run r15. Each input with loads gets one buffer
+# beside its pin, and the buffer and the net from the pin are kept from later repairs.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+      || $name in {clk hclk rst_n scan_en} || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set loads [$net getITerms]
+  set master [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [$master getName]]} {
+    set buffer [get_cells [[[lindex $loads 0] getInst] getName]]
+  } else {
+    set box [$bterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set plain [string map {[ _ ] {}} $name]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $name -buffer_name ${plain}_port -net_name ${plain}_port \
+      -location [list [expr {min(max($x, 1.0), [microns [[[ord::get_db_block] getDieArea] xMax]] - 4.0)}] \
+        [expr {min(max($y, 4.0), [microns [[[ord::get_db_block] getDieArea] yMax]] - 8.0)}]]]
+    incr port_buffers
+  }
+  set_dont_touch $buffer
+  $net setDoNotTouch 1
+}
+puts "port buffers put back: $port_buffers"
+
 # a port buffer and a delay chain at the root of the scan enable tree
 # In shift, scan_en is timed from the mean clock arrival at the registers, and its tree reaches the flops nearest
 # the port before their clock does. Delay cells between the port buffer and the tree delay every load alike, where
