@@ -62,7 +62,7 @@ set feeder_rows [expr {2 * ([llength [queue_entries u_feeder0]] + 2)}]
 set column_width [snap [expr {$column_gap + $queue_depth + $queue_halo + $column_logic + $column_lane + $block_gap}] $site]
 set row_width [expr {$west_edge_width + $east_edge_width + 2 * $block_gap + 4 * $slice_width + 2 * $slice_channel + $column_width}]
 set core_width [expr {ceil($row_width / $site) * $site}]
-set band_height [expr {ceil(($slice_height + 2 * $slice_halo) / $row) * $row}]
+set band_height [expr {ceil($slice_height / $row) * $row}]
 
 # tracks across a strip
 # Two slices stand west of the column, so a cut there crosses their edge pins twice over. Result wires stay
@@ -95,10 +95,13 @@ set south_wires [expr {2 * [slice_edge_pins south res_*]}]
 
 # strip heights: cells at the utilization without credit from the column, the wires across them, and the
 # bit columns with rows to spare for their control and repair
-set north_height [expr {max(ceil($north_area / $utilization / $core_width / $row), ceil($north_wires / $wires_per_micron / $row),
-  $feeder_rows + $spare_rows) * $row}]
-set south_height [expr {max(ceil($south_area / $utilization / $core_width / $row), ceil($south_wires / $wires_per_micron / $row),
-  $collector_rows + $spare_rows) * $row}]
+# The row that touches the slices is cut, so the cells and the bit columns need one row more, while its tracks
+# still serve the wires.
+set cut_rows [expr {int(ceil($slice_halo / $row))}]
+set north_height [expr {max(ceil($north_area / $utilization / $core_width / $row) + $cut_rows,
+  ceil($north_wires / $wires_per_micron / $row), $feeder_rows + $spare_rows + $cut_rows) * $row}]
+set south_height [expr {max(ceil($south_area / $utilization / $core_width / $row) + $cut_rows,
+  ceil($south_wires / $wires_per_micron / $row), $collector_rows + $spare_rows + $cut_rows) * $row}]
 set core_height [expr {$south_height + $band_height + $north_height}]
 
 lassign $core_margin margin_x margin_y margin_north
@@ -291,15 +294,18 @@ proc free_row {y} {
   error "texture bus: no free edge row near $y"
 }
 
+# drivers and east registers in the rows of their tracks first, then the west registers beside them
 set driver_master [[ord::get_db] findMaster $texture_driver]
+set track_rows {}
 foreach input $texture_in output $texture_out y $texture_y {
   set row_y [free_row $y]
+  lappend track_rows $row_y
   set west [port_flop $input]
   set east [port_flop $output]
   lassign [master_size [dict get $scan_twin [[$east getMaster] getName]]] east_width
   place_at $east [expr {$margin_x + $core_width - $east_width}] $row_y
 
-  # driver of the wire across, in the row of the east register, and the west register next to it
+  # driver of the wire across
   set across [[$west findITerm Q] getNet]
   set local [odb::dbNet_create $block "[$across getName]_local"]
   set driver [odb::dbInst_create $block $driver_master "[$west getName]_driver"]
@@ -308,9 +314,11 @@ foreach input $texture_in output $texture_out y $texture_y {
   [$driver findITerm A] connect $local
   [$driver findITerm X] connect $across
   place_at $driver $margin_x $row_y
-  place_at $west $margin_x [free_row $row_y]
   $driver setDoNotTouch 1
   $across setDoNotTouch 1
+}
+foreach input $texture_in row_y $track_rows {
+  place_at [port_flop $input] $margin_x [free_row $row_y]
 }
 
 # x of the slice pin that a flop's output reaches, through buffers
@@ -425,7 +433,7 @@ foreach slice $slices index {0 1 2 3} {
   set op_centre [expr {[tcl::mathop::+ {*}[dict values $pin_x]] / [dict size $pin_x]}]
   set count [expr {[llength $columns] / 2}]
   set x0 [columns_start $op_centre $count $column_pitch [microns [$box xMin]] [microns [$box xMax]]]
-  place_bit_columns $columns $x0 $column_pitch $north_bottom
+  place_bit_columns $columns $x0 $column_pitch [expr {$north_bottom + ceil($slice_halo / $row) * $row}]
 }
 
 # coverage south: data under its bit columns, handshake at the centre

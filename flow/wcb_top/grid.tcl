@@ -17,15 +17,17 @@ if {$vertical_offset eq ""} {
   error "no TopMetal1 strap offset keeps the edge columns clear"
 }
 
-# a Metal4 pair along the inner side of each edge column
-set edge_pair [expr {2 * $edge_stripe_width + $edge_stripe_width}]
-set edge_offset [expr {$west_edge_width - $edge_pair - 0.48}]
-set edge_pitch [expr {$core_width - $west_edge_width - $east_edge_width + $edge_pair + 2 * 0.48}]
+# a Metal4 pair along the inner side of each edge column, clear of the slice's edge
+# A stripe closer to the slice lost its stacks to the TopMetal2 straps in run r15, and the column dropped 11%.
+set edge_pair [expr {2 * $edge_stripe_width + $edge_stripe_spacing}]
+set edge_offset [expr {$west_edge_width + $block_gap - $edge_stripe_clearance - $edge_pair}]
+set edge_pitch [expr {$core_width - $east_edge_width - $block_gap + $edge_stripe_clearance - $edge_offset}]
 
 # rails and straps, TopMetal2 straps across the whole die
 define_pdn_grid -name core -voltage_domains CORE -starts_with GROUND
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal4 -width $edge_stripe_width -spacing $edge_stripe_width -pitch $edge_pitch -offset $edge_offset
+add_pdn_stripe -grid core -layer Metal4 -width $edge_stripe_width -spacing $edge_stripe_spacing -pitch $edge_pitch \
+  -offset $edge_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $vertical_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset \
   -extend_to_boundary

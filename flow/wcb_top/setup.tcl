@@ -7,21 +7,23 @@ set utilization 0.64
 # the edge, one site wide. The core's south edge must sit on the row grid, which takes a whole row there.
 set core_margin {0.48 3.78 0.84}
 # slices abut in pairs, and rows keep a gap of one site to any block
-# The slices keep their own cells 4.8 um inside their edges, so no wider gap is needed for spacing.
+# The slices keep their own cells 4.8 um inside their edges, so no wider gap is needed for spacing. The row that
+# touches a slice's south or north edge is cut, because its rail there lies beyond the end of every TopMetal1
+# strap and took no via in run r15, so the band stays as high as the slices.
 set slice_channel 0.0
 set block_gap 0.48
-set slice_halo 0.0
+set slice_halo 1.89
 set queue_halo 5.0
 set column_gap 15.0
 set column_logic 40.0
 set column_lane 15.0
 set spare_rows 1
 # A strip's horizontal layers with their track pitch and the share of tracks that routing leaves after its
-# layer adjustments and the TopMetal2 straps. Wires that cross a strip get half of those tracks, because the
-# strip's own cells, their clock tree, hold buffers and the slices' diodes take the rest. A north strip sized
-# at 65% overflowed at global routing in run r14.
+# layer adjustments and the TopMetal2 straps. Wires that cross a strip get 55% of those tracks, because the
+# strip's own cells, their clock tree, hold buffers and the slices' diodes take the rest. A north strip sized at
+# 65% (10 rows) overflowed at global routing in run r14 and one at 50% (13 rows) routed.
 set strip_layers {Metal3 0.42 0.70 Metal5 0.42 0.85 TopMetal2 4.00 0.60}
-set through_share 0.50
+set through_share 0.55
 set south_cells {*u_collector* *u_cov_merge.*}
 set column_cells {*u_span_queue.* *u_distributor.* *u_ahb_regs.* *u_snapshot_cdc.* *u_clear_cdc.*}
 set edge_cells {*u_tex_pipe.*}
@@ -40,9 +42,13 @@ set texture_driver sg13g2_buf_8
 set strap_width 4.0
 set strap_spacing 6.0
 set strap_pitch 60.0
-# The offset puts the span between two pairs on whole TopMetal2 tracks, eleven of them clear of the straps.
+# The offset puts the span between two pairs on the TopMetal2 track grid, with nine tracks clear of the straps.
 set strap_offset 21.22
 set edge_stripe_width 1.0
+set edge_stripe_spacing 1.0
+# A stripe meets each TopMetal2 strap through a stack whose TopMetal1 pad is 1.9 um wide, which must keep the
+# TopMetal1 spacing of 1.64 um to the slice beside it.
+set edge_stripe_clearance 2.70
 
 # pins and layers
 set pin_layers {north Metal4 south Metal4 west Metal3 east Metal3}
