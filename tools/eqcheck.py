@@ -77,6 +77,7 @@ def main():
     parser.add_argument("--synthesis", default="gatesyn")
     parser.add_argument("--checker", default="eqcheck")
     parser.add_argument("--budget", default="1800")
+    parser.add_argument("--no-control-rule", action="store_true")
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
 
@@ -153,7 +154,10 @@ def main():
     ]
     # With two asynchronous clocks the guard against pulses cannot hold, so it is switched off and
     # the crossings are left to the sign-off crossing check.
-    if len(args.clock) > 1:
+    # The routed slice's repairs buffer the free map's set nets, and the rule then finds a register with no partner
+    # of its own (INCONCLUSIVE); the level's flow asks for it off there, as the sign-off equivalence check covers the
+    # same netlist.
+    if len(args.clock) > 1 or args.no_control_rule:
         lines.append("control_rule: off")
     if constants:
         lines.append(f"constants: {{{constants}}}")

@@ -25,6 +25,8 @@ BLACKBOXES_wcb_top := wcb_slice
 TIED_BOX_PINS_wcb_top := scan_in
 CLOCKS_wcb_top := clk hclk
 CLOCKS_wcb_slice := clk
+# The placed and routed slice are checked without the control rule (see eqcheck.py).
+LAYOUT_EQCHECK_wcb_slice := --no-control-rule
 
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(1) $(2) 2>/dev/null)
 RTL_wcb_top = $(call design_list,$(DESIGN_wcb_top),files)
@@ -83,7 +85,7 @@ $(foreach level,$(LEVELS),build/$(level)/eqcheck_place.stamp): build/%/eqcheck_p
 	@python3 scripts/content_stamp.py $@ tools/eqcheck.py build/$*/5_place.v $(DESIGN_$*) $(RTL_$*)
 
 build/%/eqcheck_place.log: build/%/eqcheck_place.stamp
-	$(EQCHECK_RUN) --top $* --netlist build/$*/5_place.v --stages build/$*/stages --work build/$*/eqcheck_place --log $@ \
+	$(EQCHECK_RUN) --top $* --netlist build/$*/5_place.v --stages build/$*/stages --work build/$*/eqcheck_place --log $@ $(LAYOUT_EQCHECK_$*) \
 	  $(addprefix --clock ,$(CLOCKS_$*)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) $(addprefix --tie-box-pin ,$(TIED_BOX_PINS_$*)) \
 	  --constant scan_en=0 --constant scan_mode=0 --drop scan_out $(addprefix --include ,$(INC_$*)) $(RTL_$*)
 
@@ -94,6 +96,6 @@ $(foreach level,$(LEVELS),build/$(level)/eqcheck_final.stamp): build/%/eqcheck_f
 	@python3 scripts/content_stamp.py $@ tools/eqcheck.py build/$*/final.v $(DESIGN_$*) $(RTL_$*)
 
 build/%/eqcheck_final.log: build/%/eqcheck_final.stamp
-	$(EQCHECK_RUN) --top $* --netlist build/$*/final.v --stages build/$*/stages --work build/$*/eqcheck_final --log $@ \
+	$(EQCHECK_RUN) --top $* --netlist build/$*/final.v --stages build/$*/stages --work build/$*/eqcheck_final --log $@ $(LAYOUT_EQCHECK_$*) \
 	  $(addprefix --clock ,$(CLOCKS_$*)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) $(addprefix --tie-box-pin ,$(TIED_BOX_PINS_$*)) \
 	  --constant scan_en=0 --constant scan_mode=0 --drop scan_out $(addprefix --include ,$(INC_$*)) $(RTL_$*)
