@@ -1,21 +1,37 @@
-# TopMetal1 straps clear of the edge columns
-# The first offset from the strap offset on whose pitch no pair reaches into either edge column is taken.
-set core [[ord::get_db_block] getCoreArea]
-set core_width [expr {double([$core dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+# TopMetal1 straps clear of the edge columns, with a pair in the column's logic band
+# The first offset from the strap offset, in steps of a site, is taken on whose pitch no pair reaches into either
+# edge column and one pair stands inside the logic band beside the queue macros, whose rails otherwise reach a
+# strap only at the band's ends (the band's VSS dropped 1.22% in run r16).
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $units}]
+set core_width [expr {double([$core dx]) / $units}]
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
 set west_clear [expr {$west_edge_width + $block_gap}]
 set east_clear [expr {$east_edge_width + $block_gap}]
+set macro_right 0.0
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_2P_512x32* [[$inst getMaster] getName]]} {
+    set macro_right [expr {max($macro_right, double([[$inst getBBox] xMax]) / $units)}]
+  }
+}
+set band_left [expr {$macro_right + $queue_halo - $core_x + 1.0}]
+set band_right [expr {$band_left + $column_logic - 2.0}]
 set vertical_offset ""
 for {set offset $strap_offset} {$offset < $strap_offset + $strap_pitch} {set offset [expr {$offset + 0.48}]} {
   set last [expr {$offset + floor(($core_width - $offset) / $strap_pitch) * $strap_pitch}]
-  if {$offset >= $west_clear && ($last + $pair_width <= $core_width - $east_clear || $last >= $core_width)} {
+  set in_band [expr {$offset + ceil(($band_left - $offset) / $strap_pitch) * $strap_pitch}]
+  if {$offset >= $west_clear && ($last + $pair_width <= $core_width - $east_clear || $last >= $core_width)
+      && $in_band + $pair_width <= $band_right} {
     set vertical_offset $offset
     break
   }
 }
 if {$vertical_offset eq ""} {
-  error "no TopMetal1 strap offset keeps the edge columns clear"
+  error "no TopMetal1 strap offset keeps the edge columns clear and reaches the column's logic band"
 }
+puts [format "TopMetal1 straps from %.2f um, a pair at %.2f um in the logic band" $vertical_offset $in_band]
 
 # a Metal4 pair along the inner side of each edge column, clear of the slice's edge
 # A stripe closer to the slice lost its stacks to the TopMetal2 straps in run r15, and the column dropped 11%.

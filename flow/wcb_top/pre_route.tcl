@@ -60,6 +60,7 @@ set_dont_touch $reset_buffer
 # ahb_wdata[0] driving two gates and hresetn three buffers in run r15. Each input with loads gets one buffer
 # beside its pin, and the buffer and the net from the pin are kept from later repairs.
 set port_buffers 0
+set port_buffer_reach 30.0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -68,13 +69,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     continue
   }
   set loads [$net getITerms]
-  set master [[[lindex $loads 0] getInst] getMaster]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [$master getName]]} {
-    set buffer [get_cells [[[lindex $loads 0] getInst] getName]]
+  set load [[lindex $loads 0] getInst]
+  set box [$bterm getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lassign [$load getLocation] load_x load_y
+  set distance [expr {abs([microns $load_x] - $x) + abs([microns $load_y] - $y)}]
+  # A buffer that repair moved away from the pin leaves a long net from the pin, which antenna repair may not
+  # touch once the net is kept (ahb_addr[3] in run r16), so it gets a new buffer at the pin too.
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$load getMaster] getName]] && $distance < $port_buffer_reach} {
+    set buffer [get_cells [$load getName]]
   } else {
-    set box [$bterm getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set plain [string map {[ _ ] {}} $name]
     set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $name -buffer_name ${plain}_port -net_name ${plain}_port \
       -location [list [expr {min(max($x, 1.0), [microns [[[ord::get_db_block] getDieArea] xMax]] - 4.0)}] \
