@@ -214,7 +214,9 @@ class Checker:
         )
 
     def keepouts(self):
+        # A level gives one halo for its macros, or a gap beside its blocks and a halo above and below them.
         halo = float(self.settings.get("macro_halo", self.settings.get("slice_halo", "0")))
+        gap = float(self.settings.get("block_gap", halo))
         boxes = [self.box(name) for name in self.blocks()]
         inside = []
         for name in self.standard_cells(self.layout):
@@ -225,10 +227,11 @@ class Checker:
             x0, y0 = location[0], location[1]
             x1, y1 = x0 + master.width, y0 + master.height
             for bx0, by0, bx1, by1 in boxes:
-                if x0 < bx1 + halo - 1e-3 and x1 > bx0 - halo + 1e-3 and y0 < by1 + halo - 1e-3 and y1 > by0 - halo + 1e-3:
+                if x0 < bx1 + gap - 1e-3 and x1 > bx0 - gap + 1e-3 and y0 < by1 + halo - 1e-3 and y1 > by0 - halo + 1e-3:
                     inside.append(name)
                     break
-        self.result("keep-outs", not inside, "%d cells within %.1f um of a macro%s" % (len(inside), halo, (", such as " + inside[0]) if inside else ""))
+        self.result("keep-outs", not inside, "%d cells within %.2f um beside or %.2f um above or below a macro%s" % (
+            len(inside), gap, halo, (", such as " + inside[0]) if inside else ""))
 
     def channels(self):
         slices = [name for name in self.blocks() if self.layout.components[name]["master"] == "wcb_slice"]

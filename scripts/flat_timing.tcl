@@ -333,8 +333,8 @@ report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 
 # scan enable
-# scan_en is held by case analysis in both modes, so neither mode times its tree. It is timed last, as in shift:
-# both clocks at 40 ns and the 10 ns budget of the other scan ports, with its case analysis lifted.
+# The functional mode holds scan_en by case analysis, so it is timed last, as the shift constraints time it: both
+# clocks at 40 ns and in phase, and the 0 to 10 ns budget of the scan ports from the mean arrival of clk.
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name hclk -period 40.0 [get_ports hclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
@@ -342,9 +342,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set scan_enable {setup {} hold {}}
+set scan_reference [at_mean_arrival clk]
 foreach clock {clk hclk} {
-  set_input_delay -clock $clock -max 10.0 [get_ports scan_en]
-  set_input_delay -clock $clock -min 0.0 [get_ports scan_en]
+  set_input_delay {*}$scan_reference -max 10.0 [get_ports scan_en]
+  set_input_delay {*}$scan_reference -min 0.0 [get_ports scan_en]
   set selection [list [list -from [get_ports scan_en] -to [all_registers -clock $clock]]]
   dict lappend scan_enable setup [worst max $selection]
   dict lappend scan_enable hold [worst min $selection]
