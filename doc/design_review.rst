@@ -11,7 +11,10 @@ the slice budgets that followed run r04. Where a row's state has changed since, 
 floorplan of commit 5659724. The rows from DIE-FIGURES on come from a review of the changed plan after runs r08 to
 r11: the turned slice macros, the repair after routing, the narrower channels, whole-word forwarding, the trimmed
 registers and the registered handshakes. It read the specification, the interface manual and the run records and
-ran no tool.
+ran no tool. The rows from EDGE-NORTH-WIRES on come from a review of the top
+floorplan of run r14 (texture stations in edge columns on TopMetal2, abutted slices, resized strips and margins,
+collectors of 10 entries, ``scan_en`` timed in shift). It read the requirements, the specification's floorplan,
+power, bus plan and scan sections and the top's floorplan scripts, recomputed the plan's figures and ran no tool.
 
 .. list-table::
    :header-rows: 1
@@ -572,3 +575,81 @@ ran no tool.
      - Sound. The subtraction now lies inside the slice's 3.75 ns share of ``stat_held``, which the slice's own
        timing checks once it is laid out.
      - sign-off bench and mutant runs, slice timing of the next pass
+   * - EDGE-NORTH-WIRES
+     - north strip sized from slice pins
+     - The strip's wires are counted as the 88 op pins of two slices, 13 rows at 1.92 wires per um, but the track
+       budget counts 108 nets beside the column in run r12 and 124 of 148 tracks (84%) in run r14, 15 rows by the
+       plan's own rule, and 14 or 15 rows would take the die over the cap.
+     - moderate
+     - Open as a sizing rule: the strip is sized from the slices' pins with 55% of its tracks to wires that cross
+       it, measured rather than derived from the net count. The strip of 12 rows and its cut row routed in run r16
+       (global route 75 tracks over the adjusted capacity on the whole die, detailed route with no violation). The
+       die keeps 7,961 um2, under one row.
+     - ``make top-track-budget``, global and detailed route of run r16
+   * - EDGE-CREDITS
+     - no spare credit
+     - 10 credits equal the 10-cycle loop, so a station on ``res_*`` or ``res_credit`` makes the loop 11 cycles and
+       cover bursts run at 10 of 11 cycles (29.1 pixels per cycle), and 11 collector entries cost two south rows.
+     - moderate
+     - The specification now states that the result and credit paths take no further station. Flat timing of run
+       r16 meets both buses without one.
+     - ``make credit-loop``, flat timing of run r16
+   * - EDGE-SCAN-HOPS
+     - scan chain across the die
+     - Chain 4 holds the texture registers at both die edges and the column's flops, and stitched in 15.12 um bands
+       it stepped between them 87 times over the west slices and 105 times over the east ones, on TopMetal2 beside
+       the texture bus.
+     - moderate
+     - Fixed: a chain without a hardened block is stitched region by region (west of the slices, between them, east
+       of them), so it crosses each slice pair once.
+     - scan shift simulation and the track budget of run r16
+   * - EDGE-IR
+     - top's drop share
+     - 31 VDD straps of 3.77 mm carry at most 7.0 mA each for 12 mV, and the slices alone draw about 163 mA, so the
+       straps take most of the top's 1% share. Run r15 then dropped 11.3% in the west edge column, whose VDD
+       Metal4 stripe along the slice's edge lost its stacks to the TopMetal2 straps.
+     - serious
+     - Fixed: the Metal4 pair stands in the middle of each edge column, 4 um apart, and the rows that touch the
+       slices' south and north edges are cut, since their rails reached no strap. The drop of run r16 is in its
+       record.
+     - sign-off drop check and ``make grid-current``, run r16
+   * - EDGE-SHIFT-RACE
+     - capture with in-phase shift clocks
+     - With ``clk`` and ``hclk`` timed in phase in ``shift``, hold is waived at the synchronizers' first stages on
+       paths from ``hclk`` to ``clk``. An ``hclk`` register launches at about 1.6 ns and reaches a first stage about
+       0.9 ns before that stage's clock, so on a capture pulse the first stage takes the new value, not the old.
+     - minor
+     - Open. The synchronizer's first stage is unknown to a tester in any case; the scan shift simulation covers
+       shifting only, and no capture run is made.
+     - none
+   * - EDGE-EAST-PAIR
+     - supply pair over the east registers
+     - The east registers stood under the edge column's Metal4 pair, which covered their scan enable and data pins,
+       leaving a 0.54 um Metal4 slot and no room for a TopMetal1 pad inside the routing cell of the data pin.
+     - minor
+     - The detailed routes of runs r14 and r15 ended with no violation, and the pair now stands in the column's
+       middle (EDGE-IR).
+     - detailed route of run r16
+   * - EDGE-DRIVER-ROWS
+     - drivers off their track rows
+     - Where two tracks are 4 um apart the west registers took the rows first, so 60 of the 145 drivers and east
+       registers stood one or two rows from their track, which the wires then reach on lower layers.
+     - minor
+     - Fixed: drivers and east registers are placed on their tracks' rows for all bits before the west registers.
+     - texture route count of run r16
+   * - EDGE-TM2-DENSITY
+     - TopMetal2 density
+     - The technology LEF asks TopMetal2 for 25% to 70% in 200 um windows. Straps and texture wires give 22.0% in
+       the window at the south edge (straps 12%, 10 texture wires), 26.1% at the north edge and 29.0% on the die.
+     - minor
+     - Open. Sign-off runs the kit's rule set without its extra rules and density at this size, and the
+       integration notes leave TopMetal2 fill to the chip.
+     - none
+   * - EDGE-FIGURES
+     - stale figures
+     - Eleven free tracks between pairs where nine are usable, a 40 um gap that is 46 um, a collector column pitch of
+       26.88 um that is 26.40 um, row counts beside heights that are not whole rows, north pins that overhang the
+       column, the TopMetal1 offset search, and a track table of run r12.
+     - minor
+     - Fixed in the specification, and the table is regenerated from the placement.
+     - documentation

@@ -18,21 +18,25 @@ edge and the texture outputs on the east edge. ``make pin-table`` writes the tab
 
 .. include:: generated/pins.rst
 
-Texture bit i stands at the same height and on the same layer on both edges, valid at the bottom and bits 0 to 143
-upwards, with the valid pin and the odd bits on Metal3 and the even bits on Metal5. The texture return bus can
-therefore run straight through the chip's floorplan on either side of the block. ``make pin-table`` fails where a
-texture bit differs between the edges.
+The texture pins are on TopMetal2, 4 um long and 2 um wide, spread over the height of the slices, valid lowest and
+bits 0 to 143 upwards. Texture bit i stands at the same height on both edges, so the texture return bus can run
+straight through the chip's floorplan on either side of the block. Inside the block each bit runs on its own
+TopMetal2 track between the two pins' registers. ``make pin-table`` fails where a texture bit differs between the
+edges. The chip's wires reach these pins on TopMetal2 from the west and the east, between the block's supply pins.
 
 The block uses every routing layer of the kit up to TopMetal2, and its TopMetal2 straps cross the whole die, so no
-chip wire may cross it.
+chip wire may cross it. The block's TopMetal2 holds its straps and the texture wires, 22% to 29% of a 200 um window
+by a count of those shapes, under the 25% minimum that the technology LEF gives near the south edge. The block
+draws no TopMetal2 fill, and the kit's density rules were not run on it, so the chip's fill must bring TopMetal2 to
+the kit's density.
 
 Power connection
 ================
 
 The block takes ``VDD`` and ``VSS`` at the ends of its TopMetal2 straps. The straps run west to east across the
-whole die, 4 um wide, a pair every 60 um, with ``VSS`` first (pin centres from y = 23.78 um) and ``VDD`` 10 um above
-it. Each strap ends in a pin of 2 x 4 um on TopMetal2 at the west edge and another at the east edge, which gives 64
-pins of ``VSS`` and 64 of ``VDD``. Vias join the straps to the TopMetal1 straps of the top and of every slice, which
+whole die, 4 um wide, a pair every 60 um, with ``VSS`` first (pin centres from y = 27.00 um) and ``VDD`` 10 um above
+it. Each strap ends in a pin of 2 x 4 um on TopMetal2 at the west edge and another at the east edge, which gives 62
+pins of ``VSS`` and 62 of ``VDD``. Vias join the straps to the TopMetal1 straps of the top and of every slice, which
 carry the supply down to the cells and memories.
 
 The grid is sized for a supply at both ends of every strap, and the chip must bring the nominal supply to every

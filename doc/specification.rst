@@ -607,7 +607,9 @@ the same ``pixels_per_cycle`` and latencies. With 10 credits no credit is left f
 slice that runs ahead of the others by one or more cover ops waits for credits until they catch up. The merge
 waits for the slowest slice anyway, but a slice that waits for a credit also holds back the stencil ops behind
 its cover op, and no testbench run measures that loss. In the workload run no slice waits for a credit and the
-lowest count that a slice holds is 1, and ``make credit-loop`` fails if a slice waits.
+lowest count that a slice holds is 1, and ``make credit-loop`` fails if a slice waits. Because the credits equal
+the loop, the result and credit paths between a slice and its collector take no further station: one more register
+would make the loop 11 cycles and cover bursts would run at 10 of 11 cycles.
 
 The second credit register has no other load, so it can stand by the slice's pin while the first takes the
 merge's take from the centre.
@@ -1131,7 +1133,8 @@ placement. All other cells are placed freely.
 Each bit of a feeder or collector keeps its entries, its head and its skid or input register in one column, so the
 entry and select wires of the queue run along the column and only the write data and the head data cross the strip.
 Two bits share a column, with their flops alternating up it, and the columns of one queue stand side by side at
-26.88 um, the slice's width over the 32 columns of a collector, ordered by the x of the slice pins that they serve.
+26.40 um, the slice's width over the 32 columns of a collector rounded down to the site, ordered by the x of the slice
+pins that they serve.
 A collector's columns stand in the south strip below its slice's result pins. From the south edge upwards a column
 holds the coverage and skid register bits of its two beat positions, the two head bits, the 8 entries of each bit
 and the two input register bits, 24 rows in all. Slice s fills bits 64s to 64s + 63 of the beat, so the coverage
@@ -1151,11 +1154,13 @@ width, with no credit from the column. The wires that cross a strip need tracks.
 the column, so a cut beside it crosses the edge pins of two slices. The result wires stay in the bit columns below
 their own slice and are not counted. The strip's horizontal layers are Metal3 and Metal5 at 0.42 um and TopMetal2 at
 4.0 um. The router leaves 70% of the Metal3 tracks, 85% of Metal5 and 60% of TopMetal2 after its layer adjustments
-and the power straps, and the wires that cross a strip are given half of those, because the strip's own cells, their
-clock tree, the hold buffers and the slices' diodes take the rest. That gives 1.92 wires per micron of strip height.
+and the power straps, and the wires that cross a strip are given 55% of those, because the strip's own cells, their
+clock tree, the hold buffers and the slices' diodes take the rest. That gives 2.11 wires per micron of strip height.
 A north strip sized at 65% of the tracks, 10 rows, overflowed at the global route of run r14 beside the column, where
-the feeders' heads, the AHB registers and the distributor's ops meet. The bit columns need their rows with a row to
-spare. The outline is built as follows.
+the feeders' heads, the AHB registers and the distributor's ops meet, and one at 50%, 13 rows, routed. The bit
+columns need their rows with a row to spare. The row of each strip that touches the slices is cut (below), so the
+cells and the bit columns get one row more, while the wires keep that row's tracks. The outline is built as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -1170,20 +1175,20 @@ spare. The outline is built as follows.
      - 3772.32 um
    * - slice band, the slices' height, 451 rows
      - 1704.78 um
-   * - north strip, cells (81,555 um2) at 64% over the core width, 9 rows
-     - 33.78 um
-   * - north strip, 2 x 44 slice pins (88 wires) at 1.92 per um, 13 rows
-     - 45.83 um
-   * - north strip, feeder columns of 6 rows and a spare row
-     - 26.46 um
-   * - north strip, 13 rows
-     - 49.14 um
-   * - south strip, cells (224,991 um2) at 64% over the core width, 25 rows
-     - 93.19 um
-   * - south strip, 2 x 46 slice pins (92 wires) at 1.92 per um
-     - 47.91 um
-   * - south strip, collector columns of 24 rows and a spare row, 25 rows
-     - 94.50 um
+   * - north strip, cells (81,555 um2) at 64% over the core width, and the cut row
+     - 33.78 um, 9 + 1 rows
+   * - north strip, 2 x 44 slice pins (88 wires) at 2.11 per um
+     - 41.66 um, 12 rows
+   * - north strip, feeder columns of 6 rows, a spare row and the cut row
+     - 30.24 um
+   * - north strip, 12 rows
+     - 45.36 um
+   * - south strip, cells (224,991 um2) at 64% over the core width, and the cut row
+     - 93.19 um, 25 + 1 rows
+   * - south strip, 2 x 46 slice pins (92 wires) at 2.11 per um
+     - 43.56 um
+   * - south strip, collector columns of 24 rows, a spare row and the cut row, 26 rows
+     - 98.28 um
    * - column cells, edge column cells
      - 61,724 um2, 20,521 um2
    * - core height, south strip, slice band and north strip
@@ -1192,14 +1197,16 @@ spare. The outline is built as follows.
      - 3773.28 x 1853.04 um
    * - die area, aspect ratio
      - 6.992 mm2, 2.04 : 1
-   * - utilization, 392,212 um2 of cells over 749,808 um2 of free rows
-     - 52.3%
+   * - utilization, 392,212 um2 of cells over the free rows
+     - see below
 
 The margins hold no ring, because the TopMetal2 straps end in the supply pins at the die's west and east edges. They
 keep the cells a site from the west and east edges. The core's south edge must lie on the row grid, which takes a
 whole row there, and the north margin keeps the top row's rail off the die edge. Rows stop a site short of the
-slices' west and east edges, where the slices keep their own cells 4.8 um inside, and run up to their south and north
-edges, since the slice abstract obstructs Metal1 only over its core. Rows stop 5 um short of the queue macros, whose
+slices' west and east edges, where the slices keep their own cells 4.8 um inside. The row that touches a slice's
+south or north edge is cut: its rail there lies beyond the end of every TopMetal1 strap, and in run r15 those rails
+took no via and the cells on them dropped. The slice abstract obstructs Metal1 only over its core, so the top's
+rails can run beside it. Rows stop 5 um short of the queue macros, whose
 pins need the room.
 
 The die meets the 7 mm2 cap. Against run r12 (7.290 mm2) the four slices (5.856 mm2) and the queue macros
@@ -1217,9 +1224,9 @@ without freeing any area, so they are kept. The floorplan check reports the miss
 lists it.
 
 The pins are placed as follows. The scan, clock, core reset and span pins stand on the north edge west of the centre
-column's middle, and ``hclk``, ``hresetn`` and the AHB pins east of it, 1.92 um apart on Metal4, so that all of them
-stand over the column. The coverage pins stand on the south edge as described above, on Metal4. The texture inputs
-stand on the west edge and the texture outputs on the east edge, on TopMetal2, 4 um long and 2 um wide, at the
+column's middle, and ``hclk``, ``hresetn`` and the AHB pins east of it, 1.92 um apart on Metal4, so that they stand over
+the column, the span group overhanging its west side by 11.76 um and the AHB group its east side by 34.8 um. The
+coverage pins stand on the south edge as described above, on Metal4. The texture inputs stand on the west edge and the texture outputs on the east edge, on TopMetal2, 4 um long and 2 um wide, at the
 heights given above, with the valid pin lowest and bits 0 to 143 upwards. Bit i of ``tex_in_data`` stands at the
 same height as bit i of ``tex_out_data``, and the pin table gives every height.
 
@@ -1346,13 +1353,16 @@ are its TopMetal1 straps.
 
 The top routes signals up to TopMetal2. Its own cells take power from Metal1 rails and from TopMetal1 straps 4 um
 wide, with VDD and VSS 6 um apart and a pair every 60 um. The TopMetal1 pairs keep out of the edge columns, whose
-TopMetal1 the texture pins' vias need: their offset is the first one from 20 um, in steps of a site, on whose pitch
+TopMetal1 the texture pins' vias need: their offset is the first one from the TopMetal2 strap offset, in steps of a
+site, on whose pitch
 no pair reaches into either edge column. Each edge column takes instead a Metal4 pair, 1 um wide with 1 um between
-VDD and VSS, along its inner side, joined to the rails of every row and to every TopMetal2 strap that crosses it.
+VDD and VSS, along its inner side 2.70 um from the slice, joined to the rails of every row and to every TopMetal2 strap
+that crosses it. Each stack to a strap has a TopMetal1 pad 1.9 um wide, which must keep 1.64 um to the slice's
+TopMetal1; a stripe 0.5 um from the slice lost its stacks in run r15.
 TopMetal2 straps run west to east across the whole die, from the west edge to the east edge, 4 um wide, with VDD
 and VSS 6 um apart and a pair every 60 um, starting with VSS 21.22 um above the core's south edge. That offset puts
-the 40 um between two pairs on whole TopMetal2 tracks, so that eleven tracks there clear the straps for the texture
-wires (section Top outline). Vias join the TopMetal2 straps to the top's TopMetal1 straps, to the edge columns'
+the 46 um between two pairs on the TopMetal2 track grid, so that nine tracks of each 60 um keep more than the
+spacing rule from the straps, as the router counts them, for the texture wires (section Top outline). Vias join the TopMetal2 straps to the top's TopMetal1 straps, to the edge columns'
 Metal4 pairs and to the TopMetal1 straps of each slice wherever they cross. The queue macros lie on
 their side, so their Metal4 power pins run west to east. They are crossed by TopMetal1 stripes 2 um wide, with VDD
 and VSS 2 um apart and a pair every 32 um, which leaves most of TopMetal1 over them to the wires that run up the
@@ -1365,9 +1375,10 @@ um wide, so the rule does not arise, and the two straps of a pair stand 6 um apa
 measures the rule on the final layout.
 
 The static drop budget of 3% per rail is shared as 2% in the slice and 1% in the top, because the drops add. At the
-1.20 V supply these are 24 mV and 12 mV. A 4 um TopMetal2 strap (14.5 mOhm per square) across the 3.85 mm die, fed
-at both ends and loaded evenly, drops 1.74 mV per mA that it carries, so a strap may carry at most 6.9 mA for
-12 mV, about 220 mA for the 32 VDD straps. The technology LEF's DC current limits are 16 mA/um on TopMetal2,
+1.20 V supply these are 24 mV and 12 mV. A 4 um TopMetal2 strap (14.5 mOhm per square) across the 3.77 mm die, fed
+at both ends and loaded evenly, drops 1.71 mV per mA that it carries, so a strap may carry at most 7.0 mA for
+12 mV, about 217 mA for the 31 VDD straps. The four slices draw about 163 mA of that at their sign-off power, so the
+straps alone take most of the top's share, and the figure of each run is in the runs. The technology LEF's DC current limits are 16 mA/um on TopMetal2,
 15 mA/um on TopMetal1, 2 mA/um on Metal5 and 1 mA/um on Metal1, so a 4 um TopMetal2 strap may carry 64 mA, a
 TopMetal1 strap 60 mA at the top and 33 mA in the slice and a rail 0.44 mA. ``make grid-current`` adds each rail's
 drop over both levels from the sign-off run and holds every segment and via of the grid to the technology LEF's
