@@ -12,6 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 source $flow_dir/$design/grid.tcl
 pdngen
+if {[info procs level_supply_pins] ne ""} {
+  level_supply_pins
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -230,8 +230,9 @@ proc port_flop {port} {
 # straps, and its two registers stand in the edge columns beside the pins. The wire between them runs straight
 # over the slices on TopMetal2, the one layer that the slices leave free. A driver beside the west register takes
 # the wire, which repair must neither buffer nor reroute.
+# The power grid puts the first strap's centre at the offset above the core's south edge.
 set strap_centres {}
-for {set y [expr {$margin_y + $strap_offset + $strap_width / 2}]} {$y < $die_height} {set y [expr {$y + $strap_pitch}]} {
+for {set y [expr {$margin_y + $strap_offset}]} {$y < $die_height} {set y [expr {$y + $strap_pitch}]} {
   lappend strap_centres $y [expr {$y + $strap_width + $strap_spacing}]
 }
 # The router takes a track that lies exactly at the spacing from a strap as blocked, so a track must clear it.

@@ -71,3 +71,77 @@ foreach net_name {VSS VDD} signal {GROUND POWER} {
   $bterm setSigType $signal
   $bterm setIoType INOUT
 }
+
+# every TopMetal2 strap to both die edges, with a pin at each end
+# The grid generator stops a strap short of the die edge, and leaves out its pin, where a texture pin stands 4 um
+# beside its end, which the spacing rule allows (run r17 had 12 of the 31 VSS straps with pins). Such a strap is
+# drawn on to the edge here and given its pins, 2 um long and as wide as the strap.
+proc level_supply_pins {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set layer [[[ord::get_db] getTech] findLayer TopMetal2]
+  set length [expr {round(2.0 * $units)}]
+  set reach [expr {round(40.0 * $units)}]
+  foreach net_name {VSS VDD} {
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    set ends {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict set ends [list [expr {[$box xMin] == [$die xMin] ? "west" : "east"}] [$box yMin]] 1
+      }
+    }
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] && [$shape getTechLayer] eq $layer && [$shape getDX] > [$shape getDY]} {
+          lappend straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    set extension [odb::dbSWire_create $net ROUTED]
+    set drawn 0
+    set added 0
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 y1
+      foreach side {west east} {
+        if {[dict exists $ends [list $side $y0]]} {
+          continue
+        }
+        if {$side eq "west"} {
+          if {$x0 > [$die xMin] + $reach} {
+            continue
+          }
+          if {$x0 > [$die xMin]} {
+            odb::dbSBox_create $extension $layer [$die xMin] $y0 $x0 $y1 STRIPE
+            incr drawn
+          }
+          set pin_x [$die xMin]
+        } else {
+          if {$x1 < [$die xMax] - $reach} {
+            continue
+          }
+          if {$x1 < [$die xMax]} {
+            odb::dbSBox_create $extension $layer $x1 $y0 [$die xMax] $y1 STRIPE
+            incr drawn
+          }
+          set pin_x [expr {[$die xMax] - $length}]
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $pin_x $y0 [expr {$pin_x + $length}] $y1
+        $bpin setPlacementStatus FIRM
+        dict set ends [list $side $y0] 1
+        incr added
+      }
+    }
+    set pins 0
+    foreach bpin [$bterm getBPins] {
+      incr pins [llength [$bpin getBoxes]]
+    }
+    puts "supply pins of $net_name: $drawn straps drawn on to the edge, $added pins added, $pins in all"
+    if {$pins != 2 * [llength $straps]} {
+      error "supply pins of $net_name: $pins for [llength $straps] straps"
+    }
+  }
+}
