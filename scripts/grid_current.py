@@ -213,14 +213,17 @@ class Grid:
             if "+ SPECIAL" not in statement or not re.search(r"\+ USE (POWER|GROUND)", statement):
                 continue
             net = re.search(r"\+ NET (\S+)", statement).group(1)
-            shapes = re.findall(r"\+ LAYER (\S+)(?: \+ MASK \d+)? \( (\S+) (\S+) \) \( (\S+) (\S+) \)", statement)
-            places = re.findall(r"\+ (?:FIXED|PLACED|COVER) \( (\S+) (\S+) \) (\S+)", statement)
-            if len(places) != 1 or places[0][2] != "N":
-                raise Unreadable("%s: supply pin of %s is not one port placed N" % (path, net))
-            x, y = float(places[0][0]) / units, float(places[0][1]) / units
-            for layer, *box in shapes:
-                x0, y0, x1, y1 = (float(value) / units for value in box)
-                self.add_box(net, layer, (x + x0, y + y0, x + x1, y + y1))
+            # A supply pin may have several ports, each with its shapes and its place.
+            ports = statement.split("+ PORT")[1:] if "+ PORT" in statement else [statement]
+            for port in ports:
+                shapes = re.findall(r"\+ LAYER (\S+)(?: \+ MASK \d+)? \( (\S+) (\S+) \) \( (\S+) (\S+) \)", port)
+                places = re.findall(r"\+ (?:FIXED|PLACED|COVER) \( (\S+) (\S+) \) (\S+)", port)
+                if len(places) != 1 or places[0][2] != "N" or not shapes:
+                    raise Unreadable("%s: a port of the supply pin of %s is not placed N with its shapes" % (path, net))
+                x, y = float(places[0][0]) / units, float(places[0][1]) / units
+                for layer, *box in shapes:
+                    x0, y0, x1, y1 = (float(value) / units for value in box)
+                    self.add_box(net, layer, (x + x0, y + y0, x + x1, y + y1))
 
         supply_of = {}
         for statement in re.split(r";\s*\n", special.group(1) if special else ""):
