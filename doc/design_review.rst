@@ -582,18 +582,18 @@ power, bus plan and scan sections and the top's floorplan scripts, recomputed th
        plan's own rule, and 14 or 15 rows would take the die over the cap.
      - moderate
      - Open as a sizing rule: the strip is sized from the slices' pins with 55% of its tracks to wires that cross
-       it, measured rather than derived from the net count. The strip of 12 rows and its cut row routed in run r16
-       (global route 75 tracks over the adjusted capacity on the whole die, detailed route with no violation). The
-       die keeps 7,961 um2, under one row.
-     - ``make top-track-budget``, global and detailed route of run r16
+       it, measured rather than derived from the net count. The strip of 12 rows and its cut row routed in runs
+       r16 to r18 (global route of run r18 226 tracks over the adjusted capacity on the whole die, 0.3% of it above 100%,
+       detailed route with no violation). The die keeps 7,961 um2, under one row.
+     - ``make top-track-budget``, global and detailed route of run r18
    * - EDGE-CREDITS
      - no spare credit
      - 10 credits equal the 10-cycle loop, so a station on ``res_*`` or ``res_credit`` makes the loop 11 cycles and
        cover bursts run at 10 of 11 cycles (29.1 pixels per cycle), and 11 collector entries cost two south rows.
      - moderate
      - The specification now states that the result and credit paths take no further station. Flat timing of run
-       r16 meets both buses without one.
-     - ``make credit-loop``, flat timing of run r16
+       r18 meets both buses without one.
+     - ``make credit-loop``, flat timing of run r18
    * - EDGE-SCAN-HOPS
      - scan chain across the die
      - Chain 4 holds the texture registers at both die edges and the column's flops, and stitched in 15.12 um bands
@@ -601,18 +601,20 @@ power, bus plan and scan sections and the top's floorplan scripts, recomputed th
        the texture bus.
      - moderate
      - Fixed: a chain without a hardened block is stitched region by region (west of the slices, between them, east
-       of them), so it crosses each slice pair once.
-     - scan shift simulation and the track budget of run r16
+       of them), so it crosses each slice pair once. The track budget of run r18 counts 146 nets over each slice,
+       the 145 texture wires and one other.
+     - scan shift simulation and the track budget of run r18
    * - EDGE-IR
      - top's drop share
      - 31 VDD straps of 3.77 mm carry at most 7.0 mA each for 12 mV, and the slices alone draw about 163 mA, so the
        straps take most of the top's 1% share. Run r15 then dropped 11.3% in the west edge column, whose VDD
        Metal4 stripe along the slice's edge lost its stacks to the TopMetal2 straps.
      - serious
-     - Fixed: the Metal4 pair stands in the middle of each edge column, 4 um apart, and the rows that touch the
-       slices' south and north edges are cut, since their rails reached no strap. The drop of run r16 is in its
-       record.
-     - sign-off drop check and ``make grid-current``, run r16
+     - Fixed: the Metal4 pairs stand 2.70 um from the slices, the rows that touch the slices' south and north edges
+       are cut, since their rails reached no strap, a TopMetal1 pair stands in the column's logic band, and every
+       TopMetal2 strap is drawn to both die edges with its pins (runs r15 to r17). Run r18: 0.854% on VDD and
+       0.856% on VSS at the top, 0.929% over both levels on the worse rail.
+     - sign-off drop check and ``make grid-current``, run r18
    * - EDGE-SHIFT-RACE
      - capture with in-phase shift clocks
      - With ``clk`` and ``hclk`` timed in phase in ``shift``, hold is waived at the synchronizers' first stages on
@@ -627,16 +629,16 @@ power, bus plan and scan sections and the top's floorplan scripts, recomputed th
      - The east registers stood under the edge column's Metal4 pair, which covered their scan enable and data pins,
        leaving a 0.54 um Metal4 slot and no room for a TopMetal1 pad inside the routing cell of the data pin.
      - minor
-     - The detailed routes of runs r14 and r15 ended with no violation, and the pair now stands in the column's
-       middle (EDGE-IR).
-     - detailed route of run r16
+     - The pair stays along the inner side, now 2.70 um from the slice, and the detailed routes of runs r14 to r18
+       ended with no violation.
+     - detailed route of run r18
    * - EDGE-DRIVER-ROWS
      - drivers off their track rows
      - Where two tracks are 4 um apart the west registers took the rows first, so 60 of the 145 drivers and east
        registers stood one or two rows from their track, which the wires then reach on lower layers.
      - minor
      - Fixed: drivers and east registers are placed on their tracks' rows for all bits before the west registers.
-     - texture route count of run r16
+     - texture route count of run r18: 144 of the 145 wires are single TopMetal2 runs
    * - EDGE-TM2-DENSITY
      - TopMetal2 density
      - The technology LEF asks TopMetal2 for 25% to 70% in 200 um windows. Straps and texture wires give 22.0% in

@@ -4,10 +4,10 @@ Integration notes
 
 ``wcb_top`` is handed to chip integration as one hardened block in IHP SG13G2. It contains four instances of the
 hardened slice ``wcb_slice`` (``u_slice0`` to ``u_slice3`` from west to east) and 26 two-port SRAM macros of the kit,
-and it runs on ``clk`` at 125 MHz and ``hclk`` at 50 MHz. The figures in these notes are those of run r12, whose
-die is 3774.24 x 1931.58 um (7.290 mm2). The slice is signed off. The block meets every sign-off check but its die
-area, which is over the 7 mm2 cap, and the open items are listed at the end. The function of every port and register is in the interface manual, and the
-design, its clocks, resets and floorplan are in the specification.
+and it runs on ``clk`` at 125 MHz and ``hclk`` at 50 MHz. The figures in these notes are those of run r18, whose
+die is 3773.28 x 1853.04 um (6.992 mm2). Both levels are signed off. The top's starting utilization stays below the
+specification's target, and the open items are listed at the end. The function of every port and register is in
+the interface manual, and the design, its clocks, resets and floorplan are in the specification.
 
 Pins
 ====
@@ -41,8 +41,8 @@ carry the supply down to the cells and memories.
 
 The grid is sized for a supply at both ends of every strap, and the chip must bring the nominal supply to every
 pin. The block's static drop budget of 3% per rail counts from these pins and is shared as 2% in the slice and 1% in
-the top, because the drops of the two levels add. Run r12 measured 0.087% in the slice and 0.851% in the top on
-the worst rail, 0.936% together on ``VSS`` and 0.913% on ``VDD``, and its worst grid segment carries 47.7% of the
+the top, because the drops of the two levels add. Run r18 measured 0.073% in the slice and 0.856% in the top on
+the worst rail, 0.929% together on ``VSS`` and 0.921% on ``VDD``, and its worst grid segment carries 66.5% of the
 technology LEF's DC current limit. The straps are 4 um wide, so the kit's rule TM2.bR, 5 um beside TopMetal2 lines
 wider than 5 um, does not arise inside the block. A chip strap wider than 5 um that runs beside the block's edge
 pins for more than 50 um must keep 5 um from them.
@@ -68,9 +68,9 @@ Clocks
      - AHB clock, asynchronous to ``clk``, no phase relation needed
 
 Both clock trees are built inside the block, so each clock pin is one sink for the chip's tree. The block's Liberty
-models carry the insertion delay from each clock pin to the block's registers. In run r12 it is 2.02 to 2.46 ns
-for ``clk`` and 1.09 to 1.21 ns for ``hclk`` at the slow corner, and 0.84 to 1.00 ns and 0.47 to 0.50 ns at the fast
-corner, at the sharpest input slew.
+models carry the insertion delay from each clock pin to the block's registers. In run r18 the latest register takes ``clk``
+3.26 ns and ``hclk`` 1.51 ns after its pin at the slow corner, and 1.29 ns and 0.61 ns at the fast corner, measured
+with the routed parasitics at each corner.
 
 Resets
 ======
@@ -102,7 +102,7 @@ Scan chains
 ===========
 
 The block has six scan chains, from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 4 hold ``clk`` flops, chains 0
-to 3 each with one slice's chain inside it, and chain 5 holds the ``hclk`` flops. Run r12 measured these lengths by
+to 3 each with one slice's chain inside it, and chain 5 holds the ``hclk`` flops. Run r18 measured these lengths by
 shifting through the routed netlists.
 
 .. list-table::
@@ -114,17 +114,17 @@ shifting through the routed netlists.
      - Length
    * - 0 to 3
      - ``clk``
-     - 4,370, 4,226, 4,224 and 4,364 (3,189 of each in its slice)
+     - 4,092, 4,152, 4,142 and 4,102 (3,189 of each in its slice)
    * - 4
      - ``clk``
-     - 568
+     - 740
    * - 5
      - ``hclk``
      - 307
 
 To shift, hold ``scan_mode`` and both reset pins at 1, set ``scan_en`` to 1 and run both clocks at 40 ns from one
-source, so that their edges meet in phase at the block's pins. A load of the longest chain takes 4,370 cycles,
-174.8 us. For a capture, ``scan_en`` falls for one clock edge with ``scan_mode`` still at 1. ``scan_en`` has the
+source, so that their edges meet in phase at the block's pins. A load of the longest chain takes 4,152 cycles,
+166.1 us. For a capture, ``scan_en`` falls for one clock edge with ``scan_mode`` still at 1. ``scan_en`` has the
 budget of the other ports in ``shift``, counted from the mean clock arrival at the block's ``clk`` registers: it may
 change from that arrival on and must be stable 10 ns after it. A scan controller flop on the shift clock can
 therefore drive it without a delay of its own. The SRAMs and the
@@ -260,7 +260,7 @@ would take the slow clock-to-output at every corner, and a driving cell would ad
 extraction uses the platform's nominal rules, and the slow and fast parasitics scale its capacitance by 1.12 and
 0.88, as the sign-off does. In the constraints every port delay counts from the mean clock arrival at the level's
 registers, so the written constraints refer each delay to the clock pin of the register whose arrival is nearest
-that mean. The views of run r12 are built from layouts that pass every sign-off check but the top's die area.
+that mean. The views of run r18 are built from layouts that pass every sign-off check.
 
 Bus plan and slice budgets
 ==========================
@@ -269,7 +269,7 @@ The specification's section Bus plan gives each long bus of the block with its s
 pins and worst slack in flat timing of both routed levels, and its section Slice budgets gives each slice port's
 budget, its derivation from the top's placement and its margin in each of the four placed contexts. ``make
 bus-plan``, ``make slice-budgets`` and ``make pin-table`` renew these tables from the layouts and flat timing of a
-build, named by ``RUN``. No bus passes through a slice, so the slices have no feedthrough pins.
+build, named by ``RUN``. The texture bus alone crosses the slices, on TopMetal2 over them, so the slices have no feedthrough pins.
 
 Known limitations and open items
 ================================
@@ -279,13 +279,12 @@ Known limitations and open items
    :widths: 26 74
 
    * - Item
-     - State in run r12
-   * - die area
-     - 7.290 mm2 against the 7 mm2 cap, the best of three attempts (runs r09 to r11). The four slices take
-       5.86 mm2, half of it SRAMs with their halos, and the top's strips are as high as the wires that cross the
-       north strip and the collectors' bit columns in the south strip need.
+     - State in run r18
    * - top utilization
-     - 57.6% against 64%. The north strip is sized by the wires that cross it, not by its cells.
+     - 54.2% against 64%. The north strip is as high as the wires that cross it need, the centre column as wide as
+       the wires along it need, and the edge columns hold the texture stations over the slices' height.
+   * - TopMetal2 density
+     - the block draws no TopMetal2 fill; the chip's fill must bring TopMetal2 to the kit's density (see Pins).
    * - SRAM test
      - the memories' built-in test pins are tied off, so the chip has no test access to them.
    * - not run

@@ -506,8 +506,9 @@ The result outputs also have a hold budget: the slice holds them 0.2 ns past the
 collector's input register stands right at those pins and the top's side adds almost nothing for hold (it fell
 0.124 ns short of a zero budget in the routed top of run r12). Every other port has a hold budget of zero.
 
-In run r12 every port of the four slices is within its budget in all four contexts, with the worst setup margin
-+0.379 ns (``op_tile`` at ``u_slice0``) and the worst hold margin +0.069 ns (``op_ready`` at ``u_slice3``). The
+In run r18 every port of the four slices is within its budget in all four contexts of the new top, with the worst
+setup margin +0.469 ns (``stat_clear`` at ``u_slice0``) and the worst hold margin +0.008 ns (``stat_held[6]`` at
+``u_slice0``). The
 slice was synthesized and laid out against these budgets and passed its global route with every gcell edge keeping
 free tracks.
 
@@ -928,34 +929,35 @@ those south of it. In ``func`` the scan ports have a 4.0 ns budget on ``clk`` (c
    * - 0
      - ``clk``
      - the top's flops within the columns of slice 0, with ``u_slice0`` (``scan_in`` to ``scan_out``) in the middle
-     - 4,370 (1,181 in the top)
+     - 4,092 (903 in the top)
    * - 1
      - ``clk``
      - the same for slice 1
-     - 4,226 (1,037 in the top)
+     - 4,152 (963 in the top)
    * - 2
      - ``clk``
      - the same for slice 2
-     - 4,224 (1,035 in the top)
+     - 4,142 (953 in the top)
    * - 3
      - ``clk``
      - the same for slice 3
-     - 4,364 (1,175 in the top)
+     - 4,102 (913 in the top)
    * - 4
      - ``clk``
-     - the rest of the top's ``clk`` flops (queue, distributor, centre of the merge, texture, counters)
-     - 568
+     - the rest of the top's ``clk`` flops (queue, distributor, centre of the merge, texture, counters), stitched
+       west edge column first, then the centre, then the east edge column
+     - 740
    * - 5
      - ``hclk``
      - all ``hclk`` flops
      - 307
 
 Each slice has one chain of 3,189 flops. The lengths were measured by ``make scan-shift`` on the routed netlists of
-run r12, which traces every chain through the netlist, shifts a pattern through it and finds the measured length
-equal to the netlist's count on each chain. All 18,059 scan flops of the block lie on a chain. The chains are
+run r18, which traces every chain through the netlist, shifts a pattern through it and finds the measured length
+equal to the netlist's count on each chain. All 17,535 scan flops of the block lie on a chain. The chains are
 stitched by location, so the split of the top's flops between chains 0 to 4 follows the top floorplan.
 
-The longest chain sets the shift time. At 4,370 flops and 40 ns per shift cycle a load takes 174.8 us.
+The longest chain sets the shift time. At 4,152 flops and 40 ns per shift cycle a load takes 166.1 us.
 
 ``scan_mode`` is static for the whole test and is held at 1 by case analysis in ``shift``. ``scan_en`` changes
 between shift and capture, so it is timed at its port like a data input, with the budget of the other ports in
@@ -979,7 +981,7 @@ Utilization is the standard-cell area of the netlist that placement starts with 
 buffering, clock tree and repair) over the core area left by the macros and their keep-outs. The targets are 62% in
 the slices and 64% at the top. The floorplan scripts derive the outline from the synthesized cell area at each run,
 so the outline is re-derived whenever the netlist or the layout changes. The slice's figures below are those of run
-r12 and the top's those of run r14. Rows are 3.78 um high and sites 0.48 um wide. The slice's core keeps a margin of
+r12 and the top's those of run r18. Rows are 3.78 um high and sites 0.48 um wide. The slice's core keeps a margin of
 4.80 um east and west and 3.78 um north and south, and the top's margins are derived in section Top outline.
 
 Slice outline
@@ -1118,7 +1120,7 @@ the bus's edge registers: 24 um wide at the west edge, where each bit has its re
 drives the wire across, its input buffer and its hold delays, and 17.28 um, one scan flop, at the east edge, where
 each bit has its register and its output buffer. Each bit has a TopMetal2 pin on both edges at the same height. The
 heights are TopMetal2 tracks that keep more than the spacing rule from the straps, at most one in each 7.20 um
-routing cell of the global router, nearest the cell's middle, spread evenly over the band, 145 of the 152 such
+routing cell of the global router, nearest the cell's middle, spread evenly over the band, 145 of the 169 such
 tracks. A bit's driver and east register stand in the row of its track and its west register in the next free
 row, so the wire between them runs straight along its track over both slice pairs and the centre column, on
 TopMetal2, which the slices leave free. The wire is kept from repair, and the global route stage replaces its guides
@@ -1167,7 +1169,7 @@ follows.
    :widths: 60 40
 
    * - Quantity
-     - Value, run r14
+     - Value, run r18
    * - centre column, a 15 um lane, 219.77 um of macro, a 5 um halo, 40 um of logic, a 15 um lane and a site
      - 295.20 um wide
    * - core width, west edge column (24 um), east edge column (17.28 um), a site beside each, 4 slices of 858.72 um
@@ -1206,18 +1208,18 @@ whole row there, and the north margin keeps the top row's rail off the die edge.
 slices' west and east edges, where the slices keep their own cells 4.8 um inside. The row that touches a slice's
 south or north edge is cut: its rail there lies beyond the end of every TopMetal1 strap, and in run r15 those rails
 took no via and the cells on them dropped. The slice abstract obstructs Metal1 only over its core, so the top's
-rails can run beside it. Rows stop 5 um short of the queue macros, whose
-pins need the room.
+rails can run beside it. Rows stop 5 um short of the queue macros, whose pins need the room.
 
 The die meets the 7 mm2 cap. Against run r12 (7.290 mm2) the four slices (5.856 mm2) and the queue macros
-(0.301 mm2) are unchanged, the free rows are about as large (0.750 mm2 against 0.750 mm2), and the rest of the top
-fell from 0.383 to 0.085 mm2: the north strip's 12 rows of wires alone, the two 10 um channels with their halos,
-the column's 15 um halos beside the macros and slice 2, the slices' 5 um halos and the wider margins are gone, and
-the edge columns came in. The south strip lost 5 rows with collectors of 10 entries (section Flow control and
-credits). The runs record gives the account item by item.
+(0.301 mm2) are unchanged, the free rows fell from 0.750 to 0.724 mm2, and the rest of the top from 0.383 to 0.111
+mm2: the north strip's 12 rows of wires alone, the two 10 um channels with their halos, the column's 15 um halos
+beside the macros and slice 2, the slices' 5 um halos and the wider margins are gone, the edge columns came in, and
+the rows that touch the slices (0.026 mm2) are cut. The south strip lost 4 rows with collectors of 10 entries
+(section Flow control and credits). The record of run r14 gives the account item by item.
 
-The top's utilization is 52.3% against 64%, and the design does not meet that target. The cells would fill
-612,800 um2 of rows at 64%. The north strip is as high as its wires need (13 rows, where its cells need 9), the
+The top's utilization is 54.2% (392,212 um2 of cells over 723,826 um2 of free rows, run r18) against 64%, and the
+design does not meet that target. The cells would fill 612,800 um2 of rows at 64%. The north strip is as high as
+its wires need (12 rows, where its cells and the cut row need 10), the
 column's logic band as wide as the wires up the column and the capture flops need, and the edge columns hold the
 texture stations beside their pins over the band's height. Cutting rows out of these places would raise the figure
 without freeing any area, so they are kept. The floorplan check reports the miss as open, and the design review
@@ -1361,7 +1363,7 @@ that crosses it. Each stack to a strap has a TopMetal1 pad 1.9 um wide, which mu
 TopMetal1; a stripe 0.5 um from the slice lost its stacks in run r15.
 TopMetal2 straps run west to east across the whole die, from the west edge to the east edge, 4 um wide, with VDD
 and VSS 6 um apart and a pair every 60 um, starting with VSS 21.22 um above the core's south edge. That offset puts
-the 46 um between two pairs on the TopMetal2 track grid, so that nine tracks of each 60 um keep more than the
+the 46 um between two pairs on the TopMetal2 track grid, so that ten tracks of each 60 um keep more than the
 spacing rule from the straps, as the router counts them, for the texture wires (section Top outline). Vias join the TopMetal2 straps to the top's TopMetal1 straps, to the edge columns'
 Metal4 pairs and to the TopMetal1 straps of each slice wherever they cross. The queue macros lie on
 their side, so their Metal4 power pins run west to east. They are crossed by TopMetal1 stripes 2 um wide, with VDD
@@ -1369,7 +1371,10 @@ and VSS 2 um apart and a pair every 32 um, which leaves most of TopMetal1 over t
 column, and the stripes are joined to the TopMetal2 straps.
 
 The top's power pins are the ends of its TopMetal2 straps. Each strap carries a pin of its net, 2 um by 4 um on
-TopMetal2, at its west end and at its east end. TopMetal2 lines wider than
+TopMetal2, at its west end and at its east end, 62 pins a net. The grid generator stops a strap short of the die
+edge where a texture pin stands 4 um beside its end, so the top's grid script draws such straps on to the edge and
+adds their pins, and fails unless every strap has both; in run r17, 19 VSS straps without pins took the top's drop
+on VSS to 1.18%. TopMetal2 lines wider than
 5 um must keep 5 um to any line that runs beside them for more than 50 um (the kit's rule TM2.bR). The straps are 4
 um wide, so the rule does not arise, and the two straps of a pair stand 6 um apart in any case. ``make tm2-spacing``
 measures the rule on the final layout.
@@ -1448,7 +1453,7 @@ Bus plan
 
 All span, coverage and texture signals are registered at the edge of the block. The top's buses run in the strips
 and the centre column on Metal2 to Metal5, with some TopMetal1 and TopMetal2, because the slices block Metal1 to
-TopMetal1. No bus crosses a slice, so the slices have no feedthrough pins. Every station is a register of the
+TopMetal1. The texture bus alone crosses the slices, on TopMetal2 over them, so the slices have no feedthrough pins. Every station is a register of the
 latency table. The collector's input register is the one station added, for the slice's ``res_valid`` budget, and
 it brings the cover latency to 12 cycles. Repeaters are placed by the repair steps after placement, after the clock
 tree and on the global route.
@@ -1493,8 +1498,10 @@ tree and on the global route.
      - none
    * - texture
      - 145
-     - west register (edge 1) fixed beside the west pins, east register (edge 2) fixed beside the east pins
-     - west and east edges in the north strip, bit i at the same height on both
+     - west register (edge 1) in the west edge column, a ``sg13g2_buf_8`` beside it that drives the wire, one
+       TopMetal2 track across both slice pairs and the column, east register (edge 2) in the east edge column; no
+       repeater, since the 3.7 mm TopMetal2 wire has about 27 Ohm and 0.5 pF
+     - west and east edges on TopMetal2 over the slices' height, bit i at the same height on both
    * - AHB
      - 59 + 1 in, 34 out
      - pins to the bus slave in the column, read data back to the pins
@@ -1507,24 +1514,15 @@ the nets passed, and its longest run is the distance from driver to load along x
 flat timing of both routed levels (``make flat-timing``: the top's and the slice's routed netlists linked, each
 slice's parasitics read by instance, propagated clocks), setup and hold at the slow and at the fast corner. Flat
 timing times ``scan_en`` last, with its case analysis lifted and both clocks at 40 ns, as in ``shift``, and with
-the 10 ns budget of the other scan ports counted from the clocks' source edges. That is stricter than the budget of
-``shift``, which counts from the mean clock arrival, by the latency of the clock tree.
+the 0 to 10 ns budget of the scan ports counted from the mean arrival of ``clk`` at the registers, as ``shift``
+counts it.
 
 .. include:: generated/bus_plan.rst
 
-In run r12 the worst setup slack of a bus is that of the run from the queue to feeder 0 (+0.92 ns), and the texture
-run, about 3.7 mm of wire in one 8 ns cycle, keeps +1.64 ns. The worst hold slacks of the functional buses are those
-of the coverage output (+0.12 ns) and the queue to feeder 1 (+0.13 ns) at the fast corner. The run from the
-distributor to the far feeders starts from registers and decoded flags, so little logic stands before it. The
-merge's take signal starts from the collector heads and the skid register, never from ``cov_ready``. No functional
-bus calls for a station, so none adds a cycle to the cover latency. Flat timing of run r12 meets everywhere, with
-+0.173 ns of setup at the slow corner and +0.086 ns of hold at the fast corner.
-
-In run r12 the ``scan_en`` row misses hold by 2.49 ns at the slow corner and 1.02 ns at the fast corner. Most of
-that is the clock tree's latency, which the source edges leave out. Against its budget in ``shift`` the routed top
-without a delay chain missed by about 0.02 ns at both corners, at a reset synchroniser flop whose scan enable the
-port drove without a buffer, and the chain at the root of the tree closes that miss (section Modes, scan and clock
-gating).
+The figures of each run are in the table above and the run's record. No functional bus calls for a station, so none
+adds a cycle to the cover latency. The run from the distributor to the far feeders starts from registers and decoded
+flags, so little logic stands before it, and the merge's take signal starts from the collector heads and the skid
+register, never from ``cov_ready``.
 
 Model checking
 ==============

@@ -179,3 +179,48 @@ slice handshakes (the budgets missed in run r07) and both levels hold their regi
      - as run r12
      - 0 (router), 0 (DRC deck)
      - die 1.464 mm2 / 7.290 mm2
+   * - r14
+     - top
+     - top floorplan from its track budget, placement to routing (six candidates at global route, one routed)
+     - +0.049 (routed repair, flow)
+     - 0
+     - +0.085 (flow)
+     - 1,583 tracks over, 1.1% of the die above 100%
+     - 0 (router)
+     - die 3773.3 x 1853.0 um, 6.992 mm2
+   * - r15
+     - slice / top
+     - GDS, views, whole sign-off (slice FAIL: crossings; top FAIL: ir, slack, electrical)
+     - +0.252 / -0.032
+     - 0 / -0.063
+     - +0.076 / +0.069
+     - as run r14
+     - 0 (router), 0 (DRC deck)
+     - die 1.464 mm2 / 6.992 mm2
+   * - r16
+     - slice / top
+     - GDS, views, whole sign-off (slice PASS; top FAIL: antenna, ir)
+     - +0.252 / +0.173
+     - 0
+     - +0.076 / +0.088
+     - 75 tracks over, 0.1% of the die above 100% (top)
+     - 0 (router), 0 (DRC deck)
+     - die 1.464 mm2 / 6.992 mm2
+   * - r17
+     - slice / top
+     - GDS, views, sign-off stopped after the top's drop check (slice PASS; top FAIL: ir, VSS 1.18%)
+     - +0.252 / see record
+     - 0
+     - +0.076 / see record
+     - as run r16
+     - 0 (router)
+     - die 1.464 mm2 / 6.992 mm2
+   * - r18
+     - slice / top
+     - GDS, views, whole sign-off (PASS at both levels)
+     - +0.252 / +0.396
+     - 0
+     - +0.076 / +0.090
+     - 226 tracks over, 0.3% of the die above 100% (top)
+     - 0 (router), 0 (DRC deck)
+     - die 858.7 x 1704.8 um, 1.464 mm2 / 3773.3 x 1853.0 um, 6.992 mm2

@@ -42,7 +42,7 @@ set texture_driver sg13g2_buf_8
 set strap_width 4.0
 set strap_spacing 6.0
 set strap_pitch 60.0
-# The offset puts the span between two pairs on the TopMetal2 track grid, with nine tracks clear of the straps.
+# The offset puts the span between two pairs on the TopMetal2 track grid, with ten tracks clear of the straps.
 set strap_offset 21.22
 set edge_stripe_width 1.0
 set edge_stripe_spacing 1.0
