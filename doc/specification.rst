@@ -1325,17 +1325,16 @@ Each bus takes its layer and route from the table as follows:
      - up and down the centre column in its lanes, on TopMetal1 over the macros
    * - scan, clock and reset
      - every layer of the region
-     - into the edge columns from both strips, and across the slices on TopMetal2 where a chain steps between the
-       column and an edge column
+     - into the edge columns from both strips, and across the slices on TopMetal2 where the top's own chain steps
+       between the column and an edge column, once over each slice pair
 
-The tightest cuts are those over the slices. Over each slice 145 texture wires cross, with 87 scan steps over
-``u_slice0`` and ``u_slice1`` and 105 over ``u_slice2`` and ``u_slice3``, on 286 free TopMetal2 tracks (81% and
-87%). The texture bus takes 145 of the 172 routing cells that hold a free track, so the scan steps share the rest
-of the cells and the second track of some. In the north strip the cuts beside the column carry 124 and 121 nets
-on 148 tracks (84% and 82%), above the half of the strip's tracks that its height gives to wires crossing it.
-Beside the low word's macro the column carries 197 nets on 260 tracks (76%), where the span queue's buses and the
-counters' paths run side by side. The south strip stays at or below 45%, most of it the slices' counters, and
-the edge columns at or below 25%.
+In run r18 the tightest cuts are beside the centre column. In the north strip the cut beside ``u_slice2`` carries
+111 nets on 136 tracks (82%) and the one beside ``u_slice1`` 88 on 135 (65%), above the 55% of the strip's tracks
+that its height gives to wires crossing it; the strip routed with no violation. Beside the low word's macro the
+column carries 195 nets on 247 tracks (79%), where the span queue's buses and the counters' paths run side by side.
+Over each slice 146 nets cross on 286 free TopMetal2 tracks (51%), the 145 texture wires and one scan step, since
+the top's own chain crosses each slice pair once (section Modes, scan and clock gating). The south strip stays at
+or below 41%, most of it the slices' counters, and the edge columns at or below 10%.
 
 .. include:: generated/top_track_budget.rst
 
