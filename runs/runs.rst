@@ -224,3 +224,12 @@ slice handshakes (the budgets missed in run r07) and both levels hold their regi
      - 226 tracks over, 0.3% of the die above 100% (top)
      - 0 (router), 0 (DRC deck)
      - die 858.7 x 1704.8 um, 1.464 mm2 / 3773.3 x 1853.0 um, 6.992 mm2
+   * - r19
+     - slice / top
+     - release 1.1: make signoff from a clean checkout of 7b6cf4d and signoff run --release (PASS at both levels)
+     - +0.252 / +0.396
+     - 0
+     - +0.076 / +0.090
+     - as run r18
+     - 0 (router), 0 (DRC deck)
+     - die 1.464 mm2 / 6.992 mm2

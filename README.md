@@ -8,11 +8,12 @@ SRAMs in all. The specification is in [doc/specification.rst](doc/specification.
 [doc/interface.rst](doc/interface.rst), the hand-off in [doc/integration.rst](doc/integration.rst) and the design
 review in [doc/design_review.rst](doc/design_review.rst).
 
-![Routed top level, run r18](runs/img/wcb_top_route.png)
+![Routed top level, run r18 (run r19 rebuilt it unchanged)](runs/img/wcb_top_route.png)
 
-State: both levels signed off. Run r18, on the main build of commit 3fc1c15, gives SIGNOFF PASS for the slice and
-for the top, whose die is now 6.992 mm2 against the 7 mm2 cap, and the project's own checks pass but for the top's
-starting utilization, 54.2% against 64%, which stays listed in `signoff/pending`. The top was laid out again from a
+State: release 1.1. `make signoff` from a clean checkout of commit 7b6cf4d (run r19) gives SIGNOFF PASS for the
+slice and for the top, and `signoff run --release` passes at both levels; the top's die is 6.992 mm2 against the
+7 mm2 cap. The project's own checks pass but for the top's starting utilization, 54.2% against 64%, which stays
+listed in `signoff/pending`. The commits after 7b6cf4d change only documents and the reason text of that row. The top was laid out again from a
 track budget of its own (run r14): the texture bus runs over the slices on TopMetal2 between registers in columns of
 rows at the die's west and east edges, the slices abut in pairs, the north strip holds only its own cells and wires,
 and the collectors hold 10 entries, the measured credit loop. The RTL changed after the freeze declared at commit
@@ -22,8 +23,9 @@ needs and collectors of 10 entries (the die area).
 
 ## Targets and results
 
-Figures are from run r18 on the main build of commit 3fc1c15; the runs table is in [runs/runs.rst](runs/runs.rst)
-and the record in [runs/r18-top-signoff.rst](runs/r18-top-signoff.rst). Slack is sign-off's, at the slow corner
+Figures are from run r19, `make signoff` on a clean checkout of commit 7b6cf4d, which reproduced run r18 (commit
+3fc1c15) to the last digit; the runs table is in [runs/runs.rst](runs/runs.rst) and the records in
+[runs/r19-release.rst](runs/r19-release.rst) and [runs/r18-top-signoff.rst](runs/r18-top-signoff.rst). Slack is sign-off's, at the slow corner
 (1.08 V, 125 C) for setup and the fast corner for hold, on its own extraction with 5% derates.
 
 | Target | Specification | Measured | State |
@@ -65,7 +67,7 @@ Closed in this state of the design:
 - The testbench: twelve runs pass at both levels, with 100% line and branch coverage and no exclusion.
 - The flow at both levels through clock trees, routing, a repair stage on the routed layout (`make eco`), fill,
   GDS and the hand-off views (`make views gds`), each view stating its run and commit.
-- Both levels, signed off by `signoff run` (SIGNOFF PASS), the top within the 7 mm2 cap.
+- Both levels, signed off by `signoff run` (SIGNOFF PASS, and PASS under `--release`), the top within the 7 mm2 cap.
 - `scan_en` is timed at its port in `shift` against the scan ports' budget, and a delay chain at the root of the
   top's tree meets its hold; the integration notes state that budget.
 - The project's own checks on the routed data: scan shift through every chain, the four-state netlist run, flat
