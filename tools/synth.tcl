@@ -5,6 +5,7 @@ set units 0
 set boxes {}
 set includes {}
 set sources {}
+set constraints {}
 set words [lrange $argv 1 end]
 while {[llength $words]} {
   set words [lassign $words word]
@@ -13,12 +14,13 @@ while {[llength $words]} {
     -blackbox {set words [lassign $words box]; lappend boxes $box}
     -include {set words [lassign $words folder]; lappend includes $folder}
     -out {set words [lassign $words out]}
+    -sdc {set words [lassign $words constraints]}
     -units {set units 1}
     default {lappend sources $word}
   }
 }
 if {$level eq "" || ![llength $sources]} {
-  error "usage: gatesyn tools/synth.tcl LEVEL \[-threads N\] \[-out FOLDER\] \[-units\] \[-blackbox MODULE\]... \[-include FOLDER\]... FILE..."
+  error "usage: gatesyn tools/synth.tcl LEVEL \[-threads N\] \[-out FOLDER\] \[-sdc FILE\] \[-units\] \[-blackbox MODULE\]... \[-include FOLDER\]... FILE..."
 }
 
 file mkdir $out
@@ -66,7 +68,10 @@ foreach folder $includes {
 }
 read_rtl -top $level {*}$sources
 
-read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
+if {$constraints eq ""} {
+  set constraints constraints/$level/func.sdc
+}
+read_sdc -read_dir /opt/signoff $constraints
 
 file delete -force $out/stages
 synthesize -effort high -stages $out/stages
