@@ -13,7 +13,9 @@ include mk/gatesim.mk
 include mk/physical.mk
 include mk/views.mk
 include mk/proofs.mk
+include mk/eco1.mk
 -include model/model.mk
+include mk/pictures.mk
 
 # rtl and bench checks of the sign-off command, each in its own folder
 bench:
@@ -85,3 +87,12 @@ signoff:
 	$(SIGNOFF) run signoff/wcb_top.toml || status=1; \
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) GATE_STAGE=final || status=1; \
 	exit $$status
+
+# drc with the kit's extra rules, which a release of this size leaves out, on a copy of a configuration
+EXTRA_DRC := build/extra_rules
+
+extra-drc-%: signoff/%.toml
+	@mkdir -p $(EXTRA_DRC)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $< > $(EXTRA_DRC)/$*.toml
+	grep -q '^extra_rules = true$$' $(EXTRA_DRC)/$*.toml
+	$(SIGNOFF) run $(EXTRA_DRC)/$*.toml --only drc --out $(EXTRA_DRC)/$*

@@ -1,0 +1,117 @@
+# ECO 1 on the routed top of release 1.1
+ECO1 := $(BUILD)/eco1
+ECO1_LEVEL := wcb_top_eco1
+ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
+ECO1_DESIGN := $(ECO1)/design.json
+RTL_wcb_top_eco1 = $(call design_list,$(ECO1_DESIGN),files)
+
+.PHONY: eco1-sources eco1-synth eco1-layout eco1-layout-final eco1-equivalence
+
+# patched copy of the sources
+eco1-sources: $(ECO1_DESIGN)
+
+$(ECO1)/sources.stamp: FORCE
+	@mkdir -p $(ECO1)
+	@python3 scripts/content_stamp.py $@ scripts/eco_sources.py design.json $(ECO1_PATCHES) \
+	  $(shell find rtl tb model tests/cases -type f -not -path '*/__pycache__/*' | sort)
+
+$(ECO1_DESIGN): $(ECO1)/sources.stamp
+	python3 scripts/eco_sources.py --design design.json --out $(ECO1) $(ECO1_PATCHES)
+
+# synthesis of the patched rtl, the reference of the ECO's equivalence
+eco1-synth: $(BUILD)/$(ECO1_LEVEL)/synth.v
+
+$(BUILD)/$(ECO1_LEVEL)/synth.stamp: $(ECO1_DESIGN) FORCE
+	@python3 scripts/content_stamp.py $@ tools/synth.tcl constraints/wcb_top/func.sdc $(ECO1_DESIGN) $(RTL_wcb_top_eco1)
+
+$(BUILD)/$(ECO1_LEVEL)/synth.v: $(BUILD)/$(ECO1_LEVEL)/synth.stamp
+	@rm -f $@
+	$(SYNTH) tools/synth.tcl wcb_top -out $(BUILD)/$(ECO1_LEVEL) -threads $(THREADS) $(addprefix -blackbox ,$(BLACKBOXES_wcb_top)) \
+	  $(RTL_wcb_top_eco1) > $(BUILD)/$(ECO1_LEVEL)/synth.log 2>&1 || { tail -20 $(BUILD)/$(ECO1_LEVEL)/synth.log; exit 1; }
+	@cat $(BUILD)/$(ECO1_LEVEL)/synth.stat
+
+# the logic that the ECO adds, synthesized on its own with ports for the nets that it meets
+ECO1_PATCH_SOURCES := rtl/wcb_pkg.sv rtl/wcb_clock_gate.sv eco/eco1/wcb_eco1_snapshot_bits.sv eco/eco1/wcb_eco1_patch.sv
+ECO1_PATCH := $(BUILD)/$(ECO1_LEVEL)/patch
+
+$(ECO1_PATCH)/synth.stamp: FORCE
+	@mkdir -p $(ECO1_PATCH)
+	@python3 scripts/content_stamp.py $@ tools/synth.tcl eco/eco1/patch.sdc $(ECO1_PATCH_SOURCES)
+
+$(ECO1_PATCH)/synth.v: $(ECO1_PATCH)/synth.stamp
+	@rm -f $@
+	$(SYNTH) tools/synth.tcl wcb_eco1_patch -out $(ECO1_PATCH) -sdc eco/eco1/patch.sdc -threads $(THREADS) \
+	  $(ECO1_PATCH_SOURCES) > $(ECO1_PATCH)/synth.log 2>&1 || { tail -20 $(ECO1_PATCH)/synth.log; exit 1; }
+	@cat $(ECO1_PATCH)/synth.stat
+
+$(ECO1_PATCH)/patch_cells.tcl: $(ECO1_PATCH)/synth.v $(BUILD)/$(ECO1_LEVEL)/synth.v scripts/eco_patch_cells.py
+	python3 scripts/eco_patch_cells.py --patch $< --reference $(BUILD)/$(ECO1_LEVEL)/synth.v --out $@
+
+# the ECO on the routed top of release 1.1 before fill, then fill, parasitics, GDS and views as for any level
+$(BUILD)/$(ECO1_LEVEL)/eco.stamp: $(BUILD)/wcb_top/9_eco.odb $(ECO1_PATCH)/patch_cells.tcl $(SDC_DIR)/wcb_top/func.sdc \
+  $(SDC_DIR)/wcb_top/shift.sdc $(SLICE_ABSTRACT) FORCE
+	@python3 scripts/content_stamp.py $@ $(filter-out FORCE,$^) $(LAYOUT_COMMON) flow/wcb_top/setup.tcl \
+	  flow/$(ECO1_LEVEL)/setup.tcl flow/$(ECO1_LEVEL)/eco.tcl flow/lib/functional_eco.tcl \
+	  $(foreach corner,slow fast,$(BUILD)/wcb_top/9_eco_$(corner).spef)
+$(BUILD)/$(ECO1_LEVEL)/9_eco.odb $(BUILD)/$(ECO1_LEVEL)/9_eco.def $(BUILD)/$(ECO1_LEVEL)/eco_cells.txt &: \
+  $(BUILD)/$(ECO1_LEVEL)/eco.stamp
+	$(call layout_run,$(ECO1_LEVEL),functional_eco,$(SDC_DIR)/wcb_top/func.sdc,$(REPAIR_CORNERS) \
+	  SHIFT_SDC_FILE=$(SDC_DIR)/wcb_top/shift.sdc)
+
+eco1-layout: $(BUILD)/$(ECO1_LEVEL)/9_eco.odb
+
+# fill, parasitics and netlist of the ECO layout, by the finishing stage of every level
+$(BUILD)/$(ECO1_LEVEL)/finish.stamp: $(BUILD)/$(ECO1_LEVEL)/9_eco.odb $(SDC_DIR)/wcb_top/func.sdc $(SLICE_ABSTRACT) FORCE
+	@python3 scripts/content_stamp.py $@ $(filter-out FORCE,$^) $(LAYOUT_COMMON) flow/wcb_top/setup.tcl \
+	  flow/$(ECO1_LEVEL)/setup.tcl flow/lib/finish.tcl
+$(BUILD)/$(ECO1_LEVEL)/final.odb $(BUILD)/$(ECO1_LEVEL)/final.def $(BUILD)/$(ECO1_LEVEL)/final.v $(BUILD)/$(ECO1_LEVEL)/final.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(ECO1_LEVEL)/final_$(corner).spef) &: $(BUILD)/$(ECO1_LEVEL)/finish.stamp
+	$(call layout_run,$(ECO1_LEVEL),finish,$(SDC_DIR)/wcb_top/func.sdc,$(REPAIR_CORNERS))
+
+$(BUILD)/$(ECO1_LEVEL)/final.gds: $(BUILD)/$(ECO1_LEVEL)/final.def scripts/merge_gds.py $(BUILD)/wcb_slice/wcb_slice.lef \
+  $(BUILD)/wcb_slice/final.gds
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$< -rd "lefs=$(TECH_LEF) $(KIT_LEFS) $(BUILD)/wcb_slice/wcb_slice.lef" \
+	  -rd "gds_files=$(BUILD)/wcb_slice/final.gds $(KIT_GDS)" -rd layer_map=$(LAYER_MAP) -rd out_file=$@ \
+	  > $(BUILD)/$(ECO1_LEVEL)/final_gds.log 2>&1 || { tail -20 $(BUILD)/$(ECO1_LEVEL)/final_gds.log; exit 1; }
+
+# hand-off views of the ECO top, under the level's own name, a session for each corner
+ECO1_VIEWS := $(BUILD)/$(ECO1_LEVEL)/views
+
+$(ECO1_VIEWS)/$(ECO1_LEVEL)_%.lib: $(BUILD)/$(ECO1_LEVEL)/final.odb $(BUILD)/$(ECO1_LEVEL)/final_%.spef $(BUILD)/wcb_top/abstract.sdc \
+  flow/lib/views.tcl flow/lib/abstract_lef.tcl
+	@mkdir -p $(@D)
+	cd $(CURDIR) && LEVEL=$(ECO1_LEVEL) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) CORNER=$* SDC_FILE=$(BUILD)/wcb_top/abstract.sdc \
+	  $(PNR_RUN) flow/lib/views.tcl > $(BUILD)/$(ECO1_LEVEL)/views_$*.log 2>&1 || { tail -20 $(BUILD)/$(ECO1_LEVEL)/views_$*.log; exit 1; }
+
+$(ECO1_VIEWS)/$(ECO1_LEVEL).lef: $(ECO1_VIEWS)/$(ECO1_LEVEL)_slow.lib
+
+$(ECO1_VIEWS)/$(ECO1_LEVEL)_%.spef: $(BUILD)/$(ECO1_LEVEL)/final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(foreach view,gds v sdc,$(ECO1_VIEWS)/$(ECO1_LEVEL).$(view)): $(ECO1_VIEWS)/$(ECO1_LEVEL).%: $(BUILD)/$(ECO1_LEVEL)/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_VIEWS)/$(ECO1_LEVEL)_shift.sdc: $(BUILD)/$(ECO1_LEVEL)/final.odb $(SDC_DIR)/wcb_top/shift.sdc scripts/mode_sdc.tcl
+	@mkdir -p $(@D)
+	cd $(CURDIR) && LEVEL=$(ECO1_LEVEL) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) SDC_FILE=$(SDC_DIR)/wcb_top/shift.sdc SDC_OUT=$@ \
+	  $(PNR_RUN) scripts/mode_sdc.tcl > $(BUILD)/$(ECO1_LEVEL)/views_shift.log 2>&1 || { tail -20 $(BUILD)/$(ECO1_LEVEL)/views_shift.log; exit 1; }
+
+views-$(ECO1_LEVEL): $(foreach view,gds lef v sdc,$(ECO1_VIEWS)/$(ECO1_LEVEL).$(view)) $(ECO1_VIEWS)/$(ECO1_LEVEL)_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEWS)/$(ECO1_LEVEL)_$(corner).lib $(ECO1_VIEWS)/$(ECO1_LEVEL)_$(corner).spef)
+	python3 scripts/stamp_views.py --run $(RUN) --commit $(VIEW_COMMIT) $(wildcard $(ECO1_VIEWS)/$(ECO1_LEVEL)*)
+
+eco1-layout-final: views-$(ECO1_LEVEL) $(BUILD)/$(ECO1_LEVEL)/final.gds
+
+# equivalence of the ECO's routed netlist with the patched rtl
+eco1-equivalence: $(BUILD)/$(ECO1_LEVEL)/eqcheck_final.log
+
+$(BUILD)/$(ECO1_LEVEL)/eqcheck_final.stamp: $(BUILD)/$(ECO1_LEVEL)/final.v $(BUILD)/$(ECO1_LEVEL)/synth.v FORCE
+	@python3 scripts/content_stamp.py $@ tools/eqcheck.py $(BUILD)/$(ECO1_LEVEL)/final.v $(ECO1_DESIGN) $(RTL_wcb_top_eco1)
+
+$(BUILD)/$(ECO1_LEVEL)/eqcheck_final.log: $(BUILD)/$(ECO1_LEVEL)/eqcheck_final.stamp
+	$(EQCHECK_RUN) --top wcb_top --netlist $(BUILD)/$(ECO1_LEVEL)/final.v --stages $(BUILD)/$(ECO1_LEVEL)/stages \
+	  --work $(BUILD)/$(ECO1_LEVEL)/eqcheck_final --log $@ $(addprefix --clock ,$(CLOCKS_wcb_top)) \
+	  $(addprefix --blackbox ,$(BLACKBOXES_wcb_top)) $(addprefix --tie-box-pin ,$(TIED_BOX_PINS_wcb_top)) \
+	  --constant scan_en=0 --constant scan_mode=0 --drop scan_out $(RTL_wcb_top_eco1)
