@@ -56,6 +56,55 @@ def tie_box_pins(text, boxes, pins):
     return text, count
 
 
+def instances(text):
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
+    for match in pattern.finditer(text):
+        pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", match.group(3)))
+        yield match, match.group(1), match.group(2).lstrip("\\"), pins
+
+
+def merge_cloned_gates(text, pairs):
+    # The checker pairs a copied clock gate with the rtl's one gate only when registers are paired by name, which
+    # a routed netlist does not allow. A copy whose clock, enable and test enable come from the same nets as its
+    # original's, through buffers alone, gives the same gated clock, so it is compared as a buffer of that clock.
+    drivers = {}
+    found = {}
+    for match, cell, name, pins in instances(text):
+        if re.match(r"sg13g2_(buf|dlygate)", cell) and "A" in pins:
+            drivers[pins.get("X")] = pins["A"]
+        found[name] = (match, cell, pins)
+
+    def root(net):
+        seen = set()
+        while net in drivers and net not in seen:
+            seen.add(net)
+            net = drivers[net]
+        return net
+
+    for clone, original in pairs:
+        for name in (clone, original):
+            if name not in found:
+                fail(f"clock gate {name} not found in the netlist")
+        clone_pins = found[clone][2]
+        original_pins = found[original][2]
+        for pin in ("CLK", "GATE", "SCE"):
+            if root(clone_pins.get(pin)) != root(original_pins.get(pin)):
+                fail(f"clock gate {clone} takes {pin} from {clone_pins.get(pin)}, which no buffer chain joins to "
+                     f"{original_pins.get(pin)} of {original}")
+        match = found[clone][0]
+        buffer = f"sg13g2_buf_1 \\{clone}_copy  (.A({original_pins['GCLK']}), .X({clone_pins['GCLK']}));"
+        text = text[:match.start()] + "\n " + buffer + text[match.end():]
+        print(f"cloned clock gate {clone}: clock, enable and test enable join those of {original} through buffers; "
+              f"compared as a buffer of its gated clock")
+        found = {}
+        drivers = {}
+        for match, cell, name, pins in instances(text):
+            if re.match(r"sg13g2_(buf|dlygate)", cell) and "A" in pins:
+                drivers[pins.get("X")] = pins["A"]
+            found[name] = (match, cell, pins)
+    return text
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -78,6 +127,7 @@ def main():
     parser.add_argument("--checker", default="eqcheck")
     parser.add_argument("--budget", default="1800")
     parser.add_argument("--no-control-rule", action="store_true")
+    parser.add_argument("--cloned-gate", action="append", default=[], metavar="CLONE=ORIGINAL")
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
 
@@ -131,6 +181,8 @@ def main():
             fail(f"tied {tied} box pins in the netlist but {reference_tied} in the reference")
         with open(reference_path, "w") as target:
             target.write(reference_text)
+    if args.cloned_gate:
+        text = merge_cloned_gates(text, [pair.split("=", 1) for pair in args.cloned_gate])
     with open(os.path.join(inputs, "net.v"), "w") as target:
         target.write(text)
     hints = []
