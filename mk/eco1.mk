@@ -105,6 +105,8 @@ views-$(ECO1_LEVEL): $(foreach view,gds lef v sdc,$(ECO1_VIEWS)/$(ECO1_LEVEL).$(
 eco1-layout-final: views-$(ECO1_LEVEL) $(BUILD)/$(ECO1_LEVEL)/final.gds
 
 # equivalence of the ECO's routed netlist with the patched rtl
+ECO1_CLONED_GATES := --cloned-gate u_snapshot_cdc.u_hold_gate_eco1.u_cell=u_snapshot_cdc.u_hold_gate.u_cell \
+  --cloned-gate u_snapshot_cdc.u_capture_gate_eco1.u_cell=u_snapshot_cdc.u_capture_gate.u_cell
 eco1-equivalence: $(BUILD)/$(ECO1_LEVEL)/eqcheck_final.log
 
 $(BUILD)/$(ECO1_LEVEL)/eqcheck_final.stamp: $(BUILD)/$(ECO1_LEVEL)/final.v $(BUILD)/$(ECO1_LEVEL)/synth.v FORCE
@@ -112,6 +114,6 @@ $(BUILD)/$(ECO1_LEVEL)/eqcheck_final.stamp: $(BUILD)/$(ECO1_LEVEL)/final.v $(BUI
 
 $(BUILD)/$(ECO1_LEVEL)/eqcheck_final.log: $(BUILD)/$(ECO1_LEVEL)/eqcheck_final.stamp
 	$(EQCHECK_RUN) --top wcb_top --netlist $(BUILD)/$(ECO1_LEVEL)/final.v --stages $(BUILD)/$(ECO1_LEVEL)/stages \
-	  --work $(BUILD)/$(ECO1_LEVEL)/eqcheck_final --log $@ $(addprefix --clock ,$(CLOCKS_wcb_top)) \
+	  --work $(BUILD)/$(ECO1_LEVEL)/eqcheck_final --log $@ $(ECO1_CLONED_GATES) $(addprefix --clock ,$(CLOCKS_wcb_top)) \
 	  $(addprefix --blackbox ,$(BLACKBOXES_wcb_top)) $(addprefix --tie-box-pin ,$(TIED_BOX_PINS_wcb_top)) \
 	  --constant scan_en=0 --constant scan_mode=0 --drop scan_out $(RTL_wcb_top_eco1)
