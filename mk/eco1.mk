@@ -117,3 +117,30 @@ $(BUILD)/$(ECO1_LEVEL)/eqcheck_final.log: $(BUILD)/$(ECO1_LEVEL)/eqcheck_final.s
 	  --work $(BUILD)/$(ECO1_LEVEL)/eqcheck_final --log $@ $(ECO1_CLONED_GATES) $(addprefix --clock ,$(CLOCKS_wcb_top)) \
 	  $(addprefix --blackbox ,$(BLACKBOXES_wcb_top)) $(addprefix --tie-box-pin ,$(TIED_BOX_PINS_wcb_top)) \
 	  --constant scan_en=0 --constant scan_mode=0 --drop scan_out $(RTL_wcb_top_eco1)
+
+# the project's own checks on the ECO layout: the same targets, given the ECO's netlist, parasitics, layout,
+# sign-off report, rtl and bench
+ECO1_SIGNOFF_REPORT ?= $(SIGNOFF_REPORTS)/$(ECO1_LEVEL)
+ECO1_CHECK_VARS = GATE_STAGE=final GATE_NETLIST_wcb_top=$(BUILD)/$(ECO1_LEVEL)/final.v GATESIM=$(BUILD)/gatesim_eco1 \
+  PHYSICAL=$(BUILD)/physical_eco1 FLAT_NETLIST_wcb_top=$(BUILD)/$(ECO1_LEVEL)/final.v \
+  FLAT_SPEF_wcb_top_slow=$(BUILD)/$(ECO1_LEVEL)/final_slow.spef FLAT_SPEF_wcb_top_fast=$(BUILD)/$(ECO1_LEVEL)/final_fast.spef \
+  GRID_REPORT_wcb_top=$(ECO1_SIGNOFF_REPORT) GRID_DEF_wcb_top=$(BUILD)/$(ECO1_LEVEL)/final.def \
+  TM2_LAYOUT=$(BUILD)/$(ECO1_LEVEL)/final.gds LATENCY_BENCH_DIR=$(ECO1)/tb 'LATENCY_FILES_rtl=$(RTL_wcb_top_eco1)'
+
+.PHONY: eco1-checks eco1-route-check eco1-floorplan
+
+eco1-checks: eco1-route-check eco1-equivalence eco1-floorplan
+	status=0; \
+	$(MAKE) --no-print-directory -k scan-shift-wcb_top gate-x-check-wcb_top latency $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k physical $(ECO1_CHECK_VARS) || status=1; \
+	exit $$status
+
+eco1-route-check: $(BUILD)/$(ECO1_LEVEL)/final.def
+	python3 scripts/route_gate.py --level $(ECO1_LEVEL) --violations $(BUILD)/$(ECO1_LEVEL)/9_eco_drc.rpt \
+	  --timing $(BUILD)/$(ECO1_LEVEL)/timing/final.rpt --pending signoff/pending
+
+# the floorplan and scan targets of the top, held on the ECO's layout before fill
+eco1-floorplan: $(BUILD)/$(ECO1_LEVEL)/9_eco.def $(BUILD)/wcb_top/3_grid.odb $(BUILD)/wcb_slice/wcb_slice.lef
+	python3 scripts/check_floorplan.py --level wcb_top --def $(BUILD)/$(ECO1_LEVEL)/9_eco.def \
+	  --start-def $(BUILD)/wcb_top/3_grid.def --setup flow/wcb_top/setup.tcl --pending signoff/pending \
+	  --lef $(BUILD)/wcb_slice/wcb_slice.lef

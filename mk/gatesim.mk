@@ -75,6 +75,8 @@ gate-x-check-bad: $(GATE_NETLIST_wcb_slice) $(GATE_NETLIST_wcb_top)
 LATENCY_RUNS = rtl netlist
 LATENCY_FILES_rtl = $(RTL_wcb_top)
 LATENCY_FILES_netlist = $(GATE_NETLIST_wcb_slice) $(GATE_NETLIST_wcb_top)
+LATENCY_BENCH_DIR ?= tb
+LATENCY_BENCH = $(LATENCY_BENCH_DIR)/wcb_tb_pkg.sv $(LATENCY_BENCH_DIR)/wcb_tb.sv
 
 .PHONY: latency latency-bad $(addprefix latency-,$(LATENCY_RUNS))
 
@@ -82,7 +84,7 @@ latency: $(addprefix latency-,$(LATENCY_RUNS))
 
 $(addprefix latency-,$(LATENCY_RUNS)): latency-%:
 	@mkdir -p $(GATESIM)/latency
-	@{ $(call gate_sim,wcb_tb,tb,tb/wcb_tb_pkg.sv tb/wcb_tb.sv $(LATENCY_FILES_$*) +test=latency,$(GATESIM)/latency/$*.log) \
+	@{ $(call gate_sim,wcb_tb,$(LATENCY_BENCH_DIR),$(LATENCY_BENCH) $(LATENCY_FILES_$*) +test=latency,$(GATESIM)/latency/$*.log) \
 	  && grep -q '^BENCH PASS' $(GATESIM)/latency/$*.log; } || { tail -20 $(GATESIM)/latency/$*.log; false; }
 	@sed -n 's/^FIGURE \(.*_latency_cycles\) \(.*\)/$* \1 \2/p' $(GATESIM)/latency/$*.log
 

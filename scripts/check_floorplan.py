@@ -368,7 +368,8 @@ class Checker:
         return None
 
     def successors(self, net, seen, inverted=False):
-        # Repair may drive a scan input through a pair of inverters, one of them shared with mission logic.
+        # Repair may drive a scan input through a pair of inverters, one of them shared with mission logic, and
+        # hold repair of a routed layout through delay cells.
         found = []
         for owner, pin in self.layout.nets.get(net, []):
             if owner == "PIN":
@@ -380,8 +381,8 @@ class Checker:
                 found.append((owner, "Q"))
             elif self.masters[master].block and pin == "scan_in" and not inverted:
                 found.append((owner, "scan_out"))
-            elif master.startswith(("sg13g2_buf_", "sg13g2_inv_")) and pin == "A":
-                output = "X" if master.startswith("sg13g2_buf_") else "Y"
+            elif master.startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")) and pin == "A":
+                output = "Y" if master.startswith("sg13g2_inv_") else "X"
                 following = self.pin_of.get((owner, output))
                 if following is not None and following not in seen:
                     seen.add(following)

@@ -710,6 +710,7 @@ if {$shift_hold < 0} {
 }
 
 # the ECO's own account of its cells
+global_connect
 check_placement
 check_antennas -report_file $build/9_eco_antenna.rpt
 drt::check_drc -output_file $build/9_eco_drc.rpt -fixed_pairs off
