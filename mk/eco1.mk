@@ -125,7 +125,7 @@ ECO1_CHECK_VARS = GATE_STAGE=final GATE_NETLIST_wcb_top=$(BUILD)/$(ECO1_LEVEL)/f
   PHYSICAL=$(BUILD)/physical_eco1 FLAT_NETLIST_wcb_top=$(BUILD)/$(ECO1_LEVEL)/final.v \
   FLAT_SPEF_wcb_top_slow=$(BUILD)/$(ECO1_LEVEL)/final_slow.spef FLAT_SPEF_wcb_top_fast=$(BUILD)/$(ECO1_LEVEL)/final_fast.spef \
   GRID_REPORT_wcb_top=$(ECO1_SIGNOFF_REPORT) GRID_DEF_wcb_top=$(BUILD)/$(ECO1_LEVEL)/final.def \
-  TM2_LAYOUT=$(BUILD)/$(ECO1_LEVEL)/final.gds LATENCY_BENCH_DIR=$(ECO1)/tb 'LATENCY_FILES_rtl=$(RTL_wcb_top_eco1)'
+  TM2_LAYOUT=$(BUILD)/$(ECO1_LEVEL)/final.gds BOUNDARY_NAME=eco1-boundary-timing LATENCY_BENCH_DIR=$(ECO1)/tb 'LATENCY_FILES_rtl=$(RTL_wcb_top_eco1)'
 
 .PHONY: eco1-checks eco1-route-check eco1-floorplan
 
@@ -144,3 +144,7 @@ eco1-floorplan: $(BUILD)/$(ECO1_LEVEL)/9_eco.def $(BUILD)/wcb_top/3_grid.odb $(B
 	python3 scripts/check_floorplan.py --level wcb_top --def $(BUILD)/$(ECO1_LEVEL)/9_eco.def \
 	  --start-def $(BUILD)/wcb_top/3_grid.def --setup flow/wcb_top/setup.tcl --pending signoff/pending \
 	  --lef $(BUILD)/wcb_slice/wcb_slice.lef
+
+# the slices' port budgets alone, in the four contexts of the ECO top
+eco1-budgets:
+	$(MAKE) --no-print-directory boundary-timing $(ECO1_CHECK_VARS)

@@ -68,9 +68,11 @@ $(foreach corner,slow fast,$(eval $(call flat_corner,$(corner))))
 flat-timing: $(FLAT_RESULTS)_slow.txt $(FLAT_RESULTS)_fast.txt
 	python3 scripts/flat_timing.py --slow $(FLAT_RESULTS)_slow.txt --fast $(FLAT_RESULTS)_fast.txt --pending $(PENDING)
 
+BOUNDARY_NAME ?= boundary-timing
+
 boundary-timing: $(FLAT_RESULTS)_slow.txt $(FLAT_RESULTS)_fast.txt
 	python3 scripts/boundary_timing.py --slow $(FLAT_RESULTS)_slow.txt --fast $(FLAT_RESULTS)_fast.txt \
-	  --config $(SLICE_CONFIG) --pending $(PENDING)
+	  --config $(SLICE_CONFIG) --pending $(PENDING) --name $(BOUNDARY_NAME)
 
 flat-timing-bad:
 	python3 scripts/flat_timing.py --slow $(PHYSICAL_CASES)/flat_bad_slow.txt --fast $(PHYSICAL_CASES)/flat_bad_fast.txt \

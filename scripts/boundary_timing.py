@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--fast", required=True, help="flat results of the fast corner")
     parser.add_argument("--config", required=True, help="the slice's sign-off configuration")
     parser.add_argument("--pending", help="open items; a listed miss is reported as open")
+    parser.add_argument("--name", default="boundary-timing", help="the check's name, which open items are keyed by")
     parser.add_argument("--show", type=int, default=10, help="worst ports to list")
     parser.add_argument("--expect-failure", action="store_true", help="exit 0 only if some check misses")
     args = parser.parse_args()
@@ -62,7 +63,7 @@ def main():
     except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError, Unreadable) as error:
         print("boundary timing can't be judged: %s" % error)
         return 0 if args.expect_failure else 1
-    verdict = Verdict("boundary-timing", read_pending(args.pending))
+    verdict = Verdict(args.name, read_pending(args.pending))
 
     # both corners list the same ports
     def key(port):

@@ -684,7 +684,7 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global_route"} {
 global_route -start_incremental
 puts "repair: [hold_start_nets] start nets held"
 repair_limits -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_patch_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "NONE"} {

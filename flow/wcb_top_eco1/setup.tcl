@@ -21,3 +21,9 @@ set eco_chains {
 
 set eco_clock_branches {}
 set eco_clock_reserve 0
+
+# setup margin of the repair on the patch
+# A slice's stat_held leaves the top 4.0 ns of the cycle (the slice's output budget), while the comparator and
+# wires on it took 5.4 ns in run r20 and still met timing through the new registers' later clock. Start cells and
+# nets are held during repair, so a margin this large reaches only the new logic and its nets.
+set eco_patch_setup_margin 1.7
