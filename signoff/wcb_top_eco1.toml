@@ -92,3 +92,25 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# frozen figures against the plan's estimate of ECO 1: about 132 scan flops and under 300 cells in all, and
+# besides their own nets the 150 or so release nets that such logic meets
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "nets_rerouted"
+max = 450
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
