@@ -655,3 +655,107 @@ power, bus plan and scan sections and the top's floorplan scripts, recomputed th
      - minor
      - Fixed in the specification, and the table is regenerated from the placement.
      - documentation
+
+ECO 1
+=====
+
+These rows come from a review of ECO 1, which adds the split-pixel peaks of release 1.2 to the routed top of release
+1.1. One reviewer read the requirements, the specification and the interface manual as changed for the ECO, by
+reading only and without running a tool, and the figures of run r20 in the rows are those of the ECO's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 26 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - E1
+     - Slice 0 holds 100 split pixels under a peak of 100, and an op splits 6 more, so ``stat_held`` shows 106 after
+       edge k. A hold register loaded at edge k + 1 from the peak register takes SPLIT_HELD 106 with SPLIT_PEAK 100,
+       because the peak register takes 106 only at that edge. A new high at a clear edge gives the same.
+     - serious
+     - The snapshot takes the comparator's output, max(peak register, ``stat_held``), before the clear select,
+       because ``stat_held`` is combinational from the slice's count register. No flop is added, and a snapshot
+       never reads SPLIT_PEAK below SPLIT_HELD (section Split-pixel peaks).
+     - ``make eco1-bench``, directed run (SPLIT_HELD and SPLIT_PEAK of each slice read in back-to-back transfers
+       through ramps of one op a cycle, spikes of one edge and merges) and registers run (clears that meet a
+       ramp). ``make eco1-bench-bad`` fails the directed run on a copy whose snapshot takes the peak register alone.
+   * - E2
+     - The final database of release 1.1 is filled and has no free site. Each ECO cell would replace filler, which
+       the frozen table counts as removed cells, or push a cell of the release aside.
+     - moderate
+     - The ECO starts from the routed top of release 1.1 before filler placement and places filler again at the end.
+       The frozen table starts from that database and keeps its pins, pin order, outline and the place of every
+       cell.
+     - Sign-off of the ECO configuration (frozen check, goals cells_moved, cells_removed and cells_resized at 0),
+       ``make eco1-floorplan``
+   * - E3
+     - The top's ``clk`` leaves are clustered at fanout 8 with few free sinks. The 44 new hold bits hung on the
+       leaves of ``u_hold_gate`` take them past fanout 8, and new leaf buffers under that gate load the subtree of
+       the release's hold bits and move their clock. The tightest hold margin of the slice ports ends on the
+       ``stat_held`` paths into the hold register (+0.008 ns at ``u_slice0/stat_held[6]``, release 1.1, run r18).
+     - moderate
+     - The new flops get leaf buffers of their own, and the new hold and captured bits get clones of
+       ``u_hold_gate`` and ``u_capture_gate`` with the same enable and test enable, off branches with spare
+       fanout, so the gated subtrees of release 1.1 take no new load. Hold repair may touch the ``stat_held``
+       paths into the hold register. Run r20 keeps +0.025 ns on the tightest ``stat_held`` hold budget and
+       +0.058 ns of flat hold.
+     - Sign-off of the ECO configuration (fanout, slew, setup and hold), ``make eco1-budgets``, flat timing in
+       ``make eco1-checks``, ``make eco1-equivalence`` and ``make eco1-equivalence-bad``
+   * - E4
+     - The ``stat_held`` budget leaves the top 4.0 ns, which the section Slice budgets estimated as a 1.8 mm wire
+       with four repeaters and a register's setup (2.7 ns). The ECO puts the 11-bit comparator, the max select and,
+       for the peak register, the clear select between the pin and the registers. E1 makes the snapshot take the
+       comparator's output in the same cycle, so none of that logic can move behind a register. Run r18 kept at
+       least +0.469 ns on every slice port. In run r20, 12 ``stat_held`` ports miss the budget, the worst by
+       0.437 ns at ``u_slice2/stat_held[0]``, so the ECO's logic took at least 0.906 ns out of a port that had only
+       a wire before.
+     - serious
+     - Open, since the slices' budgets stay as released. A register at the top that takes ``stat_held`` and
+       feeds the comparator and both the held and the peak bits of the snapshot would leave the port a wire, as in
+       release 1.1, and keep SPLIT_PEAK at or above SPLIT_HELD with both taken one edge later. It costs 44 flops
+       and hold repair on the port. Flat timing over both levels meets in run r20 (+0.157 ns setup).
+     - ``make eco1-budgets`` (listed open as eco1-boundary-timing-setup), flat timing in ``make eco1-checks``
+   * - E5
+     - The ECO's sign-off configuration holds it to under 300 added cells. The items of the section ECO 1 come to
+       about 340 cells before any buffer or repair: 132 flops, 88 selects (a max and a clear select for each peak
+       bit), four 11-bit comparators of some 20 cells each, 22 cells that add 44 bits to the read mux, and the two
+       copied gates with a leaf buffer for every 8 flops of each new register (20). Synthesis of the patch alone
+       gives 471 cells, and run r20 added 895.
+     - moderate
+     - Open. The goal stands, because a target is not relaxed, and the miss is listed with the cells by cause
+       (patch, clock cells, buffers of the new nets, repair).
+     - Sign-off of the ECO configuration, goal cells_added (listed open)
+   * - E6
+     - The section ECO 1 says that only new and touched nets are routed, and the goal of 450 rerouted nets counts
+       the nets of under 300 cells and some 150 nets of the release. The new cells bring about 1,000 nets of their
+       own in run r20, and the router also moves wires of the release beside them while it clears its violations,
+       so 1,771 nets are rerouted. Moved wires change the parasitics of release paths, and the frozen table keeps
+       only the pins, the outline and the placement.
+     - minor
+     - Open. The section ECO 1 should say that wires of the release near the new cells can be rerouted. The ECO's
+       sign-off and flat timing time every path of the top again, so no moved wire goes untimed.
+     - Sign-off of the ECO configuration, goal nets_rerouted (listed open), flat timing in ``make eco1-checks``
+   * - E7
+     - The section Modes, scan and clock gating gives chain 4 as 740 flops, chain 5 as 307 and 17,535 scan flops,
+       the figures of run r18, and the section ECO 1 leaves open which of chains 0 to 4 the 88 new ``clk`` flops
+       join. In run r20 they all join chain 4 (828 flops) and the 44 ``hclk`` flops join chain 5 (351), so a load of
+       release 1.2 built from the table shifts 88 and 44 bits too few into those chains.
+     - minor
+     - Open in the text. The chain table should give the lengths of both releases. The longest chain, chain 1 with
+       4,152 flops, and so the shift time are unchanged.
+     - The scan shift simulation of ``make eco1-checks`` measures every chain of the ECO's netlist. The text is not
+       covered.
+   * - E8
+     - The section ECO 1 accepts the ECO only when its routed netlist is proved equal to the patched RTL. The
+       patched RTL widens the hold and captured registers behind ``u_hold_gate`` and ``u_capture_gate``, while the
+       netlist clocks the 88 new bits from two copies of those gates that the RTL does not hold. The equivalence
+       therefore needs each copy merged with its original, a step that the specification does not state.
+     - minor
+     - Open in the text. The equivalence merges a copy with its original only after its clock, enable and test
+       enable are seen to join the original's through buffers, and the section ECO 1 should say so.
+     - ``make eco1-equivalence`` with the two copied gates, ``make eco1-equivalence-bad`` (a copy whose enable is
+       moved to ``scan_mode`` is refused)

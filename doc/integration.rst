@@ -7,7 +7,9 @@ hardened slice ``wcb_slice`` (``u_slice0`` to ``u_slice3`` from west to east) an
 and it runs on ``clk`` at 125 MHz and ``hclk`` at 50 MHz. The figures in these notes are those of run r18, whose
 die is 3773.28 x 1853.04 um (6.992 mm2). Both levels are signed off. The top's starting utilization stays below the
 specification's target, and the open items are listed at the end. The function of every port and register is in
-the interface manual, and the design, its clocks, resets and floorplan are in the specification.
+the interface manual, and the design, its clocks, resets and floorplan are in the specification. Release 1.2 adds
+the split-pixel peak registers as an ECO on the routed top and keeps the cell name and every port and pin (section
+Release 1.2).
 
 Pins
 ====
@@ -121,6 +123,9 @@ shifting through the routed netlists.
    * - 5
      - ``hclk``
      - 307
+
+Release 1.2 adds its 88 new ``clk`` flops to chain 4 (828 flops) and its 44 new ``hclk`` flops to chain 5 (351), with
+no new scan port, so the longest chain and the load time stay as they are (run r20).
 
 To shift, hold ``scan_mode`` and both reset pins at 1, set ``scan_en`` to 1 and run both clocks at 40 ns from one
 source, so that their edges meet in phase at the block's pins. A load of the longest chain takes 4,152 cycles,
@@ -270,6 +275,54 @@ pins and worst slack in flat timing of both routed levels, and its section Slice
 budget, its derivation from the top's placement and its margin in each of the four placed contexts. ``make
 bus-plan``, ``make slice-budgets`` and ``make pin-table`` renew these tables from the layouts and flat timing of a
 build, named by ``RUN``. The texture bus alone crosses the slices, on TopMetal2 over them, so the slices have no feedthrough pins.
+
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with ECO 1, made on the routed top of release 1.1. It keeps the cell name ``wcb_top``,
+the outline, every signal and power pin with its layer, position and order, the power grid, the clocks, the resets
+and the port budgets. The ECO top therefore drops into the place of the release 1.1 top with no change to the
+chip's floorplan or wiring. The slices are unchanged, and their views serve both releases.
+
+Registers and revision
+----------------------
+
+Release 1.2 adds four read-only registers, SPLIT_PEAK[0] to SPLIT_PEAK[3] at 0x050 to 0x05C. SPLIT_PEAK[s] is the
+highest count of split pixels that slice s has held since the core reset or the last clear through
+CONTROL.clear_counters, which restarts it at the count still held. It shows how close the slice came to its pool of
+C = 1008 split pixels, where the pool-dry rule starts to refuse splits, so software can size the split budget of a
+path from it. The interface manual's section Registers defines the registers and the clear.
+
+Software tells the releases apart by ID at 0x000, whose low byte is the revision: 8'h01 in release 1.1 and 8'h02
+in release 1.2. A release 1.1 part reads 0 at 0x050 to 0x05C, which is also a valid peak, so software must check ID
+before it uses SPLIT_PEAK. Every other register works as in release 1.1, except that a clear also restarts the
+peaks.
+
+Views
+-----
+
+The ECO top's views are the set of the release 1.1 top's views, named after the ECO level in a folder of their own.
+Inside them the cell, the LEF macro and the netlist's module are ``wcb_top``, as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - Release
+     - Folder
+     - Target
+   * - 1.1
+     - ``build/wcb_top/views/``
+     - ``make views``
+   * - 1.2
+     - ``build/wcb_top_eco1/views/``
+     - ``make views-wcb_top_eco1``
+
+The release 1.1 folder holds ``wcb_top.gds``, ``wcb_top.lef``, ``wcb_top_slow.lib``, ``wcb_top_typ.lib``,
+``wcb_top_fast.lib``, ``wcb_top.v``, ``wcb_top_slow.spef``, ``wcb_top_typ.spef``, ``wcb_top_fast.spef``, ``wcb_top.sdc``
+and ``wcb_top_shift.sdc``, and the release 1.2 folder the same files with ``wcb_top_eco1`` in place of ``wcb_top`` in
+their names. Each is written and stamped with its run and commit as the section Timing views and corners describes. The cell name and every port and pin are unchanged, so the ECO top's views replace those of release 1.1
+in the chip's flow without other changes.
 
 Known limitations and open items
 ================================

@@ -7,6 +7,9 @@ from its west edge to its east edge and answers an AHB-Lite bus. The span, cover
 ``clk`` and the AHB-Lite slave on ``hclk``. The two clocks are asynchronous. The specification defines the function,
 the latencies and the resets that this manual refers to.
 
+The manual covers release 1.1 and release 1.2. Release 1.2 (ECO 1) adds the split-pixel peak registers and a new
+ID value, and its ports and their timing are those of release 1.1.
+
 Ports
 =====
 
@@ -300,66 +303,85 @@ Registers
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 20 8 10 50
+   :widths: 11 17 8 7 15 42
 
    * - Offset
      - Name
+     - Release
      - Access
      - Reset
      - Content
    * - 0x000
      - ID
+     - 1.1, 1.2
      - RO
-     - 32'h5743_4201
-     - block identifier
+     - 32'h5743_4201 in 1.1, 32'h5743_4202 in 1.2
+     - block identifier, [7:0] revision
    * - 0x004
      - STATUS
+     - 1.1, 1.2
      - RO
      - 0
      - [0] core_ready, [1] snapshot_valid, [31:2] zero
    * - 0x008
      - CONTROL
+     - 1.1, 1.2
      - RW
      - 0
      - [0] clear_counters, [31:1] zero
    * - 0x00C
      - SCRATCH
+     - 1.1, 1.2
      - RW
      - 0
      - 32 bits, no function in the block
    * - 0x010
      - SPANS_ACCEPTED
+     - 1.1, 1.2
      - RO
      - 0
      - 32-bit wrapping count of spans transferred on the span port, dropped spans included
    * - 0x014
      - SPANS_DROPPED
+     - 1.1, 1.2
      - RO
      - 0
      - [15:0] saturating count of malformed spans, [31:16] zero
    * - 0x018
      - BEATS_SENT
+     - 1.1, 1.2
      - RO
      - 0
      - 32-bit wrapping count of beats transferred on the coverage port
    * - 0x020 + 4s
      - CLAMP_COUNT[s]
+     - 1.1, 1.2
      - RO
      - 0
      - [15:0] saturating clamp count of slice s, [31:16] zero
    * - 0x030 + 4s
      - DRY_COUNT[s]
+     - 1.1, 1.2
      - RO
      - 0
      - [15:0] saturating pool-dry count of slice s, [31:16] zero
    * - 0x040 + 4s
      - SPLIT_HELD[s]
+     - 1.1, 1.2
      - RO
      - 0
      - [10:0] split pixels held by slice s, [31:11] zero
+   * - 0x050 + 4s
+     - SPLIT_PEAK[s]
+     - 1.2
+     - RO
+     - 0
+     - [10:0] highest split pixels held by slice s since the core reset or the last clear, [31:11] zero
 
-Other offsets read 0. Writes to RO or unmapped offsets are ignored. ID, STATUS, CONTROL and SCRATCH are
-``hclk`` registers, reset by ``hresetn``. The registers from 0x010 to 0x04C are core-side registers.
+A register exists in the releases that its row names, and every register of release 1.1 also exists in release
+1.2. Offsets that the table does not map in the part's release read 0, so 0x050 to 0x05C read 0 in release 1.1.
+Writes to RO or unmapped offsets are ignored. ID, STATUS, CONTROL and SCRATCH are ``hclk`` registers, reset by
+``hresetn``. The registers from 0x010 to 0x05C are core-side registers.
 
 STATUS.core_ready is 1 while the core reset is released and all four slices have cleared their index maps. It
 crosses to ``hclk`` through a two-flop synchroniser, so it follows the core within 3 ``hclk`` cycles, and it may read 0
@@ -371,11 +393,22 @@ handshake that holds its data. A read does not wait for it. All values of one sn
 edge. A counter event reaches the core-side registers within 20 ``hclk`` cycles (400 ns) while both clocks run at
 their ``func`` periods. While STATUS.core_ready or STATUS.snapshot_valid reads 0, all core-side registers read 0.
 
+The split count of a ``clk`` edge is the value that SPLIT_HELD[s] holds in a snapshot taken at that edge.
+SPLIT_PEAK[s] of a snapshot taken at edge j is the highest split count of slice s over the edges from the core
+reset, or from the last clear edge before j, up to edge j, with the clear edge and edge j included. SPLIT_PEAK[s] is
+therefore never below SPLIT_HELD[s] of the same snapshot.
+
 Writing 1 to CONTROL.clear_counters requests a clear of SPANS_ACCEPTED, SPANS_DROPPED, BEATS_SENT, CLAMP_COUNT and
 DRY_COUNT. SPLIT_HELD is a state and is not cleared. The clear takes effect at one ``clk`` edge, and the bit reads 1
 from the write until the clear has been done and a snapshot taken after it has arrived. With the core out of reset
 this takes at most 60 ``hclk`` cycles (1.2 us). Writing 0 changes nothing. Counters are cleared by ``rst_n`` and by
 a clear request, not by ``hresetn``.
+
+In release 1.2 the clear also restarts SPLIT_PEAK. At the clear edge each peak takes the split count of that edge,
+never 0, so a peak never reads below the pixels still split. The snapshot that reports the clear done already holds
+the restarted peaks. ``rst_n`` sets every peak to 0, and ``hresetn`` does not change them. After ``hresetn`` they
+read 0 with the rest of the core side until STATUS.snapshot_valid rises again. A read whose address phase falls in
+the first ``hclk`` cycle after either reset ends returns 0 from SPLIT_PEAK and the part's value from ID.
 
 Requests that meet
 ==================
@@ -416,6 +449,11 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
        event of a slice's P4 cycle one edge after that cycle, so transfers and events up to the edge before c are
        cleared and those from edge c on are counted. SPANS_DROPPED counts a span at the edge where the distributor
        passes over it, so a drop at edge c is lost.
+   * - CONTROL.clear_counters against a new high of a slice's split count in the same ``clk`` cycle (release 1.2)
+     - The peak restarts at the split count of the clear edge c, so a new high at edge c is the restarted peak. A
+       new high at edge c + 1 is compared with it as at any later edge, and no high from edge c on is lost. The
+       counts of the edges before c are dropped. A snapshot taken at edge c still holds the old peak, as it holds
+       the counters from before the clear, and every later snapshot holds the restarted one.
    * - a second write of 1 to CONTROL.clear_counters while a clear is pending
      - The writes merge into one clear, which may take effect before the second write. The bit reads 0 once that
        clear is done.

@@ -142,9 +142,13 @@ Counters
    * - split pixels held, per slice
      - 11
      - the in-order count H after the last finished op (a state, not an event count)
+   * - split-pixel peak, per slice, release 1.2
+     - 11
+     - the highest H at a ``clk`` edge since the core reset or the last clear (a state)
 
 The first five counters are cleared by the core reset and by a clear request (CONTROL.clear_counters). The split
-count is cleared only by the core reset, which clears all index entries.
+count is cleared only by the core reset, which clears all index entries. The core reset sets the split-pixel peak to
+0, and a clear request restarts it at the H of the clear edge (section Split-pixel peaks).
 
 Data formats
 ============
@@ -631,11 +635,33 @@ Counter snapshot and clear
 --------------------------
 
 The core-side counters, the three per-slice status values and the acknowledge of the clear request form one
-253-bit snapshot. The ``clk`` side loads it into a hold register, which has no reset, and raises a request. The
-``hclk`` side captures the hold register when it sees the request, acknowledges, and the ``clk`` side loads the next
-snapshot only after it has seen the acknowledge fall. A clear request crosses the other way as a four-phase
+253-bit snapshot, which release 1.2 widens with the split-pixel peaks (section Split-pixel peaks). The ``clk`` side
+loads it into a hold register, which has no reset, and raises a request. The ``hclk`` side captures the hold register
+when it sees the request, acknowledges, and the ``clk`` side loads the next snapshot only after it has seen the
+acknowledge fall. A clear request crosses the other way as a four-phase
 handshake. The ``clk`` side answers it with one ``clear_counters`` pulse and returns its acknowledge inside the
 snapshot, so the snapshot that reports the clear done already holds the cleared counters.
+
+Split-pixel peaks
+-----------------
+
+Release 1.2 keeps the highest split count of each slice in an 11-bit peak register on ``clk`` beside the snapshot
+source. A comparator gives max(peak register, ``stat_held``) in every cycle. The register loads the comparator's
+output at every edge, and ``stat_held`` itself at the edge of a ``clear_counters`` pulse, so a clear restarts the
+peak at the held count of the clear edge and never at 0, and a peak never falls below the pixels still split.
+
+The snapshot takes the comparator's output, before the clear select, and not the peak register. ``stat_held`` is
+combinational from the slice's count register, and the peak register lags it by one edge. A slice with 100 split
+pixels and a peak of 100 that splits 6 more shows 106 on ``stat_held`` after some edge k, and a hold register loaded
+at edge k + 1 from the peak register would take a held count of 106 with a peak of 100. With the comparator's
+output no flop is added, a snapshot's peak is never below its held count, and a snapshot loaded at the clear edge
+holds the old peak, as it holds the counters from before the clear.
+
+The snapshot grows by 44 bits (4 x 11) to 297 bits. The peaks stand above the clear acknowledge, slice s in bits
+253 + 11s to 263 + 11s, so the bits of release 1.1 keep their positions. The hold register on ``clk`` and the captured
+register on ``hclk`` each take the 44 bits with the enables of release 1.1. The read mux of ``wcb_ahb_regs`` decodes
+0x050 to 0x05C (``ahb_addr[11:4]`` = 8'h05, slice in ``ahb_addr[3:2]``) to the captured peaks, behind the same
+STATUS.core_ready and STATUS.snapshot_valid gate as the other core-side registers, and ID reads 32'h5743_4202.
 
 Latency and throughput
 ======================
@@ -792,7 +818,8 @@ through its own ``wcb_reset_sync`` of two ``clk`` flops:
      - Logic released
      - Released after edge
    * - ``u_core_reset_sync`` at the centre
-     - span queue, distributor, ``clk`` side of both handshakes, core status register
+     - span queue, distributor, ``clk`` side of both handshakes, core status register, and in release 1.2 the
+       split-pixel peak registers
      - 2
    * - a release stage per region, from the centre's output
      - each slice with its feeder (the slice's ``rst_n`` port), each collector, the merge
@@ -823,7 +850,7 @@ their start values.
      - cleared. Spans queued or in flight are discarded and give no beats. Each slice clears its index map after
        release.
      - unaffected
-   * - core counters and the ``clk`` side of both handshakes
+   * - core counters, the split-pixel peaks of release 1.2 and the ``clk`` side of both handshakes
      - cleared
      - unaffected. A clear request in flight may or may not take effect (the order is free).
    * - AHB registers (SCRATCH, CONTROL), ``hclk`` side of both handshakes
@@ -1660,3 +1687,56 @@ catches.
      - none
      - those of slot 1's proof
      - not proved, as it must be
+
+ECO 1
+=====
+
+Release 1.2 is release 1.1 (commit 7b6cf4d) with ECO 1, which adds the split-pixel peaks and the new ID value
+(section Split-pixel peaks). It is a functional ECO on the routed top of release 1.1. The RTL, testbench and
+layout scripts of release 1.1 stay as they are, so that make still rebuilds its database, and the slices with their
+views, every top-level port and pin, the outline and the power grid stay as released.
+
+The changes to the RTL, the reference model, the test vectors and the testbench are patches in ``eco/eco1/``.
+``make eco1-sources`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and ``design.json`` to ``build/eco1/``,
+applies the patches in name order with ``patch -p1`` and stops at a patch that does not apply exactly. Paths of the
+copied ``design.json`` that point into the copy are rewritten to it. The testbench of release 1.1 runs unchanged on
+the RTL of release 1.1.
+
+The ECO starts from the routed top of release 1.1 before filler placement, because the final database is filled and
+has no free site. Its logic is written once more as a module whose ports are the release nets that it meets
+(``eco/eco1/wcb_eco1_patch.sv``), synthesized on its own and spliced into the database by
+``flow/lib/functional_eco.tcl``, which finds every release net by query. It adds 132 flops (44 peak bits and 44 bits
+each of the hold and captured registers) with their comparators and the read decode. The release driver of each
+of ``ahb_rdata[10:0]`` now feeds the decode, which drives the port, because release 1.1 reads 0 at 0x050 to 0x05C
+and the peaks can be ORed in. No start cell is moved, resized or removed, and start cells and nets are held out of
+repair.
+
+The rows beside the slices' ``stat_held`` pins are full, and registers placed there were legalized up to 800 um
+away, so every new register stands at the foot of the centre column, below the queue macros, where the die has its
+largest free rows and the captured register of release 1.1 already stands. The logic between them takes the centre
+of its neighbours. The top's clock leaves are clustered at fanout 8 with few free sinks, so the new ``clk`` flops
+get leaf buffers of their own on branches that drive only buffers and have fanout to spare, and the new hold and
+captured bits get copies of the snapshot's two clock gates (``u_hold_gate`` on ``clk`` and ``u_capture_gate`` on
+``hclk``) on the same clock nets, enables and test enables, each with a root buffer and its own leaves. The gated
+subtrees of release 1.1 take no new load. The 88 new ``clk`` flops join chain 4 and the 44 ``hclk`` flops chain 5,
+each as one run from the chain flop nearest to them, with no new scan port. Only nets whose pins change are routed
+again, and filler is placed again at the end.
+
+The ``stat_held`` paths now also end at the peak registers and reach the hold register through the comparator. The
+slices' budget for ``stat_held`` leaves the top 4.0 ns of the cycle, while the comparator and its wires from the
+pins to the column take up to 3.7 ns more than the wire to the hold register did, so the repair of the patch runs
+with a setup margin of 1.7 ns (start cells and nets are held, so the margin reaches only the new logic). The budget
+is still missed by up to 0.437 ns on four ports of each slice (run r20), while timing over both levels meets through
+the new registers' later clock. Hold on ``stat_held``, whose tightest slice port margin was +0.008 ns at
+``u_slice0/stat_held[6]`` in run r18, reads +0.025 ns there on the ECO top.
+
+The ECO is accepted only when its routed netlist is proved equal to the patched RTL (``make eco1-equivalence``). The
+equivalence checker pairs a copied clock gate with the RTL's one gate only when registers are paired by name, which a
+routed netlist does not allow, so the script first requires each copy's clock, enable and test enable to join the
+original's through buffers and then compares the copy as a buffer of the original's gated clock. Its sign-off
+configuration, ``signoff/wcb_top_eco1.toml``, reads the patched design with the top's limits unchanged. Its frozen
+table starts from the routed top of release 1.1 before fill and keeps the pins, the pin order, the outline and the
+place of every cell of that start. Its goals hold the cells added and the nets rerouted to the plan's estimate of
+under 300 cells and about 450 nets, which run r20 misses with 895 cells and 1,771 nets (both listed as open items).
+``make views-wcb_top_eco1`` writes the hand-off views of the ECO top, which the integration notes list in their
+section Release 1.2.
