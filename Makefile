@@ -14,6 +14,7 @@ include mk/physical.mk
 include mk/views.mk
 include mk/proofs.mk
 include mk/eco1.mk
+include mk/eco1_bench.mk
 -include model/model.mk
 include mk/pictures.mk
 
@@ -72,20 +73,26 @@ check-model:
 # layouts; .ci/run gives make two jobs, so one sign-off run and one layout step run side by side
 ci: ci-function ci-flow
 
-ci-function: check-model bench bench-slice coverage mutants physical-bad credit-loop credit-loop-bad
+ci-function: check-model bench bench-slice coverage mutants physical-bad credit-loop credit-loop-bad \
+  eco1-model-check eco1-bench eco1-bench-bad
 
-ci-flow: route-check equivalence-final check-floorplan early
+# ECO 1 follows the release's routed top, through its own stage and its equivalence proof
+ci-flow: route-check equivalence-final check-floorplan early eco1-route-check eco1-equivalence eco1-equivalence-bad \
+  eco1-floorplan
 	$(MAKE) scan-shift gate-x-check latency latency-bad GATE_STAGE=final
 
-# sign-off of record: both levels rebuilt to GDS and views, the command at each level, then the project's own checks
+# sign-off of record: both levels and the ECO 1 top rebuilt to GDS and views, the command on each, then the project's
+# own checks on each
 SIGNOFF_OWN_CHECKS := route-check equivalence-final check-floorplan scan-shift gate-x-check latency physical
 
 signoff:
-	$(MAKE) views gds
+	$(MAKE) views gds eco1-layout-final
 	status=0; \
 	$(SIGNOFF) run signoff/wcb_slice.toml || status=1; \
 	$(SIGNOFF) run signoff/wcb_top.toml || status=1; \
+	$(SIGNOFF) run signoff/wcb_top_eco1.toml || status=1; \
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) GATE_STAGE=final || status=1; \
+	$(MAKE) -k eco1-checks || status=1; \
 	exit $$status
 
 # drc with the kit's extra rules, which a release of this size leaves out, on a copy of a configuration
