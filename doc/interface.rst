@@ -396,7 +396,9 @@ their ``func`` periods. While STATUS.core_ready or STATUS.snapshot_valid reads 0
 The split count of a ``clk`` edge is the value that SPLIT_HELD[s] holds in a snapshot taken at that edge.
 SPLIT_PEAK[s] of a snapshot taken at edge j is the highest split count of slice s over the edges from the core
 reset, or from the last clear edge before j, up to edge j, with the clear edge and edge j included. SPLIT_PEAK[s] is
-therefore never below SPLIT_HELD[s] of the same snapshot.
+therefore never below SPLIT_HELD[s] of the same snapshot. Note that the split count is taken at every edge, not
+after whole ops: a slice counts a stencil op's new split pixels at the op's first pass and its merges at a later
+one, so while such ops overlap the count, and with it the peak, can stand above the count after any whole op.
 
 Writing 1 to CONTROL.clear_counters requests a clear of SPANS_ACCEPTED, SPANS_DROPPED, BEATS_SENT, CLAMP_COUNT and
 DRY_COUNT. SPLIT_HELD is a state and is not cleared. The clear takes effect at one ``clk`` edge, and the bit reads 1
