@@ -233,3 +233,12 @@ slice handshakes (the budgets missed in run r07) and both levels hold their regi
      - as run r18
      - 0 (router), 0 (DRC deck)
      - die 1.464 mm2 / 6.992 mm2
+   * - r20
+     - ECO 1 top
+     - ECO 1 stage on the routed top of release 1.1 (trials a to h at global route), fill, views, signoff run --record and make eco1-checks
+     - +0.270 (stage) / +0.404 (sign-off)
+     - 0
+     - +0.060 (stage) / +0.087 (sign-off)
+     - 2,445 tracks over in the incremental global route of trial f
+     - 0 (router), 0 (DRC deck)
+     - die 6.992 mm2 as release 1.1; 895 cells added, 0 moved or removed

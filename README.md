@@ -8,18 +8,22 @@ SRAMs in all. The specification is in [doc/specification.rst](doc/specification.
 [doc/interface.rst](doc/interface.rst), the hand-off in [doc/integration.rst](doc/integration.rst) and the design
 review in [doc/design_review.rst](doc/design_review.rst).
 
-![Routed top level, run r18 (run r19 rebuilt it unchanged)](runs/img/wcb_top_route.png)
+![Routed top level of run r19: TopMetal2 carries the texture bus over the slices, Metal3 the strips' buses, TopMetal1 the centre column's wires](runs/img/wcb_top_layers.png)
 
-State: release 1.1. `make signoff` from a clean checkout of commit 7b6cf4d (run r19) gives SIGNOFF PASS for the
-slice and for the top, and `signoff run --release` passes at both levels; the top's die is 6.992 mm2 against the
-7 mm2 cap. The project's own checks pass but for the top's starting utilization, 54.2% against 64%, which stays
-listed in `signoff/pending`. The commits after 7b6cf4d change only documents and the reason text of that row. The top was laid out again from a
-track budget of its own (run r14): the texture bus runs over the slices on TopMetal2 between registers in columns of
-rows at the die's west and east edges, the slices abut in pairs, the north strip holds only its own cells and wires,
-and the collectors hold 10 entries, the measured credit loop. The RTL changed after the freeze declared at commit
-e7da925, each change with a reason: whole-word index forwarding (the SRAMs define no read that meets a write to the
-same word), registered handshakes at the top (slice budgets missed in run r07), registers held to what the pipeline
-needs and collectors of 10 entries (the die area).
+State: release 1.2, which is release 1.1 with ECO 1, the split-pixel peak registers SPLIT_PEAK[0..3] at 0x050 and ID
+32'h5743_4202, made as a functional ECO on the routed top of release 1.1 (the RTL, bench and scripts of release 1.1
+stay as they were, and `make` still rebuilds its database). On the main build (run r20) `signoff run` gives SIGNOFF PASS for the slice and SIGNOFF OPEN for the
+ECO top, whose only failing items are its own goals on cells added and nets rerouted, listed in `signoff/pending`
+with the slices' `stat_held` budget that the ECO misses. Release 1.2 is declared only on a clean-checkout
+`make signoff`, which has not run yet on this commit.
+
+ECO 1 changed, on the routed top of release 1.1 before fill: 895 cells added (132 flops, the patch's comparators,
+selects and read decode, their clock leaves, two copies of the snapshot clock gates, fanout buffers and repair),
+none moved, resized or removed, 1,771 nets rerouted, setup +0.270 ns and hold +0.060 ns in the stage (as before:
++0.270 ns and +0.060 ns), flat timing over both levels +0.157 ns and +0.058 ns as before, and the routed netlist
+EQUIVALENT to the patched RTL (run r20, [runs/r20-eco1.rst](runs/r20-eco1.rst); the ECO cells are marked in
+[runs/img/wcb_top_eco1.png](runs/img/wcb_top_eco1.png)). Release 1.1 (commit 7b6cf4d, run r19) stays signed off, and
+its layout is built unchanged beside the ECO's.
 
 ## Targets and results
 
@@ -51,6 +55,24 @@ Figures are from run r19, `make signoff` on a clean checkout of commit 7b6cf4d, 
 | Scan | every flop on a chain | slice 3,189 flops on one chain; top chains of 4,092, 4,152, 4,142, 4,102, 740 and 307 flops, lengths measured by shifting | met |
 | Cells | about 24,000 per slice, 18,000 top | 26,052 and 9,756 synthesized | recorded |
 
+The ECO 1 top (release 1.2) keeps the die, the pins, the grid and every cell of release 1.1; its figures are from
+run r20, the main build's `signoff run signoff/wcb_top_eco1.toml --record` and `make eco1-checks`.
+
+| Target | Specification or plan | Measured on the ECO 1 top | State |
+|---|---|---|---|
+| Core clock, top | 8 ns | setup +0.404 ns, hold +0.087 ns | met |
+| Flat timing, both levels | met | worst setup +0.157 ns, hold +0.058 ns at the fast corner | met |
+| Slice budgets in four contexts | met | hold within budget (worst +0.025 ns); setup: 12 `stat_held` ports over it, worst -0.437 ns | **missed** |
+| Cover and texture latency | at most 14, exactly 2 cycles | 12 and 2 on the patched RTL and the ECO's routed netlist | met |
+| Equivalence with the patched RTL | proved | EQUIVALENT (own script) and sign-off's equiv and rtl checks pass | met |
+| Frozen start | pins, pin order, outline, placement kept | kept: 0 cells moved, resized or removed | met |
+| Cells added | under 300 (plan's estimate) | 895 | **missed** |
+| Nets rerouted | about 450 (from the plan's estimate) | 1,771 | **missed** |
+| Static IR drop, grid current, TopMetal2 spacing | as release 1.1 | 0.857% at the top, 0.931% over both levels; worst grid segment at 70.5% of its limit; no TopMetal2 line over 5 um | met |
+| DRC, LVS, antennas, routing | clean | clean; kit's extra DRC rules: not yet read | met |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% of lines and branches; 29 of 30 and 18 of 20, no survivor in the new logic | met |
+| Scan | every flop on a chain, no new port | chains of 4,092, 4,152, 4,142, 4,102, 828 and 351 flops, measured by shifting | met |
+
 ## What is closed and what is open
 
 Closed in this state of the design:
@@ -78,7 +100,29 @@ Closed in this state of the design:
   induction on yosys-smtbmc with z3 (`make mutant-proofs`), each tool run under a time limit. They are numbered as
   in the top's lists in which they survived; the numbers move with the RTL.
 
+- ECO 1 (release 1.2): the RTL, model, vector and bench changes as patches in `eco/eco1/` that `make eco1-sources`
+  applies to a copy under `build/eco1/`; the ECO stage on the routed top of release 1.1 before fill
+  (`make eco1-layout`, `flow/lib/functional_eco.tcl`), fill, GDS and views (`make views-wcb_top_eco1`), its proof
+  of equivalence with the patched RTL, and its own sign-off configuration with a frozen table
+  (`signoff/wcb_top_eco1.toml`). The ECO's bench passes all twelve runs on the patched RTL and on the ECO's routed
+  netlist, with 100% coverage and no surviving mutant in the new logic, and fails on a copy whose snapshot takes the
+  peak register alone; the frozen bench still passes on the frozen RTL. The project's own checks run on the ECO
+  layout too (`make eco1-checks`).
+
 Open, each with its figure in `signoff/pending` where a check reads it:
+
+- ECO 1 misses the slices' budget for `stat_held`: the comparator that the plan puts on that port takes up to
+  3.7 ns where release 1.1 had a wire, so 12 ports (bits 0 to 3 of each slice) exceed the 4.0 ns that the slices
+  leave the top, by up to 0.437 ns; flat timing over both levels still meets through the new registers' later
+  clock (review row E4).
+- ECO 1 adds 895 cells against the plan's estimate of under 300 and reroutes 1,771 nets against 450 (review rows E5
+  and E6); no start cell is moved, resized or removed.
+- The equivalence checker takes the ECO's two copied clock gates only when merged by the project's script, which
+  first holds their inputs to the originals' (review row E8).
+- A clear that set a peak to 0 rather than to the held count would differ only at the edge after the clear edge,
+  which the bench cannot place, so no run tells it from the design.
+- The frozen bench fails on the ECO RTL at its first ID check (it expects 32'h5743_4201); the ECO's bench takes the
+  ID from the patched model, and no configuration runs the frozen bench on the ECO RTL.
 
 - The top's starting utilization is 54.2% against 64%. The north strip is as high as the wires that cross it need
   (12 rows, where its cells and the row cut beside the slices need 10), the centre column as wide as the wires
@@ -92,8 +136,9 @@ Open, each with its figure in `signoff/pending` where a check reads it:
 - The north strip is sized from the slices' pins with 55% of its tracks for the wires that cross it, a share
   measured on runs r14 and r16 rather than derived (review row EDGE-NORTH-WIRES); the die keeps 7,961 um2 of room.
 - The SDC sets no clock-path transition limit, so clock slew is measured only by sign-off's slew check.
-- Not run: the kit's extra DRC rules and metal density (the block draws no TopMetal2 fill, which the integration
-  notes leave to the chip); the plain incremental round of the repair stage that runs without the router's hook.
+- Not run: metal density (the block draws no TopMetal2 fill, which the integration notes leave to the chip); the
+  plain incremental round of the repair stage that runs without the router's hook. The kit's extra DRC rules pass
+  on the slice (`make extra-drc-wcb_slice`, 3 of 3 items, run r20); the run on the ECO top has not ended yet.
 
 ## Building and testing
 
@@ -104,8 +149,13 @@ mutant proofs need Yosys with its `read_slang` frontend, yosys-smtbmc and z3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model unit tests, bench, coverage and mutants under sign-off, the bad inputs of the physical checks, and the flow of both levels through routing, views and GDS, then the route gate, equivalence of the routed netlists, the floorplan check, the early sign-off runs and the scan shift and unknown-state simulations of the routed netlists |
-| `make signoff` | rebuilds both levels to GDS and views, runs `signoff run` on `wcb_slice` and then `wcb_top`, and then the project's own checks; outside CI |
+| `make ci` | the test command: model unit tests, bench, coverage and mutants under sign-off, the bad inputs of the physical checks, and the flow of both levels through routing, views and GDS, then the route gate, equivalence of the routed netlists, the floorplan check, the early sign-off runs and the scan shift and unknown-state simulations of the routed netlists; for ECO 1 the patched model's tests, its bench and bad input, and the ECO stage with its route gate, floorplan check and equivalence proof |
+| `make signoff` | rebuilds both levels and the ECO 1 top to GDS and views, runs `signoff run` on `wcb_slice`, `wcb_top` and `wcb_top_eco1`, and then the project's own checks on the release 1.1 layouts and on the ECO's; outside CI |
+| `make eco1-sources`, `eco1-synth`, `eco1-layout`, `eco1-layout-final`, `views-wcb_top_eco1` | ECO 1: the patched copy of the sources, its synthesis, the ECO stage on the routed top of release 1.1, fill with GDS, and the ECO top's hand-off views |
+| `make eco1-checks`, `eco1-equivalence`, `eco1-budgets`, `eco1-floorplan`, `eco1-route-check` | the project's own checks on the ECO layout (`eco1-checks` runs them all, with scan shift, the four-state run, latency and the physical checks) |
+| `make eco1-bench`, `eco1-coverage`, `eco1-mutants`, `eco1-model-check`, `eco1-bench-bad`, `eco1-equivalence-bad` | the ECO's bench, coverage and mutants under sign-off, the patched model's tests, and the bad inputs of its bench and its equivalence script |
+| `make extra-drc-NAME` | sign-off's drc with the kit's extra rules on a copy of `signoff/NAME.toml` |
+| `make readme-picture`, `eco1-picture` | the routed top drawn with its TopMetal2, TopMetal1 and Metal3 wires, and the ECO top with its cells marked |
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views` | flow steps; `build/LEVEL/` keeps a database and a DEF after each stage, and `build/LEVEL/views/` the hand-off views, each stating the run (`RUN=NAME`) and commit that made it |
 | `make picture`, `make route-picture` | layout pictures of the placed and routed levels |
 | `make cut-wires` | the nets across each cut of the placed slice and the placed top against the tracks there (`cut-wires-wcb_slice`, `cut-wires-wcb_top`; `TOP_CUT_DB` names another placed top) |
@@ -128,6 +178,7 @@ mutant proofs need Yosys with its `read_slang` frontend, yosys-smtbmc and z3.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench and the netlist benches of the scan shift and unknown-state checks |
 | `model/` | the bit-exact reference model, its vector generator and the Murphi models |
+| `eco/` | ECO 1: the patches of the RTL, model, vectors and bench, and the patch netlist's source and constraints |
 | `tests/cases/` | vectors and bad inputs written by the project |
 | `mk/` | make rules of the project's own netlist and physical checks |
 | `constraints/` | SDC by level and mode |
