@@ -5,7 +5,8 @@ ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
 ECO1_DESIGN := $(ECO1)/design.json
 RTL_wcb_top_eco1 = $(call design_list,$(ECO1_DESIGN),files)
 
-.PHONY: eco1-sources eco1-synth eco1-layout eco1-layout-final eco1-equivalence eco1-equivalence-bad eco1-budgets
+.PHONY: eco1-sources eco1-synth eco1-layout eco1-layout-final eco1-equivalence eco1-equivalence-bad eco1-budgets \
+  eco1-sources-bad
 
 # patched copy of the sources
 eco1-sources: $(ECO1_DESIGN)
@@ -165,4 +166,19 @@ eco1-equivalence-bad: $(BUILD)/$(ECO1_LEVEL)/final.v
 	  echo "gate_enable_moved: refused as expected"; \
 	else \
 	  tail -20 $(ECO1_EQ_BAD)/run.log; echo "gate_enable_moved: failed for another reason"; false; \
+	fi
+
+# a patch that does not apply exactly must stop the source copy
+ECO1_SOURCES_BAD := $(BUILD)/eco1_sources_bad
+
+eco1-sources-bad:
+	@rm -rf $(ECO1_SOURCES_BAD)
+	@mkdir -p $(ECO1_SOURCES_BAD)
+	@if python3 scripts/eco_sources.py --design design.json --out $(ECO1_SOURCES_BAD)/copy $(ECO1_PATCHES) \
+	  tests/cases/eco1_stale.patch > $(ECO1_SOURCES_BAD)/run.log 2>&1; then \
+	  echo "eco1_stale: the copy took a patch that does not apply"; false; \
+	elif grep -q "eco1_stale.patch does not apply exactly" $(ECO1_SOURCES_BAD)/run.log; then \
+	  echo "eco1_stale: refused as expected"; \
+	else \
+	  tail -20 $(ECO1_SOURCES_BAD)/run.log; echo "eco1_stale: failed for another reason"; false; \
 	fi

@@ -141,6 +141,20 @@ Results of record
      - EQUIVALENT
      - EQUIVALENT to the patched RTL
 
+The worst paths of the stage's reports, before the ECO (``timing/eco_start.rpt``, the release's routed top with
+its own extraction) and after it (``timing/final.rpt`` of the ECO level):
+
+::
+
+  before  max u_span_queue.u_queue_high.u_macro -> u_span_queue.u_queue_high.rd_data[2]   +0.27
+  after   max u_span_queue.u_queue_high.u_macro -> u_span_queue.u_queue_high.rd_data[2]   +0.27
+  before  min u_tex_pipe.east_data[17] -> tex_out_data[17]                                 +0.06
+  after   min cov_ready -> u_cov_merge.cov_valid                                            +0.08
+
+No path of the new logic is among the five worst of any group. Timed alone on the ECO's final database with its
+slow extraction, the worst setup path into a new register ends at ``u_snapshot_cdc.hold_data[284]`` with +1.49 ns
+(a session of the slow corner only; hold of the new registers there is at least +0.87 ns).
+
 The sign-off run of the ECO configuration (``--record``, which wrote its 16 figures into ``runs/signoff.csv``):
 
 ::

@@ -153,7 +153,7 @@ mutant proofs need Yosys with its `read_slang` frontend, yosys-smtbmc and z3.
 | `make signoff` | rebuilds both levels and the ECO 1 top to GDS and views, runs `signoff run` on `wcb_slice`, `wcb_top` and `wcb_top_eco1`, and then the project's own checks on the release 1.1 layouts and on the ECO's; outside CI |
 | `make eco1-sources`, `eco1-synth`, `eco1-layout`, `eco1-layout-final`, `views-wcb_top_eco1` | ECO 1: the patched copy of the sources, its synthesis, the ECO stage on the routed top of release 1.1, fill with GDS, and the ECO top's hand-off views |
 | `make eco1-checks`, `eco1-equivalence`, `eco1-budgets`, `eco1-floorplan`, `eco1-route-check` | the project's own checks on the ECO layout (`eco1-checks` runs them all, with scan shift, the four-state run, latency and the physical checks) |
-| `make eco1-bench`, `eco1-coverage`, `eco1-mutants`, `eco1-model-check`, `eco1-bench-bad`, `eco1-equivalence-bad` | the ECO's bench, coverage and mutants under sign-off, the patched model's tests, and the bad inputs of its bench and its equivalence script |
+| `make eco1-bench`, `eco1-coverage`, `eco1-mutants`, `eco1-model-check`, `eco1-bench-bad`, `eco1-equivalence-bad`, `eco1-sources-bad` | the ECO's bench, coverage and mutants under sign-off, the patched model's tests, and the bad inputs of its bench, its equivalence script and its source copy |
 | `make extra-drc-NAME` | sign-off's drc with the kit's extra rules on a copy of `signoff/NAME.toml` |
 | `make readme-picture`, `eco1-picture` | the routed top drawn with its TopMetal2, TopMetal1 and Metal3 wires, and the ECO top with its cells marked |
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views` | flow steps; `build/LEVEL/` keeps a database and a DEF after each stage, and `build/LEVEL/views/` the hand-off views, each stating the run (`RUN=NAME`) and commit that made it |
