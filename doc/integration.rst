@@ -319,10 +319,11 @@ Inside them the cell, the LEF macro and the netlist's module are ``wcb_top``, as
      - ``make views-wcb_top_eco1``
 
 The release 1.1 folder holds ``wcb_top.gds``, ``wcb_top.lef``, ``wcb_top_slow.lib``, ``wcb_top_typ.lib``,
-``wcb_top_fast.lib``, ``wcb_top.v``, ``wcb_top_slow.spef``, ``wcb_top_typ.spef``, ``wcb_top_fast.spef``, ``wcb_top.sdc``
-and ``wcb_top_shift.sdc``, and the release 1.2 folder the same files with ``wcb_top_eco1`` in place of ``wcb_top`` in
-their names. Each is written and stamped with its run and commit as the section Timing views and corners describes. The cell name and every port and pin are unchanged, so the ECO top's views replace those of release 1.1
-in the chip's flow without other changes.
+``wcb_top_fast.lib``, ``wcb_top.v``, ``wcb_top_slow.spef``, ``wcb_top_typ.spef``, ``wcb_top_fast.spef``,
+``wcb_top.sdc`` and ``wcb_top_shift.sdc``, and the release 1.2 folder the same files with ``wcb_top_eco1`` in place
+of ``wcb_top`` in their names. Each is written and stamped with its run and commit as the section Timing views and
+corners describes. The cell name and every port and pin are unchanged, so the ECO top's views replace those of
+release 1.1 in the chip's flow without other changes.
 
 Known limitations and open items
 ================================
@@ -341,7 +342,15 @@ Known limitations and open items
    * - SRAM test
      - the memories' built-in test pins are tied off, so the chip has no test access to them.
    * - not run
-     - the kit's extra DRC rules and metal density. The constraints set no clock-path transition limit, so clock
-       slew is judged only by sign-off's slew check.
+     - metal density. The constraints set no clock-path transition limit, so clock slew is judged only by
+       sign-off's slew check. The kit's extra DRC rules pass on the slice (run r20); EXTRA_DRC_INTEGRATION
+   * - ``stat_held`` budget (release 1.2)
+     - the ECO's comparator on ``stat_held`` takes more than the 4.0 ns that the slices' constraints leave the top:
+       12 ports miss it by up to 0.437 ns (run r20), while timing over both levels meets (+0.157 ns). A slice
+       re-closed to its budget alone would therefore not be enough for the release 1.2 top; time the two levels
+       together.
+   * - ECO size (release 1.2)
+     - 895 cells added against the plan's estimate of under 300 and 1,771 nets rerouted, with no release cell
+       moved, resized or removed (run r20).
    * - latency on delays
      - the latency run on the netlists has no delays, and timing is judged by the timing checks alone.

@@ -44,6 +44,8 @@ def main():
             result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", str(out)],
                                     stdin=stream, capture_output=True, text=True)
         if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
+            # A copy that stopped keeps no design.json, so that no later step reads the frozen design as patched.
+            (out / "design.json").unlink()
             sys.exit(f"eco_sources.py: {patch} does not apply exactly\n{result.stdout}{result.stderr}")
         print(f"applied {patch}")
 
