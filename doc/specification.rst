@@ -1726,7 +1726,7 @@ The ``stat_held`` paths now also end at the peak registers and reach the hold re
 slices' budget for ``stat_held`` leaves the top 4.0 ns of the cycle, while the comparator and its wires from the
 pins to the column take up to 3.7 ns more than the wire to the hold register did, so the repair of the patch runs
 with a setup margin of 1.7 ns (start cells and nets are held, so the margin reaches only the new logic). The budget
-is still missed by up to 0.437 ns on four ports of each slice (run r20), while timing over both levels meets through
+is still missed by up to 0.437 ns on 12 ports, the worst at the low bits of the counts (run r20), while timing over both levels meets through
 the new registers' later clock. Hold on ``stat_held``, whose tightest slice port margin was +0.008 ns at
 ``u_slice0/stat_held[6]`` in run r18, reads +0.025 ns there on the ECO top.
 

@@ -242,3 +242,12 @@ slice handshakes (the budgets missed in run r07) and both levels hold their regi
      - 2,445 tracks over in the incremental global route of trial f
      - 0 (router), 0 (DRC deck)
      - die 6.992 mm2 as release 1.1; 895 cells added, 0 moved or removed
+   * - r21
+     - slice / top / ECO 1 top
+     - release 1.2: make signoff from a clean checkout of da45987 (PASS, PASS, OPEN on the ECO's goals) and signoff run --release (PASS, PASS, FAIL on the same goals)
+     - +0.252 / +0.396 / +0.404
+     - 0
+     - +0.076 / +0.090 / +0.087
+     - as runs r19 and r20
+     - 0 (router), 0 (DRC deck)
+     - die 1.464 mm2 / 6.992 mm2 / 6.992 mm2

@@ -12,10 +12,13 @@ review in [doc/design_review.rst](doc/design_review.rst).
 
 State: release 1.2, which is release 1.1 with ECO 1, the split-pixel peak registers SPLIT_PEAK[0..3] at 0x050 and ID
 32'h5743_4202, made as a functional ECO on the routed top of release 1.1 (the RTL, bench and scripts of release 1.1
-stay as they were, and `make` still rebuilds its database). On the main build (run r20) `signoff run` gives SIGNOFF PASS for the slice and SIGNOFF OPEN for the
-ECO top, whose only failing items are its own goals on cells added and nets rerouted, listed in `signoff/pending`
-with the slices' `stat_held` budget that the ECO misses. Release 1.2 is declared only on a clean-checkout
-`make signoff`, which has not run yet on this commit.
+stay as they were, and `make` still rebuilds its database). Release 1.2 is declared on commit da45987: `make signoff`
+from a clean checkout (run r21) gives SIGNOFF PASS for the slice and for the release 1.1 top, and SIGNOFF OPEN for
+the ECO 1 top, whose only failing items are its own goals on cells added and nets rerouted, listed in
+`signoff/pending`; every sign-off check of the ECO top passes. `signoff run --release` passes on the slice and the
+release 1.1 top and fails on the ECO top, because a release allows nothing open. The ECO 1 top is therefore not signed off. The project's own checks pass on
+all three layouts but for the items listed below, the ECO's miss of the slices' `stat_held` budget among them.
+The commits after da45987 change only documents.
 
 ECO 1 changed, on the routed top of release 1.1 before fill: 895 cells added (132 flops, the patch's comparators,
 selects and read decode, their clock leaves, two copies of the snapshot clock gates, fanout buffers and repair),
@@ -27,9 +30,9 @@ its layout is built unchanged beside the ECO's.
 
 ## Targets and results
 
-Figures are from run r19, `make signoff` on a clean checkout of commit 7b6cf4d, which reproduced run r18 (commit
-3fc1c15) to the last digit; the runs table is in [runs/runs.rst](runs/runs.rst) and the records in
-[runs/r19-release.rst](runs/r19-release.rst) and [runs/r18-top-signoff.rst](runs/r18-top-signoff.rst). Slack is sign-off's, at the slow corner
+Figures of release 1.1 are from run r19, `make signoff` on a clean checkout of commit 7b6cf4d, which reproduced run
+r18 (commit 3fc1c15) to the last digit, and run r21 (commit da45987) gave them again; the runs table is in [runs/runs.rst](runs/runs.rst) and the records in
+[runs/r21-release.rst](runs/r21-release.rst), [runs/r19-release.rst](runs/r19-release.rst) and [runs/r18-top-signoff.rst](runs/r18-top-signoff.rst). Slack is sign-off's, at the slow corner
 (1.08 V, 125 C) for setup and the fast corner for hold, on its own extraction with 5% derates.
 
 | Target | Specification | Measured | State |
@@ -56,7 +59,7 @@ Figures are from run r19, `make signoff` on a clean checkout of commit 7b6cf4d, 
 | Cells | about 24,000 per slice, 18,000 top | 26,052 and 9,756 synthesized | recorded |
 
 The ECO 1 top (release 1.2) keeps the die, the pins, the grid and every cell of release 1.1; its figures are from
-run r20, the main build's `signoff run signoff/wcb_top_eco1.toml --record` and `make eco1-checks`.
+run r21, `make signoff` on a clean checkout of commit da45987, which reproduced run r20's layout byte for byte.
 
 | Target | Specification or plan | Measured on the ECO 1 top | State |
 |---|---|---|---|
@@ -69,7 +72,7 @@ run r20, the main build's `signoff run signoff/wcb_top_eco1.toml --record` and `
 | Cells added | under 300 (plan's estimate) | 895 | **missed** |
 | Nets rerouted | about 450 (from the plan's estimate) | 1,771 | **missed** |
 | Static IR drop, grid current, TopMetal2 spacing | as release 1.1 | 0.857% at the top, 0.931% over both levels; worst grid segment at 70.5% of its limit; no TopMetal2 line over 5 um | met |
-| DRC, LVS, antennas, routing | clean | clean; kit's extra DRC rules: not yet read | met |
+| DRC, LVS, antennas, routing | clean | clean; kit's extra DRC rules: no marker in the decks that ended, one deck not run to its end (see the open items) | met, extra rules partly run |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% of lines and branches; 29 of 30 and 18 of 20, no survivor in the new logic | met |
 | Scan | every flop on a chain, no new port | chains of 4,092, 4,152, 4,142, 4,102, 828 and 351 flops, measured by shifting | met |
 
@@ -112,7 +115,7 @@ Closed in this state of the design:
 Open, each with its figure in `signoff/pending` where a check reads it:
 
 - ECO 1 misses the slices' budget for `stat_held`: the comparator that the plan puts on that port takes up to
-  3.7 ns where release 1.1 had a wire, so 12 ports (bits 0 to 3 of each slice) exceed the 4.0 ns that the slices
+  3.7 ns where release 1.1 had a wire, so 12 ports, the worst at the low bits of the counts, exceed the 4.0 ns that the slices
   leave the top, by up to 0.437 ns; flat timing over both levels still meets through the new registers' later
   clock (review row E4).
 - ECO 1 adds 895 cells against the plan's estimate of under 300 and reroutes 1,771 nets against 450 (review rows E5
@@ -138,7 +141,10 @@ Open, each with its figure in `signoff/pending` where a check reads it:
 - The SDC sets no clock-path transition limit, so clock slew is measured only by sign-off's slew check.
 - Not run: metal density (the block draws no TopMetal2 fill, which the integration notes leave to the chip); the
   plain incremental round of the repair stage that runs without the router's hook. The kit's extra DRC rules pass
-  on the slice (`make extra-drc-wcb_slice`, 3 of 3 items, run r20); the run on the ECO top has not ended yet.
+  on the slice (`make extra-drc-wcb_slice`, 3 of 3 items, run r20); on the ECO top
+  (`make extra-drc-wcb_top_eco1`, run r20's layout) every deck that ended found no marker (extra1 to extra5, front,
+  back, wells), but the deck extra0 was killed by the kernel's out-of-memory killer at 14.5 GB while other runs
+  shared the machine, so that run ended ERROR (2 of 3 items) and the rule set has not been run whole on the ECO top.
 
 ## Building and testing
 
