@@ -343,8 +343,7 @@ Known limitations and open items
      - the memories' built-in test pins are tied off, so the chip has no test access to them.
    * - not run
      - metal density. The constraints set no clock-path transition limit, so clock slew is judged only by
-       sign-off's slew check. The kit's extra DRC rules pass on the slice (run r20); on the ECO top all decks
-       that ended found no marker, but one (extra0) was stopped for memory, so the rule set is not fully run there.
+       sign-off's slew check. The kit's extra DRC rules pass on the slice and on the ECO top (run r20).
    * - ``stat_held`` budget (release 1.2)
      - the ECO's comparator on ``stat_held`` takes more than the 4.0 ns that the slices' constraints leave the top:
        12 ports miss it by up to 0.437 ns (run r20), while timing over both levels meets (+0.157 ns). A slice

@@ -80,9 +80,11 @@ The kit's extra DRC rules, run by ``make extra-drc-NAME`` on the main build, who
 ::
 
   wcb_slice     PASS  drc          3 of 3 items passed, 469 s
-  wcb_top_eco1  ERROR drc          2 of 3 items passed, 7995 s
+  wcb_top_eco1  ERROR drc          2 of 3 items passed, 7995 s   (first run)
                   error run: klayout exited with -9: no output; see .../drc/extra0.log
+  wcb_top_eco1  PASS  drc          3 of 3 items passed, 1576 s   (second run)
+                  note: black boxes, not checked inside: wcb_slice (passed in build/signoff/wcb_slice/report.json)
 
-On the ECO top the decks extra1 to extra5, front, back and wells each wrote a report with no marker; extra0 was
-killed by the kernel's out-of-memory killer (14.5 GB resident) while the run shared the machine with CI and other
-sign-off runs, so the rule set has not been run whole on the ECO top.
+The first run on the ECO top lost its deck extra0 to the kernel's out-of-memory killer (14.5 GB resident) while it
+shared the machine with CI and other sign-off runs. The second ran alone, and each of its nine decks (extra0 to
+extra5, front, back, wells) wrote a report with no marker. Metal density was not checked.

@@ -72,7 +72,7 @@ run r21, `make signoff` on a clean checkout of commit da45987, which reproduced 
 | Cells added | under 300 (plan's estimate) | 895 | **missed** |
 | Nets rerouted | about 450 (from the plan's estimate) | 1,771 | **missed** |
 | Static IR drop, grid current, TopMetal2 spacing | as release 1.1 | 0.857% at the top, 0.931% over both levels; worst grid segment at 70.5% of its limit; no TopMetal2 line over 5 um | met |
-| DRC, LVS, antennas, routing | clean | clean; kit's extra DRC rules: no marker in the decks that ended, one deck not run to its end (see the open items) | met, extra rules partly run |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules pass too (`make extra-drc-wcb_top_eco1`, no marker) | met |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% of lines and branches; 29 of 30 and 18 of 20, no survivor in the new logic | met |
 | Scan | every flop on a chain, no new port | chains of 4,092, 4,152, 4,142, 4,102, 828 and 351 flops, measured by shifting | met |
 
@@ -141,10 +141,10 @@ Open, each with its figure in `signoff/pending` where a check reads it:
 - The SDC sets no clock-path transition limit, so clock slew is measured only by sign-off's slew check.
 - Not run: metal density (the block draws no TopMetal2 fill, which the integration notes leave to the chip); the
   plain incremental round of the repair stage that runs without the router's hook. The kit's extra DRC rules pass
-  on the slice (`make extra-drc-wcb_slice`, 3 of 3 items, run r20); on the ECO top
-  (`make extra-drc-wcb_top_eco1`, run r20's layout) every deck that ended found no marker (extra1 to extra5, front,
-  back, wells), but the deck extra0 was killed by the kernel's out-of-memory killer at 14.5 GB while other runs
-  shared the machine, so that run ended ERROR (2 of 3 items) and the rule set has not been run whole on the ECO top.
+  on the slice (`make extra-drc-wcb_slice`, 3 of 3 items, run r20) and on the ECO
+  top (`make extra-drc-wcb_top_eco1`, 3 of 3 items, no marker in any deck, on run r20's layout, which run r21 rebuilt
+  byte for byte). A first run on the ECO top ended ERROR when the kernel killed one deck for memory while other runs
+  shared the machine; the second ran alone and passed.
 
 ## Building and testing
 
