@@ -14,6 +14,7 @@ include mk/physical.mk
 include mk/views.mk
 include mk/proofs.mk
 include mk/eco1.mk
+include tools/eco1.mk
 include mk/eco1_bench.mk
 -include model/model.mk
 include mk/pictures.mk

@@ -95,7 +95,7 @@ cells, 2.4 ns lost ground. The rest stays open (``eco1-boundary-timing-setup``, 
 
 The copied clock gates left the equivalence checker INCONCLUSIVE: it pairs a copy with the RTL's one gate only when
 registers are paired by name. With each copy replaced by a buffer of its original's gated clock the same netlist was
-EQUIVALENT in 4 seconds, so ``tools/eqcheck.py`` now does that, after it has held each copy's clock, enable and test
+EQUIVALENT in 4 seconds, so the equivalence script in ``tools/`` now does that, after it has held each copy's clock, enable and test
 enable to the original's through buffers (``make eco1-equivalence-bad`` moves an enable and sees it refused).
 
 Results of record
