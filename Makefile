@@ -79,7 +79,7 @@ ci-function: check-model bench bench-slice coverage mutants physical-bad credit-
 
 # ECO 1 follows the release's routed top, through its own stage and its equivalence proof
 ci-flow: route-check equivalence-final check-floorplan early eco1-route-check eco1-equivalence eco1-equivalence-bad \
-  eco1-floorplan
+  eco1-floorplan eco1-wiring-match-bad
 	$(MAKE) scan-shift gate-x-check latency latency-bad GATE_STAGE=final
 
 # sign-off of record: both levels and the ECO 1 top rebuilt to GDS and views, the command on each, then the project's

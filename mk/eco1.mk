@@ -5,7 +5,7 @@ ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
 ECO1_DESIGN := $(ECO1)/design.json
 RTL_wcb_top_eco1 = $(call design_list,$(ECO1_DESIGN),files)
 
-.PHONY: eco1-sources eco1-synth eco1-layout eco1-layout-final eco1-budgets eco1-sources-bad
+.PHONY: eco1-sources eco1-synth eco1-layout eco1-layout-final eco1-budgets eco1-sources-bad eco1-trial
 
 # patched copy of the sources
 eco1-sources: $(ECO1_DESIGN)
@@ -47,18 +47,48 @@ $(ECO1_PATCH)/synth.v: $(ECO1_PATCH)/synth.stamp
 $(ECO1_PATCH)/patch_cells.tcl: $(ECO1_PATCH)/synth.v $(BUILD)/$(ECO1_LEVEL)/synth.v scripts/eco_patch_cells.py
 	python3 scripts/eco_patch_cells.py --patch $< --reference $(BUILD)/$(ECO1_LEVEL)/synth.v --out $@
 
+# the slice port budgets' margins on release 1.1's flat timing, which the stage keeps at the held copy's ports
+ECO1_PORT_MARGINS := $(BUILD)/$(ECO1_LEVEL)/release_port_margins.txt
+
+RELEASE_FLAT := $(BUILD)/physical/flat_final
+
+$(ECO1_PORT_MARGINS): $(RELEASE_FLAT)_slow.txt $(RELEASE_FLAT)_fast.txt scripts/boundary_timing.py
+	@mkdir -p $(@D)
+	python3 scripts/boundary_timing.py --slow $(RELEASE_FLAT)_slow.txt --fast $(RELEASE_FLAT)_fast.txt \
+	  --config $(SLICE_CONFIG) --pending signoff/pending --margins $@.part > $(@D)/release_port_margins.log
+	mv $@.part $@
+
 # the ECO on the routed top of release 1.1 before fill, then fill, parasitics, GDS and views as for any level
 $(BUILD)/$(ECO1_LEVEL)/eco.stamp: $(BUILD)/wcb_top/9_eco.odb $(ECO1_PATCH)/patch_cells.tcl $(SDC_DIR)/wcb_top/func.sdc \
-  $(SDC_DIR)/wcb_top/shift.sdc $(SLICE_ABSTRACT) FORCE
+  $(SDC_DIR)/wcb_top/shift.sdc $(SLICE_ABSTRACT) $(ECO1_PORT_MARGINS) FORCE
 	@python3 scripts/content_stamp.py $@ $(filter-out FORCE,$^) $(LAYOUT_COMMON) flow/wcb_top/setup.tcl \
-	  flow/$(ECO1_LEVEL)/setup.tcl flow/$(ECO1_LEVEL)/eco.tcl flow/lib/functional_eco.tcl \
+	  flow/$(ECO1_LEVEL)/setup.tcl flow/$(ECO1_LEVEL)/eco.tcl flow/lib/functional_eco.tcl flow/lib/held_route.tcl \
+	  scripts/def_wiring_match.py scripts/eco_wire_changes.py \
 	  $(foreach corner,slow fast,$(BUILD)/wcb_top/9_eco_$(corner).spef)
 $(BUILD)/$(ECO1_LEVEL)/9_eco.odb $(BUILD)/$(ECO1_LEVEL)/9_eco.def $(BUILD)/$(ECO1_LEVEL)/eco_cells.txt &: \
   $(BUILD)/$(ECO1_LEVEL)/eco.stamp
 	$(call layout_run,$(ECO1_LEVEL),functional_eco,$(SDC_DIR)/wcb_top/func.sdc,$(REPAIR_CORNERS) \
-	  SHIFT_SDC_FILE=$(SDC_DIR)/wcb_top/shift.sdc)
+	  SHIFT_SDC_FILE=$(SDC_DIR)/wcb_top/shift.sdc ECO_PORT_MARGINS=$(ECO1_PORT_MARGINS) \
+	  HELD_ROUTE_RUN="$(PNR_RUN) flow/lib/held_route.tcl")
 
 eco1-layout: $(BUILD)/$(ECO1_LEVEL)/9_eco.odb
+
+# the stage up to its first global route in a folder of its own, which counts the cells and nets that the goals
+# are derived from
+ECO1_TRIAL := $(BUILD)/eco1_trial
+
+eco1-trial: $(BUILD)/wcb_top/9_eco.odb $(ECO1_PATCH)/patch_cells.tcl $(ECO1_PORT_MARGINS) $(SLICE_ABSTRACT)
+	rm -rf $(ECO1_TRIAL)
+	mkdir -p $(ECO1_TRIAL)/$(ECO1_LEVEL)/patch
+	ln -s $(abspath $(BUILD)/wcb_top) $(ECO1_TRIAL)/wcb_top
+	ln -s $(abspath $(BUILD)/wcb_slice) $(ECO1_TRIAL)/wcb_slice
+	cp $(ECO1_PATCH)/patch_cells.tcl $(ECO1_TRIAL)/$(ECO1_LEVEL)/patch/
+	cd $(CURDIR) && LEVEL=$(ECO1_LEVEL) BUILD_ROOT=$(ECO1_TRIAL) THREADS=$(THREADS) SDC_FILE=$(SDC_DIR)/wcb_top/func.sdc \
+	  $(REPAIR_CORNERS) SHIFT_SDC_FILE=$(SDC_DIR)/wcb_top/shift.sdc ECO_PORT_MARGINS=$(ECO1_PORT_MARGINS) ECO_STOP=global_route \
+	  $(PNR_RUN) flow/lib/functional_eco.tcl > $(ECO1_TRIAL)/$(ECO1_LEVEL)/functional_eco.log 2>&1 \
+	  || { tail -20 $(ECO1_TRIAL)/$(ECO1_LEVEL)/functional_eco.log; exit 1; }
+	grep -E '^(patch: [0-9]+ cells|patch: [0-9]+ clock buffers|eco_place: [0-9]+ nets changed|pace eco_place_groute worst|inventory eco_place_groute)' \
+	  $(ECO1_TRIAL)/$(ECO1_LEVEL)/functional_eco.log | tee $(ECO1_TRIAL)/items.txt
 
 # fill, parasitics and netlist of the ECO layout, by the finishing stage of every level
 $(BUILD)/$(ECO1_LEVEL)/finish.stamp: $(BUILD)/$(ECO1_LEVEL)/9_eco.odb $(SDC_DIR)/wcb_top/func.sdc $(SLICE_ABSTRACT) FORCE
@@ -113,7 +143,7 @@ ECO1_CHECK_VARS = GATE_STAGE=final GATE_NETLIST_wcb_top=$(BUILD)/$(ECO1_LEVEL)/f
   GRID_REPORT_wcb_top=$(ECO1_SIGNOFF_REPORT) GRID_DEF_wcb_top=$(BUILD)/$(ECO1_LEVEL)/final.def \
   TM2_LAYOUT=$(BUILD)/$(ECO1_LEVEL)/final.gds BOUNDARY_NAME=eco1-boundary-timing LATENCY_BENCH_DIR=$(ECO1)/tb 'LATENCY_FILES_rtl=$(RTL_wcb_top_eco1)'
 
-.PHONY: eco1-checks eco1-route-check eco1-floorplan
+.PHONY: eco1-checks eco1-route-check eco1-floorplan eco1-wiring-match-bad
 
 eco1-checks: eco1-route-check eco1-equivalence eco1-floorplan
 	status=0; \
@@ -130,6 +160,34 @@ eco1-floorplan: $(BUILD)/$(ECO1_LEVEL)/9_eco.def $(BUILD)/wcb_top/3_grid.odb $(B
 	python3 scripts/check_floorplan.py --level wcb_top --def $(BUILD)/$(ECO1_LEVEL)/9_eco.def \
 	  --start-def $(BUILD)/wcb_top/3_grid.def --setup flow/wcb_top/setup.tcl --pending signoff/pending \
 	  --lef $(BUILD)/wcb_slice/wcb_slice.lef
+
+# nets whose wiring the ECO changed, to be read against the goal nets_rerouted
+.PHONY: eco1-wire-report
+
+eco1-wire-report: $(BUILD)/wcb_top/9_eco.def $(BUILD)/$(ECO1_LEVEL)/9_eco.def scripts/eco_wire_changes.py
+	python3 scripts/eco_wire_changes.py --start $(BUILD)/wcb_top/9_eco.def --eco $(BUILD)/$(ECO1_LEVEL)/9_eco.def \
+	  --out $(BUILD)/$(ECO1_LEVEL)/wire_changes.txt
+
+# the held route's wiring match must refuse a copy in which one routed net's wire has moved
+ECO1_WIRING_BAD := $(BUILD)/eco1_wiring_match_bad
+
+eco1-wiring-match-bad: $(BUILD)/$(ECO1_LEVEL)/9_eco.odb
+	@rm -rf $(ECO1_WIRING_BAD)
+	@mkdir -p $(ECO1_WIRING_BAD)
+	python3 scripts/def_wiring_match.py --expected $(BUILD)/$(ECO1_LEVEL)/eco_route_held.out.def \
+	  --actual $(BUILD)/$(ECO1_LEVEL)/eco_route_held.out.def --nets $(BUILD)/$(ECO1_LEVEL)/eco_route_held.nets
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  net = re.search(r"\n    - (eco1_\S+) .*?\+ ROUTED (\S+) \( (\d+) ", text, re.S); \
+	  start = net.start(3); open(sys.argv[2], "w").write(text[:start] + str(int(net.group(3)) + 480) + text[net.end(3):])' \
+	  $(BUILD)/$(ECO1_LEVEL)/eco_route_held.out.def $(ECO1_WIRING_BAD)/moved.def
+	@if python3 scripts/def_wiring_match.py --expected $(BUILD)/$(ECO1_LEVEL)/eco_route_held.out.def \
+	  --actual $(ECO1_WIRING_BAD)/moved.def --nets $(BUILD)/$(ECO1_LEVEL)/eco_route_held.nets > $(ECO1_WIRING_BAD)/run.log 2>&1; then \
+	  echo "wire_moved: the match passed a moved wire"; false; \
+	elif grep -q "is wired differently" $(ECO1_WIRING_BAD)/run.log; then \
+	  echo "wire_moved: refused as expected"; \
+	else \
+	  cat $(ECO1_WIRING_BAD)/run.log; echo "wire_moved: failed for another reason"; false; \
+	fi
 
 # the slices' port budgets alone, in the four contexts of the ECO top
 eco1-budgets:

@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--pending", help="open items; a listed miss is reported as open")
     parser.add_argument("--name", default="boundary-timing", help="the check's name, which open items are keyed by")
     parser.add_argument("--show", type=int, default=10, help="worst ports to list")
+    parser.add_argument("--margins", help="also write every judged port's setup and hold margin to this file")
     parser.add_argument("--expect-failure", action="store_true", help="exit 0 only if some check misses")
     args = parser.parse_args()
 
@@ -105,6 +106,12 @@ def main():
             mine = [row for row in rows if row[0] == name and re.sub(r"\[\d+\]$", "", row[1]) == group]
             cells.append("%8s%8s" % (show(min(row[3] for row in mine)), show(min(row[4] for row in mine))) if mine else "%16s" % "-")
         print("%-22s %s" % (group, " ".join(cells)))
+
+    if args.margins:
+        with open(args.margins, "w") as table:
+            table.write("# slice port direction setup_margin_ns hold_margin_ns\n")
+            for row in sorted(rows):
+                table.write("%s %s %s %.4f %.4f\n" % row)
 
     late = sorted((row for row in rows if row[3] < 0.0), key=lambda row: row[3])
     early = sorted((row for row in rows if row[4] < 0.0), key=lambda row: row[4])

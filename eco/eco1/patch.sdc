@@ -4,10 +4,13 @@ create_clock -name hclk -period 20.0 [get_ports capture_gate_clk]
 set_clock_groups -asynchronous -group clk -group hclk
 
 # arrivals at the patch as the routed release 1.1 top gives them
-# A slice's split count leaves its pin up to 3.6 ns after the slice's clock, about 4.8 ns after the port's edge,
-# and the new registers' clock comes about 2 ns after that edge, so the comparator and its wires have about
-# 4.9 ns. The tighter input delay here leaves room for the wires from the pins to the foot of the column.
+# stat_held reaches the held copy on the release hold bits' data nets, late in the cycle.
 set_input_delay 4.5 -clock clk [get_ports stat_held*]
 set_input_delay 1.0 -clock clk [get_ports {clear_pulse load core_rst_n}]
-set_input_delay 2.0 -clock hclk [get_ports {capture read_phase phase_word* core_ready_synced snapshot_valid base_rdata*}]
-set_output_delay 4.0 -clock hclk [get_ports ahb_rdata*]
+
+# The read decode's registers stand at the north edge and the read logic at the foot of the column, so their
+# outputs arrive after about 1.6 ns of wire, and the max must leave about as much for the wire back up to the
+# read data drivers ahead of the port's 10 ns output delay.
+set_input_delay 2.0 -clock hclk [get_ports {capture held_captured* base_rdata*}]
+set_input_delay 5.0 -clock hclk [get_ports {read_phase phase_word* core_ready_synced snapshot_valid}]
+set_output_delay 13.0 -clock hclk [get_ports ahb_rdata*]
