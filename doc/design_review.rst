@@ -759,3 +759,62 @@ reading only and without running a tool, and the figures of run r20 in the rows 
        enable are seen to join the original's through buffers, and the section ECO 1 should say so.
      - ``make eco1-equivalence`` with the two copied gates, ``make eco1-equivalence-bad`` (a copy whose enable is
        moved to ``scan_mode`` is refused)
+
+ECO 1 revised
+=============
+
+These rows come from a review of the revised plan for ECO 1 (release 1.3), which keeps the function of release 1.2
+and takes the peak logic off the slice ports. The review read the requirements and the plan only, before the RTL
+patch and the layout stage were changed. The rows of section ECO 1 keep the state of release 1.2, and their open
+rows E4 to E6 are the cases that these rows answer. The figures are those of run r22 on the ECO's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 26 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - RV1
+     - The held copy stands on the ``stat_held`` wire beside the release hold bit, where release 1.1 kept +0.008 ns
+       of hold against the slices' 0 ns budget (``u_slice0/stat_held[6]``). Leaves built as in release 1.2 arrive
+       about 0.8 ns later, so the margin falls to about -0.8 ns on all 44 ports in four contexts, while the stage's
+       flat hold check, which includes the slice's clock-to-output, still passes.
+     - serious
+     - The held copy takes each count from its hold bit's own data net, and its leaves hang where the estimate
+       puts their clock 0.03 to 0.18 ns ahead of the hold bits' clock. After each route the stage holds both
+       registers of every pair to the release hold bit's start slack less the port's budget margin in release
+       1.1, plus 0.05 ns, and puts a delay cell in front of a register that falls short (one in run r22). Release
+       clock nets that new pins join take a tap buffer at their driver, so the release's leaves keep their
+       arrival. Run r22: ``stat_held`` hold +0.076 ns at worst (``u_slice0``), every slice port within its budget.
+     - ``make eco1-budgets`` (four contexts, setup and hold), the stage's pace report after each route
+   * - RV2
+     - The plan allowed one moved release wire per ten own or touched nets. Release 1.2 placed its cells at the
+       same foot of the column, reached detailed routing with 2,445 tracks over, and moved about 680 release wires
+       (0.6 per net). The touched list also missed the 44 captured held nets that the bus-side max must read.
+     - serious
+     - The nets whose pins change are routed in a session of their own with every other wire held, and a release
+       wire is routed again only where it lies on Metal1 or Metal2 over a pin of a changed net (never a clock net,
+       which no new cell stands under). The goal counts the trial's 990 own and touched nets and at most 0.6
+       moved wires for each (1,584). In that session's global route no edge is over its capacity, and 72 edges
+       are over the derated capacity by 73 tracks in all. Run r22 reroutes 1,376 nets, of which 377 are moved
+       release wires (0.38 per own or touched net).
+     - ECO sign-off, goal nets_rerouted; ``make eco1-wire-report``
+   * - RV3
+     - Release 1.2's bad input for the bench (snapshot takes the peak register alone) edits a line of the patched
+       RTL that the revision removes, so ``make eco1-bench-bad`` fails in CI; kept by name, the bad copy would read
+       max(P(n-2), H(n)), never below SPLIT_HELD, and the bench could not catch it.
+     - moderate
+     - The bad input is rewritten so that the bus side returns the captured peak bits without the max, and a
+       second one loads 0 at a clear, which the new assertion on the peak register catches.
+     - ``make eco1-bench-bad`` in CI (the directed run fails on the first copy, the assertion on the second)
+   * - RV4
+     - The plan counted about 400 patch cells and 500 in all. Merging the selects saves 44, but the bus side needs
+       its own held mux (about 22) and comparator (about 31), and the 11 read-data bits run up the column to the
+       north pins and need 22 to 44 repeaters, an item that the plan left out.
+     - moderate
+     - The goal on cells added is the sum of items counted from the patch netlist (682 cells) and the stage's
+       trial placement before the layout run, 875 in all (section ECO 1, Goals). Run r22 adds 872 cells.
+     - ECO sign-off, goal cells_added; ``make eco1-trial``

@@ -7,9 +7,9 @@ hardened slice ``wcb_slice`` (``u_slice0`` to ``u_slice3`` from west to east) an
 and it runs on ``clk`` at 125 MHz and ``hclk`` at 50 MHz. The figures in these notes are those of run r18, whose
 die is 3773.28 x 1853.04 um (6.992 mm2). Both levels are signed off. The top's starting utilization stays below the
 specification's target, and the open items are listed at the end. The function of every port and register is in
-the interface manual, and the design, its clocks, resets and floorplan are in the specification. Release 1.2 adds
-the split-pixel peak registers as an ECO on the routed top and keeps the cell name and every port and pin (section
-Release 1.2).
+the interface manual, and the design, its clocks, resets and floorplan are in the specification. Releases 1.2 and
+1.3 add the split-pixel peak registers as an ECO on the routed top and keep the cell name and every port and pin
+(section Releases 1.2 and 1.3). Release 1.3 supersedes release 1.2.
 
 Pins
 ====
@@ -125,7 +125,8 @@ shifting through the routed netlists.
      - 307
 
 Release 1.2 adds its 88 new ``clk`` flops to chain 4 (828 flops) and its 44 new ``hclk`` flops to chain 5 (351), with
-no new scan port, so the longest chain and the load time stay as they are (run r20).
+no new scan port (run r20). Release 1.3 adds 133 ``clk`` flops to chain 4 (873 flops) and 44 ``hclk`` flops to chain
+5 (351) (run r22). In both the longest chain and the load time stay as they are.
 
 To shift, hold ``scan_mode`` and both reset pins at 1, set ``scan_en`` to 1 and run both clocks at 40 ns from one
 source, so that their edges meet in phase at the block's pins. A load of the longest chain takes 4,152 cycles,
@@ -276,10 +277,12 @@ budget, its derivation from the top's placement and its margin in each of the fo
 bus-plan``, ``make slice-budgets`` and ``make pin-table`` renew these tables from the layouts and flat timing of a
 build, named by ``RUN``. The texture bus alone crosses the slices, on TopMetal2 over them, so the slices have no feedthrough pins.
 
-Release 1.2
-===========
+Releases 1.2 and 1.3
+====================
 
-Release 1.2 is release 1.1 with ECO 1, made on the routed top of release 1.1. It keeps the cell name ``wcb_top``,
+Releases 1.2 and 1.3 are release 1.1 with ECO 1, made on the routed top of release 1.1. Release 1.3 builds the same
+registers again with the peak logic off the slices' ports, and supersedes release 1.2, whose top missed the slices'
+port budgets. Each keeps the cell name ``wcb_top``,
 the outline, every signal and power pin with its layer, position and order, the power grid, the clocks, the resets
 and the port budgets. The ECO top therefore drops into the place of the release 1.1 top with no change to the
 chip's floorplan or wiring. The slices are unchanged, and their views serve both releases.
@@ -287,14 +290,14 @@ chip's floorplan or wiring. The slices are unchanged, and their views serve both
 Registers and revision
 ----------------------
 
-Release 1.2 adds four read-only registers, SPLIT_PEAK[0] to SPLIT_PEAK[3] at 0x050 to 0x05C. SPLIT_PEAK[s] is the
+ECO 1 adds four read-only registers, SPLIT_PEAK[0] to SPLIT_PEAK[3] at 0x050 to 0x05C. SPLIT_PEAK[s] is the
 highest count of split pixels that slice s has held since the core reset or the last clear through
 CONTROL.clear_counters, which restarts it at the count still held. It shows how close the slice came to its pool of
 C = 1008 split pixels, where the pool-dry rule starts to refuse splits, so software can size the split budget of a
 path from it. The interface manual's section Registers defines the registers and the clear.
 
 Software tells the releases apart by ID at 0x000, whose low byte is the revision: 8'h01 in release 1.1 and 8'h02
-in release 1.2. A release 1.1 part reads 0 at 0x050 to 0x05C, which is also a valid peak, so software must check ID
+in releases 1.2 and 1.3, whose registers read alike, cycle for cycle. A release 1.1 part reads 0 at 0x050 to 0x05C, which is also a valid peak, so software must check ID
 before it uses SPLIT_PEAK. Every other register works as in release 1.1, except that a clear also restarts the
 peaks.
 
@@ -314,14 +317,14 @@ Inside them the cell, the LEF macro and the netlist's module are ``wcb_top``, as
    * - 1.1
      - ``build/wcb_top/views/``
      - ``make views``
-   * - 1.2
+   * - 1.3
      - ``build/wcb_top_eco1/views/``
      - ``make views-wcb_top_eco1``
 
 The release 1.1 folder holds ``wcb_top.gds``, ``wcb_top.lef``, ``wcb_top_slow.lib``, ``wcb_top_typ.lib``,
 ``wcb_top_fast.lib``, ``wcb_top.v``, ``wcb_top_slow.spef``, ``wcb_top_typ.spef``, ``wcb_top_fast.spef``,
-``wcb_top.sdc`` and ``wcb_top_shift.sdc``, and the release 1.2 folder the same files with ``wcb_top_eco1`` in place
-of ``wcb_top`` in their names. Each is written and stamped with its run and commit as the section Timing views and
+``wcb_top.sdc`` and ``wcb_top_shift.sdc``, and the release 1.3 folder the same files with ``wcb_top_eco1`` in place
+of ``wcb_top`` in their names. Release 1.2's views are rebuilt only from its commit (da45987). Each is written and stamped with its run and commit as the section Timing views and
 corners describes. The cell name and every port and pin are unchanged, so the ECO top's views replace those of
 release 1.1 in the chip's flow without other changes.
 
@@ -344,13 +347,12 @@ Known limitations and open items
    * - not run
      - metal density. The constraints set no clock-path transition limit, so clock slew is judged only by
        sign-off's slew check. The kit's extra DRC rules pass on the slice and on the ECO top (run r20).
-   * - ``stat_held`` budget (release 1.2)
-     - the ECO's comparator on ``stat_held`` takes more than the 4.0 ns that the slices' constraints leave the top:
-       12 ports miss it by up to 0.437 ns (run r20), while timing over both levels meets (+0.157 ns). A slice
-       re-closed to its budget alone would therefore not be enough for the release 1.2 top; time the two levels
-       together.
-   * - ECO size (release 1.2)
-     - 895 cells added against the plan's estimate of under 300 and 1,771 nets rerouted, with no release cell
-       moved, resized or removed (run r20).
+   * - ``stat_held`` budget
+     - release 1.2's comparator on ``stat_held`` missed the 4.0 ns that the slices' constraints leave the top on 12
+       ports, by up to 0.437 ns (run r20); use release 1.3, where every slice port meets its budget in the four
+       contexts (run r22).
+   * - ECO size
+     - release 1.3 adds 872 cells against its derived goal of 875 and reroutes 1,376 nets (377 release wires
+       moved) against 1,584, with no release cell moved, resized or removed (run r22).
    * - latency on delays
      - the latency run on the netlists has no delays, and timing is judged by the timing checks alone.

@@ -7,8 +7,10 @@ from its west edge to its east edge and answers an AHB-Lite bus. The span, cover
 ``clk`` and the AHB-Lite slave on ``hclk``. The two clocks are asynchronous. The specification defines the function,
 the latencies and the resets that this manual refers to.
 
-The manual covers release 1.1 and release 1.2. Release 1.2 (ECO 1) adds the split-pixel peak registers and a new
-ID value, and its ports and their timing are those of release 1.1.
+The manual covers releases 1.1, 1.2 and 1.3. Release 1.2 (ECO 1) adds the split-pixel peak registers and a new
+ID value, and its ports and their timing are those of release 1.1. Release 1.3 builds ECO 1 again, with the peaks
+taken from registers that copy each slice's split count at every edge, and every register reads as in release 1.2,
+cycle for cycle, with the same ID value.
 
 Ports
 =====
@@ -313,73 +315,73 @@ Registers
      - Content
    * - 0x000
      - ID
-     - 1.1, 1.2
+     - 1.1, 1.2, 1.3
      - RO
-     - 32'h5743_4201 in 1.1, 32'h5743_4202 in 1.2
+     - 32'h5743_4201 in 1.1, 32'h5743_4202 in 1.2 and 1.3
      - block identifier, [7:0] revision
    * - 0x004
      - STATUS
-     - 1.1, 1.2
+     - 1.1, 1.2, 1.3
      - RO
      - 0
      - [0] core_ready, [1] snapshot_valid, [31:2] zero
    * - 0x008
      - CONTROL
-     - 1.1, 1.2
+     - 1.1, 1.2, 1.3
      - RW
      - 0
      - [0] clear_counters, [31:1] zero
    * - 0x00C
      - SCRATCH
-     - 1.1, 1.2
+     - 1.1, 1.2, 1.3
      - RW
      - 0
      - 32 bits, no function in the block
    * - 0x010
      - SPANS_ACCEPTED
-     - 1.1, 1.2
+     - 1.1, 1.2, 1.3
      - RO
      - 0
      - 32-bit wrapping count of spans transferred on the span port, dropped spans included
    * - 0x014
      - SPANS_DROPPED
-     - 1.1, 1.2
+     - 1.1, 1.2, 1.3
      - RO
      - 0
      - [15:0] saturating count of malformed spans, [31:16] zero
    * - 0x018
      - BEATS_SENT
-     - 1.1, 1.2
+     - 1.1, 1.2, 1.3
      - RO
      - 0
      - 32-bit wrapping count of beats transferred on the coverage port
    * - 0x020 + 4s
      - CLAMP_COUNT[s]
-     - 1.1, 1.2
+     - 1.1, 1.2, 1.3
      - RO
      - 0
      - [15:0] saturating clamp count of slice s, [31:16] zero
    * - 0x030 + 4s
      - DRY_COUNT[s]
-     - 1.1, 1.2
+     - 1.1, 1.2, 1.3
      - RO
      - 0
      - [15:0] saturating pool-dry count of slice s, [31:16] zero
    * - 0x040 + 4s
      - SPLIT_HELD[s]
-     - 1.1, 1.2
+     - 1.1, 1.2, 1.3
      - RO
      - 0
      - [10:0] split pixels held by slice s, [31:11] zero
    * - 0x050 + 4s
      - SPLIT_PEAK[s]
-     - 1.2
+     - 1.2, 1.3
      - RO
      - 0
      - [10:0] highest split pixels held by slice s since the core reset or the last clear, [31:11] zero
 
-A register exists in the releases that its row names, and every register of release 1.1 also exists in release
-1.2. Offsets that the table does not map in the part's release read 0, so 0x050 to 0x05C read 0 in release 1.1.
+A register exists in the releases that its row names, and every register of release 1.1 also exists in releases
+1.2 and 1.3. Offsets that the table does not map in the part's release read 0, so 0x050 to 0x05C read 0 in release 1.1.
 Writes to RO or unmapped offsets are ignored. ID, STATUS, CONTROL and SCRATCH are ``hclk`` registers, reset by
 ``hresetn``. The registers from 0x010 to 0x05C are core-side registers.
 
@@ -406,8 +408,8 @@ from the write until the clear has been done and a snapshot taken after it has a
 this takes at most 60 ``hclk`` cycles (1.2 us). Writing 0 changes nothing. Counters are cleared by ``rst_n`` and by
 a clear request, not by ``hresetn``.
 
-In release 1.2 the clear also restarts SPLIT_PEAK. At the clear edge each peak takes the split count of that edge,
-never 0, so a peak never reads below the pixels still split. The snapshot that reports the clear done already holds
+In releases 1.2 and 1.3 the clear also restarts SPLIT_PEAK. At the clear edge each peak takes the split count of
+that edge, never 0, so a peak never reads below the pixels still split. The snapshot that reports the clear done already holds
 the restarted peaks. ``rst_n`` sets every peak to 0, and ``hresetn`` does not change them. After ``hresetn`` they
 read 0 with the rest of the core side until STATUS.snapshot_valid rises again. A read whose address phase falls in
 the first ``hclk`` cycle after either reset ends returns 0 from SPLIT_PEAK and the part's value from ID.
@@ -451,7 +453,7 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
        event of a slice's P4 cycle one edge after that cycle, so transfers and events up to the edge before c are
        cleared and those from edge c on are counted. SPANS_DROPPED counts a span at the edge where the distributor
        passes over it, so a drop at edge c is lost.
-   * - CONTROL.clear_counters against a new high of a slice's split count in the same ``clk`` cycle (release 1.2)
+   * - CONTROL.clear_counters against a new high of a slice's split count in the same ``clk`` cycle (releases 1.2 and 1.3)
      - The peak restarts at the split count of the clear edge c, so a new high at edge c is the restarted peak. A
        new high at edge c + 1 is compared with it as at any later edge, and no high from edge c on is lost. The
        counts of the edges before c are dropped. A snapshot taken at edge c still holds the old peak, as it holds

@@ -645,23 +645,42 @@ snapshot, so the snapshot that reports the clear done already holds the cleared 
 Split-pixel peaks
 -----------------
 
-Release 1.2 keeps the highest split count of each slice in an 11-bit peak register on ``clk`` beside the snapshot
-source. A comparator gives max(peak register, ``stat_held``) in every cycle. The register loads the comparator's
-output at every edge, and ``stat_held`` itself at the edge of a ``clear_counters`` pulse, so a clear restarts the
-peak at the held count of the clear edge and never at 0, and a peak never falls below the pixels still split.
+Release 1.2 added SPLIT_PEAK[s], the highest split count of slice s since the core reset or the last clear. Release
+1.3 builds the same registers from registers only, so that ``stat_held``, which leaves each slice combinationally
+from its count register, goes into flops and no logic. Every read returns what release 1.2 returns in the same
+cycle.
 
-The snapshot takes the comparator's output, before the clear select, and not the peak register. ``stat_held`` is
-combinational from the slice's count register, and the peak register lags it by one edge. A slice with 100 split
-pixels and a peak of 100 that splits 6 more shows 106 on ``stat_held`` after some edge k, and a hold register loaded
-at edge k + 1 from the peak register would take a held count of 106 with a peak of 100. With the comparator's
-output no flop is added, a snapshot's peak is never below its held count, and a snapshot loaded at the clear edge
-holds the old peak, as it holds the counters from before the clear.
+Each slice's ``stat_held`` is taken at every ``clk`` edge into a held copy of 11 flops beside the release hold
+register's bits of that count, and the ``clear_counters`` pulse into one flop beside it, so both run one edge behind.
+The 11-bit peak register loads the held copy when the delayed clear is high or the copy is above the peak, and keeps
+its value otherwise. The three registers reset to 0 with ``rst_n``. With H(n) the count after edge n, the held copy
+after edge n is H(n-1) and the peak register after edge n equals release 1.2's peak register after edge n-1, by
+induction from the core reset: both start at 0, and a clear at edge c loads release 1.2's register with H(c-1) at
+edge c and this one with the held copy H(c-1) at edge c+1.
+
+The snapshot takes the peak register's next state, which is release 1.2's peak register after the same edge. On
+``hclk`` the bus side returns SPLIT_PEAK[s] = max(captured peak bits, captured held count) of slice s. Own 4:1 selects
+of the captured peak bits and of the captured held counts feed one 11-bit comparator, and the held read of 0x040
+keeps its own select, so SPLIT_HELD is read as in release 1.1. The max is the term that release 1.2 put into the
+snapshot: a slice with a peak of 100 that shows 106 on ``stat_held`` from edge k-1 on holds held bits 106 and peak
+bits 100 in a snapshot at edge k, and reads SPLIT_PEAK = 106. A snapshot at the clear edge c holds the old peak, as
+it holds the counters from before the clear. A snapshot at edge c+1 holds the restarted peak H(c-1) and the held
+count H(c), and reads max(H(c-1), H(c)), as release 1.2 does.
+
+An assertion in the patched RTL holds each peak register, at every edge after the core reset, to at least the held
+copy of the edge before, and to exactly that copy after a delayed clear. A clear that loaded 0 would differ at the bus
+only in a snapshot at the edge after the clear, which no testbench read can place, so the assertion is what catches
+it (``make eco1-bench-bad`` runs both bad copies).
 
 The snapshot grows by 44 bits (4 x 11) to 297 bits. The peaks stand above the clear acknowledge, slice s in bits
 253 + 11s to 263 + 11s, so the bits of release 1.1 keep their positions. The hold register on ``clk`` and the captured
 register on ``hclk`` each take the 44 bits with the enables of release 1.1. The read mux of ``wcb_ahb_regs`` decodes
-0x050 to 0x05C (``ahb_addr[11:4]`` = 8'h05, slice in ``ahb_addr[3:2]``) to the captured peaks, behind the same
+0x050 to 0x05C (``ahb_addr[11:4]`` = 8'h05, slice in ``ahb_addr[3:2]``) to the max, behind the same
 STATUS.core_ready and STATUS.snapshot_valid gate as the other core-side registers, and ID reads 32'h5743_4202.
+
+Release 1.2 put the comparator on ``stat_held`` itself and took its output into the snapshot. The comparator and its
+wires from the slice pins to the foot of the column cost up to 3.7 ns of a path that had been a wire, and 12 ports
+missed the 4.0 ns that the slices leave the top (run r20), which is why release 1.3 rebuilt the ECO.
 
 Latency and throughput
 ======================
@@ -947,42 +966,58 @@ those south of it. In ``func`` the scan ports have a 4.0 ns budget on ``clk`` (c
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 10 50 30
+   :widths: 8 8 45 13 13 13
 
    * - Chain
      - Clock
      - Flops
-     - Length
+     - Release 1.1
+     - Release 1.2
+     - Release 1.3
    * - 0
      - ``clk``
      - the top's flops within the columns of slice 0, with ``u_slice0`` (``scan_in`` to ``scan_out``) in the middle
      - 4,092 (903 in the top)
+     - 4,092
+     - 4,092
    * - 1
      - ``clk``
      - the same for slice 1
      - 4,152 (963 in the top)
+     - 4,152
+     - 4,152
    * - 2
      - ``clk``
      - the same for slice 2
      - 4,142 (953 in the top)
+     - 4,142
+     - 4,142
    * - 3
      - ``clk``
      - the same for slice 3
      - 4,102 (913 in the top)
+     - 4,102
+     - 4,102
    * - 4
      - ``clk``
      - the rest of the top's ``clk`` flops (queue, distributor, centre of the merge, texture, counters), stitched
-       west edge column first, then the centre, then the east edge column
+       west edge column first, then the centre, then the east edge column; ECO 1 adds its ``clk`` flops in one run
      - 740
+     - 828
+     - 873
    * - 5
      - ``hclk``
-     - all ``hclk`` flops
+     - all ``hclk`` flops; ECO 1 adds its captured peak bits in one run
      - 307
+     - 351
+     - 351
 
 Each slice has one chain of 3,189 flops. The lengths were measured by ``make scan-shift`` on the routed netlists of
-run r18, which traces every chain through the netlist, shifts a pattern through it and finds the measured length
-equal to the netlist's count on each chain. All 17,535 scan flops of the block lie on a chain. The chains are
-stitched by location, so the split of the top's flops between chains 0 to 4 follows the top floorplan.
+run r18 (release 1.1), run r20 (release 1.2) and run r22 (release 1.3), which traces every chain through the netlist,
+shifts a pattern through it and finds the measured length equal to the netlist's count on each chain. ECO 1 adds 132
+scan flops in release 1.2 and 177 in release 1.3, and the lengths of chains 0 to 3 do not change. All scan flops
+of the block lie on a chain (17,535 in release 1.1, 17,712 in release 1.3). The chains are stitched by location, so
+the split of the top's flops between chains 0 to 4 follows the top floorplan.
 
 The longest chain sets the shift time. At 4,152 flops and 40 ns per shift cycle a load takes 166.1 us.
 
@@ -1691,44 +1726,143 @@ catches.
 ECO 1
 =====
 
-Release 1.2 is release 1.1 (commit 7b6cf4d) with ECO 1, which adds the split-pixel peaks and the new ID value
-(section Split-pixel peaks). It is a functional ECO on the routed top of release 1.1. The RTL, testbench and
-layout scripts of release 1.1 stay as they are, so that make still rebuilds its database, and the slices with their
-views, every top-level port and pin, the outline and the power grid stay as released.
+Release 1.3 is release 1.1 (commit 7b6cf4d) with ECO 1, which adds the split-pixel peaks and the new ID value
+(section Split-pixel peaks). Release 1.2 (commit da45987) made the same change with the peak logic on the slice
+ports, and release 1.3 redoes it from the same start. It is a functional ECO on the routed top of release 1.1. The
+RTL, testbench and layout scripts of release 1.1 stay as they are, so that make still rebuilds its database, and the
+slices with their views, every top-level port and pin, the outline and the power grid stay as released.
+
+Sources
+-------
 
 The changes to the RTL, the reference model, the test vectors and the testbench are patches in ``eco/eco1/``.
 ``make eco1-sources`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and ``design.json`` to ``build/eco1/``,
 applies the patches in name order with ``patch -p1`` and stops at a patch that does not apply exactly. Paths of the
 copied ``design.json`` that point into the copy are rewritten to it. The testbench of release 1.1 runs unchanged on
-the RTL of release 1.1.
+the RTL of release 1.1. The model, vectors and testbench are those of release 1.2, and only the RTL patch and the
+bad inputs of ``make eco1-bench-bad`` changed for release 1.3.
 
-The ECO starts from the routed top of release 1.1 before filler placement, because the final database is filled and
-has no free site. Its logic is written once more as a module whose ports are the release nets that it meets
-(``eco/eco1/wcb_eco1_patch.sv``), synthesized on its own and spliced into the database by
-``flow/lib/functional_eco.tcl``, which finds every release net by query. It adds 132 flops (44 peak bits and 44 bits
-each of the hold and captured registers) with their comparators and the read decode. The release driver of each
-of ``ahb_rdata[10:0]`` now feeds the decode, which drives the port, because release 1.1 reads 0 at 0x050 to 0x05C
-and the peaks can be ORed in. No start cell is moved, resized or removed, and start cells and nets are held out of
-repair.
+Patch netlist
+-------------
 
-The rows beside the slices' ``stat_held`` pins are full, and registers placed there were legalized up to 800 um
-away, so every new register stands at the foot of the centre column, below the queue macros, where the die has its
-largest free rows and the captured register of release 1.1 already stands. The logic between them takes the centre
-of its neighbours. The top's clock leaves are clustered at fanout 8 with few free sinks, so the new ``clk`` flops
-get leaf buffers of their own on branches that drive only buffers and have fanout to spare, and the new hold and
-captured bits get copies of the snapshot's two clock gates (``u_hold_gate`` on ``clk`` and ``u_capture_gate`` on
-``hclk``) on the same clock nets, enables and test enables, each with a root buffer and its own leaves. The gated
-subtrees of release 1.1 take no new load. The 88 new ``clk`` flops join chain 4 and the 44 ``hclk`` flops chain 5,
-each as one run from the chain flop nearest to them, with no new scan port. Only nets whose pins change are routed
-again, and filler is placed again at the end.
+The ECO's logic is written once more as a module whose ports are the release nets that it meets
+(``eco/eco1/wcb_eco1_patch.sv``) and synthesized on its own against ``eco/eco1/patch.sdc``. The held copy takes each
+count from the data net of its release hold bit, after any hold delay cell of release 1.1, so both registers of a
+port see one arrival. The bus side reads the captured held bits of release 1.1. The release driver of each of
+``ahb_rdata[10:0]`` now feeds the patch, which drives the port, because release 1.1 reads 0 at 0x050 to 0x05C and the
+peaks can be ORed in. The max is kept apart from that OR, so that only its 11 bits run up the centre column from the
+captured registers at its foot. The constraints give the decode's registers at the north edge 5.0 ns of arrival and
+the read data 13.0 ns of output delay on ``hclk``, which leaves about 2 ns for the selects and the comparator, the
+time that the routed column leaves them.
 
-The ``stat_held`` paths now also end at the peak registers and reach the hold register through the comparator. The
-slices' budget for ``stat_held`` leaves the top 4.0 ns of the cycle, while the comparator and its wires from the
-pins to the column take up to 3.7 ns more than the wire to the hold register did, so the repair of the patch runs
-with a setup margin of 1.7 ns (start cells and nets are held, so the margin reaches only the new logic). The budget
-is still missed by up to 0.437 ns on 12 ports, the worst at the low bits of the counts (run r20), while timing over both levels meets through
-the new registers' later clock. Hold on ``stat_held``, whose tightest slice port margin was +0.008 ns at
-``u_slice0/stat_held[6]`` in run r18, reads +0.025 ns there on the ECO top.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Patch netlist
+     - Cells
+   * - held copy, delayed clear and peak registers (``clk``)
+     - 89
+   * - peak bits of the hold register (``clk``) and of the captured register (``hclk``)
+     - 88
+   * - copies of ``u_hold_gate`` and ``u_capture_gate``
+     - 2
+   * - peak next state, selects, comparator, read decode and OR
+     - 503
+   * - total
+     - 682
+
+Layout stage
+------------
+
+``make eco1-layout`` (``flow/lib/functional_eco.tcl`` with ``flow/wcb_top_eco1/``) starts from the routed top of
+release 1.1 before filler placement, because the final database is filled and has no free site. It finds every
+release net by query, splices the patch netlist in, and holds every start cell where it is and as it is (locked and
+out of repair). No start cell is moved, resized or removed.
+
+Each bit of the held copy is placed beside the release hold bit of its count, and each captured peak bit beside the
+captured held bit of its slice and bit, at the foot of the centre column. The delayed clear stands by the branch of
+the clear pulse's buffer tree nearest the foot that feeds no slice, so the nets to the slices' ``stat_clear`` pins
+keep their wires. The cells that drive a read data port's buffer, or read the release's value of that port, stand at
+the buffer, which keeps driving the port. The rest of the logic settles between the cells that it meets, and the
+decode's registers and the read data drivers do not pull it up the column. Legal places are then found with the
+start cells locked and clear of the Metal1 and Metal2 wires of clock nets. The rows of the south strip are full
+around many of the release hold bits, with no gap as wide as a scan flop, so 28 of the 44 copies stand 50 to 690 um
+from their hold bits, at the nearest gap (run r22).
+
+The held copy must be clocked no later than the release hold bits, whose clock comes through ``u_hold_gate`` about
+1.0 ns after the edge at the fast corner. The new ``clk`` flops are grouped from their legal places, at most eight to
+a leaf buffer within 120 um. Each leaf hangs on the nearest ``clk`` branch that drives only buffers and where the
+estimate (branch arrival, a tap buffer, the leaf buffer and 0.2 ns a millimetre of wire) comes 0.03 to 0.18 ns ahead
+of the hold bits for a leaf with held copy bits, and up to 0.15 ns ahead for the peak registers and the delayed
+clear, which read the copy. The peak bits of the hold and captured registers get copies of the snapshot's two clock
+gates, each with a root buffer and its own leaves. A release clock net that new pins join takes one tap buffer beside
+its driver, which drives them all, so the release's own leaves see one more input pin and no long wire. The 133 new
+``clk`` flops join chain 4 and the 44 ``hclk`` flops chain 5, each as one run from the chain flop nearest to them,
+with no new scan port.
+
+The slices' hold budget on ``stat_held`` is 0 ns, and release 1.1 kept only +0.008 ns at ``u_slice0/stat_held[6]``.
+After each routed round the stage compares the hold slack of every held copy bit and of its release hold bit with
+the release hold bit's slack at the start, less that port's budget margin in release 1.1's flat timing (``make
+boundary-timing`` on release 1.1 writes it). Where either register would leave less than 0.05 ns of that margin, it
+gets a ``sg13g2_dlygate4sd1_1`` on its input. The 0.05 ns covers what the slice's own wires add in flat timing, which
+the stage does not see.
+
+The nets whose pins changed are routed in a session of their own (``flow/lib/held_route.tcl``) in which every other
+wire stands as special wiring of its net, which the router does not move. A held wire on Metal1 or Metal2 over a pin
+of a changed net is routed again with them, so that every pin keeps a way in, except a clock net's wire, which no new
+cell stands under. The clock trees' nets, whose spacing rule special wiring does not keep, stay ordinary routed nets
+there, and any that the router moves are taken back too. The stage then puts the routed nets' wiring into its
+database as the session wrote it, checks that the two agree net by net (``scripts/def_wiring_match.py``) and runs the
+rules checker on the whole layout, routing any net that it faults again on its own. Repair after a route touches only
+what the ECO added, with a setup margin of 0.05 ns and none for hold (the router's repair still pads hold paths that
+meet too narrowly), in rounds of their own route while the worst slack is under 0.02 ns or a held copy's pace
+misses. New cells that a route has placed keep their places in a later round. Filler is placed again at the end.
+
+Goals
+-----
+
+The goals of ``signoff/wcb_top_eco1.toml`` were derived before the layout run that they judge, from the patch netlist
+and the stage's trial placement up to its first global route (``make eco1-trial``, run r22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Item
+     - Cells
+   * - patch netlist
+     - 682
+   * - buffers that isolate patch inputs of more than four loads (``scan_en``, the core reset)
+     - 2
+   * - clock: 14 leaves of the new ``clk`` flops, 2 gate copy roots and 13 of their leaves, 9 taps
+     - 38
+   * - ``scan_en`` tree at fanout 8
+     - 30
+   * - core reset tree at fanout 8
+     - 16
+   * - repeaters on the read data and the decode's selects up the centre column
+     - 42
+   * - repeaters from the held copy of slices 0 and 3 to the foot of the column
+     - 15
+   * - buffers on the scan path between new flops
+     - 3
+   * - buffers on the other long nets of the patch logic
+     - 35
+   * - delay cells on the held copy's inputs, one for each pair that the trial puts short of its port's budget
+     - 5
+   * - hold buffers, one for each new flop that the trial puts within 0.1 ns of hold
+     - 7
+   * - cells added (goal)
+     - 875
+
+Nets rerouted are the trial's 990 own and touched nets (new nets, and release nets whose pins change: the 44 data
+nets of the held copy, the 44 captured held nets, the clock nets that taps join, the scan chain cut points, the
+``scan_en`` and reset branches, the clear branch, the read data drivers' nets and the decode's nets) and at most run
+r20's rate of 0.6 moved release wires for each of them, 1,584 in all. Cells moved, removed and resized stay 0.
+
+Acceptance
+----------
 
 The ECO is accepted only when its routed netlist is proved equal to the patched RTL (``make eco1-equivalence``). The
 equivalence checker pairs a copied clock gate with the RTL's one gate only when registers are paired by name, which a
@@ -1736,7 +1870,7 @@ routed netlist does not allow, so the script first requires each copy's clock, e
 original's through buffers and then compares the copy as a buffer of the original's gated clock. Its sign-off
 configuration, ``signoff/wcb_top_eco1.toml``, reads the patched design with the top's limits unchanged. Its frozen
 table starts from the routed top of release 1.1 before fill and keeps the pins, the pin order, the outline and the
-place of every cell of that start. Its goals hold the cells added and the nets rerouted to the plan's estimate of
-under 300 cells and about 450 nets, which run r20 misses with 895 cells and 1,771 nets (both listed as open items).
+place of every cell of that start. ``make eco1-budgets`` holds the slice ports to their budgets in the four contexts
+of the ECO top, and ``make eco1-wire-report`` lists the nets whose wiring the ECO changed, by kind and by place.
 ``make views-wcb_top_eco1`` writes the hand-off views of the ECO top, which the integration notes list in their
-section Release 1.2.
+section Release 1.3.
