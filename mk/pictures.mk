@@ -7,7 +7,8 @@ ECO1_BUILD := $(BUILD)/wcb_top_eco1
 
 .PHONY: readme-picture eco1-picture
 readme-picture: $(IMAGES)/wcb_top_layers.png
-eco1-picture: $(IMAGES)/wcb_top_eco1.png $(IMAGES)/wcb_top_eco1_zoom.png
+eco1-picture: $(IMAGES)/wcb_top_eco1.png $(IMAGES)/wcb_top_eco1_zoom.png $(IMAGES)/wcb_top_eco1_congestion.png \
+  $(IMAGES)/wcb_top_eco1_moved.png
 
 $(IMAGES)/wcb_top_layers.png: $(BUILD)/wcb_top/final.def scripts/layout_picture.py $(BUILD)/wcb_slice/wcb_slice.lef
 	@mkdir -p $(IMAGES)
@@ -26,3 +27,34 @@ $(IMAGES)/wcb_top_eco1.png: $(ECO1_BUILD)/final.def $(ECO1_BUILD)/eco_cells.txt 
 
 $(IMAGES)/wcb_top_eco1_zoom.png: $(IMAGES)/wcb_top_eco1.png
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+
+# edges over capacity in the held route's global route, on the window around the ECO cells
+$(ECO1_BUILD)/congestion_boxes.txt: $(ECO1_BUILD)/eco_route_held.congestion.rpt scripts/congestion_boxes.py
+	python3 scripts/congestion_boxes.py $< --out $@ > $(@D)/congestion_boxes.log 2>&1 \
+	  || { rm -f $@; cat $(@D)/congestion_boxes.log; exit 1; }
+
+# The zoom picture comes with a picture of the whole die, which is left in the build folder.
+$(IMAGES)/wcb_top_eco1_congestion.png: $(ECO1_BUILD)/final.def $(ECO1_BUILD)/eco_cells.txt \
+  $(ECO1_BUILD)/congestion_boxes.txt scripts/layout_picture.py $(BUILD)/wcb_slice/wcb_slice.lef
+	@mkdir -p $(IMAGES)
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$< -rd "lefs=$(PICTURE_LEFS)" \
+	  -rd image_file=$(ECO1_BUILD)/congestion_die.png -rd image_width=$(IMAGE_WIDTH_wcb_top) \
+	  -rd marked_file=$(ECO1_BUILD)/eco_cells.txt -rd "marked_label=ECO 1 cells" \
+	  -rd boxes_file=$(ECO1_BUILD)/congestion_boxes.txt \
+	  -rd "boxes_label=edges over the derated capacity in the held route's global route" \
+	  -rd zoom_file=$@ -rd zoom_margin=100 > $(ECO1_BUILD)/congestion_picture.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO1_BUILD)/congestion_picture.log; exit 1; }
+
+# release wires that the ECO moved, each as the box of its changed wiring, on the whole die
+$(ECO1_BUILD)/moved_boxes.txt: $(BUILD)/wcb_top/9_eco.def $(ECO1_BUILD)/9_eco.def scripts/eco_wire_changes.py
+	python3 scripts/eco_wire_changes.py --start $(BUILD)/wcb_top/9_eco.def --eco $(ECO1_BUILD)/9_eco.def \
+	  --out $(@D)/wire_changes.txt --boxes $@ > $(@D)/moved_boxes.log 2>&1 \
+	  || { rm -f $@; cat $(@D)/moved_boxes.log; exit 1; }
+
+$(IMAGES)/wcb_top_eco1_moved.png: $(ECO1_BUILD)/final.def $(ECO1_BUILD)/eco_cells.txt $(ECO1_BUILD)/moved_boxes.txt \
+  scripts/layout_picture.py $(BUILD)/wcb_slice/wcb_slice.lef
+	@mkdir -p $(IMAGES)
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$< -rd "lefs=$(PICTURE_LEFS)" -rd image_file=$@ \
+	  -rd image_width=$(IMAGE_WIDTH_wcb_top) -rd marked_file=$(ECO1_BUILD)/eco_cells.txt -rd "marked_label=ECO 1 cells" \
+	  -rd boxes_file=$(ECO1_BUILD)/moved_boxes.txt -rd "boxes_label=release wires that the ECO moved" \
+	  > $(ECO1_BUILD)/moved_picture.log 2>&1 || { rm -f $@; tail -20 $(ECO1_BUILD)/moved_picture.log; exit 1; }

@@ -7,7 +7,7 @@ ECO stage ``make eco1-layout`` on ``build/wcb_top/9_eco.odb``, the routed top be
 it was routed; the last one is the layout of record, which ``make eco1-layout-final``, ``make views-wcb_top_eco1``,
 ``signoff run signoff/wcb_top_eco1.toml --record`` and ``make eco1-checks`` then took to the hand-off.
 
-.. image:: img/wcb_top_eco1_zoom.png
+.. image:: img/wcb_top_eco1_zoom_r20.png
    :width: 640
 
 The 896 cells that the stage added are marked in magenta over the routed top (slices light blue, queue macros dark

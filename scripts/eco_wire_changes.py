@@ -238,6 +238,15 @@ def compare(start_path, eco_path):
     return units, counts, moved, sorted(start_nets), len(seen)
 
 
+def changed_boxes(units, moved):
+    """Name, bounding box of the changed wiring in um and the statement counts before and after, per moved net."""
+    boxes = []
+    for name, start_only, eco_only in moved:
+        left, bottom, right, top = (value / units for value in bounding_box(start_only + eco_only))
+        boxes.append((name, left, bottom, right, top, len(start_only), len(eco_only)))
+    return boxes
+
+
 def report(args, units, counts, moved, removed, eco_total):
     lines = [f"{key} {counts[key]}" for key in ("own", "touched", "moved", "unrouted", "unchanged", "removed")]
     lines.append(f"rerouted {counts['own'] + counts['touched'] + counts['moved']}")
@@ -258,14 +267,13 @@ def report(args, units, counts, moved, removed, eco_total):
     lines += ["", "removed nets"] + [f"  {name}" for name in removed] if removed else ["", "removed nets: none"]
 
     layers = collections.defaultdict(lambda: [0, 0])
-    tiles = collections.Counter()
-    boxes = []
     for name, start_only, eco_only in moved:
         for side, segments in ((0, start_only), (1, eco_only)):
             for segment in segments:
                 layers[segment.split()[1]][side] += 1
-        left, bottom, right, top = (value / units for value in bounding_box(start_only + eco_only))
-        boxes.append((name, left, bottom, right, top, len(start_only), len(eco_only)))
+    tiles = collections.Counter()
+    boxes = changed_boxes(units, moved)
+    for name, left, bottom, right, top, _, _ in boxes:
         tiles[(int((left + right) / 2 // args.tile), int((bottom + top) / 2 // args.tile))] += 1
 
     lines += ["", "changed wiring statements of moved nets by layer (only before the ECO, only after it)"]
@@ -288,6 +296,7 @@ def main():
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--list", type=int, default=20, help="moved nets and tiles to list")
     parser.add_argument("--tile", type=float, default=400.0, help="tile size in um")
+    parser.add_argument("--boxes", type=pathlib.Path, help="write each moved net's box as 'x1 y1 x2 y2' in um")
     args = parser.parse_args()
     if args.tile <= 0 or args.list < 0:
         parser.error("--tile must be positive and --list not negative")
@@ -301,6 +310,10 @@ def main():
     text = report(args, units, counts, moved, removed, eco_total)
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(text)
+    if args.boxes:
+        args.boxes.parent.mkdir(parents=True, exist_ok=True)
+        args.boxes.write_text("".join(f"{left:.3f} {bottom:.3f} {right:.3f} {top:.3f} # {name}\n"
+                                      for name, left, bottom, right, top, _, _ in changed_boxes(units, moved)))
     print(text, end="")
     return 0
 

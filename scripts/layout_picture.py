@@ -1,4 +1,5 @@
-"""Draw a placed DEF as cells and macros, with chosen wires or marked cells, into a PNG in KLayout batch mode."""
+"""Draw a placed DEF as cells and macros, with wires, marked cells or boxes, into a PNG in KLayout batch mode."""
+import math
 import re
 
 import pya
@@ -22,11 +23,32 @@ components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re
 wire_names = globals().get("wire_layers", "").split()
 power_names = globals().get("power_layers", "").split()
 marked_file = globals().get("marked_file", "")
+boxes_file = globals().get("boxes_file", "")
 zoom_file = globals().get("zoom_file", "")
 zoom_margin = float(globals().get("zoom_margin", "100"))
-annotated = bool(wire_names or power_names or marked_file)
+annotated = bool(wire_names or power_names or marked_file or boxes_file)
 if zoom_file and not marked_file:
     raise RuntimeError("zoom_file needs marked_file, because the zoom window is taken around the marked cells")
+
+# extra boxes, one "x1 y1 x2 y2" in um a line
+boxes = []
+if boxes_file:
+    for number, line in enumerate(open(boxes_file), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        try:
+            values = [float(word) for word in words]
+        except ValueError:
+            values = []
+        if len(values) != 4 or not all(math.isfinite(value) for value in values):
+            raise RuntimeError("%s:%d: 'x1 y1 x2 y2' in um expected, got '%s'" % (boxes_file, number, line.strip()))
+        x1, y1, x2, y2 = values
+        if max(x1, x2) < die[0] or min(x1, x2) > die[2] or max(y1, y2) < die[1] or min(y1, y2) > die[3]:
+            raise RuntimeError("%s:%d: box %s lies outside the die" % (boxes_file, number, line.strip()))
+        boxes.append(pya.DBox(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+    if not boxes:
+        raise RuntimeError("%s holds no box" % boxes_file)
 
 
 class WiringError(RuntimeError):
@@ -518,6 +540,14 @@ if report:
     styles.append((overfull["Horizontal"], 0x00a000, 0x00a000, 0, "overfull, horizontal"))
     styles.append((overfull["Vertical"], 0xd00000, 0xd00000, 0, "overfull, vertical"))
 
+# The boxes' fill lies under the marked cells and their frames above them. The fill is drawn transparent, so
+# macros under a large box stay visible.
+box_fill_layer = layout.layer(52, 0)
+box_frame_layer = layout.layer(53, 0)
+if boxes:
+    label = globals().get("boxes_label", "boxes")
+    styles.append((box_fill_layer, 0xc4ecc4, 0x008c00, 0, "%s (%d)" % (label, len(boxes))))
+
 # marked instances, by name with or without escapes
 marked_layer = layout.layer(50, 0)
 marker_layer = layout.layer(51, 0)
@@ -537,6 +567,8 @@ if marked_file:
     label = globals().get("marked_label", "marked cells")
     styles.append((marked_layer, 0xe6007e, 0xe6007e, 0, "%s (%d)" % (label, len(marked))))
     styles.append((marker_layer, 0xe6007e, 0xe6007e, 1, None))
+if boxes:
+    styles.append((box_frame_layer, 0x008c00, 0x008c00, 1, None))
 
 # block outlines stay visible above the wires
 styles.append((outline_layer, 0xffffff, 0x1c2c48, 1, None))
@@ -561,7 +593,8 @@ top.insert(pya.DCellInstArray(overlay.cell_index(), pya.DTrans()))
 # would otherwise fill the whole pixel row. Outlines and markers are widened to match, and texts get no frame,
 # which would draw a dot at their origin.
 oversampling = 3 if wire_names or power_names else 1
-widths = {outline_layer: oversampling, die_layer: oversampling, marker_layer: 2 * oversampling, text_layer: 0}
+widths = {outline_layer: oversampling, die_layer: oversampling, marker_layer: 2 * oversampling,
+          box_frame_layer: oversampling, text_layer: 0}
 
 view.show_layout(layout, False)
 view.max_hier()
@@ -575,6 +608,7 @@ for layer, fill, frame, pattern, label in styles:
     properties.frame_color = frame
     properties.dither_pattern = pattern
     properties.width = widths.get(layer, 1)
+    properties.transparent = layer == box_fill_layer
     view.insert_layer(view.end_layers(), properties)
 
 CHARACTER = 8
@@ -590,6 +624,14 @@ def picture(path, window, width):
         half = max(5.5 * scale, box.width() / 2 + 2 * scale, box.height() / 2 + 2 * scale)
         overlay.shapes(marker_layer).insert(pya.DBox(box.center().x - half, box.center().y - half,
                                                      box.center().x + half, box.center().y + half))
+
+    # boxes are at least 7 pixels wide, so one gcell stays visible
+    for box in boxes:
+        center = box.center()
+        shown = box + pya.DBox(center.x - 3.5 * scale, center.y - 3.5 * scale, center.x + 3.5 * scale,
+                               center.y + 3.5 * scale)
+        overlay.shapes(box_fill_layer).insert(shown)
+        overlay.shapes(box_frame_layer).insert(shown)
 
     # legend rows below the window
     x, row = 6, 0
