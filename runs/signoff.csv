@@ -34,16 +34,16 @@ wcb_top,wire_length_um,2.03983e+06
 wcb_top_eco1,bench_cover_latency_cycles,12
 wcb_top_eco1,bench_pixels_per_cycle,31.85
 wcb_top_eco1,bench_texture_latency_cycles,2
-wcb_top_eco1,cell_area_um2,473642
+wcb_top_eco1,cell_area_um2,473092
 wcb_top_eco1,core_area_um2,6.97283e+06
 wcb_top_eco1,die_area_um2,6.99204e+06
-wcb_top_eco1,excepted_endpoints,1194
+wcb_top_eco1,excepted_endpoints,1284
 wcb_top_eco1,exceptions,12
-wcb_top_eco1,hold_slack_ns,0.087175
+wcb_top_eco1,hold_slack_ns,0.078706
 wcb_top_eco1,max_delays_ns,8
 wcb_top_eco1,period_ns,8
-wcb_top_eco1,power_mw,228.273
-wcb_top_eco1,setup_slack_ns,0.403851
-wcb_top_eco1,synth_cells,10219
-wcb_top_eco1,timed_endpoints,26807
-wcb_top_eco1,wire_length_um,2.21883e+06
+wcb_top_eco1,power_mw,228.837
+wcb_top_eco1,setup_slack_ns,0.178467
+wcb_top_eco1,synth_cells,10276
+wcb_top_eco1,timed_endpoints,27122
+wcb_top_eco1,wire_length_um,2.22436e+06

@@ -109,13 +109,13 @@
 +    end
 +  end
 +
-+  // The peak never falls below the count that the held copy took one edge earlier, and a clear restarts it at
-+  // exactly that count. A clear that loaded 0 would differ at the bus only in a snapshot at the next edge.
++  // The peak's next state never falls below the held copy, and a delayed clear sets it to exactly the copy. A clear
++  // that loaded 0 would differ at the bus only in a snapshot at the edge after the clear.
 +  for (genvar s = 0; s < SLICES; s++) begin : g_peak_check
 +    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-+                     split_peak[s] >= $past(split_held_copy[s])
-+                     && (!$past(split_clear) || split_peak[s] == $past(split_held_copy[s])))
-+      else $error("split-pixel peak of slice %0d below the held count of the edge before", s);
++                     (split_peak_next[s] < split_held_copy[s]
++                      || (split_clear && split_peak_next[s] != split_held_copy[s])) !== 1'b1)
++      else $error("split-pixel peak of slice %0d below the held count", s);
 +  end
 +
    // counters and status to the bus side
