@@ -667,8 +667,9 @@ bits 100 in a snapshot at edge k, and reads SPLIT_PEAK = 106. A snapshot at the 
 it holds the counters from before the clear. A snapshot at edge c+1 holds the restarted peak H(c-1) and the held
 count H(c), and reads max(H(c-1), H(c)), as release 1.2 does.
 
-An assertion in the patched RTL holds each peak register, at every edge after the core reset, to at least the held
-copy of the edge before, and to exactly that copy after a delayed clear. A clear that loaded 0 would differ at the bus
+An assertion in the patched RTL holds each peak register's next state, at every edge out of the core reset, to at
+least the held copy, and to exactly the copy while the delayed clear is set. It holds in any state of the design, so
+it needs no reset to have passed first. A clear that loaded 0 would differ at the bus
 only in a snapshot at the edge after the clear, which no testbench read can place, so the assertion is what catches
 it (``make eco1-bench-bad`` runs both bad copies).
 

@@ -251,3 +251,12 @@ slice handshakes (the budgets missed in run r07) and both levels hold their regi
      - as runs r19 and r20
      - 0 (router), 0 (DRC deck)
      - die 1.464 mm2 / 6.992 mm2 / 6.992 mm2
+   * - r22
+     - ECO 1 top
+     - ECO 1 revised (held copy, peak from registers) on the routed top of release 1.1: trials a to g judged at global route, routed and on the slice budgets; held route, fill, views, signoff run and make eco1-checks
+     - +0.090 (stage) / +0.178 (sign-off)
+     - 0
+     - +0.080 (stage) / +0.079 (sign-off)
+     - none over capacity in the held route's global route (70 edges over the derated capacity by 73 tracks)
+     - 0 (router), 0 (DRC deck)
+     - die 6.992 mm2 as release 1.1; 872 cells added, 0 moved, resized or removed; 1,376 nets rerouted
