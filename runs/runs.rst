@@ -260,3 +260,21 @@ slice handshakes (the budgets missed in run r07) and both levels hold their regi
      - none over capacity in the held route's global route (70 edges over the derated capacity by 73 tracks)
      - 0 (router), 0 (DRC deck)
      - die 6.992 mm2 as release 1.1; 872 cells added, 0 moved, resized or removed; 1,376 nets rerouted
+   * - r23
+     - slice / top / ECO 1 top
+     - clean rebuild of cd2c6a1: CI passed, slice and release 1.1 top PASS, stopped in the ECO top's sign-off for stale record figures; its signoff run --record wrote the revised ECO top's figures
+     - +0.252 / +0.396 / -
+     - 0
+     - +0.076 / +0.090 / -
+     - as run r22
+     - 0 (router), 0 (DRC deck)
+     - ECO layout equal to run r22's
+   * - r24
+     - slice / top / ECO 1 top
+     - release 1.3: make signoff from a clean checkout of e359c99 (PASS, PASS, PASS) and signoff run --release (PASS, PASS, PASS)
+     - +0.252 / +0.396 / +0.178
+     - 0
+     - +0.076 / +0.090 / +0.079
+     - as runs r19 and r22
+     - 0 (router), 0 (DRC deck)
+     - die 1.464 mm2 / 6.992 mm2 / 6.992 mm2; 872 cells added, 1,376 nets rerouted

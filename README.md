@@ -10,28 +10,33 @@ review in [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed top level of run r19: TopMetal2 carries the texture bus over the slices, Metal3 the strips' buses, TopMetal1 the centre column's wires](runs/img/wcb_top_layers.png)
 
-State: release 1.2, which is release 1.1 with ECO 1, the split-pixel peak registers SPLIT_PEAK[0..3] at 0x050 and ID
+State: release 1.3, which is release 1.1 with ECO 1, the split-pixel peak registers SPLIT_PEAK[0..3] at 0x050 and ID
 32'h5743_4202, made as a functional ECO on the routed top of release 1.1 (the RTL, bench and scripts of release 1.1
-stay as they were, and `make` still rebuilds its database). Release 1.2 is declared on commit da45987: `make signoff`
-from a clean checkout (run r21) gives SIGNOFF PASS for the slice and for the release 1.1 top, and SIGNOFF OPEN for
-the ECO 1 top, whose only failing items are its own goals on cells added and nets rerouted, listed in
-`signoff/pending`; every sign-off check of the ECO top passes. `signoff run --release` passes on the slice and the
-release 1.1 top and fails on the ECO top, because a release allows nothing open. The ECO 1 top is therefore not signed off. The project's own checks pass on
-all three layouts but for the items listed below, the ECO's miss of the slices' `stat_held` budget among them.
-The commits after da45987 change only documents.
+stay as they were, and `make` still rebuilds its database). Release 1.3 is declared on commit e359c99: `make
+signoff` from a clean checkout (run r24) gives SIGNOFF PASS for the slice (29 passed), the release 1.1 top (31
+passed) and the ECO 1 top (32 passed), and `signoff run --release` passes on all three. The project's own checks pass
+on all three layouts. The commits after e359c99 change only documents and pictures of its layout.
 
-ECO 1 changed, on the routed top of release 1.1 before fill: 895 cells added (132 flops, the patch's comparators,
-selects and read decode, their clock leaves, two copies of the snapshot clock gates, fanout buffers and repair),
-none moved, resized or removed, 1,771 nets rerouted, setup +0.270 ns and hold +0.060 ns in the stage (as before:
-+0.270 ns and +0.060 ns), flat timing over both levels +0.157 ns and +0.058 ns as before, and the routed netlist
-EQUIVALENT to the patched RTL (run r20, [runs/r20-eco1.rst](runs/r20-eco1.rst); the ECO cells are marked in
-[runs/img/wcb_top_eco1.png](runs/img/wcb_top_eco1.png)). Release 1.1 (commit 7b6cf4d, run r19) stays signed off, and
-its layout is built unchanged beside the ECO's.
+Release 1.2 (commit da45987, run r21) made ECO 1 with the peak logic on the slices' `stat_held` ports: its
+comparator and selects took up to 3.7 ns where release 1.1 had a wire, 12 ports missed the 4.0 ns that the slices
+leave the top, and its goals on cells added and nets rerouted came from an estimate that left items out, so its
+ECO top was not signed off. Release 1.3 builds the same registers again from the same start. `stat_held` now goes
+into a held copy of 44 flops beside the release hold bits and nothing else, the peak register runs one edge behind
+from that copy, and the bus side returns max(captured peak bits, captured held count); every read returns what
+release 1.2 returns, cycle for cycle. The layout stage places the copy by its hold bits, clocks it ahead of them
+through taps on the release clock tree, holds each port to its release 1.1 hold margin with delay cells where short,
+and routes the changed nets with every other wire held, so release wires move only where they lie over a new pin.
+Its goals were derived from the patch netlist and a trial placement before the layout run (section ECO 1 of the
+specification). Run r22 built it ([runs/r22-eco1-revised.rst](runs/r22-eco1-revised.rst)), and run r24 rebuilt it
+from a clean checkout ([runs/r24-release.rst](runs/r24-release.rst)); the ECO cells are marked in
+[runs/img/wcb_top_eco1.png](runs/img/wcb_top_eco1.png) and the moved release wires in
+[runs/img/wcb_top_eco1_moved.png](runs/img/wcb_top_eco1_moved.png). Release 1.1 (commit 7b6cf4d, run r19) stays
+signed off, and its layout is built unchanged beside the ECO's.
 
 ## Targets and results
 
 Figures of release 1.1 are from run r19, `make signoff` on a clean checkout of commit 7b6cf4d, which reproduced run
-r18 (commit 3fc1c15) to the last digit, and run r21 (commit da45987) gave them again; the runs table is in [runs/runs.rst](runs/runs.rst) and the records in
+r18 (commit 3fc1c15) to the last digit, and runs r21 (commit da45987) and r24 (commit e359c99) gave them again; the runs table is in [runs/runs.rst](runs/runs.rst) and the records in
 [runs/r21-release.rst](runs/r21-release.rst), [runs/r19-release.rst](runs/r19-release.rst) and [runs/r18-top-signoff.rst](runs/r18-top-signoff.rst). Slack is sign-off's, at the slow corner
 (1.08 V, 125 C) for setup and the fast corner for hold, on its own extraction with 5% derates.
 
@@ -58,23 +63,40 @@ r18 (commit 3fc1c15) to the last digit, and run r21 (commit da45987) gave them a
 | Scan | every flop on a chain | slice 3,189 flops on one chain; top chains of 4,092, 4,152, 4,142, 4,102, 740 and 307 flops, lengths measured by shifting | met |
 | Cells | about 24,000 per slice, 18,000 top | 26,052 and 9,756 synthesized | recorded |
 
-The ECO 1 top (release 1.2) keeps the die, the pins, the grid and every cell of release 1.1; its figures are from
-run r21, `make signoff` on a clean checkout of commit da45987, which reproduced run r20's layout byte for byte.
+The ECO 1 top of release 1.3 keeps the die, the pins, the grid and every cell of release 1.1; its figures are from
+run r24, `make signoff` on a clean checkout of commit e359c99, which rebuilt run r22's layout byte for byte.
 
-| Target | Specification or plan | Measured on the ECO 1 top | State |
+| Target | Specification or goal | Measured on the ECO 1 top | State |
 |---|---|---|---|
-| Core clock, top | 8 ns | setup +0.404 ns, hold +0.087 ns | met |
-| Flat timing, both levels | met | worst setup +0.157 ns, hold +0.058 ns at the fast corner | met |
-| Slice budgets in four contexts | met | hold within budget (worst +0.025 ns); setup: 12 `stat_held` ports over it, worst -0.437 ns | **missed** |
+| Core clock, top | 8 ns | setup +0.178 ns (the ECO's own `split_peak[36]` to `split_peak[39]`), hold +0.079 ns | met |
+| Flat timing, both levels | met | worst setup +0.090 ns, hold +0.058 ns at the fast corner | met |
+| Slice budgets in four contexts | met | every port within budget; worst setup margin +0.291 ns (`u_slice0/stat_clear`), hold +0.070 ns (`u_slice2/res_data[29]`) | met |
+| `stat_held` budget, worst of each context | at least +0.469 ns, release 1.1's margin on every port | setup +1.948, +2.219, +1.623, +1.436 ns; hold +0.072, +0.159, +0.177, +0.122 ns | met |
 | Cover and texture latency | at most 14, exactly 2 cycles | 12 and 2 on the patched RTL and the ECO's routed netlist | met |
 | Equivalence with the patched RTL | proved | EQUIVALENT (own script) and sign-off's equiv and rtl checks pass | met |
 | Frozen start | pins, pin order, outline, placement kept | kept: 0 cells moved, resized or removed | met |
-| Cells added | under 300 (plan's estimate) | 895 | **missed** |
-| Nets rerouted | about 450 (from the plan's estimate) | 1,771 | **missed** |
-| Static IR drop, grid current, TopMetal2 spacing | as release 1.1 | 0.857% at the top, 0.931% over both levels; worst grid segment at 70.5% of its limit; no TopMetal2 line over 5 um | met |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules pass too (`make extra-drc-wcb_top_eco1`, no marker) | met |
+| Cells added | 875, the sum of the items below | 872 | met |
+| Nets rerouted | 1,584: 990 own and touched nets and at most 0.6 moved release wires each | 1,376, of which 377 are moved release wires (0.38 per own or touched net) | met |
+| Static IR drop, grid current, TopMetal2 spacing | as release 1.1 | 0.859% at the top, 0.932% over both levels; worst grid segment at 68.5% of its limit; no TopMetal2 line over 5 um | met |
+| DRC, LVS, antennas, routing | clean | clean | met |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% of lines and branches; 29 of 30 and 18 of 20, no survivor in the new logic | met |
-| Scan | every flop on a chain, no new port | chains of 4,092, 4,152, 4,142, 4,102, 828 and 351 flops, measured by shifting | met |
+| Scan | every flop on a chain, no new port | chains of 4,092, 4,152, 4,142, 4,102, 873 and 351 flops, measured by shifting | met |
+
+Cells added by item, each counted from the patch netlist and the stage's trial up to its first global route
+(`make eco1-trial`) for the goal, and from the layout for run r22:
+
+| Item | Goal | Run r22 |
+|---|---|---|
+| patch netlist (177 flops, 2 clock gate copies, 503 logic cells) | 682 | 682 |
+| buffers that isolate `scan_en` and the core reset | 2 | 2 |
+| clock: leaves, gate copy roots and leaves, taps on release clock nets | 38 | 38 |
+| `scan_en` and core reset trees | 46 | 46 |
+| repeaters of the read data and the decode's selects up the column | 42 | 42 |
+| repeaters from the held copy of slices 0 and 3 to the foot of the column | 15 | 15 |
+| buffers on the scan path and the other long nets of the patch | 38 | 38 |
+| delay cells on the held copy's inputs | 5 | 1 |
+| hold buffers | 7 | 8 |
+| total | 875 | 872 |
 
 ## What is closed and what is open
 
@@ -103,29 +125,33 @@ Closed in this state of the design:
   induction on yosys-smtbmc with z3 (`make mutant-proofs`), each tool run under a time limit. They are numbered as
   in the top's lists in which they survived; the numbers move with the RTL.
 
-- ECO 1 (release 1.2): the RTL, model, vector and bench changes as patches in `eco/eco1/` that `make eco1-sources`
+- ECO 1 (release 1.3): the RTL, model, vector and bench changes as patches in `eco/eco1/` that `make eco1-sources`
   applies to a copy under `build/eco1/`; the ECO stage on the routed top of release 1.1 before fill
-  (`make eco1-layout`, `flow/lib/functional_eco.tcl`), fill, GDS and views (`make views-wcb_top_eco1`), its proof
-  of equivalence with the patched RTL, and its own sign-off configuration with a frozen table
-  (`signoff/wcb_top_eco1.toml`). The ECO's bench passes all twelve runs on the patched RTL and on the ECO's routed
-  netlist, with 100% coverage and no surviving mutant in the new logic, and fails on a copy whose snapshot takes the
-  peak register alone; the frozen bench still passes on the frozen RTL. The project's own checks run on the ECO
-  layout too (`make eco1-checks`).
+  (`make eco1-layout`, `flow/lib/functional_eco.tcl` with its held route `flow/lib/held_route.tcl`), fill, GDS and
+  views (`make views-wcb_top_eco1`), its proof of equivalence with the patched RTL, and its own sign-off
+  configuration with a frozen table and goals derived before the layout run (`signoff/wcb_top_eco1.toml`,
+  `make eco1-trial`). The ECO's bench passes all twelve runs on the patched RTL and on the ECO's routed netlist, with
+  100% coverage and no surviving mutant in the new logic. An assertion in the patched RTL holds each peak register's
+  next state to the held copy, and `make eco1-bench-bad` sees the directed run fail on a copy whose bus side
+  drops the max and the assertion fail on a copy whose clear loads 0. The frozen bench still passes on the frozen
+  RTL. The project's own checks run on the ECO layout too (`make eco1-checks`), the slices' budgets in four contexts
+  among them, and `make eco1-wire-report` lists the wiring that the ECO changed.
 
 Open, each with its figure in `signoff/pending` where a check reads it:
 
-- ECO 1 misses the slices' budget for `stat_held`: the comparator that the plan puts on that port takes up to
-  3.7 ns where release 1.1 had a wire, so 12 ports, the worst at the low bits of the counts, exceed the 4.0 ns that the slices
-  leave the top, by up to 0.437 ns; flat timing over both levels still meets through the new registers' later
-  clock (review row E4).
-- ECO 1 adds 895 cells against the plan's estimate of under 300 and reroutes 1,771 nets against 450 (review rows E5
-  and E6); no start cell is moved, resized or removed.
+- The rows of the south strip are full around many of the release hold bits, with no gap as wide as a scan flop, so
+  28 of the 44 bits of the held copy stand 50 to 690 um from their hold bits rather than beside them (run r22); the
+  slices' budgets hold with them.
+- The `stat_held` ports keep more setup margin than the +0.469 ns that release 1.1 kept on every port, but less than
+  their own release 1.1 margins (worst +1.436 ns against +2.259 ns), because the held copy is clocked ahead of the
+  hold bits. `stat_clear` went from +0.469 ns to +0.291 ns through release wires rerouted beside its nets.
+- The router's repair pads hold paths that meet too narrowly; on the scan paths between new flops it added 8 buffers
+  where the goal's hold item, one buffer for each new flop within 0.1 ns of hold in the trial, counted 7.
 - The equivalence checker takes the ECO's two copied clock gates only when merged by the project's script, which
   first holds their inputs to the originals' (review row E8).
-- A clear that set a peak to 0 rather than to the held count would differ only at the edge after the clear edge,
-  which the bench cannot place, so no run tells it from the design.
 - The frozen bench fails on the ECO RTL at its first ID check (it expects 32'h5743_4201); the ECO's bench takes the
   ID from the patched model, and no configuration runs the frozen bench on the ECO RTL.
+- The kit's extra DRC rules were not run on release 1.3's ECO top (they passed on release 1.2's, run r20).
 
 - The top's starting utilization is 54.2% against 64%. The north strip is as high as the wires that cross it need
   (12 rows, where its cells and the row cut beside the slices need 10), the centre column as wide as the wires
@@ -141,10 +167,8 @@ Open, each with its figure in `signoff/pending` where a check reads it:
 - The SDC sets no clock-path transition limit, so clock slew is measured only by sign-off's slew check.
 - Not run: metal density (the block draws no TopMetal2 fill, which the integration notes leave to the chip); the
   plain incremental round of the repair stage that runs without the router's hook. The kit's extra DRC rules pass
-  on the slice (`make extra-drc-wcb_slice`, 3 of 3 items, run r20) and on the ECO
-  top (`make extra-drc-wcb_top_eco1`, 3 of 3 items, no marker in any deck, on run r20's layout, which run r21 rebuilt
-  byte for byte). A first run on the ECO top ended ERROR when the kernel killed one deck for memory while other runs
-  shared the machine; the second ran alone and passed.
+  on the slice (`make extra-drc-wcb_slice`, 3 of 3 items, run r20) and on release 1.2's ECO top (run r20's
+  layout).
 
 ## Building and testing
 
@@ -155,13 +179,14 @@ mutant proofs need Yosys with its `read_slang` frontend, yosys-smtbmc and z3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model unit tests, bench, coverage and mutants under sign-off, the bad inputs of the physical checks, and the flow of both levels through routing, views and GDS, then the route gate, equivalence of the routed netlists, the floorplan check, the early sign-off runs and the scan shift and unknown-state simulations of the routed netlists; for ECO 1 the patched model's tests, its bench and bad input, and the ECO stage with its route gate, floorplan check and equivalence proof |
+| `make ci` | the test command: model unit tests, bench, coverage and mutants under sign-off, the bad inputs of the physical checks, and the flow of both levels through routing, views and GDS, then the route gate, equivalence of the routed netlists, the floorplan check, the early sign-off runs and the scan shift and unknown-state simulations of the routed netlists; for ECO 1 the patched model's tests, its bench and bad inputs, and the ECO stage with its route gate, floorplan check, equivalence proof and the wiring match's bad input |
 | `make signoff` | rebuilds both levels and the ECO 1 top to GDS and views, runs `signoff run` on `wcb_slice`, `wcb_top` and `wcb_top_eco1`, and then the project's own checks on the release 1.1 layouts and on the ECO's; outside CI |
 | `make eco1-sources`, `eco1-synth`, `eco1-layout`, `eco1-layout-final`, `views-wcb_top_eco1` | ECO 1: the patched copy of the sources, its synthesis, the ECO stage on the routed top of release 1.1, fill with GDS, and the ECO top's hand-off views |
 | `make eco1-checks`, `eco1-equivalence`, `eco1-budgets`, `eco1-floorplan`, `eco1-route-check` | the project's own checks on the ECO layout (`eco1-checks` runs them all, with scan shift, the four-state run, latency and the physical checks) |
+| `make eco1-trial`, `eco1-wire-report`, `eco1-wiring-match-bad` | the ECO stage up to its first global route, which counts the items of the goals; the nets whose wiring the ECO changed, by kind and place; the bad input of the held route's wiring match |
 | `make eco1-bench`, `eco1-coverage`, `eco1-mutants`, `eco1-model-check`, `eco1-bench-bad`, `eco1-equivalence-bad`, `eco1-sources-bad` | the ECO's bench, coverage and mutants under sign-off, the patched model's tests, and the bad inputs of its bench, its equivalence script and its source copy |
 | `make extra-drc-NAME` | sign-off's drc with the kit's extra rules on a copy of `signoff/NAME.toml` |
-| `make readme-picture`, `eco1-picture` | the routed top drawn with its TopMetal2, TopMetal1 and Metal3 wires, and the ECO top with its cells marked |
+| `make readme-picture`, `eco1-picture` | the routed top drawn with its TopMetal2, TopMetal1 and Metal3 wires, and the ECO top with its cells marked, with the held route's congestion and with the release wires that it moved |
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views` | flow steps; `build/LEVEL/` keeps a database and a DEF after each stage, and `build/LEVEL/views/` the hand-off views, each stating the run (`RUN=NAME`) and commit that made it |
 | `make picture`, `make route-picture` | layout pictures of the placed and routed levels |
 | `make cut-wires` | the nets across each cut of the placed slice and the placed top against the tracks there (`cut-wires-wcb_slice`, `cut-wires-wcb_top`; `TOP_CUT_DB` names another placed top) |
