@@ -788,7 +788,7 @@ rows E4 to E6 are the cases that these rows answer. The figures are those of run
        registers of every pair to the release hold bit's start slack less the port's budget margin in release
        1.1, plus 0.05 ns, and puts a delay cell in front of a register that falls short (one in run r22). Release
        clock nets that new pins join take a tap buffer at their driver, so the release's leaves keep their
-       arrival. Run r22: ``stat_held`` hold +0.076 ns at worst (``u_slice0``), every slice port within its budget.
+       arrival. Run r22: ``stat_held`` hold +0.072 ns at worst (``u_slice0``), every slice port within its budget.
      - ``make eco1-budgets`` (four contexts, setup and hold), the stage's pace report after each route
    * - RV2
      - The plan allowed one moved release wire per ten own or touched nets. Release 1.2 placed its cells at the

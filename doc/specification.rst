@@ -1788,7 +1788,7 @@ keep their wires. The cells that drive a read data port's buffer, or read the re
 the buffer, which keeps driving the port. The rest of the logic settles between the cells that it meets, and the
 decode's registers and the read data drivers do not pull it up the column. Legal places are then found with the
 start cells locked and clear of the Metal1 and Metal2 wires of clock nets. The rows of the south strip are full
-around many of the release hold bits, with no gap as wide as a scan flop, so 28 of the 44 copies stand 50 to 690 um
+around many of the release hold bits, with no gap as wide as a scan flop, so 26 of the 44 copies stand 50 to 690 um
 from their hold bits, at the nearest gap (run r22).
 
 The held copy must be clocked no later than the release hold bits, whose clock comes through ``u_hold_gate`` about

@@ -140,7 +140,7 @@ Closed in this state of the design:
 Open, each with its figure in `signoff/pending` where a check reads it:
 
 - The rows of the south strip are full around many of the release hold bits, with no gap as wide as a scan flop, so
-  28 of the 44 bits of the held copy stand 50 to 690 um from their hold bits rather than beside them (run r22); the
+  26 of the 44 bits of the held copy stand 50 to 690 um from their hold bits rather than beside them (run r22); the
   slices' budgets hold with them.
 - The `stat_held` ports keep more setup margin than the +0.469 ns that release 1.1 kept on every port, but less than
   their own release 1.1 margins (worst +1.436 ns against +2.259 ns), because the held copy is clocked ahead of the
