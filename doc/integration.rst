@@ -346,8 +346,8 @@ Known limitations and open items
      - the memories' built-in test pins are tied off, so the chip has no test access to them.
    * - not run
      - metal density. The constraints set no clock-path transition limit, so clock slew is judged only by
-       sign-off's slew check. The kit's extra DRC rules pass on the slice and on release 1.2's ECO top (run r20),
-       and were not run on release 1.3's.
+       sign-off's slew check. The kit's extra DRC rules pass on the slice (run r20) and on release 1.3's ECO top
+       (run r25); they were not run on the release 1.1 top.
    * - ``stat_held`` budget
      - release 1.2's comparator on ``stat_held`` missed the 4.0 ns that the slices' constraints leave the top on 12
        ports, by up to 0.437 ns (run r20); use release 1.3, where every slice port meets its budget in the four

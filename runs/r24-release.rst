@@ -77,5 +77,5 @@ The project's own checks, as ``make signoff`` ran them:
      - pass (the ECO's chains of 873 and 351 flops)
 
 Not run in this run: the kit's extra DRC rules (``decks.extra_rules`` is false at both tops, as the release allows
-for levels of over 10,000 cells); run r20 ran them on release 1.2's ECO top, and they were not run on this layout.
+for levels of over 10,000 cells); run r25 ran them afterwards on this run's ECO layout and passed (3 of 3 items).
 Metal density was not checked (the block draws no fill). Release 1.1's figures equal runs r19 and r21.

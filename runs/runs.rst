@@ -278,3 +278,12 @@ slice handshakes (the budgets missed in run r07) and both levels hold their regi
      - as runs r19 and r22
      - 0 (router), 0 (DRC deck)
      - die 1.464 mm2 / 6.992 mm2 / 6.992 mm2; 872 cells added, 1,376 nets rerouted
+   * - r25
+     - ECO 1 top
+     - the kit's extra DRC rules on run r24's layout (sign-off's drc alone, decks.extra_rules = true): PASS, 3 of 3 items, 862 rules, no marker in nine decks
+     - as run r24
+     - as run r24
+     - as run r24
+     - as run r24
+     - 0 (extra rules)
+     - as run r24

@@ -151,7 +151,6 @@ Open, each with its figure in `signoff/pending` where a check reads it:
   first holds their inputs to the originals' (review row E8).
 - The frozen bench fails on the ECO RTL at its first ID check (it expects 32'h5743_4201); the ECO's bench takes the
   ID from the patched model, and no configuration runs the frozen bench on the ECO RTL.
-- The kit's extra DRC rules were not run on release 1.3's ECO top (they passed on release 1.2's, run r20).
 
 - The top's starting utilization is 54.2% against 64%. The north strip is as high as the wires that cross it need
   (12 rows, where its cells and the row cut beside the slices need 10), the centre column as wide as the wires
@@ -167,8 +166,9 @@ Open, each with its figure in `signoff/pending` where a check reads it:
 - The SDC sets no clock-path transition limit, so clock slew is measured only by sign-off's slew check.
 - Not run: metal density (the block draws no TopMetal2 fill, which the integration notes leave to the chip); the
   plain incremental round of the repair stage that runs without the router's hook. The kit's extra DRC rules pass
-  on the slice (`make extra-drc-wcb_slice`, 3 of 3 items, run r20) and on release 1.2's ECO top (run r20's
-  layout).
+  on the slice (`make extra-drc-wcb_slice`, 3 of 3 items, run r20) and on release 1.3's ECO top (run r24's layout,
+  `make extra-drc-wcb_top_eco1`, 3 of 3 items, 862 rules, no marker, run r25,
+  [runs/r25-extra-drc.rst](runs/r25-extra-drc.rst)); the release 1.1 top was not run with them.
 
 ## Building and testing
 
