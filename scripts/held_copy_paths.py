@@ -23,6 +23,7 @@ def read_paths(path):
     if "pairs done" not in text:
         raise Unreadable("%s: the session did not finish" % path)
     paths = {}
+    # the first block holds the clock stages of one pair, for reading only
     blocks = re.split(r"^pair ", text, flags=re.M)[1:]
     for block in blocks:
         head, _, body = block.partition("\n")

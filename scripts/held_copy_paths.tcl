@@ -24,6 +24,15 @@ foreach slice $::env(SLICE_INSTANCES) {
   read_spef -path $slice $::env(SLICE_SPEF)
 }
 
+# the capture clock's stages of one pair, before the pairs; the reader skips them
+puts "clock stages of pair 35"
+foreach cell [list {split_held_copy\[35\]$_DFF_PP0_} {u_snapshot_cdc.hold_data\[243\]$_DFF_P_}] {
+  set pins [get_pins -quiet "$cell/D"]
+  if {$pins ne ""} {
+    report_checks -to $pins -path_delay $side -format full_clock_expanded
+  }
+}
+
 for {set i 0} {$i < 44} {incr i} {
   set hold [expr {208 + $i}]
   foreach {kind cell} [list copy "split_held_copy\\\[$i\\\]\$_DFF_PP0_" hold "u_snapshot_cdc.hold_data\\\[$hold\\\]\$_DFF_P_"] {
