@@ -789,6 +789,9 @@ rows E4 to E6 are the cases that these rows answer. The figures are those of run
        1.1, plus 0.05 ns, and puts a delay cell in front of a register that falls short (one in run r22). Release
        clock nets that new pins join take a tap buffer at their driver, so the release's leaves keep their
        arrival. Run r22: ``stat_held`` hold +0.072 ns at worst (``u_slice0``), every slice port within its budget.
+       Run r25 measured the copy's clock on the routed layout 0.12 to 0.25 ns ahead at the fast corner and 0.36 to
+       0.65 ns at the slow corner, where each port loses that much setup margin against its own release 1.1 margin
+       (listed open).
      - ``make eco1-budgets`` (four contexts, setup and hold), the stage's pace report after each route
    * - RV2
      - The plan allowed one moved release wire per ten own or touched nets. Release 1.2 placed its cells at the

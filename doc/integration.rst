@@ -351,7 +351,8 @@ Known limitations and open items
    * - ``stat_held`` budget
      - release 1.2's comparator on ``stat_held`` missed the 4.0 ns that the slices' constraints leave the top on 12
        ports, by up to 0.437 ns (run r20); use release 1.3, where every slice port meets its budget in the four
-       contexts (run r22).
+       contexts (run r22), each ``stat_held`` port with 0.40 to 1.01 ns less setup margin than in release 1.1
+       (worst +1.436 ns; run r25).
    * - ECO size
      - release 1.3 adds 872 cells against its derived goal of 875 and reroutes 1,376 nets (377 release wires
        moved) against 1,584, with no release cell moved, resized or removed (run r22).

@@ -1796,7 +1796,10 @@ The held copy must be clocked no later than the release hold bits, whose clock c
 a leaf buffer within 120 um. Each leaf hangs on the nearest ``clk`` branch that drives only buffers and where the
 estimate (branch arrival, a tap buffer, the leaf buffer and 0.2 ns a millimetre of wire) comes 0.03 to 0.18 ns ahead
 of the hold bits for a leaf with held copy bits, and up to 0.15 ns ahead for the peak registers and the delayed
-clear, which read the copy. The peak bits of the hold and captured registers get copies of the snapshot's two clock
+clear, which read the copy. The estimate is the fast corner's, where hold is judged. At the slow corner the copy's clock
+comes 0.36 to 0.65 ns ahead on the routed layout (0.12 to 0.25 ns at the fast corner, run r25), since the hold bits'
+clock passes four more stages, ``u_hold_gate`` among them, and each is slower there; the ``stat_held`` ports pay it
+in setup margin against their own release 1.1 margins. The peak bits of the hold and captured registers get copies of the snapshot's two clock
 gates, each with a root buffer and its own leaves. A release clock net that new pins join takes one tap buffer beside
 its driver, which drives them all, so the release's own leaves see one more input pin and no long wire. The 133 new
 ``clk`` flops join chain 4 and the 44 ``hclk`` flops chain 5, each as one run from the chain flop nearest to them,

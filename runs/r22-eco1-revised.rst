@@ -144,7 +144,7 @@ Results of record
      - 12 and 2 cycles
      - 12 and 2 cycles
    * - Equivalence with the patched RTL (own script)
-     - EQUIVALENTALENT
+     - EQUIVALENT
      - EQUIVALENT
    * - IR drop over both levels, worst grid segment
      - 0.931%, 70.5%
@@ -155,7 +155,7 @@ Results of record
 
 The slices' ``stat_held`` ports keep more than the +0.469 ns that release 1.1 kept on every port, less than their own
 release 1.1 margins (+2.443, +2.896, +2.440 and +2.259 ns), because the held copy's clock comes ahead of the hold
-bits'. ``stat_clear`` lost 0.18 ns to wires beside it that the ECO rerouted. Release 1.1's tightest hold margin,
+bits' (run r25 measured 0.36 to 0.65 ns at the slow corner, and data later at the hold bit on 24 ports). ``stat_clear`` lost 0.18 ns to wires beside it that the ECO rerouted. Release 1.1's tightest hold margin,
 +0.008 ns at ``u_slice0/stat_held[6]``, is +0.072 ns after the delay cell that the stage put in front of that hold
 bit.
 

@@ -280,7 +280,7 @@ slice handshakes (the budgets missed in run r07) and both levels hold their regi
      - die 1.464 mm2 / 6.992 mm2 / 6.992 mm2; 872 cells added, 1,376 nets rerouted
    * - r25
      - ECO 1 top
-     - the kit's extra DRC rules on run r24's layout (sign-off's drc alone, decks.extra_rules = true): PASS, 3 of 3 items, 862 rules, no marker in nine decks
+     - the kit's extra DRC rules on run r24's layout (sign-off's drc alone, decks.extra_rules = true): PASS, 3 of 3 items, 862 rules, no marker in nine decks; make eco1-held-paths: stat_held ports lose 0.40 to 1.01 ns of their release 1.1 setup slack (copy clock 0.36 to 0.65 ns ahead at the slow corner)
      - as run r24
      - as run r24
      - as run r24

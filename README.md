@@ -15,7 +15,8 @@ State: release 1.3, which is release 1.1 with ECO 1, the split-pixel peak regist
 stay as they were, and `make` still rebuilds its database). Release 1.3 is declared on commit e359c99: `make
 signoff` from a clean checkout (run r24) gives SIGNOFF PASS for the slice (29 passed), the release 1.1 top (31
 passed) and the ECO 1 top (32 passed), and `signoff run --release` passes on all three. The project's own checks pass
-on all three layouts. The commits after e359c99 change only documents and pictures of its layout.
+on all three layouts. The commits after e359c99 change only documents, pictures of its layout and a report that
+reads it (`make eco1-held-paths`, run r25 with the scripts of commit a4f5efd).
 
 Release 1.2 (commit da45987, run r21) made ECO 1 with the peak logic on the slices' `stat_held` ports: its
 comparator and selects took up to 3.7 ns where release 1.1 had a wire, 12 ports missed the 4.0 ns that the slices
@@ -71,7 +72,7 @@ run r24, `make signoff` on a clean checkout of commit e359c99, which rebuilt run
 | Core clock, top | 8 ns | setup +0.178 ns (the ECO's own `split_peak[36]` to `split_peak[39]`), hold +0.079 ns | met |
 | Flat timing, both levels | met | worst setup +0.090 ns, hold +0.058 ns at the fast corner | met |
 | Slice budgets in four contexts | met | every port within budget; worst setup margin +0.291 ns (`u_slice0/stat_clear`), hold +0.070 ns (`u_slice2/res_data[29]`) | met |
-| `stat_held` budget, worst of each context | at least +0.469 ns, release 1.1's margin on every port | setup +1.948, +2.219, +1.623, +1.436 ns; hold +0.072, +0.159, +0.177, +0.122 ns | met |
+| `stat_held` budget, worst of each context | at least +0.469 ns, release 1.1's margin on every port | setup +1.948, +2.219, +1.623, +1.436 ns; hold +0.072, +0.159, +0.177, +0.122 ns | met; each port's own release 1.1 margin **missed** by 0.40 to 1.01 ns (run r25, open) |
 | Cover and texture latency | at most 14, exactly 2 cycles | 12 and 2 on the patched RTL and the ECO's routed netlist | met |
 | Equivalence with the patched RTL | proved | EQUIVALENT (own script) and sign-off's equiv and rtl checks pass | met |
 | Frozen start | pins, pin order, outline, placement kept | kept: 0 cells moved, resized or removed | met |
@@ -143,8 +144,14 @@ Open, each with its figure in `signoff/pending` where a check reads it:
   26 of the 44 bits of the held copy stand 50 to 690 um from their hold bits rather than beside them (run r22); the
   slices' budgets hold with them.
 - The `stat_held` ports keep more setup margin than the +0.469 ns that release 1.1 kept on every port, but less than
-  their own release 1.1 margins (worst +1.436 ns against +2.259 ns), because the held copy is clocked ahead of the
-  hold bits. `stat_clear` went from +0.469 ns to +0.291 ns through release wires rerouted beside its nets.
+  their own release 1.1 margins, by 0.40 to 1.01 ns (worst of a slice +1.436 ns against +2.259 ns), so read port by
+  port the margin kept is missed. Run r25 (`make eco1-held-paths`, [runs/r25-extra-drc.rst](runs/r25-extra-drc.rst))
+  split the loss: the held copy's clock comes 0.36 to 0.65 ns ahead of its hold bit's at the slow corner (0.12 to
+  0.25 ns at the fast corner, where the stage aimed it), since the hold bits' clock passes four more stages,
+  `u_hold_gate` among them; and on 24 ports the data reach the hold bit over 0.1 ns later, through a buffer that
+  drives the longer net to a copy standing away (up to +0.64 ns) or the delay cell that holds
+  `u_slice0/stat_held[6]`'s hold margin. `stat_clear` went from +0.469 ns to +0.291 ns through release wires
+  rerouted beside its nets.
 - The router's repair pads hold paths that meet too narrowly; on the scan paths between new flops it added 8 buffers
   where the goal's hold item, one buffer for each new flop within 0.1 ns of hold in the trial, counted 7.
 - The equivalence checker takes the ECO's two copied clock gates only when merged by the project's script, which
@@ -184,6 +191,7 @@ mutant proofs need Yosys with its `read_slang` frontend, yosys-smtbmc and z3.
 | `make eco1-sources`, `eco1-synth`, `eco1-layout`, `eco1-layout-final`, `views-wcb_top_eco1` | ECO 1: the patched copy of the sources, its synthesis, the ECO stage on the routed top of release 1.1, fill with GDS, and the ECO top's hand-off views |
 | `make eco1-checks`, `eco1-equivalence`, `eco1-budgets`, `eco1-floorplan`, `eco1-route-check` | the project's own checks on the ECO layout (`eco1-checks` runs them all, with scan shift, the four-state run, latency and the physical checks) |
 | `make eco1-trial`, `eco1-wire-report`, `eco1-wiring-match-bad` | the ECO stage up to its first global route, which counts the items of the goals; the nets whose wiring the ECO changed, by kind and place; the bad input of the held route's wiring match |
+| `make eco1-held-paths` | the worst paths into each `stat_held` port's hold bit and held copy on both tops, with each port's loss against release 1.1 split into data and clock arrival (a report, no verdict) |
 | `make eco1-bench`, `eco1-coverage`, `eco1-mutants`, `eco1-model-check`, `eco1-bench-bad`, `eco1-equivalence-bad`, `eco1-sources-bad` | the ECO's bench, coverage and mutants under sign-off, the patched model's tests, and the bad inputs of its bench, its equivalence script and its source copy |
 | `make extra-drc-NAME` | sign-off's drc with the kit's extra rules on a copy of `signoff/NAME.toml` |
 | `make readme-picture`, `eco1-picture` | the routed top drawn with its TopMetal2, TopMetal1 and Metal3 wires, and the ECO top with its cells marked, with the held route's congestion and with the release wires that it moved |
