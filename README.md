@@ -150,8 +150,10 @@ Open, each with its figure in `signoff/pending` where a check reads it:
   0.25 ns at the fast corner, where the stage aimed it), since the hold bits' clock passes four more stages,
   `u_hold_gate` among them; and on 24 ports the data reach the hold bit over 0.1 ns later, through a buffer that
   drives the longer net to a copy standing away (up to +0.64 ns) or the delay cell that holds
-  `u_slice0/stat_held[6]`'s hold margin. `stat_clear` went from +0.469 ns to +0.291 ns through release wires
-  rerouted beside its nets.
+  `u_slice0/stat_held[6]`'s hold margin. A copy whose clock is delayed by its branch's data delay at both corners,
+  fed by a tap beside its hold bit, would leave each port only the load of one more input pin; no change that adds
+  a register on every `stat_held` net keeps each port's margin to the picosecond. `stat_clear` went from +0.469 ns
+  to +0.291 ns through release wires rerouted beside its nets.
 - The router's repair pads hold paths that meet too narrowly; on the scan paths between new flops it added 8 buffers
   where the goal's hold item, one buffer for each new flop within 0.1 ns of hold in the trial, counted 7.
 - The equivalence checker takes the ECO's two copied clock gates only when merged by the project's script, which
