@@ -107,3 +107,12 @@ extra-drc-%: signoff/%.toml
 	sed 's/^extra_rules = false$$/extra_rules = true/' $< > $(EXTRA_DRC)/$*.toml
 	grep -q '^extra_rules = true$$' $(EXTRA_DRC)/$*.toml
 	$(SIGNOFF) run $(EXTRA_DRC)/$*.toml --only drc --out $(EXTRA_DRC)/$*
+
+# drc with the kit's density rules, which the filled layout is handed over with, on a copy of a configuration
+DENSITY_DRC := build/density_rules
+
+density-drc-%: signoff/%.toml
+	@mkdir -p $(DENSITY_DRC)
+	sed 's/^extra_rules = false$$/extra_rules = false\ndensity = true/' $< > $(DENSITY_DRC)/$*.toml
+	grep -q '^density = true$$' $(DENSITY_DRC)/$*.toml
+	$(SIGNOFF) run $(DENSITY_DRC)/$*.toml --only drc --out $(DENSITY_DRC)/$*

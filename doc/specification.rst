@@ -1451,6 +1451,26 @@ TopMetal1 strap 60 mA at the top and 33 mA in the slice and a rail 0.44 mA. ``ma
 drop over both levels from the sign-off run and holds every segment and via of the grid to the technology LEF's
 limits (figures in the runs).
 
+Metal fill
+==========
+
+Each level's GDS is streamed from its final DEF with the layouts of its cells, and metal fill is then added to its
+top cell on the kit's fill datatype (22) of Metal1 to TopMetal1. Fill boxes are placed where they lie wholly in the
+free area, the largest first: 5 x 2, 2 x 5 and 2 x 2 um, 0.6 um apart, on Metal1, Metal4 and Metal5, the same and
+then 2 x 1, 1 x 2 and 1 x 1 um, 0.45 um apart, on Metal2 and Metal3, and 10 x 5, 5 x 10 and 5 x 5 um, 3 um apart,
+on TopMetal1. Every box keeps 0.45 um from drawn metal (3.1 um on TopMetal1). The kit asks for fill boxes of 1 to
+5 um, 0.42 um apart and from drawn metal (5 to 10 um and 3 um on TopMetal1). Metal2 and Metal3 take the small boxes
+because the memories' own wiring and the routing leave few wide gaps there, and the other layers reach their
+density without them. Each polygon of the free area sets its own grid, which fills narrow areas better than one
+grid for the die. Where two polygons meet at a corner, their grids can put two boxes closer than the kit allows,
+and both boxes are dropped. The memories and, at the top, the slices keep every layer that they draw to themselves, with the same
+space, and each slice carries its own fill. Metal1 fill stays within the rows, where the abstract's Metal1
+obstruction lies, and every fill box keeps its space to the die's edge, so a parent's wires beside the block meet
+no fill closer than the rules allow. TopMetal2, which holds the top's straps and the texture wires, is not filled.
+
+The fill stands in the GDS alone. The DEF, the database and the parasitics do not hold it, so its coupling to the
+wires beside it is not in the timing.
+
 Clock trees
 ===========
 
@@ -1877,4 +1897,4 @@ table starts from the routed top of release 1.1 before fill and keeps the pins, 
 place of every cell of that start. ``make eco1-budgets`` holds the slice ports to their budgets in the four contexts
 of the ECO top, and ``make eco1-wire-report`` lists the nets whose wiring the ECO changed, by kind and by place.
 ``make views-wcb_top_eco1`` writes the hand-off views of the ECO top, which the integration notes list in their
-section Release 1.3.
+section Releases 1.2 and 1.3.

@@ -16,6 +16,13 @@ LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach memory,256x32 512x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_$(memory)_c2_bm_bist.gds)
 
+# Metal fill of every level's GDS. The memories and the slices keep their own layers, and TopMetal2, which holds the
+# top's straps and the texture wires, is left unfilled.
+FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+FILL_BLOCKS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist wcb_slice
+metal_fill = $(KLAYOUT) -zz -r scripts/metal_fill.py -rd in_file=$(1) -rd out_file=$(2) -rd "layers=$(FILL_LAYERS)" \
+  -rd "block_cells=$(FILL_BLOCKS)" > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
 SLICE_ABSTRACT := $(BUILD)/wcb_slice/wcb_slice.lef $(foreach corner,slow typ fast,$(BUILD)/wcb_slice/wcb_slice_$(corner).lib)
 
 # one layout session: level, stage script
@@ -94,11 +101,14 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/final_$(corner).spef) &: $(BUILD)/$(1)/finish.stamp
 	$$(call layout_run,$(1),finish,$(SDC_DIR)/$(1)/func.sdc,$(REPAIR_CORNERS))
 
-# GDS of the routed layout with every cell's own layout
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/merge_gds.py $(3) $(4)
+# GDS of the routed layout with every cell's own layout, then metal fill
+$(BUILD)/$(1)/merged.gds: $(BUILD)/$(1)/final.def scripts/merge_gds.py $(3) $(4)
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$$< -rd "lefs=$(TECH_LEF) $(KIT_LEFS) $(3)" \
 	  -rd "gds_files=$(4) $(KIT_GDS)" -rd layer_map=$(LAYER_MAP) -rd out_file=$$@ \
 	  > $(BUILD)/$(1)/final_gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/final_gds.log; exit 1; }
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/merged.gds scripts/metal_fill.py
+	$$(call metal_fill,$$<,$$@,$(BUILD)/$(1)/fill.log)
 
 # hand-off views, a session for each corner
 $(BUILD)/$(1)/abstract.sdc: $(SDC_DIR)/$(1)/func.sdc

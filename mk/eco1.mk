@@ -98,11 +98,14 @@ $(BUILD)/$(ECO1_LEVEL)/final.odb $(BUILD)/$(ECO1_LEVEL)/final.def $(BUILD)/$(ECO
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(ECO1_LEVEL)/final_$(corner).spef) &: $(BUILD)/$(ECO1_LEVEL)/finish.stamp
 	$(call layout_run,$(ECO1_LEVEL),finish,$(SDC_DIR)/wcb_top/func.sdc,$(REPAIR_CORNERS))
 
-$(BUILD)/$(ECO1_LEVEL)/final.gds: $(BUILD)/$(ECO1_LEVEL)/final.def scripts/merge_gds.py $(BUILD)/wcb_slice/wcb_slice.lef \
+$(BUILD)/$(ECO1_LEVEL)/merged.gds: $(BUILD)/$(ECO1_LEVEL)/final.def scripts/merge_gds.py $(BUILD)/wcb_slice/wcb_slice.lef \
   $(BUILD)/wcb_slice/final.gds
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$< -rd "lefs=$(TECH_LEF) $(KIT_LEFS) $(BUILD)/wcb_slice/wcb_slice.lef" \
 	  -rd "gds_files=$(BUILD)/wcb_slice/final.gds $(KIT_GDS)" -rd layer_map=$(LAYER_MAP) -rd out_file=$@ \
 	  > $(BUILD)/$(ECO1_LEVEL)/final_gds.log 2>&1 || { tail -20 $(BUILD)/$(ECO1_LEVEL)/final_gds.log; exit 1; }
+
+$(BUILD)/$(ECO1_LEVEL)/final.gds: $(BUILD)/$(ECO1_LEVEL)/merged.gds scripts/metal_fill.py
+	$(call metal_fill,$<,$@,$(BUILD)/$(ECO1_LEVEL)/fill.log)
 
 # hand-off views of the ECO top, under the level's own name, a session for each corner
 ECO1_VIEWS := $(BUILD)/$(ECO1_LEVEL)/views
