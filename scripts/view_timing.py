@@ -128,7 +128,7 @@ def check_arcs(args):
     load, no_check = read_constraints(args.sdc)
     slews = {words[0]: (number(words[1], args.slews), number(words[2], args.slews))
              for words in read_results(args.slews, {'slew': 4})['slew']}
-    found = read_results(args.arcs, {'clock': 6, 'insertion': 3, 'held': 2, 'input': 6, 'output': 6})
+    found = read_results(args.arcs, {'clock': 6, 'insertion': 3, 'port': 3, 'held': 2, 'input': 6, 'output': 6})
     periods = {}
     clock_pins = {}
     for name, _, period, _, port in found['clock']:
@@ -145,10 +145,19 @@ def check_arcs(args):
     rows = []
     misses = []
     arcs = view_arcs(view)
-    netlist_ports = set(slews) | {key[0] for key in measured} | held
-    for port in sorted(netlist_ports - set(view.pins)):
-        if port in slews or port in held:
-            misses.append(f'input {port} of the layout is no pin of the view')
+    layout_ports = {name: direction for name, direction in found['port']}
+    if not layout_ports:
+        raise CheckError(f'{args.arcs}: no port of the layout listed')
+    # The views hold timing alone, so the supply ports are no pins of theirs (the library's voltage map names them).
+    supplies = {name for name, direction in layout_ports.items() if direction in ('power', 'ground')}
+    for port in sorted(set(layout_ports) - set(view.pins) - supplies):
+        misses.append(f'{layout_ports[port]} {port} of the layout is no pin of the view')
+    for port in sorted(set(view.pins) - set(layout_ports)):
+        misses.append(f'pin {port} of the view is no port of the layout')
+    for port in sorted(set(layout_ports) & set(view.pins)):
+        if view.pins[port].attributes.get('direction') != layout_ports[port]:
+            misses.append(f'{port}: {view.pins[port].attributes.get("direction")} in the view, '
+                          f'{layout_ports[port]} in the layout')
     for clock, port in clock_pins.items():
         if port not in view.pins or view.pins[port].attributes.get('clock') != 'true':
             misses.append(f'clock port {port} is no clock pin of the view')
@@ -439,7 +448,8 @@ def write_tables(args):
     levels = {}
     for path in args.arcs:
         level, corner = Path(path).name.rsplit('_arcs', 1)[0].rsplit('_', 1)
-        for clock, value in read_results(path, {'clock': 6, 'insertion': 3, 'held': 2, 'input': 6, 'output': 6})['insertion']:
+        for clock, value in read_results(path, {'clock': 6, 'insertion': 3, 'port': 3, 'held': 2, 'input': 6,
+                                                'output': 6})['insertion']:
             levels.setdefault((level, clock), {})[corner] = number(value, path)
     for (level, clock), corners in sorted(levels.items()):
         cells = [f'{corners[corner]:.3f} ns' if corner in corners else 'not run' for corner in ('slow', 'typ', 'fast')]

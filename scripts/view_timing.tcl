@@ -205,6 +205,9 @@ switch $mode {
       puts $results "insertion [get_name $clock] [value [mean_clock_arrival [get_name $clock]]]"
     }
 
+    foreach port [get_ports *] {
+      puts $results "port [get_full_name $port] [get_property $port direction]"
+    }
     set clocks [clock_ports]
     set held [held_ports]
     set inputs {}
