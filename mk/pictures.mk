@@ -58,3 +58,15 @@ $(IMAGES)/wcb_top_eco1_moved.png: $(ECO1_BUILD)/final.def $(ECO1_BUILD)/eco_cell
 	  -rd image_width=$(IMAGE_WIDTH_wcb_top) -rd marked_file=$(ECO1_BUILD)/eco_cells.txt -rd "marked_label=ECO 1 cells" \
 	  -rd boxes_file=$(ECO1_BUILD)/moved_boxes.txt -rd "boxes_label=release wires that the ECO moved" \
 	  > $(ECO1_BUILD)/moved_picture.log 2>&1 || { rm -f $@; tail -20 $(ECO1_BUILD)/moved_picture.log; exit 1; }
+
+# Metal2 of the routed slice, drawn and fill apart, in a window of the logic east of the memories
+FILL_PICTURE_WINDOW := 560 600 640 680
+
+.PHONY: fill-picture
+fill-picture: $(IMAGES)/wcb_slice_fill.png
+
+$(IMAGES)/wcb_slice_fill.png: $(BUILD)/wcb_slice/final.gds scripts/fill_picture.py
+	@mkdir -p $(IMAGES)
+	$(KLAYOUT) -zz -r scripts/fill_picture.py -rd gds_file=$< -rd layer_number=10 -rd "window=$(FILL_PICTURE_WINDOW)" \
+	  -rd image_width=480 -rd image_file=$@ > $(BUILD)/wcb_slice/fill_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/wcb_slice/fill_picture.log; exit 1; }
