@@ -27,10 +27,8 @@ TopMetal2 track between the two pins' registers. ``make pin-table`` fails where 
 edges. The chip's wires reach these pins on TopMetal2 from the west and the east, between the block's supply pins.
 
 The block uses every routing layer of the kit up to TopMetal2, and its TopMetal2 straps cross the whole die, so no
-chip wire may cross it. The block's TopMetal2 holds its straps and the texture wires, 22% to 29% of a 200 um window
-by a count of those shapes, under the 25% minimum that the technology LEF gives near the south edge. The block
-draws no TopMetal2 fill, and the kit's density rules were not run on it, so the chip's fill must bring TopMetal2 to
-the kit's density.
+chip wire may cross it. The block's TopMetal2 holds its straps and the texture wires and no fill (section Metal fill
+and density).
 
 Power connection
 ================
@@ -48,6 +46,89 @@ the worst rail, 0.929% together on ``VSS`` and 0.921% on ``VDD``, and its worst 
 technology LEF's DC current limit. The straps are 4 um wide, so the kit's rule TM2.bR, 5 um beside TopMetal2 lines
 wider than 5 um, does not arise inside the block. A chip strap wider than 5 um that runs beside the block's edge
 pins for more than 50 um must keep 5 um from them.
+
+Metal fill and density
+======================
+
+The GDS of every level carries metal fill on Metal1 to TopMetal1, and each slice its own (specification, section
+Metal fill). The chip's fill must keep out of the block's outline on those layers. The block fills no TopMetal2,
+which holds the top's straps and texture wires. The kit's density rules were run with sign-off's drc on all three
+levels, each on a copy of its configuration with ``decks.density = true`` (``make density-drc-NAME``, run r27).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - Layer
+     - Global rule
+     - ``wcb_slice``
+     - ``wcb_top``
+     - ``wcb_top_eco1``
+     - 800 um windows
+   * - Activ
+     - 35 to 55%
+     - 37.78%
+     - 37.23%
+     - 37.27%
+     - pass (25 to 65%)
+   * - GatPoly
+     - at least 15%
+     - 19.28%
+     - 19.35%
+     - 19.29%
+     - no rule
+   * - Metal1
+     - 35 to 60%
+     - 38.53%
+     - 39.16%
+     - 39.18%
+     - pass (25 to 75%)
+   * - Metal2
+     - 35 to 60%
+     - **32.34%**
+     - **33.55%**
+     - **33.34%**
+     - pass (25 to 75%)
+   * - Metal3
+     - 35 to 60%
+     - 35.63%
+     - 36.01%
+     - 35.91%
+     - pass (25 to 75%)
+   * - Metal4
+     - 35 to 60%
+     - 37.80%
+     - 38.53%
+     - 38.35%
+     - pass (25 to 75%)
+   * - Metal5
+     - 35 to 60%
+     - 45.05%
+     - 44.19%
+     - 43.93%
+     - pass (25 to 75%)
+   * - TopMetal1
+     - 25 to 70%
+     - 36.35%
+     - 35.92%
+     - 35.82%
+     - no rule
+   * - TopMetal2
+     - 25 to 70%
+     - **0.00%**
+     - 29.06%
+     - 29.09%
+     - no rule
+
+Every window rule passes on every level, and so do the rules of the fill itself. The global rules hold for the
+chip's die as a whole, and the block leaves these to the chip:
+
+- Metal2, at least 35% (M2.j): the slice reaches 32.34% and the tops 33.55% and 33.34%. The memories' own wiring
+  covers about 40% of their area on Metal2, and the routing leaves few gaps where even the kit's smallest fill box
+  fits (run r26). The chip's fill elsewhere on its die must make up the difference, and every 800 um window of the
+  block already holds at least the 25% that the kit asks of any window.
+- TopMetal2, at least 25% (TM2.c), in the slice alone: the slice's layers end at TopMetal1. In the tops, whose
+  TopMetal2 straps and texture wires cross the slices, TopMetal2 holds 29.06% and 29.09% without fill.
 
 Clocks
 ======
@@ -262,11 +343,97 @@ Liberty library and in the library name of each GDS file.
 
 Each Liberty file is written from the final layout and the parasitics of its corner, in a session with that corner
 alone, from the functional constraints without their driving cells. A model written with several corners loaded
-would take the slow clock-to-output at every corner, and a driving cell would add its delay to every arc. The
+would take the slow clock-to-output at every corner. The router's writer leaves driving cells out of its arcs even
+where the constraints set them (in run r26 the slice's slow view written from the constraints with their driving
+cells equals the released one but for its comment line), so the constraints without them only make that sure. The
 extraction uses the platform's nominal rules, and the slow and fast parasitics scale its capacitance by 1.12 and
 0.88, as the sign-off does. In the constraints every port delay counts from the mean clock arrival at the level's
 registers, so the written constraints refer each delay to the clock pin of the register whose arrival is nearest
-that mean. The views of run r18 are built from layouts that pass every sign-off check.
+that mean.
+
+Timing with the views
+---------------------
+
+A view gives every arc against the level's clock pin, and each clock pin carries the level's insertion delay as
+clock tree path arcs. The chip must time the views with propagated clocks. With ideal clocks the timer takes that
+insertion back off the clock pin, as if the level's registers were clocked at the edge, and every port arc is then
+off by the insertion.
+
+Setup and hold arcs carry the constraints' 5% derates on the level's own cells and wires. Clock-to-output arcs carry
+none, because a parent derates an instance's delay arcs as it derates any cell's, and never its checks. No arc
+carries the clock uncertainty or a path exception. ``rst_n`` therefore has a plain setup arc where the constraints
+bound its path by ``set_max_delay -ignore_clock_latency``, and no hold arc, since the constraints take hold off it.
+The chip must apply both exceptions to the pin itself. An output's table counts the pin's own capacitance, which
+stands for the level's share of the net, so the table is read at the chip's load plus that capacitance.
+
+The budgets of the section Port budgets count from the mean clock arrival at the level's registers. With a view in
+the chip, that arrival is the edge at the block's clock pin plus the level's mean insertion below it.
+
+.. include:: generated/view_latency.rst
+
+Checks of the views
+-------------------
+
+``make view-timing`` holds each Liberty view to the routed layout that it describes, and ``make view-abstract``
+holds each LEF view to its DEF and GDS, on all three levels. Both run in ``make signoff``. CI runs the timing check
+and the bad inputs of both, since it builds no GDS.
+
+The timing check has three parts, each at the slow, typical and fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Part
+     - What is compared
+   * - arcs
+     - Every arc of the view, read at the slew that the constraints' driving cell gives at each input and at the
+       constraints' load on each output, against the timer on the routed netlist with that corner's parasitics,
+       under the constraints that the view was written from. Each input is set at 0 ns on each clock in turn, with
+       the uncertainty and the port exceptions taken off and the derates as the view carries them. Every arc
+       needs a path in the layout and every path an arc, except where the constraints take a check off.
+   * - slice in context
+     - Each slice pin's worst setup and hold slack in the top's own timing with the slice's view inside, as
+       sign-off times the top, against flat timing of both routed netlists with their parasitics, in all four
+       instances of both tops.
+   * - top alone
+     - Each port's worst setup and hold slack with the top's view alone in a wrapper, under the top's constraints
+       with every port delay moved by the level's mean clock arrival, against the routed top.
+
+The tolerance follows from how the views are written.
+
+- A view gives each arc at table points, and the parent interpolates linearly between them. Between two points a
+  curve that bends one way lies between their chord and the line of the neighbouring interval, extended, so the gap
+  between those two lines at the point of use bounds the error of the interpolation. A table of two variables adds
+  the bounds along both. This bound, plus 0.02 ps for the five decimals that each side prints, is the tolerance of
+  an arc.
+- Inside the top, the view's arcs stand for the slice's side of each path, and the top times its own side as in
+  flat timing. The tolerance of a slice pin is therefore the interpolation bound of its arcs at the slews and loads
+  that the top gives there.
+- The routed constraints count each port delay from the reference register nearest the mean clock arrival, at
+  that register's late arrival where the port launches in setup or captures in hold and at its early arrival
+  otherwise. The check moves the routed slack by that register's offset from the mean. The routed timing also
+  removes the pessimism of the clock path that the reference register shares with the port's register, which a
+  view cannot know. That credit is at most the register's spread between early and late arrival, which is the
+  tolerance of a port together with the interpolation bound of its arcs.
+
+That spread reaches 0.32 ns at the slow corner (run r27), so the top-alone part cannot see an arc error smaller
+than it, while the arcs part holds every arc to a few picoseconds.
+
+The check fails beyond the tolerance, on an arc without a path or a path without an arc, on a port of the layout
+that the view lacks or a pin of the view that the layout lacks, and on a result or line that it cannot read. The
+views hold no supply pins; their voltage map names ``VDD`` and ``VSS``. Two bad inputs must fail it in ``make view-timing-bad``: the
+slice's slow view as a writer that counts the clock port's driving cell would write it, with every arc of ``clk``
+moved by that cell's delay at the clock pin, and the same view with one setup arc moved by 0.05 ns.
+
+.. include:: generated/view_checks.rst
+
+The abstract check compares each LEF's size and origin with the DEF's die, every pin by name, direction, use,
+layer and rectangle with the DEF's pins, and each pin rectangle with a label of its name, drawn metal and a pin
+shape in the GDS. Every shape that the GDS draws on a routing layer, fill included, must lie inside an obstruction
+or a pin of that layer, and nothing may lie above the level's top layer. ``make view-abstract-bad`` holds the check
+to a small block of its own and to two copies of its LEF, one with a pin moved by one track and one with an
+obstruction cut short, each of which must fail.
 
 Bus plan and slice budgets
 ==========================
@@ -301,6 +468,10 @@ in releases 1.2 and 1.3, whose registers read alike, cycle for cycle. A release 
 before it uses SPLIT_PEAK. Every other register works as in release 1.1, except that a clear also restarts the
 peaks.
 
+The testbench of release 1.1 expects ID 32'h5743_4201 and fails at its first ID check on the ECO's RTL. The ECO's
+bench patch sets 32'h5743_4202 in the bench package, and no configuration runs the release 1.1 bench on the ECO's
+RTL. The release 1.1 bench still passes on the release 1.1 RTL.
+
 Views
 -----
 
@@ -328,6 +499,68 @@ of ``wcb_top`` in their names. Release 1.2's views are rebuilt only from its com
 corners describes. The cell name and every port and pin are unchanged, so the ECO top's views replace those of
 release 1.1 in the chip's flow without other changes.
 
+Builds and sign-off
+-------------------
+
+Release 1.2 put the peak logic on the slices' ``stat_held`` ports. Its comparator and selects took up to 3.7 ns
+where release 1.1 had a wire, so 12 ports missed the 4.0 ns that the slices leave the top, by up to 0.437 ns (run
+r20). Its goals on cells added and nets rerouted came from an estimate that left items out, and its ECO top missed
+them (895 cells against 300, 1,771 nets against 450), so that top was not signed off.
+
+Release 1.3 builds the same registers again from the same start. ``stat_held`` goes only into a held copy of 44
+flops beside the release hold bits, the peak register runs one edge behind from that copy, and the bus side returns
+the larger of the captured peak bits and the captured held count. Every read therefore returns what release 1.2
+returns, cycle for cycle. The layout stage places the copy by its hold bits and clocks it ahead of them through taps
+on the release clock tree. It holds each port to its release 1.1 hold margin with delay cells where that margin is
+short, and it routes the changed nets with every other wire held, so release wires move only where they lie over a
+new pin. The goals were derived from the patch netlist and a trial placement before the layout run (specification,
+section ECO 1). Run r22 built the layout, and run r24 rebuilt it byte for byte from a clean checkout. Run r22's
+record shows the ECO's cells and the release wires that it moved.
+
+Release 1.3.1 keeps release 1.3's routed layouts and changes what is handed over with them. Every level's GDS
+carries metal fill (section Metal fill and density) and a label on every pin shape, the slice's abstract covers its
+outer Metal1 rails, and every view is checked against its layout (section Timing views and corners). The slice's
+abstract is an input of the top's flow, and the tops built with the new one equal release 1.3's. The kit's extra
+DRC rules pass on all three filled levels (run r27).
+
+Release 1.1 stays signed off, and its layout is built unchanged beside the ECO's. Each release was run with ``make
+signoff`` on a clean checkout of its commit and then ``signoff run --release`` on each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 8 22 22 26
+
+   * - Release
+     - Commit
+     - Run
+     - ``wcb_slice``
+     - ``wcb_top``
+     - ``wcb_top_eco1``
+   * - 1.1
+     - 7b6cf4d
+     - r19
+     - PASS, 29 passed
+     - PASS, 31 passed
+     - not built
+   * - 1.2
+     - da45987
+     - r21
+     - PASS, 29 passed
+     - PASS, 31 passed
+     - OPEN on its goals, FAIL under ``--release``
+   * - 1.3
+     - e359c99
+     - r24
+     - PASS, 29 passed
+     - PASS, 31 passed
+     - PASS, 32 passed
+   * - 1.3.1
+     - 89ab51c
+     - r27
+     - PASS, 29 passed
+     - PASS, 31 passed
+     - PASS, 32 passed
+
 Known limitations and open items
 ================================
 
@@ -336,18 +569,21 @@ Known limitations and open items
    :widths: 26 74
 
    * - Item
-     - State in run r18
+     - State
    * - top utilization
      - 54.2% against 64%. The north strip is as high as the wires that cross it need, the centre column as wide as
        the wires along it need, and the edge columns hold the texture stations over the slices' height.
-   * - TopMetal2 density
-     - the block draws no TopMetal2 fill; the chip's fill must bring TopMetal2 to the kit's density (see Pins).
+   * - global metal density
+     - the block's fill leaves global Metal2 at 32.34% in the slice and 33.55% and 33.34% in the tops, under the kit's global minimum, a rule of the chip's die (section
+       Metal fill and density, run r27).
+   * - fast views
+     - the setup arcs of four AHB inputs in the fast views of both tops lie 2.4 to 3.3 ps above the routed layout at
+       every table point, pessimistic for the chip, and a few arcs of all three fast views up to 0.10 ps beyond their
+       interpolation bound (section Timing views and corners, run r27).
    * - SRAM test
      - the memories' built-in test pins are tied off, so the chip has no test access to them.
-   * - not run
-     - metal density. The constraints set no clock-path transition limit, so clock slew is judged only by
-       sign-off's slew check. The kit's extra DRC rules pass on the slice (run r20) and on release 1.3's ECO top
-       (run r25); they were not run on the release 1.1 top.
+   * - clock slew
+     - the constraints set no clock-path transition limit, so clock slew is judged only by sign-off's slew check.
    * - ``stat_held`` budget
      - release 1.2's comparator on ``stat_held`` missed the 4.0 ns that the slices' constraints leave the top on 12
        ports, by up to 0.437 ns (run r20); use release 1.3, where every slice port meets its budget in the four

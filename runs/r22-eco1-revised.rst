@@ -159,6 +159,51 @@ bits' (run r25 measured 0.36 to 0.65 ns at the slow corner, and data later at th
 +0.008 ns at ``u_slice0/stat_held[6]``, is +0.072 ns after the delay cell that the stage put in front of that hold
 bit.
 
+Cells added by item, the goal counted from the patch netlist and the stage's trial up to its first global route
+(``make eco1-trial``, the specification's section ECO 1, Goals), and this run's count from the layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 10 10
+
+   * - Item
+     - Goal
+     - Run r22
+   * - patch netlist (177 flops, 2 clock gate copies, 503 logic cells)
+     - 682
+     - 682
+   * - buffers that isolate ``scan_en`` and the core reset
+     - 2
+     - 2
+   * - clock leaves, gate copy roots and leaves, taps on release clock nets
+     - 38
+     - 38
+   * - ``scan_en`` and core reset trees
+     - 46
+     - 46
+   * - repeaters of the read data and the decode's selects up the column
+     - 42
+     - 42
+   * - repeaters from the held copy of slices 0 and 3 to the foot of the column
+     - 15
+     - 15
+   * - buffers on the scan path and the other long nets of the patch
+     - 38
+     - 38
+   * - delay cells on the held copy's inputs
+     - 5
+     - 1
+   * - hold buffers
+     - 7
+     - 8
+   * - total
+     - 875
+     - 872
+
+The router's repair pads hold paths that meet too narrowly. On the scan paths between new flops it added 8 hold
+buffers, where the goal's item, one buffer for each new flop within 0.1 ns of hold in the trial, counted 7. This
+stays open, and the total keeps within the goal.
+
 The sign-off run of this layout in the working build, ``signoff run signoff/wcb_top_eco1.toml`` alone, passed 29
 checks; lvs and levels failed because the slice's own sign-off of that build had not judged its GDS, and record
 because the figures of runs/signoff.csv were release 1.2's. Its power and IR drop left the slices out for the same

@@ -6,6 +6,12 @@ THREADS=8`` in the same clone (2,161 s, exit 0), then ``signoff run --release`` 
 own ``--out``. The clone built release 1.1's slice and top and the ECO 1 top of release 1.3 from committed files
 alone; the ECO's routed DEF (``9_eco.def`` and ``final.def``) equals run r22's byte for byte.
 
+.. image:: img/wcb_top_eco1.png
+   :width: 640
+
+The ECO top of release 1.3 with the 872 cells of ECO 1 marked in magenta (slices light blue, queue macros dark blue,
+cells tan), drawn by ``make eco1-picture`` from the layout that runs r22 and r24 built.
+
 ::
 
   SIGNOFF PASS wcb_slice: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
@@ -33,6 +39,29 @@ alone; the ECO's routed DEF (``9_eco.def`` and ``final.def``) equals run r22's b
 Release 1.3 is declared on commit e359c99 by this run: SIGNOFF PASS at the slice, the release 1.1 top and the ECO 1
 top, PASS under ``--release`` at all three, and the project's own checks passing on all three layouts, the slices'
 budgets on the ECO layout among them.
+
+Sign-off's reports of this run give the bench, coverage and mutant figures below. At all three configurations the
+bench's twelve runs pass on the RTL and on the synthesized and routed netlists, and the workload run measures 31.85
+pixels per cycle. Coverage is 100% of lines and branches with no place that switches coverage off (slice 732 lines and
+296 branches, release 1.1 top 998 and 418, ECO top 1,015 and 427).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants caught
+     - ``wcb_slice``
+     - ``wcb_top``
+     - ``wcb_top_eco1``
+   * - all
+     - 26 of 30, 1 more proved equivalent
+     - 29 of 30
+     - 29 of 30
+   * - control
+     - 18 of 20, 1 more proved equivalent
+     - 18 of 20, 1 more proved equivalent
+     - 18 of 20, 1 more proved equivalent
+
+The ECO top's survivors (14, 91 and 108) lie in the slices' index history, and none lies in the new logic.
 
 The project's own checks, as ``make signoff`` ran them:
 
@@ -78,4 +107,6 @@ The project's own checks, as ``make signoff`` ran them:
 
 Not run in this run: the kit's extra DRC rules (``decks.extra_rules`` is false at both tops, as the release allows
 for levels of over 10,000 cells); run r25 ran them afterwards on this run's ECO layout and passed (3 of 3 items).
-Metal density was not checked (the block draws no fill). Release 1.1's figures equal runs r19 and r21.
+Metal density was not checked (the block draws no fill). The repair stage after routing ran with the router's
+own repair, so its plain incremental round, which runs only without that hook, was not run. Release 1.1's figures
+equal runs r19 and r21.

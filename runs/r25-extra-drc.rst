@@ -61,6 +61,8 @@ Two causes, on every port:
   margin (+0.59 ns).
 
 A copy clocked through as many stages as its hold bit, a clock gate among them, would arrive with it at both corners,
-and a copy beside its hold bit would need no buffer; the rows there have no gap as wide as a scan flop. Neither is in
-release 1.3, so the per-port reading of the margin kept stays open. Not run: the same split for the hold side (the
+and a copy beside its hold bit would need no buffer; the rows there have no gap as wide as a scan flop. A copy whose
+clock is delayed by its branch's data delay at both corners, fed by a tap beside its hold bit, would leave each port
+only the load of one more input pin, so no change that adds a register on every ``stat_held`` net keeps each port's
+margin to the picosecond. Neither is in release 1.3, so the per-port reading of the margin kept stays open. Not run: the same split for the hold side (the
 budgets in four contexts give it: worst +0.072 ns, above release 1.1's +0.008 ns).

@@ -287,3 +287,21 @@ slice handshakes (the budgets missed in run r07) and both levels hold their regi
      - as run r24
      - 0 (extra rules)
      - as run r24
+   * - r26
+     - slice / top / ECO 1 top
+     - the kit's density rules on run r24's layouts (FAIL on every metal layer, no fill), its extra rules on the release 1.1 top (PASS), and the first runs of the view checks (abstracts failed on rail and labels); metal fill, labels and the abstract's rail fixed in a private build
+     - as run r24
+     - as run r24
+     - as run r24
+     - as run r24
+     - 0 (extra rules on the 1.1 top)
+     - as run r24; slice with fill: Metal2 32.34%, Metal3 35.63% global
+   * - r27
+     - slice / top / ECO 1 top
+     - release 1.3.1: make signoff from a clean checkout of 89ab51c (PASS, PASS, PASS) with the view checks, signoff run --release (PASS, PASS, PASS), the kit's density rules (only global Metal2, and TopMetal2 in the slice, miss) and extra rules on the filled layouts
+     - +0.252 / +0.396 / +0.178
+     - 0
+     - +0.076 / +0.090 / +0.079
+     - as runs r19 and r22
+     - 0 (router), 0 (DRC deck, extra rules on all three)
+     - DEFs as run r24; fill on Metal1 to TopMetal1
