@@ -14,6 +14,7 @@ include mk/physical.mk
 include mk/views.mk
 include mk/view_timing.mk
 include mk/view_abstract.mk
+include mk/fill_timing.mk
 include mk/proofs.mk
 include mk/eco1.mk
 include tools/eco1.mk
@@ -73,7 +74,8 @@ check-model:
 	python3 -m unittest discover -s model
 
 # CI: the function checks beside the flow through detailed routing at both levels, then the checks of the routed
-# layouts; .ci/run gives make two jobs, so one sign-off run and one layout step run side by side
+# layouts, the filled GDS and its timing, which the views are written from; .ci/run gives make two jobs, so one
+# sign-off run and one layout step run side by side
 ci: ci-function ci-flow
 
 ci-function: check-model bench bench-slice coverage mutants physical-bad credit-loop credit-loop-bad \
@@ -81,13 +83,13 @@ ci-function: check-model bench bench-slice coverage mutants physical-bad credit-
 
 # ECO 1 follows the release's routed top, through its own stage and its equivalence proof
 ci-flow: route-check equivalence-final check-floorplan early eco1-route-check eco1-equivalence eco1-equivalence-bad \
-  eco1-floorplan eco1-wiring-match-bad view-timing view-timing-bad view-abstract-bad
+  eco1-floorplan eco1-wiring-match-bad view-timing view-timing-bad view-abstract-bad fill-timing fill-timing-bad
 	$(MAKE) scan-shift gate-x-check latency latency-bad GATE_STAGE=final
 
 # sign-off of record: both levels and the ECO 1 top rebuilt to GDS and views, the command on each, then the project's
 # own checks on each
 SIGNOFF_OWN_CHECKS := route-check equivalence-final check-floorplan scan-shift gate-x-check latency physical view-timing \
-  view-timing-bad view-abstract view-abstract-bad
+  view-timing-bad view-abstract view-abstract-bad fill-timing fill-timing-bad
 
 signoff:
 	$(MAKE) views gds eco1-layout-final

@@ -1458,18 +1458,33 @@ Each level's GDS is streamed from its final DEF with the layouts of its cells, a
 top cell on the kit's fill datatype (22) of Metal1 to TopMetal1. Fill boxes are placed where they lie wholly in the
 free area, the largest first: 5 x 2, 2 x 5 and 2 x 2 um, 0.6 um apart, on Metal1, Metal4 and Metal5, the same and
 then 2 x 1, 1 x 2 and 1 x 1 um, 0.45 um apart, on Metal2 and Metal3, and 10 x 5, 5 x 10 and 5 x 5 um, 3 um apart,
-on TopMetal1. Every box keeps 0.45 um from drawn metal (3.1 um on TopMetal1). The kit asks for fill boxes of 1 to
-5 um, 0.42 um apart and from drawn metal (5 to 10 um and 3 um on TopMetal1). Metal2 and Metal3 take the small boxes
-because the memories' own wiring and the routing leave few wide gaps there, and the other layers reach their
-density without them. Each polygon of the free area sets its own grid, which fills narrow areas better than one
-grid for the die. Where two polygons meet at a corner, their grids can put two boxes closer than the kit allows,
-and both boxes are dropped. The memories and, at the top, the slices keep every layer that they draw to themselves, with the same
-space, and each slice carries its own fill. Metal1 fill stays within the rows, where the abstract's Metal1
-obstruction lies, and every fill box keeps its space to the die's edge, so a parent's wires beside the block meet
-no fill closer than the rules allow. TopMetal2, which holds the top's straps and the texture wires, is not filled.
+on TopMetal1. The kit asks for fill boxes of 1 to 5 um, 0.42 um apart and from drawn metal (5 to 10 um and 3 um on
+TopMetal1). Metal2 and Metal3 take the small boxes because the memories' own wiring and the routing leave few wide
+gaps there. Each polygon of the free area sets its own grid, which fills narrow areas better than one grid for the
+die. Where two polygons meet at a corner, their grids can put two boxes closer than the kit allows, and both boxes
+are dropped. The memories and, at the top, the slices keep every layer that they draw to themselves, and each slice
+carries its own fill. Metal1 fill stays within the rows, where the abstract's Metal1 obstruction lies, and every
+fill box keeps its space to the die's edge, so a parent's wires beside the block meet no fill closer than the rules
+allow. TopMetal2, which holds the top's straps and the texture wires, is not filled.
 
-The fill stands in the GDS alone. The DEF, the database and the parasitics do not hold it, so its coupling to the
-wires beside it is not in the timing.
+Each layer is filled to the kit's minimum global density with a margin of 3 points, not to all that fits: 38% on
+Metal2 to Metal5 and 28% on TopMetal1. The fill starts 0.45 um from drawn metal (3.1 um on TopMetal1), and where the
+layer then stands above its target, the space to drawn metal grows in steps (0.6, 0.8, 1.0, 1.25, 1.5, 2.0, 2.5 and
+3.0 um; 4, 5, 6, 8 and 10 um on TopMetal1) to the widest that still reaches it. A layer that stays under its
+target at 0.45 um keeps that space. Metal1, whose density is the cells' own, keeps 0.45 um.
+
+Fill adds capacitance to the wires beside, above and below it, and without fill the layouts had less than 0.1 ns of
+setup margin in places (integration notes, section Metal fill and timing). Two kinds of nets are guarded:
+
+- every clock net, which the fill keeps at least 1.0 um from on its own layer, since fill on the trees moves their
+  insertion and skew;
+- every net on a setup path of the functional mode whose slack at the slow corner is under 0.5 ns, which the fill
+  keeps at least 2.0 um from on its own layer and 1.0 um from, seen from above or below, on the layers next to it.
+
+The guard is taken from the routed level before fill, extracted as sign-off extracts it and timed under the
+committed constraints (``build/LEVEL/fill_guard.txt``). ``make fill-timing`` then times each level with its fill
+(integration notes, section Metal fill and timing), and the hand-off views are written from those filled
+parasitics (section Timing views and corners of the integration notes).
 
 Clock trees
 ===========

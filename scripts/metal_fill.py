@@ -20,6 +20,19 @@ RULES = {
     "TopMetal1": ((126, 0), TOP, 3.0, 3.1),
     "TopMetal2": ((134, 0), TOP, 3.0, 3.1),
 }
+# Each layer is filled to the kit's minimum global density with a margin, not to all that fits: the space to drawn
+# metal grows, in steps, while the layer stays above that. Guarded nets (every clock net and the nets of the paths
+# with the least setup slack, from the level's guard file) keep the fill GUARD_SAME um away on their own layer and
+# GUARD_ADJACENT um away on the layers next above and below (specification, section Metal fill). Metal1, whose
+# density is the cells' own and which carries few wires, keeps its base space.
+MIN_DENSITY = {"Metal1": 35.0, "Metal2": 35.0, "Metal3": 35.0, "Metal4": 35.0, "Metal5": 35.0,
+               "TopMetal1": 25.0, "TopMetal2": 25.0}
+MIN_DENSITY = {name: value / 100.0 for name, value in MIN_DENSITY.items()}
+DENSITY_MARGIN = 0.03
+WIDER_SPACES = {False: (0.6, 0.8, 1.0, 1.25, 1.5, 2.0, 2.5, 3.0), True: (4.0, 5.0, 6.0, 8.0, 10.0)}
+GUARD_SAME = {"clock": 1.0, "critical": 2.0}
+GUARD_ADJACENT = {"clock": None, "critical": 1.0}
+ORDER = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 FILL_DATATYPE = 22
 NO_FILL_DATATYPE = 23
 TRANS = (26, 0)
@@ -99,30 +112,35 @@ def fill_boxes(area, sizes, gap, least_space):
 
 trans_index = layout.find_layer(*TRANS)
 trans = pya.Region(pya.RecursiveShapeIterator(layout, design, trans_index)) if trans_index is not None else pya.Region()
-report = []
-densities = {}
-for name in layers.split():
-    if name not in RULES:
-        fail(f"no fill rules for {name}")
-    layer, sizes, gap, space = RULES[name]
-    least_space = 3.0 if name.startswith("Top") else 0.42
-    metal, outlines = drawn(layer)
-    frame = rows if name == "Metal1" else die
-    area = pya.Region(frame.enlarged(-microns(space), -microns(space)))
-    keep_out = metal.sized(microns(space))
-    for outline in outlines:
-        keep_out.insert(outline.enlarged(microns(space), microns(space)))
-    no_fill = layout.find_layer(layer[0], NO_FILL_DATATYPE)
-    if no_fill is not None:
-        keep_out += pya.Region(pya.RecursiveShapeIterator(layout, design, no_fill)).sized(microns(space))
-    if name.startswith("Metal"):
-        keep_out += trans.sized(microns(TRANS_SPACE))
-    area -= keep_out
-    fill, dropped = fill_boxes(area, sizes, gap, least_space)
-    target = layout.layer(layer[0], FILL_DATATYPE)
-    design.shapes(target).insert(fill)
 
-    # coverage of drawn metal and fill over the die, with each block at its own density
+
+def read_guard(path):
+    """Wire shapes of the guarded nets by layer, from the guard file of the routed level."""
+    shapes = {}
+    done = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) == 7 and words[0] == "guard" and words[1] in GUARD_SAME:
+                shapes.setdefault((words[1], words[2]), pya.Region()).insert(pya.Box(*(int(word) for word in words[3:])))
+            elif words[:1] in (["nets"], ["paths"]) or words == ["done"]:
+                done = done or words == ["done"]
+            else:
+                fail(f"{path}:{number}: unparsed line: {line.strip()}")
+    if not done:
+        fail(f"{path} ends before its last line")
+    return shapes
+
+
+guard_path = globals().get("guard_file", "")
+guard = read_guard(guard_path) if guard_path else {}
+if guard_path:
+    print(f"metal_fill: guarded wires from {guard_path}: "
+          + ", ".join(f"{kind} {name} {region.count()}" for (kind, name), region in sorted(guard.items())))
+
+
+def density(metal, fill, name, layer):
+    """Coverage of drawn metal and fill over the die, with each block at its own density."""
     covered = (metal + fill).merged()
     area = covered.area()
     for instance in block_instances:
@@ -139,9 +157,65 @@ for name in layers.split():
             densities[key] = inside.merged().area() / cell.bbox().area()
         area -= (covered & pya.Region(instance.bbox())).area()
         area += densities[key] * instance.bbox().area()
-    whole = area / die.area()
-    report.append(f"{name} fill boxes {fill.count()}, {dropped} pairs closer than {least_space} um dropped, "
-                  f"metal and fill {whole * 100:.1f}% of the die")
+    return area / die.area()
+
+
+def fill_layer(name, space):
+    """Fill boxes of a layer at a space to drawn metal, with the guarded nets' keep-out; their density."""
+    layer, sizes, gap, _ = RULES[name]
+    least_space = 3.0 if name.startswith("Top") else 0.42
+    metal, outlines = drawn(layer)
+    frame = rows if name == "Metal1" else die
+    area = pya.Region(frame.enlarged(-microns(space), -microns(space)))
+    keep_out = metal.sized(microns(space))
+    for outline in outlines:
+        keep_out.insert(outline.enlarged(microns(space), microns(space)))
+    no_fill = layout.find_layer(layer[0], NO_FILL_DATATYPE)
+    if no_fill is not None:
+        keep_out += pya.Region(pya.RecursiveShapeIterator(layout, design, no_fill)).sized(microns(space))
+    if name.startswith("Metal"):
+        keep_out += trans.sized(microns(TRANS_SPACE))
+    position = ORDER.index(name)
+    for kind in GUARD_SAME:
+        if (kind, name) in guard:
+            keep_out += guard[(kind, name)].sized(microns(max(space, GUARD_SAME[kind])))
+        if GUARD_ADJACENT[kind] is None:
+            continue
+        for neighbour in ORDER[max(0, position - 1):position] + ORDER[position + 1:position + 2]:
+            if (kind, neighbour) in guard:
+                keep_out += guard[(kind, neighbour)].sized(microns(GUARD_ADJACENT[kind]))
+    area -= keep_out
+    fill, dropped = fill_boxes(area, sizes, gap, least_space)
+    return fill, dropped, least_space, density(metal, fill, name, layer)
+
+
+report = []
+densities = {}
+for name in layers.split():
+    if name not in RULES:
+        fail(f"no fill rules for {name}")
+    layer, _, _, space = RULES[name]
+    target = MIN_DENSITY[name] + DENSITY_MARGIN
+
+    # the widest space to drawn metal whose fill still reaches the target; the base space where none does
+    chosen = (space,) + fill_layer(name, space)
+    spaces = [candidate for candidate in WIDER_SPACES[name.startswith("Top")] if candidate > space]
+    if name == "Metal1":
+        spaces = []
+    low, high = 0, len(spaces) - 1
+    while chosen[4] > target and low <= high:
+        middle = (low + high) // 2
+        trial = (spaces[middle],) + fill_layer(name, spaces[middle])
+        print(f"metal_fill: {name} at {spaces[middle]} um from drawn metal: {trial[4] * 100:.1f}%")
+        if trial[4] >= target:
+            chosen = trial
+            low = middle + 1
+        else:
+            high = middle - 1
+    used_space, fill, dropped, least_space, whole = chosen
+    design.shapes(layout.layer(layer[0], FILL_DATATYPE)).insert(fill)
+    report.append(f"{name} fill boxes {fill.count()} at {used_space} um from drawn metal, {dropped} pairs closer than "
+                  f"{least_space} um dropped, metal and fill {whole * 100:.1f}% of the die (target {target * 100:.0f}%)")
     print(f"metal_fill: {report[-1]}")
 
 layout.write(out_file)

@@ -151,11 +151,16 @@ proc port_budgets {file} {
 
 # the level's routed layout, with the parasitics of one corner
 # The parasitics come first, because the constraints pick each reference register by its clock arrival.
+# ROUTED_SPEF names other parasitics of the same layout (those of its filled copy, for make fill-timing).
 proc open_routed {} {
   uplevel #0 {
     source [file join [file dirname [info script]] .. flow lib kit.tcl]
     open_stage final
-    read_spef $build/final_$corner.spef
+    if {[info exists ::env(ROUTED_SPEF)]} {
+      read_spef $::env(ROUTED_SPEF)
+    } else {
+      read_spef $build/final_$corner.spef
+    }
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]

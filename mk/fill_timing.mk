@@ -1,0 +1,182 @@
+# Timing of the filled layouts (specification, section Metal fill; integration notes, section Metal fill and timing)
+# Each level's routed DEF is copied twice, once bare and once with every fill box of its filled GDS as grounded metal
+# (at a top also each slice's Metal5 and TopMetal1 under the top's wires); both copies are extracted as sign-off
+# extracts and timed in every mode at both corners, flat across both levels at the tops, with the slice budgets in
+# all four contexts. The hand-off views are written from the filled copies (flow/flow.mk).
+BUILD ?= build
+FILL_TIMING ?= $(BUILD)/fill_timing
+FILL_TIMING_LEVELS := wcb_slice wcb_top wcb_top_eco1
+FILL_TIMING_MODES := func shift
+FILL_TIMING_CORNERS := slow fast
+FILL_TIMING_VARIANTS := unfilled filled
+FILL_TIMING_TOPS := wcb_top wcb_top_eco1
+FILL_TIMING_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+# the slice's layers that stand under the top's TopMetal2 wires; the integration notes bound the deeper ones
+FILL_TIMING_BLOCK_LAYERS := Metal5 TopMetal1
+FILL_TIMING_SDC_wcb_slice := constraints/wcb_slice
+FILL_TIMING_SDC_wcb_top := constraints/wcb_top
+FILL_TIMING_SDC_wcb_top_eco1 := constraints/wcb_top
+FILL_TIMING_NETLIST_wcb_top := $(BUILD)/wcb_top/final.v
+FILL_TIMING_NETLIST_wcb_top_eco1 := $(BUILD)/wcb_top_eco1/final.v
+FILL_TIMING_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# the platform's cell views, as sign-off reads them
+FILL_TIMING_LEFS_wcb_slice := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach memory,256x32 512x32,$(FILL_TIMING_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_$(memory)_c2_bm_bist.lef)
+FILL_TIMING_LEFS_wcb_top := $(FILL_TIMING_LEFS_wcb_slice) $(BUILD)/wcb_slice/wcb_slice.lef
+FILL_TIMING_LEFS_wcb_top_eco1 := $(FILL_TIMING_LEFS_wcb_top)
+fill_timing_cells = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
+  $(foreach memory,256x32 512x32,$(FILL_TIMING_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_$(memory)_c2_bm_bist_$(2).lib)
+FILL_TIMING_LIBS_wcb_slice_slow := $(call fill_timing_cells,slow_1p08V_125C,slow_1p08V_125C)
+FILL_TIMING_LIBS_wcb_slice_fast := $(call fill_timing_cells,fast_1p32V_m40C,fast_1p32V_m55C)
+# the tops with the slice's hand-off view, as sign-off times them
+FILL_TIMING_LIBS_wcb_top_slow := $(FILL_TIMING_LIBS_wcb_slice_slow) $(BUILD)/wcb_slice/views/wcb_slice_slow.lib
+FILL_TIMING_LIBS_wcb_top_fast := $(FILL_TIMING_LIBS_wcb_slice_fast) $(BUILD)/wcb_slice/views/wcb_slice_fast.lib
+FILL_TIMING_LIBS_wcb_top_eco1_slow := $(FILL_TIMING_LIBS_wcb_top_slow)
+FILL_TIMING_LIBS_wcb_top_eco1_fast := $(FILL_TIMING_LIBS_wcb_top_fast)
+# setup at the slow corner, hold at the fast one
+FILL_TIMING_SIDE_slow := max
+FILL_TIMING_SIDE_fast := min
+
+.PHONY: fill-timing fill-timing-bad fill-timing-results
+
+# the fill's guard of each level: clock nets and the nets of setup paths under FILL_GUARD_SLACK at the slow corner,
+# timed on an unfilled copy with sign-off's extraction; the fill stage of the layout reads it
+FILL_GUARD_SLACK := 0.5
+define fill_guard_level
+$(BUILD)/$(1)/fill_guard.txt: $(BUILD)/$(1)/final.def $(FILL_TIMING_SDC_$(1))/func.sdc scripts/fill_extract.tcl \
+  scripts/fill_guard.tcl $(filter-out $(FILL_TIMING_KIT)/% $(FLOW_HOME)/%,$(FILL_TIMING_LEFS_$(1)) $(FILL_TIMING_LIBS_$(1)_slow))
+	@mkdir -p $(BUILD)/$(1)/guard
+	FILL_STEP=copy FILL_LEFS="$(FILL_TIMING_LEFS_$(1))" FILL_DEF=$(BUILD)/$(1)/final.def FILL_SHAPES= \
+	  FILL_OUT=$(BUILD)/$(1)/guard $(PNR_RUN) scripts/fill_extract.tcl > $(BUILD)/$(1)/guard/copy.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/guard/copy.log; exit 1; }
+	FILL_STEP=extract FILL_OUT=$(BUILD)/$(1)/guard $(PNR_RUN) scripts/fill_extract.tcl > $(BUILD)/$(1)/guard/extract.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/guard/extract.log; exit 1; }
+	GUARD_DB=$(BUILD)/$(1)/guard/layout.odb GUARD_LIBS="$(FILL_TIMING_LIBS_$(1)_slow)" \
+	  GUARD_SDC=$(FILL_TIMING_SDC_$(1))/func.sdc GUARD_SPEF=$(BUILD)/$(1)/guard/slow.spef GUARD_SLACK=$(FILL_GUARD_SLACK) \
+	  GUARD_OUT=$$@ $(PNR_RUN) scripts/fill_guard.tcl > $(BUILD)/$(1)/guard/guard.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/guard/guard.log; exit 1; }
+	tail -1 $(BUILD)/$(1)/guard/guard.log
+endef
+$(foreach level,$(FILL_TIMING_LEVELS),$(eval $(call fill_guard_level,$(level))))
+
+# one level: the fill's shapes from the GDS, both copies, their extraction and the timing of every mode and corner
+# The shapes of a case in tests/cases can stand in for the GDS's (FILL_TIMING_SHAPES_EDIT), for the bad input.
+define fill_timing_level
+$(FILL_TIMING)/$(1)/shapes.txt: $(BUILD)/$(1)/final.gds scripts/fill_shapes.py
+	@mkdir -p $$(@D)
+	$(KLAYOUT) -zz -r scripts/fill_shapes.py -rd in_file=$(BUILD)/$(1)/final.gds -rd out_file=$$@.part \
+	  -rd count_file=$(FILL_TIMING)/$(1)/gds_counts.txt -rd "layers=$(FILL_TIMING_FILL_LAYERS)" \
+	  $(if $(filter wcb_slice,$(1)),,-rd block_cells=wcb_slice -rd "block_layers=$(FILL_TIMING_BLOCK_LAYERS)") \
+	  > $(FILL_TIMING)/$(1)/shapes.log 2>&1 || { tail -20 $(FILL_TIMING)/$(1)/shapes.log; exit 1; }
+	$(if $(FILL_TIMING_SHAPES_EDIT),$(FILL_TIMING_SHAPES_EDIT) $$@.part)
+	mv $$@.part $$@
+endef
+
+define fill_timing_copy
+$(FILL_TIMING)/$(1)/$(2)/slow.spef: $(if $(filter filled,$(2)),$(FILL_TIMING)/$(1)/shapes.txt) scripts/fill_extract.tcl \
+  $(BUILD)/$(1)/final.def $(filter $(BUILD)/%,$(FILL_TIMING_LEFS_$(1)))
+	@mkdir -p $$(@D)
+	rm -f $$(@D)/*.spef $$(@D)/counts.txt
+	FILL_STEP=copy FILL_LEFS="$(FILL_TIMING_LEFS_$(1))" FILL_DEF=$(BUILD)/$(1)/final.def \
+	  FILL_SHAPES=$(if $(filter filled,$(2)),$(FILL_TIMING)/$(1)/shapes.txt) FILL_OUT=$$(@D) \
+	  $(PNR_RUN) scripts/fill_extract.tcl > $$(@D)/copy.log 2>&1 || { tail -20 $$(@D)/copy.log; exit 1; }
+	FILL_STEP=extract FILL_OUT=$$(@D) $(PNR_RUN) scripts/fill_extract.tcl > $$(@D)/extract.log 2>&1 \
+	  || { tail -20 $$(@D)/extract.log; exit 1; }
+	test -f $$(@D)/fast.spef
+endef
+
+define fill_timing_sta
+$(FILL_TIMING)/$(1)/$(2)/sta_$(3)_$(4).txt: $(FILL_TIMING)/$(1)/$(2)/slow.spef $(FILL_TIMING_SDC_$(1))/$(3).sdc scripts/fill_sta.tcl \
+  $(filter $(BUILD)/%,$(FILL_TIMING_LIBS_$(1)_$(4)))
+	STA_DB=$(FILL_TIMING)/$(1)/$(2)/layout.odb STA_LIBS="$(FILL_TIMING_LIBS_$(1)_$(4))" \
+	  STA_SDC=$(FILL_TIMING_SDC_$(1))/$(3).sdc STA_SPEF=$(FILL_TIMING)/$(1)/$(2)/$(4).spef \
+	  STA_SIDES=$(FILL_TIMING_SIDE_$(4)) STA_OUT=$$@ $(PNR_RUN) scripts/fill_sta.tcl > $$(@:.txt=.log) 2>&1 \
+	  || { tail -20 $$(@:.txt=.log); exit 1; }
+endef
+
+$(foreach level,$(FILL_TIMING_LEVELS),$(eval $(call fill_timing_level,$(level))))
+$(foreach level,$(FILL_TIMING_LEVELS),$(foreach variant,$(FILL_TIMING_VARIANTS),\
+  $(eval $(call fill_timing_copy,$(level),$(variant)))))
+$(foreach level,$(FILL_TIMING_LEVELS),$(foreach variant,$(FILL_TIMING_VARIANTS),\
+  $(foreach mode,$(FILL_TIMING_MODES),$(foreach corner,$(FILL_TIMING_CORNERS),\
+  $(eval $(call fill_timing_sta,$(level),$(variant),$(mode),$(corner)))))))
+
+FILL_TIMING_STA := $(foreach level,$(FILL_TIMING_LEVELS),$(foreach variant,$(FILL_TIMING_VARIANTS),\
+  $(foreach mode,$(FILL_TIMING_MODES),$(foreach corner,$(FILL_TIMING_CORNERS),\
+  $(FILL_TIMING)/$(level)/$(variant)/sta_$(mode)_$(corner).txt))))
+
+# flat timing of both levels at each top, with each slice instance's parasitics of the same variant, and the slice
+# budgets in its four contexts, through the targets of the physical checks
+fill_timing_flat_vars = PHYSICAL=$(FILL_TIMING)/$(1)/$(2)/flat FLAT_NETLIST_wcb_top=$(FILL_TIMING_NETLIST_$(1)) \
+  FLAT_SPEF_wcb_top_slow=$(FILL_TIMING)/$(1)/$(2)/slow.spef FLAT_SPEF_wcb_top_fast=$(FILL_TIMING)/$(1)/$(2)/fast.spef \
+  FLAT_SPEF_wcb_slice_slow=$(FILL_TIMING)/wcb_slice/$(2)/slow.spef \
+  FLAT_SPEF_wcb_slice_fast=$(FILL_TIMING)/wcb_slice/$(2)/fast.spef
+
+define fill_timing_flat
+$(FILL_TIMING)/$(1)/$(2)/flat/margins.txt: $(FILL_TIMING)/$(1)/$(2)/slow.spef $(FILL_TIMING)/wcb_slice/$(2)/slow.spef \
+  scripts/flat_timing.tcl scripts/boundary_timing.py $(SLICE_CONFIG) $(BUILD)/wcb_slice/final.v $(FILL_TIMING_NETLIST_$(1))
+	@mkdir -p $$(@D)
+	rm -f $$(@D)/flat_final_*.txt
+	$(MAKE) --no-print-directory $$(@D)/flat_final_slow.txt $$(@D)/flat_final_fast.txt $(call fill_timing_flat_vars,$(1),$(2))
+	python3 scripts/boundary_timing.py --slow $$(@D)/flat_final_slow.txt --fast $$(@D)/flat_final_fast.txt \
+	  --config $(SLICE_CONFIG) --name fill-timing-budgets --margins $$@.part > $$(@D)/budgets.txt 2>&1 \
+	  || { cat $$(@D)/budgets.txt; echo "fill-timing: slice budgets of $(1), $(2): see above"; }
+	test -f $$@.part && mv $$@.part $$@
+endef
+$(foreach top,$(FILL_TIMING_TOPS),$(foreach variant,$(FILL_TIMING_VARIANTS),$(eval $(call fill_timing_flat,$(top),$(variant)))))
+
+FILL_TIMING_FLAT := $(foreach top,$(FILL_TIMING_TOPS),$(foreach variant,$(FILL_TIMING_VARIANTS),\
+  $(FILL_TIMING)/$(top)/$(variant)/flat/margins.txt))
+
+fill-timing-results: $(FILL_TIMING_STA) $(FILL_TIMING_FLAT)
+
+# the tables and the verdict; RUN names the run in the generated table
+fill-timing: fill-timing-results
+	python3 scripts/fill_timing.py --root $(FILL_TIMING) --levels "$(FILL_TIMING_LEVELS)" --tops "$(FILL_TIMING_TOPS)" \
+	  --modes "$(FILL_TIMING_MODES)" --fill-layers "$(FILL_TIMING_FILL_LAYERS)" --block-layers "$(FILL_TIMING_BLOCK_LAYERS)" \
+	  $(foreach level,$(FILL_TIMING_LEVELS),--def $(level)=$(BUILD)/$(level)/final.def) \
+	  --views $(FILL_TIMING)/views --view-corners "$(FILL_VIEW_CORNERS)" \
+	  --run $(RUN) --pending $(PENDING) --report $(FILL_TIMING)/report.txt --table $(FILL_TIMING)/fill_timing.rst
+
+# the count must refuse a filled copy of the slice made from its shape list with every Metal3 fill box left out
+FILL_TIMING_BAD := $(FILL_TIMING)/bad_copy
+
+fill-timing-bad: $(FILL_TIMING)/wcb_slice/shapes.txt
+	@rm -rf $(FILL_TIMING_BAD)
+	@mkdir -p $(FILL_TIMING_BAD)
+	python3 tests/cases/fill_timing/drop_layer.py --layer Metal3 $< $(FILL_TIMING_BAD)/shapes.txt
+	FILL_STEP=copy FILL_LEFS="$(FILL_TIMING_LEFS_wcb_slice)" FILL_DEF=$(BUILD)/wcb_slice/final.def \
+	  FILL_SHAPES=$(FILL_TIMING_BAD)/shapes.txt FILL_OUT=$(FILL_TIMING_BAD) $(PNR_RUN) scripts/fill_extract.tcl \
+	  > $(FILL_TIMING_BAD)/copy.log 2>&1 || { tail -20 $(FILL_TIMING_BAD)/copy.log; exit 1; }
+	FILL_STEP=extract FILL_OUT=$(FILL_TIMING_BAD) $(PNR_RUN) scripts/fill_extract.tcl > $(FILL_TIMING_BAD)/extract.log 2>&1 \
+	  || { tail -20 $(FILL_TIMING_BAD)/extract.log; exit 1; }
+	python3 scripts/fill_timing.py --counts-only $(FILL_TIMING)/wcb_slice/gds_counts.txt $(FILL_TIMING_BAD)/counts.txt \
+	  --fill-layers "$(FILL_TIMING_FILL_LAYERS)" --expect-failure > $(FILL_TIMING_BAD)/check.log 2>&1 \
+	  || { cat $(FILL_TIMING_BAD)/check.log; echo "metal3_left_out: the count passed a copy without Metal3 fill"; exit 1; }
+	@if grep -q "^miss: copy: Metal3 has 0 fill boxes in the copy" $(FILL_TIMING_BAD)/check.log; then \
+	  echo "metal3_left_out: refused as expected"; \
+	else \
+	  cat $(FILL_TIMING_BAD)/check.log; echo "metal3_left_out: failed for another reason"; exit 1; \
+	fi
+
+# each hand-off timing view's arcs against the unfilled and the filled copy's parasitics, measured with the arcs part
+# of make view-timing; the largest differences go into the report (integration notes, section Timing views and
+# corners). The extraction's typical parasitics are its nominal ones.
+FILL_VIEW_CORNERS := slow typ fast
+define fill_view_arcs
+$(FILL_TIMING)/views/$(1)_$(2)_$(3)_arcs.json: $(FILL_TIMING)/$(1)/$(3)/slow.spef $(VIEW_SESSION) scripts/view_timing.py
+	@mkdir -p $$(@D)
+	@test -f $(VIEW_CHECKS)/$(1)_$(2)_slews.txt || { echo "fill-timing: run make view-timing first"; exit 1; }
+	$$(call view_session,$(1),$(2),arcs,$$(@:.json=.txt),SDC_FILE=$(VIEW_ABSTRACT_SDC_$(1)) \
+	  SLEWS=$(VIEW_CHECKS)/$(1)_$(2)_slews.txt ROUTED_SPEF=$(FILL_TIMING)/$(1)/$(3)/$(2).spef)
+	$(VIEW_TIMING) arcs --view $(BUILD)/$(1)/views/$(1)_$(2).lib --slews $(VIEW_CHECKS)/$(1)_$(2)_slews.txt \
+	  --arcs $$(@:.json=.txt) --sdc $(VIEW_ABSTRACT_SDC_$(1)) --title "$(1) $(2): arcs of the view against the $(3) copy" \
+	  --report $$(@:.json=.rpt) --key fill-view-$(1)-$(2) --summary $$@.part > $$(@:.json=.out) 2>&1 || true
+	mv $$@.part $$@
+endef
+$(foreach level,$(FILL_TIMING_LEVELS),$(foreach corner,$(FILL_VIEW_CORNERS),$(foreach variant,$(FILL_TIMING_VARIANTS),\
+  $(eval $(call fill_view_arcs,$(level),$(corner),$(variant))))))
+FILL_VIEW_ARCS := $(foreach level,$(FILL_TIMING_LEVELS),$(foreach corner,$(FILL_VIEW_CORNERS),\
+  $(foreach variant,$(FILL_TIMING_VARIANTS),$(FILL_TIMING)/views/$(level)_$(corner)_$(variant)_arcs.json)))
+fill-timing-results: $(FILL_VIEW_ARCS)

@@ -1,0 +1,111 @@
+"""Metal fill of a level's filled GDS as a box list that the extraction's copy of the layout takes, in KLayout batch
+mode, with the GDS's own count of fill boxes per layer.
+
+Rows of the list (database units of the GDS, 1 nm):
+  fill LAYER X1 Y1 X2 Y2      a fill box of the level itself
+  block INSTANCE LAYER X1 Y1 X2 Y2
+                              a shape of a hardened block's upper layer (drawn metal and fill) under the level's wires,
+                              in the level's coordinates, for a level that reads the block as an abstract
+The count file holds 'gds LAYER N' for each filled layer, counted on the GDS's fill datatype alone, and
+'block INSTANCE LAYER N' for the block shapes written.
+"""
+import sys
+
+import pya
+
+# layer names as the technology LEF gives them, with their GDS numbers
+LAYERS = {
+    "Metal1": 8,
+    "Metal2": 10,
+    "Metal3": 30,
+    "Metal4": 50,
+    "Metal5": 67,
+    "TopMetal1": 126,
+    "TopMetal2": 134,
+}
+DRAWN_DATATYPE = 0
+PIN_DATATYPE = 2
+FILL_DATATYPE = 22
+
+
+def fail(message):
+    print(f"fill_shapes: {message}")
+    sys.exit(1)
+
+
+fill_layers = layers.split()
+block_layers = globals().get("block_layers", "").split()
+block_cells = globals().get("block_cells", "").split()
+for name in fill_layers + block_layers:
+    if name not in LAYERS:
+        fail(f"unknown layer {name}")
+
+layout = pya.Layout()
+layout.read(in_file)
+if len(layout.top_cells()) != 1:
+    fail(f"{in_file} has {len(layout.top_cells())} top cells")
+design = layout.top_cells()[0]
+if layout.dbu != 0.001:
+    fail(f"{in_file} has a database unit of {layout.dbu} um, not 0.001")
+
+
+def rectangles(region):
+    """The region as rectangles; a shape that is not Manhattan stops the list."""
+    boxes = []
+    for polygon in region.each():
+        if polygon.is_box():
+            boxes.append(polygon.bbox())
+            continue
+        for piece in polygon.decompose_trapezoids(pya.Polygon.TD_htrapezoids):
+            if not piece.is_box():
+                fail(f"a shape at {piece.bbox()} is not Manhattan")
+            boxes.append(piece.bbox())
+    return boxes
+
+
+counts = []
+rows = []
+for name in fill_layers:
+    index = layout.find_layer(LAYERS[name], FILL_DATATYPE)
+    shapes = design.shapes(index) if index is not None else None
+    counts.append(f"gds {name} {shapes.size() if shapes is not None else 0}")
+    if shapes is None:
+        continue
+    for shape in shapes.each():
+        if not shape.is_box():
+            fail(f"a {name} fill shape at {shape.bbox()} is not a box")
+        box = shape.box
+        rows.append(f"fill {name} {box.left} {box.bottom} {box.right} {box.top}")
+
+# the blocks' upper layers, each instance in the level's coordinates
+blocks = {cell.cell_index() for cell in layout.each_cell() if cell.name in block_cells}
+if block_cells and not blocks:
+    fail(f"{in_file} has no cell named {' '.join(block_cells)}")
+instances = sorted((instance for instance in design.each_inst() if instance.cell_index in blocks),
+                   key=lambda instance: (instance.bbox().left, instance.bbox().bottom))
+for number, instance in enumerate(instances):
+    cell = layout.cell(instance.cell_index)
+    label = f"{cell.name}_{number}@{instance.bbox().left},{instance.bbox().bottom}"
+    for name in block_layers:
+        region = pya.Region()
+        for datatype in (DRAWN_DATATYPE, PIN_DATATYPE, FILL_DATATYPE):
+            index = layout.find_layer(LAYERS[name], datatype)
+            if index is not None:
+                region.insert(pya.RecursiveShapeIterator(layout, cell, index))
+        region.merge()
+        region.transform(instance.cplx_trans)
+        # A special wire of odd width and odd length can't be saved, so each block shape's edges go out to the
+        # next even nanometre: at most 1 nm on a side.
+        boxes = [pya.Box(box.left - box.left % 2, box.bottom - box.bottom % 2, box.right + box.right % 2,
+                         box.top + box.top % 2) for box in rectangles(region)]
+        counts.append(f"block {label} {name} {len(boxes)}")
+        for box in boxes:
+            rows.append(f"block {label} {name} {box.left} {box.bottom} {box.right} {box.top}")
+
+with open(out_file, "w") as out:
+    out.write("\n".join(rows) + "\n")
+with open(count_file, "w") as out:
+    out.write("\n".join(counts) + "\n")
+for line in counts:
+    print(f"fill_shapes: {line}")
+print(f"fill_shapes: wrote {len(rows)} shapes to {out_file}")

@@ -1,0 +1,544 @@
+"""Timing of the filled layouts against the unfilled ones: tables and verdict of make fill-timing.
+
+Reads, under --root, for each level the GDS's fill count (gds_counts.txt), each copy's own count read back from its
+saved database (VARIANT/counts.txt), each mode's timing at both corners (VARIANT/sta_MODE_CORNER.txt) and the
+extracted parasitics (VARIANT/typ.spef); for each top the flat timing of both levels and the slice budgets in their
+four contexts (VARIANT/flat/). Writes the full report (--report) and the generated table of the documents (--table).
+
+It fails on negative slack in either copy, a budget miss, a filled copy whose fill count per layer differs from its
+GDS, an unfilled copy that holds fill, a missing level, mode, corner or file, loaded nets without parasitics, and an
+unparsed line.
+"""
+import argparse
+import os
+import re
+import sys
+
+VARIANTS = ("unfilled", "filled")
+CORNERS = {"slow": "max", "fast": "min"}
+
+
+class Unreadable(Exception):
+    pass
+
+
+def lines_of(path):
+    if not os.path.isfile(path):
+        raise Unreadable(f"{path} is missing")
+    with open(path) as handle:
+        return handle.read().splitlines()
+
+
+def read_counts(path):
+    counts = {}
+    for number, line in enumerate(lines_of(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] in ("gds", "copy") and len(words) == 3 and words[2].isdigit():
+            counts[(words[0], words[1])] = int(words[2])
+        elif words[0] == "block" and len(words) == 4 and words[3].isdigit():
+            key = ("block", words[2])
+            counts[key] = counts.get(key, 0) + int(words[3])
+        elif words[0] == "block" and len(words) == 3 and words[2].isdigit():
+            counts[("block", words[1])] = counts.get(("block", words[1]), 0) + int(words[2])
+        else:
+            raise Unreadable(f"{path}:{number}: unparsed line: {line}")
+    return counts
+
+
+def read_sta(path):
+    ends, paths, trees = {}, {}, {}
+    unannotated = None
+    done = False
+    for number, line in enumerate(lines_of(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        try:
+            if words[0] == "end" and len(words) == 5:
+                ends[(words[1], words[4])] = (words[2], float(words[3]))
+            elif words[0] == "path" and len(words) >= 3:
+                paths[(words[1], words[2])] = words[3:]
+            elif words[0] == "tree" and len(words) == 6:
+                trees[words[1]] = (int(words[2]), float(words[3]), float(words[4]), float(words[5]))
+            elif words[0] == "tree" and len(words) == 3 and words[2] == "0":
+                trees[words[1]] = (0, None, None, None)
+            elif words[0] == "unannotated" and len(words) >= 2:
+                unannotated = (int(words[1]), words[2:])
+            elif words == ["done"]:
+                done = True
+            else:
+                raise ValueError
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: unparsed line: {line}")
+    if not done:
+        raise Unreadable(f"{path} ends before its last line")
+    if unannotated is None:
+        raise Unreadable(f"{path} has no count of nets without parasitics")
+    return {"ends": ends, "paths": paths, "trees": trees, "unannotated": unannotated}
+
+
+FLAT_PREFIXES = ("corner", "clock_tree", "unannotated", "summary", "bus", "latency", "slice_sdc", "port")
+
+
+def read_flat(path):
+    summary, latency, unannotated = None, {}, None
+    for number, line in enumerate(lines_of(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] not in FLAT_PREFIXES:
+            raise Unreadable(f"{path}:{number}: unparsed line: {line}")
+        try:
+            if words[0] == "summary":
+                values = dict(zip(words[1::2], words[2::2]))
+                summary = {key: float(values[key]) for key in ("setup_wns", "setup_tns", "hold_wns")}
+            elif words[0] == "latency":
+                latency[words[1]] = float(words[2])
+            elif words[0] == "unannotated":
+                unannotated = int(words[1])
+        except (ValueError, KeyError, IndexError):
+            raise Unreadable(f"{path}:{number}: unparsed line: {line}")
+    if summary is None or unannotated is None or not latency:
+        raise Unreadable(f"{path} lacks its summary, latency or annotation line")
+    return {"summary": summary, "latency": latency, "unannotated": unannotated}
+
+
+def read_margins(path):
+    rows = []
+    for number, line in enumerate(lines_of(path), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.split()
+        try:
+            rows.append((words[0], words[1], words[2], float(words[3]), float(words[4])))
+        except (ValueError, IndexError):
+            raise Unreadable(f"{path}:{number}: unparsed line: {line}")
+    if not rows:
+        raise Unreadable(f"{path} holds no port")
+    return rows
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_spef_caps(path):
+    """Total capacitance of each net, in the SPEF's own unit (pF at nominal scale)."""
+    names, caps = {}, {}
+    in_map = False
+    for line in lines_of(path):
+        if line.startswith("*NAME_MAP"):
+            in_map = True
+            continue
+        if in_map:
+            if line.startswith("*") and " " in line and line[1].isdigit():
+                index, name = line.split(" ", 1)
+                names[index] = plain(name.strip())
+                continue
+            if line.strip():
+                in_map = False
+        if line.startswith("*D_NET"):
+            words = line.split()
+            caps[names.get(words[1], plain(words[1]))] = float(words[2])
+    if not caps:
+        raise Unreadable(f"{path} holds no net")
+    return caps
+
+
+def net_layers(def_path, wanted):
+    """Routed length per layer, in um, of the wanted nets of a DEF."""
+    result = {}
+    if not wanted:
+        return result
+    units = 1000.0
+    with open(def_path) as handle:
+        text = handle.read()
+    found = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if found:
+        units = float(found.group(1))
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        raise Unreadable(f"{def_path} has no NETS section")
+    for statement in text[start:end].split(";"):
+        found = re.match(r"\s*-\s+(\S+)", statement)
+        if not found:
+            continue
+        name = plain(found.group(1))
+        if name not in wanted:
+            continue
+        lengths = {}
+        for segment in re.split(r"\b(?:ROUTED|NEW)\s+", statement)[1:]:
+            layer = segment.split()[0]
+            points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment)
+            last = None
+            for x, y in points:
+                if last is not None:
+                    x = last[0] if x == "*" else x
+                    y = last[1] if y == "*" else y
+                    lengths[layer] = lengths.get(layer, 0.0) + (abs(float(x) - float(last[0])) +
+                                                              abs(float(y) - float(last[1]))) / units
+                last = (x, y)
+        result[name] = lengths
+    return result
+
+
+def count_misses(level, gds, copy, fill_layers, block_layers):
+    """A copy's fill boxes per layer against its GDS's; at a top also the slices' shapes."""
+    misses, rows = [], []
+    for layer in fill_layers:
+        expected = gds.get(("gds", layer))
+        found = copy.get(("copy", layer), 0)
+        if expected is None:
+            misses.append(f"{level}: the GDS count has no line for {layer}")
+            continue
+        if expected != found:
+            misses.append(f"{level}: {layer} has {found} fill boxes in the copy and {expected} in the GDS")
+        rows.append((level, layer, expected, found, "ok" if expected == found else "MISS"))
+    for layer in block_layers:
+        expected = gds.get(("block", layer), 0)
+        found = copy.get(("block", layer), 0)
+        if expected != found or not expected:
+            misses.append(f"{level}: {found} slice shapes on {layer} in the copy, {expected} in the GDS")
+        rows.append((level, f"{layer}, slice shapes", expected, found, "ok" if expected == found and expected else "MISS"))
+    return misses, rows
+
+
+def ns(value):
+    return "-" if value is None else f"{value:+.3f}"
+
+
+def ps(value):
+    return "-" if value is None else f"{value * 1000:+.1f}"
+
+
+def worst(ends, side, clock=None):
+    slacks = [slack for (end_side, _), (end_clock, slack) in ends.items()
+              if end_side == side and (clock is None or end_clock == clock)]
+    if not slacks:
+        return None, None, 0
+    return min(slacks), sum(min(0.0, slack) for slack in slacks), len(slacks)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--root")
+    parser.add_argument("--levels")
+    parser.add_argument("--tops", default="")
+    parser.add_argument("--modes")
+    parser.add_argument("--counts-only", nargs=2, metavar=("GDS_COUNTS", "COPY_COUNTS"),
+                        help="only hold a filled copy's fill count to its GDS's, layer by layer")
+    parser.add_argument("--fill-layers", required=True)
+    parser.add_argument("--block-layers", default="")
+    parser.add_argument("--def", dest="defs", action="append", default=[], help="LEVEL=routed DEF, for the nets' layers")
+    parser.add_argument("--run", default="unnamed")
+    parser.add_argument("--views", help="folder of the views' arc summaries against both copies")
+    parser.add_argument("--view-corners", default="slow typ fast")
+    parser.add_argument("--pending", help="open items; a timing miss whose key is listed is reported as open")
+    parser.add_argument("--report")
+    parser.add_argument("--table")
+    parser.add_argument("--losers", type=int, default=3, help="endpoints that lose most, per level, mode and side")
+    parser.add_argument("--expect-failure", action="store_true", help="exit 0 only if some item fails")
+    args = parser.parse_args()
+
+    if args.counts_only:
+        try:
+            misses = count_misses("copy", read_counts(args.counts_only[0]), read_counts(args.counts_only[1]),
+                                  args.fill_layers.split(), [])[0]
+        except Unreadable as error:
+            print(f"fill-timing can't be judged: {error}")
+            return 0 if args.expect_failure else 1
+        for miss in misses:
+            print(f"miss: {miss}")
+        print(f"fill counts: {'FAIL' if misses else 'PASS'}")
+        if args.expect_failure:
+            return 0 if misses else 1
+        return 1 if misses else 0
+    if not (args.root and args.levels and args.modes and args.report):
+        parser.error("--root, --levels, --modes and --report are needed")
+
+    levels, tops, modes = args.levels.split(), args.tops.split(), args.modes.split()
+    defs = dict(item.split("=", 1) for item in args.defs)
+    misses = []
+    keyed = []
+    report = []
+    table = []
+
+    def say(line=""):
+        report.append(line)
+
+    try:
+        data = {}
+        for level in levels:
+            data[level] = {"gds": read_counts(os.path.join(args.root, level, "gds_counts.txt"))}
+            for variant in VARIANTS:
+                entry = {"counts": read_counts(os.path.join(args.root, level, variant, "counts.txt")),
+                         "caps": read_spef_caps(os.path.join(args.root, level, variant, "typ.spef"))}
+                for mode in modes:
+                    for corner in CORNERS:
+                        entry[(mode, corner)] = read_sta(os.path.join(args.root, level, variant,
+                                                                      f"sta_{mode}_{corner}.txt"))
+                data[level][variant] = entry
+        flat = {}
+        for top in tops:
+            for variant in VARIANTS:
+                folder = os.path.join(args.root, top, variant, "flat")
+                flat[(top, variant)] = {corner: read_flat(os.path.join(folder, f"flat_final_{corner}.txt"))
+                                        for corner in CORNERS}
+                flat[(top, variant)]["margins"] = read_margins(os.path.join(folder, "margins.txt"))
+    except Unreadable as error:
+        print(f"fill-timing can't be judged: {error}")
+        return 0 if args.expect_failure else 1
+
+    # fill counts: every layer of the GDS in the filled copy, none in the unfilled one
+    say("Fill boxes per layer: the level's GDS (fill datatype) and its filled copy read back from its database")
+    table += ["Fill boxes per layer in each level's GDS and in its filled copy, read back from the copy's database.",
+              "At a top, *slice shapes* are each slice's drawn metal and fill on that layer under the top's wires.", "",
+              ".. list-table::", "   :header-rows: 1", "", "   * - Level", "     - Layer", "     - GDS", "     - Copy"]
+    for level in levels:
+        gds = data[level]["gds"]
+        copy = data[level]["filled"]["counts"]
+        bare = data[level]["unfilled"]["counts"]
+        found_misses, rows = count_misses(level, gds, copy, args.fill_layers.split(),
+                                          args.block_layers.split() if level in tops else [])
+        misses += found_misses
+        for row in rows:
+            say("  " + " ".join(str(item) for item in row))
+            if row[2] or row[3]:
+                table += [f"   * - {level}", f"     - {row[1]}", f"     - {row[2]:,}", f"     - {row[3]:,}"]
+        if bare:
+            misses.append(f"{level}: the unfilled copy holds fill: {bare}")
+    table.append("")
+
+    # timing per level, mode and clock
+    say()
+    say("Worst slack and TNS per clock, ns: setup at the slow corner, hold at the fast one; unfilled -> filled")
+    table += ["Worst slack and total negative slack per level, mode and clock in ns, setup at the slow corner and hold "
+              "at the fast corner, of the unfilled and the grounded-fill copy.", "",
+              ".. list-table::", "   :header-rows: 1", "",
+              "   * - Level, mode", "     - Clock", "     - Setup, unfilled", "     - Setup, filled", "     - TNS filled",
+              "     - Hold, unfilled", "     - Hold, filled", "     - TNS filled"]
+    loser_rows = []
+    for level in levels:
+        for mode in modes:
+            for variant in VARIANTS:
+                for corner in CORNERS:
+                    count, names = data[level][variant][(mode, corner)]["unannotated"]
+                    if count:
+                        misses.append(f"{level} {variant} {mode} {corner}: {count} loaded nets without parasitics, "
+                                      f"{' '.join(names)}")
+            clocks = set()
+            for variant in VARIANTS:
+                for corner, side in CORNERS.items():
+                    clocks |= {clock for (end_side, _), (clock, _) in data[level][variant][(mode, corner)]["ends"].items()
+                               if end_side == side}
+            if not clocks:
+                misses.append(f"{level} {mode}: no timed endpoint")
+            for clock in sorted(clocks):
+                cells = {}
+                for variant in VARIANTS:
+                    for corner, side in CORNERS.items():
+                        slack, tns, count = worst(data[level][variant][(mode, corner)]["ends"], side, clock)
+                        cells[(variant, side)] = (slack, tns, count)
+                        if slack is not None and slack < 0.0:
+                            check = "setup" if side == "max" else "hold"
+                            keyed.append((f"fill-timing-{level}-{mode}-{clock}-{check}",
+                                          f"{level} {mode} {clock}: {variant} {check} slack {slack:+.4f} ns"))
+                su, sf, hu, hf = (cells[("unfilled", "max")], cells[("filled", "max")], cells[("unfilled", "min")],
+                                  cells[("filled", "min")])
+                if su[2] != sf[2] or hu[2] != hf[2]:
+                    misses.append(f"{level} {mode} {clock}: the copies time different endpoints "
+                                  f"({su[2]}/{sf[2]} setup, {hu[2]}/{hf[2]} hold)")
+                say(f"  {level:14s} {mode:6s} {clock:5s} setup {ns(su[0])} -> {ns(sf[0])} (TNS {ns(sf[1])}, "
+                    f"{sf[2]} ends)  hold {ns(hu[0])} -> {ns(hf[0])} (TNS {ns(hf[1])}, {hf[2]} ends)")
+                table += [f"   * - {level}, {mode}", f"     - {clock}", f"     - {ns(su[0])}", f"     - {ns(sf[0])}",
+                          f"     - {ns(sf[1])}", f"     - {ns(hu[0])}", f"     - {ns(hf[0])}", f"     - {ns(hf[1])}"]
+            # endpoints that lose most
+            for corner, side in CORNERS.items():
+                before = data[level]["unfilled"][(mode, corner)]["ends"]
+                after = data[level]["filled"][(mode, corner)]
+                losses = sorted(((before[key][1] - after["ends"][key][1], key) for key in before
+                                 if key in after["ends"] and key[0] == side), reverse=True)
+                for loss, key in losses[:args.losers]:
+                    loser_rows.append((level, mode, corner, key[1], loss, after["ends"][key][1],
+                                       after["paths"].get(key, [])))
+    table.append("")
+
+    # the nets on the losers' paths that gained most capacitance, with their layers
+    say()
+    say("Endpoints that lose most, per level, mode and side (loss and filled slack in ps; the path's nets that gained")
+    say("most capacitance, in fF, with their routed length per layer in um)")
+    table += ["Endpoints that lose most slack to the fill, per level, mode and side, with the filled slack, and the "
+              "nets of the endpoint's worst path that gained most capacitance, with their routed layers.", "",
+              ".. list-table::", "   :header-rows: 1", "",
+              "   * - Level, mode, side", "     - Endpoint", "     - Loss, ps", "     - Filled slack, ns",
+              "     - Nets that gained most (fF, layers)"]
+    for level in levels:
+        wanted = set()
+        rows = [row for row in loser_rows if row[0] == level]
+        gains = {}
+        before_caps = data[level]["unfilled"]["caps"]
+        after_caps = data[level]["filled"]["caps"]
+        for row in rows:
+            ranked = sorted(((after_caps.get(net, 0.0) - before_caps.get(net, 0.0), net) for net in row[6]
+                             if net in after_caps), reverse=True)[:3]
+            gains[row[3], row[2], row[1]] = ranked
+            wanted |= {net for _, net in ranked}
+        layers = net_layers(defs[level], wanted) if level in defs else {}
+        for row in rows:
+            level_, mode, corner, endpoint, loss, slack, _ = row
+            described = []
+            for gain, net in gains[endpoint, corner, mode]:
+                lengths = layers.get(net, {})
+                spread = ", ".join(f"{layer} {length:.0f}" for layer, length in
+                                   sorted(lengths.items(), key=lambda item: -item[1]) if length >= 1.0)
+                described.append(f"{net} (+{gain * 1000:.1f}: {spread or 'no routed length found'})")
+            side = "setup" if corner == "slow" else "hold"
+            say(f"  {level:14s} {mode:6s} {side:5s} {endpoint} loses {loss * 1000:+.1f}, filled {slack:+.4f}; "
+                f"{'; '.join(described)}")
+            table += [f"   * - {level}, {mode}, {side}", f"     - ``{endpoint}``", f"     - {loss * 1000:+.1f}",
+                      f"     - {slack:+.3f}", f"     - {'; '.join(described)}"]
+    table.append("")
+
+    # clock trees
+    say()
+    say("Clock trees, func mode: latest arrival at the register clock pins, ns (mean, spread max - min)")
+    table += ["Clock trees in the func mode: mean latest arrival at the register clock pins and its spread (latest "
+              "less earliest), in ns.", "",
+              ".. list-table::", "   :header-rows: 1", "",
+              "   * - Level", "     - Clock, corner", "     - Sinks", "     - Insertion, unfilled", "     - Insertion, filled",
+              "     - Spread, unfilled", "     - Spread, filled"]
+    mode = modes[0]
+    for level in levels:
+        for corner in CORNERS:
+            trees = {variant: data[level][variant][(mode, corner)]["trees"] for variant in VARIANTS}
+            for clock in sorted(trees["unfilled"]):
+                bare, full = trees["unfilled"][clock], trees["filled"].get(clock)
+                if full is None or bare[0] == 0 or full[0] != bare[0]:
+                    misses.append(f"{level} {clock} {corner}: the trees' sinks differ or are none")
+                    continue
+                say(f"  {level:14s} {clock:5s} {corner}  {bare[0]} sinks  insertion {bare[2]:.4f} -> {full[2]:.4f}  "
+                    f"spread {bare[3] - bare[1]:.4f} -> {full[3] - full[1]:.4f}")
+                table += [f"   * - {level}", f"     - {clock}, {corner}", f"     - {bare[0]:,}", f"     - {bare[2]:.3f}",
+                          f"     - {full[2]:.3f}", f"     - {bare[3] - bare[1]:.3f}", f"     - {full[3] - full[1]:.3f}"]
+    table.append("")
+
+    # flat timing and slice budgets
+    say()
+    say("Flat timing of both levels and slice budgets in four contexts, ns; unfilled -> filled")
+    table += ["Flat timing of both levels at each top (each slice instance with its own parasitics of the same copy) "
+              "and the slice budgets in the four contexts, worst margin in ns.", "",
+              ".. list-table::", "   :header-rows: 1", "",
+              "   * - Top", "     - Item", "     - Unfilled", "     - Filled"]
+    for top in tops:
+        rows = {}
+        for variant in VARIANTS:
+            slow, fast = flat[(top, variant)]["slow"], flat[(top, variant)]["fast"]
+            for corner_data, corner in ((slow, "slow"), (fast, "fast")):
+                if corner_data["unannotated"]:
+                    misses.append(f"{top} {variant} flat {corner}: {corner_data['unannotated']} nets without parasitics")
+            values = {
+                "flat setup, slow": slow["summary"]["setup_wns"],
+                "flat setup TNS, slow": slow["summary"]["setup_tns"],
+                "flat hold, fast": fast["summary"]["hold_wns"],
+                "flat hold, slow": slow["summary"]["hold_wns"],
+            }
+            for slice_name in sorted(slow["latency"]):
+                values[f"slice clock insertion, slow, {slice_name}"] = slow["latency"][slice_name]
+            margins = flat[(top, variant)]["margins"]
+            for slice_name in sorted({row[0] for row in margins}):
+                mine = [row for row in margins if row[0] == slice_name]
+                values[f"budget setup, {slice_name}"] = min(row[3] for row in mine)
+                values[f"budget hold, {slice_name}"] = min(row[4] for row in mine)
+            rows[variant] = values
+            for item, value in values.items():
+                if ("setup" in item or "hold" in item) and "TNS" not in item and value < 0.0:
+                    check = ("budget-" if item.startswith("budget") else "flat-") + \
+                        ("setup" if "setup" in item else "hold")
+                    keyed.append((f"fill-timing-{top}-{check}", f"{top} {variant}: {item} {value:+.4f} ns"))
+        for item in rows["unfilled"]:
+            bare, full = rows["unfilled"][item], rows["filled"].get(item)
+            if full is None:
+                misses.append(f"{top}: {item} is missing from the filled copy")
+                continue
+            say(f"  {top:14s} {item:40s} {bare:+.4f} -> {full:+.4f}")
+            table += [f"   * - {top}", f"     - {item}", f"     - {bare:+.3f}", f"     - {full:+.3f}"]
+    table.append("")
+
+    # the hand-off views against both copies
+    if args.views:
+        say()
+        say("Timing views against the copies: largest difference of a view arc from the copy's timing, ps, per kind")
+        table += ["Largest difference of each hand-off timing view's arcs from the routed layout timed with the "
+                  "unfilled and with the grounded-fill copy's parasitics, per kind of arc, in ps, with the largest "
+                  "tolerance of make view-timing for that kind.", "",
+                  ".. list-table::", "   :header-rows: 1", "",
+                  "   * - View, corner", "     - Kind", "     - Arcs", "     - Unfilled copy", "     - Filled copy",
+                  "     - Tolerance"]
+        import json
+        for level in levels:
+            for corner in args.view_corners.split():
+                summaries = {}
+                for variant in VARIANTS:
+                    path = os.path.join(args.views, f"{level}_{corner}_{variant}_arcs.json")
+                    try:
+                        summaries[variant] = json.loads("\n".join(lines_of(path)))["groups"]
+                    except (Unreadable, ValueError, KeyError) as error:
+                        misses.append(f"view arcs of {level} {corner} {variant} can't be read: {error}")
+                if len(summaries) < 2:
+                    continue
+                for kind in sorted(summaries["unfilled"]):
+                    bare, full = summaries["unfilled"][kind], summaries["filled"].get(kind)
+                    if full is None or full["judged"] != bare["judged"]:
+                        misses.append(f"view arcs of {level} {corner}: {kind} differs in count between the copies")
+                        continue
+                    say(f"  {level:14s} {corner:5s} {kind:8s} {bare['judged']:5d} arcs  unfilled {bare['largest'] * 1000:+8.2f}  "
+                        f"filled {full['largest'] * 1000:+8.2f}  tolerance {max(bare['tolerance'], full['tolerance']) * 1000:.2f}")
+                    table += [f"   * - {level}, {corner}", f"     - {kind}", f"     - {bare['judged']}",
+                              f"     - {bare['largest'] * 1000:+.2f}", f"     - {full['largest'] * 1000:+.2f}",
+                              f"     - {max(bare['tolerance'], full['tolerance']) * 1000:.2f}"]
+        table.append("")
+
+    say()
+    pending = read_pending(args.pending)
+    opened = [(key, message) for key, message in keyed if key in pending]
+    misses += [message for key, message in keyed if key not in pending]
+    for key, message in opened:
+        say(f"open: {message} ({key}, in the pending list)")
+    for miss in misses:
+        say(f"miss: {miss}")
+    if misses:
+        say(f"fill-timing: FAIL, {len(misses)} misses, {len(opened)} open")
+    elif opened:
+        say(f"fill-timing: OPEN, {len(opened)} open items, every one in the pending list")
+    else:
+        say("fill-timing: PASS")
+    text = "\n".join(report) + "\n"
+    os.makedirs(os.path.dirname(args.report) or ".", exist_ok=True)
+    with open(args.report, "w") as handle:
+        handle.write(text)
+    print(text, end="")
+    if args.table:
+        header = [f"..  Generated by scripts/fill_timing.py (make fill-timing) from run {args.run}; do not edit.", "",
+                  f"Timing of the filled layouts, run {args.run}", "-" * len(f"Timing of the filled layouts, run {args.run}"),
+                  ""]
+        with open(args.table, "w") as handle:
+            handle.write("\n".join(header + table) + "\n")
+    if args.expect_failure:
+        return 0 if misses else 1
+    return 1 if misses else 0
+
+
+def read_pending(path):
+    keys = set()
+    if path:
+        for line in lines_of(path):
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+if __name__ == "__main__":
+    sys.exit(main())
