@@ -116,17 +116,28 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/merged.gds $(BUILD)/$(1)/fill_guard.txt s
 $(BUILD)/$(1)/abstract.sdc: $(SDC_DIR)/$(1)/func.sdc
 	grep -v set_driving_cell $$< > $$@
 
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_%.spef $(BUILD)/$(1)/abstract.sdc flow/lib/views.tcl \
-  flow/lib/abstract_lef.tcl
+# The layout views, from the routed layout's own parasitics, are those that the top's layout was built against. The
+# hand-off views take the parasitics of the filled copy of make fill-timing (sign-off's extraction, the fill as
+# grounded metal; typ is its nominal extraction), since the layout is handed over filled.
+$(BUILD)/$(1)/layout_views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_%.spef $(BUILD)/$(1)/abstract.sdc \
+  flow/lib/views.tcl flow/lib/abstract_lef.tcl
 	@mkdir -p $$(@D)
 	cd $(CURDIR) && LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) CORNER=$$* SDC_FILE=$(BUILD)/$(1)/abstract.sdc \
-	  $(PNR_RUN) flow/lib/views.tcl > $(BUILD)/$(1)/views_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_$$*.log; exit 1; }
+	  VIEW_DIR=layout_views $(PNR_RUN) flow/lib/views.tcl > $(BUILD)/$(1)/layout_views_$$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/layout_views_$$*.log; exit 1; }
+
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(FILL_TIMING)/$(1)/filled/slow.spef $(BUILD)/$(1)/abstract.sdc \
+  flow/lib/views.tcl flow/lib/abstract_lef.tcl
+	@mkdir -p $$(@D)
+	cd $(CURDIR) && LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) CORNER=$$* SDC_FILE=$(BUILD)/$(1)/abstract.sdc \
+	  VIEW_SPEF=$(FILL_TIMING)/$(1)/filled/$$*.spef $(PNR_RUN) flow/lib/views.tcl > $(BUILD)/$(1)/views_$$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/views_$$*.log; exit 1; }
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
 
-$(BUILD)/$(1)/views/$(1)_%.spef: $(BUILD)/$(1)/final_%.spef
+$(BUILD)/$(1)/views/$(1)_%.spef: $(FILL_TIMING)/$(1)/filled/slow.spef
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(FILL_TIMING)/$(1)/filled/$$*.spef $$@
 
 $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final.gds
 	@mkdir -p $$(@D)
@@ -180,11 +191,12 @@ $(eval $(call layout_level,wcb_top,$(SLICE_ABSTRACT),$(BUILD)/wcb_slice/wcb_slic
 # written with several corners loaded takes the slow clock-to-output and a driving cell adds its delay to every arc.
 ABSTRACT_STAGE ?= final
 ifeq ($(ABSTRACT_STAGE),final)
-# The slow corner's session writes the abstract too, so the copy follows that view.
-$(BUILD)/wcb_slice/wcb_slice.lef: $(BUILD)/wcb_slice/views/wcb_slice_slow.lib
-	cp $(BUILD)/wcb_slice/views/wcb_slice.lef $@
+# The slow corner's session writes the abstract too, so the copy follows that view. The top's layout reads the slice's
+# layout views.
+$(BUILD)/wcb_slice/wcb_slice.lef: $(BUILD)/wcb_slice/layout_views/wcb_slice_slow.lib
+	cp $(BUILD)/wcb_slice/layout_views/wcb_slice.lef $@
 
-$(BUILD)/wcb_slice/wcb_slice_%.lib: $(BUILD)/wcb_slice/views/wcb_slice_%.lib
+$(BUILD)/wcb_slice/wcb_slice_%.lib: $(BUILD)/wcb_slice/layout_views/wcb_slice_%.lib
 	cp $< $@
 else
 $(BUILD)/wcb_slice/wcb_slice.lef: $(BUILD)/wcb_slice/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl flow/lib/abstract_lef.tcl
@@ -232,3 +244,6 @@ check-floorplan: check-floorplan-wcb_slice check-floorplan-wcb_top
 	python3 scripts/check_floorplan.py --level wcb_slice --def tests/cases/floorplan_bad.def \
 	  --setup flow/wcb_slice/setup.tcl --expect-failure
 FORCE:
+
+# the layout views are kept, since the top's copies of the slice's views follow them
+.SECONDARY: $(foreach level,wcb_slice wcb_top,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/layout_views/$(level)_$(corner).lib))

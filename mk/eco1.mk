@@ -110,17 +110,19 @@ $(BUILD)/$(ECO1_LEVEL)/final.gds: $(BUILD)/$(ECO1_LEVEL)/merged.gds $(BUILD)/$(E
 # hand-off views of the ECO top, under the level's own name, a session for each corner
 ECO1_VIEWS := $(BUILD)/$(ECO1_LEVEL)/views
 
-$(ECO1_VIEWS)/$(ECO1_LEVEL)_%.lib: $(BUILD)/$(ECO1_LEVEL)/final.odb $(BUILD)/$(ECO1_LEVEL)/final_%.spef $(BUILD)/wcb_top/abstract.sdc \
-  flow/lib/views.tcl flow/lib/abstract_lef.tcl
+# As at the other levels, the hand-off views take the filled copy's parasitics (make fill-timing).
+$(ECO1_VIEWS)/$(ECO1_LEVEL)_%.lib: $(BUILD)/$(ECO1_LEVEL)/final.odb $(FILL_TIMING)/$(ECO1_LEVEL)/filled/slow.spef \
+  $(BUILD)/wcb_top/abstract.sdc flow/lib/views.tcl flow/lib/abstract_lef.tcl
 	@mkdir -p $(@D)
 	cd $(CURDIR) && LEVEL=$(ECO1_LEVEL) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) CORNER=$* SDC_FILE=$(BUILD)/wcb_top/abstract.sdc \
+	  VIEW_SPEF=$(FILL_TIMING)/$(ECO1_LEVEL)/filled/$*.spef \
 	  $(PNR_RUN) flow/lib/views.tcl > $(BUILD)/$(ECO1_LEVEL)/views_$*.log 2>&1 || { tail -20 $(BUILD)/$(ECO1_LEVEL)/views_$*.log; exit 1; }
 
 $(ECO1_VIEWS)/$(ECO1_LEVEL).lef: $(ECO1_VIEWS)/$(ECO1_LEVEL)_slow.lib
 
-$(ECO1_VIEWS)/$(ECO1_LEVEL)_%.spef: $(BUILD)/$(ECO1_LEVEL)/final_%.spef
+$(ECO1_VIEWS)/$(ECO1_LEVEL)_%.spef: $(FILL_TIMING)/$(ECO1_LEVEL)/filled/slow.spef
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(FILL_TIMING)/$(ECO1_LEVEL)/filled/$*.spef $@
 
 $(foreach view,gds v sdc,$(ECO1_VIEWS)/$(ECO1_LEVEL).$(view)): $(ECO1_VIEWS)/$(ECO1_LEVEL).%: $(BUILD)/$(ECO1_LEVEL)/final.%
 	@mkdir -p $(@D)

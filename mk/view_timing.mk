@@ -13,14 +13,18 @@ VIEW_ABSTRACT_SDC_wcb_slice := $(BUILD)/wcb_slice/abstract.sdc
 VIEW_ABSTRACT_SDC_wcb_top := $(BUILD)/wcb_top/abstract.sdc
 VIEW_ABSTRACT_SDC_wcb_top_eco1 := $(BUILD)/wcb_top/abstract.sdc
 
+# The views are written from the filled copies of make fill-timing, so the routed layout is timed with the same
+# parasitics: the filled copy's, with the slice's hand-off view inside a top.
+view_spef = $(FILL_TIMING)/$(1)/filled/$(2).spef
 view_session = cd $(CURDIR) && LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) CORNER=$(2) VIEW_MODE=$(3) \
-  RESULTS=$(4) $(5) $(PNR_RUN) $(VIEW_SESSION) > $(4:.txt=.log) 2>&1 || { tail -20 $(4:.txt=.log); exit 1; }
+  RESULTS=$(4) ROUTED_SPEF=$(call view_spef,$(1),$(2)) BLOCK_LIB_DIR=views $(5) $(PNR_RUN) $(VIEW_SESSION) \
+  > $(4:.txt=.log) 2>&1 || { tail -20 $(4:.txt=.log); exit 1; }
 
 .PHONY: view-timing view-timing-bad
 
 # one level at one corner: the driving cells' slews, then every arc as the view was written
 define view_level_corner
-$(VIEW_CHECKS)/$(1)_$(2)_slews.txt: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_$(2).spef $(VIEW_SDC_$(1)) $(VIEW_SESSION)
+$(VIEW_CHECKS)/$(1)_$(2)_slews.txt: $(BUILD)/$(1)/final.odb $(FILL_TIMING)/$(1)/filled/slow.spef $(VIEW_SDC_$(1)) $(VIEW_SESSION)
 	@mkdir -p $(VIEW_CHECKS)
 	$$(call view_session,$(1),$(2),slews,$$@,SDC_FILE=$(VIEW_SDC_$(1)))
 
@@ -39,19 +43,19 @@ $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call vi
 # a top at one corner: the slice's view inside the top against flat timing of both levels, and the top's view alone
 # in a wrapper against the routed top
 define view_top_corner
-$(VIEW_CHECKS)/$(1)_$(2)_slice_context.txt: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_$(2).spef \
-  $(BUILD)/wcb_slice/wcb_slice_$(2).lib $(VIEW_SDC_$(1)) $(VIEW_SESSION)
+$(VIEW_CHECKS)/$(1)_$(2)_slice_context.txt: $(BUILD)/$(1)/final.odb $(FILL_TIMING)/$(1)/filled/slow.spef \
+  $(BUILD)/wcb_slice/views/wcb_slice_$(2).lib $(VIEW_SDC_$(1)) $(VIEW_SESSION)
 	@mkdir -p $(VIEW_CHECKS)
 	$$(call view_session,$(1),$(2),slice_context,$$@,SDC_FILE=$(VIEW_SDC_$(1)) SLICE_INSTANCES="$(SLICE_INSTANCES)")
 
-$(VIEW_CHECKS)/$(1)_$(2)_flat.txt: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_$(2).spef $(BUILD)/wcb_slice/final.v \
-  $(BUILD)/wcb_slice/final_$(2).spef $(VIEW_SDC_$(1)) $(VIEW_SESSION)
+$(VIEW_CHECKS)/$(1)_$(2)_flat.txt: $(BUILD)/$(1)/final.v $(FILL_TIMING)/$(1)/filled/slow.spef $(BUILD)/wcb_slice/final.v \
+  $(FILL_TIMING)/wcb_slice/filled/slow.spef $(VIEW_SDC_$(1)) $(VIEW_SESSION)
 	@mkdir -p $(VIEW_CHECKS)
 	$$(call view_session,$(1),$(2),flat,$$@,SDC_FILE=$(VIEW_SDC_$(1)) SLICE_INSTANCES="$(SLICE_INSTANCES)" \
-	  TOP_NETLIST=$(BUILD)/$(1)/final.v TOP_SPEF=$(BUILD)/$(1)/final_$(2).spef \
-	  SLICE_NETLIST=$(BUILD)/wcb_slice/final.v SLICE_SPEF=$(BUILD)/wcb_slice/final_$(2).spef)
+	  TOP_NETLIST=$(BUILD)/$(1)/final.v TOP_SPEF=$(call view_spef,$(1),$(2)) \
+	  SLICE_NETLIST=$(BUILD)/wcb_slice/final.v SLICE_SPEF=$(call view_spef,wcb_slice,$(2)))
 
-$(VIEW_CHECKS)/$(1)_$(2)_ports.txt: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_$(2).spef $(VIEW_SDC_$(1)) $(VIEW_SESSION)
+$(VIEW_CHECKS)/$(1)_$(2)_ports.txt: $(BUILD)/$(1)/final.odb $(FILL_TIMING)/$(1)/filled/slow.spef $(VIEW_SDC_$(1)) $(VIEW_SESSION)
 	@mkdir -p $(VIEW_CHECKS)
 	$$(call view_session,$(1),$(2),top_ports,$$@,SDC_FILE=$(VIEW_SDC_$(1)))
 
@@ -105,7 +109,7 @@ view-timing: $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),vie
 # released one. The first input therefore moves every arc of clk by the delay that the driving cell gives at clk.
 VIEW_BAD := $(VIEW_CHECKS)/bad
 
-$(VIEW_BAD)/wcb_slice_slow_written.lib: $(BUILD)/wcb_slice/final.odb $(BUILD)/wcb_slice/final_slow.spef $(VIEW_SDC_wcb_slice) \
+$(VIEW_BAD)/wcb_slice_slow_written.lib: $(BUILD)/wcb_slice/final.odb $(FILL_TIMING)/wcb_slice/filled/slow.spef $(VIEW_SDC_wcb_slice) \
   $(VIEW_SESSION)
 	@mkdir -p $(VIEW_BAD)
 	$(call view_session,wcb_slice,slow,write_view,$(VIEW_BAD)/wcb_slice_slow_driver.txt,SDC_FILE=$(VIEW_SDC_wcb_slice) \

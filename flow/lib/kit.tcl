@@ -35,8 +35,13 @@ proc read_corner_libraries {name {scene ""}} {
   foreach memory $::memories {
     read_liberty {*}$option $::kit/sg13g2_sram/lib/${memory}_$memory_corner.lib
   }
+  # BLOCK_LIB_DIR takes a block's views from a folder of its own (its hand-off views), for checks of those views
   foreach block $::hard_blocks {
-    read_liberty {*}$option $::env(BUILD_ROOT)/$block/${block}_$name.lib
+    set folder $::env(BUILD_ROOT)/$block
+    if {[info exists ::env(BLOCK_LIB_DIR)]} {
+      set folder $folder/$::env(BLOCK_LIB_DIR)
+    }
+    read_liberty {*}$option $folder/${block}_$name.lib
   }
 }
 

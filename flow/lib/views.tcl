@@ -4,9 +4,18 @@ open_stage final
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $build/final_$corner.spef
+# The hand-off views take the parasitics of the filled copy (VIEW_SPEF, from make fill-timing); the top's layout was
+# built against the slice's views from the layout's own parasitics, which stay in layout_views (VIEW_DIR).
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_spef $build/final_$corner.spef
+}
 
 set views $build/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set views $build/$::env(VIEW_DIR)
+}
 file mkdir $views
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "slow"} {
