@@ -1,6 +1,6 @@
 # Timing of the filled layouts (specification, section Metal fill; integration notes, section Metal fill and timing)
 # Each level's routed DEF is copied twice, once bare and once with every fill box of its filled GDS as grounded metal
-# (at a top also each slice's Metal5 and TopMetal1 under the top's wires); both copies are extracted as sign-off
+# (at a top also each slice's Metal5 and TopMetal1 under the top's wires and its Metal2 to Metal4 along its edges); both copies are extracted as sign-off
 # extracts and timed in every mode at both corners, flat across both levels at the tops, with the slice budgets in
 # all four contexts. The hand-off views are written from the filled copies (flow/flow.mk).
 BUILD ?= build
@@ -11,8 +11,11 @@ FILL_TIMING_CORNERS := slow fast
 FILL_TIMING_VARIANTS := unfilled filled
 FILL_TIMING_TOPS := wcb_top wcb_top_eco1
 FILL_TIMING_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
-# the slice's layers that stand under the top's TopMetal2 wires; the integration notes bound the deeper ones
+# the slice's layers under the top's TopMetal2 wires, over the whole slice, and those beside the top's wires along
+# the slice's edges, within FILL_TIMING_EDGE_BAND um of it
 FILL_TIMING_BLOCK_LAYERS := Metal5 TopMetal1
+FILL_TIMING_EDGE_LAYERS := Metal2 Metal3 Metal4
+FILL_TIMING_EDGE_BAND := 5
 FILL_TIMING_SDC_wcb_slice := constraints/wcb_slice
 FILL_TIMING_SDC_wcb_top := constraints/wcb_top
 FILL_TIMING_SDC_wcb_top_eco1 := constraints/wcb_top
@@ -67,7 +70,8 @@ $(FILL_TIMING)/$(1)/shapes.txt: $(BUILD)/$(1)/final.gds scripts/fill_shapes.py
 	@mkdir -p $$(@D)
 	$(KLAYOUT) -zz -r scripts/fill_shapes.py -rd in_file=$(BUILD)/$(1)/final.gds -rd out_file=$$@.part \
 	  -rd count_file=$(FILL_TIMING)/$(1)/gds_counts.txt -rd "layers=$(FILL_TIMING_FILL_LAYERS)" \
-	  $(if $(filter wcb_slice,$(1)),,-rd block_cells=wcb_slice -rd "block_layers=$(FILL_TIMING_BLOCK_LAYERS)") \
+	  $(if $(filter wcb_slice,$(1)),,-rd block_cells=wcb_slice -rd "block_layers=$(FILL_TIMING_BLOCK_LAYERS)" \
+	  -rd "edge_layers=$(FILL_TIMING_EDGE_LAYERS)" -rd edge_band=$(FILL_TIMING_EDGE_BAND)) \
 	  > $(FILL_TIMING)/$(1)/shapes.log 2>&1 || { tail -20 $(FILL_TIMING)/$(1)/shapes.log; exit 1; }
 	$(if $(FILL_TIMING_SHAPES_EDIT),$(FILL_TIMING_SHAPES_EDIT) $$@.part)
 	mv $$@.part $$@
@@ -134,7 +138,7 @@ fill-timing-results: $(FILL_TIMING_STA) $(FILL_TIMING_FLAT)
 # the tables and the verdict; RUN names the run in the generated table
 fill-timing: fill-timing-results
 	python3 scripts/fill_timing.py --root $(FILL_TIMING) --levels "$(FILL_TIMING_LEVELS)" --tops "$(FILL_TIMING_TOPS)" \
-	  --modes "$(FILL_TIMING_MODES)" --fill-layers "$(FILL_TIMING_FILL_LAYERS)" --block-layers "$(FILL_TIMING_BLOCK_LAYERS)" \
+	  --modes "$(FILL_TIMING_MODES)" --fill-layers "$(FILL_TIMING_FILL_LAYERS)" --block-layers "$(FILL_TIMING_BLOCK_LAYERS) $(FILL_TIMING_EDGE_LAYERS)" \
 	  $(foreach level,$(FILL_TIMING_LEVELS),--def $(level)=$(BUILD)/$(level)/final.def) \
 	  --views $(FILL_TIMING)/views --view-corners "$(FILL_VIEW_CORNERS)" \
 	  --run $(RUN) --pending $(PENDING) --report $(FILL_TIMING)/report.txt --table $(FILL_TIMING)/fill_timing.rst

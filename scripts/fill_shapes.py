@@ -4,8 +4,12 @@ mode, with the GDS's own count of fill boxes per layer.
 Rows of the list (database units of the GDS, 1 nm):
   fill LAYER X1 Y1 X2 Y2      a fill box of the level itself
   block INSTANCE LAYER X1 Y1 X2 Y2
-                              a shape of a hardened block's upper layer (drawn metal and fill) under the level's wires,
-                              in the level's coordinates, for a level that reads the block as an abstract
+                              a shape of a hardened block (drawn metal and fill, the memories inside it left out), in the
+                              level's coordinates, for a level that reads the block as an abstract: over the whole block
+                              on block_layers, which stand under the level's wires, and within edge_band um of the
+                              block's edge on edge_layers, which stand beside the level's wires along that edge. A block
+                              shape that touches the level's own metal (a pin that a wire lands on, with the block's wire
+                              on it) is left out, since the copy would join it to the ground net.
 The count file holds 'gds LAYER N' for each filled layer, counted on the GDS's fill datatype alone, and
 'block INSTANCE LAYER N' for the block shapes written.
 """
@@ -35,8 +39,10 @@ def fail(message):
 
 fill_layers = layers.split()
 block_layers = globals().get("block_layers", "").split()
+edge_layers = globals().get("edge_layers", "").split()
+edge_band = float(globals().get("edge_band", "0"))
 block_cells = globals().get("block_cells", "").split()
-for name in fill_layers + block_layers:
+for name in fill_layers + block_layers + edge_layers:
     if name not in LAYERS:
         fail(f"unknown layer {name}")
 
@@ -83,22 +89,38 @@ if block_cells and not blocks:
     fail(f"{in_file} has no cell named {' '.join(block_cells)}")
 instances = sorted((instance for instance in design.each_inst() if instance.cell_index in blocks),
                    key=lambda instance: (instance.bbox().left, instance.bbox().bottom))
+inner_cells = {cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("RM_IHPSG13")}
 for number, instance in enumerate(instances):
     cell = layout.cell(instance.cell_index)
     label = f"{cell.name}_{number}@{instance.bbox().left},{instance.bbox().bottom}"
-    for name in block_layers:
+    outline = instance.bbox()
+    band = pya.Region(outline) - pya.Region(outline.enlarged(-int(round(edge_band / layout.dbu)),
+                                                             -int(round(edge_band / layout.dbu))))
+    for name in block_layers + edge_layers:
         region = pya.Region()
         for datatype in (DRAWN_DATATYPE, PIN_DATATYPE, FILL_DATATYPE):
             index = layout.find_layer(LAYERS[name], datatype)
             if index is not None:
-                region.insert(pya.RecursiveShapeIterator(layout, cell, index))
+                shapes = pya.RecursiveShapeIterator(layout, cell, index)
+                shapes.unselect_cells(list(inner_cells))
+                region.insert(shapes)
         region.merge()
         region.transform(instance.cplx_trans)
+        if name not in block_layers:
+            region = region & band
+        own = pya.Region()
+        for datatype in (DRAWN_DATATYPE, PIN_DATATYPE):
+            index = layout.find_layer(LAYERS[name], datatype)
+            if index is not None:
+                own.insert(design.shapes(index))
+        touching = region.interacting(own).count()
+        region = region.not_interacting(own)
         # A special wire of odd width and odd length can't be saved, so each block shape's edges go out to the
         # next even nanometre: at most 1 nm on a side.
         boxes = [pya.Box(box.left - box.left % 2, box.bottom - box.bottom % 2, box.right + box.right % 2,
                          box.top + box.top % 2) for box in rectangles(region)]
         counts.append(f"block {label} {name} {len(boxes)}")
+        print(f"fill_shapes: {label} {name}: {len(boxes)} shapes, {touching} touching the level's own metal left out")
         for box in boxes:
             rows.append(f"block {label} {name} {box.left} {box.bottom} {box.right} {box.top}")
 
