@@ -23,7 +23,8 @@ RULES = {
 # Each layer is filled to the kit's minimum global density with a margin, not to all that fits: the space to drawn
 # metal grows, in steps, while the layer stays above that. Guarded nets (every clock net and the nets of the paths
 # with the least setup slack, from the level's guard file) keep the fill GUARD_SAME um away on their own layer and
-# GUARD_ADJACENT um away on the layers next above and below (specification, section Metal fill). Metal1, whose
+# GUARD_ADJACENT um away on the layers next above and below, from the layer GUARD_FROM up (specification, section
+# Metal fill). Metal1, whose
 # density is the cells' own and which carries few wires, keeps its base space.
 MIN_DENSITY = {"Metal1": 35.0, "Metal2": 35.0, "Metal3": 35.0, "Metal4": 35.0, "Metal5": 35.0,
                "TopMetal1": 25.0, "TopMetal2": 25.0}
@@ -32,6 +33,9 @@ DENSITY_MARGIN = 0.03
 WIDER_SPACES = {False: (0.6, 0.8, 1.0, 1.25, 1.5, 2.0, 2.5, 3.0), True: (4.0, 5.0, 6.0, 8.0, 10.0)}
 GUARD_SAME = {"clock": 1.0, "critical": 2.0}
 GUARD_ADJACENT = {"clock": None, "critical": 1.0}
+# Clock nets are guarded where the trees run, from Metal3 up; on Metal2 they are the leaves' short stubs, and a
+# guard there cost 0.7 points of the slice's Metal2 density, which already misses the global rule.
+GUARD_FROM = {"clock": "Metal3", "critical": "Metal1"}
 ORDER = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 FILL_DATATYPE = 22
 NO_FILL_DATATYPE = 23
@@ -177,6 +181,8 @@ def fill_layer(name, space):
         keep_out += trans.sized(microns(TRANS_SPACE))
     position = ORDER.index(name)
     for kind in GUARD_SAME:
+        if position < ORDER.index(GUARD_FROM[kind]):
+            continue
         if (kind, name) in guard:
             keep_out += guard[(kind, name)].sized(microns(max(space, GUARD_SAME[kind])))
         if GUARD_ADJACENT[kind] is None:
