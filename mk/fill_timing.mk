@@ -184,3 +184,27 @@ $(foreach level,$(FILL_TIMING_LEVELS),$(foreach corner,$(FILL_VIEW_CORNERS),$(fo
 FILL_VIEW_ARCS := $(foreach level,$(FILL_TIMING_LEVELS),$(foreach corner,$(FILL_VIEW_CORNERS),\
   $(foreach variant,$(FILL_TIMING_VARIANTS),$(FILL_TIMING)/views/$(level)_$(corner)_$(variant)_arcs.json)))
 fill-timing-results: $(FILL_VIEW_ARCS)
+
+# what each part of a top's filled copy adds to the top's nets: its own fill, then the slices' TopMetal1, Metal5 and
+# the band of Metal2 to Metal4 along their edges, each copy extracted as the others (integration notes, section
+# Metal fill and timing)
+FILL_PARTS_TOP ?= wcb_top
+FILL_PARTS := $(FILL_TIMING)/parts_$(FILL_PARTS_TOP)
+
+fill-timing-parts: $(FILL_TIMING)/$(FILL_PARTS_TOP)/filled/slow.spef
+	@rm -rf $(FILL_PARTS)
+	@mkdir -p $(FILL_PARTS)
+	grep -v '^block ' $(FILL_TIMING)/$(FILL_PARTS_TOP)/shapes.txt > $(FILL_PARTS)/own.txt
+	grep -E '^(fill|block \S+ TopMetal1) ' $(FILL_TIMING)/$(FILL_PARTS_TOP)/shapes.txt > $(FILL_PARTS)/topmetal1.txt
+	grep -E '^(fill|block \S+ (TopMetal1|Metal5)) ' $(FILL_TIMING)/$(FILL_PARTS_TOP)/shapes.txt > $(FILL_PARTS)/metal5.txt
+	for part in own topmetal1 metal5; do \
+	  FILL_STEP=copy FILL_LEFS="$(FILL_TIMING_LEFS_$(FILL_PARTS_TOP))" FILL_DEF=$(BUILD)/$(FILL_PARTS_TOP)/final.def \
+	    FILL_SHAPES=$(FILL_PARTS)/$$part.txt FILL_OUT=$(FILL_PARTS)/$$part $(PNR_RUN) scripts/fill_extract.tcl \
+	    > $(FILL_PARTS)/$$part.log 2>&1 || { tail -20 $(FILL_PARTS)/$$part.log; exit 1; }; \
+	  FILL_STEP=extract FILL_OUT=$(FILL_PARTS)/$$part $(PNR_RUN) scripts/fill_extract.tcl >> $(FILL_PARTS)/$$part.log 2>&1 \
+	    || { tail -20 $(FILL_PARTS)/$$part.log; exit 1; }; \
+	done
+	python3 scripts/fill_timing.py --parts $(FILL_TIMING)/$(FILL_PARTS_TOP)/unfilled/typ.spef \
+	  "own fill=$(FILL_PARTS)/own/typ.spef" "slices' TopMetal1=$(FILL_PARTS)/topmetal1/typ.spef" \
+	  "slices' Metal5=$(FILL_PARTS)/metal5/typ.spef" \
+	  "slices' Metal2 to Metal4 band=$(FILL_TIMING)/$(FILL_PARTS_TOP)/filled/typ.spef" | tee $(FILL_PARTS)/parts.txt

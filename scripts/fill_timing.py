@@ -228,9 +228,12 @@ def main():
     parser.add_argument("--levels")
     parser.add_argument("--tops", default="")
     parser.add_argument("--modes")
+    parser.add_argument("--parts", nargs="+", metavar="SPEF",
+                        help="the bare copy's nominal SPEF, then NAME=SPEF for each copy with one more part of the fill: "
+                             "what each part adds to the nets' capacitance")
     parser.add_argument("--counts-only", nargs=2, metavar=("GDS_COUNTS", "COPY_COUNTS"),
                         help="only hold a filled copy's fill count to its GDS's, layer by layer")
-    parser.add_argument("--fill-layers", required=True)
+    parser.add_argument("--fill-layers", default="")
     parser.add_argument("--block-layers", default="")
     parser.add_argument("--def", dest="defs", action="append", default=[], help="LEVEL=routed DEF, for the nets' layers")
     parser.add_argument("--run", default="unnamed")
@@ -243,7 +246,27 @@ def main():
     parser.add_argument("--expect-failure", action="store_true", help="exit 0 only if some item fails")
     args = parser.parse_args()
 
+    if args.parts:
+        try:
+            previous = read_spef_caps(args.parts[0])
+            for item in args.parts[1:]:
+                name, path = item.split("=", 1)
+                caps = read_spef_caps(path)
+                if set(caps) != set(previous):
+                    raise Unreadable(f"{path} holds other nets than the copy before it")
+                gains = sorted(((caps[net] - previous[net], net) for net in caps), reverse=True)
+                total = sum(gain for gain, _ in gains)
+                print(f"{name}: +{total:.3f} pF over {len(caps)} nets ({total / sum(previous.values()) * 100:.1f}%), "
+                      f"most on {gains[0][1]} (+{gains[0][0] * 1000:.1f} fF), "
+                      f"{sum(1 for gain, _ in gains if gain > 0.005)} nets gain over 5 fF")
+                previous = caps
+        except (Unreadable, ValueError) as error:
+            print(f"fill parts can't be judged: {error}")
+            return 1
+        return 0
     if args.counts_only:
+        if not args.fill_layers:
+            parser.error("--counts-only needs --fill-layers")
         try:
             misses = count_misses("copy", read_counts(args.counts_only[0]), read_counts(args.counts_only[1]),
                                   args.fill_layers.split(), [])[0]
@@ -256,8 +279,8 @@ def main():
         if args.expect_failure:
             return 0 if misses else 1
         return 1 if misses else 0
-    if not (args.root and args.levels and args.modes and args.report):
-        parser.error("--root, --levels, --modes and --report are needed")
+    if not (args.root and args.levels and args.modes and args.report and args.fill_layers):
+        parser.error("--root, --levels, --modes, --fill-layers and --report are needed")
 
     levels, tops, modes = args.levels.split(), args.tops.split(), args.modes.split()
     defs = dict(item.split("=", 1) for item in args.defs)
