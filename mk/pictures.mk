@@ -63,7 +63,14 @@ $(IMAGES)/wcb_top_eco1_moved.png: $(ECO1_BUILD)/final.def $(ECO1_BUILD)/eco_cell
 FILL_PICTURE_WINDOW := 560 600 640 680
 
 .PHONY: fill-picture
-fill-picture: $(IMAGES)/wcb_slice_fill.png
+fill-picture: $(IMAGES)/wcb_slice_fill.png $(IMAGES)/wcb_slice_fill_metal5.png
+
+# the same window on Metal5, where the fill keeps its wider space to drawn metal and to the guarded nets
+$(IMAGES)/wcb_slice_fill_metal5.png: $(BUILD)/wcb_slice/final.gds scripts/fill_picture.py
+	@mkdir -p $(IMAGES)
+	$(KLAYOUT) -zz -r scripts/fill_picture.py -rd gds_file=$< -rd layer_number=67 -rd "window=$(FILL_PICTURE_WINDOW)" \
+	  -rd image_width=480 -rd image_file=$@ > $(BUILD)/wcb_slice/fill_picture_metal5.log 2>&1 \
+	  || { tail -20 $(BUILD)/wcb_slice/fill_picture_metal5.log; exit 1; }
 
 $(IMAGES)/wcb_slice_fill.png: $(BUILD)/wcb_slice/final.gds scripts/fill_picture.py
 	@mkdir -p $(IMAGES)
