@@ -169,9 +169,9 @@ fill-timing-bad: $(FILL_TIMING)/wcb_slice/shapes.txt
 # corners). The extraction's typical parasitics are its nominal ones.
 FILL_VIEW_CORNERS := slow typ fast
 define fill_view_arcs
-$(FILL_TIMING)/views/$(1)_$(2)_$(3)_arcs.json: $(FILL_TIMING)/$(1)/$(3)/slow.spef $(VIEW_SESSION) scripts/view_timing.py
+$(FILL_TIMING)/views/$(1)_$(2)_$(3)_arcs.json: $(FILL_TIMING)/$(1)/$(3)/slow.spef $(VIEW_CHECKS)/$(1)_$(2)_slews.txt \
+  $(BUILD)/$(1)/views/$(1)_$(2).lib $(VIEW_SESSION) scripts/view_timing.py
 	@mkdir -p $$(@D)
-	@test -f $(VIEW_CHECKS)/$(1)_$(2)_slews.txt || { echo "fill-timing: run make view-timing first"; exit 1; }
 	$$(call view_session,$(1),$(2),arcs,$$(@:.json=.txt),SDC_FILE=$(VIEW_ABSTRACT_SDC_$(1)) \
 	  SLEWS=$(VIEW_CHECKS)/$(1)_$(2)_slews.txt ROUTED_SPEF=$(FILL_TIMING)/$(1)/$(3)/$(2).spef)
 	$(VIEW_TIMING) arcs --view $(BUILD)/$(1)/views/$(1)_$(2).lib --slews $(VIEW_CHECKS)/$(1)_$(2)_slews.txt \
