@@ -318,7 +318,8 @@ def main():
     # fill counts: every layer of the GDS in the filled copy, none in the unfilled one
     say("Fill boxes per layer: the level's GDS (fill datatype) and its filled copy read back from its database")
     table += ["Fill boxes per layer in each level's GDS and in its filled copy, read back from the copy's database.",
-              "At a top, *slice shapes* are each slice's drawn metal and fill on that layer under the top's wires.", "",
+              "At a top, *slice shapes* are the four slices' drawn metal and fill on that layer, over the whole slice on "
+              "Metal5 and TopMetal1 and within 5 um of its edge on Metal2 to Metal4.", "",
               ".. list-table::", "   :header-rows: 1", "", "   * - Level", "     - Layer", "     - GDS", "     - Copy"]
     for level in levels:
         gds = data[level]["gds"]
