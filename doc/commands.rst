@@ -28,7 +28,8 @@ Main commands
        and the scan shift and unknown-state simulations of the routed netlists. For ECO 1 it runs the patched
        model's tests, the ECO's bench and its bad inputs, and the ECO stage with its route gate, floorplan check,
        equivalence proof and the bad input of the wiring match. It then checks the timing views of all three
-       levels against their layouts, with both bad inputs, and the bad inputs of the abstract check.
+       levels against their layouts, with both bad inputs, the bad inputs of the abstract check, and the timing of
+       the filled layouts with its bad input.
    * - ``make signoff``
      - Rebuilds both levels and the ECO 1 top to filled GDS and views, runs ``signoff run`` on ``wcb_slice``,
        ``wcb_top`` and ``wcb_top_eco1``, and then the project's own checks on the release 1.1 layouts and on the
@@ -55,7 +56,7 @@ Flow
    * - ``make readme-picture``, ``eco1-picture``, ``fill-picture``
      - ``readme-picture`` draws the routed top with its TopMetal2, TopMetal1 and Metal3 wires,
        ``eco1-picture`` draws the ECO top with its cells marked, with the held route's congestion and with the
-       release wires that it moved, and ``fill-picture`` draws a window of the slice's Metal2 with its fill.
+       release wires that it moved, and ``fill-picture`` draws a window of the slice's Metal2 and Metal5 with their fill.
 
 Checks
 ======
@@ -76,6 +77,13 @@ Each of the project's own checks is seen to fail on a bad input kept in ``tests/
        (integration notes, section Timing views and corners). ``make view-tables RUN=NAME`` writes the tables of
        those results into ``doc/generated``. ``make view-timing-bad`` and ``make view-abstract-bad`` run the bad
        inputs.
+   * - ``make fill-timing``
+     - Each level timed bare and with its metal fill as grounded metal, extracted as sign-off extracts: every mode at
+       both corners, flat over both levels at the tops with the slice budgets, the clock trees, and the views' arcs
+       against both copies (integration notes, section Metal fill and timing). It writes
+       ``build/fill_timing/report.txt`` and the table ``build/fill_timing/fill_timing.rst``, named by ``RUN``, which
+       the documents take as ``doc/generated/fill_timing.rst``. ``make fill-timing-bad`` runs its bad input, and
+       ``make fill-timing-parts`` gives what each part of the fill adds to the top's nets.
    * - ``make latency``
      - The testbench's latency case on the RTL and on the routed netlists (``GATE_STAGE=final``), which prints
        both fixed latencies of each.

@@ -52,8 +52,11 @@ Metal fill and density
 
 The GDS of every level carries metal fill on Metal1 to TopMetal1, and each slice its own (specification, section
 Metal fill). The chip's fill must keep out of the block's outline on those layers. The block fills no TopMetal2,
-which holds the top's straps and texture wires. The kit's density rules were run with sign-off's drc on all three
-levels, each on a copy of its configuration with ``decks.density = true`` (``make density-drc-NAME``, run r27).
+which holds the top's straps and texture wires. Since release 1.3.2 each layer is filled to the kit's global
+minimum with 3 points to spare rather than as far as it goes, and the fill keeps further from clock nets and from
+the nets of the paths with least setup slack (section Metal fill and timing). The kit's density rules were run with
+sign-off's drc on all three levels, each on a copy of its configuration with ``decks.density = true`` (``make
+density-drc-NAME``, run r28).
 
 .. list-table::
    :header-rows: 1
@@ -79,39 +82,39 @@ levels, each on a copy of its configuration with ``decks.density = true`` (``mak
      - no rule
    * - Metal1
      - 35 to 60%
-     - 38.53%
-     - 39.16%
-     - 39.18%
+     - 38.50%
+     - 39.13%
+     - 39.15%
      - pass (25 to 75%)
    * - Metal2
      - 35 to 60%
-     - **32.34%**
-     - **33.55%**
-     - **33.34%**
+     - **32.30%**
+     - **33.51%**
+     - **33.28%**
      - pass (25 to 75%)
    * - Metal3
      - 35 to 60%
-     - 35.63%
-     - 36.01%
-     - 35.91%
+     - 35.24%
+     - 35.61%
+     - 35.50%
      - pass (25 to 75%)
    * - Metal4
      - 35 to 60%
-     - 37.80%
-     - 38.53%
-     - 38.35%
+     - 37.50%
+     - 38.12%
+     - 37.91%
      - pass (25 to 75%)
    * - Metal5
      - 35 to 60%
-     - 45.05%
-     - 44.19%
-     - 43.93%
+     - 38.02%
+     - 37.93%
+     - 37.85%
      - pass (25 to 75%)
    * - TopMetal1
      - 25 to 70%
-     - 36.35%
-     - 35.92%
-     - 35.82%
+     - 28.47%
+     - 27.55%
+     - 27.59%
      - no rule
    * - TopMetal2
      - 25 to 70%
@@ -120,15 +123,98 @@ levels, each on a copy of its configuration with ``decks.density = true`` (``mak
      - 29.09%
      - no rule
 
-Every window rule passes on every level, and so do the rules of the fill itself. The global rules hold for the
-chip's die as a whole, and the block leaves these to the chip:
+Every window rule passes on every level, and so do the rules of the fill itself. Metal2 and Metal3 stay under the
+fill's target of 38% at the base space, and Metal3 passes its global rule by 0.24 to 0.61 points. The global rules
+hold for the chip's die as a whole, and the block leaves these to the chip:
 
-- Metal2, at least 35% (M2.j): the slice reaches 32.34% and the tops 33.55% and 33.34%. The memories' own wiring
+- Metal2, at least 35% (M2.j): the slice reaches 32.30% and the tops 33.51% and 33.28% (run r28; 32.34%, 33.55%
+  and 33.34% with release 1.3.1's fill). The memories' own wiring
   covers about 40% of their area on Metal2, and the routing leaves few gaps where even the kit's smallest fill box
   fits (run r26). The chip's fill elsewhere on its die must make up the difference, and every 800 um window of the
   block already holds at least the 25% that the kit asks of any window.
 - TopMetal2, at least 25% (TM2.c), in the slice alone: the slice's layers end at TopMetal1. In the tops, whose
   TopMetal2 straps and texture wires cross the slices, TopMetal2 holds 29.06% and 29.09% without fill.
+
+Metal fill and timing
+=====================
+
+Sign-off extracts each level from its DEF, which holds no fill, so its timing adds none of the fill's capacitance.
+``make fill-timing`` times each level as it is handed over (run r28). It copies the routed DEF twice into a
+database, once bare and once with every fill box of the level's GDS added as a special wire of ``VSS``, extracts
+both with sign-off's settings (the kit's rules for the extractor, the kit's via resistances of 20 ohms on Via1 to
+Via4, 4 on TopVia1 and 2.2 on TopVia2, and the capacitance scaled by 1.12 at the slow and 0.88 at the fast corner),
+and times both copies in ``func`` and ``shift`` under the committed constraints: setup at the slow corner and hold
+at the fast corner, per clock, with the slice's hand-off view inside the tops as sign-off times them. At the tops it
+also times both levels flat, each slice instance with its own filled parasitics, with the slice budgets in all four
+contexts, and it gives each tree's insertion and spread. A copy's fill is counted per layer from its saved
+database and must equal the GDS's count; ``make fill-timing-bad`` holds that count to a copy of the slice made
+without its Metal3 fill. The check fails on negative slack in either copy, a budget miss, a count that differs, a
+missing file, mode or corner, a net without parasitics and an unparsed line, and it runs in ``make signoff`` and in
+CI. The extraction is the router's, with the same rules and settings as sign-off's own, but it gives the nets 1.7%
+more capacitance in the slice and 3.6% more at the top than sign-off's extraction does (run r28), so the unfilled
+copy's setup slack lies up to 0.030 ns below sign-off's (+0.149 against +0.178 ns at the ECO top) and its hold
+slack within 0.003 ns of it. The comparison of the two copies is unaffected, since both take the same
+extraction.
+
+The top reads each slice as an abstract, whose obstructions do not stand for the slice's metal in the extraction
+(the slices' shapes below add capacitance to the top's nets), so the tops' copies also carry each slice's drawn metal and fill, the memories inside it left out: Metal5 and TopMetal1 over the
+whole slice, under the top's TopMetal2 texture wires, and Metal2 to Metal4 within 5 um of the slice's edge, beside
+the top's wires along it. A slice shape that touches the top's own metal (a pin that a top wire lands on, with the
+slice's wire on it) is left out, since the copy would tie that net to ground. ``make fill-timing-parts`` adds the
+parts one at a time to the release 1.1 top's copy. In run r28 the top's own fill added 19.4 pF to the top's nets
+(6.2%, up to 57 fF on a net), the slices' TopMetal1 5.5 pF (up to 60 fF, on a texture wire), their Metal5 1.8 pF
+(up to 17 fF) and the band of Metal2 to Metal4 0.02 pF (up to 4 fF). The slices' Metal1 is not carried; the band
+of the three layers above it adds less than 1% of what the slices add.
+
+The two copies are the two ends of what the fill can do in a timing without crosstalk. Fill is floating metal. A
+floating box between a wire and its neighbours adds to the wire's capacitance at most what the same box tied to
+ground adds, because the box's own capacitance to the rest stands in series with the wire's coupling to it. The
+grounded copy therefore gives each net the most capacitance that the fill can add, and the unfilled copy, which
+sign-off times, the least.
+
+- Setup: added capacitance slows the data path and the launch clock, which lose slack, and the capture clock,
+  which gains it. The grounded copy is the pessimistic end for a path whose data path and launch branch gain more
+  delay than its capture branch, and the unfilled copy for the others; both are timed.
+- Hold: the data path and the launch clock then gain slack, and a later capture clock loses it. A path whose
+  capture branch gains more delay from the fill than its launch branch and data path together loses hold with the
+  fill; the unfilled copy is pessimistic for the others. Neither end bounds a mix where the capture branch takes
+  its full grounded capacitance while the data path takes none. That worst mix is bounded by the unfilled hold
+  slack less the capture clock's added insertion below the point where it leaves the launch clock. Taking the
+  tree's mean added insertion at the fast corner for that, 14 ps in the slice and 49 ps at the tops (table below),
+  which no single branch was checked against: the tightest unfilled hold slacks are +0.077 ns in the slice, +0.090 and +0.081 ns at the tops and +0.048 ns flat
+  over the release 1.1 top, so the flat release 1.1 top is the one place where that estimate does not show a
+  positive slack. The estimate is loose, since launch and capture share the tree down to their last branches, and it
+  is listed under the open items.
+
+With the fill as released in 1.3.1, which filled every layer as far as it would go (Metal5 45%, TopMetal1 36%),
+the ECO top lost 0.172 ns of setup at ``split_peak[39]`` (+0.149 to -0.023 ns in the grounded copy) and 0.178 ns
+flat (+0.046 to -0.132 ns), through its clock insertion (+0.12 and +0.10 ns on the launch and capture branches)
+and its data path (+0.16 ns, spread over its gates). Release 1.3.2 therefore fills each layer only to
+its density target and keeps the fill from the clock nets and from the nets of the paths with least setup slack
+(specification, section Metal fill). With that fill the grounded copy keeps every slack positive, and the ECO top
+loses 0.025 ns of setup and 0.025 ns flat:
+
+.. include:: generated/fill_timing.rst
+
+In the last table the views, written from the filled copies, lie within a few picoseconds of the filled copy's
+timing, and the unfilled copy's timing differs from them by up to 0.165 ns in the slice and 0.437 ns at the tops,
+at the slow corner: what the fill adds, at its grounded end, to clock-to-output arcs through the clock trees and
+the long output wires. That is far beyond the tolerance of ``make view-timing``, so the views are written from
+the filled copies (section Timing views and corners).
+
+One miss stands, and it stands in the unfilled copy too: the release 1.1 top keeps -0.001 ns of the hold budget
+of ``u_slice0/stat_held[6]`` under sign-off's extraction, and -0.010 ns with the fill. Run r19's budget table gave
++0.008 ns from the layout's own parasitics, which take the platform's via resistance of 2 ohms where sign-off
+takes the kit's 20. It is a budget miss, not a hold miss: flat hold over both levels is met by +0.019 ns with the
+fill. The ECO top, whose stage holds this port to its release 1.1 margin, keeps +0.059 ns there, and the release
+1.1 layout stays as released (``signoff/pending``, ``fill-timing-wcb_top-budget-hold``).
+
+Not checked: crosstalk, which no check of the project or of sign-off times; the fill's resistance, which floating
+fill does not carry; the slices' Metal1 under the tops' wires; and the coupling between a slice's wires and the
+top's TopMetal2 wires over it inside the slice's own extraction, which reads no parent. ``make physical`` still
+times flat and budgets with the layout's own parasitics, which are unfilled and take the platform's via
+resistance, and is kept as the record of the layout flow; ``make fill-timing`` gives the figures of the block as
+handed over.
 
 Clocks
 ======
@@ -342,12 +428,19 @@ The note stands in a comment line of the LEF, netlist, SPEF and SDC files, in th
 Liberty library and in the library name of each GDS file.
 
 Each Liberty file is written from the final layout and the parasitics of its corner, in a session with that corner
-alone, from the functional constraints without their driving cells. A model written with several corners loaded
+alone, from the functional constraints without their driving cells. Since release 1.3.2 those parasitics, and the
+SPEF views, are the filled copy's of ``make fill-timing`` (section Metal fill and timing): sign-off's extraction
+with the fill as grounded metal, the typical view from its nominal extraction. Release 1.3.1's views came from the
+layout's own extraction, which has no fill and takes the platform's via resistance of 2 ohms where sign-off takes
+the kit's 20; against release 1.3.2's filled copies its clock-to-output arcs are early by up to 0.24 ns in the
+slice and 0.60 ns at the tops, and against the unfilled copies by up to 0.09 and 0.27 ns, the via resistance's
+share (run r28's record). The top's layout was built against the slice's views
+from the layout's own parasitics, which stay in ``build/wcb_slice/layout_views/`` as an input of the top's build;
+sign-off and the project's checks time both tops with the slice's hand-off views. A model written with several corners loaded
 would take the slow clock-to-output at every corner. The router's writer leaves driving cells out of its arcs even
 where the constraints set them (in run r26 the slice's slow view written from the constraints with their driving
 cells equals the released one but for its comment line), so the constraints without them only make that sure. The
-extraction uses the platform's nominal rules, and the slow and fast parasitics scale its capacitance by 1.12 and
-0.88, as the sign-off does. In the constraints every port delay counts from the mean clock arrival at the level's
+slow and fast parasitics scale the nominal capacitance by 1.12 and 0.88, as sign-off does. In the constraints every port delay counts from the mean clock arrival at the level's
 registers, so the written constraints refer each delay to the clock pin of the register whose arrival is nearest
 that mean.
 
@@ -376,7 +469,7 @@ Checks of the views
 
 ``make view-timing`` holds each Liberty view to the routed layout that it describes, and ``make view-abstract``
 holds each LEF view to its DEF and GDS, on all three levels. Both run in ``make signoff``. CI runs the timing check
-and the bad inputs of both, since it builds no GDS.
+and the bad inputs of both; it builds the filled GDS, from which the views are written.
 
 The timing check has three parts, each at the slow, typical and fast corners.
 
@@ -400,6 +493,9 @@ The timing check has three parts, each at the slow, typical and fast corners.
      - Each port's worst setup and hold slack with the top's view alone in a wrapper, under the top's constraints
        with every port delay moved by the level's mean clock arrival, against the routed top.
 
+The routed layout is timed with the filled copy's parasitics, which the views are written from, and inside a top
+with the slice's hand-off view.
+
 The tolerance follows from how the views are written.
 
 - A view gives each arc at table points, and the parent interpolates linearly between them. Between two points a
@@ -417,7 +513,8 @@ The tolerance follows from how the views are written.
   view cannot know. That credit is at most the register's spread between early and late arrival, which is the
   tolerance of a port together with the interpolation bound of its arcs.
 
-That spread reaches 0.32 ns at the slow corner (run r27), so the top-alone part cannot see an arc error smaller
+That spread reached 0.32 ns at the slow corner in run r27, and the tolerance of a port 0.36 ns in run r28, so the
+top-alone part cannot see an arc error smaller
 than it, while the arcs part holds every arc to a few picoseconds.
 
 The check fails beyond the tolerance, on an arc without a path or a path without an arc, on a port of the layout
@@ -523,6 +620,13 @@ outer Metal1 rails, and every view is checked against its layout (section Timing
 abstract is an input of the top's flow, and the tops built with the new one equal release 1.3's. The kit's extra
 DRC rules pass on all three filled levels (run r27).
 
+Release 1.3.2 keeps the same routed layouts again and changes their fill and views. ``make fill-timing`` found that
+the fill of release 1.3.1 cost the ECO top 0.17 ns of setup once its capacitance is extracted, so each layer is now
+filled only to its density target and away from clock nets and critical nets (section Metal fill and timing), and
+the views are written from the filled parasitics with sign-off's extraction (section Timing views and corners). The
+tops are signed off with the slice's new views, at the same slack, and the kit's density and extra rules give the
+same results as on release 1.3.1's fill (run r28).
+
 Release 1.1 stays signed off, and its layout is built unchanged beside the ECO's. Each release was run with ``make
 signoff`` on a clean checkout of its commit and then ``signoff run --release`` on each level.
 
@@ -560,6 +664,12 @@ signoff`` on a clean checkout of its commit and then ``signoff run --release`` o
      - PASS, 29 passed
      - PASS, 31 passed
      - PASS, 32 passed
+   * - 1.3.2
+     - 2b8c779
+     - r28
+     - PASS, 29 passed
+     - PASS, 31 passed
+     - PASS, 32 passed
 
 Known limitations and open items
 ================================
@@ -574,12 +684,28 @@ Known limitations and open items
      - 54.2% against 64%. The north strip is as high as the wires that cross it need, the centre column as wide as
        the wires along it need, and the edge columns hold the texture stations over the slices' height.
    * - global metal density
-     - the block's fill leaves global Metal2 at 32.34% in the slice and 33.55% and 33.34% in the tops, under the kit's global minimum, a rule of the chip's die (section
-       Metal fill and density, run r27).
+     - the block's fill leaves global Metal2 at 32.30% in the slice and 33.51% and 33.28% in the tops, under the
+       kit's global minimum, a rule of the chip's die (section Metal fill and density, run r28).
    * - fast views
-     - the setup arcs of four AHB inputs in the fast views of both tops lie 2.4 to 3.3 ps above the routed layout at
-       every table point, pessimistic for the chip, and a few arcs of all three fast views up to 0.10 ps beyond their
-       interpolation bound (section Timing views and corners, run r27).
+     - the setup arcs of four AHB inputs in the fast views of both tops lie 2.4 to 3.3 ps above the routed layout,
+       pessimistic for the chip. With the views written from the filled copies, 53 and 50 more fast arcs of the
+       tops and 3 of the slice lie up to 0.26 ps off against bounds near 0.1 ps, the ECO top's ports alone in a
+       wrapper miss their tolerance by up to 9 ps at fast on ``cov_data[66]`` to ``[71]``, and the slice's
+       ``rst_n`` in context by 0.4 ps at typ (section Timing views and corners, run r28).
+   * - hold with fill
+     - ``make fill-timing`` times the two ends, no fill and grounded fill. A path whose capture branch takes its
+       full added delay while its launch branch and data path take none lies outside both; bounded by the unfilled
+       hold slack less the capture clock's mean added insertion, that leaves the flat release 1.1 top at -1 ps
+       (section Metal fill and timing, run r28).
+   * - release 1.1 slice budget
+     - ``u_slice0/stat_held[6]`` keeps -0.010 ns of its hold budget with the fill and -0.001 ns without, under
+       sign-off's extraction; flat hold is met by +0.019 ns, and the ECO top keeps +0.059 ns there (section Metal
+       fill and timing, run r28).
+   * - layout parasitics
+     - the layout flow's own extraction, which ``make physical`` and the slice's layout views use, has no fill and
+       takes the platform's via resistance of 2 ohms where sign-off takes the kit's 20. Its flat setup and budget
+       figures were up to 0.05 ns better than sign-off's extraction gives (run r28); ``make fill-timing`` gives the
+       figures of the block as handed over.
    * - SRAM test
      - the memories' built-in test pins are tied off, so the chip has no test access to them.
    * - clock slew

@@ -1486,6 +1486,14 @@ committed constraints (``build/LEVEL/fill_guard.txt``). ``make fill-timing`` the
 (integration notes, section Metal fill and timing), and the hand-off views are written from those filled
 parasitics (section Timing views and corners of the integration notes).
 
+With the fill of release 1.3.1, which filled every layer as far as it went, the ECO top lost 0.172 ns of setup and
+0.178 ns of flat setup, down to -0.023 and -0.132 ns. With the targets and the guard, timed with the fill as grounded
+metal in run r28, the ECO top loses 0.025 ns (+0.124 ns left) and 0.025 ns flat (+0.021 ns), the release 1.1 top
+0.016 ns (+0.356 ns) and the slice 0.016 ns (+0.231 ns); hold changes by at most 0.029 ns and stays positive in
+every mode, level and flat context, while one slice hold budget of the release 1.1 top misses by 0.010 ns, as it
+misses by 0.001 ns without fill under sign-off's extraction. The fill's effect on each level, mode, clock tree and slice budget is tabled in
+the integration notes, section Metal fill and timing.
+
 Clock trees
 ===========
 

@@ -305,3 +305,12 @@ slice handshakes (the budgets missed in run r07) and both levels hold their regi
      - as runs r19 and r22
      - 0 (router), 0 (DRC deck, extra rules on all three)
      - DEFs as run r24; fill on Metal1 to TopMetal1
+   * - r28
+     - slice / top / ECO 1 top
+     - release 1.3.2: make signoff from a clean checkout of 2b8c779 (PASS, PASS, PASS) with make fill-timing, the fill filled to its density targets with a guard round clock and critical nets, views from the filled copies; signoff run --release, the density and extra rules on the filled layouts
+     - +0.252 / +0.396 / +0.178 (with fill +0.231 / +0.356 / +0.124)
+     - 0
+     - +0.076 / +0.090 / +0.079 (with fill +0.099 / +0.090 / +0.083)
+     - as runs r19 and r22
+     - 0 (router), 0 (DRC deck, extra rules on all three)
+     - DEFs as run r24; Metal5 and TopMetal1 fill at 38% and 28% to 30%

@@ -7,32 +7,33 @@ in IHP SG13G2 as a top level (`wcb_top`) around four identical hardened slices (
 in all. The [specification](doc/specification.rst), [interface manual](doc/interface.rst),
 [integration notes](doc/integration.rst) and [design review](doc/design_review.rst) are in `doc/`.
 
-![Routed top of run r19 with its TopMetal2, TopMetal1 and Metal3 wires](runs/img/wcb_top_layers.png)
+![Routed top of run r19, TopMetal2, TopMetal1 and Metal3](runs/img/wcb_top_layers.png)
 
 ## State
 
-Release 1.3.1 is release 1.3 with metal fill, a label on every pin shape and a slice abstract that covers the
-outer rails, and with its views checked against its layouts, whose DEFs are release 1.3's. It is declared on
-commit 89ab51c by run r27 (`make signoff` on a clean checkout, then `signoff run --release` on each level). The
-project's own checks pass, the fast views' listed misses aside. Later commits change only documents, a picture and the wording of three open items.
+Release 1.3.2 is release 1.3.1 timed with its metal fill (`make fill-timing`). The 1.3.1 fill cost the ECO top
+0.17 ns of setup, so each layer is now filled to its density target, away from clock and critical nets, and the
+views come from the filled parasitics. The DEFs are release 1.3's. Run r28 declared it on commit 2b8c779
+(clean-checkout `make signoff`, then `--release` per level); later commits change documents and a table's words.
 
-| Level | Release | Run r27 | `--release` |
+| Level | Release | Run r28 | `--release` |
 |---|---|---|---|
-| `wcb_slice` | 1.1 to 1.3.1 | SIGNOFF PASS, 29 passed | PASS |
+| `wcb_slice` | 1.1 to 1.3.2 | SIGNOFF PASS, 29 passed | PASS |
 | `wcb_top` | 1.1 | SIGNOFF PASS, 31 passed | PASS |
-| `wcb_top_eco1` | 1.3 and 1.3.1 | SIGNOFF PASS, 32 passed | PASS |
+| `wcb_top_eco1` | 1.3 to 1.3.2 | SIGNOFF PASS, 32 passed | PASS |
 
 ## Targets and results
 
-Slack is sign-off's, setup at the slow corner (1.08 V, 125 C) and hold at the fast corner, and the top is timed with
-each slice's timing view inside. Release 1.1's figures are from run r19, the ECO top's from run r24, and run r27
-gave them again. Misses are in bold.
+Slack is sign-off's: setup at the slow corner (1.08 V, 125 C), hold at the fast one, the top with each slice's timing
+view inside. Release 1.1's figures are run r19's, the ECO top's run r24's, and run r28 gave them again. Rows with
+fill are `make fill-timing`'s (run r28). Misses in bold.
 
 | Target | Specification | Slice (r19) | Top 1.1 (r19) | ECO top 1.3 (r24) |
 |---|---|---|---|---|
 | Core clock, setup and hold | 8 ns | +0.252, +0.076 ns | +0.396, +0.090 ns | +0.178, +0.079 ns |
-| Flat timing, both levels | met | | +0.157, +0.058 ns | +0.090, +0.058 ns |
-| Slice budgets, four contexts | met | | +0.469, +0.008 ns | +0.291, +0.070 ns |
+| With fill, setup and hold | met | +0.231, +0.099 ns | +0.356, +0.090 ns | +0.124, +0.083 ns |
+| Flat timing with fill | met | | +0.093, +0.019 ns | +0.021, +0.043 ns |
+| Slice budgets with fill | met | | +0.294, **-0.010 ns** | +0.157, +0.022 ns |
 | `stat_held` setup, worst per context | +0.469 ns, each port's release 1.1 margin | | +2.443, +2.896, +2.440, +2.259 ns (r22) | +1.948, +2.219, +1.623, +1.436 ns, **0.40 to 1.01 ns short per port** (r25) |
 | Cover, texture latency | at most 14, exactly 2 cycles | | 12, 2 | 12, 2 |
 | Throughput | at least 31.5 pixels per cycle | | 31.85 | 31.85 |
@@ -42,9 +43,9 @@ gave them again. Misses are in bold.
 | Static IR drop | 3% (2% slice, 1% top) | 0.073% | 0.856%, 0.929% over both | 0.859%, 0.932% over both |
 | Grid current | LEF's DC limits | | 66.5% of the limit | 68.5% |
 | TopMetal2 spacing | 5 um beside lines over 5 um | | no line over 5 um | no line over 5 um |
-| DRC, LVS, antennas, routing, slew, load, fanout | clean | clean, filled (r27) | clean, filled | clean, filled |
-| Metal density | kit's rules | **global Metal2 32.34%** (r27) | **global Metal2 33.55%** (r27) | **global Metal2 33.34%** (r27) |
-| Views against the layouts | within tolerance | **2 fast arcs** (r27) | **10 fast arcs** (r27) | **13 fast arcs** (r27) |
+| DRC, LVS, antennas, routing, slew, load, fanout | clean | clean, filled | clean, filled | clean, filled |
+| Metal density | kit's rules | **global Metal2 32.30%** (r28) | **global Metal2 33.51%** (r28) | **global Metal2 33.28%** (r28) |
+| Views against layouts | within tolerance | **3 fast arcs, `rst_n`** | **60 fast arcs** | **57 fast arcs, 6 ports** |
 | Coverage, lines and branches | 90% | 100% | 100% | 100% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 | Scan chains | every flop on a chain | 3,189 | 4,092, 4,152, 4,142, 4,102, 740, 307 | 4,092, 4,152, 4,142, 4,102, 873, 351 |
@@ -58,24 +59,25 @@ gave them again. Misses are in bold.
 
 - Top starting utilization 54.2% against 64% (`signoff/pending`, [run r18](runs/r18-top-signoff.rst)).
 - `stat_held` ports keep 0.40 to 1.01 ns less setup margin than in release 1.1 ([run r25](runs/r25-extra-drc.rst)).
-- 26 of the 44 held copy bits stand 50 to 690 um from their hold bits (specification, section ECO 1, Layout stage).
-- The router's repair added 8 hold buffers where the ECO goal counted 7 ([run r22](runs/r22-eco1-revised.rst)).
-- The ECO's copied clock gates are proved equal only after the project's merge (design review, row E8).
-- The release 1.1 bench fails on the ECO RTL at its ID check (integration notes, section Releases 1.2 and 1.3).
-- The pool guard G = 8 is shown enough but not the smallest (specification, section Model checking).
-- The routed slice is proved equal without the control rule ([tools/README.rst](tools/README.rst), Equivalence).
-- In `shift` no run checks the synchronizers' first stages at a capture (design review, row EDGE-SHIFT-RACE).
-- The north strip's 55% track share is measured, not derived (design review, row EDGE-NORTH-WIRES).
-- The SDC sets no clock-path transition limit (integration notes, section Known limitations and open items).
-- Global Metal2 density stays under 35% with fill (integration notes, section Metal fill and density).
-- Four AHB setup arcs of the fast top views lie 2.4 to 3.3 ps high ([run r26](runs/r26-views-density.rst)).
+- 26 of the 44 held copy bits stand 50 to 690 um from their hold bits (specification, ECO 1).
+- The router's repair added 8 hold buffers where the ECO goal has 7 ([run r22](runs/r22-eco1-revised.rst)).
+- The ECO's copied clock gates are proved equal only after the project's merge (design review, E8).
+- The 1.1 bench fails on the ECO RTL's ID check (integration notes, Releases 1.2 and 1.3).
+- The pool guard G = 8 is shown enough but not the smallest (specification, Model checking).
+- The routed slice is proved equal without the control rule (tools/README.rst, Equivalence).
+- In `shift` no run checks the synchronizers' first stages at a capture (design review, EDGE-SHIFT-RACE).
+- The north strip's 55% track share is measured, not derived (design review, EDGE-NORTH-WIRES).
+- The SDC sets no clock-path transition limit (integration notes, Known limitations).
+- Global Metal2 density stays under 35% with fill (integration notes, Metal fill and density).
+- The 1.1 top misses a slice hold budget by 0.010 ns with fill; hold between the fill's ends is bounded loosely;
+  fast view arcs and two view-check parts miss (integration notes, Known limitations).
 - Not run: the plain repair round ([run r24](runs/r24-release.rst)).
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI run: model tests, bench, coverage and mutants, and both levels and ECO 1 through routing with their checks |
+| `make ci` | the CI run: model tests, bench, coverage, mutants, and all three levels to filled GDS with their checks |
 | `make signoff` | rebuilds all three levels to filled GDS and views, runs `signoff run` on each, then the project's own checks |
 
 [doc/commands.rst](doc/commands.rst) lists every command. The project needs the installed `signoff` command, whose
