@@ -1,8 +1,4 @@
-# Timing of the filled layouts (specification, section Metal fill; integration notes, section Metal fill and timing)
-# Each level's routed DEF is copied twice, once bare and once with every fill box of its filled GDS as grounded metal
-# (at a top also each slice's Metal5 and TopMetal1 under the top's wires and its Metal2 to Metal4 along its edges); both copies are extracted as sign-off
-# extracts and timed in every mode at both corners, flat across both levels at the tops, with the slice budgets in
-# all four contexts. The hand-off views are written from the filled copies (flow/flow.mk).
+# timing of the filled layouts, unfilled and with the fill as grounded metal (specification, section Metal fill)
 BUILD ?= build
 FILL_TIMING ?= $(BUILD)/fill_timing
 FILL_TIMING_LEVELS := wcb_slice wcb_top wcb_top_eco1

@@ -1,22 +1,9 @@
-# Extraction of a routed level with or without its metal fill, for the timing of the filled layout.
-#
-# The level is read from its DEF with the LEFs that sign-off reads, so that the unfilled copy is the layout that
-# sign-off extracts. With FILL_SHAPES, every fill box of the level's GDS (and, at a top, each slice's TopMetal1
-# straps and fill under the top's wires) becomes a special wire of the ground net VSS: grounded metal, which the
-# extraction sees beside, above and below the signal wires. The copy is saved as a database, and its fill boxes are
-# counted per layer from the saved copy, read back, for the check against the GDS.
-#
-# Parasitics: the kit's extraction rules, the via resistances that sign-off sets, and the capacitance scaled by 1.12
-# at the slow corner and 0.88 at the fast corner, as sign-off scales them.
-#
-# Two sessions: FILL_STEP=copy reads the DEF, adds the shapes and saves the copy; FILL_STEP=extract reads the saved
-# copy back, counts its fill and extracts it.
-# Environment: FILL_STEP, FILL_LEFS, FILL_DEF, FILL_SHAPES (empty: unfilled), FILL_OUT (folder), THREADS.
-
 set out $::env(FILL_OUT)
 file mkdir $out
 
+# copy of the routed level, with its fill as grounded metal
 if {$::env(FILL_STEP) eq "copy"} {
+  # the LEFs that sign-off reads, so that the unfilled copy is the layout that sign-off extracts
   foreach lef $::env(FILL_LEFS) {
     read_lef $lef
   }
@@ -30,7 +17,7 @@ if {$::env(FILL_STEP) eq "copy"} {
     exit 1
   }
 
-  # fill as grounded special wires, one wire for the level's fill and one for the blocks' shapes
+  # fill as special wires of VSS, one for the level's fill and one for the blocks' shapes (FILL_SHAPES empty: none)
   set shapes $::env(FILL_SHAPES)
   if {$shapes ne ""} {
     set fill_wire [odb::dbSWire_create $ground ROUTED]
@@ -71,6 +58,7 @@ if {$::env(FILL_STEP) eq "copy"} {
   exit
 }
 
+# extraction of the saved copy
 read_db $out/layout.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -101,7 +89,7 @@ dict for {key count} [count_fill $block] {
 }
 close $channel
 
-# parasitics
+# parasitics with sign-off's via resistances and capacitance scaling
 foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
   [$tech findLayer $layer] setResistance $ohms
 }

@@ -1,15 +1,5 @@
-# Nets that the metal fill keeps further away from: every clock net, and every net on a setup path at the slow corner
-# whose slack is under GUARD_SLACK, timed on the unfilled copy of the routed level with sign-off's extraction
-# (specification, section Metal fill). The fill moves the clock trees' insertion and takes slack from long wires; the
-# guard keeps both near their unfilled values where the margin is small.
-#
-# Writes one row per wire shape of a guarded net, in database units (1 nm):
-#   guard KIND LAYER X1 Y1 X2 Y2     KIND clock or critical
-# and, after them, 'nets KIND N' for each kind and 'done'.
-#
-# Environment: GUARD_DB (the unfilled copy), GUARD_LIBS, GUARD_SDC, GUARD_SPEF (slow corner), GUARD_SLACK (ns),
-# GUARD_OUT, THREADS.
-
+# The fill moves the clock trees' insertion and takes slack from long wires, so it keeps further away from every
+# clock net and from the nets of setup paths under GUARD_SLACK on the unfilled copy.
 read_db $::env(GUARD_DB)
 foreach library $::env(GUARD_LIBS) {
   read_liberty $library

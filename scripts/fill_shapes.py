@@ -1,18 +1,3 @@
-"""Metal fill of a level's filled GDS as a box list that the extraction's copy of the layout takes, in KLayout batch
-mode, with the GDS's own count of fill boxes per layer.
-
-Rows of the list (database units of the GDS, 1 nm):
-  fill LAYER X1 Y1 X2 Y2      a fill box of the level itself
-  block INSTANCE LAYER X1 Y1 X2 Y2
-                              a shape of a hardened block (drawn metal and fill, the memories inside it left out), in the
-                              level's coordinates, for a level that reads the block as an abstract: over the whole block
-                              on block_layers, which stand under the level's wires, and within edge_band um of the
-                              block's edge on edge_layers, which stand beside the level's wires along that edge. A block
-                              shape that touches the level's own metal (a pin that a wire lands on, with the block's wire
-                              on it) is left out, since the copy would join it to the ground net.
-The count file holds 'gds LAYER N' for each filled layer, counted on the GDS's fill datatype alone, and
-'block INSTANCE LAYER N' for the block shapes written.
-"""
 import sys
 
 import pya
@@ -46,6 +31,7 @@ for name in fill_layers + block_layers + edge_layers:
     if name not in LAYERS:
         fail(f"unknown layer {name}")
 
+# the level's filled GDS, read from in_file
 layout = pya.Layout()
 layout.read(in_file)
 if len(layout.top_cells()) != 1:
@@ -69,6 +55,7 @@ def rectangles(region):
     return boxes
 
 
+# the level's own fill, one row "fill LAYER X1 Y1 X2 Y2" a box in nm, counted on the fill datatype alone
 counts = []
 rows = []
 for name in fill_layers:
@@ -83,7 +70,8 @@ for name in fill_layers:
         box = shape.box
         rows.append(f"fill {name} {box.left} {box.bottom} {box.right} {box.top}")
 
-# the blocks' upper layers, each instance in the level's coordinates
+# the blocks' shapes in the level's coordinates, memories left out: block_layers over the whole block, edge_layers
+# within edge_band um of its edge
 blocks = {cell.cell_index() for cell in layout.each_cell() if cell.name in block_cells}
 if block_cells and not blocks:
     fail(f"{in_file} has no cell named {' '.join(block_cells)}")
@@ -113,6 +101,7 @@ for number, instance in enumerate(instances):
             index = layout.find_layer(LAYERS[name], datatype)
             if index is not None:
                 own.insert(design.shapes(index))
+        # A block shape that touches the level's own metal is left out, since the copy would join it to the ground net.
         touching = region.interacting(own).count()
         region = region.not_interacting(own)
         # A special wire of odd width and odd length can't be saved, so each block shape's edges go out to the

@@ -1,16 +1,5 @@
-# Timing of one level in one mode at one corner with the parasitics of a copy of its layout, filled or not.
-#
-# The session reads the copy's database, the libraries of the corner (the slice by its timing view at a top, as
-# sign-off times it), the committed constraints of the mode and the copy's SPEF of the corner. It writes:
-#   unannotated N NAMES        loaded nets without parasitics (tie cells and pins that drive nothing left out)
-#   end SIDE CLOCK SLACK PIN   every constrained endpoint's worst slack, SIDE max (setup) or min (hold)
-#   path PIN NET...            the nets along that worst path, for the endpoints' layers
-#   tree CLOCK N MIN MEAN MAX  latest rise arrival at the clock's register clock pins (clock gates left out)
-#   done
-#
-# Environment: STA_DB, STA_LIBS, STA_SDC, STA_SPEF, STA_SIDES (max, min or both), STA_OUT, THREADS.
-
 read_db $::env(STA_DB)
+# the slice by its timing view at a top, as sign-off times it
 foreach library $::env(STA_LIBS) {
   read_liberty $library
 }

@@ -1,14 +1,3 @@
-"""Timing of the filled layouts against the unfilled ones: tables and verdict of make fill-timing.
-
-Reads, under --root, for each level the GDS's fill count (gds_counts.txt), each copy's own count read back from its
-saved database (VARIANT/counts.txt), each mode's timing at both corners (VARIANT/sta_MODE_CORNER.txt) and the
-extracted parasitics (VARIANT/typ.spef); for each top the flat timing of both levels and the slice budgets in their
-four contexts (VARIANT/flat/). Writes the full report (--report) and the generated table of the documents (--table).
-
-It fails on negative slack in either copy, a budget miss, a filled copy whose fill count per layer differs from its
-GDS, an unfilled copy that holds fill, a missing level, mode, corner or file, loaded nets without parasitics, and an
-unparsed line.
-"""
 import argparse
 import os
 import re
