@@ -88,6 +88,7 @@ endef
 
 define fill_timing_sta
 $(FILL_TIMING)/$(1)/$(2)/sta_$(3)_$(4).txt: $(FILL_TIMING)/$(1)/$(2)/slow.spef $(FILL_TIMING_SDC_$(1))/$(3).sdc scripts/fill_sta.tcl \
+  scripts/capture_times.tcl \
   $(filter $(BUILD)/%,$(FILL_TIMING_LIBS_$(1)_$(4)))
 	STA_DB=$(FILL_TIMING)/$(1)/$(2)/layout.odb STA_LIBS="$(FILL_TIMING_LIBS_$(1)_$(4))" \
 	  STA_SDC=$(FILL_TIMING_SDC_$(1))/$(3).sdc STA_SPEF=$(FILL_TIMING)/$(1)/$(2)/$(4).spef \

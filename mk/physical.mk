@@ -52,14 +52,14 @@ $(PHYSICAL)/%_placed.spef: $(BUILD)/%/5_place.odb scripts/flat_timing.tcl
 # one session a corner: setup from slow, hold from both
 define flat_corner
 $(FLAT_RESULTS)_$(1).txt: $(FLAT_NETLIST_wcb_top) $(FLAT_NETLIST_wcb_slice) $(FLAT_SPEF_wcb_top_$(1)) $(FLAT_SPEF_wcb_slice_$(1)) \
-  $(FLAT_SDC_wcb_top) $(FLAT_SDC_wcb_slice) scripts/flat_timing.tcl
+  $(FLAT_SDC_wcb_top) $(FLAT_SDC_wcb_slice) scripts/flat_timing.tcl scripts/capture_times.tcl
 	@mkdir -p $(PHYSICAL)
 	@rm -f $$@
 	CORNER=$(1) SLICE_INSTANCES="$(SLICE_INSTANCES)" CLOCK_TREE=$(FLAT_CLOCK_TREE) \
 	  TOP_NETLIST=$(FLAT_NETLIST_wcb_top) SLICE_NETLIST=$(FLAT_NETLIST_wcb_slice) \
 	  TOP_SPEF=$(FLAT_SPEF_wcb_top_$(1)) SLICE_SPEF=$(FLAT_SPEF_wcb_slice_$(1)) \
 	  TOP_SDC=$(FLAT_SDC_wcb_top) SLICE_SDC=$(FLAT_SDC_wcb_slice) \
-	  RESULTS=$$@.part REPORT=$(FLAT_RESULTS)_$(1).rpt $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_RESULTS)_$(1).log 2>&1 \
+	  RESULTS=$$@.part REPORT=$(FLAT_RESULTS)_$(1).rpt ENDPOINTS=$(FLAT_RESULTS)_$(1)_endpoints.txt $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_RESULTS)_$(1).log 2>&1 \
 	  || { tail -20 $(FLAT_RESULTS)_$(1).log; exit 1; }
 	mv $$@.part $$@
 endef

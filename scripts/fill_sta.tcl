@@ -32,6 +32,9 @@ foreach line [split $unannotated \n] {
 }
 puts $out "unannotated [llength $missing] [lrange $missing 0 4]"
 
+source [file join [file dirname [info script]] capture_times.tcl]
+check_capture_edges
+
 # every endpoint's worst path
 foreach side $::env(STA_SIDES) {
   set ends [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -51,6 +54,7 @@ foreach side $::env(STA_SIDES) {
       }
     }
     puts $out "path $side $pin $nets"
+    puts $out "capture $side $pin [capture_times $end]"
   }
 }
 

@@ -43,6 +43,8 @@ foreach slice $slices {
   read_spef -path $slice $::env(SLICE_SPEF)
 }
 
+source [file join [file dirname [info script]] capture_times.tcl]
+
 set results [open $::env(RESULTS) w]
 puts $results "corner $corner"
 puts $results "clock_tree $::clock_tree_built"
@@ -308,21 +310,31 @@ foreach slice $slices {
         lappend times [value [expr {[llength $known] ? [tcl::mathfunc::$side {*}$known] : ""}]]
       }
     } else {
+      set captures {}
       foreach side {max min} {
         set time ""
+        set capture "none none none"
         set ends [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
         if {[llength $ends]} {
           set point [boundary_point [lindex $ends 0] $slice]
           if {$point ne ""} {
             set time [get_property $point required]
           }
+          set capture [capture_times [lindex $ends 0]]
         }
         lappend times [value $time]
+        lappend captures "capture $slice $port $side $capture"
       }
     }
     puts $results "port $slice $port $direction [join $times] [budget $port $direction max] [budget $port $direction min]"
+    if {$direction ne "input"} {
+      puts $results [join $captures \n]
+    }
   }
 }
+
+# every endpoint at the corner's side, setup at slow and hold at fast, for the bound between the fill's ends
+write_endpoints $::env(ENDPOINTS) [dict get {slow max fast min} $corner]
 
 # worst paths for the reader
 set report $::env(REPORT)
