@@ -56,6 +56,7 @@ foreach side $::env(STA_SIDES) {
     puts $out "path $side $pin $nets"
     puts $out "capture $side $pin [capture_times $end]"
   }
+  write_branch_lines $out $side
 }
 
 # clock trees: latest arrival at each register clock pin
