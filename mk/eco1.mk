@@ -214,27 +214,27 @@ eco1-sources-bad:
 	fi
 
 # where each stat_held port spends the setup margin that it had in release 1.1: worst paths into its hold bit and its
-# held copy, flat over both levels, on the release 1.1 top at the slow corner and on the ECO top at both corners
+# held copy, flat over both levels on the fill copies without and with grounded fill, on the release 1.1 top at the
+# slow corner and on the ECO top at both corners
 ECO1_HELD_PATHS := $(BUILD)/physical_eco1/held_copy_paths
 
 define held_paths_run
-$(ECO1_HELD_PATHS)_$(1)_$(2).log: $(3) $(4) $(BUILD)/wcb_slice/final.v $(BUILD)/wcb_slice/final_$(2).spef \
-  constraints/wcb_top/func.sdc scripts/held_copy_paths.tcl
+$(ECO1_HELD_PATHS)_$(1)_$(2)_$(3).log: $(FILL_TIMING_NETLIST_$(4)) $(FILL_TIMING)/$(4)/$(3)/slow.spef $(BUILD)/wcb_slice/final.v \
+  $(FILL_TIMING)/wcb_slice/$(3)/slow.spef constraints/wcb_top/func.sdc scripts/held_copy_paths.tcl
 	@mkdir -p $$(@D)
-	CORNER=$(2) SLICE_INSTANCES="$(SLICE_INSTANCES)" TOP_NETLIST=$(3) TOP_SPEF=$(4) \
-	  SLICE_NETLIST=$(BUILD)/wcb_slice/final.v SLICE_SPEF=$(BUILD)/wcb_slice/final_$(2).spef \
-	  TOP_SDC=constraints/wcb_top/func.sdc $(PNR_RUN) scripts/held_copy_paths.tcl > $$@.part 2>&1 \
-	  || { tail -20 $$@.part; exit 1; }
+	CORNER=$(2) SLICE_INSTANCES="$(SLICE_INSTANCES)" TOP_NETLIST=$(FILL_TIMING_NETLIST_$(4)) \
+	  TOP_SPEF=$(FILL_TIMING)/$(4)/$(3)/$(2).spef SLICE_NETLIST=$(BUILD)/wcb_slice/final.v \
+	  SLICE_SPEF=$(FILL_TIMING)/wcb_slice/$(3)/$(2).spef TOP_SDC=constraints/wcb_top/func.sdc \
+	  $(PNR_RUN) scripts/held_copy_paths.tcl > $$@.part 2>&1 || { tail -20 $$@.part; exit 1; }
 	mv $$@.part $$@
 endef
-$(eval $(call held_paths_run,release,slow,$(BUILD)/wcb_top/final.v,$(BUILD)/wcb_top/final_slow.spef))
-$(eval $(call held_paths_run,eco,slow,$(BUILD)/$(ECO1_LEVEL)/final.v,$(BUILD)/$(ECO1_LEVEL)/final_slow.spef))
-$(eval $(call held_paths_run,eco,fast,$(BUILD)/$(ECO1_LEVEL)/final.v,$(BUILD)/$(ECO1_LEVEL)/final_fast.spef))
+$(foreach variant,unfilled filled,$(eval $(call held_paths_run,release,slow,$(variant),wcb_top)) \
+  $(foreach corner,slow fast,$(eval $(call held_paths_run,eco,$(corner),$(variant),$(ECO1_LEVEL)))))
+held_paths_logs = $(ECO1_HELD_PATHS)_$(1)_unfilled.log $(ECO1_HELD_PATHS)_$(1)_filled.log
 
-$(ECO1_HELD_PATHS).txt: $(ECO1_HELD_PATHS)_release_slow.log $(ECO1_HELD_PATHS)_eco_slow.log \
-  $(ECO1_HELD_PATHS)_eco_fast.log scripts/held_copy_paths.py
-	python3 scripts/held_copy_paths.py --release-slow $(ECO1_HELD_PATHS)_release_slow.log \
-	  --eco-slow $(ECO1_HELD_PATHS)_eco_slow.log --eco-fast $(ECO1_HELD_PATHS)_eco_fast.log --out $@
+$(ECO1_HELD_PATHS).txt: $(foreach run,release_slow eco_slow eco_fast,$(call held_paths_logs,$(run))) scripts/held_copy_paths.py
+	python3 scripts/held_copy_paths.py --release-slow $(call held_paths_logs,release_slow) \
+	  --eco-slow $(call held_paths_logs,eco_slow) --eco-fast $(call held_paths_logs,eco_fast) --out $@
 
 .PHONY: eco1-held-paths
 eco1-held-paths: $(ECO1_HELD_PATHS).txt

@@ -107,20 +107,16 @@ FILL_TIMING_STA := $(foreach level,$(FILL_TIMING_LEVELS),$(foreach variant,$(FIL
   $(FILL_TIMING)/$(level)/$(variant)/sta_$(mode)_$(corner).txt))))
 
 # flat timing of both levels at each top, with each slice instance's parasitics of the same variant, and the slice
-# budgets in its four contexts, through the targets of the physical checks
-fill_timing_flat_vars = PHYSICAL=$(FILL_TIMING)/$(1)/$(2)/flat FLAT_NETLIST_wcb_top=$(FILL_TIMING_NETLIST_$(1)) \
-  FLAT_SPEF_wcb_top_slow=$(FILL_TIMING)/$(1)/$(2)/slow.spef FLAT_SPEF_wcb_top_fast=$(FILL_TIMING)/$(1)/$(2)/fast.spef \
-  FLAT_SPEF_wcb_slice_slow=$(FILL_TIMING)/wcb_slice/$(2)/slow.spef \
-  FLAT_SPEF_wcb_slice_fast=$(FILL_TIMING)/wcb_slice/$(2)/fast.spef
-
+# budgets in its four contexts; make flat-timing, boundary-timing, bus-plan and slice-budgets read the same sessions
 define fill_timing_flat
-$(FILL_TIMING)/$(1)/$(2)/flat/margins.txt: $(FILL_TIMING)/$(1)/$(2)/slow.spef $(FILL_TIMING)/wcb_slice/$(2)/slow.spef \
-  scripts/flat_timing.tcl scripts/boundary_timing.py $(SLICE_CONFIG) $(BUILD)/wcb_slice/final.v $(FILL_TIMING_NETLIST_$(1))
-	@mkdir -p $$(@D)
-	rm -f $$(@D)/flat_final_*.txt
-	$(MAKE) --no-print-directory $$(@D)/flat_final_slow.txt $$(@D)/flat_final_fast.txt $(call fill_timing_flat_vars,$(1),$(2))
+$(foreach corner,slow fast,$(eval $(call flat_session,$(FILL_TIMING)/$(1)/$(2)/flat/flat_final,$(corner),\
+  $(FILL_TIMING_NETLIST_$(1)),$(FILL_TIMING)/$(1)/$(2)/$(corner).spef,$(FILL_TIMING)/wcb_slice/$(2)/$(corner).spef,\
+  $(FILL_TIMING)/$(1)/$(2)/slow.spef $(FILL_TIMING)/wcb_slice/$(2)/slow.spef)))
+
+$(FILL_TIMING)/$(1)/$(2)/flat/margins.txt: $(FILL_TIMING)/$(1)/$(2)/flat/flat_final_slow.txt \
+  $(FILL_TIMING)/$(1)/$(2)/flat/flat_final_fast.txt scripts/boundary_timing.py scripts/flat_timing.py $(SLICE_CONFIG)
 	python3 scripts/boundary_timing.py --slow $$(@D)/flat_final_slow.txt --fast $$(@D)/flat_final_fast.txt \
-	  --config $(SLICE_CONFIG) --name fill-timing-budgets --margins $$@.part > $$(@D)/budgets.txt 2>&1 \
+	  --config $(SLICE_CONFIG) --top "$(1), $(2)" --name fill-timing-budgets --margins $$@.part > $$(@D)/budgets.txt 2>&1 \
 	  || { cat $$(@D)/budgets.txt; echo "fill-timing: slice budgets of $(1), $(2): see above"; }
 	test -f $$@.part && mv $$@.part $$@
 endef

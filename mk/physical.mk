@@ -18,69 +18,68 @@ physical: flat-timing boundary-timing grid-current tm2-spacing
 physical-bad: flat-timing-bad boundary-timing-bad grid-current-bad tm2-spacing-bad check-floorplan-top-bad bus-plan-bad slice-budgets-bad pin-table-bad \
   cut-wires-bad
 
-# inputs of the flat session
-# FLAT_SOURCE=placed times the placed levels with wires estimated from placement and ideal clocks, until the
-# routed netlists and SPEF of the hand-off views exist.
-FLAT_SOURCE ?= final
-ifeq ($(FLAT_SOURCE),placed)
-FLAT_NETLIST_wcb_top ?= $(BUILD)/wcb_top/5_place.v
-FLAT_NETLIST_wcb_slice ?= $(BUILD)/wcb_slice/5_place.v
-FLAT_SPEF_wcb_top_slow ?= $(PHYSICAL)/wcb_top_placed.spef
-FLAT_SPEF_wcb_top_fast ?= $(PHYSICAL)/wcb_top_placed.spef
-FLAT_SPEF_wcb_slice_slow ?= $(PHYSICAL)/wcb_slice_placed.spef
-FLAT_SPEF_wcb_slice_fast ?= $(PHYSICAL)/wcb_slice_placed.spef
-FLAT_CLOCK_TREE ?= 0
-else
-FLAT_NETLIST_wcb_top ?= $(BUILD)/wcb_top/final.v
-FLAT_NETLIST_wcb_slice ?= $(BUILD)/wcb_slice/final.v
-FLAT_SPEF_wcb_top_slow ?= $(BUILD)/wcb_top/final_slow.spef
-FLAT_SPEF_wcb_top_fast ?= $(BUILD)/wcb_top/final_fast.spef
-FLAT_SPEF_wcb_slice_slow ?= $(BUILD)/wcb_slice/final_slow.spef
-FLAT_SPEF_wcb_slice_fast ?= $(BUILD)/wcb_slice/final_fast.spef
-FLAT_CLOCK_TREE ?= 1
-endif
+# flat timing of both levels: the top's and the slice's netlists linked, each slice instance with the slice's
+# parasitics, one session a corner, setup from slow and hold from both
 FLAT_SDC_wcb_top ?= constraints/wcb_top/func.sdc
 FLAT_SDC_wcb_slice ?= constraints/wcb_slice/func.sdc
 SLICE_CONFIG ?= signoff/wcb_slice.toml
-FLAT_RESULTS = $(PHYSICAL)/flat_$(FLAT_SOURCE)
 
-$(PHYSICAL)/%_placed.spef: $(BUILD)/%/5_place.odb scripts/flat_timing.tcl
-	@mkdir -p $(PHYSICAL)
-	PLACED_DB=$< SPEF_OUT=$@ EXTRA_LEF="$(LEF_$*)" $(PNR_RUN) scripts/flat_timing.tcl > $(PHYSICAL)/$*_placed_spef.log 2>&1 \
-	  || { tail -20 $(PHYSICAL)/$*_placed_spef.log; exit 1; }
-
-# one session a corner: setup from slow, hold from both
-define flat_corner
-$(FLAT_RESULTS)_$(1).txt: $(FLAT_NETLIST_wcb_top) $(FLAT_NETLIST_wcb_slice) $(FLAT_SPEF_wcb_top_$(1)) $(FLAT_SPEF_wcb_slice_$(1)) \
-  $(FLAT_SDC_wcb_top) $(FLAT_SDC_wcb_slice) scripts/flat_timing.tcl
-	@mkdir -p $(PHYSICAL)
+define flat_session
+$(1)_$(2).txt: $(3) $(BUILD)/wcb_slice/final.v $(4) $(5) $(6) $(FLAT_SDC_wcb_top) $(FLAT_SDC_wcb_slice) scripts/flat_timing.tcl
+	@mkdir -p $$(@D)
 	@rm -f $$@
-	CORNER=$(1) SLICE_INSTANCES="$(SLICE_INSTANCES)" CLOCK_TREE=$(FLAT_CLOCK_TREE) \
-	  TOP_NETLIST=$(FLAT_NETLIST_wcb_top) SLICE_NETLIST=$(FLAT_NETLIST_wcb_slice) \
-	  TOP_SPEF=$(FLAT_SPEF_wcb_top_$(1)) SLICE_SPEF=$(FLAT_SPEF_wcb_slice_$(1)) \
+	CORNER=$(2) SLICE_INSTANCES="$(SLICE_INSTANCES)" CLOCK_TREE=1 \
+	  TOP_NETLIST=$(3) SLICE_NETLIST=$(BUILD)/wcb_slice/final.v TOP_SPEF=$(4) SLICE_SPEF=$(5) \
 	  TOP_SDC=$(FLAT_SDC_wcb_top) SLICE_SDC=$(FLAT_SDC_wcb_slice) \
-	  RESULTS=$$@.part REPORT=$(FLAT_RESULTS)_$(1).rpt $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_RESULTS)_$(1).log 2>&1 \
-	  || { tail -20 $(FLAT_RESULTS)_$(1).log; exit 1; }
+	  RESULTS=$$@.part REPORT=$(1)_$(2).rpt ENDPOINTS=$(1)_$(2)_endpoints.txt $(PNR_RUN) scripts/flat_timing.tcl \
+	  > $(1)_$(2).log 2>&1 || { tail -20 $(1)_$(2).log; exit 1; }
 	mv $$@.part $$@
 endef
-$(foreach corner,slow fast,$(eval $(call flat_corner,$(corner))))
 
-flat-timing: $(FLAT_RESULTS)_slow.txt $(FLAT_RESULTS)_fast.txt
-	python3 scripts/flat_timing.py --slow $(FLAT_RESULTS)_slow.txt --fast $(FLAT_RESULTS)_fast.txt --pending $(PENDING)
+# The flat timing of record reads the fill copies of make fill-timing, sign-off's extraction of each top and of the
+# slice without fill and with the fill grounded. The release top is also timed on the layout's own parasitics,
+# for the ECO stage alone, which holds the held copy's ports to the margins that release 1.1 kept there.
+FILL_TIMING ?= $(BUILD)/fill_timing
+FLAT_TOPS := wcb_top wcb_top_eco1
+FLAT_NAME_wcb_top := flat-timing
+FLAT_NAME_wcb_top_eco1 := eco1-flat-timing
+BOUNDARY_NAME_wcb_top := boundary-timing
+BOUNDARY_NAME_wcb_top_eco1 := eco1-boundary-timing
+flat_results = $(FILL_TIMING)/$(1)/$(2)/flat/flat_final
+flat_files = $(foreach variant,unfilled filled,$(foreach corner,slow fast,$(call flat_results,$(1),$(variant))_$(corner).txt))
+flat_ends = --unfilled $(call flat_results,$(1),unfilled)_slow.txt $(call flat_results,$(1),unfilled)_fast.txt \
+  --grounded $(call flat_results,$(1),filled)_slow.txt $(call flat_results,$(1),filled)_fast.txt
 
-BOUNDARY_NAME ?= boundary-timing
+LAYOUT_FLAT := $(BUILD)/physical/flat_final
+$(foreach corner,slow fast,$(eval $(call flat_session,$(LAYOUT_FLAT),$(corner),$(BUILD)/wcb_top/final.v,\
+  $(BUILD)/wcb_top/final_$(corner).spef,$(BUILD)/wcb_slice/final_$(corner).spef)))
 
-boundary-timing: $(FLAT_RESULTS)_slow.txt $(FLAT_RESULTS)_fast.txt
-	python3 scripts/boundary_timing.py --slow $(FLAT_RESULTS)_slow.txt --fast $(FLAT_RESULTS)_fast.txt \
-	  --config $(SLICE_CONFIG) --pending $(PENDING) --name $(BOUNDARY_NAME)
+.PHONY: $(foreach top,$(FLAT_TOPS),flat-timing-$(top) boundary-timing-$(top))
+
+flat-timing: $(foreach top,$(FLAT_TOPS),flat-timing-$(top))
+boundary-timing: $(foreach top,$(FLAT_TOPS),boundary-timing-$(top))
+
+define flat_checks
+flat-timing-$(1): $(call flat_files,$(1))
+	python3 scripts/flat_timing.py $(call flat_ends,$(1)) --top $(1) --name $(FLAT_NAME_$(1)) --pending $(PENDING)
+
+boundary-timing-$(1): $(call flat_files,$(1))
+	python3 scripts/boundary_timing.py $(call flat_ends,$(1)) --top $(1) --config $(SLICE_CONFIG) --name $(BOUNDARY_NAME_$(1)) \
+	  --pending $(PENDING)
+endef
+$(foreach top,$(FLAT_TOPS),$(eval $(call flat_checks,$(top))))
 
 flat-timing-bad:
-	python3 scripts/flat_timing.py --slow $(PHYSICAL_CASES)/flat_bad_slow.txt --fast $(PHYSICAL_CASES)/flat_bad_fast.txt \
-	  --expect-failure
+	python3 scripts/flat_timing.py --unfilled $(PHYSICAL_CASES)/flat_bad_slow.txt $(PHYSICAL_CASES)/flat_bad_fast.txt \
+	  --grounded $(PHYSICAL_CASES)/flat_bad_slow.txt $(PHYSICAL_CASES)/flat_bad_fast.txt --expect-failure
 
 boundary-timing-bad:
-	python3 scripts/boundary_timing.py --slow $(PHYSICAL_CASES)/flat_bad_slow.txt --fast $(PHYSICAL_CASES)/flat_bad_fast.txt \
-	  --config $(SLICE_CONFIG) --expect-failure
+	python3 scripts/boundary_timing.py --unfilled $(PHYSICAL_CASES)/flat_bad_slow.txt $(PHYSICAL_CASES)/flat_bad_fast.txt \
+	  --grounded $(PHYSICAL_CASES)/flat_bad_slow.txt $(PHYSICAL_CASES)/flat_bad_fast.txt --config $(SLICE_CONFIG) --expect-failure
+	python3 scripts/boundary_timing.py --unfilled $(PHYSICAL_CASES)/mixed_unfilled_slow.txt \
+	  $(PHYSICAL_CASES)/mixed_unfilled_fast.txt --grounded $(PHYSICAL_CASES)/mixed_grounded_slow.txt \
+	  $(PHYSICAL_CASES)/mixed_grounded_fast.txt --config $(SLICE_CONFIG) --expect-failure \
+	  --expect-miss mixed-setup --expect-miss mixed-hold
 
 # drop shares and current density of both grids, from the sign-off runs of both levels
 GRID_REPORT_wcb_slice ?= $(SIGNOFF_REPORTS)/wcb_slice
@@ -115,28 +114,43 @@ check-floorplan-top-bad:
 	  --setup flow/wcb_top/setup.tcl --lef $(PHYSICAL_CASES)/floorplan_top_bad.lef \
 	  --expect-failure --expect-miss channels --expect-miss utilization
 
-# bus plan and slice budgets of the routed layouts, written into doc/generated for the documents to include
+# bus plan and slice budgets of each routed top with its flat timing at both ends of the fill, written into
+# doc/generated for the documents to include
 BUS_DEF ?= $(BUILD)/wcb_top/final.def
 BUS_SLICE_DEF ?= $(BUILD)/wcb_slice/final.def
 GENERATED ?= doc/generated
-BUS_PLAN_CHECK := python3 scripts/bus_plan.py --def $(BUS_DEF) --slice-def $(BUS_SLICE_DEF) $(addprefix --lef ,$(PHYSICAL_LEFS))
+TABLE_SUFFIX_wcb_top :=
+TABLE_SUFFIX_wcb_top_eco1 := _eco1
+TOP_TITLE_wcb_top := release 1.1 top (``wcb_top``)
+TOP_TITLE_wcb_top_eco1 := ECO top (``wcb_top_eco1``)
+BUS_PLAN_CHECK := python3 scripts/bus_plan.py --slice-def $(BUS_SLICE_DEF) $(addprefix --lef ,$(PHYSICAL_LEFS))
 
-.PHONY: bus-plan bus-plan-bad slice-budgets slice-budgets-bad pin-table pin-table-bad
+.PHONY: bus-plan bus-plan-bad slice-budgets slice-budgets-bad pin-table pin-table-bad \
+  $(foreach top,$(FLAT_TOPS),bus-plan-$(top) slice-budgets-$(top))
 
-bus-plan: $(FLAT_RESULTS)_slow.txt $(FLAT_RESULTS)_fast.txt
-	$(BUS_PLAN_CHECK) --slow $(FLAT_RESULTS)_slow.txt --fast $(FLAT_RESULTS)_fast.txt --run $(RUN) --out $(GENERATED)/bus_plan.rst
+bus-plan: $(foreach top,$(FLAT_TOPS),bus-plan-$(top))
+slice-budgets: $(foreach top,$(FLAT_TOPS),slice-budgets-$(top))
+
+define generated_tables
+bus-plan-$(1): $(call flat_files,$(1))
+	$(BUS_PLAN_CHECK) --def $(BUILD)/$(1)/final.def $(call flat_ends,$(1)) --title '$(TOP_TITLE_$(1))' --run $(RUN) \
+	  --out $(GENERATED)/bus_plan$(TABLE_SUFFIX_$(1)).rst
+
+slice-budgets-$(1): $(call flat_files,$(1))
+	python3 scripts/slice_budgets.py --def $(BUILD)/$(1)/final.def $(addprefix --lef ,$(PHYSICAL_LEFS)) $(call flat_ends,$(1)) \
+	  --config $(SLICE_CONFIG) --title '$(TOP_TITLE_$(1))' --run $(RUN) --out $(GENERATED)/slice_budgets$(TABLE_SUFFIX_$(1)).rst
+endef
+$(foreach top,$(FLAT_TOPS),$(eval $(call generated_tables,$(top))))
 
 bus-plan-bad:
-	$(BUS_PLAN_CHECK) --slow $(PHYSICAL_CASES)/flat_sections_missing_slow.txt \
-	  --fast $(PHYSICAL_CASES)/flat_sections_missing_fast.txt --run bad --expect-missing "bus texture"
-
-slice-budgets: $(FLAT_RESULTS)_slow.txt $(FLAT_RESULTS)_fast.txt
-	python3 scripts/slice_budgets.py --def $(BUS_DEF) $(addprefix --lef ,$(PHYSICAL_LEFS)) --slow $(FLAT_RESULTS)_slow.txt \
-	  --fast $(FLAT_RESULTS)_fast.txt --run $(RUN) --out $(GENERATED)/slice_budgets.rst
+	$(BUS_PLAN_CHECK) --def $(BUS_DEF) --unfilled $(PHYSICAL_CASES)/flat_sections_missing_slow.txt \
+	  $(PHYSICAL_CASES)/flat_sections_missing_fast.txt --grounded $(PHYSICAL_CASES)/flat_sections_missing_slow.txt \
+	  $(PHYSICAL_CASES)/flat_sections_missing_fast.txt --run bad --expect-missing "bus texture"
 
 slice-budgets-bad:
-	python3 scripts/slice_budgets.py --slow $(PHYSICAL_CASES)/flat_sections_missing_slow.txt \
-	  --fast $(PHYSICAL_CASES)/flat_sections_missing_fast.txt --run bad --expect-missing "ports of u_slice0"
+	python3 scripts/slice_budgets.py --unfilled $(PHYSICAL_CASES)/flat_sections_missing_slow.txt \
+	  $(PHYSICAL_CASES)/flat_sections_missing_fast.txt --grounded $(PHYSICAL_CASES)/flat_sections_missing_slow.txt \
+	  $(PHYSICAL_CASES)/flat_sections_missing_fast.txt --run bad --expect-missing "ports of u_slice0"
 
 pin-table:
 	python3 scripts/pin_table.py --def $(BUS_DEF) --run $(RUN) --out $(GENERATED)/pins.rst

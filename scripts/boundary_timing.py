@@ -7,7 +7,7 @@ import re
 import sys
 import tomllib
 
-from flat_timing import Unreadable, Verdict, read_pending, read_results, show
+from flat_timing import Unreadable, Verdict, add_end_arguments, read_ends, read_pending, show, worst
 
 
 def port_entries(path):
@@ -45,91 +45,207 @@ def margins(port, corner):
     return setup, hold
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--slow", required=True, help="flat results of the slow corner")
-    parser.add_argument("--fast", required=True, help="flat results of the fast corner")
-    parser.add_argument("--config", required=True, help="the slice's sign-off configuration")
-    parser.add_argument("--pending", help="open items; a listed miss is reported as open")
-    parser.add_argument("--name", default="boundary-timing", help="the check's name, which open items are keyed by")
-    parser.add_argument("--show", type=int, default=10, help="worst ports to list")
-    parser.add_argument("--margins", help="also write every judged port's setup and hold margin to this file")
-    parser.add_argument("--expect-failure", action="store_true", help="exit 0 only if some check misses")
-    args = parser.parse_args()
+def capture_shift(port, unfilled, grounded, side):
+    """How much later the capture clock pin of the port's worst path on a side arrives with the grounded fill.
 
-    try:
-        slow = read_results(args.slow, "slow")
-        fast = read_results(args.fast, "fast")
-        entries = port_entries(args.config)
-    except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError, Unreadable) as error:
-        print("boundary timing can't be judged: %s" % error)
-        return 0 if args.expect_failure else 1
-    verdict = Verdict(args.name, read_pending(args.pending))
+    Setup takes the pin's early arrival and hold its late one. A path that ends at a top port has no capture pin
+    and shifts by nothing. The result is a text where the two ends name different pins or one lacks the line.
+    """
+    name = (port["slice"], port["port"], side)
+    if name not in unfilled["capture"] or name not in grounded["capture"]:
+        return "no capture line for %s/%s %s" % (port["slice"], port["port"], side)
+    pin_u, early_u, late_u = unfilled["capture"][name]
+    pin_g, early_g, late_g = grounded["capture"][name]
+    if pin_u != pin_g:
+        return "%s/%s %s: the worst path is captured at %s unfilled and at %s grounded" % (
+            port["slice"], port["port"], side, pin_u, pin_g)
+    if pin_u is None:
+        return 0.0
+    return early_g - early_u if side == "max" else late_g - late_u
 
-    # both corners list the same ports
+
+def mixed_margins(port_u, corner_u, port_g, corner_g, setup_side):
+    """The margins of one corner with the ends mixed against the port: setup takes the launch side and the top's
+    data from the grounded end and the capture side from the unfilled one, hold the other way round. An output's
+    capture side is the top's register, moved by its clock pin's shift; an input's is the slice's mean arrival.
+    setup_side tells whether this corner's setup margin is wanted. Gives (setup, hold) or a text of what is missing.
+    """
+    name = port_u["slice"]
+    setup_u, hold_u = margins(port_u, corner_u)
+    setup_g, hold_g = margins(port_g, corner_g)
+    if None in (setup_u, hold_u, setup_g, hold_g):
+        return "%s/%s has no path or no budget at one end" % (name, port_u["port"])
+    if port_u["direction"] == "input":
+        setup = port_g["budget_max"] - (port_g["max"] - corner_u["latency"][name])
+        hold = (port_u["min"] - corner_g["latency"][name]) - port_u["budget_min"]
+        return setup, hold
+    hold_shift = capture_shift(port_u, corner_u, corner_g, "min")
+    if isinstance(hold_shift, str):
+        return hold_shift
+    setup = None
+    if setup_side:
+        setup_shift = capture_shift(port_u, corner_u, corner_g, "max")
+        if isinstance(setup_shift, str):
+            return setup_shift
+        setup = setup_g - setup_shift
+    return setup, hold_u - hold_shift
+
+
+def judge(ends, entries):
+    """Every budgeted port with its margins at each end and, with both ends, mixed; and what could not be judged."""
+    names = list(ends)
+    first = ends[names[0]]
+
     def key(port):
         return (port["slice"], port["port"])
-    fast_ports = {key(port): port for port in fast["ports"]}
+    lookup = {(end, corner): {key(port): port for port in ends[end][corner]["ports"]}
+              for end in names for corner in ("slow", "fast")}
     rows = []
     unjudged = []
     exempt = {}
-    for port in slow["ports"]:
-        twin = fast_ports.pop(key(port), None)
+    for port in first["slow"]["ports"]:
+        twins = {(end, corner): lookup[(end, corner)].pop(key(port), None) for end in names for corner in ("slow", "fast")}
         if port["exempt"]:
             exempt.setdefault(port["exempt"], set()).add(port["port"])
             if budgeted(entries, port["port"], port["direction"]) and port["exempt"] != "case_analysis":
                 unjudged.append("%s/%s has a budget in the configuration but none in the constraints" % key(port))
             continue
-        if twin is None or twin["exempt"]:
-            unjudged.append("%s/%s is missing at the fast corner" % key(port))
+        for end in names:
+            for corner in ("slow", "fast"):
+                twin = twins.pop((end, corner))
+                if twin is None or twin["exempt"]:
+                    unjudged.append("%s/%s is missing at %s" % (key(port) + (" ".join(
+                        part for part in (end if end != "one" else "", corner) if part),)))
+                else:
+                    twins[(end, corner)] = twin
+        if len(twins) < 2 * len(names):
             continue
-        setup, hold_slow = margins(port, slow)
-        hold_fast = margins(twin, fast)[1]
-        if None in (setup, hold_slow, hold_fast):
-            unjudged.append("%s/%s has no path or no budget" % key(port))
-            continue
-        rows.append((port["slice"], port["port"], port["direction"], setup, min(hold_slow, hold_fast)))
-    unjudged += ["%s/%s is missing at the slow corner" % name for name in fast_ports]
-    unjudged += ["%s has no timed port" % name for name in sorted(slow["latency"]) if name not in {row[0] for row in rows}]
+        row = {"slice": port["slice"], "port": port["port"], "direction": port["direction"], "ends": {},
+               "budget": (port["budget_max"], port["budget_min"])}
+        for end in names:
+            setup, hold_slow = margins(twins[(end, "slow")], ends[end]["slow"])
+            hold_fast = margins(twins[(end, "fast")], ends[end]["fast"])[1]
+            if None in (setup, hold_slow, hold_fast):
+                unjudged.append("%s/%s has no path or no budget" % key(port))
+                break
+            row["ends"][end] = (setup, min(hold_slow, hold_fast))
+        else:
+            if len(names) == 2:
+                found = [mixed_margins(twins[("unfilled", corner)], ends["unfilled"][corner],
+                                       twins[("grounded", corner)], ends["grounded"][corner], corner == "slow")
+                         for corner in ("slow", "fast")]
+                missing = [item for item in found if isinstance(item, str)]
+                if missing:
+                    unjudged.append(missing[0])
+                    continue
+                row["mixed"] = (found[0][0], min(found[0][1], found[1][1]))
+            rows.append(row)
+    for end in names:
+        for corner in ("slow", "fast"):
+            unjudged += ["%s/%s is missing from the first end's slow results" % name for name in lookup[(end, corner)]]
+    unjudged += ["%s has no timed port" % name for name in sorted(first["slow"]["latency"])
+                 if name not in {row["slice"] for row in rows}]
+    return rows, unjudged, exempt
 
-    clocks = "propagated clocks" if slow["clock_tree"] and fast["clock_tree"] else "ideal clocks, no tree yet"
-    print("%-22s slow and fast, %s; a margin is the budget left, in ns" % ("corners", clocks))
+
+def worse_end(row, side):
+    """(margin, end) of the worse end for setup (side 0) or hold (side 1)."""
+    return worst([(margins[side], end) for end, margins in row["ends"].items()])
+
+
+def base(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    add_end_arguments(parser)
+    parser.add_argument("--config", required=True, help="the slice's sign-off configuration")
+    parser.add_argument("--top", default="the top", help="the top that the results describe")
+    parser.add_argument("--pending", help="open items; a listed miss is reported as open")
+    parser.add_argument("--name", default="boundary-timing", help="the check's name, which open items are keyed by")
+    parser.add_argument("--show", type=int, default=10, help="worst ports to list")
+    parser.add_argument("--margins", help="also write every judged port's setup and hold margin to this file")
+    parser.add_argument("--expect-failure", action="store_true", help="exit 0 only if some check misses")
+    parser.add_argument("--expect-miss", action="append", default=[], help="with --expect-failure, a check that must miss")
+    args = parser.parse_args()
+
+    try:
+        ends = read_ends(args)
+        entries = port_entries(args.config)
+    except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError, Unreadable) as error:
+        print("boundary timing can't be judged: %s" % error)
+        return 0 if args.expect_failure else 1
+    verdict = Verdict(args.name, read_pending(args.pending))
+    rows, unjudged, exempt = judge(ends, entries)
+    names = list(ends)
+    both = len(names) == 2
+
+    first = ends[names[0]]
+    trees = all(ends[end][corner]["clock_tree"] for end in names for corner in ("slow", "fast"))
+    print("%-22s %s, slow and fast, %s%s; a margin is the budget left, in ns" % (
+        "timing", args.top, "propagated clocks" if trees else "ideal clocks, no tree yet",
+        ", the worse of the unfilled (u) and grounded (g) end, and the ends mixed" if both else ""))
     for reason in sorted(exempt):
         print("%-22s %s: %s" % ("not budgeted", reason.replace("_", " "), " ".join(sorted(exempt[reason]))))
-    slices = sorted(slow["latency"])
-    print("%-22s %s" % ("slice", " ".join("%16s" % name for name in slices)))
-    print("%-22s %s" % ("", " ".join("%16s" % "setup  hold" for name in slices)))
-    groups = sorted({re.sub(r"\[\d+\]$", "", row[1]) for row in rows})
-    for group in groups:
+    slices = sorted(first["slow"]["latency"])
+    width = 33 if both else 16
+    print("%-22s %s" % ("slice", " ".join("%*s" % (width, name) for name in slices)))
+    print("%-22s %s" % ("", " ".join("%*s" % (width, "setup    hold" + ("  mixed setup  hold" if both else "")) for name in slices)))
+    for group in sorted({base(row["port"]) for row in rows}):
         cells = []
         for name in slices:
-            mine = [row for row in rows if row[0] == name and re.sub(r"\[\d+\]$", "", row[1]) == group]
-            cells.append("%8s%8s" % (show(min(row[3] for row in mine)), show(min(row[4] for row in mine))) if mine else "%16s" % "-")
+            mine = [row for row in rows if row["slice"] == name and base(row["port"]) == group]
+            if not mine:
+                cells.append("%*s" % (width, "-"))
+                continue
+            setup = worst([worse_end(row, 0) for row in mine])
+            hold = worst([worse_end(row, 1) for row in mine])
+            text = "%8s%s%8s%s" % (show(setup[0]), setup[1][0] if both else "", show(hold[0]), hold[1][0] if both else "")
+            if both:
+                text += " %+7.3f%+7.3f" % (min(row["mixed"][0] for row in mine), min(row["mixed"][1] for row in mine))
+            cells.append("%*s" % (width, text))
         print("%-22s %s" % (group, " ".join(cells)))
 
     if args.margins:
         with open(args.margins, "w") as table:
             table.write("# slice port direction setup_margin_ns hold_margin_ns\n")
-            for row in sorted(rows):
-                table.write("%s %s %s %.4f %.4f\n" % row)
+            for row in sorted(rows, key=lambda row: (row["slice"], row["port"], row["direction"])):
+                table.write("%s %s %s %.4f %.4f\n" % (row["slice"], row["port"], row["direction"],
+                                                      worse_end(row, 0)[0], worse_end(row, 1)[0]))
 
-    late = sorted((row for row in rows if row[3] < 0.0), key=lambda row: row[3])
-    early = sorted((row for row in rows if row[4] < 0.0), key=lambda row: row[4])
+    def place(row):
+        return "%s/%s (%s)" % (row["slice"], row["port"], row["direction"])
+
+    def tag(end):
+        return "" if end == "one" else ", %s" % end
+    late = sorted((row for row in rows if worse_end(row, 0)[0] < 0.0), key=lambda row: worse_end(row, 0)[0])
+    early = sorted((row for row in rows if worse_end(row, 1)[0] < 0.0), key=lambda row: worse_end(row, 1)[0])
     for row in late[:args.show]:
-        print("%-22s %s/%s (%s) setup margin %s ns" % ("over budget", row[0], row[1], row[2], show(row[3])))
+        print("%-22s %s setup margin %s ns%s" % ("over budget", place(row), show(worse_end(row, 0)[0]), tag(worse_end(row, 0)[1])))
     for row in early[:args.show]:
-        print("%-22s %s/%s (%s) hold margin %s ns" % ("under budget", row[0], row[1], row[2], show(row[4])))
+        print("%-22s %s hold margin %s ns%s" % ("under budget", place(row), show(worse_end(row, 1)[0]), tag(worse_end(row, 1)[1])))
+    mixed_late = sorted((row for row in rows if both and row["mixed"][0] < 0.0), key=lambda row: row["mixed"][0])
+    mixed_early = sorted((row for row in rows if both and row["mixed"][1] < 0.0), key=lambda row: row["mixed"][1])
+    for row in mixed_late[:args.show]:
+        print("%-22s %s setup margin %s ns" % ("over budget, mixed", place(row), show(row["mixed"][0])))
+    for row in mixed_early[:args.show]:
+        print("%-22s %s hold margin %s ns" % ("under budget, mixed", place(row), show(row["mixed"][1])))
 
-    verdict.result("ports", not unjudged, "%d ports in %d contexts judged%s" % (
-        len(rows), len(slices), (", " + "; ".join(unjudged[:3])) if unjudged else ""))
+    verdict.result("ports", not unjudged, "%d ports in %d contexts judged%s%s" % (
+        len(rows), len(slices), " at both ends" if both else "", (", " + "; ".join(unjudged[:3])) if unjudged else ""))
     if rows:
-        worst_setup = min(rows, key=lambda row: row[3])
-        worst_hold = min(rows, key=lambda row: row[4])
-        verdict.result("setup", worst_setup[3] >= 0.0, "%d ports over budget, worst %s ns at %s/%s" % (
-            len(late), show(worst_setup[3]), worst_setup[0], worst_setup[1]))
-        verdict.result("hold", worst_hold[4] >= 0.0, "%d ports under budget, worst %s ns at %s/%s" % (
-            len(early), show(worst_hold[4]), worst_hold[0], worst_hold[1]))
-    return verdict.finish(args.expect_failure)
+        for side, name, count, word in ((0, "setup", late, "over"), (1, "hold", early, "under")):
+            row = min(rows, key=lambda row: worse_end(row, side)[0])
+            value, end = worse_end(row, side)
+            verdict.result(name, value >= 0.0, "%d ports %s budget, worst %s ns at %s/%s%s" % (
+                len(count), word, show(value), row["slice"], row["port"], tag(end)))
+        if both:
+            for side, name, count, word in ((0, "mixed-setup", mixed_late, "over"), (1, "mixed-hold", mixed_early, "under")):
+                row = min(rows, key=lambda row: row["mixed"][side])
+                verdict.result(name, row["mixed"][side] >= 0.0, "%d ports %s budget with the ends mixed, worst %s ns at %s/%s" % (
+                    len(count), word, show(row["mixed"][side]), row["slice"], row["port"]))
+    return verdict.finish(args.expect_failure, args.expect_miss)
 
 
 if __name__ == "__main__":

@@ -27,7 +27,7 @@ def number(word, where, largest=1000.0):
 
 def read_results(path, corner):
     """One corner's results as a dictionary; any line that is not understood stops the check."""
-    result = {"buses": {}, "latency": {}, "ports": []}
+    result = {"buses": {}, "latency": {}, "ports": [], "capture": {}}
     text = pathlib.Path(path).read_text()
     for count, line in enumerate(text.splitlines(), 1):
         where = "%s line %d" % (path, count)
@@ -55,6 +55,14 @@ def read_results(path, corner):
                 number(word, where) for word in words[2::2])
         elif kind == "port" and len(words) == 6 and words[4] == "exempt":
             result["ports"].append({"slice": words[1], "port": words[2], "direction": words[3], "exempt": words[5]})
+        elif kind == "capture" and len(words) == 7 and words[3] in ("max", "min"):
+            if words[4] == "none" and words[5:] != ["none", "none"]:
+                raise Unreadable("%s: a path without a capture pin has arrival times: %s" % (where, line))
+            pin = None if words[4] == "none" else words[4]
+            early, late = number(words[5], where), number(words[6], where)
+            if pin is not None and None in (early, late):
+                raise Unreadable("%s: capture pin %s without its arrival: %s" % (where, pin, line))
+            result["capture"][(words[1], words[2], words[3])] = (pin, early, late)
         elif kind == "port" and len(words) == 8 and words[3] in ("input", "output"):
             values = [number(word, where) for word in words[4:]]
             result["ports"].append({"slice": words[1], "port": words[2], "direction": words[3], "exempt": None,
@@ -80,16 +88,54 @@ def read_pending(path):
     return keys
 
 
+def add_end_arguments(parser):
+    """Either one set of results (--slow, --fast) or both ends of the fill (--unfilled, --grounded)."""
+    parser.add_argument("--slow", help="results of the slow corner, for one set of parasitics")
+    parser.add_argument("--fast", help="results of the fast corner, for one set of parasitics")
+    parser.add_argument("--unfilled", nargs=2, metavar=("SLOW", "FAST"), help="results of the unfilled copy")
+    parser.add_argument("--grounded", nargs=2, metavar=("SLOW", "FAST"), help="results of the copy with grounded fill")
+
+
+def read_ends(args):
+    """{end: {"slow": results, "fast": results}}; a single set is the end named "one"."""
+    if args.slow or args.fast:
+        if not (args.slow and args.fast) or args.unfilled or args.grounded:
+            raise Unreadable("give --slow and --fast together, or --unfilled and --grounded")
+        files = {"one": (args.slow, args.fast)}
+    elif args.unfilled and args.grounded:
+        files = {"unfilled": args.unfilled, "grounded": args.grounded}
+    else:
+        raise Unreadable("give --slow and --fast, or both --unfilled and --grounded")
+    ends = {}
+    for end, (slow, fast) in files.items():
+        ends[end] = {"slow": read_results(slow, "slow"), "fast": read_results(fast, "fast")}
+        ends[end]["files"] = {"slow": slow, "fast": fast}
+    if len(ends) == 2:
+        for corner in ("slow", "fast"):
+            if set(ends["unfilled"][corner]["latency"]) != set(ends["grounded"][corner]["latency"]):
+                raise Unreadable("the two ends time different slice instances at the %s corner" % corner)
+    return ends
+
+
+def worst(items):
+    """The lowest (value, where) of a list, where a None value is skipped; (None, None) if none is left."""
+    known = [item for item in items if item[0] is not None]
+    return min(known, key=lambda item: item[0]) if known else (None, None)
+
+
 class Verdict:
     def __init__(self, prefix, pending):
         self.prefix = prefix
         self.pending = pending
         self.misses = 0
         self.open = 0
+        self.missed = set()
 
     def result(self, name, passed, detail):
         key = "%s-%s" % (self.prefix, name)
         listed = key in self.pending
+        if not passed:
+            self.missed.add(name)
         if passed and listed:
             print("%-22s MISS  %s; listed as open under %s, which must be removed" % (name, detail, key))
             self.misses += 1
@@ -102,10 +148,14 @@ class Verdict:
             print("%-22s MISS  %s" % (name, detail))
             self.misses += 1
 
-    def finish(self, expect_failure):
+    def finish(self, expect_failure, expect_misses=()):
         if expect_failure:
             if self.misses == 0:
                 print("the bad case passed every check")
+                return 1
+            unmet = [name for name in expect_misses if name not in self.missed]
+            if unmet:
+                print("the bad case missed %d checks, but not %s" % (self.misses, " ".join(unmet)))
                 return 1
             print("the bad case missed %d checks, as it must" % self.misses)
             return 0
@@ -119,49 +169,62 @@ def show(value):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--slow", required=True, help="results of the slow corner")
-    parser.add_argument("--fast", required=True, help="results of the fast corner")
+    add_end_arguments(parser)
+    parser.add_argument("--top", default="the top", help="the top that the results describe")
+    parser.add_argument("--name", default="flat-timing", help="the check's name, which open items are keyed by")
     parser.add_argument("--pending", help="open items; a listed miss is reported as open")
     parser.add_argument("--expect-failure", action="store_true", help="exit 0 only if some check misses")
+    parser.add_argument("--expect-miss", action="append", default=[], help="with --expect-failure, a check that must miss")
     args = parser.parse_args()
 
     try:
-        slow = read_results(args.slow, "slow")
-        fast = read_results(args.fast, "fast")
+        ends = read_ends(args)
     except (OSError, ValueError, Unreadable) as error:
         print("flat timing can't be judged: %s" % error)
         return 0 if args.expect_failure else 1
-    verdict = Verdict("flat-timing", read_pending(args.pending))
+    verdict = Verdict(args.name, read_pending(args.pending))
+    names = list(ends)
 
-    slices = sorted(slow["latency"])
+    def label(end, corner=None):
+        text = "" if end == "one" else end
+        return ", ".join(part for part in (text, corner) if part)
+
+    slices = sorted(ends[names[0]]["slow"]["latency"])
     buses = TOP_BUSES[:1] + ["%s%s" % (bus, name[-1]) for name in slices for bus in SLICE_BUSES] + TOP_BUSES[1:]
-    clocks = "propagated clocks" if slow["clock_tree"] and fast["clock_tree"] else "ideal clocks, no tree yet"
-    print("%-22s slow and fast, %s" % ("corners", clocks))
-    print("%-22s %10s %10s %10s" % ("bus", "setup slow", "hold slow", "hold fast"))
+    trees = all(ends[end][corner]["clock_tree"] for end in names for corner in ("slow", "fast"))
+    print("%-22s %s, slow and fast, %s" % ("timing", args.top, "propagated clocks" if trees else "ideal clocks, no tree yet"))
+    print("%-22s %s" % ("bus", " ".join("%10s %10s %10s" % ("setup slow", "hold slow", "hold fast") for end in names)))
+    if len(names) > 1:
+        print("%-22s %s" % ("", " ".join("%32s" % end for end in names)))
     lost = []
     for bus in buses:
-        if bus not in slow["buses"] or bus not in fast["buses"]:
-            lost.append(bus)
-            continue
-        setup, hold_slow = slow["buses"][bus]
-        hold_fast = fast["buses"][bus][1]
-        if None in (setup, hold_slow, hold_fast):
-            lost.append(bus)
-        print("%-22s %10s %10s %10s" % (bus, show(setup), show(hold_slow), show(hold_fast)))
-    verdict.result("buses", not lost, "%d buses timed%s" % (len(buses) - len(lost),
-                   (", no path for " + " ".join(lost)) if lost else ""))
+        cells = []
+        for end in names:
+            slow, fast = ends[end]["slow"]["buses"].get(bus), ends[end]["fast"]["buses"].get(bus)
+            if slow is None or fast is None or None in (slow[0], slow[1], fast[1]):
+                lost.append("%s (%s)" % (bus, label(end) or "no path"))
+            cells.append("%10s %10s %10s" % (show(slow and slow[0]), show(slow and slow[1]), show(fast and fast[1])))
+        print("%-22s %s" % (bus, " ".join(cells)))
+    verdict.result("buses", not lost, "%d buses timed%s" % (len(buses), (", no path for " + " ".join(lost)) if lost else ""))
 
-    names = slow["unannotated_names"] or fast["unannotated_names"]
-    verdict.result("parasitics", slow["unannotated"] == fast["unannotated"] == 0,
-                   "loaded nets without parasitics: %d at slow, %d at fast%s" % (
-                       slow["unannotated"], fast["unannotated"], (", such as " + names[0]) if names else ""))
+    counts = [(ends[end][corner]["unannotated"], label(end, corner), ends[end][corner]["unannotated_names"])
+              for end in names for corner in ("slow", "fast")]
+    named = [found for count, _, found in counts if found]
+    verdict.result("parasitics", not any(count for count, _, _ in counts),
+                   "loaded nets without parasitics: %s%s" % (", ".join("%d at %s" % item[:2] for item in counts),
+                                                             (", such as " + named[0][0]) if named else ""))
 
-    verdict.result("setup", slow["setup_wns"] is not None and slow["setup_wns"] >= 0.0,
-                   "WNS %s ns, TNS %s ns at slow" % (show(slow["setup_wns"]), show(slow["setup_tns"])))
-    holds = [corner["hold_wns"] for corner in (slow, fast)]
-    verdict.result("hold", None not in holds and min(holds) >= 0.0,
-                   "worst %s ns at slow, %s ns at fast" % (show(holds[0]), show(holds[1])))
-    return verdict.finish(args.expect_failure)
+    setups = [(ends[end]["slow"]["setup_wns"], label(end, "slow")) for end in names]
+    setup, where = worst(setups)
+    verdict.result("setup", None not in [item[0] for item in setups] and setup >= 0.0,
+                   "WNS %s ns (%s)%s" % (show(setup), where, "".join(
+                       "; %s at %s" % (show(value), place) for value, place in setups if place != where)))
+    holds = [(ends[end][corner]["hold_wns"], label(end, corner)) for end in names for corner in ("slow", "fast")]
+    hold, where = worst(holds)
+    verdict.result("hold", None not in [item[0] for item in holds] and hold >= 0.0,
+                   "worst %s ns (%s)%s" % (show(hold), where, "".join(
+                       "; %s at %s" % (show(value), place) for value, place in holds if place != where)))
+    return verdict.finish(args.expect_failure, args.expect_miss)
 
 
 if __name__ == "__main__":

@@ -1,16 +1,11 @@
-"""Where each stat_held port of the ECO 1 top spends the setup margin that it had in release 1.1.
-
-Reads the reports of scripts/held_copy_paths.tcl at the slow corner on the release 1.1 top and on the ECO top,
-and at the fast corner on the ECO top, and writes for each of the 44 ports: the worst slack into its release hold
-bit and into its held copy, the loss against release 1.1, how much later the data reaches the hold bit, and how far
-the held copy's clock comes ahead of its hold bit's at each corner. A report is a figure, not a verdict: it judges
-nothing, and stops on any report that it cannot read whole.
-"""
+#!/usr/bin/env python3
+"""Where each stat_held port of the ECO top spends the setup margin that it had in release 1.1."""
 import argparse
 import re
 import sys
 
 PAIRS = 44
+ENDS = ("unfilled", "grounded")
 
 
 class Unreadable(Exception):
@@ -48,53 +43,75 @@ def read_paths(path):
     return paths
 
 
+def worst_of(values, pick=min):
+    """(value, end) of the end that pick chooses among {end: value}."""
+    end = pick(values, key=lambda name: values[name])
+    return values[end], end
+
+
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--release-slow", required=True)
-    parser.add_argument("--eco-slow", required=True)
-    parser.add_argument("--eco-fast", required=True)
+    parser = argparse.ArgumentParser(description=__doc__)
+    for name in ("release-slow", "eco-slow", "eco-fast"):
+        parser.add_argument("--" + name, nargs=2, required=True, metavar=("UNFILLED", "GROUNDED"),
+                            help="reports of the unfilled and the grounded copy")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
-        release = read_paths(args.release_slow)
-        eco = read_paths(args.eco_slow)
-        fast = read_paths(args.eco_fast)
-        for index in range(PAIRS):
-            for paths, name in ((eco, args.eco_slow), (fast, args.eco_fast)):
-                if (index, "copy") not in paths:
-                    raise Unreadable("%s: no path into held copy bit %d" % (name, index))
+        runs = {}
+        for name in ("release_slow", "eco_slow", "eco_fast"):
+            for end, path in zip(ENDS, getattr(args, name)):
+                runs[(name, end)] = read_paths(path)
+                if name != "release_slow":
+                    for index in range(PAIRS):
+                        if (index, "copy") not in runs[(name, end)]:
+                            raise Unreadable("%s: no path into held copy bit %d" % (path, index))
     except (OSError, Unreadable, ValueError) as error:
         print("held-copy-paths: cannot read: %s" % error, file=sys.stderr)
         return 1
 
-    lines = ["# setup slack at the slow corner (ns) into each stat_held port's registers, flat over both levels",
-             "# loss: the port's worst slack on the ECO top less its slack on release 1.1",
-             "# data later: the ECO top's data arrival at the hold bit less release 1.1's",
+    lines = ["# setup slack at the slow corner (ns) into each stat_held port's registers, flat over both levels with",
+             "# sign-off's extraction; each figure is the worse of the unfilled (u) and grounded (g) copy",
+             "# loss: the port's worst slack on the ECO top less its slack on release 1.1, with the same copy",
+             "# data later: the ECO top's data arrival at the hold bit less release 1.1's, with the same copy",
              "# copy lead: the hold bit's capture clock latency less the held copy's, at the slow and fast corner",
-             "%-24s %8s %8s %8s %7s %11s %10s %10s" % ("port", "release", "hold bit", "copy", "loss", "data later",
+             "%-24s %9s %9s %9s %8s %11s %10s %10s" % ("port", "release", "hold bit", "copy", "loss", "data later",
                                                       "lead slow", "lead fast")]
-    losses, later, lead_slow, lead_fast = [], [], [], []
+    summary = {"loss": [], "later": [], "lead_slow": [], "lead_fast": []}
+    limited = 0
     for index in range(PAIRS):
         port = "u_slice%d/stat_held[%d]" % (index // 11, index % 11)
-        before = release[(index, "hold")]
-        hold, copy = eco[(index, "hold")], eco[(index, "copy")]
-        worst = min(hold[2], copy[2])
-        losses.append(worst - before[2])
-        later.append(hold[1] - before[1])
-        lead_slow.append(hold[0] - copy[0])
-        lead_fast.append(fast[(index, "hold")][0] - fast[(index, "copy")][0])
-        lines.append("%-24s %+8.2f %+8.2f %+8.2f %+7.2f %+11.2f %+10.2f %+10.2f" % (
-            port, before[2], hold[2], copy[2], losses[-1], later[-1], lead_slow[-1], lead_fast[-1]))
-    limited = sum(1 for index in range(PAIRS) if eco[(index, "copy")][2] < eco[(index, "hold")][2])
+        release = {end: runs[("release_slow", end)][(index, "hold")] for end in ENDS}
+        hold = {end: runs[("eco_slow", end)][(index, "hold")] for end in ENDS}
+        copy = {end: runs[("eco_slow", end)][(index, "copy")] for end in ENDS}
+        fast = {end: (runs[("eco_fast", end)][(index, "hold")], runs[("eco_fast", end)][(index, "copy")]) for end in ENDS}
+        figures = {
+            "release": worst_of({end: release[end][2] for end in ENDS}),
+            "hold": worst_of({end: hold[end][2] for end in ENDS}),
+            "copy": worst_of({end: copy[end][2] for end in ENDS}),
+            "loss": worst_of({end: min(hold[end][2], copy[end][2]) - release[end][2] for end in ENDS}),
+            "later": worst_of({end: hold[end][1] - release[end][1] for end in ENDS}, max),
+            "lead_slow": worst_of({end: hold[end][0] - copy[end][0] for end in ENDS}, max),
+            "lead_fast": worst_of({end: fast[end][0][0] - fast[end][1][0] for end in ENDS}, max)}
+        for name in summary:
+            summary[name].append(figures[name] + (port,))
+        if figures["copy"][0] < figures["hold"][0]:
+            limited += 1
+        lines.append("%-24s %s" % (port, " ".join("%+8.3f%s" % (figures[name][0], figures[name][1][0]) for name in (
+            "release", "hold", "copy", "loss", "later", "lead_slow", "lead_fast"))))
+
+    def spread(name, text):
+        low = min(summary[name])
+        high = max(summary[name])
+        return "%-15s %s %+.3f (%s, %s) to %+.3f (%s, %s) ns" % (name.replace("_", " "), text, low[0], low[2], low[1],
+                                                                 high[0], high[2], high[1])
     lines += ["",
-              "loss            %+.2f to %+.2f ns" % (max(losses), min(losses)),
-              "data later      %+.2f to %+.2f ns, over 0.1 ns at %d ports" % (min(later), max(later),
-                                                                            sum(1 for x in later if x > 0.1)),
-              "copy lead       slow %+.2f to %+.2f ns, fast %+.2f to %+.2f ns" % (min(lead_slow), max(lead_slow),
-                                                                               min(lead_fast), max(lead_fast)),
+              spread("loss", ""),
+              spread("later", "data later") + ", over 0.1 ns at %d ports" % sum(1 for item in summary["later"] if item[0] > 0.1),
+              spread("lead_slow", "copy lead at slow"),
+              spread("lead_fast", "copy lead at fast"),
               "held copy is the worse endpoint at %d of %d ports" % (limited, PAIRS)]
     open(args.out, "w").write("\n".join(lines) + "\n")
-    print("\n".join(lines[-4:]))
+    print("\n".join(lines[-5:]))
     return 0
 
 

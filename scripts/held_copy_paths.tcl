@@ -1,14 +1,11 @@
-# Worst paths into each pair of registers that sample a slice's stat_held bit: the release hold bit
-# (u_snapshot_cdc.hold_data[208 + i]) and ECO 1's held copy (split_held_copy[i]), in a flat session of both levels
-# at one corner. The late path at the slow corner and the early path at the fast corner are written in full for
-# scripts/held_copy_paths.py. On the release 1.1 top, where no held copy exists, its reports say so and only the
-# hold bits are reported.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set memories {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set corner $::env(CORNER)
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set memory_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 set side [dict get {slow max fast min} $corner]
+
+# both levels flat, each slice instance with the slice's parasitics
 
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
 foreach memory $memories {
@@ -33,6 +30,8 @@ foreach cell [list {split_held_copy\[35\]$_DFF_PP0_} {u_snapshot_cdc.hold_data\[
   }
 }
 
+# the release hold bit (u_snapshot_cdc.hold_data[208 + i]) and the held copy of each stat_held bit
+# The release 1.1 top has no held copy, so only its hold bits are reported.
 for {set i 0} {$i < 44} {incr i} {
   set hold [expr {208 + $i}]
   foreach {kind cell} [list copy "split_held_copy\\\[$i\\\]\$_DFF_PP0_" hold "u_snapshot_cdc.hold_data\\\[$hold\\\]\$_DFF_P_"] {
@@ -42,7 +41,7 @@ for {set i 0} {$i < 44} {incr i} {
       continue
     }
     puts "pair $i $kind path"
-    report_checks -to $pins -path_delay $side -format full
+    report_checks -to $pins -path_delay $side -format full -digits 3
   }
 }
 puts "pairs done"

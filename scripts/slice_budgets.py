@@ -6,9 +6,9 @@ import pathlib
 import re
 import sys
 
-from boundary_timing import margins
+from boundary_timing import judge, port_entries, worse_end
 from bus_plan import SLICES, Layout, Library, rst_table
-from flat_timing import Unreadable, read_results
+from flat_timing import Unreadable, add_end_arguments, read_ends, worst
 
 # the estimate of the top's share: wire, repeaters, and the register at the top's end
 WIRE_NS_PER_UM = 0.001
@@ -45,28 +45,39 @@ def placement(layout, driven, slice_name, port, direction):
     return run, series, registered
 
 
+def margin_text(found):
+    value, end = found
+    return "%+.3f (%s)" % (value, end)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", help="routed top DEF")
     parser.add_argument("--lef", action="append", default=[], help="cell, macro and slice LEF")
-    parser.add_argument("--slow", required=True, help="flat timing results of the slow corner")
-    parser.add_argument("--fast", required=True, help="flat timing results of the fast corner")
+    add_end_arguments(parser)
+    parser.add_argument("--config", default="signoff/wcb_slice.toml", help="the slice's sign-off configuration")
+    parser.add_argument("--title", default="top", help="the top that the table describes, for its text")
     parser.add_argument("--run", required=True, help="name of the run that built the layouts")
     parser.add_argument("--out", help="reStructuredText to write")
     parser.add_argument("--expect-missing", help="pass only if the table can't be written for want of this item")
     args = parser.parse_args()
 
     try:
-        slow = read_results(args.slow, "slow")
-        fast = read_results(args.fast, "fast")
-        for name in SLICES:
-            for corner, results in (("slow", slow), ("fast", fast)):
-                if name not in results["latency"] or not any(port["slice"] == name for port in results["ports"]):
-                    raise Unreadable("%s: no ports of %s at the %s corner" % (getattr(args, corner), name, corner))
+        ends = read_ends(args)
+        if len(ends) != 2:
+            raise Unreadable("the table gives the worse of both ends of the fill, so it needs --unfilled and --grounded")
+        for end, timing in ends.items():
+            for corner in ("slow", "fast"):
+                for name in SLICES:
+                    if name not in timing[corner]["latency"] or not any(port["slice"] == name for port in timing[corner]["ports"]):
+                        raise Unreadable("%s: no ports of %s at the %s corner" % (timing["files"][corner], name, corner))
         if args.expect_missing:
-            raise Unreadable("all four contexts are present")
+            raise Unreadable("all four contexts are present at both ends")
+        rows, unjudged, exempt = judge(ends, port_entries(args.config))
+        if unjudged:
+            raise Unreadable("%d ports can't be judged, such as: %s" % (len(unjudged), unjudged[0]))
         layout = Layout(args.def_file, Library(args.lef), wires=False)
-    except (OSError, ValueError, TypeError, Unreadable) as error:
+    except (OSError, ValueError, TypeError, KeyError, Unreadable) as error:
         print("slice budgets can't be written: %s" % error)
         if args.expect_missing:
             if args.expect_missing in str(error):
@@ -83,36 +94,25 @@ def main():
             root, cells, _ = layout.trace(sink)
             if root and root[0] in SLICES:
                 driven[root].append((sink, cells))
-    fast_ports = {(port["slice"], port["port"]): port for port in fast["ports"]}
     groups = collections.OrderedDict()
-    exempt = collections.defaultdict(set)
-    for port in slow["ports"]:
-        if port["exempt"]:
-            exempt[port["exempt"]].add(base(port["port"]))
-            continue
-        twin = fast_ports.get((port["slice"], port["port"]))
-        setup, hold_slow = margins(port, slow)
-        hold_fast = margins(twin, fast)[1] if twin else None
-        if None in (setup, hold_slow, hold_fast):
-            print("slice budgets can't be written: %s/%s has no path or no budget" % (port["slice"], port["port"]))
-            return 1
-        entry = groups.setdefault(base(port["port"]), {"direction": port["direction"], "budget": set(), "bits": set(),
-                                                       "margins": {}, "place": {}})
-        entry["budget"].add((port["budget_max"], port["budget_min"]))
-        entry["bits"].add(port["port"])
-        worst = entry["margins"].setdefault(port["slice"], [setup, min(hold_slow, hold_fast)])
-        worst[0] = min(worst[0], setup)
-        worst[1] = min(worst[1], hold_slow, hold_fast)
-        found = placement(layout, driven, port["slice"], port["port"], port["direction"])
+    for row in rows:
+        entry = groups.setdefault(base(row["port"]), {"direction": row["direction"], "budget": set(), "bits": set(),
+                                                      "rows": collections.defaultdict(list), "place": {}})
+        entry["budget"].add(row["budget"])
+        entry["bits"].add(row["port"])
+        entry["rows"][row["slice"]].append(row)
+        found = placement(layout, driven, row["slice"], row["port"], row["direction"])
         if found:
             run, series, registered = found
-            kept = entry["place"].setdefault(port["slice"], [0.0, 0, True])
+            kept = entry["place"].setdefault(row["slice"], [0.0, 0, True])
             kept[0] = max(kept[0], run)
             kept[1] = max(kept[1], series)
             kept[2] = kept[2] and registered
 
-    period = slow["period"] - slow["setup_uncertainty"]
-    rows = []
+    period = ends["unfilled"]["slow"]["period"] - ends["unfilled"]["slow"]["setup_uncertainty"]
+    budget_rows = []
+    margin_rows = []
+    mixed_rows = []
     for name, entry in sorted(groups.items(), key=lambda item: (item[1]["direction"], item[0])):
         budgets = sorted(entry["budget"])
         budget_text = "; ".join("%.1f ns (hold %.1f ns)" % budget if budget[1] else "%.1f ns" % budget[0]
@@ -127,32 +127,58 @@ def main():
                 run, series, "" if series == 1 else "s", "" if registered else ", logic at the top's end", where, estimate)
         else:
             derivation = "no wire in the top"
-        cells = ["%+.2f / %+.2f" % tuple(entry["margins"][slice_name]) if slice_name in entry["margins"] else "-"
-                 for slice_name in SLICES]
-        rows.append(["``%s``%s" % (name, "" if len(entry["bits"]) == 1 else " (%d)" % len(entry["bits"])),
-                     "in" if entry["direction"] == "input" else "out", budget_text, share, derivation] + cells)
+        label = "``%s``%s" % (name, "" if len(entry["bits"]) == 1 else " (%d)" % len(entry["bits"]))
+        budget_rows.append([label, "in" if entry["direction"] == "input" else "out", budget_text, share, derivation])
+        ends_cells = []
+        mixed_cells = []
+        for slice_name in SLICES:
+            mine = entry["rows"].get(slice_name)
+            if not mine:
+                ends_cells.append("-")
+                mixed_cells.append("-")
+                continue
+            setup = worst([worse_end(row, 0) for row in mine])
+            hold = worst([worse_end(row, 1) for row in mine])
+            ends_cells.append("%s / %s" % (margin_text(setup), margin_text(hold)))
+            mixed_cells.append("%+.3f / %+.3f" % (min(row["mixed"][0] for row in mine), min(row["mixed"][1] for row in mine)))
+        margin_rows.append([label] + ends_cells)
+        mixed_rows.append([label] + mixed_cells)
 
-    misses = sum(1 for entry in groups.values() for setup, hold in entry["margins"].values() if min(setup, hold) < 0.0)
+    over = sum(1 for row in rows if min(worse_end(row, 0)[0], worse_end(row, 1)[0]) < 0.0)
+    mixed_over = sum(1 for row in rows if min(row["mixed"]) < 0.0)
     lines = [".. Generated by scripts/slice_budgets.py (make slice-budgets) from the routed layouts and flat timing",
              "   of run %s. Edit the script, not this file." % args.run, ""]
-    lines.append("Budgets and margins of run %s. The top's share is estimated from its placement as %.1f ns per "
-                 "100 um of the longest run, %.2f ns per repeater in series, and %.1f ns of clock to output for a top "
-                 "register that drives the port or %.1f ns of setup for one that it feeds. Where the port meets "
-                 "logic at the top's end, that logic comes on top of the estimate. A margin is the budget left in "
-                 "flat timing of both routed levels, setup at the slow corner and hold at the worse of both corners, "
-                 "so a negative figure is a port over its budget." % (
-                     args.run, WIRE_NS_PER_UM * 100, REPEATER_NS, CLOCK_TO_OUTPUT_NS, SETUP_NS))
+    lines.append("Budgets and margins of the slice ports in the %s, run %s. The top's share is estimated from its "
+                 "placement as %.1f ns per 100 um of the longest run, %.2f ns per repeater in series, and %.1f ns of "
+                 "clock to output for a top register that drives the port or %.1f ns of setup for one that it feeds. "
+                 "Where the port meets logic at the top's end, that logic comes on top of the estimate." % (
+                     args.title, args.run, WIRE_NS_PER_UM * 100, REPEATER_NS, CLOCK_TO_OUTPUT_NS, SETUP_NS))
     lines.append("")
-    lines += rst_table(["Port", "Dir", "Budget (top)", "Slice's share", "Top's share from its placement, farthest context"]
-                       + ["``%s`` setup / hold" % name for name in SLICES], [14, 5, 11, 9, 25, 9, 9, 9, 9], rows)
+    lines += rst_table(["Port", "Dir", "Budget (top)", "Slice's share", "Top's share from its placement, farthest context"],
+                       [18, 6, 18, 12, 46], budget_rows)
     for reason, names in sorted(exempt.items()):
         lines.append("Not budgeted (%s): %s." % (reason.replace("_", " "), ", ".join("``%s``" % name for name in sorted(names))))
     lines.append("")
+    lines.append("A margin is the budget left in flat timing of both routed levels with sign-off's extraction, setup at "
+                 "the slow corner and hold at the worse of both corners, so a negative figure is a port over its "
+                 "budget. Each figure is the worst bit of the port at the worse of the two ends of the fill, which is "
+                 "named: unfilled, or grounded with every fill box tied to ground.")
+    lines.append("")
+    lines += rst_table(["Port"] + ["``%s`` setup / hold (ns)" % name for name in SLICES], [16, 21, 21, 21, 21], margin_rows)
+    lines.append("Floating fill can also slow one side of a path and not the other, which neither end shows. The mixed "
+                 "margin bounds that case: setup takes the launch side and the top's data path from the grounded end and "
+                 "the capture side from the unfilled end, and hold the other way round. The capture side is the slice's "
+                 "mean clock arrival for an input and the clock pin of the top's register at the end of the worst path "
+                 "for an output.")
+    lines.append("")
+    lines += rst_table(["Port"] + ["``%s`` mixed setup / hold (ns)" % name for name in SLICES], [16, 21, 21, 21, 21],
+                       mixed_rows)
     pathlib.Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     pathlib.Path(args.out).write_text("\n".join(lines))
-    for row in rows:
-        print("%-26s %-3s %-22s %s" % (row[0].replace("``", ""), row[1], row[2], "  ".join(row[5:])))
-    print("wrote %s for run %s, %d port contexts over budget" % (args.out, args.run, misses))
+    for budget_row, margin_row, mixed_row in zip(budget_rows, margin_rows, mixed_rows):
+        print("%-24s %-3s %s" % (budget_row[0].replace("``", ""), budget_row[1], "  ".join(margin_row[1:])))
+        print("%-24s %-3s %s" % ("", "", "  ".join("mixed %s" % cell for cell in mixed_row[1:])))
+    print("wrote %s for run %s, %d ports over budget at one end, %d with the ends mixed" % (args.out, args.run, over, mixed_over))
     return 0
 
 
