@@ -25,7 +25,8 @@ FLAT_SDC_wcb_slice ?= constraints/wcb_slice/func.sdc
 SLICE_CONFIG ?= signoff/wcb_slice.toml
 
 define flat_session
-$(1)_$(2).txt: $(3) $(BUILD)/wcb_slice/final.v $(4) $(5) $(6) $(FLAT_SDC_wcb_top) $(FLAT_SDC_wcb_slice) scripts/flat_timing.tcl
+$(1)_$(2).txt: $(3) $(BUILD)/wcb_slice/final.v $(4) $(5) $(6) $(FLAT_SDC_wcb_top) $(FLAT_SDC_wcb_slice) scripts/flat_timing.tcl \
+  scripts/capture_times.tcl
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	CORNER=$(2) SLICE_INSTANCES="$(SLICE_INSTANCES)" CLOCK_TREE=1 \
