@@ -42,10 +42,6 @@ endef
 # for the ECO stage alone, which holds the held copy's ports to the margins that release 1.1 kept there.
 FILL_TIMING ?= $(BUILD)/fill_timing
 FLAT_TOPS := wcb_top wcb_top_eco1
-FLAT_NAME_wcb_top := flat-timing
-FLAT_NAME_wcb_top_eco1 := eco1-flat-timing
-BOUNDARY_NAME_wcb_top := boundary-timing
-BOUNDARY_NAME_wcb_top_eco1 := eco1-boundary-timing
 flat_results = $(FILL_TIMING)/$(1)/$(2)/flat/flat_final
 flat_files = $(foreach variant,unfilled filled,$(foreach corner,slow fast,$(call flat_results,$(1),$(variant))_$(corner).txt))
 flat_ends = --unfilled $(call flat_results,$(1),unfilled)_slow.txt $(call flat_results,$(1),unfilled)_fast.txt \
@@ -62,10 +58,10 @@ boundary-timing: $(foreach top,$(FLAT_TOPS),boundary-timing-$(top))
 
 define flat_checks
 flat-timing-$(1): $(call flat_files,$(1))
-	python3 scripts/flat_timing.py $(call flat_ends,$(1)) --top $(1) --name $(FLAT_NAME_$(1)) --pending $(PENDING)
+	python3 scripts/flat_timing.py $(call flat_ends,$(1)) --top $(1) --name flat-timing-$(1) --pending $(PENDING)
 
 boundary-timing-$(1): $(call flat_files,$(1))
-	python3 scripts/boundary_timing.py $(call flat_ends,$(1)) --top $(1) --config $(SLICE_CONFIG) --name $(BOUNDARY_NAME_$(1)) \
+	python3 scripts/boundary_timing.py $(call flat_ends,$(1)) --top $(1) --config $(SLICE_CONFIG) --name boundary-timing-$(1) \
 	  --pending $(PENDING)
 endef
 $(foreach top,$(FLAT_TOPS),$(eval $(call flat_checks,$(top))))

@@ -46,11 +46,8 @@ def margins(port, corner):
 
 
 def capture_shift(port, unfilled, grounded, side):
-    """How much later the capture clock pin of the port's worst path on a side arrives with the grounded fill.
-
-    Setup takes the pin's early arrival and hold its late one. A path that ends at a top port has no capture pin
-    and shifts by nothing. The result is a text where the two ends name different pins or one lacks the line.
-    """
+    """How much later the capture pin of the port's worst path on a side arrives with the fill grounded, or a text
+    where the ends name different pins or a line is missing. A path that ends at a top port has no capture pin."""
     name = (port["slice"], port["port"], side)
     if name not in unfilled["capture"] or name not in grounded["capture"]:
         return "no capture line for %s/%s %s" % (port["slice"], port["port"], side)
@@ -65,16 +62,14 @@ def capture_shift(port, unfilled, grounded, side):
 
 
 def mixed_margins(port_u, corner_u, port_g, corner_g, setup_side):
-    """The margins of one corner with the ends mixed against the port: setup takes the launch side and the top's
-    data from the grounded end and the capture side from the unfilled one, hold the other way round. An output's
-    capture side is the top's register, moved by its clock pin's shift; an input's is the slice's mean arrival.
-    setup_side tells whether this corner's setup margin is wanted. Gives (setup, hold) or a text of what is missing.
-    """
+    """(setup, hold) of one corner with the launch side and data of one end against the capture side of the other,
+    or a text of what is missing; setup only where setup_side is set."""
     name = port_u["slice"]
     setup_u, hold_u = margins(port_u, corner_u)
     setup_g, hold_g = margins(port_g, corner_g)
     if None in (setup_u, hold_u, setup_g, hold_g):
         return "%s/%s has no path or no budget at one end" % (name, port_u["port"])
+    # The capture side of an input is the slice's mean clock arrival, that of an output the top register's clock pin.
     if port_u["direction"] == "input":
         setup = port_g["budget_max"] - (port_g["max"] - corner_u["latency"][name])
         hold = (port_u["min"] - corner_g["latency"][name]) - port_u["budget_min"]
