@@ -32,10 +32,15 @@ MIN_DENSITY = {name: value / 100.0 for name, value in MIN_DENSITY.items()}
 DENSITY_MARGIN = 0.03
 WIDER_SPACES = {False: (0.6, 0.8, 1.0, 1.25, 1.5, 2.0, 2.5, 3.0), True: (4.0, 5.0, 6.0, 8.0, 10.0)}
 GUARD_SAME = {"clock": 1.0, "critical": 2.0}
-GUARD_ADJACENT = {"clock": None, "critical": 1.0}
+GUARD_ADJACENT = {"clock": 1.0, "critical": 1.0}
 # Clock nets are guarded where the trees run, from Metal3 up; on Metal2 they are the leaves' short stubs, and a
-# guard there cost 0.7 points of the slice's Metal2 density, which already misses the global rule.
+# guard there cost 0.7 points of the slice's Metal2 density, which already misses the global rule. Fill over and
+# under a clock wire took most of the trees' added capacitance (3.1 pF of the top's clock nets with the guard on
+# their own layer alone), so fill from Metal4 up keeps off the clock wires of the layers next to it too. Metal3 fill
+# is left under them: kept off the Metal2 stubs and the Metal4 wires, the slice's Metal3 fell from 35.7% to 34.2%
+# and, off the Metal4 wires alone, to 34.8%, both under the kit's global minimum of 35%.
 GUARD_FROM = {"clock": "Metal3", "critical": "Metal1"}
+ADJACENT_FROM = {"clock": "Metal4", "critical": "Metal1"}
 ORDER = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 FILL_DATATYPE = 22
 NO_FILL_DATATYPE = 23
@@ -186,6 +191,8 @@ def fill_layer(name, space):
         if (kind, name) in guard:
             keep_out += guard[(kind, name)].sized(microns(max(space, GUARD_SAME[kind])))
         if GUARD_ADJACENT[kind] is None:
+            continue
+        if position < ORDER.index(ADJACENT_FROM[kind]):
             continue
         for neighbour in ORDER[max(0, position - 1):position] + ORDER[position + 1:position + 2]:
             if (kind, neighbour) in guard:
