@@ -34,6 +34,10 @@ $(1)_$(2).txt: $(3) $(BUILD)/wcb_slice/final.v $(4) $(5) $(6) $(FLAT_SDC_wcb_top
 	  TOP_SDC=$(FLAT_SDC_wcb_top) SLICE_SDC=$(FLAT_SDC_wcb_slice) \
 	  RESULTS=$$@.part REPORT=$(1)_$(2).rpt ENDPOINTS=$(1)_$(2)_endpoints.txt $(PNR_RUN) scripts/flat_timing.tcl \
 	  > $(1)_$(2).log 2>&1 || { tail -20 $(1)_$(2).log; exit 1; }
+	CORNER=$(2) SLICE_INSTANCES="$(SLICE_INSTANCES)" CLOCK_TREE=1 \
+	  TOP_NETLIST=$(strip $(3)) SLICE_NETLIST=$(BUILD)/wcb_slice/final.v TOP_SPEF=$(strip $(4)) SLICE_SPEF=$(strip $(5)) \
+	  TOP_SDC=$(FLAT_SDC_wcb_top) SLICE_SDC=$(FLAT_SDC_wcb_slice) PORT_PATHS=$(1)_$(2)_ports.txt \
+	  $(PNR_RUN) scripts/flat_timing.tcl > $(1)_$(2)_ports.log 2>&1 || { tail -20 $(1)_$(2)_ports.log; exit 1; }
 	mv $$@.part $$@
 endef
 

@@ -45,22 +45,6 @@ def margins(port, corner):
     return setup, hold
 
 
-def capture_shift(port, unfilled, grounded, side):
-    """How much later the capture pin of the port's worst path on a side arrives with the fill grounded, or a text
-    where the ends name different pins or a line is missing. A path that ends at a top port has no capture pin."""
-    name = (port["slice"], port["port"], side)
-    if name not in unfilled["capture"] or name not in grounded["capture"]:
-        return "no capture line for %s/%s %s" % (port["slice"], port["port"], side)
-    pin_u, early_u, late_u = unfilled["capture"][name]
-    pin_g, early_g, late_g = grounded["capture"][name]
-    if pin_u != pin_g:
-        return "%s/%s %s: the worst path is captured at %s unfilled and at %s grounded" % (
-            port["slice"], port["port"], side, pin_u, pin_g)
-    if pin_u is None:
-        return 0.0
-    return early_g - early_u if side == "max" else late_g - late_u
-
-
 def mixed_margins(port_u, corner_u, port_g, corner_g, setup_side):
     """(setup, hold) of one corner with the launch side and data of one end against the capture side of the other,
     or a text of what is missing; setup only where setup_side is set."""
@@ -74,16 +58,51 @@ def mixed_margins(port_u, corner_u, port_g, corner_g, setup_side):
         setup = port_g["budget_max"] - (port_g["max"] - corner_u["latency"][name])
         hold = (port_u["min"] - corner_g["latency"][name]) - port_u["budget_min"]
         return setup, hold
-    hold_shift = capture_shift(port_u, corner_u, corner_g, "min")
-    if isinstance(hold_shift, str):
-        return hold_shift
+    hold = branch_margin(port_u, corner_u, corner_g, "min")
+    if isinstance(hold, str):
+        return hold
     setup = None
     if setup_side:
-        setup_shift = capture_shift(port_u, corner_u, corner_g, "max")
-        if isinstance(setup_shift, str):
-            return setup_shift
-        setup = setup_g - setup_shift
-    return setup, hold_u - hold_shift
+        setup = branch_margin(port_g, corner_u, corner_g, "max")
+        if isinstance(setup, str):
+            return setup
+    return setup, hold
+
+
+def branch_margin(port, unfilled, grounded, side):
+    """An output's mixed margin on one side: for each of its worst paths the margin at the launch end (grounded for
+    setup, unfilled for hold) less how much later the capture clock arrives below the pin where it leaves the slice's
+    clock path at the other end; paths past the listed ones take the largest shift of any clock pin."""
+    name = (port["slice"], port["port"], side)
+    base = grounded if side == "max" else unfilled
+    entry = base["portpaths"].get(name)
+    if entry is None or entry["count"] is None or not entry["paths"]:
+        return "no paths listed for %s/%s %s" % name
+    column = 0 if side == "max" else 1
+    shifts = {pin: grounded["nodes"][pin][column] - times[column]
+              for pin, times in unfilled["nodes"].items() if pin in grounded["nodes"]}
+    widest = max(shifts.values()) - min(0.0, min(shifts.values()))
+    latency = base["latency"][port["slice"]]
+
+    def margin(required):
+        if side == "max":
+            return port["budget_max"] - ((base["period"] - base["setup_uncertainty"]) - (required - latency))
+        return (latency - port["budget_min"] + base["hold_uncertainty"]) - required
+
+    found = []
+    for path in entry["paths"]:
+        if path is None:
+            return "%s/%s %s: a worst path without its capture pin or branch pin" % name
+        required, capture, branch = path
+        if capture is None:
+            found.append(margin(required))
+            continue
+        if capture not in shifts or branch not in shifts:
+            return "%s/%s %s: no arrival at both ends for %s or %s" % (name + (capture, branch))
+        found.append(margin(required) - (shifts[capture] - shifts[branch]))
+    if entry["count"] >= 50:
+        found.append(margin(entry["paths"][-1][0]) - widest)
+    return min(found)
 
 
 def judge(ends, entries):

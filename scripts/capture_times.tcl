@@ -78,16 +78,14 @@ proc tree_path {pin} {
 }
 
 # the clock pin that launches a path: the register's own, or the reference pin of an input's delay
-proc launch_pin {end} {
+proc launch_pin {end references} {
   set start [get_property $end startpoint]
   if {[get_ports -quiet [get_full_name $start]] ne ""} {
     set clock [get_property $end startpoint_clock]
-    if {$clock eq ""} {
+    if {$clock eq "" || ![dict exists $references [get_name $clock]]} {
       return ""
     }
-    set reference [at_mean_arrival [get_name $clock]]
-    set at [lsearch $reference -reference_pin]
-    return [expr {$at < 0 ? "" : [lindex $reference [expr {$at + 1}]]}]
+    return [dict get $references [get_name $clock]]
   }
   set clocks {}
   foreach pin [get_pins -of_objects [get_cells -of_objects $start] -filter "direction == input"] {
@@ -123,24 +121,34 @@ proc write_branch_lines {out side} {
   foreach pin [all_registers -clock_pins] {
     tree_path $pin
   }
-  set ends [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1 \
-    -unique_paths_to_endpoint -slack_max $limit]
-  foreach end $ends {
-    set endpoint [get_property $end endpoint]
+  # A search drops the path objects of the one before it, so each search's paths are read out before the next.
+  set references [dict create]
+  foreach clock [all_clocks] {
+    set reference [at_mean_arrival [get_name $clock]]
+    set at [lsearch $reference -reference_pin]
+    if {$at >= 0} {
+      dict set references [get_name $clock] [lindex $reference [expr {$at + 1}]]
+    }
+  }
+  set targets {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -slack_max $limit] {
+    if {[get_property $end endpoint_clock_pin] ne ""} {
+      lappend targets [get_property $end endpoint]
+    }
+  }
+  foreach endpoint $targets {
+    set found {}
+    foreach one [find_timing_paths -path_delay $side -to $endpoint -group_path_count $count -endpoint_path_count $count \
+      -unique_paths_to_endpoint] {
+      lappend found [list [get_property $one slack] [launch_pin $one $references] [get_property $one endpoint_clock_pin]]
+    }
     set name [get_full_name $endpoint]
-    set capture [get_property $end endpoint_clock_pin]
-    if {$capture eq ""} {
-      continue
+    foreach item $found {
+      lassign $item slack launch capture
+      puts $out [format "branch %s %s %.4f %s" $side $name $slack [branch_pin $launch $capture]]
     }
-    set paths [find_timing_paths -path_delay $side -to $endpoint -group_path_count $count -endpoint_path_count $count \
-      -unique_paths_to_endpoint]
-    set last ""
-    foreach one $paths {
-      set last [get_property $one slack]
-      set capture [get_property $one endpoint_clock_pin]
-      puts $out [format "branch %s %s %.4f %s" $side $name $last [branch_pin [launch_pin $one] $capture]]
-    }
-    puts $out [format "paths %s %s %d %.4f" $side $name [llength $paths] $last]
+    puts $out [format "paths %s %s %d %.4f" $side $name [llength $found] [lindex $found end 0]]
   }
   set nodes {}
   dict for {name pins} $::tree_paths {

@@ -2,6 +2,7 @@
 """Judge the flat timing of both levels from the results of one session per corner."""
 import argparse
 import pathlib
+import re
 import sys
 
 TOP_BUSES = ["span", "coverage", "take", "texture", "ahb", "snapshot", "reset", "hresetn", "scan_en"]
@@ -96,6 +97,52 @@ def add_end_arguments(parser):
     parser.add_argument("--grounded", nargs=2, metavar=("SLOW", "FAST"), help="results of the copy with grounded fill")
 
 
+def read_port_paths(path):
+    """Each slice output's worst paths per side, as (required, capture pin, branch pin), from the session of its own."""
+    found = {}
+    done = False
+    for count, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        where = "%s line %d" % (path, count)
+        words = line.split()
+        if words == ["done"]:
+            done = True
+        elif len(words) == 7 and words[0] == "portpath" and words[3] in ("max", "min"):
+            entry = found.setdefault((words[1], words[2], words[3]), {"paths": [], "count": None})
+            if words[4:] == ["none", "none", "none"]:
+                entry["paths"].append(None)
+            elif (words[5] == "none") != (words[6] == "none"):
+                raise Unreadable("%s: a capture pin without its branch pin: %s" % (where, line))
+            else:
+                entry["paths"].append((number(words[4], where), None if words[5] == "none" else words[5],
+                                       None if words[6] == "none" else words[6]))
+        elif len(words) == 5 and words[0] == "portpaths" and words[3] in ("max", "min") and words[4].isdigit():
+            entry = found.setdefault((words[1], words[2], words[3]), {"paths": [], "count": None})
+            entry["count"] = int(words[4])
+            if entry["count"] != len(entry["paths"]):
+                raise Unreadable("%s: %d paths listed for %d: %s" % (where, len(entry["paths"]), entry["count"], line))
+        else:
+            raise Unreadable("%s: not understood: %s" % (where, line))
+    if not done:
+        raise Unreadable("%s ends before its last line" % path)
+    return found
+
+
+def read_nodes(path):
+    """Early and late arrival of every clock tree pin, from a session's endpoint file."""
+    nodes = {}
+    done = False
+    for count, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if words[:1] == ["node"] and len(words) == 4:
+            where = "%s line %d" % (path, count)
+            nodes[words[1]] = (number(words[2], where), number(words[3], where))
+        elif words[:1] == ["done"]:
+            done = True
+    if not done or not nodes:
+        raise Unreadable("%s: no clock tree arrivals or no last line" % path)
+    return nodes
+
+
 def read_ends(args):
     """{end: {"slow": results, "fast": results}}; a single set is the end named "one"."""
     if args.slow or args.fast:
@@ -110,6 +157,11 @@ def read_ends(args):
     for end, (slow, fast) in files.items():
         ends[end] = {"slow": read_results(slow, "slow"), "fast": read_results(fast, "fast")}
         ends[end]["files"] = {"slow": slow, "fast": fast}
+        # the clock tree's arrivals and the outputs' worst paths stand beside the results, for the mixed margins
+        if len(files) == 2:
+            for corner, path in (("slow", slow), ("fast", fast)):
+                ends[end][corner]["nodes"] = read_nodes(re.sub(r"\.txt$", "_endpoints.txt", path))
+                ends[end][corner]["portpaths"] = read_port_paths(re.sub(r"\.txt$", "_ports.txt", path))
     if len(ends) == 2:
         for corner in ("slow", "fast"):
             if set(ends["unfilled"][corner]["latency"]) != set(ends["grounded"][corner]["latency"]):

@@ -45,6 +45,71 @@ foreach slice $slices {
 
 source [file join [file dirname [info script]] capture_times.tcl]
 
+# the driver of an output port, as the last point of the path inside the slice
+proc boundary_point {end slice} {
+  set found ""
+  foreach point [get_property $end points] {
+    if {[string match $slice/* [get_full_name [get_property $point pin]]]} {
+      set found $point
+    }
+  }
+  return $found
+}
+
+# the worst paths to each slice output's first 50 endpoints, with the pin where the capture clock path leaves the
+# clock path of one of the slice's registers, in a session of its own
+# After a thousand or so searches through the ports, the points of a later search's paths could no longer be read
+# (laypnr 0.25.0). A search also drops the path objects of the one before it, so each search's paths are read out
+# before the next.
+if {[info exists ::env(PORT_PATHS)]} {
+  set references [dict create]
+  foreach clock_pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
+    set slice [lindex [split [get_full_name $clock_pin] /] 0]
+    if {$slice in $slices && ![dict exists $references $slice]} {
+      dict set references $slice $clock_pin
+    }
+  }
+  set paths_out [open $::env(PORT_PATHS).part w]
+  foreach slice $slices {
+    if {![dict exists $references $slice]} {
+      puts "flat_timing: no register clock pin in $slice"
+      exit 1
+    }
+    set reference [dict get $references $slice]
+    foreach pin [get_pins $slice/*] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set port [lindex [split [get_full_name $pin] /] end]
+      foreach side {max min} {
+        set found {}
+        foreach one [find_timing_paths -through $pin -path_delay $side -group_path_count 50 -endpoint_path_count 1 \
+          -unique_paths_to_endpoint] {
+          set point [boundary_point $one $slice]
+          lappend found [list [expr {$point eq "" ? "" : [get_property $point required]}] \
+            [get_property $one endpoint_clock_pin]]
+        }
+        foreach item $found {
+          lassign $item required capture_pin
+          if {$required eq ""} {
+            puts $paths_out "portpath $slice $port $side none none none"
+          } elseif {$capture_pin eq ""} {
+            puts $paths_out [format "portpath %s %s %s %.4f none none" $slice $port $side $required]
+          } else {
+            puts $paths_out [format "portpath %s %s %s %.4f %s %s" $slice $port $side $required \
+              [get_full_name $capture_pin] [branch_pin $reference $capture_pin]]
+          }
+        }
+        puts $paths_out "portpaths $slice $port $side [llength $found]"
+      }
+    }
+  }
+  puts $paths_out done
+  close $paths_out
+  file rename -force $::env(PORT_PATHS).part $::env(PORT_PATHS)
+  exit
+}
+
 set results [open $::env(RESULTS) w]
 puts $results "corner $corner"
 puts $results "clock_tree $::clock_tree_built"
@@ -266,17 +331,6 @@ proc budget {port direction side} {
     }
   }
   return $delay
-}
-
-# the driver of an output port, as the last point of the path inside the slice
-proc boundary_point {end slice} {
-  set found ""
-  foreach point [get_property $end points] {
-    if {[string match $slice/* [get_full_name [get_property $point pin]]]} {
-      set found $point
-    }
-  }
-  return $found
 }
 
 # the top's timing at every slice port
