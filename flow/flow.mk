@@ -31,6 +31,29 @@ SLICE_ABSTRACT := $(BUILD)/wcb_slice/wcb_slice.lef $(foreach corner,slow typ fas
 layout_run = cd $(CURDIR) && LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) SDC_FILE=$(3) $(4) \
   $(PNR_RUN) flow/lib/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
 
+# hand-off timing views at both ends of the fill, a session for each corner: the unfilled copy of make fill-timing,
+# as sign-off extracts the layout, and the filled copy, whose fill is grounded metal; typ is each copy's nominal
+# extraction
+VIEW_ENDS := unfilled grounded
+VIEW_LOGS ?= $(BUILD)
+view_copy = $(if $(filter grounded,$(1)),filled,unfilled)
+handoff_timing_files = $(foreach corner,$(VIEW_CORNERS),$(foreach end,$(VIEW_ENDS),\
+  $(1)_$(corner)_$(end).lib $(1)_$(corner)_$(end).spef))
+
+# one level at one end: level, end, constraints without driving cells
+define handoff_views
+$(BUILD)/$(1)/views/$(1)_%_$(2).lib: $(BUILD)/$(1)/final.odb $(FILL_TIMING)/$(1)/$(call view_copy,$(2))/slow.spef $(3) \
+  flow/lib/views.tcl flow/lib/abstract_lef.tcl
+	@mkdir -p $$(@D) $(VIEW_LOGS)/$(1)
+	cd $(CURDIR) && LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) CORNER=$$* SDC_FILE=$(3) VIEW_END=$(2) \
+	  VIEW_SPEF=$(FILL_TIMING)/$(1)/$(call view_copy,$(2))/$$*.spef $(PNR_RUN) flow/lib/views.tcl \
+	  > $(VIEW_LOGS)/$(1)/views_$$*_$(2).log 2>&1 || { tail -20 $(VIEW_LOGS)/$(1)/views_$$*_$(2).log; exit 1; }
+
+$(BUILD)/$(1)/views/$(1)_%_$(2).spef: $(FILL_TIMING)/$(1)/$(call view_copy,$(2))/slow.spef
+	@mkdir -p $$(@D)
+	cp $(FILL_TIMING)/$(1)/$(call view_copy,$(2))/$$*.spef $$@
+endef
+
 # stages of one level: level, block views that the stages read, block LEFs, block GDS
 define layout_level
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $(2) FORCE
@@ -116,9 +139,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/merged.gds $(BUILD)/$(1)/fill_guard.txt s
 $(BUILD)/$(1)/abstract.sdc: $(SDC_DIR)/$(1)/func.sdc
 	grep -v set_driving_cell $$< > $$@
 
-# The layout views, from the routed layout's own parasitics, are those that the top's layout was built against. The
-# hand-off views take the parasitics of the filled copy of make fill-timing (sign-off's extraction, the fill as
-# grounded metal; typ is its nominal extraction), since the layout is handed over filled.
+# The layout views, from the routed layout's own parasitics, are those that the top's layout was built against.
 $(BUILD)/$(1)/layout_views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_%.spef $(BUILD)/$(1)/abstract.sdc \
   flow/lib/views.tcl flow/lib/abstract_lef.tcl
 	@mkdir -p $$(@D)
@@ -126,18 +147,10 @@ $(BUILD)/$(1)/layout_views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/fin
 	  VIEW_DIR=layout_views $(PNR_RUN) flow/lib/views.tcl > $(BUILD)/$(1)/layout_views_$$*.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/layout_views_$$*.log; exit 1; }
 
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(FILL_TIMING)/$(1)/filled/slow.spef $(BUILD)/$(1)/abstract.sdc \
-  flow/lib/views.tcl flow/lib/abstract_lef.tcl
-	@mkdir -p $$(@D)
-	cd $(CURDIR) && LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) CORNER=$$* SDC_FILE=$(BUILD)/$(1)/abstract.sdc \
-	  VIEW_SPEF=$(FILL_TIMING)/$(1)/filled/$$*.spef $(PNR_RUN) flow/lib/views.tcl > $(BUILD)/$(1)/views_$$*.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/views_$$*.log; exit 1; }
+$(call handoff_views,$(1),unfilled,$(BUILD)/$(1)/abstract.sdc)
+$(call handoff_views,$(1),grounded,$(BUILD)/$(1)/abstract.sdc)
 
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
-
-$(BUILD)/$(1)/views/$(1)_%.spef: $(FILL_TIMING)/$(1)/filled/slow.spef
-	@mkdir -p $$(@D)
-	cp $(FILL_TIMING)/$(1)/filled/$$*.spef $$@
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow_unfilled.lib
 
 $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final.gds
 	@mkdir -p $$(@D)
@@ -151,8 +164,7 @@ $(BUILD)/$(1)/views/$(1).sdc: $(BUILD)/$(1)/final.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-views-$(1): $(foreach view,$(1).gds $(1).lef $(1).v $(1).sdc $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef),\
-  $(BUILD)/$(1)/views/$(view))
+views-$(1): $(foreach view,$(1).gds $(1).lef $(1).v $(1).sdc $(call handoff_timing_files,$(1)),$(BUILD)/$(1)/views/$(view))
 
 # router violations and final slack against the open items
 route-check-$(1): $(BUILD)/$(1)/final.def

@@ -110,19 +110,11 @@ $(BUILD)/$(ECO1_LEVEL)/final.gds: $(BUILD)/$(ECO1_LEVEL)/merged.gds $(BUILD)/$(E
 # hand-off views of the ECO top, under the level's own name, a session for each corner
 ECO1_VIEWS := $(BUILD)/$(ECO1_LEVEL)/views
 
-# As at the other levels, the hand-off views take the filled copy's parasitics (make fill-timing).
-$(ECO1_VIEWS)/$(ECO1_LEVEL)_%.lib: $(BUILD)/$(ECO1_LEVEL)/final.odb $(FILL_TIMING)/$(ECO1_LEVEL)/filled/slow.spef \
-  $(BUILD)/wcb_top/abstract.sdc flow/lib/views.tcl flow/lib/abstract_lef.tcl
-	@mkdir -p $(@D)
-	cd $(CURDIR) && LEVEL=$(ECO1_LEVEL) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) CORNER=$* SDC_FILE=$(BUILD)/wcb_top/abstract.sdc \
-	  VIEW_SPEF=$(FILL_TIMING)/$(ECO1_LEVEL)/filled/$*.spef \
-	  $(PNR_RUN) flow/lib/views.tcl > $(BUILD)/$(ECO1_LEVEL)/views_$*.log 2>&1 || { tail -20 $(BUILD)/$(ECO1_LEVEL)/views_$*.log; exit 1; }
+# both ends of the fill, as at the other levels
+$(eval $(call handoff_views,$(ECO1_LEVEL),unfilled,$(BUILD)/wcb_top/abstract.sdc))
+$(eval $(call handoff_views,$(ECO1_LEVEL),grounded,$(BUILD)/wcb_top/abstract.sdc))
 
-$(ECO1_VIEWS)/$(ECO1_LEVEL).lef: $(ECO1_VIEWS)/$(ECO1_LEVEL)_slow.lib
-
-$(ECO1_VIEWS)/$(ECO1_LEVEL)_%.spef: $(FILL_TIMING)/$(ECO1_LEVEL)/filled/slow.spef
-	@mkdir -p $(@D)
-	cp $(FILL_TIMING)/$(ECO1_LEVEL)/filled/$*.spef $@
+$(ECO1_VIEWS)/$(ECO1_LEVEL).lef: $(ECO1_VIEWS)/$(ECO1_LEVEL)_slow_unfilled.lib
 
 $(foreach view,gds v sdc,$(ECO1_VIEWS)/$(ECO1_LEVEL).$(view)): $(ECO1_VIEWS)/$(ECO1_LEVEL).%: $(BUILD)/$(ECO1_LEVEL)/final.%
 	@mkdir -p $(@D)
@@ -134,8 +126,8 @@ $(ECO1_VIEWS)/$(ECO1_LEVEL)_shift.sdc: $(BUILD)/$(ECO1_LEVEL)/final.odb $(SDC_DI
 	  $(PNR_RUN) scripts/mode_sdc.tcl > $(BUILD)/$(ECO1_LEVEL)/views_shift.log 2>&1 || { tail -20 $(BUILD)/$(ECO1_LEVEL)/views_shift.log; exit 1; }
 
 views-$(ECO1_LEVEL): $(foreach view,gds lef v sdc,$(ECO1_VIEWS)/$(ECO1_LEVEL).$(view)) $(ECO1_VIEWS)/$(ECO1_LEVEL)_shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEWS)/$(ECO1_LEVEL)_$(corner).lib $(ECO1_VIEWS)/$(ECO1_LEVEL)_$(corner).spef)
-	python3 scripts/stamp_views.py --run $(RUN) --commit $(VIEW_COMMIT) $(wildcard $(ECO1_VIEWS)/$(ECO1_LEVEL)*)
+  $(addprefix $(ECO1_VIEWS)/,$(call handoff_timing_files,$(ECO1_LEVEL)))
+	python3 scripts/stamp_views.py --run $(RUN) --commit $(VIEW_COMMIT) $^
 
 eco1-layout-final: views-$(ECO1_LEVEL) $(BUILD)/$(ECO1_LEVEL)/final.gds
 

@@ -28,11 +28,22 @@ fill_timing_cells = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).li
   $(foreach memory,256x32 512x32,$(FILL_TIMING_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_$(memory)_c2_bm_bist_$(2).lib)
 FILL_TIMING_LIBS_wcb_slice_slow := $(call fill_timing_cells,slow_1p08V_125C,slow_1p08V_125C)
 FILL_TIMING_LIBS_wcb_slice_fast := $(call fill_timing_cells,fast_1p32V_m40C,fast_1p32V_m55C)
-# the tops with the slice's hand-off view, as sign-off times them
-FILL_TIMING_LIBS_wcb_top_slow := $(FILL_TIMING_LIBS_wcb_slice_slow) $(BUILD)/wcb_slice/views/wcb_slice_slow.lib
-FILL_TIMING_LIBS_wcb_top_fast := $(FILL_TIMING_LIBS_wcb_slice_fast) $(BUILD)/wcb_slice/views/wcb_slice_fast.lib
-FILL_TIMING_LIBS_wcb_top_eco1_slow := $(FILL_TIMING_LIBS_wcb_top_slow)
-FILL_TIMING_LIBS_wcb_top_eco1_fast := $(FILL_TIMING_LIBS_wcb_top_fast)
+# each copy of a top with the slice's hand-off view of the same end, the filled copy with the grounded one
+FILL_TIMING_LIBS_wcb_slice_unfilled_slow := $(FILL_TIMING_LIBS_wcb_slice_slow)
+FILL_TIMING_LIBS_wcb_slice_unfilled_fast := $(FILL_TIMING_LIBS_wcb_slice_fast)
+FILL_TIMING_LIBS_wcb_slice_filled_slow := $(FILL_TIMING_LIBS_wcb_slice_slow)
+FILL_TIMING_LIBS_wcb_slice_filled_fast := $(FILL_TIMING_LIBS_wcb_slice_fast)
+FILL_TIMING_LIBS_wcb_top_unfilled_slow := $(FILL_TIMING_LIBS_wcb_slice_slow) $(BUILD)/wcb_slice/views/wcb_slice_slow_unfilled.lib
+FILL_TIMING_LIBS_wcb_top_unfilled_fast := $(FILL_TIMING_LIBS_wcb_slice_fast) $(BUILD)/wcb_slice/views/wcb_slice_fast_unfilled.lib
+FILL_TIMING_LIBS_wcb_top_filled_slow := $(FILL_TIMING_LIBS_wcb_slice_slow) $(BUILD)/wcb_slice/views/wcb_slice_slow_grounded.lib
+FILL_TIMING_LIBS_wcb_top_filled_fast := $(FILL_TIMING_LIBS_wcb_slice_fast) $(BUILD)/wcb_slice/views/wcb_slice_fast_grounded.lib
+FILL_TIMING_LIBS_wcb_top_eco1_unfilled_slow := $(FILL_TIMING_LIBS_wcb_top_unfilled_slow)
+FILL_TIMING_LIBS_wcb_top_eco1_unfilled_fast := $(FILL_TIMING_LIBS_wcb_top_unfilled_fast)
+FILL_TIMING_LIBS_wcb_top_eco1_filled_slow := $(FILL_TIMING_LIBS_wcb_top_filled_slow)
+FILL_TIMING_LIBS_wcb_top_eco1_filled_fast := $(FILL_TIMING_LIBS_wcb_top_filled_fast)
+# The fill's guard of a top keeps the slice's grounded view, with which the released fill was chosen.
+FILL_TIMING_LIBS_wcb_top_slow := $(FILL_TIMING_LIBS_wcb_top_filled_slow)
+FILL_TIMING_LIBS_wcb_top_eco1_slow := $(FILL_TIMING_LIBS_wcb_top_filled_slow)
 # setup at the slow corner, hold at the fast one
 FILL_TIMING_SIDE_slow := max
 FILL_TIMING_SIDE_fast := min
@@ -88,8 +99,8 @@ endef
 
 define fill_timing_sta
 $(FILL_TIMING)/$(1)/$(2)/sta_$(3)_$(4).txt: $(FILL_TIMING)/$(1)/$(2)/slow.spef $(FILL_TIMING_SDC_$(1))/$(3).sdc scripts/fill_sta.tcl \
-  $(filter $(BUILD)/%,$(FILL_TIMING_LIBS_$(1)_$(4)))
-	STA_DB=$(FILL_TIMING)/$(1)/$(2)/layout.odb STA_LIBS="$(FILL_TIMING_LIBS_$(1)_$(4))" \
+  $(filter $(BUILD)/%,$(FILL_TIMING_LIBS_$(1)_$(2)_$(4)))
+	STA_DB=$(FILL_TIMING)/$(1)/$(2)/layout.odb STA_LIBS="$(FILL_TIMING_LIBS_$(1)_$(2)_$(4))" \
 	  STA_SDC=$(FILL_TIMING_SDC_$(1))/$(3).sdc STA_SPEF=$(FILL_TIMING)/$(1)/$(2)/$(4).spef \
 	  STA_SIDES=$(FILL_TIMING_SIDE_$(4)) STA_OUT=$$@ $(PNR_RUN) scripts/fill_sta.tcl > $$(@:.txt=.log) 2>&1 \
 	  || { tail -20 $$(@:.txt=.log); exit 1; }
@@ -136,7 +147,6 @@ fill-timing: fill-timing-results
 	python3 scripts/fill_timing.py --root $(FILL_TIMING) --levels "$(FILL_TIMING_LEVELS)" --tops "$(FILL_TIMING_TOPS)" \
 	  --modes "$(FILL_TIMING_MODES)" --fill-layers "$(FILL_TIMING_FILL_LAYERS)" --block-layers "$(FILL_TIMING_BLOCK_LAYERS) $(FILL_TIMING_EDGE_LAYERS)" \
 	  $(foreach level,$(FILL_TIMING_LEVELS),--def $(level)=$(BUILD)/$(level)/final.def) \
-	  --views $(FILL_TIMING)/views --view-corners "$(FILL_VIEW_CORNERS)" \
 	  --run $(RUN) --pending $(PENDING) --report $(FILL_TIMING)/report.txt --table $(FILL_TIMING)/fill_timing.rst
 
 # the count must refuse a filled copy of the slice made from its shape list with every Metal3 fill box left out
@@ -159,27 +169,6 @@ fill-timing-bad: $(FILL_TIMING)/wcb_slice/shapes.txt
 	else \
 	  cat $(FILL_TIMING_BAD)/check.log; echo "metal3_left_out: failed for another reason"; exit 1; \
 	fi
-
-# each hand-off timing view's arcs against the unfilled and the filled copy's parasitics, measured with the arcs part
-# of make view-timing; the largest differences go into the report (integration notes, section Timing views and
-# corners). The extraction's typical parasitics are its nominal ones.
-FILL_VIEW_CORNERS := slow typ fast
-define fill_view_arcs
-$(FILL_TIMING)/views/$(1)_$(2)_$(3)_arcs.json: $(FILL_TIMING)/$(1)/$(3)/slow.spef $(VIEW_CHECKS)/$(1)_$(2)_slews.txt \
-  $(BUILD)/$(1)/views/$(1)_$(2).lib $(VIEW_SESSION) scripts/view_timing.py
-	@mkdir -p $$(@D)
-	$$(call view_session,$(1),$(2),arcs,$$(@:.json=.txt),SDC_FILE=$(VIEW_ABSTRACT_SDC_$(1)) \
-	  SLEWS=$(VIEW_CHECKS)/$(1)_$(2)_slews.txt ROUTED_SPEF=$(FILL_TIMING)/$(1)/$(3)/$(2).spef)
-	$(VIEW_TIMING) arcs --view $(BUILD)/$(1)/views/$(1)_$(2).lib --slews $(VIEW_CHECKS)/$(1)_$(2)_slews.txt \
-	  --arcs $$(@:.json=.txt) --sdc $(VIEW_ABSTRACT_SDC_$(1)) --title "$(1) $(2): arcs of the view against the $(3) copy" \
-	  --report $$(@:.json=.rpt) --key fill-view-$(1)-$(2) --summary $$@.part > $$(@:.json=.out) 2>&1 || true
-	mv $$@.part $$@
-endef
-$(foreach level,$(FILL_TIMING_LEVELS),$(foreach corner,$(FILL_VIEW_CORNERS),$(foreach variant,$(FILL_TIMING_VARIANTS),\
-  $(eval $(call fill_view_arcs,$(level),$(corner),$(variant))))))
-FILL_VIEW_ARCS := $(foreach level,$(FILL_TIMING_LEVELS),$(foreach corner,$(FILL_VIEW_CORNERS),\
-  $(foreach variant,$(FILL_TIMING_VARIANTS),$(FILL_TIMING)/views/$(level)_$(corner)_$(variant)_arcs.json)))
-fill-timing-results: $(FILL_VIEW_ARCS)
 
 # what each part of a top's filled copy adds to the top's nets: its own fill, then the slices' TopMetal1, Metal5 and
 # the band of Metal2 to Metal4 along their edges, each copy extracted as the others (integration notes, section

@@ -8,6 +8,6 @@ $(BUILD)/$(1)/views/$(1)_shift.sdc: $(BUILD)/$(1)/final.odb $(SDC_DIR)/$(1)/shif
 	  $(PNR_RUN) scripts/mode_sdc.tcl > $(BUILD)/$(1)/views_shift.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_shift.log; exit 1; }
 
 views-$(1): $(BUILD)/$(1)/views/$(1)_shift.sdc
-	python3 scripts/stamp_views.py --run $(RUN) --commit $(VIEW_COMMIT) $$(wildcard $(BUILD)/$(1)/views/$(1)*)
+	python3 scripts/stamp_views.py --run $(RUN) --commit $(VIEW_COMMIT) $$^
 endef
 $(foreach level,wcb_slice wcb_top,$(eval $(call view_extras,$(level))))

@@ -226,8 +226,6 @@ def main():
     parser.add_argument("--block-layers", default="")
     parser.add_argument("--def", dest="defs", action="append", default=[], help="LEVEL=routed DEF, for the nets' layers")
     parser.add_argument("--run", default="unnamed")
-    parser.add_argument("--views", help="folder of the views' arc summaries against both copies")
-    parser.add_argument("--view-corners", default="slow typ fast")
     parser.add_argument("--pending", help="open items; a timing miss whose key is listed is reported as open")
     parser.add_argument("--report")
     parser.add_argument("--table")
@@ -479,40 +477,6 @@ def main():
             say(f"  {top:14s} {item:40s} {bare:+.4f} -> {full:+.4f}")
             table += [f"   * - {top}", f"     - {item}", f"     - {bare:+.3f}", f"     - {full:+.3f}"]
     table.append("")
-
-    # the hand-off views against both copies
-    if args.views:
-        say()
-        say("Timing views against the copies: largest difference of a view arc from the copy's timing, ps, per kind")
-        table += ["Largest difference of each hand-off timing view's arcs from the routed layout timed with the "
-                  "unfilled and with the grounded-fill copy's parasitics, per kind of arc, in ps, with the largest "
-                  "tolerance of make view-timing for that kind.", "",
-                  ".. list-table::", "   :header-rows: 1", "",
-                  "   * - View, corner", "     - Kind", "     - Arcs", "     - Unfilled copy", "     - Filled copy",
-                  "     - Tolerance"]
-        import json
-        for level in levels:
-            for corner in args.view_corners.split():
-                summaries = {}
-                for variant in VARIANTS:
-                    path = os.path.join(args.views, f"{level}_{corner}_{variant}_arcs.json")
-                    try:
-                        summaries[variant] = json.loads("\n".join(lines_of(path)))["groups"]
-                    except (Unreadable, ValueError, KeyError) as error:
-                        misses.append(f"view arcs of {level} {corner} {variant} can't be read: {error}")
-                if len(summaries) < 2:
-                    continue
-                for kind in sorted(summaries["unfilled"]):
-                    bare, full = summaries["unfilled"][kind], summaries["filled"].get(kind)
-                    if full is None or full["judged"] != bare["judged"]:
-                        misses.append(f"view arcs of {level} {corner}: {kind} differs in count between the copies")
-                        continue
-                    say(f"  {level:14s} {corner:5s} {kind:8s} {bare['judged']:5d} arcs  unfilled {bare['largest'] * 1000:+8.2f}  "
-                        f"filled {full['largest'] * 1000:+8.2f}  tolerance {max(bare['tolerance'], full['tolerance']) * 1000:.2f}")
-                    table += [f"   * - {level}, {corner}", f"     - {kind}", f"     - {bare['judged']}",
-                              f"     - {bare['largest'] * 1000:+.2f}", f"     - {full['largest'] * 1000:+.2f}",
-                              f"     - {max(bare['tolerance'], full['tolerance']) * 1000:.2f}"]
-        table.append("")
 
     say()
     pending = read_pending(args.pending)

@@ -149,18 +149,32 @@ proc port_budgets {file} {
   return $delays
 }
 
-# the level's routed layout, with the parasitics of one corner
+# the kit's cells and memories at one corner
+proc read_cells {corner} {
+  set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+  set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  foreach memory {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+    read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_corner.lib
+  }
+}
+
+# the level's routed layout with one copy's parasitics (ROUTED_SPEF) at one corner, and inside a top the slice's
+# view of the same end of the fill (SLICE_VIEW)
 # The parasitics come first, because the constraints pick each reference register by its clock arrival.
-# ROUTED_SPEF names other parasitics of the same layout (those of its filled copy, for make fill-timing).
 proc open_routed {} {
   uplevel #0 {
-    source [file join [file dirname [info script]] .. flow lib kit.tcl]
-    open_stage final
-    if {[info exists ::env(ROUTED_SPEF)]} {
-      read_spef $::env(ROUTED_SPEF)
-    } else {
-      read_spef $build/final_$corner.spef
+    set design $::env(LEVEL)
+    set corner $::env(CORNER)
+    set_thread_count $::env(THREADS)
+    read_cells $corner
+    if {[info exists ::env(SLICE_VIEW)]} {
+      read_liberty $::env(SLICE_VIEW)
     }
+    read_db $::env(BUILD_ROOT)/$design/final.odb
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    read_spef $::env(ROUTED_SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
@@ -298,15 +312,8 @@ switch $mode {
 
   flat {
     # both levels from their routed netlists and parasitics, at every slice pin
-    set corner $::env(CORNER)
     set_thread_count $::env(THREADS)
-    set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-    set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-    set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-    foreach memory {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-      read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_corner.lib
-    }
+    read_cells $::env(CORNER)
     read_verilog $::env(SLICE_NETLIST)
     read_verilog $::env(TOP_NETLIST)
     link_design -hier wcb_top
@@ -342,9 +349,8 @@ switch $mode {
 
   top_view {
     # the level's view alone in a wrapper, with the level's port delays moved by its mean clock arrival
-    set corner $::env(CORNER)
-    set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+    set_thread_count $::env(THREADS)
+    read_cells $::env(CORNER)
     read_liberty $::env(VIEW)
     read_verilog $::env(WRAPPER)
     link_design $::env(WRAPPER_TOP)

@@ -38,7 +38,7 @@ model = ["tb/cells/sram_2p.sv"]
 name = "wcb_slice"
 lef = "build/wcb_slice/wcb_slice.lef"
 gds = "build/wcb_slice/final.gds"
-lib = { slow = "build/wcb_slice/views/wcb_slice_slow.lib", typical = "build/wcb_slice/views/wcb_slice_typ.lib", fast = "build/wcb_slice/views/wcb_slice_fast.lib" }
+lib = { slow = "build/wcb_slice/views/wcb_slice_slow_unfilled.lib", typical = "build/wcb_slice/views/wcb_slice_typ_unfilled.lib", fast = "build/wcb_slice/views/wcb_slice_fast_unfilled.lib" }
 
 [[allow]]
 what = "constant_output"
