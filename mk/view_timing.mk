@@ -105,12 +105,20 @@ $(foreach corner,$(VIEW_CORNERS),$(foreach end,$(VIEW_ENDS),\
 VIEW_PARTS := $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(foreach end,$(VIEW_ENDS),\
   $(level)_$(corner)_$(end)_arcs $(level)_$(corner)_$(end)_context)))
 
-# tables of the run of record for the integration notes, from the summaries that view-timing leaves
-.PHONY: view-tables
-view-tables:
+# tables of the run of record for the integration notes, from the summaries that view-timing leaves, and the largest
+# differences between the views of the two ends
+.PHONY: view-tables view-ends
+view-tables: view-ends
 	$(VIEW_TIMING) tables --run $(RUN) --arcs $(foreach part,$(filter %_arcs,$(VIEW_PARTS)),$(VIEW_CHECKS)/$(part).txt) \
 	  --summaries $(foreach part,$(VIEW_PARTS),$(VIEW_CHECKS)/$(part).json) \
 	  --out-latency $(GENERATED)/view_latency.rst --out-checks $(GENERATED)/view_checks.rst
+
+view-ends: $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/$(level)_$(corner)_slews.txt \
+  $(foreach end,$(VIEW_ENDS),$(BUILD)/$(level)/views/$(level)_$(corner)_$(end).lib)))
+	python3 scripts/view_ends.py --run $(RUN) --out $(GENERATED)/view_ends.rst \
+	  $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),--view $(level) $(corner) \
+	  $(BUILD)/$(level)/views/$(level)_$(corner)_unfilled.lib $(BUILD)/$(level)/views/$(level)_$(corner)_grounded.lib \
+	  $(VIEW_CHECKS)/$(level)_$(corner)_slews.txt $(VIEW_ABSTRACT_SDC_$(level))))
 
 view-timing: $(foreach corner,$(VIEW_CORNERS),$(foreach end,$(VIEW_ENDS),\
   $(foreach level,$(VIEW_LEVELS),view-arcs-$(level)-$(corner)-$(end)) \
