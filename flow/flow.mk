@@ -40,14 +40,15 @@ view_copy = $(if $(filter grounded,$(1)),filled,unfilled)
 handoff_timing_files = $(foreach corner,$(VIEW_CORNERS),$(foreach end,$(VIEW_ENDS),\
   $(1)_$(corner)_$(end).lib $(1)_$(corner)_$(end).spef))
 
-# one level at one end: level, end, constraints without driving cells
+# one level at one end: level, end, constraints without driving cells; a top reads the slice's view of the same end
 define handoff_views
 $(BUILD)/$(1)/views/$(1)_%_$(2).lib: $(BUILD)/$(1)/final.odb $(FILL_TIMING)/$(1)/$(call view_copy,$(2))/slow.spef $(3) \
-  flow/lib/views.tcl flow/lib/abstract_lef.tcl
+  $(if $(filter wcb_slice,$(1)),,$(BUILD)/wcb_slice/views/wcb_slice_%_$(2).lib) flow/lib/views.tcl flow/lib/abstract_lef.tcl
 	@mkdir -p $$(@D) $(VIEW_LOGS)/$(1)
 	cd $(CURDIR) && LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) CORNER=$$* SDC_FILE=$(3) VIEW_END=$(2) \
-	  VIEW_SPEF=$(FILL_TIMING)/$(1)/$(call view_copy,$(2))/$$*.spef $(PNR_RUN) flow/lib/views.tcl \
-	  > $(VIEW_LOGS)/$(1)/views_$$*_$(2).log 2>&1 || { tail -20 $(VIEW_LOGS)/$(1)/views_$$*_$(2).log; exit 1; }
+	  VIEW_SPEF=$(FILL_TIMING)/$(1)/$(call view_copy,$(2))/$$*.spef \
+	  $(if $(filter wcb_slice,$(1)),,SLICE_VIEW=$(BUILD)/wcb_slice/views/wcb_slice_$$*_$(2).lib) $(PNR_RUN) \
+	  flow/lib/views.tcl > $(VIEW_LOGS)/$(1)/views_$$*_$(2).log 2>&1 || { tail -20 $(VIEW_LOGS)/$(1)/views_$$*_$(2).log; exit 1; }
 
 $(BUILD)/$(1)/views/$(1)_%_$(2).spef: $(FILL_TIMING)/$(1)/$(call view_copy,$(2))/slow.spef
 	@mkdir -p $$(@D)

@@ -1,29 +1,43 @@
-source [file join [file dirname [info script]] kit.tcl]
-source $flow_dir/lib/abstract_lef.tcl
-open_stage final
+# The hand-off views are written at one end of the fill (VIEW_END), from that copy's parasitics of make fill-timing
+# (VIEW_SPEF) and inside a top with the slice's hand-off view of the same end (SLICE_VIEW), whose clock tree arcs
+# join the top's. The layout views (VIEW_DIR) take the layout's own parasitics and the slice's layout views, which
+# the top's layout was built against.
+if {[info exists ::env(VIEW_END)]} {
+  set design $::env(LEVEL)
+  set build $::env(BUILD_ROOT)/$design
+  set corner $::env(CORNER)
+  set_thread_count $::env(THREADS)
+  set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+  set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  foreach memory {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+    read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_corner.lib
+  }
+  if {[info exists ::env(SLICE_VIEW)]} {
+    read_liberty $::env(SLICE_VIEW)
+  }
+  read_db $build/final.odb
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set spef $::env(VIEW_SPEF)
+  set views $build/views
+  set name ${design}_${corner}_$::env(VIEW_END)
+} else {
+  source [file join [file dirname [info script]] kit.tcl]
+  open_stage final
+  set spef $build/final_$corner.spef
+  set views $build/$::env(VIEW_DIR)
+  set name ${design}_$corner
+}
+source [file join [file dirname [info script]] abstract_lef.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-# The hand-off views take the parasitics of one end of the fill (VIEW_SPEF and VIEW_END, from the copies of make
-# fill-timing); the top's layout was built against the slice's views from the layout's own parasitics, which stay in
-# layout_views (VIEW_DIR).
-if {[info exists ::env(VIEW_SPEF)]} {
-  read_spef $::env(VIEW_SPEF)
-} else {
-  read_spef $build/final_$corner.spef
-}
+read_spef $spef
 
-set views $build/views
-if {[info exists ::env(VIEW_DIR)]} {
-  set views $build/$::env(VIEW_DIR)
-}
-set end ""
-if {[info exists ::env(VIEW_END)]} {
-  set end _$::env(VIEW_END)
-}
 file mkdir $views
-write_timing_model -library_name ${design}_$corner$end $views/${design}_$corner$end.lib
+write_timing_model -library_name $name $views/$name.lib
 # The abstract is the same at both ends, so the unfilled end's slow session alone writes it.
-if {$corner eq "slow" && $end ne "_grounded"} {
+if {$corner eq "slow" && ![string match *_grounded $name]} {
   write_block_abstract $views/$design.lef
 }
