@@ -1,7 +1,4 @@
-# The hand-off views are written at one end of the fill (VIEW_END), from that copy's parasitics of make fill-timing
-# (VIEW_SPEF) and inside a top with the slice's hand-off view of the same end (SLICE_VIEW), whose clock tree arcs
-# join the top's. The layout views (VIEW_DIR) take the layout's own parasitics and the slice's layout views, which
-# the top's layout was built against.
+# hand-off views at one end of the fill, from that copy's parasitics of make fill-timing
 if {[info exists ::env(VIEW_END)]} {
   set design $::env(LEVEL)
   set build $::env(BUILD_ROOT)/$design
@@ -14,6 +11,8 @@ if {[info exists ::env(VIEW_END)]} {
   foreach memory {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_corner.lib
   }
+  # Inside a top the slice's hand-off view of the same end stands for the slices, because their clock tree arcs join
+  # the top's clock pin.
   if {[info exists ::env(SLICE_VIEW)]} {
     read_liberty $::env(SLICE_VIEW)
   }
@@ -23,6 +22,7 @@ if {[info exists ::env(VIEW_END)]} {
   set views $build/views
   set name ${design}_${corner}_$::env(VIEW_END)
 } else {
+  # layout views, from the layout's own parasitics and the slice's layout views, as the top's layout was built
   source [file join [file dirname [info script]] kit.tcl]
   open_stage final
   set spef $build/final_$corner.spef
@@ -37,7 +37,7 @@ read_spef $spef
 
 file mkdir $views
 write_timing_model -library_name $name $views/$name.lib
-# The abstract is the same at both ends, so the unfilled end's slow session alone writes it.
-if {$corner eq "slow" && ![string match *_grounded $name]} {
+# The abstract is the same at both ends, so the grounded end's sessions leave it to the unfilled end's.
+if {$corner eq "slow" && !([info exists ::env(VIEW_END)] && $::env(VIEW_END) eq "grounded")} {
   write_block_abstract $views/$design.lef
 }
