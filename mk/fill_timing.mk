@@ -41,9 +41,9 @@ FILL_TIMING_LIBS_wcb_top_eco1_unfilled_slow := $(FILL_TIMING_LIBS_wcb_top_unfill
 FILL_TIMING_LIBS_wcb_top_eco1_unfilled_fast := $(FILL_TIMING_LIBS_wcb_top_unfilled_fast)
 FILL_TIMING_LIBS_wcb_top_eco1_filled_slow := $(FILL_TIMING_LIBS_wcb_top_filled_slow)
 FILL_TIMING_LIBS_wcb_top_eco1_filled_fast := $(FILL_TIMING_LIBS_wcb_top_filled_fast)
-# The fill's guard of a top keeps the slice's grounded view, with which the released fill was chosen.
-FILL_TIMING_LIBS_wcb_top_slow := $(FILL_TIMING_LIBS_wcb_top_filled_slow)
-FILL_TIMING_LIBS_wcb_top_eco1_slow := $(FILL_TIMING_LIBS_wcb_top_filled_slow)
+# the fill's guard of a top, timed on an unfilled copy as sign-off times it
+FILL_TIMING_LIBS_wcb_top_slow := $(FILL_TIMING_LIBS_wcb_top_unfilled_slow)
+FILL_TIMING_LIBS_wcb_top_eco1_slow := $(FILL_TIMING_LIBS_wcb_top_unfilled_slow)
 # setup at the slow corner, hold at the fast one
 FILL_TIMING_SIDE_slow := max
 FILL_TIMING_SIDE_fast := min
