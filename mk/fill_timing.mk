@@ -48,7 +48,7 @@ FILL_TIMING_LIBS_wcb_top_eco1_slow := $(FILL_TIMING_LIBS_wcb_top_unfilled_slow)
 FILL_TIMING_SIDE_slow := max
 FILL_TIMING_SIDE_fast := min
 
-.PHONY: fill-timing fill-timing-bad fill-timing-results
+.PHONY: fill-timing fill-timing-bad fill-timing-bound-bad fill-timing-results
 
 # the fill's guard of each level: clock nets and the nets of setup paths under FILL_GUARD_SLACK at the slow corner,
 # timed on an unfilled copy with sign-off's extraction; the fill stage of the layout reads it
@@ -149,7 +149,7 @@ fill-timing: fill-timing-results
 # the count must refuse a filled copy of the slice made from its shape list with every Metal3 fill box left out
 FILL_TIMING_BAD := $(FILL_TIMING)/bad_copy
 
-fill-timing-bad: $(FILL_TIMING)/wcb_slice/shapes.txt
+fill-timing-bad: $(FILL_TIMING)/wcb_slice/shapes.txt fill-timing-bound-bad
 	@rm -rf $(FILL_TIMING_BAD)
 	@mkdir -p $(FILL_TIMING_BAD)
 	python3 tests/cases/fill_timing/drop_layer.py --layer Metal3 $< $(FILL_TIMING_BAD)/shapes.txt
@@ -165,6 +165,22 @@ fill-timing-bad: $(FILL_TIMING)/wcb_slice/shapes.txt
 	  echo "metal3_left_out: refused as expected"; \
 	else \
 	  cat $(FILL_TIMING_BAD)/check.log; echo "metal3_left_out: failed for another reason"; exit 1; \
+	fi
+
+# the mixed bound must refuse the slice's grounded results at fast with one endpoint's capture clock moved later by
+# its hold bound and 10 ps
+FILL_BOUND_BAD := $(FILL_TIMING)/bad_bound
+
+fill-timing-bound-bad: $(FILL_TIMING)/wcb_slice/unfilled/sta_func_fast.txt $(FILL_TIMING)/wcb_slice/filled/sta_func_fast.txt
+	@rm -rf $(FILL_BOUND_BAD)
+	@mkdir -p $(FILL_BOUND_BAD)
+	python3 tests/cases/fill_timing/late_capture.py $^ $(FILL_BOUND_BAD)/grounded.txt > $(FILL_BOUND_BAD)/case.log
+	python3 scripts/fill_timing.py --bound-only $< $(FILL_BOUND_BAD)/grounded.txt --side min --expect-failure \
+	  > $(FILL_BOUND_BAD)/check.log 2>&1 || { cat $(FILL_BOUND_BAD)/check.log; echo "late_capture: the bound passed"; exit 1; }
+	@if grep -qF "at $$(sed -n 's/^endpoint //p' $(FILL_BOUND_BAD)/case.log)" $(FILL_BOUND_BAD)/check.log; then \
+	  echo "late_capture: refused as expected"; \
+	else \
+	  cat $(FILL_BOUND_BAD)/check.log; echo "late_capture: failed for another reason"; exit 1; \
 	fi
 
 # what each part of a top's filled copy adds to the top's nets: its own fill, then the slices' TopMetal1, Metal5 and

@@ -36,8 +36,103 @@ def read_counts(path):
     return counts
 
 
+def new_bound():
+    return {"ends": {}, "capture": {}, "branch": {}, "paths": {}, "node": {}}
+
+
+def read_bound_line(bound, words):
+    """One line of the endpoints' capture clock, their paths' branch pins and the clock tree's arrivals."""
+    kind = words[0]
+    if kind == "end" and len(words) == 5:
+        bound["ends"][(words[1], words[4])] = (words[2], float(words[3]))
+    elif kind == "capture" and len(words) == 6:
+        if words[3] == "none" and words[4:] != ["none", "none"]:
+            raise ValueError
+        times = None if words[4] == "none" else (float(words[4]), float(words[5]))
+        bound["capture"][(words[1], words[2])] = (None if words[3] == "none" else words[3], times)
+    elif kind == "branch" and len(words) == 5:
+        bound["branch"].setdefault((words[1], words[2]), []).append((float(words[3]), words[4]))
+    elif kind == "paths" and len(words) == 5:
+        bound["paths"][(words[1], words[2])] = (int(words[3]), float(words[4]))
+    elif kind == "node" and len(words) == 4:
+        bound["node"][words[1]] = (float(words[2]), float(words[3]))
+    else:
+        raise ValueError
+
+
+def read_endpoints(path):
+    """A flat session's endpoint file."""
+    bound = new_bound()
+    done = False
+    for number, line in enumerate(lines_of(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        try:
+            if words[0] == "done" and len(words) == 2:
+                done = True
+            else:
+                read_bound_line(bound, words)
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: unparsed line: {line}")
+    if not done:
+        raise Unreadable(f"{path} ends before its last line")
+    return bound
+
+
+def mixed_bound(unfilled, grounded, side):
+    """Each endpoint's worst slack with the launch clock and the data of one end and the capture clock of the other.
+
+    Setup takes the launch side from the grounded copy and the capture branch from the unfilled one, hold the other
+    way round. A listed path moves only the capture clock below its branch pin, the pin where the launch and capture
+    clock paths part, so their shared part stays in one copy as the pessimism removal takes it. An endpoint without
+    listed paths, and the paths past the listed ones, move the whole capture clock path, which is looser while the
+    fill slows the shared part too. Returns {endpoint: (bound, clock, form)}, form "branch" or "whole", and the
+    endpoints that can't be bounded."""
+    base, other = (grounded, unfilled) if side == "max" else (unfilled, grounded)
+    column = 0 if side == "max" else 1
+    found, unbounded = {}, []
+    for (end_side, pin), (clock, slack) in base["ends"].items():
+        if end_side != side:
+            continue
+        capture = base["capture"].get((side, pin))
+        twin = other["capture"].get((side, pin))
+        if capture is None or twin is None:
+            unbounded.append(f"{pin} has no capture line in both copies")
+            continue
+        if capture[0] is None:
+            found[pin] = (slack, clock, "branch")
+            continue
+        if capture[0] != twin[0] or capture[1] is None or twin[1] is None:
+            unbounded.append(f"{pin} is captured at {capture[0]} and {twin[0]}")
+            continue
+        grounded_time = (capture if base is grounded else twin)[1][column]
+        unfilled_time = (twin if base is grounded else capture)[1][column]
+        whole = grounded_time - unfilled_time
+        listed = base["branch"].get((side, pin))
+        if not listed:
+            found[pin] = (slack - whole, clock, "whole")
+            continue
+        bounds = []
+        for path_slack, branch in listed:
+            if branch in grounded["node"] and branch in unfilled["node"]:
+                shared = grounded["node"][branch][column] - unfilled["node"][branch][column]
+                bounds.append(path_slack - (whole - shared))
+            else:
+                bounds.append(path_slack - whole)
+        count, last = base["paths"].get((side, pin), (0, None))
+        if count != len(listed):
+            unbounded.append(f"{pin}: {len(listed)} paths listed for {count}")
+            continue
+        if count >= 20:
+            bounds.append(last - whole)
+        found[pin] = (min(bounds), clock, "branch")
+    return found, unbounded
+
+
 def read_sta(path):
     ends, paths, trees = {}, {}, {}
+    bound = new_bound()
     unannotated = None
     done = False
     for number, line in enumerate(lines_of(path), 1):
@@ -49,6 +144,8 @@ def read_sta(path):
                 ends[(words[1], words[4])] = (words[2], float(words[3]))
             elif words[0] == "path" and len(words) >= 3:
                 paths[(words[1], words[2])] = words[3:]
+            elif words[0] in ("capture", "branch", "paths", "node"):
+                read_bound_line(bound, words)
             elif words[0] == "tree" and len(words) == 6:
                 trees[words[1]] = (int(words[2]), float(words[3]), float(words[4]), float(words[5]))
             elif words[0] == "tree" and len(words) == 3 and words[2] == "0":
@@ -65,7 +162,8 @@ def read_sta(path):
         raise Unreadable(f"{path} ends before its last line")
     if unannotated is None:
         raise Unreadable(f"{path} has no count of nets without parasitics")
-    return {"ends": ends, "paths": paths, "trees": trees, "unannotated": unannotated}
+    bound["ends"] = ends
+    return {"ends": ends, "paths": paths, "trees": trees, "unannotated": unannotated, "bound": bound}
 
 
 FLAT_PREFIXES = ("corner", "clock_tree", "unannotated", "summary", "bus", "latency", "slice_sdc", "port")
@@ -220,6 +318,9 @@ def main():
     parser.add_argument("--parts", nargs="+", metavar="SPEF",
                         help="the bare copy's nominal SPEF, then NAME=SPEF for each copy with one more part of the fill: "
                              "what each part adds to the nets' capacitance")
+    parser.add_argument("--bound-only", nargs=2, metavar=("UNFILLED", "GROUNDED"),
+                        help="only the mixed bound of one mode and corner, from the two copies' timing results")
+    parser.add_argument("--side", choices=("max", "min"), default="min", help="the side of --bound-only")
     parser.add_argument("--counts-only", nargs=2, metavar=("GDS_COUNTS", "COPY_COUNTS"),
                         help="only hold a filled copy's fill count to its GDS's, layer by layer")
     parser.add_argument("--fill-layers", default="")
@@ -251,6 +352,23 @@ def main():
             print(f"fill parts can't be judged: {error}")
             return 1
         return 0
+    if args.bound_only:
+        try:
+            bare, full = (read_sta(path)["bound"] for path in args.bound_only)
+        except Unreadable as error:
+            print(f"mixed bound can't be judged: {error}")
+            return 0 if args.expect_failure else 1
+        found, unbounded = mixed_bound(bare, full, args.side)
+        below = sorted((value, pin) for pin, (value, _, _) in found.items() if value < 0.0)
+        for value, pin in below[:5]:
+            print(f"miss: mixed bound {value:+.4f} ns at {pin}")
+        for text in unbounded:
+            print(f"miss: no mixed bound: {text}")
+        failed = bool(below or unbounded or not found)
+        print(f"mixed bound: {'FAIL' if failed else 'PASS'}, {len(found)} endpoints, {len(below)} below zero")
+        if args.expect_failure:
+            return 0 if failed else 1
+        return 1 if failed else 0
     if args.counts_only:
         if not args.fill_layers:
             parser.error("--counts-only needs --fill-layers")
@@ -298,6 +416,8 @@ def main():
                 flat[(top, variant)] = {corner: read_flat(os.path.join(folder, f"flat_final_{corner}.txt"))
                                         for corner in CORNERS}
                 flat[(top, variant)]["margins"] = read_margins(os.path.join(folder, "margins.txt"))
+                flat[(top, variant)]["bound"] = {corner: read_endpoints(os.path.join(folder, f"flat_final_{corner}_endpoints.txt"))
+                                                 for corner in CORNERS}
     except Unreadable as error:
         print(f"fill-timing can't be judged: {error}")
         return 0 if args.expect_failure else 1
@@ -476,6 +596,53 @@ def main():
                 continue
             say(f"  {top:14s} {item:40s} {bare:+.4f} -> {full:+.4f}")
             table += [f"   * - {top}", f"     - {item}", f"     - {bare:+.3f}", f"     - {full:+.3f}"]
+    table.append("")
+
+    # the bound between the ends: launch and data of one copy against the capture branch of the other
+    say()
+    say("Mixed bound per clock, ns: setup with launch and data grounded and capture unfilled, hold the other way round;")
+    say("the worst endpoint, and whether its bound moves the capture branch alone or the whole capture clock path")
+    table += ["Worst slack per level, mode and clock of each copy and of the mixed bound, in ns: for setup the launch "
+              "clock and the data path of the grounded copy against the capture branch of the unfilled one, for hold "
+              "the other way round. *Branch* moves only the capture clock below the pin where it parts from the "
+              "launch clock; *whole* moves the whole capture clock path. Flat rows time both levels at each top.", "",
+              ".. list-table::", "   :header-rows: 1", "",
+              "   * - Level, mode", "     - Clock, side", "     - Unfilled", "     - Grounded", "     - Mixed",
+              "     - Worst endpoint (form)"]
+    bound_sets = []
+    for level in levels:
+        for mode in modes:
+            for corner, side in CORNERS.items():
+                bound_sets.append((level, mode, side, data[level]["unfilled"][(mode, corner)]["bound"],
+                                   data[level]["filled"][(mode, corner)]["bound"]))
+    for top in tops:
+        for corner, side in CORNERS.items():
+            bound_sets.append((top, "flat", side, flat[(top, "unfilled")]["bound"][corner],
+                               flat[(top, "filled")]["bound"][corner]))
+    for level, mode, side, bare, full in bound_sets:
+        check = "setup" if side == "max" else "hold"
+        found, unbounded = mixed_bound(bare, full, side)
+        for text in unbounded[:3]:
+            misses.append(f"{level} {mode} {check}: no mixed bound: {text}")
+        if not found:
+            misses.append(f"{level} {mode} {check}: no endpoint bounded")
+        for clock in sorted({clock for _, clock, _ in found.values()}):
+            mine = [(value, pin, form) for pin, (value, end_clock, form) in found.items() if end_clock == clock]
+            value, pin, form = min(mine)
+            ends_u = [slack for (end_side, _), (end_clock, slack) in bare["ends"].items()
+                      if end_side == side and end_clock == clock]
+            ends_g = [slack for (end_side, _), (end_clock, slack) in full["ends"].items()
+                      if end_side == side and end_clock == clock]
+            negative = sum(1 for item in mine if item[0] < 0.0)
+            say(f"  {level:14s} {mode:6s} {clock:5s} {check:5s} unfilled {ns(min(ends_u))} grounded {ns(min(ends_g))} "
+                f"mixed {ns(value)} at {pin} ({form}), {negative} endpoints below zero")
+            table += [f"   * - {level}, {mode}", f"     - {clock}, {check}", f"     - {ns(min(ends_u))}",
+                      f"     - {ns(min(ends_g))}", f"     - {ns(value)}", f"     - ``{pin}`` ({form})"]
+            if value < 0.0:
+                name = f"fill-timing-{level}-flat-mixed-{check}" if mode == "flat" else \
+                    f"fill-timing-{level}-{mode}-{clock}-mixed-{check}"
+                keyed.append((name, f"{level} {mode} {clock}: mixed {check} bound {value:+.4f} ns at {pin}, "
+                                    f"{negative} endpoints below zero"))
     table.append("")
 
     say()
