@@ -5,9 +5,10 @@ import pya
 
 # drawn layer, fill boxes (width, height) largest first, gap between boxes, space to drawn metal
 # The kit's rules want fill boxes of 1 to 5 um (5 to 10 um on the top metals), 0.42 um apart and 0.42 um from drawn
-# metal (3 um on the top metals). Metal2 and Metal3 take boxes down to 1 um with gaps of 0.45 um, because the
-# memories' own wiring and the routing leave few wide gaps there. The other layers reach their density with boxes of
-# 2 um and more and gaps of 0.6 um, which keeps them further from the maximum.
+# metal (3 um on the top metals). Metal2 to Metal4 take boxes down to 1 um with gaps of 0.45 um, because the
+# memories' own wiring and the routing leave few wide gaps there, and on Metal4 the clock guard of the layers next to
+# it takes more (35.1% of the ECO top with the large boxes). The other layers reach their density with boxes of 2 um
+# and more and gaps of 0.6 um, which keeps them further from the maximum.
 LARGE = ((5.0, 2.0), (2.0, 5.0), (2.0, 2.0))
 SMALL = LARGE + ((2.0, 1.0), (1.0, 2.0), (1.0, 1.0))
 TOP = ((10.0, 5.0), (5.0, 10.0), (5.0, 5.0))
@@ -15,7 +16,7 @@ RULES = {
     "Metal1": ((8, 0), LARGE, 0.6, 0.45),
     "Metal2": ((10, 0), SMALL, 0.45, 0.45),
     "Metal3": ((30, 0), SMALL, 0.45, 0.45),
-    "Metal4": ((50, 0), LARGE, 0.6, 0.45),
+    "Metal4": ((50, 0), SMALL, 0.45, 0.45),
     "Metal5": ((67, 0), LARGE, 0.6, 0.45),
     "TopMetal1": ((126, 0), TOP, 3.0, 3.1),
     "TopMetal2": ((134, 0), TOP, 3.0, 3.1),
