@@ -135,10 +135,8 @@ eco1-layout-final: views-$(ECO1_LEVEL) $(BUILD)/$(ECO1_LEVEL)/final.gds
 # sign-off report, rtl and bench
 ECO1_SIGNOFF_REPORT ?= $(SIGNOFF_REPORTS)/$(ECO1_LEVEL)
 ECO1_CHECK_VARS = GATE_STAGE=final GATE_NETLIST_wcb_top=$(BUILD)/$(ECO1_LEVEL)/final.v GATESIM=$(BUILD)/gatesim_eco1 \
-  PHYSICAL=$(BUILD)/physical_eco1 FLAT_NETLIST_wcb_top=$(BUILD)/$(ECO1_LEVEL)/final.v \
-  FLAT_SPEF_wcb_top_slow=$(BUILD)/$(ECO1_LEVEL)/final_slow.spef FLAT_SPEF_wcb_top_fast=$(BUILD)/$(ECO1_LEVEL)/final_fast.spef \
-  GRID_REPORT_wcb_top=$(ECO1_SIGNOFF_REPORT) GRID_DEF_wcb_top=$(BUILD)/$(ECO1_LEVEL)/final.def \
-  TM2_LAYOUT=$(BUILD)/$(ECO1_LEVEL)/final.gds BOUNDARY_NAME=eco1-boundary-timing LATENCY_BENCH_DIR=$(ECO1)/tb 'LATENCY_FILES_rtl=$(RTL_wcb_top_eco1)'
+  PHYSICAL=$(BUILD)/physical_eco1 GRID_REPORT_wcb_top=$(ECO1_SIGNOFF_REPORT) GRID_DEF_wcb_top=$(BUILD)/$(ECO1_LEVEL)/final.def \
+  TM2_LAYOUT=$(BUILD)/$(ECO1_LEVEL)/final.gds LATENCY_BENCH_DIR=$(ECO1)/tb 'LATENCY_FILES_rtl=$(RTL_wcb_top_eco1)'
 
 .PHONY: eco1-checks eco1-route-check eco1-floorplan eco1-wiring-match-bad
 
@@ -187,8 +185,7 @@ eco1-wiring-match-bad: $(BUILD)/$(ECO1_LEVEL)/9_eco.odb
 	fi
 
 # the slices' port budgets alone, in the four contexts of the ECO top
-eco1-budgets:
-	$(MAKE) --no-print-directory boundary-timing $(ECO1_CHECK_VARS)
+eco1-budgets: boundary-timing-$(ECO1_LEVEL)
 
 # a patch that does not apply exactly must stop the source copy
 ECO1_SOURCES_BAD := $(BUILD)/eco1_sources_bad

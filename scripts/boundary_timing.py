@@ -75,6 +75,8 @@ def branch_margin(port, unfilled, grounded, side):
     clock path at the other end; paths past the listed ones take the largest shift of any clock pin."""
     name = (port["slice"], port["port"], side)
     base = grounded if side == "max" else unfilled
+    if None in (unfilled["nodes"], grounded["nodes"], base["portpaths"]):
+        return "no clock tree arrivals or output paths beside the results for %s/%s %s" % name
     entry = base["portpaths"].get(name)
     if entry is None or entry["count"] is None or not entry["paths"]:
         return "no paths listed for %s/%s %s" % name

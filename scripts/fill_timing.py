@@ -166,7 +166,7 @@ def read_sta(path):
     return {"ends": ends, "paths": paths, "trees": trees, "unannotated": unannotated, "bound": bound}
 
 
-FLAT_PREFIXES = ("corner", "clock_tree", "unannotated", "summary", "bus", "latency", "slice_sdc", "port")
+FLAT_PREFIXES = ("corner", "clock_tree", "unannotated", "summary", "bus", "latency", "slice_sdc", "port", "capture")
 
 
 def read_flat(path):

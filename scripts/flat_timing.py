@@ -157,11 +157,13 @@ def read_ends(args):
     for end, (slow, fast) in files.items():
         ends[end] = {"slow": read_results(slow, "slow"), "fast": read_results(fast, "fast")}
         ends[end]["files"] = {"slow": slow, "fast": fast}
-        # the clock tree's arrivals and the outputs' worst paths stand beside the results, for the mixed margins
+        # The clock tree's arrivals and the outputs' worst paths stand beside the results, for the mixed margins;
+        # without them an output's mixed margin can't be judged.
         if len(files) == 2:
             for corner, path in (("slow", slow), ("fast", fast)):
-                ends[end][corner]["nodes"] = read_nodes(re.sub(r"\.txt$", "_endpoints.txt", path))
-                ends[end][corner]["portpaths"] = read_port_paths(re.sub(r"\.txt$", "_ports.txt", path))
+                nodes, ports = (re.sub(r"\.txt$", suffix, path) for suffix in ("_endpoints.txt", "_ports.txt"))
+                ends[end][corner]["nodes"] = read_nodes(nodes) if pathlib.Path(nodes).is_file() else None
+                ends[end][corner]["portpaths"] = read_port_paths(ports) if pathlib.Path(ports).is_file() else None
     if len(ends) == 2:
         for corner in ("slow", "fast"):
             if set(ends["unfilled"][corner]["latency"]) != set(ends["grounded"][corner]["latency"]):
