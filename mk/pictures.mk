@@ -63,7 +63,18 @@ $(IMAGES)/wcb_top_eco1_moved.png: $(ECO1_BUILD)/final.def $(ECO1_BUILD)/eco_cell
 FILL_PICTURE_WINDOW := 560 600 640 680
 
 .PHONY: fill-picture
-fill-picture: $(IMAGES)/wcb_slice_fill.png $(IMAGES)/wcb_slice_fill_metal5.png
+fill-picture: $(IMAGES)/wcb_slice_fill.png $(IMAGES)/wcb_slice_fill_metal5.png $(IMAGES)/wcb_top_fill_metal4.png \
+  $(IMAGES)/wcb_top_fill_metal5.png
+
+# the top's Metal4 and Metal5 in the north strip, under and on a Metal5 run of the clock tree (clknet_4_4__f_clk at
+# y 1843 um), where the Metal4 fill keeps off the clock wire above it
+TOP_FILL_PICTURE_WINDOW := 2500 1815 2560 1853
+
+$(IMAGES)/wcb_top_fill_metal%.png: $(BUILD)/wcb_top/final.gds scripts/fill_picture.py
+	@mkdir -p $(IMAGES)
+	$(KLAYOUT) -zz -r scripts/fill_picture.py -rd gds_file=$< -rd layer_number=$(if $(filter 4,$*),50,67) \
+	  -rd "window=$(TOP_FILL_PICTURE_WINDOW)" -rd image_width=480 -rd image_file=$@ \
+	  > $(BUILD)/wcb_top/fill_picture_metal$*.log 2>&1 || { tail -20 $(BUILD)/wcb_top/fill_picture_metal$*.log; exit 1; }
 
 # the same window on Metal5, where the fill keeps its wider space to drawn metal and to the guarded nets
 $(IMAGES)/wcb_slice_fill_metal5.png: $(BUILD)/wcb_slice/final.gds scripts/fill_picture.py
