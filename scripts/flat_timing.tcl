@@ -58,9 +58,9 @@ proc boundary_point {end slice} {
 
 # the worst paths to each slice output's first 50 endpoints, with the pin where the capture clock path leaves the
 # clock path of one of the slice's registers, in a session of its own
-# After a thousand or so searches through the ports, the points of a later search's paths could no longer be read
-# (laypnr 0.25.0). A search also drops the path objects of the one before it, so each search's paths are read out
-# before the next.
+# After a thousand or so searches through the ports in one session, the points of a later search's paths could no
+# longer be read (tools/README.rst). A search also drops the path objects of the one before it, so each search's
+# paths are read out before the next.
 if {[info exists ::env(PORT_PATHS)]} {
   set references [dict create]
   foreach clock_pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
