@@ -56,7 +56,8 @@ Flow
    * - ``make readme-picture``, ``eco1-picture``, ``fill-picture``
      - ``readme-picture`` draws the routed top with its TopMetal2, TopMetal1 and Metal3 wires,
        ``eco1-picture`` draws the ECO top with its cells marked, with the held route's congestion and with the
-       release wires that it moved, and ``fill-picture`` draws a window of the slice's Metal2 and Metal5 with their fill.
+       release wires that it moved, and ``fill-picture`` draws a window of the slice's Metal2 and Metal5 with their
+       fill and one of the top's Metal4 and Metal5 at a clock wire.
 
 Checks
 ======
@@ -71,18 +72,21 @@ Each of the project's own checks is seen to fail on a bad input kept in ``tests/
      - What it does
    * - ``make scan-shift``, ``gate-x-check``, ``flat-timing``, ``boundary-timing``, ``grid-current``,
        ``tm2-spacing``, ``check-floorplan``, ``route-check``
-     - The project's own checks. ``GATE_STAGE=final`` runs them on the routed netlists.
+     - The project's own checks. ``GATE_STAGE=final`` runs them on the routed netlists. ``flat-timing`` and
+       ``boundary-timing`` judge both tops (``flat-timing-TOP``, ``boundary-timing-TOP`` one) on the fill copies of
+       ``make fill-timing`` at both ends.
    * - ``make view-timing``, ``make view-abstract``
      - Each level's timing views against its routed layout at every corner, and its LEF against its DEF and GDS
-       (integration notes, section Timing views and corners). ``make view-tables RUN=NAME`` writes the tables of
-       those results into ``doc/generated``. ``make view-timing-bad`` and ``make view-abstract-bad`` run the bad
+       (integration notes, section Timing views and corners), each end's views against that end's copy. ``make
+       view-tables RUN=NAME`` writes the tables of those results and, through ``make view-ends``, of the
+       differences between the ends' views into ``doc/generated``. ``make view-timing-bad`` and ``make view-abstract-bad`` run the bad
        inputs.
    * - ``make fill-timing``
      - Each level timed bare and with its metal fill as grounded metal, extracted as sign-off extracts: every mode at
-       both corners, flat over both levels at the tops with the slice budgets, the clock trees, and the views' arcs
-       against both copies (integration notes, section Metal fill and timing). It writes
+       both corners, flat over both levels at the tops with the slice budgets, the clock trees, and the bound of
+       every endpoint with the two ends mixed (integration notes, section Metal fill and timing). It writes
        ``build/fill_timing/report.txt`` and the table ``build/fill_timing/fill_timing.rst``, named by ``RUN``, which
-       the documents take as ``doc/generated/fill_timing.rst``. ``make fill-timing-bad`` runs its bad input, and
+       the documents take as ``doc/generated/fill_timing.rst``. ``make fill-timing-bad`` runs its two bad inputs, and
        ``make fill-timing-parts`` gives what each part of the fill adds to the top's nets.
    * - ``make latency``
      - The testbench's latency case on the RTL and on the routed netlists (``GATE_STAGE=final``), which prints
@@ -110,8 +114,8 @@ Reports for the documents
    * - Command
      - What it does
    * - ``make bus-plan``, ``slice-budgets``, ``pin-table``
-     - The bus plan, the slice budget table and the pin table of a routed build, written to ``doc/generated/``
-       and named by ``RUN``.
+     - The bus plan and the slice budget table of each top, and the pin table, of a routed build, written to
+       ``doc/generated/`` and named by ``RUN``.
    * - ``make top-track-budget``
      - The track budget table of the placed top, written to ``doc/generated/`` and named by ``RUN``.
    * - ``make cut-wires``
@@ -144,8 +148,9 @@ ECO 1
    * - ``make eco1-wiring-match-bad``
      - The bad input of the held route's wiring match.
    * - ``make eco1-held-paths``
-     - The worst paths into each ``stat_held`` port's hold bit and held copy on both tops, with each port's loss
-       against release 1.1 split into data and clock arrival. It is a report and gives no verdict.
+     - The worst paths into each ``stat_held`` port's hold bit and held copy on both tops, on the fill copies at
+       both ends, with each port's loss against release 1.1 split into data and clock arrival. It is a report and
+       gives no verdict.
 
 Folders
 =======

@@ -54,9 +54,9 @@ The GDS of every level carries metal fill on Metal1 to TopMetal1, and each slice
 Metal fill). The chip's fill must keep out of the block's outline on those layers. The block fills no TopMetal2,
 which holds the top's straps and texture wires. Since release 1.3.2 each layer is filled to the kit's global
 minimum with 3 points to spare rather than as far as it goes, and the fill keeps further from clock nets and from
-the nets of the paths with least setup slack (section Metal fill and timing). The kit's density rules were run with
-sign-off's drc on all three levels, each on a copy of its configuration with ``decks.density = true`` (``make
-density-drc-NAME``, run r28).
+the nets of the paths with least setup slack, since release 1.3.3 also from the clock wires above and below it
+(section Metal fill and timing). The kit's density rules were run with sign-off's drc on all three levels, each on
+a copy of its configuration with ``decks.density = true`` (``make density-drc-NAME``, run r29).
 
 .. list-table::
    :header-rows: 1
@@ -100,21 +100,21 @@ density-drc-NAME``, run r28).
      - pass (25 to 75%)
    * - Metal4
      - 35 to 60%
-     - 37.50%
-     - 38.12%
-     - 37.91%
+     - 37.03%
+     - 36.47%
+     - 36.30%
      - pass (25 to 75%)
    * - Metal5
      - 35 to 60%
-     - 38.02%
-     - 37.93%
-     - 37.85%
+     - 38.98%
+     - 38.03%
+     - 37.92%
      - pass (25 to 75%)
    * - TopMetal1
      - 25 to 70%
-     - 28.47%
-     - 27.55%
-     - 27.59%
+     - 26.81%
+     - 26.50%
+     - 26.42%
      - no rule
    * - TopMetal2
      - 25 to 70%
@@ -123,12 +123,14 @@ density-drc-NAME``, run r28).
      - 29.09%
      - no rule
 
-Every window rule passes on every level, and so do the rules of the fill itself. Metal2 and Metal3 stay under the
-fill's target of 38% at the base space, and Metal3 passes its global rule by 0.24 to 0.61 points. The global rules
+Every window rule passes on every level, and so do the rules of the fill itself. Metal2 to Metal4 stay under the
+fill's target of 38% at the base space, and Metal3 and Metal4 pass their global rules by 0.24 to 0.61 and 1.30 to
+2.03 points. With the guard of the clock wires above and below, Metal4 holds 36.30% to 37.03%, where run r28 gave
+37.50% to 38.12%. The global rules
 hold for the chip's die as a whole, and the block leaves these to the chip:
 
-- Metal2, at least 35% (M2.j): the slice reaches 32.30% and the tops 33.51% and 33.28% (run r28; 32.34%, 33.55%
-  and 33.34% with release 1.3.1's fill). The memories' own wiring
+- Metal2, at least 35% (M2.j): the slice reaches 32.30% and the tops 33.51% and 33.28% (runs r28 and r29; 32.34%,
+  33.55% and 33.34% with release 1.3.1's fill). The memories' own wiring
   covers about 40% of their area on Metal2, and the routing leaves few gaps where even the kit's smallest fill box
   fits (run r26). The chip's fill elsewhere on its die must make up the difference, and every 800 um window of the
   block already holds at least the 25% that the kit asks of any window.
@@ -139,18 +141,18 @@ Metal fill and timing
 =====================
 
 Sign-off extracts each level from its DEF, which holds no fill, so its timing adds none of the fill's capacitance.
-``make fill-timing`` times each level as it is handed over (run r28). It copies the routed DEF twice into a
+``make fill-timing`` times each level as it is handed over (run r29). It copies the routed DEF twice into a
 database, once bare and once with every fill box of the level's GDS added as a special wire of ``VSS``, extracts
 both with sign-off's settings (the kit's rules for the extractor, the kit's via resistances of 20 ohms on Via1 to
 Via4, 4 on TopVia1 and 2.2 on TopVia2, and the capacitance scaled by 1.12 at the slow and 0.88 at the fast corner),
 and times both copies in ``func`` and ``shift`` under the committed constraints: setup at the slow corner and hold
-at the fast corner, per clock, with the slice's hand-off view inside the tops as sign-off times them. At the tops it
-also times both levels flat, each slice instance with its own filled parasitics, with the slice budgets in all four
+at the fast corner, per clock, with the slice's view of the same end inside the tops. At the tops it also times both
+levels flat, each slice instance with its own parasitics of the same copy, with the slice budgets in all four
 contexts, and it gives each tree's insertion and spread. A copy's fill is counted per layer from its saved
 database and must equal the GDS's count; ``make fill-timing-bad`` holds that count to a copy of the slice made
-without its Metal3 fill. The check fails on negative slack in either copy, a budget miss, a count that differs, a
-missing file, mode or corner, a net without parasitics and an unparsed line, and it runs in ``make signoff`` and in
-CI. The extraction is the router's, with the same rules and settings as sign-off's own, but it gives the nets 1.7%
+without its Metal3 fill. The check fails on negative slack in either copy or with the ends mixed, a budget miss, a count that
+differs, a missing file, mode or corner, a net without parasitics and an unparsed line, and it runs in ``make
+signoff`` and in CI. The extraction is the router's, with the same rules and settings as sign-off's own, but it gives the nets 1.7%
 more capacitance in the slice and 3.6% more at the top than sign-off's extraction does (run r28), so the unfilled
 copy's setup slack lies up to 0.030 ns below sign-off's (+0.149 against +0.178 ns at the ECO top) and its hold
 slack within 0.003 ns of it. The comparison of the two copies is unaffected, since both take the same
@@ -161,60 +163,85 @@ The top reads each slice as an abstract, whose obstructions do not stand for the
 whole slice, under the top's TopMetal2 texture wires, and Metal2 to Metal4 within 5 um of the slice's edge, beside
 the top's wires along it. A slice shape that touches the top's own metal (a pin that a top wire lands on, with the
 slice's wire on it) is left out, since the copy would tie that net to ground. ``make fill-timing-parts`` adds the
-parts one at a time to the release 1.1 top's copy. In run r28 the top's own fill added 19.4 pF to the top's nets
-(6.2%, up to 57 fF on a net), the slices' TopMetal1 5.5 pF (up to 60 fF, on a texture wire), their Metal5 1.8 pF
-(up to 17 fF) and the band of Metal2 to Metal4 0.02 pF (up to 4 fF). The slices' Metal1 is not carried; the band
+parts one at a time to the release 1.1 top's copy. In run r29 the top's own fill added 14.0 pF to the top's nets
+(4.5%, up to 57 fF on a net, where release 1.3.2's fill added 19.4 pF), the slices' TopMetal1 5.0 pF (up to 59 fF,
+on a texture wire), their Metal5 1.9 pF (up to 18 fF) and the band of Metal2 to Metal4 0.02 pF (up to 4 fF). The slices' Metal1 is not carried; the band
 of the three layers above it adds less than 1% of what the slices add.
 
 The two copies are the two ends of what the fill can do in a timing without crosstalk. Fill is floating metal. A
 floating box between a wire and its neighbours adds to the wire's capacitance at most what the same box tied to
-ground adds, because the box's own capacitance to the rest stands in series with the wire's coupling to it. The
-grounded copy therefore gives each net the most capacitance that the fill can add, and the unfilled copy, which
-sign-off times, the least.
+ground adds, because the box's own capacitance to the rest stands in series with the wire's coupling to it. In any
+state of the fill each net's capacitance therefore lies between its value in the unfilled copy, which sign-off
+times, and its value in the grounded copy. A stage's delay and the slew that it passes on grow with its load and
+its input slew, so every stage of every path, clock or data, takes a delay between the two ends.
 
-- Setup: added capacitance slows the data path and the launch clock, which lose slack, and the capture clock,
-  which gains it. The grounded copy is the pessimistic end for a path whose data path and launch branch gain more
-  delay than its capture branch, and the unfilled copy for the others; both are timed.
-- Hold: the data path and the launch clock then gain slack, and a later capture clock loses it. A path whose
-  capture branch gains more delay from the fill than its launch branch and data path together loses hold with the
-  fill; the unfilled copy is pessimistic for the others. Neither end bounds a mix where the capture branch takes
-  its full grounded capacitance while the data path takes none. That worst mix is bounded by the unfilled hold
-  slack less the capture clock's added insertion below the point where it leaves the launch clock. Taking the
-  tree's mean added insertion at the fast corner for that, 14 ps in the slice and 49 ps at the tops (table below),
-  which no single branch was checked against: the tightest unfilled hold slacks are +0.077 ns in the slice, +0.090 and +0.081 ns at the tops and +0.048 ns flat
-  over the release 1.1 top, so the flat release 1.1 top is the one place where that estimate does not show a
-  positive slack. The estimate is loose, since launch and capture share the tree down to their last branches, and it
-  is listed under the open items.
+A slack takes delays from both sides of a check, though. For setup the launch clock and the data path lose slack
+as they slow and the capture clock gains it, and for hold the other way round. Neither copy bounds a state in which
+the launch side takes its grounded delays and the capture side its unfilled ones, which floating fill allows,
+since each net's fill couples it to its own neighbours. ``make fill-timing`` gives that state as a mixed bound for
+every endpoint of every level, mode and clock, flat over both levels at both tops, and for the slice budgets in
+their four contexts:
 
-With the fill as released in 1.3.1, which filled every layer as far as it would go (Metal5 45%, TopMetal1 36%),
-the ECO top lost 0.172 ns of setup at ``split_peak[39]`` (+0.149 to -0.023 ns in the grounded copy) and 0.178 ns
-flat (+0.046 to -0.132 ns), through its clock insertion (+0.12 and +0.10 ns on the launch and capture branches)
-and its data path (+0.16 ns, spread over its gates). Release 1.3.2 therefore fills each layer only to
-its density target and keeps the fill from the clock nets and from the nets of the paths with least setup slack
-(specification, section Metal fill). With that fill the grounded copy keeps every slack positive, and the ECO top
-loses 0.025 ns of setup and 0.025 ns flat:
+- Setup: the setup slack of the grounded copy at the slow corner, less how much later the capture clock arrives in
+  the grounded copy than in the unfilled one below the branch pin, from the early arrivals.
+- Hold: the hold slack of the unfilled copy at the fast corner, less the same difference of the late arrivals.
+
+The branch pin is the last pin that the launch and the capture clock paths share. The shared part is the same
+metal in both paths, so it takes one copy for both, and the pessimism removal cancels it as it does in each copy.
+Only the capture branch below it changes ends. For every endpoint within 0.25 ns of zero the session lists its 20
+worst paths with their branch pins, and the bound is the least over them. The paths past the 20th, and the
+endpoints further from zero, move the whole capture clock path instead, which is looser as long as the fill slows
+the shared part too. A port's delays count from a reference register near the mean clock arrival, whose clock pin
+stands in for a register's. For a slice output in the budgets the capture register's clock parts from the clock
+of one of the slice's registers, and each output's 50 worst paths are listed. A slice input takes the looser form,
+with the slice's whole mean clock arrival moved. Every state of the floating fill gives each path a slack at least
+its mixed bound, within these limits:
+
+- Crosstalk is left out. With switching neighbours, floating fill couples a wire to their transitions, which no
+  timing of the project or of sign-off includes.
+- The capture branch is timed in its own copy from that copy's slew at the branch pin. In the mixed state the
+  shared part passes on a slower edge for setup and a faster one for hold, and a slower edge delays the branch, so
+  this errs on the safe side for both. The setup and hold times of the capture register, which also depend on the
+  clock's slew, are those of the launch side's copy.
+- The cells' delay tables are taken to grow with load and input slew, which was not checked table by table.
+- At a top alone each slice is its view, whose arcs hold the slice's own clock tree, so there the bound moves only
+  the top's part of a slice's capture clock. The slice's own branches are bounded in the slice alone and in the
+  flat timing.
+- An endpoint whose two copies name different capture pins is not bounded but counted as a miss. None was.
+
+``make fill-timing-bad`` also moves the capture clock of the slice endpoint with the least hold bound later in the
+grounded results, by its bound and 10 ps, and the bound must refuse it there
+(``tests/cases/fill_timing/late_capture.py``).
+
+With release 1.3.2's fill, which kept fill 1 um from clock wires on their own layer alone, the fill added 3.15 pF
+to the release 1.1 top's clock nets (12%), nearly all of it from fill over and under the wires on Metal4, Metal5
+and TopMetal1, and the mixed bound of flat hold over both levels of the release 1.1 top was -0.008 ns at
+``u_tex_pipe.west_data[7]``, a texture input register at the west edge whose capture branch parts from the input's
+reference register at the clock root and took 56 ps from the fill (run dev on the run r28 layouts). The fill now
+also keeps 1 um off the clock wires of the layers next to it, from Metal4 up (specification, section Metal fill).
+That leaves 0.97 pF (3.8%) on the release 1.1 top's clock nets, 0.88 pF on the ECO top's and 0.44 pF on the
+slice's, and every mixed bound positive:
 
 .. include:: generated/fill_timing.rst
 
-In the last table the views, written from the filled copies, lie within a few picoseconds of the filled copy's
-timing, and the unfilled copy's timing differs from them by up to 0.165 ns in the slice and 0.437 ns at the tops,
-at the slow corner: what the fill adds, at its grounded end, to clock-to-output arcs through the clock trees and
-the long output wires. That is far beyond the tolerance of ``make view-timing``, so the views are written from
-the filled copies (section Timing views and corners).
+The worst mixed bounds are +0.025 ns of setup flat over the ECO top (``split_peak[39]``, grounded +0.027 ns) and
++0.032 ns of hold flat over the release 1.1 top (``u_tex_pipe.west_data[7]``, unfilled +0.048 ns). Every level alone
+keeps at least +0.128 ns of setup and +0.076 ns of hold with the ends mixed. Metal3 fill stays under Metal4 clock
+wires, since keeping it off took the slice's Metal3 under the kit's global minimum.
 
-One miss stands, and it stands in the unfilled copy too: the release 1.1 top keeps -0.001 ns of the hold budget
-of ``u_slice0/stat_held[6]`` under sign-off's extraction, and -0.010 ns with the fill. Run r19's budget table gave
-+0.008 ns from the layout's own parasitics, which take the platform's via resistance of 2 ohms where sign-off
-takes the kit's 20. It is a budget miss, not a hold miss: flat hold over both levels is met by +0.019 ns with the
-fill. The ECO top, whose stage holds this port to its release 1.1 margin, keeps +0.059 ns there, and the release
-1.1 layout stays as released (``signoff/pending``, ``fill-timing-wcb_top-budget-hold``).
+The slice budgets follow the same rule (specification, section Slice budgets). Two hold budgets miss with the ends
+mixed: ``u_slice0/stat_held[6]`` of the release 1.1 top by 0.011 ns, which misses by 0.001 ns at the unfilled end
+alone, and ``u_slice2/res_data[29]`` of the ECO top by 0.005 ns, which keeps +0.009 ns at the unfilled end. Both
+capture registers' clocks part from the slice's clock at the clock root, and the fill beyond the guard and the
+Metal3 fill under Metal4 clock wires still move them 10 and 14 ps further than the slice's mean clock arrival.
+Flat hold over both levels, which times the same paths, keeps +0.032 and +0.051 ns with the ends mixed. Both stay
+open in ``signoff/pending``, and the release 1.1 layout stays as released.
 
-Not checked: crosstalk, which no check of the project or of sign-off times; the fill's resistance, which floating
-fill does not carry; the slices' Metal1 under the tops' wires; and the coupling between a slice's wires and the
-top's TopMetal2 wires over it inside the slice's own extraction, which reads no parent. ``make physical`` still
-times flat and budgets with the layout's own parasitics, which are unfilled and take the platform's via
-resistance, and is kept as the record of the layout flow; ``make fill-timing`` gives the figures of the block as
-handed over.
+Not checked are crosstalk, which no check of the project or of sign-off times, the fill's resistance, which
+floating fill does not carry, the slices' Metal1 under the tops' wires, and the coupling between a slice's wires
+and the top's TopMetal2 wires over it inside the slice's own extraction, which reads no parent. ``make flat-timing``,
+``make boundary-timing``, ``make bus-plan``, ``make slice-budgets`` and ``make eco1-held-paths`` read the same two
+copies (section Bus plan and slice budgets).
 
 Clocks
 ======
@@ -396,12 +423,13 @@ block reads the slice's netlist and parasitics for each of its four instances.
      - the routed and filled layout with the kit's cells and memories merged in, and at the top the slice's layout
    * - ``LEVEL.lef``
      - the abstract: outline, pins and obstructions over every layer that the level uses
-   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - timing models of the functional mode at each corner
+   * - ``LEVEL_CORNER_END.lib``
+     - timing models of the functional mode at each corner (``slow``, ``typ``, ``fast``) and each end of the fill
+       (``unfilled``, ``grounded``)
    * - ``LEVEL.v``
      - the routed netlist without fill cells
-   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
-     - the extracted parasitics of each corner
+   * - ``LEVEL_CORNER_END.spef``
+     - the extracted parasitics of each corner and end
    * - ``LEVEL.sdc``, ``LEVEL_shift.sdc``
      - the constraints of ``func`` and of ``shift`` as timed on the routed layout
 
@@ -428,21 +456,34 @@ The note stands in a comment line of the LEF, netlist, SPEF and SDC files, in th
 Liberty library and in the library name of each GDS file.
 
 Each Liberty file is written from the final layout and the parasitics of its corner, in a session with that corner
-alone, from the functional constraints without their driving cells. Since release 1.3.2 those parasitics, and the
-SPEF views, are the filled copy's of ``make fill-timing`` (section Metal fill and timing): sign-off's extraction
-with the fill as grounded metal, the typical view from its nominal extraction. Release 1.3.1's views came from the
-layout's own extraction, which has no fill and takes the platform's via resistance of 2 ohms where sign-off takes
-the kit's 20; against release 1.3.2's filled copies its clock-to-output arcs are early by up to 0.24 ns in the
-slice and 0.60 ns at the tops, and against the unfilled copies by up to 0.09 and 0.27 ns, the via resistance's
-share (run r28's record). The top's layout was built against the slice's views
-from the layout's own parasitics, which stay in ``build/wcb_slice/layout_views/`` as an input of the top's build;
-sign-off and the project's checks time both tops with the slice's hand-off views. A model written with several corners loaded
-would take the slow clock-to-output at every corner. The router's writer leaves driving cells out of its arcs even
-where the constraints set them (in run r26 the slice's slow view written from the constraints with their driving
-cells equals the released one but for its comment line), so the constraints without them only make that sure. The
-slow and fast parasitics scale the nominal capacitance by 1.12 and 0.88, as sign-off does. In the constraints every port delay counts from the mean clock arrival at the level's
-registers, so the written constraints refer each delay to the clock pin of the register whose arrival is nearest
-that mean.
+alone, from the functional constraints without their driving cells. The parasitics are those of the two copies of
+``make fill-timing`` (section Metal fill and timing), sign-off's extraction of the level without fill and with
+every fill box tied to ground, and each corner's Liberty view and SPEF are handed over for both, named by end:
+``LEVEL_CORNER_unfilled`` and ``LEVEL_CORNER_grounded``. The typical views come from the nominal extraction.
+Inside each top's views the slice stands as its own view of the same end, so the top's clock insertion follows
+the end as well. The top's layout was built against the slice's views from the layout's own parasitics, which stay
+in ``build/wcb_slice/layout_views/`` as an input of the top's build. Sign-off times both tops with the slice's
+unfilled views, the end of its own extraction.
+
+The chip must time the block at both ends, as two parasitic corners of each PVT corner, each with the views and
+SPEF of one end and never a mix of the two. Neither end bounds every arc. The fill delays the clock trees as well
+as the data paths, so the grounded views give later clock-to-output arcs but smaller setup requirements at the
+inputs, where the block's capture clock comes later, and an input setup or output hold check can pass at one end
+and fail at the other. A state between the ends in which the chip's launch side takes the block's grounded delays
+and its capture side the unfilled ones, or the other way round, is not bounded by either corner; the block's own
+paths are bounded that way by ``make fill-timing`` (section Metal fill and timing), but the chip's paths through
+the block's ports are the chip's to bound, for example by derating the block's clock insertion between the two
+views. The table gives, per view, corner and kind of arc, the largest difference between the ends.
+
+.. include:: generated/view_ends.rst
+
+The slow and fast parasitics scale the nominal capacitance by 1.12 and 0.88, as sign-off does. A model written
+with several corners loaded would take the slow clock-to-output at every corner. The router's writer leaves
+driving cells out of its arcs even where the constraints set them (in run r26 the slice's slow view written from
+the constraints with their driving cells equals the released one but for its comment line), so the constraints
+without them only make that sure. In the constraints every port delay counts from the mean clock arrival at the
+level's registers, so the written constraints refer each delay to the clock pin of the register whose arrival is
+nearest that mean.
 
 Timing with the views
 ---------------------
@@ -471,7 +512,8 @@ Checks of the views
 holds each LEF view to its DEF and GDS, on all three levels. Both run in ``make signoff``. CI runs the timing check
 and the bad inputs of both; it builds the filled GDS, from which the views are written.
 
-The timing check has three parts, each at the slow, typical and fast corners.
+The timing check has three parts, each at the slow, typical and fast corners and for the views of each end of the
+fill against that end's copy.
 
 .. list-table::
    :header-rows: 1
@@ -493,8 +535,9 @@ The timing check has three parts, each at the slow, typical and fast corners.
      - Each port's worst setup and hold slack with the top's view alone in a wrapper, under the top's constraints
        with every port delay moved by the level's mean clock arrival, against the routed top.
 
-The routed layout is timed with the filled copy's parasitics, which the views are written from, and inside a top
-with the slice's hand-off view.
+The routed layout is timed with the parasitics of the copy that the view is written from, and inside a top with the
+slice's view of the same end. The driving cells' slews are measured once per corner, on the unfilled copy, and
+serve both ends.
 
 The tolerance follows from how the views are written.
 
@@ -513,9 +556,12 @@ The tolerance follows from how the views are written.
   view cannot know. That credit is at most the register's spread between early and late arrival, which is the
   tolerance of a port together with the interpolation bound of its arcs.
 
-That spread reached 0.32 ns at the slow corner in run r27, and the tolerance of a port 0.36 ns in run r28, so the
-top-alone part cannot see an arc error smaller
-than it, while the arcs part holds every arc to a few picoseconds.
+That spread reached 0.32 ns at the slow corner in run r27, and the tolerance of a port 0.35 ns in run r29, so the
+top-alone part cannot see an arc error smaller than it, while the arcs part holds every arc to a few picoseconds.
+Where the routed timing's pessimism removal exceeds the spread, the part misses. In run r29 five output ports of
+the release 1.1 top at fast and ten of the ECO top at fast and slow miss so at the grounded end, and five of the ECO
+top at fast at the unfilled end, by 6 to 8 ps beyond tolerances of 0.16 to 0.35 ns, all listed in
+``signoff/pending``.
 
 The check fails beyond the tolerance, on an arc without a path or a path without an arc, on a port of the layout
 that the view lacks or a pin of the view that the layout lacks, and on a result or line that it cannot read. The
@@ -537,9 +583,12 @@ Bus plan and slice budgets
 
 The specification's section Bus plan gives each long bus of the block with its stations, layers, repeaters, slice
 pins and worst slack in flat timing of both routed levels, and its section Slice budgets gives each slice port's
-budget, its derivation from the top's placement and its margin in each of the four placed contexts. ``make
-bus-plan``, ``make slice-budgets`` and ``make pin-table`` renew these tables from the layouts and flat timing of a
-build, named by ``RUN``. The texture bus alone crosses the slices, on TopMetal2 over them, so the slices have no feedthrough pins.
+budget, its derivation from the top's placement and its margin in each of the four placed contexts, for the release
+1.1 top and for the ECO top apart. ``make bus-plan``, ``make slice-budgets`` and ``make pin-table`` renew these
+tables from the layouts and flat timing of a build, named by ``RUN``. Flat timing reads sign-off's extraction of
+the fill copies of ``make fill-timing`` at both ends (section Metal fill and timing), and every slack and margin is
+the worse of the two ends, with the end named, and each budget margin is also given with the ends mixed. ``make
+eco1-held-paths`` times each ``stat_held`` port's paths into its hold bit and held copy on the same copies. The texture bus alone crosses the slices, on TopMetal2 over them, so the slices have no feedthrough pins.
 
 Releases 1.2 and 1.3
 ====================
@@ -627,6 +676,14 @@ the views are written from the filled parasitics with sign-off's extraction (sec
 tops are signed off with the slice's new views, at the same slack, and the kit's density and extra rules give the
 same results as on release 1.3.1's fill (run r28).
 
+Release 1.3.3 keeps the same routed layouts and puts the hand-off on sign-off's extraction at both ends of the
+fill. Flat timing, the bus plan, the slice budgets and the held-copy paths read the fill copies of ``make
+fill-timing``, and the views are handed over for both ends (section Timing views and corners). ``make fill-timing``
+bounds every path with the ends mixed, which found the release 1.1 top's flat hold at -0.008 ns with release
+1.3.2's fill, so the fill now also keeps off the clock wires of the layers next to it (section Metal fill and
+timing). The tops are signed off with the slice's unfilled views, at the same slack, and the kit's density and extra
+rules give the same results as on release 1.3.2's fill (run r29).
+
 Release 1.1 stays signed off, and its layout is built unchanged beside the ECO's. Each release was run with ``make
 signoff`` on a clean checkout of its commit and then ``signoff run --release`` on each level.
 
@@ -670,6 +727,12 @@ signoff`` on a clean checkout of its commit and then ``signoff run --release`` o
      - PASS, 29 passed
      - PASS, 31 passed
      - PASS, 32 passed
+   * - 1.3.3
+     - 8ecbe73
+     - r29
+     - PASS, 29 passed
+     - PASS, 31 passed
+     - PASS, 32 passed
 
 Known limitations and open items
 ================================
@@ -685,27 +748,31 @@ Known limitations and open items
        the wires along it need, and the edge columns hold the texture stations over the slices' height.
    * - global metal density
      - the block's fill leaves global Metal2 at 32.30% in the slice and 33.51% and 33.28% in the tops, under the
-       kit's global minimum, a rule of the chip's die (section Metal fill and density, run r28).
-   * - fast views
-     - the setup arcs of four AHB inputs in the fast views of both tops lie 2.4 to 3.3 ps above the routed layout,
-       pessimistic for the chip. With the views written from the filled copies, 53 and 50 more fast arcs of the
-       tops and 3 of the slice lie up to 0.26 ps off against bounds near 0.1 ps, the ECO top's ports alone in a
-       wrapper miss their tolerance by up to 9 ps at fast on ``cov_data[66]`` to ``[71]``, and the slice's
-       ``rst_n`` in context by 0.4 ps at typ (section Timing views and corners, run r28).
-   * - hold with fill
-     - ``make fill-timing`` times the two ends, no fill and grounded fill. A path whose capture branch takes its
-       full added delay while its launch branch and data path take none lies outside both; bounded by the unfilled
-       hold slack less the capture clock's mean added insertion, that leaves the flat release 1.1 top at -1 ps
-       (section Metal fill and timing, run r28).
+       kit's global minimum, a rule of the chip's die (section Metal fill and density, runs r28 and r29).
+   * - view checks
+     - the setup arcs of four AHB inputs in the fast views of both tops lie 2.4 to 3.3 ps above the routed layout
+       at both ends, pessimistic for the chip. 50 to 54 more fast arcs of each top and one of the slice lie up to
+       0.39 ps off against bounds near 0.1 ps. The tops' ports alone in a wrapper miss their tolerance by 6 to 8 ps
+       on five outputs in each of five parts, the slice's outputs in context by up to 1.0 ps on 15 pins at slow and
+       its ``rst_n`` by 0.8 ps at typ (section Timing views and corners, run r29).
+   * - bound between the fill's ends
+     - every slack of every level, mode and clock and of flat timing is positive with the ends mixed (section Metal
+       fill and timing, run r29). The bound leaves out crosstalk and takes the cells' delays to grow with load and
+       slew. With the ends mixed, the ECO top's ``u_slice2/res_data[29]`` keeps -0.005 ns of its hold budget and the
+       release 1.1 top's ``u_slice0/stat_held[6]`` -0.011 ns, while flat hold over both levels keeps +0.051 and
+       +0.032 ns.
    * - release 1.1 slice budget
-     - ``u_slice0/stat_held[6]`` keeps -0.010 ns of its hold budget with the fill and -0.001 ns without, under
-       sign-off's extraction; flat hold is met by +0.019 ns, and the ECO top keeps +0.059 ns there (section Metal
-       fill and timing, run r28).
+     - ``u_slice0/stat_held[6]`` keeps -0.001 ns of its hold budget without fill under sign-off's extraction and a
+       positive margin with the fill grounded; flat hold is met, and the ECO top keeps +0.062 ns there (section
+       Metal fill and timing, run r29).
    * - layout parasitics
-     - the layout flow's own extraction, which ``make physical`` and the slice's layout views use, has no fill and
-       takes the platform's via resistance of 2 ohms where sign-off takes the kit's 20. Its flat setup and budget
-       figures were up to 0.05 ns better than sign-off's extraction gives (run r28); ``make fill-timing`` gives the
-       figures of the block as handed over.
+     - the layout flow's own extraction has no fill and takes the platform's via resistance of 2 ohms where sign-off
+       takes the kit's 20. Its flat setup and budget figures were up to 0.05 ns better than sign-off's extraction
+       gives (run r28). It remains for the layout flow's own steps: the repairs of every stage, the final report
+       that ``make route-check`` reads, the slice's layout views that the top's layout is built against, and the
+       flat timing of the release 1.1 top that the ECO stage holds the held copy's ports to. The frozen flow times its
+       repairs with the platform's via resistance, so a new full build should take the kit's. Every figure of the
+       hand-off (views, flat timing, bus plan, slice budgets, held-copy paths) comes from sign-off's extraction.
    * - SRAM test
      - the memories' built-in test pins are tied off, so the chip has no test access to them.
    * - clock slew

@@ -490,14 +490,25 @@ one that it feeds, and the logic on the top side, rounded up with room to spare.
      - 4.0 ns
      - 3.75 ns
 
-``make slice-budgets`` holds the top's timing at every port of the four slices to these budgets, from flat timing
-of both routed levels, and writes the table below, named by the run. For each port it also gives the top's share
-as estimated from the top's placement in the farthest of the four contexts, by the rule above without the logic,
-which the table marks where the port meets logic at the top's end. An input's margin is the budget less the
-latest arrival at the slice's own loads, and an output's is the budget less 7.75 ns plus the time that the top
-requires at the slice's driver, so the whole wire of a net that crosses the edge counts to the top.
+``make slice-budgets`` holds the top's timing at every port of the four slices to these budgets and writes a table
+for each top, named by the run: the release 1.1 top and the ECO top, which is the top handed over. The timing is
+flat over both routed levels with sign-off's extraction, at both ends of the fill (the layout without fill, as
+sign-off times it, and with every fill box tied to ground), and each margin is the worse of the two ends, with the
+end named. For each port the table also gives the top's share as estimated from the top's placement in the farthest
+of the four contexts, by the rule above without the logic, which the table marks where the port meets logic at the
+top's end. An input's margin is the budget less the latest arrival at the slice's own loads, and an output's is
+the budget less 7.75 ns plus the time that the top requires at the slice's driver, so the whole wire of a net that
+crosses the edge counts to the top.
+
+Each margin is also given with the ends mixed: for setup the launch side and the top's data path at the grounded
+end against the capture side at the unfilled end, and for hold the other way round. The capture side of an input is
+the slice's mean clock arrival, moved as a whole. For an output it is the clock of the top's capture register below
+the pin where that clock parts from the slice's, over the output's 50 worst paths (integration notes, section Metal
+fill and timing).
 
 .. include:: generated/slice_budgets.rst
+
+.. include:: generated/slice_budgets_eco1.rst
 
 In ``shift`` every port has the 10 ns budget of the top's ports except ``scan_en``. The top's ``scan_en`` tree,
 built by the repairs of slew and fanout, runs from the top's port to all four slices and takes up to 10.8 ns at the
@@ -510,11 +521,13 @@ The result outputs also have a hold budget: the slice holds them 0.2 ns past the
 collector's input register stands right at those pins and the top's side adds almost nothing for hold (it fell
 0.124 ns short of a zero budget in the routed top of run r12). Every other port has a hold budget of zero.
 
-In run r18 every port of the four slices is within its budget in all four contexts of the new top, with the worst
-setup margin +0.469 ns (``stat_clear`` at ``u_slice0``) and the worst hold margin +0.008 ns (``stat_held[6]`` at
-``u_slice0``). The
-slice was synthesized and laid out against these budgets and passed its global route with every gcell edge keeping
-free tracks.
+In run r29 every port of the ECO top keeps its budgets at both ends in all four contexts, with the worst setup
+margin +0.194 ns (``stat_clear`` at ``u_slice0``, grounded) and the worst hold margin +0.009 ns (``res_data[29]`` at
+``u_slice2``, unfilled). With the ends mixed that hold margin is -0.005 ns. The release 1.1 top keeps -0.001 ns of
+the hold budget of ``stat_held[6]`` at ``u_slice0`` at the unfilled end and -0.011 ns with the ends mixed. Run r18
+gave +0.008 ns there from the layout's own extraction, which takes the platform's via resistance of 2 ohms where
+sign-off takes the kit's 20. The three misses stand in ``signoff/pending``. The slice was synthesized and laid out
+against these budgets and passed its global route with every gcell edge keeping free tracks.
 
 In run r07 three handshakes were over their budgets on the top's side, all at ``u_slice0``: ``op_ready`` by
 0.918 ns, ``res_valid`` by 0.710 ns and ``res_credit`` by 0.206 ns. Budgets that covered those figures were tried
@@ -1456,11 +1469,11 @@ Metal fill
 
 Each level's GDS is streamed from its final DEF with the layouts of its cells, and metal fill is then added to its
 top cell on the kit's fill datatype (22) of Metal1 to TopMetal1. Fill boxes are placed where they lie wholly in the
-free area, the largest first: 5 x 2, 2 x 5 and 2 x 2 um, 0.6 um apart, on Metal1, Metal4 and Metal5, the same and
-then 2 x 1, 1 x 2 and 1 x 1 um, 0.45 um apart, on Metal2 and Metal3, and 10 x 5, 5 x 10 and 5 x 5 um, 3 um apart,
-on TopMetal1. The kit asks for fill boxes of 1 to 5 um, 0.42 um apart and from drawn metal (5 to 10 um and 3 um on
+free area, the largest first: 5 x 2, 2 x 5 and 2 x 2 um, 0.6 um apart, on Metal1 and Metal5, the same and then
+2 x 1, 1 x 2 and 1 x 1 um, 0.45 um apart, on Metal2 to Metal4, and 10 x 5, 5 x 10 and 5 x 5 um, 3 um apart, on
+TopMetal1. The kit asks for fill boxes of 1 to 5 um, 0.42 um apart and from drawn metal (5 to 10 um and 3 um on
 TopMetal1). Metal2 and Metal3 take the small boxes because the memories' own wiring and the routing leave few wide
-gaps there. Each polygon of the free area sets its own grid, which fills narrow areas better than one grid for the
+gaps there, and Metal4 because the clock guard of the layers next to it takes more of it (below). Each polygon of the free area sets its own grid, which fills narrow areas better than one grid for the
 die. Where two polygons meet at a corner, their grids can put two boxes closer than the kit allows, and both boxes
 are dropped. The memories and, at the top, the slices keep every layer that they draw to themselves, and each slice
 carries its own fill. Metal1 fill stays within the rows, where the abstract's Metal1 obstruction lies, and every
@@ -1476,23 +1489,29 @@ target at 0.45 um keeps that space. Metal1, whose density is the cells' own, kee
 Fill adds capacitance to the wires beside, above and below it, and without fill the layouts had less than 0.1 ns of
 setup margin in places (integration notes, section Metal fill and timing). Two kinds of nets are guarded:
 
-- every clock net, which the fill keeps at least 1.0 um from on its own layer, since fill on the trees moves their
-  insertion and skew;
+- every clock net, which the fill keeps at least 1.0 um from on its own layer from Metal3 up, and, from Metal4 up,
+  1.0 um from the clock wires of the layers next to it, seen from above or below, since fill on the trees moves
+  their insertion and skew; Metal3 fill stays under Metal4 clock wires, because keeping it off them took the
+  slice's Metal3 from 35.7% to 34.8% of its die, under the global minimum, and Metal2, which carries the leaves'
+  short stubs, is not guarded;
 - every net on a setup path of the functional mode whose slack at the slow corner is under 0.5 ns, which the fill
   keeps at least 2.0 um from on its own layer and 1.0 um from, seen from above or below, on the layers next to it.
 
 The guard is taken from the routed level before fill, extracted as sign-off extracts it and timed under the
 committed constraints (``build/LEVEL/fill_guard.txt``). ``make fill-timing`` then times each level with its fill
-(integration notes, section Metal fill and timing), and the hand-off views are written from those filled
-parasitics (section Timing views and corners of the integration notes).
+(integration notes, section Metal fill and timing), and the hand-off views are written at both ends of the fill,
+without it and with it grounded (section Timing views and corners of the integration notes).
 
 With the fill of release 1.3.1, which filled every layer as far as it went, the ECO top lost 0.172 ns of setup and
-0.178 ns of flat setup, down to -0.023 and -0.132 ns. With the targets and the guard, timed with the fill as grounded
-metal in run r28, the ECO top loses 0.025 ns (+0.124 ns left) and 0.025 ns flat (+0.021 ns), the release 1.1 top
-0.016 ns (+0.356 ns) and the slice 0.016 ns (+0.231 ns); hold changes by at most 0.029 ns and stays positive in
-every mode, level and flat context, while one slice hold budget of the release 1.1 top misses by 0.010 ns, as it
-misses by 0.001 ns without fill under sign-off's extraction. The fill's effect on each level, mode, clock tree and slice budget is tabled in
-the integration notes, section Metal fill and timing.
+0.178 ns of flat setup, down to -0.023 and -0.132 ns. Release 1.3.2 kept the fill off the clock wires on their own
+layer alone, and the fill over and under them still added 3.15 pF to the release 1.1 top's clock nets, so that a
+texture input register's clock came 56 ps later with the fill grounded and the release 1.1 top's flat hold with the
+fill's ends mixed fell to -0.008 ns (integration notes, section Metal fill and timing). With the guard of the
+neighbouring layers, timed with the fill as grounded metal in run r29, the ECO top loses 0.019 ns of setup (+0.130 ns
+left) and 0.019 ns flat (+0.027 ns), the release 1.1 top 0.010 ns (+0.362 ns) and the slice 0.003 ns (+0.244 ns),
+hold stays positive at both ends in every mode, level and flat context, and so does every slack with the ends
+mixed. The fill's effect on each level, mode, clock tree and slice budget is tabled in the integration notes,
+section Metal fill and timing.
 
 Clock trees
 ===========
@@ -1612,17 +1631,21 @@ tree and on the global route.
      - pins to the bus slave in the column, read data back to the pins
      - north edge, east of the column's middle
 
-``make bus-plan`` measures every bus on the routed levels and writes the tables below, named by the run that
-built them (``RUN``). Each bus is followed from every load back through its repeaters and hold delays to its
-driver. Its stations are the registers and macros at either end, its layers are the shares of the routed wire of
-the nets passed, and its longest run is the distance from driver to load along x and y. The slacks are those of
-flat timing of both routed levels (``make flat-timing``: the top's and the slice's routed netlists linked, each
-slice's parasitics read by instance, propagated clocks), setup and hold at the slow and at the fast corner. Flat
-timing times ``scan_en`` last, with its case analysis lifted and both clocks at 40 ns, as in ``shift``, and with
-the 0 to 10 ns budget of the scan ports counted from the mean arrival of ``clk`` at the registers, as ``shift``
-counts it.
+``make bus-plan`` measures every bus on the routed levels and writes a table for each top, named by the run that
+built them (``RUN``): the release 1.1 top and the ECO top, which is the top handed over. Each bus is followed from
+every load back through its repeaters and hold delays to its driver. Its stations are the registers and macros at
+either end, its layers are the shares of the routed wire of the nets passed, and its longest run is the distance
+from driver to load along x and y. The slacks are those of flat timing of both routed levels (``make
+flat-timing``: the top's and the slice's routed netlists linked, each slice's parasitics read by instance,
+propagated clocks), setup at the slow corner and hold at the slow and at the fast corner. The parasitics are
+sign-off's extraction of the fill copies of ``make fill-timing``, at both ends of the fill, and each slack is the
+worse of the two ends, with the end named. Flat timing times ``scan_en`` last, with its case analysis lifted and
+both clocks at 40 ns, as in ``shift``, and with the 0 to 10 ns budget of the scan ports counted from the mean
+arrival of ``clk`` at the registers, as ``shift`` counts it.
 
 .. include:: generated/bus_plan.rst
+
+.. include:: generated/bus_plan_eco1.rst
 
 The figures of each run are in the table above and the run's record. No functional bus calls for a station, so none
 adds a cycle to the cover latency. The run from the distributor to the far feeders starts from registers and decoded
