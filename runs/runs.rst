@@ -314,3 +314,12 @@ slice handshakes (the budgets missed in run r07) and both levels hold their regi
      - as runs r19 and r22
      - 0 (router), 0 (DRC deck, extra rules on all three)
      - DEFs as run r24; Metal5 and TopMetal1 fill at 38% and 28% to 30%
+   * - r29
+     - slice / top / ECO 1 top
+     - release 1.3.3: make signoff from a clean checkout of 8ecbe73 (PASS, PASS, PASS) with flat timing, bus plan, slice budgets and views on sign-off's extraction at both ends of the fill, the bound between the ends, and the fill kept off the clock wires above and below; signoff run --release, the density and extra rules on the refilled layouts
+     - +0.252 / +0.396 / +0.178 (ends mixed +0.235 / +0.341 / +0.128)
+     - 0
+     - +0.076 / +0.090 / +0.079 (ends mixed +0.076 / +0.090 / +0.079)
+     - as runs r19 and r22
+     - 0 (router), 0 (DRC deck, extra rules on all three)
+     - DEFs as run r24; Metal4 fill in small boxes, 36.3% to 37.0%

@@ -11,30 +11,29 @@ in all. The [specification](doc/specification.rst), [interface manual](doc/inter
 
 ## State
 
-Release 1.3.2 is release 1.3.1 timed with its metal fill (`make fill-timing`). The 1.3.1 fill cost the ECO top
-0.17 ns of setup, so each layer is now filled to its density target, away from clock and critical nets, and the
-views come from the filled parasitics. The DEFs are release 1.3's. Run r28 declared it on commit 2b8c779
-(clean-checkout `make signoff`, then `--release` per level); later commits change documents and a table's words.
+Release 1.3.3 puts the hand-off on sign-off's extraction at both ends of the metal fill (none, grounded): flat
+timing, bus plan, slice budgets and views, and a bound on every path with the ends mixed. That bound found the 1.1
+top's flat hold at -8 ps with the 1.3.2 fill, so the fill now also keeps off clock wires above and below. DEFs as
+release 1.3. Run r29 declared it on commit 8ecbe73 (clean-checkout `make signoff`, `--release` per level).
 
-| Level | Release | Run r28 | `--release` |
+| Level | Release | Run r29 | `--release` |
 |---|---|---|---|
-| `wcb_slice` | 1.1 to 1.3.2 | SIGNOFF PASS, 29 passed | PASS |
+| `wcb_slice` | 1.1 to 1.3.3 | SIGNOFF PASS, 29 passed | PASS |
 | `wcb_top` | 1.1 | SIGNOFF PASS, 31 passed | PASS |
-| `wcb_top_eco1` | 1.3 to 1.3.2 | SIGNOFF PASS, 32 passed | PASS |
+| `wcb_top_eco1` | 1.3 to 1.3.3 | SIGNOFF PASS, 32 passed | PASS |
 
 ## Targets and results
 
-Slack is sign-off's: setup at the slow corner (1.08 V, 125 C), hold at the fast one, the top with each slice's timing
-view inside. Release 1.1's figures are run r19's, the ECO top's run r24's, and run r28 gave them again. Rows with
-fill are `make fill-timing`'s (run r28). Misses in bold.
+Slack is sign-off's: setup at the slow corner (1.08 V, 125 C), hold at the fast one. Rows with fill are `make
+fill-timing`'s: the worse end, then the ends mixed. Figures are run r29's. Misses in bold.
 
-| Target | Specification | Slice (r19) | Top 1.1 (r19) | ECO top 1.3 (r24) |
+| Target | Specification | Slice | Top 1.1 | ECO top 1.3 |
 |---|---|---|---|---|
 | Core clock, setup and hold | 8 ns | +0.252, +0.076 ns | +0.396, +0.090 ns | +0.178, +0.079 ns |
-| With fill, setup and hold | met | +0.231, +0.099 ns | +0.356, +0.090 ns | +0.124, +0.083 ns |
-| Flat timing with fill | met | | +0.093, +0.019 ns | +0.021, +0.043 ns |
-| Slice budgets with fill | met | | +0.294, **-0.010 ns** | +0.157, +0.022 ns |
-| `stat_held` setup, worst per context | +0.469 ns, each port's release 1.1 margin | | +2.443, +2.896, +2.440, +2.259 ns (r22) | +1.948, +2.219, +1.623, +1.436 ns, **0.40 to 1.01 ns short per port** (r25) |
+| With fill, worse end; mixed | met | +0.244, +0.077; +0.235, +0.076 ns | +0.362, +0.090; +0.341, +0.090 ns | +0.130, +0.081; +0.128, +0.079 ns |
+| Flat, worse end; mixed | met | | +0.097, +0.041; +0.095, +0.032 ns | +0.027, +0.059; +0.025, +0.051 ns |
+| Slice budgets, worse end; mixed | met | | +0.338, **-0.001; -0.011 ns** | +0.194, +0.009; +0.167, **-0.005 ns** |
+| `stat_held` setup, worst per context | +0.469 ns, each port's release 1.1 margin | | +2.350, +2.835, +2.359, +2.203 ns | +1.876, +2.208, +1.582, +1.375 ns, **0.40 to 0.98 ns short per port** |
 | Cover, texture latency | at most 14, exactly 2 cycles | | 12, 2 | 12, 2 |
 | Throughput | at least 31.5 pixels per cycle | | 31.85 | 31.85 |
 | Die, aspect | at most 7 mm2, about 2:1 | | 6.992 mm2, 2.04:1 | as 1.1 |
@@ -44,8 +43,8 @@ fill are `make fill-timing`'s (run r28). Misses in bold.
 | Grid current | LEF's DC limits | | 66.5% of the limit | 68.5% |
 | TopMetal2 spacing | 5 um beside lines over 5 um | | no line over 5 um | no line over 5 um |
 | DRC, LVS, antennas, routing, slew, load, fanout | clean | clean, filled | clean, filled | clean, filled |
-| Metal density | kit's rules | **global Metal2 32.30%** (r28) | **global Metal2 33.51%** (r28) | **global Metal2 33.28%** (r28) |
-| Views against layouts | within tolerance | **3 fast arcs, `rst_n`** | **60 fast arcs** | **57 fast arcs, 6 ports** |
+| Metal density | kit's rules | **global Metal2 32.30%** | **global Metal2 33.51%** | **global Metal2 33.28%** |
+| Views against layouts, both ends | within tolerance | **2 fast arcs, 17 pins** | **116 fast arcs, 5 ports** | **120 fast arcs, 15 ports** |
 | Coverage, lines and branches | 90% | 100% | 100% | 100% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 | Scan chains | every flop on a chain | 3,189 | 4,092, 4,152, 4,142, 4,102, 740, 307 | 4,092, 4,152, 4,142, 4,102, 873, 351 |
@@ -57,8 +56,8 @@ fill are `make fill-timing`'s (run r28). Misses in bold.
 
 ## Open items
 
-- Top starting utilization 54.2% against 64% (`signoff/pending`, [run r18](runs/r18-top-signoff.rst)).
-- `stat_held` ports keep 0.40 to 1.01 ns less setup margin than in release 1.1 ([run r25](runs/r25-extra-drc.rst)).
+- Top starting utilization 54.2% against 64% ([run r18](runs/r18-top-signoff.rst)).
+- `stat_held` ports keep 0.40 to 0.98 ns less setup margin than in release 1.1 ([run r29](runs/r29-fill-ends.rst)).
 - 26 of the 44 held copy bits stand 50 to 690 um from their hold bits (specification, ECO 1).
 - The router's repair added 8 hold buffers where the ECO goal has 7 ([run r22](runs/r22-eco1-revised.rst)).
 - The ECO's copied clock gates are proved equal only after the project's merge (design review, E8).
@@ -69,8 +68,8 @@ fill are `make fill-timing`'s (run r28). Misses in bold.
 - The north strip's 55% track share is measured, not derived (design review, EDGE-NORTH-WIRES).
 - The SDC sets no clock-path transition limit (integration notes, Known limitations).
 - Global Metal2 density stays under 35% with fill (integration notes, Metal fill and density).
-- The 1.1 top misses a slice hold budget by 0.010 ns with fill; hold between the fill's ends is bounded loosely;
-  fast view arcs and two view-check parts miss (integration notes, Known limitations).
+- Two slice hold budgets miss by 5 and 11 ps with the fill's ends mixed, the 1.1 top's also by 1 ps unfilled;
+  13 view-check parts miss their tolerance (integration notes, Known limitations).
 - Not run: the plain repair round ([run r24](runs/r24-release.rst)).
 
 ## Commands
