@@ -638,10 +638,10 @@ Inside them the cell, the LEF macro and the netlist's module are ``wcb_top``, as
      - ``build/wcb_top_eco1/views/``
      - ``make views-wcb_top_eco1``
 
-The release 1.1 folder holds ``wcb_top.gds``, ``wcb_top.lef``, ``wcb_top_slow.lib``, ``wcb_top_typ.lib``,
-``wcb_top_fast.lib``, ``wcb_top.v``, ``wcb_top_slow.spef``, ``wcb_top_typ.spef``, ``wcb_top_fast.spef``,
-``wcb_top.sdc`` and ``wcb_top_shift.sdc``, and the release 1.3 folder the same files with ``wcb_top_eco1`` in place
-of ``wcb_top`` in their names. Release 1.2's views are rebuilt only from its commit (da45987). Each is written and stamped with its run and commit as the section Timing views and
+The release 1.1 folder holds ``wcb_top.gds``, ``wcb_top.lef``, ``wcb_top_CORNER_END.lib`` and
+``wcb_top_CORNER_END.spef`` for the corners ``slow``, ``typ`` and ``fast`` and the ends ``unfilled`` and
+``grounded``, ``wcb_top.v``, ``wcb_top.sdc`` and ``wcb_top_shift.sdc``, and the release 1.3 folder the same files
+with ``wcb_top_eco1`` in place of ``wcb_top`` in their names. Release 1.2's views are rebuilt only from its commit (da45987). Each is written and stamped with its run and commit as the section Timing views and
 corners describes. The cell name and every port and pin are unchanged, so the ECO top's views replace those of
 release 1.1 in the chip's flow without other changes.
 
