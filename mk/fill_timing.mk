@@ -95,6 +95,10 @@ $(FILL_TIMING)/$(1)/$(2)/slow.spef: $(if $(filter filled,$(2)),$(FILL_TIMING)/$(
 	FILL_STEP=extract FILL_OUT=$$(@D) $(PNR_RUN) scripts/fill_extract.tcl > $$(@D)/extract.log 2>&1 \
 	  || { tail -20 $$(@D)/extract.log; exit 1; }
 	test -f $$(@D)/fast.spef
+
+# the extraction writes the nominal and fast SPEF beside the slow one, for rules that read them by name
+$(FILL_TIMING)/$(1)/$(2)/typ.spef $(FILL_TIMING)/$(1)/$(2)/fast.spef: $(FILL_TIMING)/$(1)/$(2)/slow.spef
+	test -f $$@
 endef
 
 define fill_timing_sta
