@@ -14,7 +14,7 @@ in all. The [specification](doc/specification.rst), [interface manual](doc/inter
 Release 1.3.3 puts the hand-off on sign-off's extraction at both ends of the metal fill (none, grounded): flat
 timing, bus plan, slice budgets and views, and a bound on every path with the ends mixed. That bound found the 1.1
 top's flat hold at -8 ps with the 1.3.2 fill, so the fill now also keeps off clock wires above and below. Run r29
-declared it on commit 8ecbe73 (clean-checkout `make signoff`, `--release`). Later commits: docs, one comment.
+declared it on commit 8ecbe73 (clean-checkout `make signoff`, `--release`). Later: docs, a comment, a make rule.
 
 | Level | Release | Run r29 | `--release` |
 |---|---|---|---|
