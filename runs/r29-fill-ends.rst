@@ -20,6 +20,11 @@ routed DEFs of all three levels are release 1.3's; the fill, the views and what 
               wcb_top       SIGNOFF PASS, 31 passed   689 s
               wcb_top_eco1  SIGNOFF PASS, 32 passed   760 s
 
+CI on a clean clone of 8ecbe73 failed in 1,108 s. Its single make run stopped on the fast SPEF of the fill copies,
+which the extraction writes beside the slow one but no rule named, while ``make signoff``, which builds the copies
+in an earlier make run, passed. Commit 2ea97ea gives those files a rule, and CI passed on a clean clone of commit
+4044ede in 1,260 s.
+
 Sign-off's figures are run r28's to the last digit: setup and hold +0.252/+0.076, +0.396/+0.090 and +0.178/+0.079
 ns, power 48.8, 227.9 and 228.8 mW. The tops are now timed with the slice's unfilled views, the end of their own
 extraction, where run r28 read the views of the grounded copy, and their slack did not move at the third decimal.
