@@ -29,7 +29,9 @@ Main commands
        model's tests, the ECO's bench and its bad inputs, and the ECO stage with its route gate, floorplan check,
        equivalence proof and the bad input of the wiring match. It then checks the timing views of all three
        levels against their layouts, with both bad inputs, the bad inputs of the abstract check, and the timing of
-       the filled layouts with its bad input.
+       the filled layouts with its bad input. On a clean checkout ``build/`` grew to 5.7 GB (CI on commit cc08a26,
+       recorded with run r29: 1,165 s at ``-j2`` and 8 threads), and a disk with less free space than that stops
+       the extraction or the layout stages with "no space left on device".
    * - ``make signoff``
      - Rebuilds both levels and the ECO 1 top to filled GDS and views, runs ``signoff run`` on ``wcb_slice``,
        ``wcb_top`` and ``wcb_top_eco1``, and then the project's own checks on the release 1.1 layouts and on the

@@ -23,7 +23,10 @@ routed DEFs of all three levels are release 1.3's; the fill, the views and what 
 CI on a clean clone of 8ecbe73 failed in 1,108 s. Its single make run stopped on the fast SPEF of the fill copies,
 which the extraction writes beside the slow one but no rule named, while ``make signoff``, which builds the copies
 in an earlier make run, passed. Commit 2ea97ea gives those files a rule, and CI passed on a clean clone of commit
-4044ede in 1,260 s.
+4044ede in 1,260 s. CI on the landing commit cc08a26 then failed after 824 s for want of disk space: the fill
+copies' extraction and the top's global route stopped with "no space left on device", where build folders of
+earlier runs had filled the machine's disk. With those folders removed, CI passed on a clean clone of cc08a26 in
+1,165 s (exit 0), and its ``build/`` peaked at 5.7 GB.
 
 Sign-off's figures are run r28's to the last digit: setup and hold +0.252/+0.076, +0.396/+0.090 and +0.178/+0.079
 ns, power 48.8, 227.9 and 228.8 mW. The tops are now timed with the slice's unfilled views, the end of their own
