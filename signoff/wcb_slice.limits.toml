@@ -20,3 +20,6 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+[power]
+corner = "slow_1p08V_125C"

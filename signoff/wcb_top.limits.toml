@@ -92,3 +92,6 @@ max = 2
 [[goal]]
 figure = "die_area_um2"
 max = 7000000
+
+[power]
+corner = "slow_1p08V_125C"
