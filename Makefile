@@ -15,6 +15,7 @@ include mk/views.mk
 include mk/view_timing.mk
 include mk/view_abstract.mk
 include mk/fill_timing.mk
+include mk/power.mk
 include mk/proofs.mk
 include mk/eco1.mk
 include tools/eco1.mk

@@ -15,7 +15,7 @@ PHYSICAL_LEFS ?= $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   flat-timing-bad boundary-timing-bad grid-current-bad tm2-spacing-bad check-floorplan-top-bad
 
 physical: flat-timing boundary-timing grid-current tm2-spacing
-physical-bad: flat-timing-bad boundary-timing-bad grid-current-bad tm2-spacing-bad check-floorplan-top-bad bus-plan-bad slice-budgets-bad pin-table-bad \
+physical-bad: flat-timing-bad boundary-timing-bad grid-current-bad power-corners-bad tm2-spacing-bad check-floorplan-top-bad bus-plan-bad slice-budgets-bad pin-table-bad \
   cut-wires-bad
 
 # flat timing of both levels: the top's and the slice's netlists linked, each slice instance with the slice's
@@ -90,12 +90,21 @@ GRID_DEF_wcb_top ?= $(BUILD)/wcb_top/final.def
 
 grid-current:
 	python3 scripts/grid_current.py --tech-lef $(TECH_LEF) $(addprefix --lef ,$(PHYSICAL_LEFS)) \
-	  $(foreach level,wcb_slice wcb_top,--level $(level)=$(GRID_REPORT_$(level))=$(GRID_DEF_$(level))) --pending $(PENDING)
+	  $(foreach level,wcb_slice wcb_top,--level $(level)=$(GRID_REPORT_$(level))=$(GRID_DEF_$(level))) --pending $(PENDING) \
+	  $(if $(GRID_LABEL),--label $(GRID_LABEL))
 
 grid-current-bad:
 	python3 scripts/grid_current.py --tech-lef $(TECH_LEF) \
 	  $(foreach level,wcb_slice wcb_top,--level $(level)=$(PHYSICAL_CASES)/grid_bad/$(level)=$(PHYSICAL_CASES)/grid_bad/grid.def) \
 	  --expect-failure
+	@mkdir -p $(PHYSICAL)
+	python3 scripts/grid_current.py --tech-lef $(TECH_LEF) \
+	  --level wcb_slice=$(PHYSICAL_CASES)/grid_bad/wcb_slice=$(PHYSICAL_CASES)/grid_bad/grid.def \
+	  --level wcb_top=$(PHYSICAL_CASES)/grid_corner_bad/wcb_top=$(PHYSICAL_CASES)/grid_bad/grid.def \
+	  --expect-failure > $(PHYSICAL)/grid_corner_bad.log
+	@grep -q "^corner  *MISS  wcb_slice at slow_1p08V_125C, wcb_top at typ_1p20V_25C$$" $(PHYSICAL)/grid_corner_bad.log \
+	  && echo "grid_corner_bad: the runs at two corners were refused" \
+	  || { cat $(PHYSICAL)/grid_corner_bad.log; echo "grid_corner_bad: not refused for the corners"; false; }
 
 # TopMetal2 spacing of the top
 TM2_LAYOUT ?= $(BUILD)/wcb_top/final.gds

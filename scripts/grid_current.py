@@ -309,6 +309,19 @@ class Grid:
         return None if found is None else found[1]
 
 
+def power_corner(report_path):
+    """The corner at which a sign-off run computed the power that its drop and currents rest on."""
+    report = json.loads(pathlib.Path(report_path).read_text())
+    check = report.get("checks", {}).get("power")
+    if check is None:
+        raise Unreadable("%s: the power check was not run" % report_path)
+    for item in check["items"]:
+        match = re.search(r", corner (\S+)$", item["text"])
+        if item["name"] == "total" and match:
+            return match.group(1)
+    raise Unreadable("%s: the power check names no corner" % report_path)
+
+
 def drops(report_path):
     """The static drop of each rail, in percent of the supply, from a sign-off report."""
     report = json.loads(pathlib.Path(report_path).read_text())
@@ -389,6 +402,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of macros and hardened blocks")
     parser.add_argument("--pending", help="open items; a listed miss is reported as open")
     parser.add_argument("--show", type=int, default=5, help="worst segments to list")
+    parser.add_argument("--label", default="", help="corner of the runs, which the open items' keys carry")
     parser.add_argument("--expect-failure", action="store_true", help="exit 0 only if some check misses")
     args = parser.parse_args()
 
@@ -398,7 +412,7 @@ def main():
 
     def result(name, passed, detail):
         nonlocal misses, still_open
-        key = "grid-current-%s" % name
+        key = "grid-current-%s%s" % (args.label + "-" if args.label else "", name)
         listed = key in pending
         if passed and listed:
             print("%-22s MISS  %s; listed as open under %s, which must be removed" % (name, detail, key))
@@ -421,6 +435,11 @@ def main():
             levels[name] = (pathlib.Path(folder), layout)
         if sorted(levels) != sorted(DROP_SHARES_PCT):
             raise Unreadable("both levels are needed, got %s" % " ".join(sorted(levels)))
+
+        # both levels at one corner, since a top counts each slice with the slice's own run
+        corners = {name: power_corner(folder / "report.json") for name, (folder, _) in levels.items()}
+        result("corner", len(set(corners.values())) == 1,
+               ", ".join("%s at %s" % (name, corners[name]) for name in sorted(corners)))
 
         # drop shares of the levels
         shares = {name: drops(folder / "report.json") for name, (folder, _) in levels.items()}
