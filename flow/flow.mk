@@ -21,9 +21,13 @@ KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds 
 FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 FILL_TIMING ?= $(BUILD)/fill_timing
 FILL_BLOCKS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist wcb_slice
-# The guard file of the routed level (mk/fill_timing.mk) names the wires that the fill keeps further from.
+# The guard file of the routed level (mk/fill_timing.mk) names the wires that the fill keeps further from. The tops'
+# Metal3 fill also keeps off the Metal4 clock wires above it, which the slice's Metal3 density can't afford.
+FILL_CLOCK_ABOVE_wcb_top := Metal3
+FILL_CLOCK_ABOVE_wcb_top_eco1 := Metal3
 metal_fill = $(KLAYOUT) -zz -r scripts/metal_fill.py -rd in_file=$(1) -rd out_file=$(2) -rd "layers=$(FILL_LAYERS)" \
-  -rd "block_cells=$(FILL_BLOCKS)" -rd guard_file=$(4) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+  -rd "block_cells=$(FILL_BLOCKS)" -rd guard_file=$(4) -rd clock_above_from=$(FILL_CLOCK_ABOVE_$(5)) > $(3) 2>&1 \
+  || { tail -20 $(3); exit 1; }
 
 SLICE_ABSTRACT := $(BUILD)/wcb_slice/wcb_slice.lef $(foreach corner,slow typ fast,$(BUILD)/wcb_slice/wcb_slice_$(corner).lib)
 
@@ -134,7 +138,7 @@ $(BUILD)/$(1)/merged.gds: $(BUILD)/$(1)/final.def scripts/merge_gds.py $(3) $(4)
 	  > $(BUILD)/$(1)/final_gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/final_gds.log; exit 1; }
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/merged.gds $(BUILD)/$(1)/fill_guard.txt scripts/metal_fill.py
-	$$(call metal_fill,$$<,$$@,$(BUILD)/$(1)/fill.log,$(BUILD)/$(1)/fill_guard.txt)
+	$$(call metal_fill,$$<,$$@,$(BUILD)/$(1)/fill.log,$(BUILD)/$(1)/fill_guard.txt,$(1))
 
 # hand-off views, a session for each corner
 $(BUILD)/$(1)/abstract.sdc: $(SDC_DIR)/$(1)/func.sdc

@@ -105,7 +105,7 @@ $(BUILD)/$(ECO1_LEVEL)/merged.gds: $(BUILD)/$(ECO1_LEVEL)/final.def scripts/merg
 	  > $(BUILD)/$(ECO1_LEVEL)/final_gds.log 2>&1 || { tail -20 $(BUILD)/$(ECO1_LEVEL)/final_gds.log; exit 1; }
 
 $(BUILD)/$(ECO1_LEVEL)/final.gds: $(BUILD)/$(ECO1_LEVEL)/merged.gds $(BUILD)/$(ECO1_LEVEL)/fill_guard.txt scripts/metal_fill.py
-	$(call metal_fill,$<,$@,$(BUILD)/$(ECO1_LEVEL)/fill.log,$(BUILD)/$(ECO1_LEVEL)/fill_guard.txt)
+	$(call metal_fill,$<,$@,$(BUILD)/$(ECO1_LEVEL)/fill.log,$(BUILD)/$(ECO1_LEVEL)/fill_guard.txt,$(ECO1_LEVEL))
 
 # hand-off views of the ECO top, under the level's own name, a session for each corner
 ECO1_VIEWS := $(BUILD)/$(ECO1_LEVEL)/views

@@ -38,10 +38,12 @@ GUARD_ADJACENT = {"clock": 1.0, "critical": 1.0}
 # guard there cost 0.7 points of the slice's Metal2 density, which already misses the global rule. Fill over and
 # under a clock wire took most of the trees' added capacitance (3.1 pF of the top's clock nets with the guard on
 # their own layer alone), so fill from Metal4 up keeps off the clock wires of the layers next to it too. Metal3 fill
-# is left under them: kept off the Metal2 stubs and the Metal4 wires, the slice's Metal3 fell from 35.7% to 34.2%
-# and, off the Metal4 wires alone, to 34.8%, both under the kit's global minimum of 35%.
+# is left under them in the slice: kept off the Metal2 stubs and the Metal4 wires, the slice's Metal3 fell from 35.7%
+# to 34.2% and, off the Metal4 wires alone, to 34.8%, both under the kit's global minimum of 35%. A level whose Metal3
+# keeps its density sets clock_above_from=Metal3, so that its Metal3 fill keeps off the Metal4 clock wires alone.
 GUARD_FROM = {"clock": "Metal3", "critical": "Metal1"}
 ADJACENT_FROM = {"clock": "Metal4", "critical": "Metal1"}
+ABOVE_FROM = {"clock": globals().get("clock_above_from", "") or "Metal4", "critical": "Metal1"}
 ORDER = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 FILL_DATATYPE = 22
 NO_FILL_DATATYPE = 23
@@ -193,9 +195,12 @@ def fill_layer(name, space):
             keep_out += guard[(kind, name)].sized(microns(max(space, GUARD_SAME[kind])))
         if GUARD_ADJACENT[kind] is None:
             continue
-        if position < ORDER.index(ADJACENT_FROM[kind]):
-            continue
-        for neighbour in ORDER[max(0, position - 1):position] + ORDER[position + 1:position + 2]:
+        neighbours = []
+        if position >= ORDER.index(ADJACENT_FROM[kind]):
+            neighbours += ORDER[max(0, position - 1):position]
+        if position >= ORDER.index(ABOVE_FROM[kind]):
+            neighbours += ORDER[position + 1:position + 2]
+        for neighbour in neighbours:
             if (kind, neighbour) in guard:
                 keep_out += guard[(kind, neighbour)].sized(microns(GUARD_ADJACENT[kind]))
     area -= keep_out
