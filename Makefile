@@ -16,6 +16,7 @@ include mk/view_timing.mk
 include mk/view_abstract.mk
 include mk/fill_timing.mk
 include mk/power.mk
+include mk/power_points.mk
 include mk/proofs.mk
 include mk/eco1.mk
 include tools/eco1.mk

@@ -123,6 +123,12 @@ Reports for the documents
    * - ``make cut-wires``
      - The nets across each cut of the placed slice and the placed top against the tracks there
        (``cut-wires-wcb_slice``, ``cut-wires-wcb_top``). ``TOP_CUT_DB`` names another placed top.
+   * - ``make power-points``
+     - Idle and scan shift power of every level at the three corners beside sign-off's workload power, from
+       netlist simulations and a power session with sign-off's engine, Liberty and parasitics, once the session
+       has reproduced the workload's power at the typical corner. It writes ``build/power_points/results.json`` and
+       ``doc/generated/power.rst``, named by ``RUN``. ``make power-points-bad`` gives it activities without a clock,
+       which it must refuse.
 
 ECO 1
 =====
