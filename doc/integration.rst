@@ -41,9 +41,11 @@ carry the supply down to the cells and memories.
 
 The grid is sized for a supply at both ends of every strap, and the chip must bring the nominal supply to every
 pin. The block's static drop budget of 3% per rail counts from these pins and is shared as 2% in the slice and 1% in
-the top, because the drops of the two levels add. Run r18 measured 0.073% in the slice and 0.856% in the top on
-the worst rail, 0.929% together on ``VSS`` and 0.921% on ``VDD``, and its worst grid segment carries 66.5% of the
-technology LEF's DC current limit. The straps are 4 um wide, so the kit's rule TM2.bR, 5 um beside TopMetal2 lines
+the top, because the drops of the two levels add. At the slow corner (1.08 V, 125 C), where the budget holds, run
+r30 measured 0.076% in the slice and 0.877% in the release 1.1 top on the worst rail, 0.953% together on ``VSS``
+and 0.943% on ``VDD`` (0.956% and 0.946% with the ECO top). The grid carries its largest current at the fast
+corner, where its worst segment carries 74.3% of the technology LEF's DC current limit (76.5% in the ECO top). The
+section Power gives every corner's figures. The straps are 4 um wide, so the kit's rule TM2.bR, 5 um beside TopMetal2 lines
 wider than 5 um, does not arise inside the block. A chip strap wider than 5 um that runs beside the block's edge
 pins for more than 50 um must keep 5 um from them.
 

@@ -1454,15 +1454,32 @@ on VSS to 1.18%. TopMetal2 lines wider than
 um wide, so the rule does not arise, and the two straps of a pair stand 6 um apart in any case. ``make tm2-spacing``
 measures the rule on the final layout.
 
-The static drop budget of 3% per rail is shared as 2% in the slice and 1% in the top, because the drops add. At the
-1.20 V supply these are 24 mV and 12 mV. A 4 um TopMetal2 strap (14.5 mOhm per square) across the 3.77 mm die, fed
-at both ends and loaded evenly, drops 1.71 mV per mA that it carries, so a strap may carry at most 7.0 mA for
-12 mV, about 217 mA for the 31 VDD straps. The four slices draw about 163 mA of that at their sign-off power, so the
-straps alone take most of the top's share, and the figure of each run is in the runs. The technology LEF's DC current limits are 16 mA/um on TopMetal2,
-15 mA/um on TopMetal1, 2 mA/um on Metal5 and 1 mA/um on Metal1, so a 4 um TopMetal2 strap may carry 64 mA, a
-TopMetal1 strap 60 mA at the top and 33 mA in the slice and a rail 0.44 mA. ``make grid-current`` adds each rail's
-drop over both levels from the sign-off run and holds every segment and via of the grid to the technology LEF's
-limits (figures in the runs).
+The static drop budget of 3% per rail is shared as 2% in the slice and 1% in the top, because the drops add. The
+targets hold at the slow corner (1.08 V, 125 C), where these are 21.6 mV and 10.8 mV. A 4 um TopMetal2 strap (14.5
+mOhm per square) across the 3.77 mm die, fed at both ends and loaded evenly, drops 1.71 mV per mA that it carries, so
+a strap may carry at most 6.3 mA for 10.8 mV, about 196 mA for the 31 VDD straps. The four slices draw about 150 mA
+of that at the slow corner, so the straps alone take most of the top's share, and the figure of each run is in the
+runs. The technology LEF's DC current limits are 16 mA/um on TopMetal2, 15 mA/um on TopMetal1, 2 mA/um on Metal5 and
+1 mA/um on Metal1, so a 4 um TopMetal2 strap may carry 64 mA, a TopMetal1 strap 60 mA at the top and 33 mA in the
+slice and a rail 0.44 mA. ``make grid-current`` adds each rail's drop over both levels from the sign-off runs and
+holds every segment and via of the grid to the technology LEF's limits (figures in the runs).
+
+Sign-off computes the power, and the drop at that power, at the slow corner. The drop is the grid's resistance times
+the current that the cells draw, and the current is the power over the supply. Dynamic power scales with the
+switched capacitance times the square of the supply, so from the typical corner (1.20 V, 25 C) to the slow one the
+power falls to about 0.81 of its value and the current to about 0.90. The slow corner's extraction takes the largest
+wire capacitance, about 12% more on the wires, and its slower edges spend more energy inside the cells, so the
+current falls a little less. The cells' leakage at 125 C is 4.5 times that at 25 C but still under 0.1% of the
+slice's power. The drop in mV should therefore fall by somewhat less than 10%, and as a share of the 10% lower
+supply it should stay about the same or rise a little. Run r30 measured the slice's current falling from 40.6 to
+37.4 mA (0.92) and its drop from 0.882 to 0.822 mV (0.0735% to 0.0761%), and the top's current from 190 to 175 mA
+(0.92) and its drop from 10.27 to 9.47 mV (0.856% to 0.877%). Sign-off takes the kit's metal resistances at every
+corner, so the drop at 125 C leaves out the rise of the metals' resistance with temperature.
+
+The grid carries its largest current at the fast corner (1.32 V, -40 C), where the same workload draws 45.8 mA in
+each slice and 214 mA in the whole block (run r30). ``make grid-current-fast`` holds the grid to the LEF's DC
+limits at that current, from runs of power and drop at that corner (``make power-corners``). The typical and fast
+corners' figures are in the integration notes, section Power.
 
 Metal fill
 ==========
