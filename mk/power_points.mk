@@ -79,15 +79,16 @@ $(POINTS)/$(1)/idle/idle.vcd: tb/gate/wcb_top_idle_tb.sv $(POINTS)/$(1)/netlist.
 endef
 $(foreach level,wcb_top wcb_top_eco1,$(eval $(call idle_top,$(level))))
 
-# scan shift: the scan shift simulation of make scan-shift with its load phase dumped, judged as that run is
+# scan shift: the scan shift simulation of make scan-shift inside a wrapper that dumps its load phase, judged as
+# that run is
 define shift_level
 $(POINTS)/$(1)/shift/load.vcd: $(POINTS)/$(1)/netlist.stamp tb/gate/wcb_scan_tester.sv \
-  tb/gate/$(POINT_MODULE_$(1))_scan_tb.sv scripts/scan_shift.py
+  tb/gate/$(POINT_MODULE_$(1))_scan_tb.sv tb/gate/$(POINT_MODULE_$(1))_scan_power_tb.sv scripts/scan_shift.py
 	@mkdir -p $$(@D)
 	@python3 scripts/scan_shift.py prepare --top $(POINT_MODULE_$(1)) --netlist $(call POINT_NETLIST,$(1)) \
 	  $(addprefix --block ,$(POINT_BLOCKS_$(1))) --out $$(@D) > $$(@D)/chains.txt || { cat $$(@D)/chains.txt; false; }
-	@$$(call gate_sim,$(POINT_MODULE_$(1))_scan_tb,$$(@D),tb/gate/wcb_scan_tester.sv \
-	  tb/gate/$(POINT_MODULE_$(1))_scan_tb.sv $(POINT_BLOCKS_$(1)) $(call POINT_NETLIST,$(1)) +load_vcd=$$@.part,$$(@D)/scan.log) \
+	@$$(call gate_sim,$(POINT_MODULE_$(1))_scan_power_tb,$$(@D),tb/gate/wcb_scan_tester.sv \
+	  tb/gate/$(POINT_MODULE_$(1))_scan_tb.sv tb/gate/$(POINT_MODULE_$(1))_scan_power_tb.sv $(POINT_BLOCKS_$(1)) $(call POINT_NETLIST,$(1)) +load_vcd=$$@.part,$$(@D)/scan.log) \
 	  || { tail -20 $$(@D)/scan.log; false; }
 	@python3 scripts/scan_shift.py check --chains $$(@D)/chains.json --log $$(@D)/scan.log > $$(@D)/report.txt \
 	  || { cat $$(@D)/report.txt; false; }

@@ -24,7 +24,6 @@ module wcb_scan_tester #(
   logic [LONGEST-1:0]      d_before [CHAINS];
   logic [LONGEST-1:0]      q_before [CHAINS];
   logic [LONGEST-1:0]      clock_high [CHAINS];
-  logic                    loading = 1'b0;
 
   // one shift edge, inputs set and outputs read in the low phase
   task automatic shift_cycle(input logic [CHAINS-1:0] bits, output logic [CHAINS-1:0] seen);
@@ -53,7 +52,6 @@ module wcb_scan_tester #(
     void'($urandom(seed));
 
     // load
-    loading = 1'b1;
     for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
       bits = $urandom;
       shift_cycle(bits, seen);
@@ -62,7 +60,6 @@ module wcb_scan_tester #(
         load_out[chain][SHIFT_CYCLES-1-cycle] = seen[chain];
       end
     end
-    loading = 1'b0;
 
     // capture with the scan enable low for one edge
     scan_en = 1'b0;

@@ -46,19 +46,6 @@ module wcb_slice_scan_tb;
     .probe_clock(probe_clock)
   );
 
-  // load phase dump, on request only
-  string load_dump;
-
-  initial begin
-    if ($value$plusargs("load_vcd=%s", load_dump)) begin
-      wait (u_tester.loading === 1'b1);
-      $dumpfile(load_dump);
-      $dumpvars(1, dut);
-      wait (u_tester.loading === 1'b0);
-      $dumpoff;
-    end
-  end
-
   // shift mode holds the reset pin high
   int seed = 1;
 

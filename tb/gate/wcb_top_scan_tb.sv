@@ -55,19 +55,6 @@ module wcb_top_scan_tb;
     .probe_clock(probe_clock)
   );
 
-  // load phase dump, on request only
-  string load_dump;
-
-  initial begin
-    if ($value$plusargs("load_vcd=%s", load_dump)) begin
-      wait (u_tester.loading === 1'b1);
-      $dumpfile(load_dump);
-      $dumpvars(1, dut);
-      wait (u_tester.loading === 1'b0);
-      $dumpoff;
-    end
-  end
-
   // shift mode holds both reset pins high
   int seed = 1;
 
