@@ -10,7 +10,7 @@ wcb_slice,exceptions,7
 wcb_slice,hold_slack_ns,0.076117
 wcb_slice,max_delays_ns,8
 wcb_slice,period_ns,8
-wcb_slice,power_mw,48.768
+wcb_slice,power_mw,40.4414
 wcb_slice,setup_slack_ns,0.251723
 wcb_slice,synth_cells,26052
 wcb_slice,timed_endpoints,19922
@@ -26,7 +26,7 @@ wcb_top,exceptions,12
 wcb_top,hold_slack_ns,0.089964
 wcb_top,max_delays_ns,8
 wcb_top,period_ns,8
-wcb_top,power_mw,227.887
+wcb_top,power_mw,189.497
 wcb_top,setup_slack_ns,0.396462
 wcb_top,synth_cells,9756
 wcb_top,timed_endpoints,26053
@@ -42,7 +42,7 @@ wcb_top_eco1,exceptions,12
 wcb_top_eco1,hold_slack_ns,0.078706
 wcb_top_eco1,max_delays_ns,8
 wcb_top_eco1,period_ns,8
-wcb_top_eco1,power_mw,228.837
+wcb_top_eco1,power_mw,190.276
 wcb_top_eco1,setup_slack_ns,0.178467
 wcb_top_eco1,synth_cells,10276
 wcb_top_eco1,timed_endpoints,27122
