@@ -90,6 +90,12 @@ Each of the project's own checks is seen to fail on a bad input kept in ``tests/
        ``build/fill_timing/report.txt`` and the table ``build/fill_timing/fill_timing.rst``, named by ``RUN``, which
        the documents take as ``doc/generated/fill_timing.rst``. ``make fill-timing-bad`` runs its two bad inputs, and
        ``make fill-timing-parts`` gives what each part of the fill adds to the top's nets.
+   * - ``make power-corners``, ``make grid-current-CORNER``
+     - Power and drop of every level at the typical and fast corners (``power-CORNER-LEVEL`` one), each from a copy of
+       its configuration whose limits name the corner, with its own folder under ``build/power_corners``. A top's
+       copy counts each slice with the slice's run at the same corner. ``grid-current-slow``, ``-typ`` and
+       ``-fast`` judge the drop over both levels and the grid's current at that corner, for both tops, the slow one
+       from sign-off's own runs. ``make power-corners-bad`` and ``make grid-current-bad`` run the bad inputs.
    * - ``make latency``
      - The testbench's latency case on the RTL and on the routed netlists (``GATE_STAGE=final``), which prints
        both fixed latencies of each.

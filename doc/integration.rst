@@ -49,6 +49,31 @@ section Power gives every corner's figures. The straps are 4 um wide, so the kit
 wider than 5 um, does not arise inside the block. A chip strap wider than 5 um that runs beside the block's edge
 pins for more than 50 um must keep 5 um from them.
 
+Power
+=====
+
+The block draws its power from ``VDD`` and ``VSS`` alone, at 1.08 to 1.32 V. The tables below give each level's
+power at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, in three operating
+points. The workload is the testbench's sustained run at 125 MHz with every slice busy, and its figures are
+sign-off's own power check. Idle has both clocks running with nothing to do, which is what the clock gates leave.
+Scan shift at 25 MHz has every flop toggling with random data and every gate held open by ``scan_en``. The static
+drop is computed at the workload's power, which draws the most current at every corner, so the chip's supply
+budget can take the workload's current as the block's largest steady current. A top's figures include its four
+slices, each counted with the slice's own figure at the same point and corner.
+
+The power of the SRAMs comes from their Liberty power tables alone, and it is about half of the block's workload
+power. Glitches are not counted, because the activity comes from simulations without delays, and registers that
+no reset clears count as not toggling while their value is unknown. ``make power-corners``,
+``make grid-current-CORNER`` and ``make power-points`` rebuild the figures.
+
+.. include:: generated/power.rst
+
+At the slow corner the release 1.1 top's static drop is 0.877% and the slice's 0.076% (0.953% over both on
+``VSS``), and at the fast corner 0.877% and 0.072%, so the budget of 3%, 1% in the top and 2% in the slice, holds at
+every corner. The drop leaves out the rise of the metal's resistance with temperature, since sign-off takes the
+kit's resistances at every corner. The worst grid segment carries 74.3% of the technology LEF's DC current limit at
+the fast corner (76.5% in the ECO top), 62.6% at the slow one (run r30).
+
 Metal fill and density
 ======================
 
@@ -777,6 +802,12 @@ Known limitations and open items
        hand-off (views, flat timing, bus plan, slice budgets, held-copy paths) comes from sign-off's extraction.
    * - SRAM test
      - the memories' built-in test pins are tied off, so the chip has no test access to them.
+   * - power
+     - the SRAMs' power rests on their Liberty power tables, glitches are not counted, and registers without a
+       reset count as not toggling while unknown (about a third of the bit time at idle and under half in scan
+       shift). The idle and shift figures come from the project's own session, which reproduces sign-off's
+       workload power within 0.5% at the typical corner. The static drop takes the kit's metal resistances at every
+       corner, so the slow corner's figure leaves out the metal's higher resistance at 125 C (section Power).
    * - clock slew
      - the constraints set no clock-path transition limit, so clock slew is judged only by sign-off's slew check.
    * - ``stat_held`` budget

@@ -527,8 +527,8 @@ def document(results, arguments):
              "Before it gives idle or shift figures, the session computes the workload's power at the typical corner "
              "from sign-off's own activity, and it must come within %.2f%% of sign-off's figure at every level. A "
              "session with the kit's own revision of the cell Liberty came out 0.6%% above sign-off at the slice, and "
-             "one with the router's power engine 10%% below, so the tolerance tells these apart from the small "
-             "difference that the slice's newer timing view gives at the tops." % (results["tolerance_pct"]), ""]
+             "one with the router's power engine 10%% below, both on the netlists and parasitics that release 1.3.4 "
+             "keeps from 1.3.3, so the tolerance refuses either of them." % (results["tolerance_pct"]), ""]
     text += table(["Level", "Sign-off (mW)", "Session (mW)", "Difference (%)"],
                   [["``%s``" % level, number(item["signoff_mw"]), number(item["measured_mw"]),
                     "%+.3f" % item["deviation_pct"]] for level, item in results["reproduction"].items()],
