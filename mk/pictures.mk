@@ -64,7 +64,17 @@ FILL_PICTURE_WINDOW := 560 600 640 680
 
 .PHONY: fill-picture
 fill-picture: $(IMAGES)/wcb_slice_fill.png $(IMAGES)/wcb_slice_fill_metal5.png $(IMAGES)/wcb_top_fill_metal4.png \
-  $(IMAGES)/wcb_top_fill_metal5.png
+  $(IMAGES)/wcb_top_fill_metal5.png $(IMAGES)/wcb_top_west_metal3.png $(IMAGES)/wcb_top_west_metal4.png
+
+# the top's Metal3 and Metal4 in the west edge column, under and on a Metal4 run of the clock tree at x 17.8 um,
+# where the Metal3 fill keeps off the clock wire above it
+TOP_WEST_PICTURE_WINDOW := 0 1100 60 1138
+
+$(IMAGES)/wcb_top_west_metal%.png: $(BUILD)/wcb_top/final.gds scripts/fill_picture.py
+	@mkdir -p $(IMAGES)
+	$(KLAYOUT) -zz -r scripts/fill_picture.py -rd gds_file=$< -rd layer_number=$(if $(filter 3,$*),30,50) \
+	  -rd "window=$(TOP_WEST_PICTURE_WINDOW)" -rd image_width=480 -rd image_file=$@ \
+	  > $(BUILD)/wcb_top/west_picture_metal$*.log 2>&1 || { tail -20 $(BUILD)/wcb_top/west_picture_metal$*.log; exit 1; }
 
 # the top's Metal4 and Metal5 in the north strip, under and on a Metal5 run of the clock tree (clknet_4_4__f_clk at
 # y 1843 um), where the Metal4 fill keeps off the clock wire above it

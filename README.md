@@ -11,40 +11,41 @@ in all. The [specification](doc/specification.rst), [interface manual](doc/inter
 
 ## State
 
-Release 1.3.3 puts the hand-off on sign-off's extraction at both ends of the metal fill (none, grounded): flat
-timing, bus plan, slice budgets and views, and a bound on every path with the ends mixed. That bound found the 1.1
-top's flat hold at -8 ps with the 1.3.2 fill, so the fill now also keeps off clock wires above and below. Run r29
-declared it on commit 8ecbe73 (clean-checkout `make signoff`, `--release`). Later: docs, a comment, a make rule.
+Release 1.3.4 takes power and drop at the slow corner, as specified, adds the typical and fast corners, the
+grid's current at the fast one and a power table with idle and scan shift, and keeps the tops' Metal3 fill off
+Metal4 clock wires. Run r31 declared it on commit e5159d4 (clean-checkout `make signoff`, `--release`). Later
+commits: documents, tables.
 
-| Level | Release | Run r29 | `--release` |
+| Level | Release | Run r31 | `--release` |
 |---|---|---|---|
-| `wcb_slice` | 1.1 to 1.3.3 | SIGNOFF PASS, 29 passed | PASS |
+| `wcb_slice` | 1.1 to 1.3.4 | SIGNOFF PASS, 29 passed | PASS |
 | `wcb_top` | 1.1 | SIGNOFF PASS, 31 passed | PASS |
-| `wcb_top_eco1` | 1.3 to 1.3.3 | SIGNOFF PASS, 32 passed | PASS |
+| `wcb_top_eco1` | 1.3 to 1.3.4 | SIGNOFF PASS, 32 passed | PASS |
 
 ## Targets and results
 
 Slack is sign-off's: setup at the slow corner (1.08 V, 125 C), hold at the fast one. Rows with fill are `make
-fill-timing`'s: the worse end, then the ends mixed. Figures are run r29's. Misses in bold.
+fill-timing`'s: the worse end, then the ends mixed. Figures are run r31's. Misses in bold.
 
 | Target | Specification | Slice | Top 1.1 | ECO top 1.3 |
 |---|---|---|---|---|
 | Core clock, setup and hold | 8 ns | +0.252, +0.076 ns | +0.396, +0.090 ns | +0.178, +0.079 ns |
-| With fill, worse end; mixed | met | +0.244, +0.077; +0.235, +0.076 ns | +0.362, +0.090; +0.341, +0.090 ns | +0.130, +0.081; +0.128, +0.079 ns |
-| Flat, worse end; mixed | met | | +0.097, +0.041; +0.095, +0.032 ns | +0.027, +0.059; +0.025, +0.051 ns |
-| Slice budgets, worse end; mixed | met | | +0.338, **-0.001; -0.011 ns** | +0.194, +0.009; +0.167, **-0.005 ns** |
-| `stat_held` setup, worst per context | +0.469 ns, each port's release 1.1 margin | | +2.350, +2.835, +2.359, +2.203 ns | +1.876, +2.208, +1.582, +1.375 ns, **0.40 to 0.98 ns short per port** |
+| With fill, worse end; mixed | met | +0.244, +0.077; +0.235, +0.076 ns | +0.359, +0.090; +0.342, +0.090 ns | +0.131, +0.081; +0.129, +0.080 ns |
+| Flat, worse end; mixed | met | | +0.097, +0.045; +0.095, +0.036 ns | +0.028, +0.059; +0.026, +0.052 ns |
+| Slice budgets, worse end; mixed | met | | +0.348, **-0.001; -0.010 ns** | +0.204, +0.009; +0.177, **-0.003 ns** |
+| `stat_held` setup, worst per context | +0.469 ns, each port's release 1.1 margin | | +2.346, +2.834, +2.361, +2.204 ns | +1.873, +2.206, +1.583, +1.376 ns, **0.40 to 0.98 ns short per port** |
 | Cover, texture latency | at most 14, exactly 2 cycles | | 12, 2 | 12, 2 |
 | Throughput | at least 31.5 pixels per cycle | | 31.85 | 31.85 |
 | Die, aspect | at most 7 mm2, about 2:1 | | 6.992 mm2, 2.04:1 | as 1.1 |
 | Starting utilization | 62% slice, 64% top | 62.3% | **54.2%** | as 1.1 |
 | Channels between slices | at most 30 um | | none, the slices abut in pairs | as 1.1 |
-| Static IR drop | 3% (2% slice, 1% top) | 0.073% | 0.856%, 0.929% over both | 0.859%, 0.932% over both |
-| Grid current | LEF's DC limits | | 66.5% of the limit | 68.5% |
+| Static drop, slow corner | 3% (2% slice, 1% top) | 0.076% | 0.877%, 0.953% over both | 0.880%, 0.956% over both |
+| Grid current, fast corner | LEF's DC limits | | 74.3% of the limit | 76.5% |
+| Workload power, slow; fast | | 40.4; 60.5 mW | 189.5; 281.8 mW | 190.3; 283.0 mW |
 | TopMetal2 spacing | 5 um beside lines over 5 um | | no line over 5 um | no line over 5 um |
 | DRC, LVS, antennas, routing, slew, load, fanout | clean | clean, filled | clean, filled | clean, filled |
 | Metal density | kit's rules | **global Metal2 32.30%** | **global Metal2 33.51%** | **global Metal2 33.28%** |
-| Views against layouts, both ends | within tolerance | **2 fast arcs, 17 pins** | **116 fast arcs, 5 ports** | **120 fast arcs, 15 ports** |
+| Views against layouts, both ends | within tolerance | **2 fast arcs, 17 pins** | **120 fast arcs, 5 ports** | **118 fast arcs, 5 ports** |
 | Coverage, lines and branches | 90% | 100% | 100% | 100% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 | Scan chains | every flop on a chain | 3,189 | 4,092, 4,152, 4,142, 4,102, 740, 307 | 4,092, 4,152, 4,142, 4,102, 873, 351 |
@@ -57,7 +58,7 @@ fill-timing`'s: the worse end, then the ends mixed. Figures are run r29's. Misse
 ## Open items
 
 - Top starting utilization 54.2% against 64% ([run r18](runs/r18-top-signoff.rst)).
-- `stat_held` ports keep 0.40 to 0.98 ns less setup margin than in release 1.1 ([run r29](runs/r29-fill-ends.rst)).
+- `stat_held` ports keep 0.40 to 0.98 ns less setup margin than in release 1.1 ([run r31](runs/r31-release.rst)).
 - 26 of the 44 held copy bits stand 50 to 690 um from their hold bits (specification, ECO 1).
 - The router's repair added 8 hold buffers where the ECO goal has 7 ([run r22](runs/r22-eco1-revised.rst)).
 - The ECO's copied clock gates are proved equal only after the project's merge (design review, E8).
@@ -68,8 +69,8 @@ fill-timing`'s: the worse end, then the ends mixed. Figures are run r29's. Misse
 - The north strip's 55% track share is measured, not derived (design review, EDGE-NORTH-WIRES).
 - The SDC sets no clock-path transition limit (integration notes, Known limitations).
 - Global Metal2 density stays under 35% with fill (integration notes, Metal fill and density).
-- Two slice hold budgets miss by 5 and 11 ps with the fill's ends mixed, the 1.1 top's also by 1 ps unfilled;
-  13 view-check parts miss their tolerance (integration notes, Known limitations).
+- Two slice hold budgets miss by 3 and 10 ps with the fill's ends mixed, the 1.1 top's also by 1 ps unfilled;
+  11 view-check parts miss their tolerance (integration notes, Known limitations).
 - Not run: the plain repair round ([run r24](runs/r24-release.rst)).
 
 ## Commands
