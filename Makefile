@@ -81,7 +81,7 @@ check-model:
 ci: ci-function ci-flow
 
 ci-function: check-model bench bench-slice coverage mutants physical-bad credit-loop credit-loop-bad \
-  eco1-model-check eco1-bench eco1-bench-bad eco1-sources-bad
+  eco1-model-check eco1-bench eco1-bench-bad eco1-sources-bad power-points-bad
 
 # ECO 1 follows the release's routed top, through its own stage and its equivalence proof
 ci-flow: route-check equivalence-final check-floorplan early eco1-route-check eco1-equivalence eco1-equivalence-bad \

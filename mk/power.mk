@@ -55,6 +55,7 @@ $(foreach corner,slow $(POWER_CORNERS),$(eval $(call grid_current_corner,$(corne
 # corner's, must be refused
 .PHONY: power-corners-bad
 power-corners-bad:
+	@mkdir -p $(BUILD)
 	@if python3 scripts/power_macro.py $(PHYSICAL_CASES)/grid_corner_bad/wcb_top/report.json $(POWER_CORNER_slow) wcb_slice \
 	  > $(BUILD)/power_macro_bad.log 2>&1; then \
 	  echo "power_macro: a run at another corner was taken"; false; \
