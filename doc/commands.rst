@@ -89,7 +89,8 @@ Each of the project's own checks is seen to fail on a bad input kept in ``tests/
        every endpoint with the two ends mixed (integration notes, section Metal fill and timing). It writes
        ``build/fill_timing/report.txt`` and the table ``build/fill_timing/fill_timing.rst``, named by ``RUN``, which
        the documents take as ``doc/generated/fill_timing.rst``. ``make fill-timing-bad`` runs its two bad inputs, and
-       ``make fill-timing-parts`` gives what each part of the fill adds to the top's nets.
+       ``make fill-timing-parts`` gives what each part of the fill adds to the top's nets, and ``make fill-clock-cap``
+       what the fill adds to each level's clock nets at the typical corner.
    * - ``make power-corners``, ``make grid-current-CORNER``
      - Power and drop of every level at the typical and fast corners (``power-CORNER-LEVEL`` one), each from a copy of
        its configuration whose limits name the corner, with its own folder under ``build/power_corners``. A top's

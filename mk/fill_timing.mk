@@ -210,3 +210,10 @@ fill-timing-parts: $(FILL_TIMING)/$(FILL_PARTS_TOP)/filled/slow.spef
 	  "own fill=$(FILL_PARTS)/own/typ.spef" "slices' TopMetal1=$(FILL_PARTS)/topmetal1/typ.spef" \
 	  "slices' Metal5=$(FILL_PARTS)/metal5/typ.spef" \
 	  "slices' Metal2 to Metal4 band=$(FILL_TIMING)/$(FILL_PARTS_TOP)/filled/typ.spef" | tee $(FILL_PARTS)/parts.txt
+
+# what the fill adds to each level's clock nets, at the typical corner, from the copies of make fill-timing
+.PHONY: fill-clock-cap
+fill-clock-cap: $(foreach level,$(FILL_TIMING_LEVELS),$(FILL_TIMING)/$(level)/filled/slow.spef)
+	$(foreach level,$(FILL_TIMING_LEVELS),python3 scripts/clock_net_cap.py --level $(level) \
+	  --def $(BUILD)/$(level)/final.def --unfilled $(FILL_TIMING)/$(level)/unfilled/typ.spef \
+	  --filled $(FILL_TIMING)/$(level)/filled/typ.spef &&) true
