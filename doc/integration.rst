@@ -42,12 +42,12 @@ carry the supply down to the cells and memories.
 The grid is sized for a supply at both ends of every strap, and the chip must bring the nominal supply to every
 pin. The block's static drop budget of 3% per rail counts from these pins and is shared as 2% in the slice and 1% in
 the top, because the drops of the two levels add. At the slow corner (1.08 V, 125 C), where the budget holds, run
-r31 measured 0.076% in the slice and 0.877% in the release 1.1 top on the worst rail, 0.953% together on ``VSS``
+r32 measured 0.076% in the slice and 0.877% in the release 1.1 top on the worst rail, 0.953% together on ``VSS``
 and 0.943% on ``VDD`` (0.956% and 0.946% with the ECO top). The grid carries its largest current at the fast
 corner, where its worst segment carries 74.3% of the technology LEF's DC current limit (76.5% in the ECO top). The
-section Power gives every corner's figures. The straps are 4 um wide, so the kit's rule TM2.bR, 5 um beside TopMetal2 lines
-wider than 5 um, does not arise inside the block. A chip strap wider than 5 um that runs beside the block's edge
-pins for more than 50 um must keep 5 um from them.
+section Power gives every corner's figures. The straps are 4 um wide, so the kit's rule TM2.bR, 5 um beside
+TopMetal2 lines wider than 5 um, does not arise inside the block. A chip strap wider than 5 um that runs beside
+the block's edge pins for more than 50 um must keep 5 um from them.
 
 Power
 =====
@@ -72,7 +72,7 @@ At the slow corner the release 1.1 top's static drop is 0.877% and the slice's 0
 ``VSS``), and at the fast corner 0.877% and 0.072%, so the budget of 3%, 1% in the top and 2% in the slice, holds at
 every corner. The drop leaves out the rise of the metal's resistance with temperature, since sign-off takes the
 kit's resistances at every corner. The worst grid segment carries 74.3% of the technology LEF's DC current limit at
-the fast corner (76.5% in the ECO top), 62.6% at the slow one (run r31).
+the fast corner (76.5% in the ECO top), 62.6% at the slow one (run r32).
 
 Metal fill and density
 ======================
@@ -153,7 +153,7 @@ a copy of its configuration with ``decks.density = true`` (``make density-drc-NA
 Every window rule passes on every level, and so do the rules of the fill itself. Metal2 to Metal4 stay under the
 fill's target of 38% at the base space, and Metal3 and Metal4 pass their global rules by 0.20 to 0.29 and 1.30 to
 2.03 points. The tops' Metal3 fill also keeps 1 um off the Metal4 clock wires above it, which took their Metal3
-from 35.61% and 35.50% to 35.29% and 35.20% (runs r29 and r31). With the guard of the clock wires above and below, Metal4 holds 36.30% to 37.03%, where run r28 gave
+from 35.61% and 35.50% to 35.29% and 35.20% (runs r29 and r32). With the guard of the clock wires above and below, Metal4 holds 36.30% to 37.03%, where run r28 gave
 37.50% to 38.12%. The global rules
 hold for the chip's die as a whole, and the block leaves these to the chip:
 
@@ -247,13 +247,15 @@ and TopMetal1, and the mixed bound of flat hold over both levels of the release 
 ``u_tex_pipe.west_data[7]``, a texture input register at the west edge whose capture branch parts from the input's
 reference register at the clock root and took 56 ps from the fill (run dev on the run r28 layouts). The fill now
 also keeps 1 um off the clock wires of the layers next to it, from Metal4 up (specification, section Metal fill).
-That leaves 0.97 pF (3.8%) on the release 1.1 top's clock nets, 0.88 pF on the ECO top's and 0.44 pF on the
-slice's, and every mixed bound positive:
+That left 0.97 pF on the release 1.1 top's clock nets and 0.88 pF on the ECO top's (run r29). The tops' Metal3
+fill now also keeps 1 um off their Metal4 clock wires, which leaves 0.84 pF (3.25%) on the release 1.1 top's clock
+nets, 0.79 pF on the ECO top's and 0.44 pF on the slice's (``make fill-clock-cap``, typical corner, run r32), and
+every mixed bound of the levels' own timing and of flat timing positive:
 
 .. include:: generated/fill_timing.rst
 
 The worst mixed bounds are +0.026 ns of setup flat over the ECO top (``split_peak[39]``, grounded +0.028 ns) and
-+0.036 ns of hold flat over the release 1.1 top (``u_tex_pipe.west_data[7]``, unfilled +0.048 ns), in run r31.
++0.036 ns of hold flat over the release 1.1 top (``u_tex_pipe.west_data[7]``, unfilled +0.048 ns), in run r32.
 Every level alone keeps at least +0.129 ns of setup and +0.076 ns of hold with the ends mixed. The tops' Metal3
 fill keeps off their Metal4 clock wires since release 1.3.4, which gave these bounds 1 to 4 ps. The slice's Metal3
 fill stays under its Metal4 clock wires, since keeping it off took the slice's Metal3 under the kit's global
@@ -264,7 +266,7 @@ mixed: ``u_slice0/stat_held[6]`` of the release 1.1 top by 0.010 ns, which misse
 alone, and ``u_slice2/res_data[29]`` of the ECO top by 0.003 ns, which keeps +0.009 ns at the unfilled end. Both
 capture registers' clocks part from the slice's clock at the clock root, and the fill beyond the guard still moves
 them 9 and 12 ps further than the slice's mean clock arrival (10 and 14 ps before the tops' Metal3 guard). Flat
-hold over both levels, which times the same paths, keeps +0.036 and +0.052 ns with the ends mixed (run r31). Both stay
+hold over both levels, which times the same paths, keeps +0.036 and +0.052 ns with the ends mixed (run r32). Both stay
 open in ``signoff/pending``, and the release 1.1 layout stays as released.
 
 Not checked are crosstalk, which no check of the project or of sign-off times, the fill's resistance, which
@@ -588,7 +590,7 @@ The tolerance follows from how the views are written.
 
 That spread reached 0.32 ns at the slow corner in run r27, and the tolerance of a port 0.35 ns in run r29, so the
 top-alone part cannot see an arc error smaller than it, while the arcs part holds every arc to a few picoseconds.
-Where the routed timing's pessimism removal exceeds the spread, the part misses. In run r31 five output ports of
+Where the routed timing's pessimism removal exceeds the spread, the part misses. In run r32 five output ports of
 the release 1.1 top at fast miss so at the grounded end, and five of the ECO top at fast at the unfilled end, by 6
 to 8 ps beyond tolerances of 0.16 to 0.35 ns, both listed in ``signoff/pending``. The ECO top's ten grounded ports
 at fast and slow that missed so in run r29 pass since the tops' Metal3 fill keeps off their Metal4 clock wires.
@@ -784,17 +786,17 @@ Known limitations and open items
        at both ends, pessimistic for the chip. 50 to 54 more fast arcs of each top and one of the slice lie up to
        0.37 ps off against bounds near 0.1 ps. The tops' ports alone in a wrapper miss their tolerance by 6 to 8 ps
        on five outputs in each of two parts, the slice's outputs in context by up to 1.0 ps on 15 pins at slow and
-       its ``rst_n`` by 0.7 ps at typ (section Timing views and corners, run r31).
+       its ``rst_n`` by 0.7 ps at typ (section Timing views and corners, run r32).
    * - bound between the fill's ends
      - every slack of every level, mode and clock and of flat timing is positive with the ends mixed (section Metal
-       fill and timing, run r31). The bound leaves out crosstalk and takes the cells' delays to grow with load and
+       fill and timing, run r32). The bound leaves out crosstalk and takes the cells' delays to grow with load and
        slew. With the ends mixed, the ECO top's ``u_slice2/res_data[29]`` keeps -0.003 ns of its hold budget and the
        release 1.1 top's ``u_slice0/stat_held[6]`` -0.010 ns, while flat hold over both levels keeps +0.052 and
        +0.036 ns.
    * - release 1.1 slice budget
      - ``u_slice0/stat_held[6]`` keeps -0.001 ns of its hold budget without fill under sign-off's extraction and a
        positive margin with the fill grounded; flat hold is met, and the ECO top keeps +0.062 ns there (section
-       Metal fill and timing, run r31).
+       Metal fill and timing, run r32).
    * - layout parasitics
      - the layout flow's own extraction has no fill and takes the platform's via resistance of 2 ohms where sign-off
        takes the kit's 20. Its flat setup and budget figures were up to 0.05 ns better than sign-off's extraction

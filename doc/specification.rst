@@ -521,7 +521,7 @@ The result outputs also have a hold budget: the slice holds them 0.2 ns past the
 collector's input register stands right at those pins and the top's side adds almost nothing for hold (it fell
 0.124 ns short of a zero budget in the routed top of run r12). Every other port has a hold budget of zero.
 
-In run r31 every port of the ECO top keeps its budgets at both ends in all four contexts, with the worst setup
+In run r32 every port of the ECO top keeps its budgets at both ends in all four contexts, with the worst setup
 margin +0.204 ns (``stat_clear`` at ``u_slice0``, grounded) and the worst hold margin +0.009 ns (``res_data[29]`` at
 ``u_slice2``, unfilled). With the ends mixed that hold margin is -0.003 ns. The release 1.1 top keeps -0.001 ns of
 the hold budget of ``stat_held[6]`` at ``u_slice0`` at the unfilled end and -0.010 ns with the ends mixed. Run r18
@@ -1471,13 +1471,13 @@ power falls to about 0.81 of its value and the current to about 0.90. The slow c
 wire capacitance, about 12% more on the wires, and its slower edges spend more energy inside the cells, so the
 current falls a little less. The cells' leakage at 125 C is 4.5 times that at 25 C but still under 0.1% of the
 slice's power. The drop in mV should therefore fall by somewhat less than 10%, and as a share of the 10% lower
-supply it should stay about the same or rise a little. Run r31 measured the slice's current falling from 40.6 to
+supply it should stay about the same or rise a little. Run r32 measured the slice's current falling from 40.6 to
 37.4 mA (0.92) and its drop from 0.882 to 0.822 mV (0.0735% to 0.0761%), and the top's current from 190 to 175 mA
 (0.92) and its drop from 10.27 to 9.47 mV (0.856% to 0.877%). Sign-off takes the kit's metal resistances at every
 corner, so the drop at 125 C leaves out the rise of the metals' resistance with temperature.
 
 The grid carries its largest current at the fast corner (1.32 V, -40 C), where the same workload draws 45.8 mA in
-each slice and 214 mA in the whole block (run r31). ``make grid-current-fast`` holds the grid to the LEF's DC
+each slice and 214 mA in the whole block (run r32). ``make grid-current-fast`` holds the grid to the LEF's DC
 limits at that current, from runs of power and drop at that corner (``make power-corners``). The typical and fast
 corners' figures are in the integration notes, section Power.
 
@@ -1525,7 +1525,7 @@ layer alone, and the fill over and under them still added 3.15 pF to the release
 texture input register's clock came 56 ps later with the fill grounded and the release 1.1 top's flat hold with the
 fill's ends mixed fell to -0.008 ns (integration notes, section Metal fill and timing). With the guard of the
 neighbouring layers, and in the tops with their Metal3 fill also kept off the Metal4 clock wires above it, timed
-with the fill as grounded metal in run r31, the ECO top loses 0.018 ns of setup (+0.131 ns left) and 0.018 ns flat
+with the fill as grounded metal in run r32, the ECO top loses 0.018 ns of setup (+0.131 ns left) and 0.018 ns flat
 (+0.028 ns), the release 1.1 top 0.013 ns (+0.359 ns) and the slice 0.003 ns (+0.244 ns), hold stays positive at
 both ends in every mode, level and flat context, and so does every slack with the ends mixed. The fill's effect on each level, mode, clock tree and slice budget is tabled in the integration notes,
 section Metal fill and timing.

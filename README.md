@@ -13,10 +13,10 @@ in all. The [specification](doc/specification.rst), [interface manual](doc/inter
 
 Release 1.3.4 takes power and drop at the slow corner, as specified, adds the typical and fast corners, the
 grid's current at the fast one and a power table with idle and scan shift, and keeps the tops' Metal3 fill off
-Metal4 clock wires. Run r31 declared it on commit e5159d4 (clean-checkout `make signoff`, `--release`). Later
+Metal4 clock wires. Run r32 declared it on commit 51f950d (clean-checkout `make signoff`, `--release`). Later
 commits: documents, tables.
 
-| Level | Release | Run r31 | `--release` |
+| Level | Release | Run r32 | `--release` |
 |---|---|---|---|
 | `wcb_slice` | 1.1 to 1.3.4 | SIGNOFF PASS, 29 passed | PASS |
 | `wcb_top` | 1.1 | SIGNOFF PASS, 31 passed | PASS |
@@ -25,7 +25,7 @@ commits: documents, tables.
 ## Targets and results
 
 Slack is sign-off's: setup at the slow corner (1.08 V, 125 C), hold at the fast one. Rows with fill are `make
-fill-timing`'s: the worse end, then the ends mixed. Figures are run r31's. Misses in bold.
+fill-timing`'s: the worse end, then the ends mixed. Figures are run r32's. Misses in bold.
 
 | Target | Specification | Slice | Top 1.1 | ECO top 1.3 |
 |---|---|---|---|---|
@@ -58,7 +58,7 @@ fill-timing`'s: the worse end, then the ends mixed. Figures are run r31's. Misse
 ## Open items
 
 - Top starting utilization 54.2% against 64% ([run r18](runs/r18-top-signoff.rst)).
-- `stat_held` ports keep 0.40 to 0.98 ns less setup margin than in release 1.1 ([run r31](runs/r31-release.rst)).
+- `stat_held` ports keep 0.40 to 0.98 ns less setup margin than in release 1.1 ([run r32](runs/r32-release.rst)).
 - 26 of the 44 held copy bits stand 50 to 690 um from their hold bits (specification, ECO 1).
 - The router's repair added 8 hold buffers where the ECO goal has 7 ([run r22](runs/r22-eco1-revised.rst)).
 - The ECO's copied clock gates are proved equal only after the project's merge (design review, E8).
