@@ -482,7 +482,7 @@ def document(results, arguments):
              "The mean current is the same in VDD and in VSS, the power divided by the corner's supply. The SRAM rows "
              "rest on the memories' Liberty power tables alone.", ""]
     for level, entry in results["levels"].items():
-        text += ["``%s``" % level, "~" * (len(level) + 4), ""]
+        text += ["``%s``" % level, "-" * (len(level) + 4), ""]
         rows = []
 
         def row(label, point, key, places=3):
@@ -511,7 +511,7 @@ def document(results, arguments):
 
     above = [(level, corner, item) for level, entry in results["levels"].items() for corner in corners
              for item in entry[corner]["above_workload"]]
-    text += ["Points above the workload", "~~~~~~~~~~~~~~~~~~~~~~~~~", ""]
+    text += ["Points above the workload", "-" * 25, ""]
     if above:
         text += ["These points draw more current than the workload at the same corner. Their static drop is an "
                  "estimate, the workload's measured drop scaled by the ratio of the currents.", ""]
@@ -523,7 +523,7 @@ def document(results, arguments):
         text += ["No level draws more current at idle or in scan shift than in the workload at the same corner, so "
                  "neither is expected to drop more than the workload.", ""]
 
-    text += ["Reproduction of the workload", "~~~~~~~~~~~~~~~~~~~~~~~~~~~~", "",
+    text += ["Reproduction of the workload", "-" * 28, "",
              "Before it gives idle or shift figures, the session computes the workload's power at the typical corner "
              "from sign-off's own activity, and it must come within %.2f%% of sign-off's figure at every level. A "
              "session with the kit's own revision of the cell Liberty came out 0.6%% above sign-off at the slice, and "
