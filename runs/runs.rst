@@ -323,3 +323,12 @@ slice handshakes (the budgets missed in run r07) and both levels hold their regi
      - as runs r19 and r22
      - 0 (router), 0 (DRC deck, extra rules on all three)
      - DEFs as run r24; Metal4 fill in small boxes, 36.3% to 37.0%
+   * - r32
+     - slice / top / ECO 1 top
+     - release 1.3.4: make signoff from a clean checkout of 51f950d (PASS, PASS, PASS) with power and drop at the slow corner, power and ir at the typical and fast corners, the grid current at each, the power table with idle and scan shift, and the tops' Metal3 fill kept off their Metal4 clock wires; signoff run --release, the density and extra rules. Runs r30 (511eab9, failed only the power record, then recorded at the slow corner) and r31 (e5159d4, PASS and --release PASS, build lost with its machine) are told in the same record
+     - +0.252 / +0.396 / +0.178 (ends mixed +0.235 / +0.342 / +0.129)
+     - 0
+     - +0.076 / +0.090 / +0.079 (ends mixed +0.076 / +0.090 / +0.080)
+     - as runs r19 and r22
+     - 0 (router), 0 (DRC deck, extra rules on all three)
+     - DEFs as run r24; the tops' Metal3 fill off their Metal4 clock wires, Metal3 35.29% and 35.20%
