@@ -30,6 +30,9 @@ clean clone of commit e5159d4, then passed on all three levels (3,005 s), and so
 908 s). The machine that ran it stopped during its later steps, and its build and logs were lost, so every figure
 below is run r32's. Commit 51f950d differs from e5159d4 only in documents, a picture rule and CI.
 
+CI (``.ci/run``) on a clean clone of commit f1f1582, which adds this record, the tables and ``make fill-clock-cap`` to
+51f950d, passed with an empty HOME in 1,703 s.
+
 Power and drop at three corners
 -------------------------------
 
