@@ -62,7 +62,8 @@ power, bus plan and scan sections and the top's floorplan scripts, recomputed th
        goes to bank 0 both times, and a cover of the group then needs 2 passes where 1 would do.
      - moderate
      - A new split takes the bank that holds fewer of the group's split pixels, then the bank with more free
-       entries.
+       entries. The count covers the ops that have left P4 when the op is planned, so two such spans 1 or 2 cycles
+       apart share a bank, and the cover of the group then needs 2 passes.
      - testbench run ``workload`` (``pixels_per_cycle``)
        and testbench run ``directed`` (two split pixels of one group
        in different banks, seen in the pass count)

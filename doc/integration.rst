@@ -318,10 +318,10 @@ Resets
      - AHB reset, which the system must release synchronously to ``hclk``
 
 Both clocks must run at their ``func`` periods during a reset. Each reset may be asserted alone. ``span_ready``
-stays 0 from the core reset until all four slices have cleared their index maps, 258 to 270 ``clk`` cycles after
-``rst_n`` is released. The AHB slave takes a transfer in the first ``hclk`` cycle after ``hresetn`` is released. The
-texture pass-through has no reset and keeps running through both resets. The specification's section Resets
-states what each reset does alone and the state of every port during it.
+stays 0 from the core reset until all four slices have cleared their index maps. The AHB slave takes a transfer in
+the first ``hclk`` cycle after ``hresetn`` is released. The texture pass-through has no reset and keeps running
+through both resets. The specification's section Resets states what each reset does alone, the state of every port
+during it and the ``clk`` edges after the release of ``rst_n`` at which ``span_ready`` rises.
 
 ``rst_n`` is not timed to a clock. Inside the block it reaches every flop within 8 ns of the pin and its release is
 resampled, so the chip needs only to meet its minimum length.
@@ -431,12 +431,12 @@ Fixed latencies
      - from the edge that samples ``tex_in_valid`` and ``tex_in_data`` to the edge that samples the same values on
        ``tex_out_valid`` and ``tex_out_data``
 
-The cover latency holds without contention, with ``cov_ready`` high and the block's queues empty. A stall of
-``cov_ready`` or a full queue delays the beat and loses nothing. The texture latency holds in every cycle, through
-both resets. ``make latency GATE_STAGE=final`` runs the testbench's latency case on the RTL and on the routed top
-netlist with the routed slice netlist in each of the four instances, and prints both figures of each. With the
-collector's input register the RTL gives ``cover_latency_cycles`` 12 and ``texture_latency_cycles`` 2. The netlist
-runs without delays, so the figures count cycles only.
+The cover latency holds without contention (interface manual, section Coverage output). A stall of ``cov_ready``, a
+full queue or an extra pass for split pixels delays the beat and loses nothing. The texture latency holds in every
+cycle, through both resets. ``make latency GATE_STAGE=final`` runs the testbench's latency case on the RTL and on the
+routed top netlist with the routed slice netlist in each of the four instances, and prints both figures of each. With
+the collector's input register the RTL gives ``cover_latency_cycles`` 12 and ``texture_latency_cycles`` 2. The
+netlist runs without delays, so the figures count cycles only.
 
 Timing views and corners
 ========================

@@ -261,10 +261,11 @@ Span input
 ==========
 
 A span is transferred at a rising edge of ``clk`` where ``span_valid`` and ``span_ready`` are both 1, and
-``span_data`` is taken at that edge. The edge walker may raise ``span_valid`` at any time. ``span_ready`` comes from a
-register. It is 0 while the core is in reset and until all slices have cleared their index maps (the specification
-gives the edge at which it rises), and it falls whenever the queue has no room for two more spans. Each transferred
-span is counted in SPANS_ACCEPTED, and spans are applied in transfer order.
+``span_data`` is taken at that edge. The edge walker may raise or lower ``span_valid`` and change ``span_data`` at any
+time, and only the word at a transfer edge is taken. ``span_ready`` comes from a register. It is 0 while the core is
+in reset and until all slices have cleared their index maps (the specification's section Resets gives the edges at
+which it rises), and it falls whenever the queue has no room for two more spans. Each transferred span is counted in
+SPANS_ACCEPTED, and spans are applied in transfer order.
 
 Coverage output
 ===============
@@ -275,8 +276,10 @@ only after a transfer or at the core reset. ``cov_data`` is defined only while `
 hold ``cov_ready`` low for any time, and no beat or span is lost. Beats leave in span order, and the beats of one
 cover span in ascending x. Each transferred beat is counted in BEATS_SENT.
 
-Without contention, with ``cov_ready`` high and the block's queues empty, the first beat of a cover span is sampled
-with ``cov_valid`` high at the 12th rising edge of ``clk`` after the edge that transferred the span.
+Without contention (``cov_ready`` high, the block's queues empty, and no group of the span's first quad holding more
+than one split pixel of the cover's range in one fragment bank), the first beat of a cover span is sampled with
+``cov_valid`` high at the 12th rising edge of ``clk`` after the edge that transferred the span. Each further split
+pixel in one bank of such a group delays the beat by one cycle (specification, section Passes and bank choice).
 
 Texture pass-through
 ====================
@@ -387,26 +390,30 @@ Writes to RO or unmapped offsets are ignored. ID, STATUS, CONTROL and SCRATCH ar
 
 STATUS.core_ready is 1 while the core reset is released and all four slices have cleared their index maps. It
 crosses to ``hclk`` through a two-flop synchroniser, so it follows the core within 3 ``hclk`` cycles, and it may read 0
-in the first 2 ``hclk`` cycles after ``hresetn`` ends. STATUS.snapshot_valid is 0 during ``hresetn`` and while
-core_ready reads 0, and it rises when the next snapshot arrives.
+in the first 2 ``hclk`` cycles after ``hresetn`` ends. STATUS.snapshot_valid is 0 during ``hresetn`` and falls one
+``hclk`` cycle after core_ready does. It rises when the next snapshot arrives, within 20 ``hclk`` cycles after
+core_ready reads 1.
 
 Core-side registers are a snapshot that the ``clk`` domain refreshes continuously over a request and acknowledge
 handshake that holds its data. A read does not wait for it. All values of one snapshot were taken at the same ``clk``
 edge. A counter event reaches the core-side registers within 20 ``hclk`` cycles (400 ns) while both clocks run at
-their ``func`` periods. While STATUS.core_ready or STATUS.snapshot_valid reads 0, all core-side registers read 0.
+their ``func`` periods. After ``hresetn`` the first snapshot can hold values from before the reset, so the 400 ns
+bound counts from the end of ``hresetn``. While STATUS.core_ready or STATUS.snapshot_valid reads 0, all core-side
+registers read 0.
 
 The split count of a ``clk`` edge is the value that SPLIT_HELD[s] holds in a snapshot taken at that edge.
 SPLIT_PEAK[s] of a snapshot taken at edge j is the highest split count of slice s over the edges from the core
 reset, or from the last clear edge before j, up to edge j, with the clear edge and edge j included. SPLIT_PEAK[s] is
 therefore never below SPLIT_HELD[s] of the same snapshot. Note that the split count is taken at every edge, not
 after whole ops: a slice counts a stencil op's new split pixels at the op's first pass and its merges at a later
-one, so while such ops overlap the count, and with it the peak, can stand above the count after any whole op.
+one, so while such ops overlap the count, and with it the peak, can stand above the count after any whole op by at
+most the new split pixels of the op whose passes are running.
 
 Writing 1 to CONTROL.clear_counters requests a clear of SPANS_ACCEPTED, SPANS_DROPPED, BEATS_SENT, CLAMP_COUNT and
 DRY_COUNT. SPLIT_HELD is a state and is not cleared. The clear takes effect at one ``clk`` edge, and the bit reads 1
-from the write until the clear has been done and a snapshot taken after it has arrived. With the core out of reset
-this takes at most 60 ``hclk`` cycles (1.2 us). Writing 0 changes nothing. Counters are cleared by ``rst_n`` and by
-a clear request, not by ``hresetn``.
+from the write until the clear has been done and a snapshot taken after it has arrived. This takes at most 60 ``hclk``
+cycles (1.2 us) from the write, or from the release of ``rst_n`` for a clear written during the core reset. Writing 0
+changes nothing. Counters are cleared by ``rst_n`` and by a clear request, not by ``hresetn``.
 
 In releases 1.2 and 1.3 the clear also restarts SPLIT_PEAK. At the clear edge each peak takes the split count of
 that edge, never 0, so a peak never reads below the pixels still split. The snapshot that reports the clear done already holds

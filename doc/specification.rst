@@ -275,13 +275,14 @@ split pixel changes only the base and needs no slot. Lanes that need no slot go 
 takes the lowest remaining lane for each bank. A lane that needs both banks (its own fragment in one, a reservation
 in the other) goes alone, when it is the lowest remaining lane. P0 and P1 wait while the passes run, so an op takes
 one cycle per pass. A stencil op has partial masks on at most its first and last lane, so it takes at most 2 passes.
-A cover op takes as many passes as the group's largest count of split pixels in one bank.
+A cover op takes as many passes as the largest count, in one bank, of the split pixels in its lane range.
 
-A new split takes the bank that holds fewer of the group's split pixels. On a tie it takes the bank with more free
-pointers, counted one cycle earlier. The second new split of an op applies the same rule with the first counted, and
-every further new split of the op takes the bank of the second. A lane that already holds a pointer, or may hold one
-after an op still in P3 or P4, reserves in that pointer's bank. If the chosen bank has no free pointer ready, the
-other bank is used, with an extra pass if that bank then needs one.
+A new split takes the bank that holds fewer of the group's split pixels, counted over the ops that have left P4 when
+the op is planned, so splits of two ops that reach P2 less than 3 cycles apart can share a bank. On a tie it takes
+the bank with more free pointers, counted one cycle earlier. The second new split of an op applies the same rule with
+the first counted, and every further new split of the op takes the bank of the second. A lane that already holds a
+pointer, or may hold one after an op still in P3 or P4, reserves in that pointer's bank. If the chosen bank has no
+free pointer ready, the other bank is used, with an extra pass if that bank then needs one.
 
 Reservations and frees
 ----------------------
@@ -702,8 +703,9 @@ Latency and throughput
 Cover latency
 -------------
 
-Without contention the blender samples a coverage beat 12 cycles after its span is accepted. Edges are counted as
-rising edges of ``clk``, and the span is accepted at edge 1 (t0, ``span_valid`` and ``span_ready`` sampled high).
+Without contention (interface manual, section Coverage output) the blender samples the first coverage beat of a
+cover span 12 cycles after the span is accepted. Edges are counted as rising edges of ``clk``, and the span is
+accepted at edge 1 (t0, ``span_valid`` and ``span_ready`` sampled high).
 
 .. list-table::
    :header-rows: 1
@@ -837,6 +839,9 @@ After a reset of either domain a handshake side starts idle, and a side raises a
 the other side's acknowledge low. A clear is done only on an acknowledge that follows a request raised after the
 last reset of the ``hclk`` side.
 
+Either clock may run slower than its ``func`` period or stop outside a reset. The bounds of 20 and 60 ``hclk`` cycles
+in the interface manual's section Registers hold at the ``func`` periods and count from a clock's restart.
+
 Resets
 ======
 
@@ -921,8 +926,8 @@ their start values.
 
 After ``rst_n`` is released, the slices' own logic leaves reset after edge 6 and clears the index map at edges 7 to
 262, so ``stat_init_done`` rises at edge 262. The core status register follows at edge 263 and ``span_ready`` at
-edge 264, so the first span can be accepted at edge 265. With one more edge at each release stage this moves by at
-most 3 edges. The testbench accepts ``span_ready`` from 258 to 270 edges after the release.
+edge 264, so the first span can be accepted at edge 265. Because each release stage can add one edge, ``span_ready``
+is loaded at one of edges 264 to 267, and a span can be accepted from the next edge on.
 
 Minimum reset lengths
 ---------------------
