@@ -15,6 +15,7 @@ include mk/views.mk
 include mk/view_timing.mk
 include mk/view_abstract.mk
 include mk/fill_timing.mk
+include mk/reset_arrival.mk
 include mk/power.mk
 include mk/power_points.mk
 include mk/proofs.mk
@@ -91,7 +92,7 @@ ci-flow: route-check equivalence-final check-floorplan early eco1-route-check ec
 # sign-off of record: both levels and the ECO 1 top rebuilt to GDS and views, the command on each, then the project's
 # own checks on each
 SIGNOFF_OWN_CHECKS := route-check equivalence-final check-floorplan scan-shift gate-x-check latency physical view-timing \
-  view-timing-bad view-abstract view-abstract-bad fill-timing fill-timing-bad
+  view-timing-bad view-abstract view-abstract-bad fill-timing fill-timing-bad reset-arrival reset-arrival-bad
 
 signoff:
 	$(MAKE) views gds eco1-layout-final

@@ -91,6 +91,14 @@ Each of the project's own checks is seen to fail on a bad input kept in ``tests/
        the documents take as ``doc/generated/fill_timing.rst``. ``make fill-timing-bad`` runs its two bad inputs, and
        ``make fill-timing-parts`` gives what each part of the fill adds to the top's nets, and ``make fill-clock-cap``
        what the fill adds to each level's clock nets at the typical corner.
+   * - ``make reset-arrival``
+     - The arrival of the falling ``rst_n`` at every asynchronous reset pin at the slow corner in ``func``, through
+       the release stages' clear arcs and the reset trees, on the fill copies of ``make fill-timing`` at both ends:
+       each level alone (a top to its own pins and the slices' ``rst_n`` pins) and each top flat with its four
+       slices. It fails above 8 ns and on a reset pin that no reset port reaches, and writes the table
+       ``build/reset_arrival/reset_arrival.rst``, named by ``RUN``, which ``make reset-arrival-table`` copies to
+       ``doc/generated``. ``make reset-arrival-bad`` runs it on a synchronizer with one register behind it, on the
+       same with 24 delay cells in the tree and on a reset pin driven from a data input.
    * - ``make power-corners``, ``make grid-current-CORNER``
      - Power and drop of every level at the typical and fast corners (``power-CORNER-LEVEL`` one), each from a copy of
        its configuration whose limits name the corner, with its own folder under ``build/power_corners``. A top's

@@ -16,7 +16,7 @@ PHYSICAL_LEFS ?= $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 
 physical: flat-timing boundary-timing grid-current tm2-spacing
 physical-bad: flat-timing-bad boundary-timing-bad grid-current-bad power-corners-bad tm2-spacing-bad check-floorplan-top-bad bus-plan-bad slice-budgets-bad pin-table-bad \
-  cut-wires-bad
+  cut-wires-bad reset-arrival-bad
 
 # flat timing of both levels: the top's and the slice's netlists linked, each slice instance with the slice's
 # parasitics, one session a corner, setup from slow and hold from both

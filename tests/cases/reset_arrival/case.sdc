@@ -1,0 +1,7 @@
+create_clock -name clk -period 8.0 [get_ports clk]
+set_propagated_clock [all_clocks]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_input_delay 0.0 -clock clk [get_ports {rst_n d}]
+set_output_delay 0.0 -clock clk [get_ports q]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
