@@ -66,3 +66,23 @@ reset-arrival-bad:
 	  --expect-failure --expect-miss case
 	python3 scripts/reset_arrival.py --session case:none=$(RESET_ARRIVAL)/cases/loose_reset.txt --without-parasitics \
 	  --expect-failure --expect-miss case-none-unreached
+
+# the cells on the worst path of the slice alone and of the ECO top alone, with the fill grounded, marked on their
+# layouts
+RESET_PICTURE_LEVELS := wcb_slice wcb_top_eco1
+
+.PHONY: reset-arrival-picture
+reset-arrival-picture: $(foreach level,$(RESET_PICTURE_LEVELS),$(IMAGES)/reset_path_$(level).png)
+
+define reset_arrival_picture
+$(IMAGES)/reset_path_$(1).png: $(RESET_ARRIVAL)/$(1)_filled.txt $(BUILD)/$(1)/final.def scripts/layout_picture.py \
+  $(BUILD)/wcb_slice/wcb_slice.lef
+	@mkdir -p $(IMAGES)
+	awk '$$$$1 == "point" && $$$$2 == "rst_n" && $$$$4 ~ /\// { sub("/[^/]*$$$$", "", $$$$4); print $$$$4 }' $$< | uniq \
+	  > $(RESET_ARRIVAL)/$(1)_path_cells.txt
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/$(1)/final.def -rd "lefs=$$(PICTURE_LEFS)" \
+	  -rd image_file=$$@ -rd image_width=$(IMAGE_WIDTH_$(if $(filter wcb_slice,$(1)),wcb_slice,wcb_top)) \
+	  -rd marked_file=$(RESET_ARRIVAL)/$(1)_path_cells.txt -rd "marked_label=cells on the worst rst_n path" \
+	  > $(RESET_ARRIVAL)/$(1)_picture.log 2>&1 || { tail -20 $(RESET_ARRIVAL)/$(1)_picture.log; exit 1; }
+endef
+$(foreach level,$(RESET_PICTURE_LEVELS),$(eval $(call reset_arrival_picture,$(level))))
