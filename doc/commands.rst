@@ -97,7 +97,8 @@ Each of the project's own checks is seen to fail on a bad input kept in ``tests/
        each level alone (a top to its own pins and the slices' ``rst_n`` pins) and each top flat with its four
        slices. It fails above 8 ns and on a reset pin that no reset port reaches, and writes the table
        ``build/reset_arrival/reset_arrival.rst``, named by ``RUN``, which ``make reset-arrival-table`` copies to
-       ``doc/generated``. ``make reset-arrival-bad`` runs it on a synchronizer with one register behind it, on the
+       ``doc/generated``. ``make reset-arrival-picture`` marks the cells of the worst path on the slice and the ECO
+       top in ``runs/img``. ``make reset-arrival-bad`` runs it on a synchronizer with one register behind it, on the
        same with 24 delay cells in the tree and on a reset pin driven from a data input.
    * - ``make power-corners``, ``make grid-current-CORNER``
      - Power and drop of every level at the typical and fast corners (``power-CORNER-LEVEL`` one), each from a copy of

@@ -323,8 +323,20 @@ the first ``hclk`` cycle after ``hresetn`` is released. The texture pass-through
 through both resets. The specification's section Resets states what each reset does alone, the state of every port
 during it and the ``clk`` edges after the release of ``rst_n`` at which ``span_ready`` rises.
 
-``rst_n`` is not timed to a clock. Inside the block it reaches every flop within 8 ns of the pin and its release is
-resampled, so the chip needs only to meet its minimum length.
+``rst_n`` is not timed to a clock. Its release is resampled by the three release stages, so the chip needs only to
+meet its minimum length. Its assertion must reach every flop within 8 ns of the pin. The constraints bound the pin
+only to the first synchronizer, because sign-off's timing does not follow the registers' clear arcs, through which
+every later stage and its reset tree are cleared. ``make reset-arrival`` therefore times the falling ``rst_n`` with
+those arcs enabled, at the slow corner in ``func`` on the fill copies of both ends, to every asynchronous reset pin
+of each level and flat over each top with its slices. The bound is missed. The assertion reaches the last flop
+9.820 ns after the pin, in the ECO top's ``u_slice1`` with the fill grounded (run r33):
+
+.. include:: generated/reset_arrival.rst
+
+The time goes to buffer chains that the repairs of slew and setup strung along the reset nets. Behind the slice's own
+stage 18 buffers run in series, 11 of them rebuffers that each drive 3 to 8 reset pins and the next, and collector
+3's tree at the top runs 28 buffers along the south strip. The repairs time these nets only as recovery and removal
+from a ``clk`` edge, which they meet. The 60 ns minimum length still clears every flop long before the release.
 
 Scan chains
 ===========
@@ -805,6 +817,9 @@ Known limitations and open items
        flat timing of the release 1.1 top that the ECO stage holds the held copy's ports to. The frozen flow times its
        repairs with the platform's via resistance, so a new full build should take the kit's. Every figure of the
        hand-off (views, flat timing, bus plan, slice budgets, held-copy paths) comes from sign-off's extraction.
+   * - core reset assertion
+     - the falling ``rst_n`` reaches every flop 9.820 ns after the pin at worst, against the 8 ns that the interface
+       manual gives. Meeting it needs reset trees built for the assertion in every level (section Resets, run r33).
    * - SRAM test
      - the memories' built-in test pins are tied off, so the chip has no test access to them.
    * - power

@@ -250,7 +250,7 @@ Input and output delays count from the mean clock arrival at the port registers.
      -
    * - ``rst_n``
      - ``func``, ``shift``
-     - 0 ns on ``clk``, at most 8 ns to every flop, no hold check
+     - 0 ns on ``clk``, at most 8 ns to every flop (missed, integration notes, section Resets), no hold check
      -
    * - all other ports
      - ``shift``

@@ -429,7 +429,9 @@ floorplan, which the section Slice budgets derives and compares with flat timing
 
 ``rst_n`` is asserted without regard to the clock. In ``func`` it reaches only the two flops of the slice's own
 ``wcb_reset_sync``, which release the slice's logic, so its path is bounded by an 8 ns maximum delay from the port
-instead of being timed to ``clk``, and its removal has no hold check.
+instead of being timed to ``clk``, and its removal has no hold check. The rest of the slice is cleared through that
+stage's clear arc and reset tree, which this bound does not reach. Its arrival at every reset pin is measured on the
+layout (integration notes, section Resets).
 
 Slice budgets
 -------------
@@ -845,8 +847,8 @@ in the interface manual's section Registers hold at the ``func`` periods and cou
 Resets
 ======
 
-``rst_n`` is the core reset. It is asserted asynchronously everywhere at once and released in three steps, each
-through its own ``wcb_reset_sync`` of two ``clk`` flops:
+``rst_n`` is the core reset. It is asserted asynchronously everywhere, through the release stages' clear arcs and
+reset trees, and released in three steps, each through its own ``wcb_reset_sync`` of two ``clk`` flops:
 
 .. list-table::
    :header-rows: 1

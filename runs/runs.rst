@@ -332,3 +332,12 @@ slice handshakes (the budgets missed in run r07) and both levels hold their regi
      - as runs r19 and r22
      - 0 (router), 0 (DRC deck, extra rules on all three)
      - DEFs as run r24; the tops' Metal3 fill off their Metal4 clock wires, Metal3 35.29% and 35.20%
+   * - r33
+     - slice / top / ECO 1 top
+     - make signoff from a clean checkout of 48e3b60 (PASS, PASS, PASS), which adds the core reset's arrival at every reset pin: 5.455 ns in the slice, 8.902 / 8.998 ns in the tops alone, 9.816 / 9.820 ns flat, open against 8 ns
+     - +0.252 / +0.396 / +0.178 (as run r32)
+     - 0
+     - +0.076 / +0.090 / +0.079 (as run r32)
+     - as runs r19 and r22
+     - 0 (router)
+     - DEFs as run r32

@@ -11,12 +11,11 @@ in all. The [specification](doc/specification.rst), [interface manual](doc/inter
 
 ## State
 
-Release 1.3.4 takes power and drop at the slow corner, as specified, adds the typical and fast corners, the
-grid's current at the fast one and a power table with idle and scan shift, and keeps the tops' Metal3 fill off
-Metal4 clock wires. Run r32 declared it on commit 51f950d (clean-checkout `make signoff`, `--release`). Later
-commits: documents, tables.
+Release 1.3.4 gives power and drop at three corners and keeps the tops' Metal3 fill off Metal4 clock wires. Run
+r32 declared it on commit 51f950d (clean-checkout `make signoff`, `--release`). Run r33 repeated `make signoff` on
+48e3b60, whose checks time the core reset's assertion to every flop. Later commits: documents.
 
-| Level | Release | Run r32 | `--release` |
+| Level | Release | Run r33 | `--release`, r32 |
 |---|---|---|---|
 | `wcb_slice` | 1.1 to 1.3.4 | SIGNOFF PASS, 29 passed | PASS |
 | `wcb_top` | 1.1 | SIGNOFF PASS, 31 passed | PASS |
@@ -25,7 +24,7 @@ commits: documents, tables.
 ## Targets and results
 
 Slack is sign-off's: setup at the slow corner (1.08 V, 125 C), hold at the fast one. Rows with fill are `make
-fill-timing`'s: the worse end, then the ends mixed. Figures are run r32's. Misses in bold.
+fill-timing`'s: the worse end, then the ends mixed. Figures are run r32's, the core reset's run r33's. Misses in bold.
 
 | Target | Specification | Slice | Top 1.1 | ECO top 1.3 |
 |---|---|---|---|---|
@@ -34,6 +33,7 @@ fill-timing`'s: the worse end, then the ends mixed. Figures are run r32's. Misse
 | Flat, worse end; mixed | met | | +0.097, +0.045; +0.095, +0.036 ns | +0.028, +0.059; +0.026, +0.052 ns |
 | Slice budgets, worse end; mixed | met | | +0.348, **-0.001; -0.010 ns** | +0.204, +0.009; +0.177, **-0.003 ns** |
 | `stat_held` setup, worst per context | +0.469 ns, each port's release 1.1 margin | | +2.346, +2.834, +2.361, +2.204 ns | +1.873, +2.206, +1.583, +1.376 ns, **0.40 to 0.98 ns short per port** |
+| Core reset assertion, worse end | 8 ns to every flop | 5.455 ns | **8.902, flat 9.816 ns** | **8.998, flat 9.820 ns** |
 | Cover, texture latency | at most 14, exactly 2 cycles | | 12, 2 | 12, 2 |
 | Throughput | at least 31.5 pixels per cycle | | 31.85 | 31.85 |
 | Die, aspect | at most 7 mm2, about 2:1 | | 6.992 mm2, 2.04:1 | as 1.1 |
@@ -57,8 +57,9 @@ fill-timing`'s: the worse end, then the ends mixed. Figures are run r32's. Misse
 
 ## Open items
 
-- Top starting utilization 54.2% against 64% ([run r18](runs/r18-top-signoff.rst)).
-- `stat_held` ports keep 0.40 to 0.98 ns less setup margin than in release 1.1 ([run r32](runs/r32-release.rst)).
+- The misses in bold above: top utilization ([run r18](runs/r18-top-signoff.rst)), `stat_held` setup
+  ([run r32](runs/r32-release.rst)), the core reset's assertion (integration notes, Resets), and the Metal2
+  density, slice hold budgets and view checks (integration notes, Known limitations).
 - 26 of the 44 held copy bits stand 50 to 690 um from their hold bits (specification, ECO 1).
 - The router's repair added 8 hold buffers where the ECO goal has 7 ([run r22](runs/r22-eco1-revised.rst)).
 - The ECO's copied clock gates are proved equal only after the project's merge (design review, E8).
@@ -68,16 +69,13 @@ fill-timing`'s: the worse end, then the ends mixed. Figures are run r32's. Misse
 - In `shift` no run checks the synchronizers' first stages at a capture (design review, EDGE-SHIFT-RACE).
 - The north strip's 55% track share is measured, not derived (design review, EDGE-NORTH-WIRES).
 - The SDC sets no clock-path transition limit (integration notes, Known limitations).
-- Global Metal2 density stays under 35% with fill (integration notes, Metal fill and density).
-- Two slice hold budgets miss by 3 and 10 ps with the fill's ends mixed, the 1.1 top's also by 1 ps unfilled;
-  11 view-check parts miss their tolerance (integration notes, Known limitations).
 - Not run: the plain repair round ([run r24](runs/r24-release.rst)).
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI run: model tests, bench, coverage, mutants, and all three levels to filled GDS with their checks |
+| `make ci` | the CI run: model, bench, coverage, mutants, all three levels to filled GDS with their checks |
 | `make signoff` | rebuilds all three levels to filled GDS and views, runs `signoff run` on each, then the project's own checks |
 
 [doc/commands.rst](doc/commands.rst) lists every command. The project needs the installed `signoff` command, whose
