@@ -817,6 +817,9 @@ Known limitations and open items
        flat timing of the release 1.1 top that the ECO stage holds the held copy's ports to. The frozen flow times its
        repairs with the platform's via resistance, so a new full build should take the kit's. Every figure of the
        hand-off (views, flat timing, bus plan, slice budgets, held-copy paths) comes from sign-off's extraction.
+   * - ``span_ready`` after the core reset
+     - the testbench accepts the rise of ``span_ready`` from 258 to 270 ``clk`` edges after the release of
+       ``rst_n``, a wider window than the edges 264 to 267 that the specification's section Resets gives.
    * - core reset assertion
      - the falling ``rst_n`` reaches every flop 9.820 ns after the pin at worst, against the 8 ns that the interface
        manual gives. Meeting it needs reset trees built for the assertion in every level (section Resets, run r33).

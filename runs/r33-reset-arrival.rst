@@ -103,3 +103,6 @@ The check times the assertion in ``func`` only. In ``shift``, where the pin driv
 synchronizers' scan muxes, it was not run. The release edge is left to sign-off's recovery and removal checks. The
 typical and fast corners were not run, because the slow corner gives the longest delays. The assertion of
 ``hresetn`` is not bounded by this check. Crosstalk is not included.
+
+CI (``.ci/run``) on a clean clone of commit 4b10dcb, which adds this record and the documents to 48e3b60, passed
+with an empty HOME in 2,095 s, ``make reset-arrival-bad`` among its checks.
